@@ -1,0 +1,88 @@
+{
+  "top": "hase_lane",
+  "files": [
+    "rtl/hase_pkg.sv",
+    "rtl/lib/sync_bit.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/ram_64x64.sv",
+    "rtl/lib/ram_128x64.sv",
+    "rtl/lane/interleaver.sv",
+    "rtl/lane/repacker.sv",
+    "rtl/lane/encoder.sv",
+    "rtl/lane/staging.sv",
+    "rtl/lane/eb_write.sv",
+    "rtl/lane/pad_sequencer.sv",
+    "rtl/lane/eb_read.sv",
+    "rtl/lane/lane_bist.sv",
+    "rtl/lane/hase_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_host",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "clk_line",
+      "period_ns": 0.8462,
+      "target_ns": 0.8462
+    }
+  ],
+  "reset": {
+    "port": "rst_host_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_line_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hase_gbx_tb",
+    "files": [
+      "rtl/top/lane_align.sv",
+      "rtl/top/deskew.sv",
+      "rtl/top/pad_scheduler.sv",
+      "rtl/top/lane_control.sv",
+      "rtl/top/axi_regs.sv",
+      "rtl/top/mbist_ctrl.sv",
+      "rtl/top/hase_gbx.sv",
+      "tb/hase_model_pkg.sv",
+      "tb/hase_gbx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1fs"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hase_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hase_lane/config.mk",
+    "sdc": [
+      "constraints/hase_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_words_per_frame",
+    "claimed": 340
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

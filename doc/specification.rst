@@ -1,0 +1,442 @@
+=========================
+Hase-GBX specification
+=========================
+
+1 Design
+========
+
+Hase-GBX is the host-to-line inner-FEC encoder and rate-matching gearbox for
+the four 200G lanes of one 800G retimer port. Each host lane brings 192-bit
+words at 212.5 Gb/s of RS(544,514)-coded, 257-bit-transcoded Ethernet. The
+block locks each lane to its alignment markers, removes up to 64 words of skew
+between lanes, interleaves each lane, adds a (128,120) extended-Hamming inner
+code and a 64-bit pad per 544 codewords, and sends each lane as 192-bit words
+at 226.875 Gb/s. In bypass the parity and pad are left out and the interleaved
+host words are passed at the host rate.
+
+The block is built in ASAP7 as the top level ``hase_gbx``, which places four
+copies of the hardened lane partition ``hase_lane``. The chip carries two
+instances of ``hase_gbx``.
+
+The line clock is made from the host clock by the retimer's fractional PLL, so
+the two are asynchronous in phase but locked in frequency at exactly 363:340.
+One frame is 340 host words (65,280 bits), which is 544 info blocks of
+120 bits, 1,088 coded slots of 64 bits plus one pad slot, and 363 line words.
+
+2 Conventions
+=============
+
+Bit 0 of a word is the first bit in time. A 192-bit word holds three 64-bit
+slots, and slot k is bits [64k+63:64k]. A stream of words is read as one bit
+stream in that order, lowest bit of the earliest word first. All framing
+counts in 64-bit slots, which is also the width of every memory.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. Periods are the specification's, rounded down to
+0.1 ps.
+
+============ ============ ============= =======================================
+Clock        Port         Period (ns)   Domain
+============ ============ ============= =======================================
+clk_host     clk_host     0.9035        host side of every lane, lock, deskew,
+                                        BIST engines, lane control
+clk_line     clk_line     0.8462        line side of every lane, pad scheduler
+clk_axi      clk_axi      1.6924        AXI4-Lite register block
+============ ============ ============= =======================================
+
+``clk_axi`` is ``clk_line`` divided by two in the chip's clock controller. The
+block relies on its frequency only, never on its phase, so ``clk_axi`` is
+asynchronous to both other clocks and every signal between the register block
+and the lanes passes a synchronizer. In bypass the line clock runs at the host
+rate (0.9035 ns), which the functional mode covers.
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset (``rst_host_n``, ``rst_line_n``,
+``rst_axi_n``). Each is asserted asynchronously and released through a
+two-stage reset synchronizer in the top. Every other flip-flop resets
+synchronously from its domain's synchronized reset, so all of them are
+scannable. In scan mode (``scan_mode`` = 1) the raw resets are held inactive
+at the synchronizers.
+
+The table below gives what each reset does when it is asserted alone.
+
+============ ==================================================================
+Reset        Effect
+============ ==================================================================
+rst_host_n   Every host-side register returns to reset: lane alignment, lock,
+             deskew, BIST engines, the host half of lane control and the host
+             side of every partition. All lanes go down. Once both
+             ``clk_host`` and ``clk_line`` domains are out of reset, lane
+             control restarts the lanes that the register block enables.
+rst_line_n   Every line-side register returns to reset: the pad scheduler, the
+             line half of lane control and the line side of every partition.
+             The line ports drive zero. The host half sees the line side drop
+             and takes all lanes down, then restarts them once the line side
+             is back.
+rst_axi_n    The registers return to their defaults, which disable every lane,
+             so lane control takes all lanes down. ``axi_awready``,
+             ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+             ``axi_rvalid`` are low from the moment ``rst_axi_n`` is asserted,
+             not from the next clock edge, so no transfer completes while the
+             registers are in reset. The first access after release is
+             accepted normally.
+============ ==================================================================
+
+Every clock gate is open while its domain is in reset, so the logic behind it
+is reset even with its lane disabled. Each partition receives its two resets
+from lane control as ports. A partition reset is asserted while the domain's
+synchronized reset is asserted, and for at least four cycles of that clock
+after the lane's clock gate opens (section 8).
+
+3.3 Modes
+---------
+
+There are two timing modes. ``func`` has the three clocks of section 3.1.
+``shift`` runs all three clock ports at 5.0 ns (200 MHz) with ``scan_en`` and
+``scan_mode`` at 1. Bypass is a register setting inside ``func``.
+
+4 Host side
+===========
+
+4.1 Alignment markers
+---------------------
+
+A lane's alignment marker is 64 bits and recurs every 1,360 host words (four
+frames), in slot 0 of the first word of the marker period. The other two slots
+of that word are payload. The markers are below.
+
+====== ======================
+Lane   Marker (slot 0)
+====== ======================
+0      64'hC168_21F4_3E97_DE0B
+1      64'h9D71_8E8E_628E_7171
+2      64'h594B_E8A6_B4A7_1759
+3      64'hD57C_BEA5_2A83_415A
+====== ======================
+
+A word matches when its slot 0 lies within a Hamming distance of 3 of the
+lane's marker. The host stream carries bit errors, so an exact compare is not
+used.
+
+4.2 Realignment
+---------------
+
+A host lane arrives with an unknown bit offset s from 0 to 191. If a[j] is the
+aligned bit stream, bit b of received word n is a[192n + b - s]. The
+realignment shifter forms the 384-bit value {R[n+1], R[n]} and takes bits
+[s+191:s], which is aligned word n. The shifter is split over two pipeline
+stages (a 64-bit coarse stage and a fine stage).
+
+4.3 Lock
+--------
+
+Lock runs per lane on the realigned words, at the current offset s.
+
+- Search: every word is compared. A match starts a candidate, and the lane
+  locks if the word 1,360 words later also matches. If that word misses, the
+  search goes on. If no word matches in 1,360 words, s is advanced by one bit
+  (bit slip, 191 wraps to 0) and the search continues.
+- Locked: the lane knows where each marker is due, received or not, and
+  compares only there. Three consecutive missed markers drop the lock and
+  return the lane to search at the same offset.
+
+From the right offset a lane locks within 2,720 words. The lock state
+machine marks the expected marker word and the first word of each frame
+(words 0, 340, 680 and 1,020 of the marker period).
+
+4.4 Deskew
+----------
+
+Deskew runs once every enabled lane is locked. It uses each lane's expected
+marker position, not the compare result, so marker bit errors cannot disturb
+it.
+
+A measurement window opens at the first expected marker of any enabled lane
+and lasts 65 words. A lane's arrival is its word count in that window (0 to
+64). If every enabled lane arrives within the window, the largest arrival is M
+and lane i gets the delay M minus its arrival. If any enabled lane misses the
+window, the attempt fails and the next window opens at the next expected
+marker of any lane. Two failed windows in a row set the skew error; attempts
+go on at every marker. A skew of 65 words or more therefore never succeeds.
+
+Each lane's delay line is 192 bits wide and made of three 64x64 memories, one
+per slot, all on ``clk_host``. Delay 0 bypasses the memory through registers
+of the same latency, delays 1 to 63 are read from the memory with the read
+address trailing the write address by the delay, and delay 64 takes the
+delay-63 word through one more 192-bit register. No read ever meets a write
+of the same row. The latency apart from the delay is the same for every lane.
+
+The delay lines start writing when the delays are set. At the first expected
+marker after at least 64 further words, every enabled lane releases together:
+``host_valid`` rises on the marker word of each lane and stays high, and
+``host_frame`` marks the first word of every frame. So the first word that a
+partition receives after release is a marker word, in every lane in the same
+cycle.
+
+5 Partition data path
+=====================
+
+5.1 Pipeline
+------------
+
+Each partition takes the deskewed stream and produces one line lane. Its
+units are listed below in data-flow order.
+
+============== ======== ====================================================
+Unit           Clock    Function
+============== ======== ====================================================
+interleaver    host     three 64-bit branches in 128x64 memories, delays
+                        0, D and 2D words (D = 32)
+repacker       host     192-bit words to 240-bit info pairs, modulo-5 phase
+staging        host     STAGE_DEPTH entries of 256 bits, parity accumulated
+encoder        host     completes the parity of two codewords per cycle
+eb_write       host     writes the elastic buffer, Gray write pointer
+pad_sequencer  line     read slot pointer, steered by the pad schedule
+eb_read        line     reads three slots per line cycle, inserts the pad
+lane_bist      both     BIST engine for the partition's seven memories
+============== ======== ====================================================
+
+Every partition input and output is registered inside the partition.
+
+5.2 Interleaver
+---------------
+
+Slot k of every word passes through branch k, a circular delay line in its own
+128x64 memory. Relative to branch 0, branch 1 is delayed by D = 32 words and
+branch 2 by 2D = 64 words. Counting valid words from release as t, output word
+t holds slot 0 of input word t, slot 1 of input word t-32 and slot 2 of input
+word t-64. Slots whose input word would precede the release are zero. The
+frame mark follows branch 0. The interleaver stays in the path in bypass.
+
+5.3 Repacker
+------------
+
+The repacker reads the interleaved words as a bit stream and cuts it into
+240-bit info pairs, so five words give four pairs. Its phase restarts at every
+frame mark, and a frame of 340 words gives exactly 272 pairs (544 info
+blocks). Info block 0 of a pair is its first 120 bits and info block 1 the
+next 120.
+
+5.4 Inner code
+--------------
+
+Each info block m[119:0] becomes a codeword c[127:0] of the (128,120)
+extended-Hamming code:
+
+- c[119:0] = m[119:0].
+- c[126:120] = p[6:0], where p is the XOR, over every set bit i of m, of the
+  column h(i) = x^(i+7) mod g(x), with g(x) = x^7 + x^3 + 1 and bit j of a
+  column the coefficient of x^j. This is the systematic cyclic Hamming code of
+  length 127.
+- c[127] makes the weight of c even.
+
+As a known answer, m with only bit 0 set gives c[127:120] = 8'h89, and m with
+only bit 119 set gives c[127:120] = 8'hC4 (x^126 mod g(x) = x^6 + x^2, and
+the overall bit makes the weight four). The parity of the whole pair is computed over STAGE_DEPTH
+staging entries, each adding the parity of its own share of the info bits.
+
+A codeword pair is 256 bits, {c1, c0}, where c0 is from info block 0. Its four
+slots, in order, are c0[63:0], c0[127:64], c1[63:0] and c1[127:64]. A frame is
+272 pairs, 1,088 slots.
+
+5.5 Elastic buffer
+------------------
+
+The elastic buffer crosses from ``clk_host`` to ``clk_line``. It has four banks
+of 64 rows of 64 bits (256 slots), each a 64x64 memory written on ``clk_host``
+and read on ``clk_line``. Slot n of the buffer lies in bank n mod 4, row
+(n div 4) mod 64.
+
+- Inner-FEC mode: eb_write writes one pair into one row of all four banks, so
+  writes never rotate. Writing starts at the first pair of the first frame
+  after release, at slot 0.
+- Bypass: eb_write writes the three slots of each interleaved word into the
+  next three slots, starting with the first word after release at slot 0.
+
+The write slot count crosses to the line side as an 8-bit Gray pointer. The
+partition reports ``ctl_host_filled`` once 96 slots have been written since
+the last flush. The line side flags an overflow when its view of the fill
+(written minus read slots) reaches 252 and an underflow when it falls below 4
+while reading. Each flag is sticky until the next flush or reset and reaches
+``ctl_host_errors`` (bit 0 overflow, bit 1 underflow) through a synchronizer.
+In steady state the fill swings by about 10 slots.
+
+5.6 Read side and pad
+---------------------
+
+Reading starts on ``sched_start`` and runs in frames of 363 line words.
+Line word k of a frame (k = 0 to 361) carries slots 3k, 3k+1 and 3k+2 of the
+frame in slots 0, 1 and 2. Word 362 carries slots 1,086 and 1,087 in slots 0
+and 1 and the pad in slot 2. The pad slot is 64'h5A5A_C3C3_A5A5_3C3C. The pad
+sequencer keeps the read pointer, a 2-bit start bank and a row pointer for
+each bank, which advance by three slots in a normal word and by two in the pad
+word. It needs no memory access in its loop and closes in one line cycle.
+
+``sched_start`` and ``sched_pad`` are one-cycle pulses on ``clk_line``.
+``sched_pad`` comes exactly 362 cycles after ``sched_start`` and every 363
+cycles after that, and each pulse applies to the line word read in the same
+relative cycle as ``sched_start``'s first word, so the pad lands in word 362
+of every frame. From the read address to the line port takes three line cycles
+in every lane, so all lanes leave the same frame word in the same line cycle.
+
+In bypass no pad is inserted and every line word carries the next three
+slots, which is one interleaved host word. Before the first read, and while
+flushed or in reset, ``line_word`` is zero.
+
+6 Top-level units
+=================
+
+The top holds one ``lane_align`` per lane, ``deskew``, ``pad_scheduler``,
+``lane_control``, ``axi_regs`` and ``mbist_ctrl``. The pad scheduler counts
+363-cycle frames on ``clk_line``, issues the common ``sched_start`` to every
+enabled lane in one cycle, and issues ``sched_pad`` as section 5.6 gives. It
+stops when lane control takes the lanes down.
+
+7 Throughput and latency
+========================
+
+Per lane, 363 line cycles carry exactly 340 host words in the inner-FEC mode.
+Host-to-line latency is the same in every lane, so lanes that are aligned at
+the host pins after deskew stay aligned at the line pins, and the marker words
+of all enabled lanes leave in the same line cycle.
+
+8 Lane control
+==============
+
+8.1 Port bring-up
+-----------------
+
+The enabled lanes are run as one port. Lane control, in the host domain, moves
+through the states below, and the line half follows it through synchronized
+handshakes.
+
+============ ==================================================================
+State        Action
+============ ==================================================================
+DOWN         Every lane disabled or a domain in reset. Clock gates of idle
+             lanes are closed.
+WAKE         Gates of every enabled lane open. Partition resets and the lane's
+             lane_align and deskew are held for at least four cycles of each
+             clock. The line half acknowledges that its resets were applied
+             and released.
+LOCK         Each enabled lane searches for lock.
+DESKEW       Delays measured, delay lines filled, common release at a marker.
+FILL         Partitions write their buffers. Once every enabled lane reports
+             filled, the line half starts the pad scheduler.
+RUN          Every enabled lane carries traffic.
+============ ==================================================================
+
+8.2 Restart
+-----------
+
+Loss of lock in any enabled lane, a buffer error in any enabled lane, a change
+of the lane enables, or the line domain entering reset takes every enabled
+lane back to WAKE. All lanes then relock, deskew again, flush their buffers and
+take one new common start. One lane never restarts alone, because its new
+delay would change the delays of the lanes still running. Each restart counts
+in RESTART_COUNT.
+
+8.3 Memory BIST
+---------------
+
+BIST is accepted only in DOWN, with every lane disabled. While it runs, lane
+control opens every partition's gates itself, holds each data path in flush,
+and refuses any write to CONTROL. So BIST patterns never meet lane traffic and
+never leave on the line ports.
+
+Each engine writes every row of its memories with a pattern and reads it
+back, then with the inverse pattern. The pattern for row r is 64'h5555... with
+every bit inverted where r is odd. A stuck bit of any row therefore fails one
+pass. The deskew memories are tested by ``mbist_ctrl``, each partition's seven
+by its ``lane_bist``, which checks the elastic-buffer reads on ``clk_line``
+and returns the result through its own request and acknowledge synchronizers.
+
+9 Registers
+===========
+
+The register block is an AXI4-Lite slave on ``clk_axi`` with 12-bit byte
+addresses and 32-bit data. Bits [1:0] of an address are ignored. Byte lanes
+whose write strobe is low keep their old value.
+
+============ ======== ============ ============================================
+Offset       Name     Access       Fields
+============ ======== ============ ============================================
+12'h000      ID       read-only    32'h4853_0001
+12'h004      CONTROL  read-write   [3:0] LANE_ENABLE, [8] BYPASS; reset 0
+12'h008      STATUS   read-only    [3:0] LOCKED per lane, [4] DESKEWED,
+                                   [5] RUNNING, [8] BIST_BUSY, [9] BIST_DONE,
+                                   [10] BIST_FAILED
+12'h00C      IRQ      write 1 to   [0] LOCK_LOST, [1] SKEW_ERROR,
+             STATUS   clear        [2] BUFFER_ERROR, [3] BIST_DONE,
+                                   [4] PORT_UP
+12'h010      IRQ      read-write   [4:0] enables for IRQ_STATUS; reset 0
+             ENABLE
+12'h014      DESKEW   read-only    lane i delay (0 to 64) in [8i+6:8i]
+12'h018      LANE     read-only    [3:0] overflow, [7:4] underflow per lane,
+             ERRORS                from the last restart
+12'h01C      RESTART  read-only    [15:0] port restarts since reset,
+             COUNT                 saturating
+12'h020      BIST     write-only   [0] START; reads as 0
+             CONTROL
+12'h024      BIST     read-only    [11:0] deskew memory of lane l, slot s at
+             FAIL_TOP              bit 3l+s
+12'h028      BIST     read-only    [7l+6:7l] lane l, bit b of its bist_fail
+             FAIL_LANE
+============ ======== ============ ============================================
+
+``axi_irq`` is high while any bit of IRQ_STATUS is set with its enable.
+
+Where requests meet on one register or resource, the outcome is below.
+
+- A write and a read of the same register accepted in the same cycle: the
+  read returns the value from before the write.
+- A write to a read-only or unmapped address: no effect, BRESP SLVERR. A read
+  of an unmapped address returns zero with RRESP SLVERR.
+- A write to CONTROL that changes BYPASS while any lane is enabled, or that
+  enables any lane in the same write: no effect, SLVERR. Bypass therefore only
+  changes with every lane disabled.
+- A write to CONTROL while BIST runs: no effect, SLVERR.
+- A write of START while BIST runs or while any lane is enabled or not yet
+  down: no effect, SLVERR.
+- The order of address and data of a write is free. One write and one read
+  are outstanding at most. A new address is not accepted until the last
+  response has been taken.
+
+10 Memory map of partition ports
+================================
+
+``bist_fail`` bits [2:0] are the interleaver branches 0 to 2 and bits [6:3]
+the elastic-buffer banks 0 to 3. ``ctl_host_errors`` bit 0 is overflow and
+bit 1 underflow. A partition raises ``bist_done`` for as long as ``bist_start``
+stays high once its test has finished.
+
+11 Memories
+===========
+
+Every memory is a kit two-clock 1R1W register file behind a wrapper that also
+carries the BIST multiplexer. Read data follows the read clock edge that
+samples the address. The kit ships typical Liberty only, so every timing
+figure through a memory carries the 10% derate of a typical-only view and is
+an estimate.
+
+============== ==================== ======= ============ ====== ====== ========
+Use            Kit cell             Count   Size (um)    Write  Read   IR (mW)
+============== ==================== ======= ============ ====== ====== ========
+deskew         fakeregfile_64x64    12 top  8.36 x 28.0  host   host   2.5
+interleaver    fakeregfile_128x64   3/lane  8.36 x 33.6  host   host   3.0
+elastic buffer fakeregfile_64x64    4/lane  8.36 x 28.0  host   line   2.5
+============== ==================== ======= ============ ====== ====== ========
+
+Pins are on the left edge on M4 and each input needs 50 ps of hold. Macros
+are placed in R0 or MY only.
+
+The instance names that BIST runs name are ``u_deskew.g_lane[l].g_slot[s].u_ram``
+in the top and, in each partition ``u_laneN``, ``u_interleaver.g_branch[k].u_ram``
+and ``g_eb_bank[b].u_ram``.

@@ -1,0 +1,102 @@
+// ============================================================================
+// fakeregfile_64x64.sv : behavioural model of the kit register file
+// ============================================================================
+// Ports follow the kit's LEF. A read of the row that is written at the same
+// instant returns X, and +mem_stuck_name=PATH +mem_stuck_bit=N
+// +mem_stuck_value=V holds one read-data bit of the instance whose path
+// contains PATH (letters, digits and underscores compared).
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:64-1];
+
+  // last edges, for the same-row check
+  realtime   write_time;
+  reg [5:0]  write_row;
+  reg        write_seen;
+  realtime   read_time;
+  reg [5:0]  read_row;
+  reg        read_seen;
+
+  // stuck bit
+  string     stuck_name;
+  integer    stuck_bit;
+  integer    stuck_value;
+  reg        stuck_here;
+
+  function automatic string plain(input string text);
+    string kept;
+    kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") ||
+          (text[i] >= "0" && text[i] <= "9") || text[i] == "_") begin
+        kept = {kept, string'(text[i])};
+      end
+    end
+    return kept;
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    if (part.len() == 0 || part.len() > text.len()) return 1'b0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    write_seen  = 1'b0;
+    read_seen   = 1'b0;
+    write_time  = -1.0;
+    read_time   = -1.0;
+    stuck_here  = 1'b0;
+    stuck_bit   = 0;
+    stuck_value = 0;
+    if ($value$plusargs("mem_stuck_name=%s", stuck_name)) begin
+      void'($value$plusargs("mem_stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("mem_stuck_value=%d", stuck_value));
+      stuck_here = contains(plain($sformatf("%m")), plain(stuck_name));
+    end
+  end
+
+  function automatic [63:0] stuck(input [63:0] word);
+    stuck = word;
+    if (stuck_here) stuck[stuck_bit] = stuck_value[0];
+  endfunction
+
+  // write port
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      write_time    = $realtime;
+      write_row     = waddr_in;
+      write_seen    = 1'b1;
+      if (read_seen && read_time == $realtime && read_row == waddr_in) rdata_out <= 64'bx;
+    end else if (wen_in !== 1'b0) begin
+      for (int i = 0; i < 64; i++) mem[i] <= 64'bx;
+    end
+  end
+
+  // read port
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      read_time = $realtime;
+      read_row  = raddr_in;
+      read_seen = 1'b1;
+      if (write_seen && write_time == $realtime && write_row == raddr_in) rdata_out <= 64'bx;
+      else rdata_out <= stuck(mem[raddr_in]);
+    end else if (ren_in !== 1'b0) begin
+      rdata_out <= 64'bx;
+    end
+  end
+
+endmodule
