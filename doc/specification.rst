@@ -110,7 +110,8 @@ There are two timing modes. ``func`` has the three clocks of section 3.1.
 
 A lane's alignment marker is 64 bits and recurs every 1,360 host words (four
 frames), in slot 0 of the first word of the marker period. The other two slots
-of that word are payload. The markers are below.
+of that word are payload. The marker word itself is carried through the data
+path like any other word. The markers are below.
 
 ====== ======================
 Lane   Marker (slot 0)
@@ -255,8 +256,9 @@ and read on ``clk_line``. Slot n of the buffer lies in bank n mod 4, row
 (n div 4) mod 64.
 
 - Inner-FEC mode: eb_write writes one pair into one row of all four banks, so
-  writes never rotate. Writing starts at the first pair of the first frame
-  after release, at slot 0.
+  writes never rotate. Writing starts at slot 0 with the first pair of the
+  frame that begins on the release word, so the first line frame carries
+  interleaved words 0 to 339 after release.
 - Bypass: eb_write writes the three slots of each interleaved word into the
   next three slots, starting with the first word after release at slot 0.
 
@@ -440,3 +442,119 @@ are placed in R0 or MY only.
 The instance names that BIST runs name are ``u_deskew.g_lane[l].g_slot[s].u_ram``
 in the top and, in each partition ``u_laneN``, ``u_interleaver.g_branch[k].u_ram``
 and ``g_eb_bank[b].u_ram``.
+
+12 Clock gating and idle
+========================
+
+Each partition gates ``clk_host`` and ``clk_line`` at its root with one
+clock gate each, and the top gates each lane's ``lane_align`` and deskew
+delay line with one clock gate per lane on ``clk_host``. A gate is open while
+its lane is enabled, while BIST runs, and while its domain is in reset. The
+test enable of every gate is ``scan_en``. Idle is every lane disabled with all
+three clocks running, as when the port is down. Idle standard-cell power must
+stay under 15% of the power-virus standard-cell power.
+
+13 Floorplan
+============
+
+13.1 Partition
+--------------
+
+A partition outline comes from its synthesized cell area and its macro area
+at 52% starting utilization, about 3:2 in width to height. The macro area is
+three 128x64 memories (8.36 x 33.6 um) and four 64x64 memories
+(8.36 x 28.0 um), 1,779 um2 in all. With the first estimate of 2,600 um2 of
+cells this gives about 8,400 um2, or 112 x 75 um. The three interleaver
+memories sit along the north edge in the west half and the four elastic-buffer
+memories along the south edge in the east half, each with its pins facing the
+logic and a pin channel of at least 4 um. Host pins are on the west edge and
+line pins on the east edge, on M4 and M6. The partition routes signals on M1
+to M6.
+
+13.2 Top
+--------
+
+The four partitions stack north to south against the east edge, ``u_lane0``
+at the north, with 8 um channels between them and a strip of standard-cell
+rows about 3 um wide between them and the east edge for the line-port
+buffers. The top's own logic fills a west column with one row band per lane,
+aligned with that lane's partition, holding its input buffers, its
+``lane_align`` and its three deskew memories. The register block, the BIST
+controller and the reset and control synchronizers sit at the south of the
+west column over the AXI pins. The pad scheduler sits between ``u_lane1`` and
+``u_lane2`` at the west edge of the partition stack, so its pulses reach all
+four partitions over equal lengths. With 112 x 75 um partitions the die is
+about 166 x 332 um. The top routes signals on M1 to M7.
+
+14 Timing budgets
+=================
+
+Setup is signed off at SS 0.63 V 100 C and hold at SS and FF, each with 5%
+OCV on cells and nets, 10% on the memories, 25 ps setup uncertainty and 8 ps
+hold uncertainty. The top's port budgets are below, counted from the mean
+clock arrival at the registers. Minimum input and output delays are 0.
+
+=============== ========= ============ =========== ==========
+Ports           Clock     Direction    Delay (ps)  Mode
+=============== ========= ============ =========== ==========
+host_data_*     clk_host  input        360         func
+line_data_*     clk_line  output       340         func
+axi_*           clk_axi   both         930         func
+scan_*          all       both         2,000       shift
+=============== ========= ============ =========== ==========
+
+A partition's registers see its own clock tree's insertion delay, about 150
+to 200 ps at SS by estimate. The top's tree therefore reaches each
+partition's clock pins early by that partition's own insertion delay at each
+corner, so the partition's registers and the top's share one mean arrival,
+and those pins are clocked apart for pin timing. Every boundary path is one
+flip-flop to one flip-flop, so a partition port's budget is the top register's
+clock-to-output delay plus the top's wire and buffers to the partition pin,
+and the partition's SDC states it as a share of the period. Clock-domain
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most
+one line period (846.2 ps) with ``set_false_path -hold``. No false or
+multicycle path lies inside one clock.
+
+15 Power
+========
+
+Static IR drop is limited to 3% per rail at 1.25 times the power-virus power,
+so 2.4% at the virus power that sign-off measures. The 2.4% is shared between
+the levels, 2.0% for the top from the bumps to the partitions' M6 pins and
+0.4% for a partition from its M6 pins to its cells. Flat drop is the sum. Each
+memory counts with the power of section 11 (30 mW for the top's twelve, 19 mW
+a partition, 106 mW in all), and every figure that rests on it is an
+estimate. The power virus runs all four lanes in the inner-FEC mode with a
+random 192-bit payload inverted every word, markers aside. All-ones
+alternating with all-zeros would leave each 64-bit slot uniform, and two
+flipping inputs of an XOR hold its output, so the parity trees would barely
+switch.
+
+The partition grid has M1 and M2 rails with M5 and M6 straps, straps over
+every memory to its M4 supply pins, and its supply pins are its M6 straps.
+The top adds M7 straps over the whole die, which join the partitions' M6
+pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
+over the whole die in columns that alternate VDD and VSS, with the die's
+origin on the bump grid so each rail has at least two bump columns. Each bump
+feeds its M9 strap along the strap under the pad.
+
+16 Test
+=======
+
+Scan is full, with muxed scan flip-flops and the clock gates' test enables
+driven by ``scan_en``. Chains never mix clocks and never end on a
+synchronizer's first stage. The 20 chains are listed below.
+
+=============== =========== ====================== ==========================
+Level           Clock       Chains                 Ports
+=============== =========== ====================== ==========================
+each partition  clk_host    2                      scan_in[1:0], scan_out[1:0]
+each partition  clk_line    2                      scan_in[3:2], scan_out[3:2]
+top             clk_host    2                      scan_in[17:16]
+top             clk_line    1                      scan_in[18]
+top             clk_axi     1                      scan_in[19]
+=============== =========== ====================== ==========================
+
+Partition i's chains use top ports scan_in[4i+3:4i] and scan_out[4i+3:4i].
+Memory BIST covers all 40 memories, is started and read through the
+registers, and runs in the simulation of the final netlists.
