@@ -214,14 +214,19 @@ Slot k of every word passes through branch k, a circular delay line in its own
 branch 2 by 2D = 64 words. Counting valid words from release as t, output word
 t holds slot 0 of input word t, slot 1 of input word t-32 and slot 2 of input
 word t-64. Slots whose input word would precede the release are zero. The
-frame mark follows branch 0. The interleaver stays in the path in bypass.
+frame mark follows branch 0. Every branch, branch 0 included, passes
+through its memory, so all three share one pipeline. Delays count valid words,
+and the zero fill comes from a count of valid words since the last flush or
+reset, so the memories are never cleared. The interleaver stays in the path in
+bypass.
 
 5.3 Repacker
 ------------
 
 The repacker reads the interleaved words as a bit stream and cuts it into
-240-bit info pairs, so five words give four pairs. Its phase restarts at every
-frame mark, and a frame of 340 words gives exactly 272 pairs (544 info
+240-bit info pairs, so five words give four pairs. It emits nothing until the
+first frame mark after a flush. Its phase restarts at every frame mark (a mark
+at a phase other than zero drops the partial group), and a frame of 340 words gives exactly 272 pairs (544 info
 blocks). Info block 0 of a pair is its first 120 bits and info block 1 the
 next 120.
 
@@ -262,12 +267,20 @@ and read on ``clk_line``. Slot n of the buffer lies in bank n mod 4, row
 - Bypass: eb_write writes the three slots of each interleaved word into the
   next three slots, starting with the first word after release at slot 0.
 
-The write slot count crosses to the line side as an 8-bit Gray pointer. The
-partition reports ``ctl_host_filled`` once 96 slots have been written since
-the last flush. The line side flags an overflow when its view of the fill
+The write count crosses to the line side as an 8-bit Gray pointer. It counts
+write units (pairs in the inner-FEC mode, words in bypass), because a Gray
+code of the slot count would change several bits in one step, and the line
+side scales it by four or three. It advances one host cycle after the write
+registers, so never ahead of the memory write. The partition reports
+``ctl_host_filled`` once 96 slots (24 pairs or 32 words) have been written
+since the last flush. The line side flags an overflow when its view of the fill
 (written minus read slots) reaches 252 and an underflow when it falls below 4
-while reading. Each flag is sticky until the next flush or reset and reaches
-``ctl_host_errors`` (bit 0 overflow, bit 1 underflow) through a synchronizer.
+while reading. Overflow is checked at all times and underflow only while reading, and the
+first flag to rise blocks the other, because a fill past one mark wraps into
+the other's range. Each flag is sticky until the next flush or reset and
+reaches ``ctl_host_errors`` (bit 0 overflow, bit 1 underflow) through a
+synchronizer within three host cycles. The line side's view of the fill lags
+the writes by about five host cycles.
 In steady state the fill swings by about 10 slots.
 
 5.6 Read side and pad
@@ -288,9 +301,12 @@ relative cycle as ``sched_start``'s first word, so the pad lands in word 362
 of every frame. From the read address to the line port takes three line cycles
 in every lane, so all lanes leave the same frame word in the same line cycle.
 
-In bypass no pad is inserted and every line word carries the next three
-slots, which is one interleaved host word. Before the first read, and while
-flushed or in reset, ``line_word`` is zero.
+A repeated ``sched_start`` while reading is ignored, and so is ``sched_pad``
+before reading starts or in bypass. In bypass no pad is inserted and every
+line word carries the next three slots, which is one interleaved host word.
+Before the first read, and while flushed or in reset, ``line_word`` is zero
+(within three line cycles of the flush or reset at the port). Word 0 of the
+first frame leaves ``line_word`` five line cycles after ``sched_start``.
 
 6 Top-level units
 =================
@@ -354,7 +370,9 @@ and refuses any write to CONTROL. So BIST patterns never meet lane traffic and
 never leave on the line ports.
 
 Each engine writes every row of its memories with a pattern and reads it
-back, then with the inverse pattern. The pattern for row r is 64'h5555... with
+back, then with the inverse pattern. A partition's test takes 516 host cycles.
+Its result is cleared at start and held until the next start or host reset,
+and dropping ``bist_start`` abandons the test. The pattern for row r is 64'h5555... with
 every bit inverted where r is odd. A stuck bit of any row therefore fails one
 pass. The deskew memories are tested by ``mbist_ctrl``, each partition's seven
 by its ``lane_bist``, which checks the elastic-buffer reads on ``clk_line``
