@@ -148,6 +148,11 @@ Lock runs per lane on the realigned words, at the current offset s.
   compares only there. Three consecutive missed markers drop the lock and
   return the lane to search at the same offset.
 
+The offset is kept over restarts and returns to 0 only with the host reset.
+The search tracks one candidate at a time. If the confirming word misses, a
+new 1,360-word window starts at the next word. Six words are skipped after
+each bit slip or restart, to flush the shifter.
+
 From the right offset a lane locks within 2,720 words. The lock state
 machine marks the expected marker word and the first word of each frame
 (words 0, 340, 680 and 1,020 of the marker period).
@@ -174,12 +179,14 @@ address trailing the write address by the delay, and delay 64 takes the
 delay-63 word through one more 192-bit register. No read ever meets a write
 of the same row. The latency apart from the delay is the same for every lane.
 
-The delay lines start writing when the delays are set. At the first expected
-marker after at least 64 further words, every enabled lane releases together:
+The delay lines start writing when the delays are set. At the second expected
+marker after the window opens, which is at least 1,295 words after the delays
+are set, every enabled lane releases together:
 ``host_valid`` rises on the marker word of each lane and stays high, and
 ``host_frame`` marks the first word of every frame. So the first word that a
 partition receives after release is a marker word, in every lane in the same
-cycle.
+cycle. ``host_word`` is zero while ``host_valid`` is low. The delays read zero
+for a disabled lane, and the skew error stays set until the next restart.
 
 5 Partition data path
 =====================
@@ -358,8 +365,29 @@ Loss of lock in any enabled lane, a buffer error in any enabled lane, a change
 of the lane enables, or the line domain entering reset takes every enabled
 lane back to WAKE. All lanes then relock, deskew again, flush their buffers and
 take one new common start. One lane never restarts alone, because its new
-delay would change the delays of the lanes still running. Each restart counts
-in RESTART_COUNT.
+delay would change the delays of the lanes still running. A change of BYPASS
+counts as a change of the enables.
+
+Loss of lock restarts the port only in DESKEW, FILL or RUN (in LOCK the lane
+keeps searching), and buffer errors count only in FILL and RUN. Each re-entry
+to WAKE from LOCK, DESKEW, FILL or RUN counts in RESTART_COUNT, which
+saturates and clears only with the host reset. LANE_ERRORS holds the buffer
+flags of the enabled lanes at the last restart, so it reads zero if that
+restart had another cause.
+
+The partition resets are held for eight cycles of each clock after the
+clock-enable register rises, twice the four that the partition needs, to
+cover its own input register. Going down or restarting drains for eight
+cycles with the gates open and the resets asserted before the gates close,
+and the same follows each domain reset. ``sched_start`` comes four line
+cycles after the line flush is released.
+
+The register block sends the enables and bypass to the host domain through a
+request and acknowledge handshake that repeats, so they are restored after a
+host reset. All status returns to the register block as one snapshot through
+a second handshake, refreshed every 10 to 20 ns, and interrupt events travel
+with it. Right after an AXI reset STATUS reads zero until the first snapshot
+arrives, about ten AXI cycles, and a START in that window gets SLVERR.
 
 8.3 Memory BIST
 ---------------
@@ -411,12 +439,14 @@ Offset       Name     Access       Fields
              FAIL_LANE
 ============ ======== ============ ============================================
 
-``axi_irq`` is high while any bit of IRQ_STATUS is set with its enable.
+``axi_irq`` is registered and is high, one AXI cycle later, while any bit of
+IRQ_STATUS is set with its enable.
 
 Where requests meet on one register or resource, the outcome is below.
 
-- A write and a read of the same register accepted in the same cycle: the
-  read returns the value from before the write.
+- A write takes effect one AXI cycle after its last handshake. A read
+  accepted in the same cycle as that handshake returns the value from before
+  the write.
 - A write to a read-only or unmapped address: no effect, BRESP SLVERR. A read
   of an unmapped address returns zero with RRESP SLVERR.
 - A write to CONTROL that changes BYPASS while any lane is enabled, or that
@@ -467,7 +497,7 @@ and ``g_eb_bank[b].u_ram``.
 Each partition gates ``clk_host`` and ``clk_line`` at its root with one
 clock gate each, and the top gates each lane's ``lane_align`` and deskew
 delay line with one clock gate per lane on ``clk_host``. A gate is open while
-its lane is enabled, while BIST runs, and while its domain is in reset. The
+its lane is enabled, while BIST runs, and while its domain is in reset. The top also gates each lane's line output registers on ``clk_line``. The
 test enable of every gate is ``scan_en``. Idle is every lane disabled with all
 three clocks running, as when the port is down. Idle standard-cell power must
 stay under 15% of the power-virus standard-cell power.
