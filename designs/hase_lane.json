@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/hase_lane/config.mk",
+    "config": "flow/hase_lane/settings.tcl",
     "sdc": [
       "constraints/hase_lane_func.sdc"
     ]

@@ -1,0 +1,131 @@
+# ============================================================================
+# Makefile : synthesis, equivalence, early checks and layout
+# ============================================================================
+# make synth  LEVEL=hase_lane|hase_gbx
+# make equiv  LEVEL=hase_lane|hase_gbx   (also under the checker's name)
+# make early  LEVEL=hase_lane|hase_gbx
+# make bench
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+LEVEL       ?= hase_gbx
+NUM_THREADS ?= 8
+
+include tools/tools.mk
+
+# layout stages, which read build/LEVEL/synth/1_synth.v and the func SDC
+-include flow/layout.mk
+
+# ============================================================================
+# Levels
+# ============================================================================
+DESIGN_JSON_hase_gbx  = design.json
+DESIGN_JSON_hase_lane = designs/hase_lane.json
+DESIGN_JSON           = $(DESIGN_JSON_$(LEVEL))
+
+ifeq ($(DESIGN_JSON),)
+$(error LEVEL must be hase_lane or hase_gbx)
+endif
+
+# The top is built with each partition as a black box, so the lane's own
+# modules are left out and only its port list is read.
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+RTL_FILES_hase_lane = $(call json_files,$(DESIGN_JSON_hase_lane))
+RTL_FILES_hase_gbx  = $(filter-out $(filter-out rtl/lane/hase_lane.sv,$(wildcard rtl/lane/*.sv)),$(call json_files,$(DESIGN_JSON_hase_gbx)))
+RTL_FILES           = $(RTL_FILES_$(LEVEL))
+
+BLACKBOX_hase_lane  =
+BLACKBOX_hase_gbx   = hase_lane
+RESETS_hase_lane    = rst_host_n rst_line_n
+RESETS_hase_gbx     = rst_host_n rst_line_n rst_axi_n
+
+FUNC_SDC            = constraints/$(LEVEL)_func.sdc
+
+# ============================================================================
+# Input stamps
+# ============================================================================
+# A stage is redone when the content of its inputs changes. Each stamp holds
+# a hash of the inputs and settings, and is rewritten only when that changes.
+content_hash = $(shell { cat $(1) 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-64)
+
+.PHONY: FORCE
+FORCE:
+
+define write_stamp
+	@mkdir -p $(@D)
+	@echo '$(1)' | cmp -s - $@ || echo '$(1)' > $@
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_DIR    = build/$(LEVEL)/synth
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_HASH   = $(call content_hash,$(SYNTH_INPUTS),$(LEVEL) $(RTL_FILES) $(BLACKBOX_$(LEVEL)) $(SYNTH_VT) $(SYNTH_VERSION))
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/1_synth.v $(SYNTH_DIR)/1_synth.sdc
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call write_stamp,$(SYNTH_HASH))
+
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
+	SYNTH_TOP=$(LEVEL) \
+	SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_BLACKBOX='$(BLACKBOX_$(LEVEL))' \
+	SYNTH_RESETS='$(RESETS_$(LEVEL))' \
+	SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_VT='$(SYNTH_VT)' \
+	ASAP7_LIB=$(ASAP7_LIB) \
+	NUM_THREADS=$(NUM_THREADS) \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/reports/summary.txt $(SYNTH_DIR)/reports/clock_slack.txt
+
+$(SYNTH_DIR)/1_synth.sdc: $(SYNTH_DIR)/inputs.sha256
+	cp $(FUNC_SDC) $@
+
+# ============================================================================
+# Equivalence of the synthesized netlist with the RTL
+# ============================================================================
+EQUIV_INPUTS = $(RTL_FILES) $(SYNTH_DIR)/1_synth.v $(EQUIV_JOB) tools/tools.mk
+EQUIV_HASH   = $(call content_hash,$(EQUIV_INPUTS),$(LEVEL) $(EQUIV_WALL_S) $(EQUIV_VERSION))
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha256: $(SYNTH_DIR)/1_synth.v FORCE
+	$(call write_stamp,$(EQUIV_HASH))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/1_synth.v
+	rm -f $@
+	LEVEL=$(LEVEL) \
+	RTL_FILES='$(RTL_FILES)' \
+	BLACKBOX='$(BLACKBOX_$(LEVEL))' \
+	NETLIST=$(SYNTH_DIR)/1_synth.v \
+	STAGES=$(SYNTH_DIR)/stages \
+	WORK_DIR=$(EQUIV_DIR) \
+	ASAP7_LIB=$(ASAP7_LIB) \
+	NUM_THREADS=$(NUM_THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	bash $(EQUIV_JOB)
+	touch $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The early check reads the placed DEF once layout has written one, and the
+# synthesized netlist before that.
+PLACED_DEF  ?= build/$(LEVEL)/results/5_place_detail.def
+EARLY_INPUT ?= $(firstword $(wildcard $(PLACED_DEF)) $(SYNTH_DIR)/1_synth.v)
+
+.PHONY: early bench
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out build/$(LEVEL)/early
+
+bench:
+	signoff run signoff/hase_gbx.toml --only lock,design,bench --out build/signoff_bench
