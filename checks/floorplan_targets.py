@@ -1,0 +1,787 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan_targets.py : floorplan and scan targets of a placed level
+# ============================================================================
+"""Hold a level's settings and its floorplan and placed DEF to the targets.
+
+Exits 1 on any miss, and on any target that cannot be judged.
+"""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+START_UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+ASPECT_TOLERANCE = 0.05
+MIN_PIN_CHANNEL = 4.0
+ORIENTATIONS = {"R0": "N", "MY": "FN"}
+LAYER_RANGE = ("M1", "M6")
+CHAINS_PER_CLOCK = {"clk_host": 2, "clk_line": 2}
+EDGE_TOLERANCE = 1.0
+
+# The top: partitions stacked against the east edge, channels of at most
+# 10 um, a strip of rows of about 3 um, signal routing on M1 to M7 and the
+# top's own chains on ports 16 to 19.
+TOP_LAYER_RANGE = ("M1", "M7")
+TOP_CHAINS = {"clk_host": [16, 17], "clk_line": [18], "clk_axi": [19]}
+TOP_PARTITION_ORIENTATIONS = {"R0"}
+MAX_CHANNEL = 10.0
+EAST_STRIP = (2.5, 3.5)
+DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
+                    "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else None
+
+
+def tcl_pattern(pattern):
+    """Tcl glob to fnmatch, with bus indices taken literally."""
+    return re.sub(r"\[(\d+)\]", r"[[]\1[]]", pattern)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    import tkinter
+    interpreter = tkinter.Tcl()
+    interpreter.eval(f"source {{{path}}}")
+
+    def value(name):
+        return interpreter.eval(f"set {name}")
+
+    def words(name):
+        return list(interpreter.splitlist(value(name)))
+
+    def optional(name, default=None):
+        return value(name) if interpreter.eval(f"info exists {name}") == "1" else default
+
+    if optional("lane_partitions") is not None:
+        return read_top_settings(interpreter, value, words, optional)
+
+    settings = {
+        "level": "partition",
+        "core_utilization": float(value("core_utilization")),
+        "core_aspect": float(value("core_aspect")),
+        "placed_utilization": float(value("placed_utilization")),
+        "macro_halo": float(value("macro_halo")),
+        "pin_channel": float(value("pin_channel")),
+        "allowed_orientations": words("allowed_orientations"),
+        "pin_layers": words("pin_layers"),
+        "west_pins": words("west_pins"),
+        "east_pins": words("east_pins"),
+        "bottom_layer": value("bottom_layer"),
+        "top_layer": value("top_layer"),
+        "signal_layers": value("signal_layers"),
+        "clock_layers": value("clock_layers"),
+        "supply_pin_layer": value("supply_pin_layer"),
+        "sync_first_stage": value("sync_first_stage"),
+        "scan_prefix": words("scan_flop_twins")[1],
+        "scan_exempt": list(interpreter.splitlist(optional("scan_exempt", ""))),
+        "memories": [words("interleaver_memories"), words("buffer_memories")],
+    }
+    settings["scan_chains"] = read_chains(interpreter, words("scan_chains"))
+    return settings
+
+
+def read_chains(interpreter, chains):
+    return {chains[index]: [int(bit) for bit in interpreter.splitlist(chains[index + 1])]
+            for index in range(0, len(chains), 2)}
+
+
+def read_top_settings(interpreter, value, words, optional):
+    deskew = words("deskew_memories")
+    settings = {
+        "level": "top",
+        "lane_partitions": words("lane_partitions"),
+        "partition_masters": words("partition_masters"),
+        "partition_channel": float(value("partition_channel")),
+        "partition_halo": float(value("partition_halo")),
+        "partition_orientations": words("partition_orientations"),
+        "east_strip": float(value("east_strip")),
+        "column_utilization": float(value("column_utilization")),
+        "placed_utilization": float(value("placed_utilization")),
+        "macro_halo": float(value("macro_halo")),
+        "pin_channel": float(value("pin_channel")),
+        "allowed_orientations": words("allowed_orientations"),
+        "deskew_prefix": deskew[0],
+        "deskew_master": deskew[1],
+        "deskew_orientation": deskew[2],
+        "pin_layers": words("pin_layers"),
+        "west_pins": words("west_pins"),
+        "east_pins": words("east_pins"),
+        "south_pins": words("south_pins"),
+        "west_bus": value("west_bus"),
+        "east_bus": value("east_bus"),
+        "bottom_layer": value("bottom_layer"),
+        "top_layer": value("top_layer"),
+        "signal_layers": value("signal_layers"),
+        "clock_layers": value("clock_layers"),
+        "supply_pin_layer": value("supply_pin_layer"),
+        "sync_first_stage": value("sync_first_stage"),
+        "scan_prefix": words("scan_flop_twins")[1],
+        "scan_exempt": list(interpreter.splitlist(optional("scan_exempt", ""))),
+    }
+    settings["scan_chains"] = read_chains(interpreter, words("scan_chains"))
+    return settings
+
+
+def read_lef(platform, extra=()):
+    """Cell sizes and pin directions of the kit's cells, memories and partitions."""
+    cells = {}
+    folder = os.path.join(platform, "lef")
+    paths = [os.path.join(folder, name) for name in sorted(os.listdir(folder))
+             if name.startswith("asap7sc7p5t_28_") or name.startswith("fakeregfile")]
+    for path in paths + list(extra):
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    cells[macro] = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                elif macro and words[0] == "CLASS" and pin is None:
+                    cells[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif macro and words[0] == "SIZE":
+                    cells[macro]["size"] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    cells[macro]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return cells
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"path": path}
+    layout["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) / layout["units"] for value in die.groups())
+
+    rows = re.findall(r"\nROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text)
+    layout["rows"] = [tuple(int(value) / layout["units"] if index < 2 else int(value)
+                            for index, value in enumerate(row)) for row in rows]
+
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if section:
+        for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+            words = entry.split()
+            placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            components[plain(words[0])] = {
+                "master": words[1],
+                "status": placed.group(1) if placed else "UNPLACED",
+                "origin": (int(placed.group(2)) / layout["units"], int(placed.group(3)) / layout["units"]) if placed else None,
+                "orientation": placed.group(4) if placed else None,
+            }
+    layout["components"] = components
+
+    pins = {}
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if section:
+        for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+            name = plain(entry.split()[0])
+            use = re.search(r"\+ USE (\S+)", entry)
+            ports = []
+            for port in re.split(r"\+ PORT", entry)[1:] or [entry]:
+                shape = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+                where = re.search(r"(?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", port)
+                if shape and where:
+                    x = int(where.group(1)) / layout["units"]
+                    y = int(where.group(2)) / layout["units"]
+                    ports.append((shape.group(1), x, y))
+            pins[name] = {"use": use.group(1) if use else "SIGNAL", "ports": ports}
+    layout["pins"] = pins
+
+    nets = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if section:
+        for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+            name = plain(entry.split()[0])
+            head = entry.split("+")[0]
+            nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+    layout["nets"] = nets
+    # Metal that carries shapes: pins, supply wiring and signal wiring, not
+    # the track and via definitions.
+    shapes = "".join(re.findall(r"\n(?:PINS|SPECIALNETS|NETS) \d+ ;(.*?)\nEND (?:PINS|SPECIALNETS|NETS)", text, re.S))
+    layout["layers_used"] = sorted({int(number) for number in re.findall(r"\bM(\d+)\b", shapes)})
+    pin_layers = {layer for pin in pins.values() if pin["use"] not in ("POWER", "GROUND")
+                  for layer, _, _ in pin["ports"]}
+    signal_nets = "".join(re.findall(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S))
+    layout["signal_layers_used"] = sorted({int(number) for number in re.findall(r"\bM(\d+)\b", signal_nets)}
+                                          | {layer_number(layer) for layer in pin_layers if layer_number(layer)})
+    supply = "".join(re.findall(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S))
+    layout["supply_layers_used"] = sorted({int(number) for number in re.findall(r"\bM(\d+)\b", supply)})
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, passed, name, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failed += 1
+
+
+def core_box(layout):
+    rows = layout["rows"]
+    if not rows:
+        return None
+    left = min(row[0] for row in rows)
+    bottom = min(row[1] for row in rows)
+    right = max(row[0] + row[2] * row[4] / layout["units"] for row in rows)
+    top = max(row[1] + row[3] * 0.27 for row in rows)
+    return left, bottom, right, top
+
+
+def instance_box(component, cells):
+    width, height = cells[component["master"]]["size"]
+    if component["orientation"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["origin"]
+    return x, y, x + width, y + height
+
+
+def is_macro(master, cells):
+    return cells.get(master, {}).get("class", "").startswith("BLOCK")
+
+
+def check_settings(settings, report):
+    report.check(abs(settings["core_utilization"] - START_UTILIZATION) < 1e-6, "settings utilization",
+                 f"{settings['core_utilization']} against {START_UTILIZATION}")
+    report.check(settings["pin_channel"] >= MIN_PIN_CHANNEL, "settings pin channel",
+                 f"{settings['pin_channel']} um, at least {MIN_PIN_CHANNEL}")
+    report.check(settings["macro_halo"] > 0, "settings halo", f"{settings['macro_halo']} um")
+    orientations = set(settings["allowed_orientations"]) | {group[4] for group in settings["memories"]}
+    report.check(orientations <= set(ORIENTATIONS), "settings orientation",
+                 f"{sorted(orientations)} within {sorted(ORIENTATIONS)}")
+    low, high = (layer_number(name) for name in LAYER_RANGE)
+    layers = [settings["bottom_layer"], settings["top_layer"], settings["supply_pin_layer"]] + settings["pin_layers"]
+    for span in (settings["signal_layers"], settings["clock_layers"]):
+        layers += span.split("-")
+    numbers = [layer_number(name) for name in layers]
+    report.check(all(number is not None and low <= number <= high for number in numbers)
+                 and settings["top_layer"] == LAYER_RANGE[1] and settings["bottom_layer"] == LAYER_RANGE[0],
+                 "settings layers", f"{' '.join(layers)} within {LAYER_RANGE[0]}-{LAYER_RANGE[1]}")
+    counts = {clock: len(bits) for clock, bits in settings["scan_chains"].items()}
+    report.check(counts == CHAINS_PER_CLOCK, "settings chains", f"{counts} against {CHAINS_PER_CLOCK}")
+
+
+def check_floorplan(layout, settings, cells, report):
+    core = core_box(layout)
+    if core is None:
+        report.check(False, "floorplan utilization", f"{layout['path']} has no rows")
+        return
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    unknown = set()
+    for component in layout["components"].values():
+        master = component["master"]
+        if master not in cells:
+            unknown.add(master)
+        elif cells[master]["class"] != "CORE WELLTAP":
+            width, height = cells[master]["size"]
+            area += width * height
+    utilization = area / core_area
+    report.check(not unknown and abs(utilization - settings["core_utilization"]) <= UTILIZATION_TOLERANCE,
+                 "floorplan utilization",
+                 f"{100 * utilization:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core"
+                 + (f", unknown cells {sorted(unknown)}" if unknown else ""))
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    report.check(abs(aspect / settings["core_aspect"] - 1) <= ASPECT_TOLERANCE, "floorplan aspect",
+                 f"{aspect:.3f} against {settings['core_aspect']}")
+
+
+def check_macros(layout, settings, cells, report):
+    core = core_box(layout)
+    macros = {name: component for name, component in layout["components"].items()
+              if is_macro(component["master"], cells)}
+    if not macros or core is None:
+        report.check(False, "macros", "no memories or no core")
+        return
+    centre = (core[0] + core[2]) / 2
+    boxes = {}
+    for name, component in sorted(macros.items()):
+        group = next((group for group in settings["memories"]
+                      if fnmatch.fnmatchcase(name, group[0]) and component["master"] == group[1]), None)
+        if group is None:
+            report.check(False, "macro group", f"{name} matches no memory group")
+            continue
+        if component["origin"] is None or component["status"] not in ("FIXED", "FIRM", "PLACED"):
+            report.check(False, "macro placed", f"{name} is {component['status']}")
+            continue
+        orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+        report.check(orientation in settings["allowed_orientations"] and orientation in ORIENTATIONS,
+                     "macro orientation", f"{name} {orientation}")
+        box = instance_box(component, cells)
+        boxes[name] = (box, orientation)
+        pattern, master, edge, half, _ = group
+        on_edge = abs(box[3] - core[3]) <= EDGE_TOLERANCE if edge == "north" else abs(box[1] - core[1]) <= EDGE_TOLERANCE
+        in_half = box[2] <= centre if half == "west" else box[0] >= centre
+        inside = box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6 and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6
+        report.check(on_edge and in_half and inside, "macro place",
+                     f"{name} at ({box[0]:.3f}, {box[1]:.3f}) on the {edge} edge, {half} half")
+
+    # Pin channels: the kit memories have their pins on the west edge, so R0
+    # faces west and MY faces east.
+    for name, (box, orientation) in sorted(boxes.items()):
+        faces_west = orientation == "R0"
+        gap = (box[0] - core[0]) if faces_west else (core[2] - box[2])
+        for other, (other_box, _) in boxes.items():
+            if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
+                continue
+            if faces_west and other_box[2] <= box[0] + 1e-6:
+                gap = min(gap, box[0] - other_box[2])
+            if not faces_west and other_box[0] >= box[2] - 1e-6:
+                gap = min(gap, other_box[0] - box[2])
+        needed = max(settings["pin_channel"], MIN_PIN_CHANNEL) - 0.06
+        report.check(gap >= needed, "macro pin channel",
+                     f"{name} faces {'west' if faces_west else 'east'} onto {gap:.3f} um")
+    return boxes
+
+
+def check_keepouts(layout, settings, cells, boxes, report):
+    halo = settings["macro_halo"]
+    intruders = []
+    for name, component in layout["components"].items():
+        if component["origin"] is None or is_macro(component["master"], cells) or component["master"] not in cells:
+            continue
+        cell = instance_box(component, cells)
+        for macro, (box, _) in boxes.items():
+            if (cell[0] < box[2] + halo - 1e-6 and cell[2] > box[0] - halo + 1e-6
+                    and cell[1] < box[3] + halo - 1e-6 and cell[3] > box[1] - halo + 1e-6):
+                intruders.append(f"{name} in {macro}")
+    report.check(not intruders, "keep-out", f"{len(intruders)} cells within {halo} um of a memory"
+                 + (f", such as {intruders[0]}" if intruders else ""))
+
+
+def check_pins(layout, settings, report):
+    die = layout["die"]
+    signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supply = {name: pin for name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    if not signal:
+        report.check(False, "pin side", "no signal pins")
+        return
+    misplaced = []
+    for name, pin in sorted(signal.items()):
+        west = any(fnmatch.fnmatchcase(name, tcl_pattern(pattern)) for pattern in settings["west_pins"])
+        east = any(fnmatch.fnmatchcase(name, tcl_pattern(pattern)) for pattern in settings["east_pins"])
+        wanted = "west" if west and not east else "east" if east and not west else None
+        for layer, x, y in pin["ports"] or [(None, None, None)]:
+            if x is None:
+                side = "unplaced"
+            elif abs(x - die[0]) < 0.2:
+                side = "west"
+            elif abs(x - die[2]) < 0.2:
+                side = "east"
+            elif abs(y - die[1]) < 0.2:
+                side = "south"
+            elif abs(y - die[3]) < 0.2:
+                side = "north"
+            else:
+                side = "inside"
+            if wanted is None or side != wanted or layer not in settings["pin_layers"]:
+                misplaced.append(f"{name} on the {side} edge ({layer}), wanted {wanted or 'no side given'}")
+    report.check(not misplaced, "pin side", f"{len(signal)} pins, {len(misplaced)} misplaced"
+                 + "".join(f"\n    {line}" for line in misplaced[:10]))
+    wrong = [name for name, pin in supply.items() if any(layer != settings["supply_pin_layer"] for layer, _, _ in pin["ports"])]
+    report.check(bool(supply) and not wrong, "supply pins",
+                 f"{', '.join(sorted(supply)) or 'none'} on {settings['supply_pin_layer']}")
+
+
+def check_layers(layout, settings, report):
+    top = layer_number(LAYER_RANGE[1])
+    above = [number for number in layout["layers_used"] if number > top]
+    report.check(not above, "routing layers", f"metal used {layout['layers_used']}, top M{top}")
+
+
+def check_top_layers(layout, settings, report):
+    top = layer_number(TOP_LAYER_RANGE[1])
+    above = [number for number in layout["signal_layers_used"] if number > top]
+    report.check(not above, "routing layers", f"signal metal used {layout['signal_layers_used']}, top M{top}")
+    supply_top = layer_number(settings["supply_pin_layer"])
+    above = [number for number in layout["supply_layers_used"] if number > supply_top]
+    report.check(not above and supply_top in layout["supply_layers_used"], "supply layers",
+                 f"supply metal used {layout['supply_layers_used']}, top {settings['supply_pin_layer']}")
+
+
+def check_scan(layout, settings, cells, report):
+    nets = layout["nets"]
+    components = layout["components"]
+    if not nets:
+        report.check(False, "scan chains", "the DEF has no nets")
+        return
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "INPUT" if layout["pins"].get(pin, {}).get("use") else "INPUT"
+        master = components.get(inst, {}).get("master", "")
+        return cells.get(master, {}).get("pins", {}).get(pin, "")
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                return inst, pin
+            if direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def clock_port(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            for inst, pin in nets[net]:
+                if inst == "PIN":
+                    return pin
+            source = driver(net)
+            if source is None:
+                return None
+            master = components[source[0]]["master"]
+            inputs = [pin for pin, way in cells[master]["pins"].items() if way == "INPUT"]
+            step = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+            if step is None:
+                return None
+            net = net_of.get((source[0], step))
+        return None
+
+    def follow(net, inverted):
+        """Loads of a chain net through buffers: the next SI, or the scan output."""
+        stops = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" and pin.startswith("scan_out"):
+                stops.append(("port", pin, inverted))
+            elif inst != "PIN" and pin == "SI":
+                stops.append(("flop", inst, inverted))
+            elif inst != "PIN" and direction(inst, pin) == "INPUT":
+                master = components[inst]["master"]
+                outputs = [name for name, way in cells[master]["pins"].items() if way == "OUTPUT"]
+                inputs = [name for name, way in cells[master]["pins"].items() if way == "INPUT"]
+                if len(inputs) == 1 and len(outputs) == 1 and master.startswith(("BUF", "HB", "INV")):
+                    following = net_of.get((inst, outputs[0]))
+                    if following:
+                        stops += follow(following, inverted ^ master.startswith("INV"))
+        return stops
+
+    scan_flops = {name for name, component in components.items()
+                  if component["master"].startswith(settings["scan_prefix"] + "x")}
+    seen = set()
+    expected = {bit: clock for clock, bits in settings["scan_chains"].items() for bit in bits}
+    found = 0
+    for bit, clock in sorted(expected.items()):
+        start = net_of.get(("PIN", f"scan_in[{bit}]"))
+        if start is None:
+            report.check(False, "scan chain", f"scan_in[{bit}] has no net")
+            continue
+        order = []
+        stops = follow(start, False)
+        end = None
+        while True:
+            if len(stops) != 1:
+                break
+            kind, name, _ = stops[0]
+            if kind == "port":
+                end = name
+                break
+            if name in seen or name in order:
+                break
+            order.append(name)
+            stops = follow(net_of.get((name, "QN")), False)
+        clocks = {clock_port(flop) for flop in order}
+        tail = order[-1] if order else ""
+        ok = (end == f"scan_out[{bit}]" and clocks == {clock} and order
+              and not fnmatch.fnmatchcase(tail, settings["sync_first_stage"]))
+        report.check(bool(ok), "scan chain",
+                     f"scan_in[{bit}] to {end}: {len(order)} flops on {sorted(str(c) for c in clocks)}, tail {tail}")
+        seen.update(order)
+        found += 1 if ok else 0
+    report.check(found == len(expected), "scan chain count", f"{found} of {len(expected)} chains whole")
+    report.check(seen == scan_flops and bool(scan_flops), "scan coverage",
+                 f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+    plain_flops = [name for name, component in components.items()
+                   if component["master"].startswith(("DFF", "DHL", "DLL"))
+                   and not any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["scan_exempt"])]
+    report.check(not plain_flops, "scan swap", f"{len(plain_flops)} storage cells without scan"
+                 + (f", such as {plain_flops[0]}" if plain_flops else ""))
+
+
+def check_placed(layout, settings, cells, report):
+    core = core_box(layout)
+    unplaced = [name for name, component in layout["components"].items() if component["origin"] is None]
+    report.check(not unplaced, "placed", f"{len(unplaced)} unplaced instances")
+    if core is None:
+        return
+    area = sum(cells[component["master"]]["size"][0] * cells[component["master"]]["size"][1]
+               for component in layout["components"].values() if component["master"] in cells)
+    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
+    report.check(utilization <= settings["placed_utilization"], "placed utilization",
+                 f"{100 * utilization:.1f} %, at most {100 * settings['placed_utilization']:.0f} %")
+
+
+# ----------------------------------------------------------------------------
+# Checks of the top
+# ----------------------------------------------------------------------------
+def check_top_settings(settings, report):
+    report.check(0 < settings["partition_channel"] <= MAX_CHANNEL, "settings channel",
+                 f"{settings['partition_channel']} um, at most {MAX_CHANNEL}")
+    report.check(EAST_STRIP[0] <= settings["east_strip"] <= EAST_STRIP[1], "settings east strip",
+                 f"{settings['east_strip']} um within {EAST_STRIP}")
+    report.check(settings["pin_channel"] >= MIN_PIN_CHANNEL, "settings pin channel",
+                 f"{settings['pin_channel']} um, at least {MIN_PIN_CHANNEL}")
+    orientations = set(settings["allowed_orientations"]) | {settings["deskew_orientation"]}
+    report.check(orientations <= set(ORIENTATIONS), "settings orientation",
+                 f"{sorted(orientations)} within {sorted(ORIENTATIONS)}")
+    report.check(set(settings["partition_orientations"]) <= TOP_PARTITION_ORIENTATIONS, "settings orientation",
+                 f"partitions {settings['partition_orientations']} within {sorted(TOP_PARTITION_ORIENTATIONS)}")
+    low, high = (layer_number(name) for name in TOP_LAYER_RANGE)
+    layers = [settings["bottom_layer"], settings["top_layer"]] + settings["pin_layers"]
+    for span in (settings["signal_layers"], settings["clock_layers"]):
+        layers += span.split("-")
+    numbers = [layer_number(name) for name in layers]
+    report.check(all(number is not None and low <= number <= high for number in numbers)
+                 and settings["top_layer"] == TOP_LAYER_RANGE[1] and settings["bottom_layer"] == TOP_LAYER_RANGE[0],
+                 "settings layers", f"{' '.join(layers)} within {TOP_LAYER_RANGE[0]}-{TOP_LAYER_RANGE[1]}")
+    report.check(settings["scan_chains"] == TOP_CHAINS, "settings chains",
+                 f"{settings['scan_chains']} against {TOP_CHAINS}")
+
+
+def partition_boxes(layout, settings, cells, report):
+    """Boxes of the partitions in the settings' order, north first."""
+    boxes = []
+    for name in settings["lane_partitions"]:
+        component = layout["components"].get(name)
+        if component is None or component["origin"] is None or component["master"] not in cells:
+            report.check(False, "partition placed", f"{name} is missing or unplaced")
+            return None
+        orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+        report.check(orientation in settings["partition_orientations"] and orientation in TOP_PARTITION_ORIENTATIONS,
+                     "partition orientation", f"{name} {orientation}")
+        boxes.append((name, instance_box(component, cells)))
+    return boxes
+
+
+def check_partitions(layout, settings, cells, report):
+    core = core_box(layout)
+    boxes = partition_boxes(layout, settings, cells, report)
+    if not boxes or core is None:
+        report.check(False, "partition order", "no partitions or no core")
+        return None
+    ordered = all(upper[1][1] > lower[1][3] for upper, lower in zip(boxes, boxes[1:]))
+    report.check(ordered, "partition order",
+                 ", ".join(f"{name} at y {box[1]:.3f}" for name, box in boxes) + ", north to south")
+    for (upper, upper_box), (lower, lower_box) in zip(boxes, boxes[1:]):
+        gap = upper_box[1] - lower_box[3]
+        report.check(0 < gap <= MAX_CHANNEL and abs(gap - settings["partition_channel"]) <= 0.2,
+                     "partition channel", f"{upper} to {lower}: {gap:.3f} um, at most {MAX_CHANNEL}")
+    lefts = {round(box[0], 3) for _, box in boxes}
+    strip = min(core[2] - box[2] for _, box in boxes) - settings["partition_halo"]
+    report.check(len(lefts) == 1 and EAST_STRIP[0] <= strip <= EAST_STRIP[1], "partition east edge",
+                 f"stack in one column, rows of {strip:.3f} um to the east core edge")
+    return boxes
+
+
+def check_top_utilization(layout, settings, cells, partitions, report):
+    core = core_box(layout)
+    if core is None or not partitions:
+        report.check(False, "floorplan utilization", f"{layout['path']} has no rows or partitions")
+        return
+    column_right = min(box[0] for _, box in partitions) - settings["partition_halo"]
+    column_area = (column_right - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in layout["components"].values():
+        master = component["master"]
+        if master in cells and cells[master]["class"] != "CORE WELLTAP" and master not in settings["partition_masters"]:
+            width, height = cells[master]["size"]
+            area += width * height
+    utilization = area / column_area
+    report.check(abs(utilization - settings["column_utilization"]) <= UTILIZATION_TOLERANCE, "floorplan utilization",
+                 f"{100 * utilization:.2f} % of a {column_right - core[0]:.3f} um west column")
+
+
+def check_deskew(layout, settings, cells, partitions, report):
+    core = core_box(layout)
+    column_right = min(box[0] for _, box in partitions) - settings["partition_halo"]
+    boxes = {}
+    for lane, (partition, band) in enumerate(partitions):
+        prefix = settings["deskew_prefix"].replace("%d", str(lane))
+        members = {name: component for name, component in layout["components"].items()
+                   if name.startswith(prefix) and component["master"] == settings["deskew_master"]}
+        report.check(len(members) == 3, "deskew memories", f"lane {lane}: {len(members)} memories")
+        low = band[1] - settings["partition_channel"] / 2
+        high = band[3] + settings["partition_channel"] / 2
+        for name, component in sorted(members.items()):
+            if component["origin"] is None:
+                report.check(False, "macro placed", f"{name} is unplaced")
+                continue
+            orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+            report.check(orientation in settings["allowed_orientations"] and orientation in ORIENTATIONS,
+                         "macro orientation", f"{name} {orientation}")
+            box = instance_box(component, cells)
+            boxes[name] = (box, orientation)
+            report.check(box[0] >= core[0] - 1e-6 and box[2] <= column_right + 1e-6 and box[1] >= low and box[3] <= high,
+                         "macro place", f"{name} at ({box[0]:.3f}, {box[1]:.3f}) in the band of {partition}")
+
+    # The memories' pins lie on their west edge, so R0 faces west.
+    for name, (box, orientation) in sorted(boxes.items()):
+        faces_west = orientation == "R0"
+        gap = (box[0] - core[0]) if faces_west else (column_right - box[2])
+        for other, (other_box, _) in boxes.items():
+            if other == name or other_box[3] <= box[1] or other_box[1] >= box[3]:
+                continue
+            if faces_west and other_box[2] <= box[0] + 1e-6:
+                gap = min(gap, box[0] - other_box[2])
+            if not faces_west and other_box[0] >= box[2] - 1e-6:
+                gap = min(gap, other_box[0] - box[2])
+        report.check(gap >= max(settings["pin_channel"], MIN_PIN_CHANNEL) - 0.06, "macro pin channel",
+                     f"{name} faces {'west' if faces_west else 'east'} onto {gap:.3f} um")
+    return boxes
+
+
+def check_top_keepouts(layout, settings, cells, memories, partitions, report):
+    keepouts = [(name, box, settings["macro_halo"]) for name, (box, _) in memories.items()]
+    keepouts += [(name, box, settings["partition_halo"]) for name, box in partitions]
+    intruders = []
+    for name, component in layout["components"].items():
+        master = component["master"]
+        if component["origin"] is None or master not in cells or is_macro(master, cells):
+            continue
+        cell = instance_box(component, cells)
+        for macro, box, halo in keepouts:
+            if (cell[0] < box[2] + halo - 1e-6 and cell[2] > box[0] - halo + 1e-6
+                    and cell[1] < box[3] + halo - 1e-6 and cell[3] > box[1] - halo + 1e-6):
+                intruders.append(f"{name} in {macro}")
+    report.check(not intruders, "keep-out", f"{len(intruders)} cells within the halo of a memory or partition"
+                 + (f", such as {intruders[0]}" if intruders else ""))
+
+
+def check_top_pins(layout, settings, partitions, report):
+    die = layout["die"]
+    signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if not signal:
+        report.check(False, "pin side", "no signal pins")
+        return
+    sides = {"west": settings["west_pins"], "east": settings["east_pins"], "south": settings["south_pins"]}
+    bands = {}
+    for bus in (settings["west_bus"], settings["east_bus"]):
+        for lane, (_, box) in enumerate(partitions or []):
+            bands[tcl_pattern(bus.replace("%d", str(lane)))] = (box[1], box[3])
+    misplaced = []
+    for name, pin in sorted(signal.items()):
+        wanted = [side for side, patterns in sides.items()
+                  if any(fnmatch.fnmatchcase(name, tcl_pattern(pattern)) for pattern in patterns)]
+        band = next((span for pattern, span in bands.items() if fnmatch.fnmatchcase(name, pattern)), None)
+        for layer, x, y in pin["ports"] or [(None, None, None)]:
+            if x is None:
+                side = "unplaced"
+            elif abs(x - die[0]) < 0.2:
+                side = "west"
+            elif abs(x - die[2]) < 0.2:
+                side = "east"
+            elif abs(y - die[1]) < 0.2:
+                side = "south"
+            elif abs(y - die[3]) < 0.2:
+                side = "north"
+            else:
+                side = "inside"
+            level = band is None or (band[0] - 1e-6 <= y <= band[1] + 1e-6)
+            if len(wanted) != 1 or side != wanted[0] or layer not in settings["pin_layers"] or not level:
+                misplaced.append(f"{name} on the {side} edge ({layer}), wanted {wanted or 'no side given'}"
+                                 + ("" if level else ", not level with its partition"))
+    report.check(not misplaced, "pin side", f"{len(signal)} pins, {len(misplaced)} misplaced"
+                 + "".join(f"\n    {line}" for line in misplaced[:10]))
+
+
+def check_top_placed(layout, settings, cells, report):
+    core = core_box(layout)
+    unplaced = [name for name, component in layout["components"].items() if component["origin"] is None]
+    report.check(not unplaced, "placed", f"{len(unplaced)} unplaced instances")
+    if core is None:
+        return
+    area = 0.0
+    partition_area = 0.0
+    for component in layout["components"].values():
+        master = component["master"]
+        if master not in cells:
+            continue
+        width, height = cells[master]["size"]
+        if master in settings["partition_masters"]:
+            partition_area += width * height
+        else:
+            area += width * height
+    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]) - partition_area)
+    report.check(utilization <= settings["placed_utilization"], "placed utilization",
+                 f"{100 * utilization:.1f} % of the core outside the partitions, "
+                 f"at most {100 * settings['placed_utilization']:.0f} %")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF written by the last placement stage")
+    parser.add_argument("--platform", required=True, help="the kit's platform folder")
+    parser.add_argument("--lef", action="append", default=[], help="LEF abstract of a partition")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        cells = read_lef(arguments.platform, arguments.lef)
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+    except Exception as error:
+        print(f"FAIL inputs: {error}")
+        return 1
+
+    if settings["level"] == "top":
+        check_top_settings(settings, report)
+        partitions = check_partitions(placed, settings, cells, report)
+        check_top_utilization(floorplan, settings, cells, partitions, report)
+        memories = check_deskew(placed, settings, cells, partitions, report) if partitions else {}
+        check_top_keepouts(placed, settings, cells, memories, partitions or [], report)
+        check_top_pins(placed, settings, partitions, report)
+        check_top_layers(placed, settings, report)
+        check_top_placed(placed, settings, cells, report)
+        check_scan(placed, settings, cells, report)
+        print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
+        return 1 if report.failed else 0
+
+    check_settings(settings, report)
+    check_floorplan(floorplan, settings, cells, report)
+    boxes = check_macros(placed, settings, cells, report) or {}
+    check_keepouts(placed, settings, cells, boxes, report)
+    check_pins(placed, settings, report)
+    check_layers(placed, settings, report)
+    check_placed(placed, settings, cells, report)
+    check_scan(placed, settings, cells, report)
+
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,128 @@
+# ============================================================================
+# settings.tcl : floorplan, grid, scan and placement numbers of hase_gbx
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and partition views
+# ----------------------------------------------------------------------------
+set design_name            hase_gbx
+set threshold_flavors      {RVT LVT SLVT}
+set macro_masters          {fakeregfile_64x64}
+set partition_masters      {hase_lane}
+set site_name              asap7sc7p5t
+set tap_cell               TAPCELL_ASAP7_75t_R
+set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Partitions, north to south
+set lane_partitions        {u_lane0 u_lane1 u_lane2 u_lane3}
+set partition_channel      8.0
+set partition_grid_y       0.192
+set partition_halo         1.08
+set east_strip             3.024
+
+# The west column holds the top's own cells and the deskew memories. Its
+# width comes from their area at this utilization over the stack's height.
+set column_utilization     0.50
+set core_margin            2.16
+set row_height             0.27
+set site_width             0.054
+set macro_grid_y           0.048
+
+# Deskew memories of lane %d: name prefix, master, orientation. The
+# kit's pins lie on the west edge, so R0 faces them into the column.
+set deskew_memories        {u_deskew.g_lane[%d]. fakeregfile_64x64 R0}
+set allowed_orientations   {R0 MY}
+set partition_orientations {R0}
+set macro_halo             1.08
+set pin_channel            4.5
+set memory_inset           1.08
+
+# Pad scheduler: its cells, the partitions whose channel holds it, and the
+# depth of its region across the stack's west edge (um). The register
+# block, the BIST controller and the synchronizers have no region, because
+# one would hold their registers alone and push the lowest lane band north.
+set pad_scheduler          {u_pad_scheduler.* u_lane1 u_lane2 24.0}
+
+# ----------------------------------------------------------------------------
+# Taps and pins
+# ----------------------------------------------------------------------------
+set tap_distance           25
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5}
+set pin_layers             {M4 M5 M6}
+set west_bus               host_data_%d*
+set east_bus               line_data_%d*
+set west_middle_pins       {clk_host rst_host_n}
+set east_middle_pins       {clk_line rst_line_n}
+set south_axi_pins         {axi_* clk_axi rst_axi_n}
+set south_test_pins        {scan_*}
+set south_shares           {0.7 0.3}
+set west_pins              {host_data_* clk_host rst_host_n}
+set east_pins              {line_data_* clk_line rst_line_n}
+set south_pins             {axi_* clk_axi rst_axi_n scan_*}
+set corner_keepout         2.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set bottom_layer           M1
+set top_layer              M7
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps: layer, width, spacing, pitch and offset (um). Vias: the two
+# layers and the cut pitch (um, 0 for the generator's own). M5 and M6 feed
+# the rows and the memories as in the partition. M7 crosses every
+# partition's M6 supply pins. M8 and M9 form the mesh under the bumps and
+# carry no signals. The generator's via arrays from M6 up stand closer than
+# the kit's cut spacing allows, hence the cut pitches of those connections.
+set rail_layers            {M1 M2}
+set rail_width             0.018
+set rail_pitch             0.54
+set core_straps {
+  {M5 0.12  0.072 5.4  0.300}
+  {M6 0.288 0.096 5.4  0.513}
+  {M7 0.544 4.856 10.8 1.000}
+  {M8 1.6   8.4   20.0 2.000}
+  {M9 1.6   8.4   20.0 0.840}
+}
+set core_connects          {{M1 M2 0} {M2 M5 0} {M5 M6 0} {M6 M7 0.078} {M7 M8 0.078} {M8 M9 0.114}}
+set memory_connects        {{M4 M5 0}}
+set partition_connects     {{M6 M7 0.078}}
+set supply_pin_layer       M9
+set grid_starts_with       POWER
+
+# Bumps on a grid from the die's origin, in columns that alternate the nets
+# from VDD at x = 0. VDD's M9 straps are centred 3 um from the die's west
+# edge and then every 20 um, with VSS halfway, so every column's own strap
+# runs within its pads (16 um).
+set bump_pitch             50.0
+set bump_pad               16.0
+set bump_nets              {VDD VSS}
+set bump_layer             M9
+set bump_feed_step         4.0
+set bump_columns_per_net   2
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains of the top's own flops by clock, by their scan_in and scan_out
+# bits. The partitions' chains are joined to their ports in the netlist.
+# The reset synchronizers' flops have an asynchronous clear and no scan twin.
+set scan_chains            {clk_host {16 17} clk_line {18} clk_axi {19}}
+set scan_flop_twins        {DFFHQN SDFH}
+set scan_exempt            {u_reset_*}
+set sync_first_stage       {*stage1_q*}
+set scan_stripe            10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density          0.60
+set placed_utilization     0.65

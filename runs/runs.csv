@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+hase_lane_layout_01_memory_grid,hase_lane,pdn,-,-,-,-,-,-,-,uncommitted
+hase_lane_layout_02_memory_rows,hase_lane,place_detail,0.000,0.000,-,-,-,3802,11725,uncommitted
+hase_lane_layout_03_first_scan_placement,hase_lane,place_global,0.000,0.000,0.008,-,-,3848,12155,uncommitted
+hase_lane_layout_03_first_scan_placement,hase_lane,place_detail,0.000,0.000,0.009,-,-,3848,12155,uncommitted
+hase_lane_layout_04_abstract_views,hase_lane,place_detail,0.000,0.000,0.020,-,-,3844,12173,uncommitted
+hase_gbx_layout_01_floorplan_grid,hase_gbx,pdn,-,-,-,-,-,-,-,uncommitted
+hase_gbx_layout_02_first_placement,hase_gbx,place_global,-0.025,-0.053,0.008,-,-,37726,35817,uncommitted
+hase_gbx_layout_02_first_placement,hase_gbx,place_detail,-0.019,-0.035,0.008,-,-,37726,35817,uncommitted
+hase_gbx_layout_03_scan_outputs,hase_gbx,place_global,-0.006,-0.006,0.018,-,-,37736,35419,uncommitted
+hase_gbx_layout_03_scan_outputs,hase_gbx,place_detail,0.000,0.000,0.019,-,-,37736,35419,uncommitted
+hase_gbx_layout_04_synthesis_of_record,hase_gbx,place_global,0.000,0.000,0.018,-,-,37672,35005,uncommitted
+hase_gbx_layout_04_synthesis_of_record,hase_gbx,place_detail,0.000,0.000,0.019,-,-,37672,35005,uncommitted
