@@ -92,21 +92,23 @@ $(SYNTH_DIR)/1_synth.sdc: $(SYNTH_DIR)/inputs.sha256
 # ============================================================================
 # Equivalence of the synthesized netlist with the RTL
 # ============================================================================
-EQUIV_INPUTS = $(RTL_FILES) $(SYNTH_DIR)/1_synth.v $(EQUIV_JOB) tools/tools.mk
-EQUIV_HASH   = $(call content_hash,$(EQUIV_INPUTS),$(LEVEL) $(EQUIV_WALL_S) $(EQUIV_VERSION))
+EQUIV_NETLIST ?= $(SYNTH_DIR)/1_synth.v
+EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_NETLIST) $(EQUIV_JOB) tools/tools.mk
+EQUIV_HASH   = $(call content_hash,$(EQUIV_INPUTS),$(LEVEL) $(EQUIV_WALL_S) $(EQUIV_VERSION) $(SCAN))
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/inputs.sha256: $(SYNTH_DIR)/1_synth.v FORCE
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) FORCE
 	$(call write_stamp,$(EQUIV_HASH))
 
-$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_DIR)/1_synth.v
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST)
 	rm -f $@
 	LEVEL=$(LEVEL) \
 	RTL_FILES='$(RTL_FILES)' \
 	BLACKBOX='$(BLACKBOX_$(LEVEL))' \
-	NETLIST=$(SYNTH_DIR)/1_synth.v \
+	NETLIST=$(EQUIV_NETLIST) \
+	SCAN=$(SCAN) \
 	STAGES=$(SYNTH_DIR)/stages \
 	WORK_DIR=$(EQUIV_DIR) \
 	ASAP7_LIB=$(ASAP7_LIB) \
@@ -129,3 +131,10 @@ early: $(EARLY_INPUT)
 
 bench:
 	signoff run signoff/hase_gbx.toml --only lock,design,bench --out build/signoff_bench
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

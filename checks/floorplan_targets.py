@@ -481,10 +481,10 @@ def check_scan(layout, settings, cells, report):
                 master = components[inst]["master"]
                 outputs = [name for name, way in cells[master]["pins"].items() if way == "OUTPUT"]
                 inputs = [name for name, way in cells[master]["pins"].items() if way == "INPUT"]
-                if len(inputs) == 1 and len(outputs) == 1 and master.startswith(("BUF", "HB", "INV")):
+                if len(inputs) == 1 and len(outputs) == 1 and master.startswith(("BUF", "HB", "INV", "CKINV")):
                     following = net_of.get((inst, outputs[0]))
                     if following:
-                        stops += follow(following, inverted ^ master.startswith("INV"))
+                        stops += follow(following, inverted ^ ("INV" in master))
         return stops
 
     scan_flops = {name for name, component in components.items()

@@ -534,6 +534,31 @@ west column over the AXI pins. The pad scheduler sits between ``u_lane1`` and
 four partitions over equal lengths. With 112 x 75 um partitions the die is
 about 166 x 332 um. The top routes signals on M1 to M7.
 
+13.3 Size
+---------
+
+The plan's estimates were 20,000 placed cells a partition and 16,000 for the
+top's own logic, 96,000 in all. The first synthesis and the first placement
+with scan gave the counts below, without taps and memories, at SS with ideal
+clocks.
+
+============ ============= =========== ============ =========================
+Level        synthesized   registers   placed       note
+============ ============= =========== ============ =========================
+hase_lane    10,647        3,513       12,155       STAGE_DEPTH 4
+hase_lane    11,663        4,029       13,260       STAGE_DEPTH 6, of record
+hase_gbx     26,376        8,244       35,005       own cells, partitions aside
+============ ============= =========== ============ =========================
+
+A staging entry adds about 500 cells, so STAGE_DEPTH is set to 6, the depth
+that brings the placed partition nearest 20,000, and the planned size is
+corrected to about 13,300 placed cells a partition and 35,000 for the top,
+about 88,000 in all. The top is larger than planned because every register of
+the realignment shifters and delay lines needs an inverter at its output (the
+kit's scan flip-flops have an inverted output only), the fine shifter alone
+is about 5,200 multiplexer cells, and placement adds about 8,600 buffers.
+Nothing is padded or cut to reach a size.
+
 14 Timing budgets
 =================
 

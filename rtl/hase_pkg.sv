@@ -28,7 +28,7 @@ package hase_pkg;
 
   // interleaver and staging
   localparam int INTERLEAVE_D = 32;
-  localparam int STAGE_DEPTH  = 4;
+  localparam int STAGE_DEPTH  = 6;
 
   // deskew
   localparam int MAX_SKEW = 64;

@@ -40,8 +40,8 @@ set buffer_inset         1.5
 # ----------------------------------------------------------------------------
 set tap_distance         25
 set pin_layers           {M4 M6}
-set west_pins            {host_* ctl_host_* bist_* clk_host rst_host_n scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
-set east_pins            {line_word* ctl_line_* sched_* clk_line rst_line_n scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
+set west_pins            {host_* ctl_host_* bist_* ctl_line_* sched_* rst_line_n clk_host rst_host_n scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
+set east_pins            {line_word* clk_line scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
 set ordered_buses        {host_word line_word}
 set corner_keepout       2.0
 

@@ -59,8 +59,9 @@ proc read_stage {checkpoint} {
 }
 
 proc write_stage {stage} {
-  write_db  $::results_dir/$stage.odb
-  write_def $::results_dir/$stage.def
+  write_db      $::results_dir/$stage.odb
+  write_def     $::results_dir/$stage.def
+  write_verilog $::results_dir/$stage.v
 }
 
 # ----------------------------------------------------------------------------
