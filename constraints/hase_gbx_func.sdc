@@ -105,9 +105,11 @@ set_output_delay {*}$axi -min 0   $axi_outputs
 # Chains 4l to 4l+3 run through partition u_laneL, the first two on clk_host
 # and the others on clk_line. The top's own chains 16 and 17 shift on
 # clk_host, 18 on clk_line and 19 on clk_axi. With scan_en held at 0 they
-# carry no data here, and each port keeps the tester's share of its clock
-# period that shift mode gives it (2000 of 5000 ps).
-set scan_share 0.40
+# carry no data here, so they only keep a bound of a tenth of the period.
+# The tester's real budget is shift mode's 2000 ps. A larger share here made
+# the north partition's scan outputs, 300 um from their south pins, the
+# worst paths of the block.
+set scan_share 0.10
 
 set host_scan_inputs  [get_ports {
   scan_in[0]  scan_in[1]  scan_in[4]  scan_in[5]

@@ -21,13 +21,13 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hase_lane"
 
-# Scan ports in the functional mode carry no data; their SDC gives each the
-# tester's share of its chain's clock period that shift mode gives it.
+# Scan ports in the functional mode carry no data; their SDC keeps them
+# bounded at a tenth of their chain's clock period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Clock-domain crossings and asynchronous resets
 [[crossing]]
