@@ -148,7 +148,10 @@ Lock runs per lane on the realigned words, at the current offset s.
   compares only there. Three consecutive missed markers drop the lock and
   return the lane to search at the same offset.
 
-The offset is kept over restarts and returns to 0 only with the host reset.
+The offset is kept over restarts. It returns to 0 with the host reset and
+for every lane that leaves the port (the port going down, or the lane's
+enable cleared), while that lane's gate drains open, so an enabled lane
+starts its search at offset 0.
 The search tracks one candidate at a time. If the confirming word misses, a
 new 1,360-word window starts at the next word. Six words are skipped after
 each bit slip or restart, to flush the shifter.

@@ -147,6 +147,7 @@ module hase_gbx
   logic [LANES-1:0]                lane_clk;
   logic [LANES-1:0]                line_clk;
   logic [LANES-1:0]                align_run;
+  logic [LANES-1:0]                align_clear;
   logic [LANES-1:0]                lane_locked;
   logic                            deskew_run;
   logic [LANES-1:0]                deskew_mask;
@@ -198,6 +199,7 @@ module hase_gbx
     .axi_events         (status_events),
     .lane_clk           (lane_clk),
     .align_run          (align_run),
+    .align_clear        (align_clear),
     .lane_locked        (lane_locked),
     .deskew_run         (deskew_run),
     .deskew_mask        (deskew_mask),
@@ -247,6 +249,7 @@ module hase_gbx
       .clk          (lane_clk[l]),
       .rst_n        (rst_host_sync_n),
       .run          (align_run[l]),
+      .clear_offset (align_clear[l]),
       .host_data    (host_data[l]),
       .aligned_word (aligned_word[l]),
       .marker_mark  (marker_mark[l]),

@@ -9,6 +9,7 @@ module lane_align
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 run,
+  input  logic                 clear_offset,
 
   input  logic [WORD_BITS-1:0] host_data,
 
@@ -146,9 +147,9 @@ module lane_align
   assign slip = !clear_q && (settle_q == '0) && (state_q == SEARCH) && !match_q &&
                 (count_q == COUNT_BITS'(MARKER_PERIOD - 1));
 
-  // bit offset, kept over restarts
+  // bit offset, kept over restarts and cleared while the lane is out of the port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear_offset) begin
       offset_coarse_q <= 3'b001;
       offset_fine_q   <= '0;
     end else if (slip) begin

@@ -32,6 +32,7 @@ module lane_control
   // lane alignment and deskew, clk_host
   output logic [LANES-1:0]                lane_clk,
   output logic [LANES-1:0]                align_run,
+  output logic [LANES-1:0]                align_clear,
   input  logic [LANES-1:0]                lane_locked,
   output logic                            deskew_run,
   output logic [LANES-1:0]                deskew_mask,
@@ -251,6 +252,7 @@ module lane_control
   logic [LANES-1:0]         host_flush_q;
   logic [LANES-1:0]         host_bypass_q;
   logic [LANES-1:0]         align_run_q;
+  logic [LANES-1:0]         align_clear_q;
   logic                     deskew_run_q;
   logic                     bist_go_q;
   logic [LANES-1:0]         locked_q;
@@ -439,6 +441,18 @@ module lane_control
     end
   end
 
+  // A lane leaving the port forgets its bit offset while its gate drains
+  // open; lanes that stay keep theirs over a restart.
+  always_ff @(posedge clk_host) begin
+    if (!rst_host_n) begin
+      align_clear_q <= '1;
+    end else if (go_down) begin
+      align_clear_q <= '1;
+    end else if (go_wake) begin
+      align_clear_q <= ~control_enable_q;
+    end
+  end
+
   // While the hold runs after a change, every lane that was open or is
   // wanted stays open, so that lanes leaving the port drain in reset.
   always_ff @(posedge clk_host) begin
@@ -517,6 +531,7 @@ module lane_control
   end
 
   assign align_run       = align_run_q;
+  assign align_clear     = align_clear_q;
   assign deskew_run      = deskew_run_q;
   assign deskew_mask     = active_mask_q;
   assign bist_go         = bist_go_q;
