@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : the continuous-integration steps, with a pass count
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# run one step, keep its log, count it
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# a sign-off run passes unless its verdict is FAIL or ERROR
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+  tail -n 1 "$out/$name.log" | sed 's/^/   /'
+}
+
+# reference model
+step model python3 -m pytest -q tests
+
+# bench at both levels, then mutants
+signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out build/ci/so_bench_top
+signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
+signoff_step mutants    signoff/hase_gbx.toml  --only mutants --out build/ci/so_mutants
+
+# partition flow through placement, with its checks
+step synth_lane     make synth LEVEL=hase_lane
+step layout_lane    make place_detail LEVEL=hase_lane
+step targets_lane   make check-floorplan LEVEL=hase_lane
+step targets_bad    make check-floorplan-bad LEVEL=hase_lane
+step equiv_lane     make equiv LEVEL=hase_lane EQUIV_NETLIST=build/hase_lane/results/4_place_global.v SCAN=1 EQUIV_DIR=build/eqcheck/hase_lane_placed
+signoff_step early_lane signoff/hase_lane.toml --early build/hase_lane/results/4_place_global.def --out build/ci/early_lane
+
+# top: synthesized netlist
+step synth_top      make synth LEVEL=hase_gbx
+signoff_step early_top signoff/hase_gbx.toml --early build/hase_gbx/synth/1_synth.v --out build/ci/early_top
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
