@@ -5,6 +5,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# each step's make starts afresh, not from the variables that the calling
+# make exports
+unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
+unset MAKEFLAGS MAKELEVEL MFLAGS
+
 out=build/ci
 mkdir -p "$out"
 passed=0
