@@ -20,9 +20,11 @@ mkdir -p "$work/in"
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-cell_libs=("$ASAP7_LIB/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib")
+# Layout may swap any cell, flops too, to another threshold.
+cell_libs=()
 for vt in RVT LVT SLVT; do
   cell_libs+=(
+    "$ASAP7_LIB/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
     "$ASAP7_LIB/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
     "$ASAP7_LIB/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
     "$ASAP7_LIB/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
