@@ -11,6 +11,6 @@ hase_gbx_layout_03_scan_outputs,hase_gbx,place_global,-0.006,-0.006,0.018,-,-,37
 hase_gbx_layout_03_scan_outputs,hase_gbx,place_detail,0.000,0.000,0.019,-,-,37736,35419,uncommitted
 hase_gbx_layout_04_synthesis_of_record,hase_gbx,place_global,0.000,0.000,0.018,-,-,37672,35005,uncommitted
 hase_gbx_layout_04_synthesis_of_record,hase_gbx,place_detail,0.000,0.000,0.019,-,-,37672,35005,uncommitted
-hase_lane_layout_05_stage_depth,hase_lane,place_global,0.000,0.000,0.020,-,-,4066,13260,uncommitted
-hase_lane_layout_05_stage_depth,hase_lane,place_detail,0.000,0.000,0.020,-,-,4066,13260,uncommitted
-hase_gbx_layout_05_stage_depth,hase_gbx,place_detail,0.000,0.000,0.019,-,-,39201,35624,uncommitted
+hase_lane_layout_05_stage_depth,hase_lane,place_global,0.000,0.000,0.020,-,-,4066,13260,c98c933
+hase_lane_layout_05_stage_depth,hase_lane,place_detail,0.000,0.000,0.020,-,-,4066,13260,c98c933
+hase_gbx_layout_05_stage_depth,hase_gbx,place_detail,0.000,0.000,0.019,-,-,39201,35624,043ba91
