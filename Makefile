@@ -138,3 +138,58 @@ bench:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ============================================================================
+# Scan shift and cell counts
+# ============================================================================
+# make scan-shift      LEVEL=hase_lane|hase_gbx   shift through every chain
+# make scan-shift-bad  LEVEL=hase_lane|hase_gbx   a moved scan input must fail
+# make counts                                     cells, SLVT share, channels
+# make counts-bad                                 the bad case must fail
+#
+# Each reads the result that a level's layout wrote last, from detailed
+# placement on, so that a stage rerun early is not hidden by an older final
+# netlist. The top's shift runs with the partition's own netlist in each of
+# its four places.
+LATEST_STAGES = 5_place_detail 6_cts 7_route_global 8_route_detail 9_fill 10_final
+stage_results = $(wildcard $(foreach stage,$(LATEST_STAGES),build/$(1)/results/$(stage).$(2)))
+latest_result = $(firstword $(if $(call stage_results,$(1),$(2)),$(shell ls -t $(call stage_results,$(1),$(2)))) \
+                  build/$(1)/results/5_place_detail.$(2))
+
+SCAN_NETLIST            ?= $(call latest_result,$(LEVEL),v)
+SCAN_CHAINS             ?= build/$(LEVEL)/results/3_scan_chains.txt
+SCAN_PARTITION_hase_gbx  = $(call latest_result,hase_lane,v) build/hase_lane/results/3_scan_chains.txt
+SCAN_PARTITION          ?= $(SCAN_PARTITION_$(LEVEL))
+
+.PHONY: scan-shift scan-shift-bad counts counts-bad
+
+scan-shift:
+	bash tools/scan_shift.sh $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
+
+scan-shift-bad:
+	bash tools/scan_shift.sh --bad $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
+
+COUNTS_PARTITION_DEF ?= $(call latest_result,hase_lane,def)
+COUNTS_TOP_DEF       ?= $(call latest_result,hase_gbx,def)
+COUNTS_LEFS          ?= $(wildcard build/hase_lane/abstract/hase_lane.lef)
+COUNTS_DIR           := build/counts
+CELL_COUNTS          := python3 checks/cell_counts.py --platform $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+
+counts:
+	$(CELL_COUNTS) --partition $(COUNTS_PARTITION_DEF) --top $(COUNTS_TOP_DEF) \
+	  $(foreach lef,$(COUNTS_LEFS),--lef $(lef))
+
+# The bad top has SLVT cells over the limit and a channel of 12 um, and
+# must be rejected for both.
+BAD_COUNTS_FAULTS := 'SLVT share hase_gbx' 'partition channel: u_lane1 to u_lane2'
+
+counts-bad:
+	@mkdir -p $(COUNTS_DIR)
+	@if $(CELL_COUNTS) --partition tests/cases/counts_bad_lane.def --top tests/cases/counts_bad_top.def \
+	    > $(COUNTS_DIR)/counts_bad.log 2>&1; then \
+	  echo "bad counts case was accepted"; exit 1; fi
+	@for fault in $(BAD_COUNTS_FAULTS); do \
+	  grep "^FAIL $$fault" $(COUNTS_DIR)/counts_bad.log || \
+	    { echo "bad counts case not rejected for $$fault"; exit 1; }; \
+	done
+	@echo "bad counts case rejected"
