@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : floorplan to detailed placement, one checkpoint a stage
+# layout.mk : floorplan to GDS, one checkpoint a stage
 # ============================================================================
 
 LEVEL        ?= hase_lane
@@ -26,17 +26,20 @@ export LEVEL_SETTINGS := $(SETTINGS)
 # Levels
 # ----------------------------------------------------------------------------
 # The top places hardened partitions, whose abstracts and timing views come
-# from their own layout. The top's floorplan stacks them and has a script of
-# its own, while the later stages serve both levels.
+# from their own layout. The top's floorplan stacks them, and its clock tree
+# clocks their pins early, so both have scripts of their own, while the
+# other stages serve both levels.
 PARTITIONS_hase_gbx       := hase_lane
 FLOORPLAN_SCRIPT_hase_gbx := floorplan_top
+CTS_SCRIPT_hase_gbx       := cts_top
 
 PARTITIONS       := $(PARTITIONS_$(LEVEL))
 FLOORPLAN_SCRIPT := $(or $(FLOORPLAN_SCRIPT_$(LEVEL)),floorplan)
+CTS_SCRIPT       := $(or $(CTS_SCRIPT_$(LEVEL)),cts)
 
 # Corners of the timing views; the first is the setup corner
 ABSTRACT_CORNERS := SS FF TT
-ABSTRACT_SOURCE  := 5_place_detail
+ABSTRACT_SOURCE  := 10_final
 lower             = $(shell echo $(1) | tr A-Z a-z)
 abstract_views    = $(BUILD_DIR)/$(1)/abstract/$(1).lef \
                     $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD_DIR)/$(1)/abstract/$(1)_$(call lower,$(corner)).lib)
@@ -49,28 +52,46 @@ PARTITION_VIEWS  := $(foreach partition,$(PARTITIONS),$(call abstract_views,$(pa
 # holds their hashes and is rewritten only when one differs, so dates of
 # unchanged files never start a stage. The constraints and the partitions'
 # views are not kept in a checkpoint, so every stage hashes them.
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place_global 5_place_detail
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place_global 5_place_detail \
+                 6_cts 7_route_global 8_route_detail 9_fill 10_final
 
 STAGE_INPUTS_1_floorplan      := $(NETLIST)
 STAGE_INPUTS_2_pdn            := $(RESULTS_DIR)/1_floorplan.odb
 STAGE_INPUTS_3_scan           := $(RESULTS_DIR)/2_pdn.odb
 STAGE_INPUTS_4_place_global   := $(RESULTS_DIR)/3_scan.odb
 STAGE_INPUTS_5_place_detail   := $(RESULTS_DIR)/4_place_global.odb
+STAGE_INPUTS_6_cts            := $(RESULTS_DIR)/5_place_detail.odb
+STAGE_INPUTS_7_route_global   := $(RESULTS_DIR)/6_cts.odb
+STAGE_INPUTS_8_route_detail   := $(RESULTS_DIR)/7_route_global.odb
+STAGE_INPUTS_9_fill           := $(RESULTS_DIR)/8_route_detail.odb
+STAGE_INPUTS_10_final         := $(RESULTS_DIR)/9_fill.odb
 
 STAGE_SCRIPT_1_floorplan      := $(FLOORPLAN_SCRIPT)
 STAGE_SCRIPT_2_pdn            := pdn
 STAGE_SCRIPT_3_scan           := scan
 STAGE_SCRIPT_4_place_global   := place_global
 STAGE_SCRIPT_5_place_detail   := place_detail
+STAGE_SCRIPT_6_cts            := $(CTS_SCRIPT)
+STAGE_SCRIPT_7_route_global   := route_global
+STAGE_SCRIPT_8_route_detail   := route_detail
+STAGE_SCRIPT_9_fill           := fill
+STAGE_SCRIPT_10_final         := final
 
-.PHONY: floorplan pdn scan place_global place_detail abstract layout-picture \
-        check-floorplan check-floorplan-bad clean-layout FORCE_LAYOUT
+.PHONY: floorplan pdn scan place_global place_detail cts route_global route_detail fill \
+        final gds memory-views abstract layout-picture routed-picture check-floorplan \
+        check-floorplan-bad clean-layout FORCE_LAYOUT
 
 floorplan:    $(RESULTS_DIR)/1_floorplan.odb
 pdn:          $(RESULTS_DIR)/2_pdn.odb
 scan:         $(RESULTS_DIR)/3_scan.odb
 place_global: $(RESULTS_DIR)/4_place_global.odb
 place_detail: $(RESULTS_DIR)/5_place_detail.odb
+cts:          $(RESULTS_DIR)/6_cts.odb
+route_global: $(RESULTS_DIR)/7_route_global.odb
+route_detail: $(RESULTS_DIR)/8_route_detail.odb
+fill:         $(RESULTS_DIR)/9_fill.odb
+final:        $(RESULTS_DIR)/10_final.odb $(RESULTS_DIR)/10_final.gds memory-views
+gds:          $(RESULTS_DIR)/10_final.gds
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR):
 	mkdir -p $@
@@ -93,33 +114,79 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 FORCE_LAYOUT:
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The routed DEF is streamed with the flow's merge script and the kit's cell
+# layouts in place. The technology file names its LEFs relative to the
+# DEF's folder, so it is generated for that folder. The register files have
+# no layout of their own and stay empty cells, and a partition's own GDS
+# comes from its flow.
+KLAYOUT_TECH    := $(LAYOUT_DIR)/objects/klayout.lyt
+KIT_FLAVORS     := R L SL
+KIT_LEFS        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach tag,$(KIT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                   $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef)
+KIT_GDS         := $(foreach tag,$(KIT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PARTITION_GDS   := $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/results/10_final.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt | $(RESULTS_DIR)
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) $(filter %.lef,$(PARTITION_VIEWS)) --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/10_final.gds: $(RESULTS_DIR)/10_final.odb $(KLAYOUT_TECH) $(PARTITION_GDS) | $(LOGS_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$(RESULTS_DIR)/10_final.def -rd in_files='$(KIT_GDS) $(PARTITION_GDS)' \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS_DIR)/10_gds.log 2>&1 || \
+	  (tail -n 30 $(LOGS_DIR)/10_gds.log; rm -f $@; exit 1)
+
+# ----------------------------------------------------------------------------
+# Register-file views for sign-off's power
+# ----------------------------------------------------------------------------
+# Sign-off adds the specification's power for IR to each register file, so
+# its Liberty copy for sign-off has the kit's internal power taken out.
+MEMORY_VIEWS_DIR := $(BUILD_DIR)/memory_views
+MEMORY_MASTERS   := fakeregfile_64x64 fakeregfile_128x64
+MEMORY_VIEWS     := $(foreach master,$(MEMORY_MASTERS),$(MEMORY_VIEWS_DIR)/$(master).lib)
+
+$(MEMORY_VIEWS) &: $(SCRIPTS)/memory_power_views.py
+	python3 $(SCRIPTS)/memory_power_views.py --out $(MEMORY_VIEWS_DIR) \
+	  $(foreach master,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+
+memory-views: $(MEMORY_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# A partition's LEF abstract and one timing view a corner, each corner in a
-# session of its own and from its constraints without driving cells.
+# A partition's LEF abstract and one timing view a corner, from its routed
+# database and extracted wires, each corner in a session of its own and
+# from its constraints without driving cells.
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef
 
-$(LAYOUT_DIR)/6_abstract.inputs: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) FORCE_LAYOUT | $(ABSTRACT_DIR)
+$(LAYOUT_DIR)/11_abstract.inputs: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) FORCE_LAYOUT | $(ABSTRACT_DIR)
 	@sha256sum $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) $(SETTINGS) $(SCRIPTS)/common.tcl \
 	  $(SCRIPTS)/abstract.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(call abstract_views,$(LEVEL)) &: $(LAYOUT_DIR)/6_abstract.inputs | $(LOGS_DIR)
+$(call abstract_views,$(LEVEL)) &: $(LAYOUT_DIR)/11_abstract.inputs | $(LOGS_DIR)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
 	@set -e; first=1; for corner in $(ABSTRACT_CORNERS); do \
 	  echo "abstract $(LEVEL) $$corner"; \
 	  LIB_CORNER=$$corner ABSTRACT_LEF=$$first ABSTRACT_DIR=$(ABSTRACT_DIR) SDC_NO_DRIVERS=1 \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR_RUN) $(SCRIPTS)/abstract.tcl \
-	    > $(LOGS_DIR)/6_abstract_$$corner.log 2>&1 || \
-	    (tail -n 30 $(LOGS_DIR)/6_abstract_$$corner.log; exit 1); \
+	    > $(LOGS_DIR)/11_abstract_$$corner.log 2>&1 || \
+	    (tail -n 30 $(LOGS_DIR)/11_abstract_$$corner.log; exit 1); \
 	  first=0; \
 	done
 
-# The top asks each partition's own flow for its views. Every level's
-# variables are given again, so that none of the top's reach the partition.
+# The top asks each partition's own flow for its views and its GDS. Every
+# level's variables are given again, so that none of the top's reach the
+# partition.
 ifneq ($(PARTITIONS),)
-$(PARTITION_VIEWS) &: FORCE_LAYOUT
-	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract \
+$(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
+	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_FILE=constraints/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
 	  SETTINGS=flow/$(partition)/settings.tcl PNR_RUN='$(PNR_RUN)' &&) true
@@ -140,6 +207,16 @@ doc/images/$(LEVEL)_placed.png: $(RESULTS_DIR)/5_place_detail.odb $(SCRIPTS)/pic
 	  klayout -zz -r $(SCRIPTS)/picture.py > $(LOGS_DIR)/picture.log 2>&1
 
 layout-picture: doc/images/$(LEVEL)_placed.png
+
+# The routed level shows its upper signal wires in place of the straps,
+# which would cover them.
+doc/images/$(LEVEL)_routed.png: $(RESULTS_DIR)/10_final.odb $(SCRIPTS)/picture.py | $(LOGS_DIR)
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$(RESULTS_DIR)/10_final.def PICTURE_FILE=$@ PICTURE_SIZE=$(PICTURE_SIZE) \
+	  PICTURE_LEFS='$(filter %.lef,$(PARTITION_VIEWS))' PICTURE_STRAPS= \
+	  PICTURE_WIRES=1 klayout -zz -r $(SCRIPTS)/picture.py > $(LOGS_DIR)/picture_routed.log 2>&1
+
+routed-picture: doc/images/$(LEVEL)_routed.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -170,4 +247,5 @@ check-floorplan-bad: | $(LOGS_DIR)
 	@echo "bad floorplan rejected"
 
 clean-layout:
-	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR) $(LAYOUT_DIR)/*.inputs
+	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR) $(LAYOUT_DIR)/objects \
+	  $(LAYOUT_DIR)/*.inputs

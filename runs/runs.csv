@@ -14,3 +14,15 @@ hase_gbx_layout_04_synthesis_of_record,hase_gbx,place_detail,0.000,0.000,0.019,-
 hase_lane_layout_05_stage_depth,hase_lane,place_global,0.000,0.000,0.020,-,-,4066,13260,c98c933
 hase_lane_layout_05_stage_depth,hase_lane,place_detail,0.000,0.000,0.020,-,-,4066,13260,c98c933
 hase_gbx_layout_05_stage_depth,hase_gbx,place_detail,0.000,0.000,0.019,-,-,39201,35624,043ba91
+hase_lane_layout_06_clock_tree_and_routing,hase_lane,cts,0.000,0.000,0.015,-,-,4233,15037,uncommitted
+hase_lane_layout_06_clock_tree_and_routing,hase_lane,route_global,0.000,0.000,0.015,0,-,4262,15352,uncommitted
+hase_lane_layout_06_clock_tree_and_routing,hase_lane,route_detail,0.000,0.000,0.012,0,0,4262,15352,uncommitted
+hase_lane_layout_06_clock_tree_and_routing,hase_lane,final,0.000,0.000,0.012,0,0,4262,15352,uncommitted
+hase_lane_layout_07_first_signoff,hase_lane,cts,0.000,0.000,0.015,-,-,4229,14920,uncommitted
+hase_lane_layout_07_first_signoff,hase_lane,route_global,0.000,0.000,0.014,0,-,4247,15133,uncommitted
+hase_lane_layout_07_first_signoff,hase_lane,route_detail,0.000,0.000,0.013,0,0,4247,15133,uncommitted
+hase_lane_layout_07_first_signoff,hase_lane,final,0.000,0.000,0.013,0,0,4247,15133,uncommitted
+hase_lane_layout_08_signoff_of_record,hase_lane,cts,0.000,0.000,0.015,-,-,4225,14921,uncommitted
+hase_lane_layout_08_signoff_of_record,hase_lane,route_global,0.000,0.000,0.013,0,-,4245,15081,uncommitted
+hase_lane_layout_08_signoff_of_record,hase_lane,route_detail,0.000,0.000,0.013,0,0,4245,15081,uncommitted
+hase_lane_layout_08_signoff_of_record,hase_lane,final,0.000,0.000,0.013,0,0,4245,15081,uncommitted

@@ -31,7 +31,7 @@ set interleaver_memories {*u_interleaver*g_branch*u_ram* fakeregfile_128x64 nort
 set buffer_memories      {*g_eb_bank*u_ram*               fakeregfile_64x64  south east R0}
 set allowed_orientations {R0 MY}
 set macro_halo           1.08
-set pin_channel          4.5
+set pin_channel          4.6
 set interleaver_inset    5.0
 set buffer_inset         1.5
 
@@ -61,12 +61,25 @@ set clock_layers         M4-M6
 set rail_layers          {M1 M2}
 set rail_width           0.018
 set rail_pitch           0.54
+# M5 stands at a quarter of the M6 pitch, so that every pin channel and
+# the short rows beside the memories hold straps of both nets. The top
+# feeds the M6 straps only where its M7 straps cross them, every 10.8 um,
+# and each memory draws its current along them, hence their width.
 set core_straps {
-  {M5 0.12  0.072 5.4 0.300}
-  {M6 0.288 0.096 5.4 0.513}
+  {M5 0.12  0.072 1.35 0.300}
+  {M6 0.416 0.096 2.7 0.513}
 }
 set core_connects        {{M1 M2 0} {M2 M5 0} {M5 M6 0}}
-set memory_connects      {{M4 M5 0}}
+# Straps over each memory, from its west edge, and their vias down to the
+# memory's M4 bars and up to the core's M6 straps
+set memory_straps {
+  {M5 0.12  0.072 1.08 0.300}
+}
+set memory_connects      {{M4 M5 0} {M5 M6 0}}
+# The core straps run up to each memory's edge. With the placement halo
+# they would stop short of it, and a pin channel, which holds the memory's
+# clock and hold buffers, would be left without an M5 strap.
+set memory_grid_halo     0.0
 set supply_pin_layer     M6
 set grid_starts_with     GROUND
 
@@ -85,3 +98,41 @@ set scan_stripe          10.0
 # ----------------------------------------------------------------------------
 set place_density        0.62
 set placed_utilization   0.70
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# Times in ps. From the tree on, every stage repairs at both corners, and
+# clock wires are estimated on the layer that the tree is routed on.
+set repair_corners       {SS FF}
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer    BUFx12f_ASAP7_75t_R
+set clock_max_skew       20
+set memory_clock_pins    {wclk rclk}
+set setup_margin         20
+set hold_margin          15
+set routed_setup_margin  10
+set routed_hold_margin   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's global routing capacity held back for the router.
+# The rails and their vias already take half of M2. The busiest places are
+# the memories' pin channels, where the vertical layers M3 and M5 also
+# carry the supply straps, so those two keep little back.
+set layer_adjustments {
+  {M2 0.50}
+  {M3 0.10}
+  {M4 0.15}
+  {M5 0.05}
+  {M6 0.10}
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# One pair a threshold flavour, since a row of one flavour's implant takes
+# only its own fillers
+set fill_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,6 +2,9 @@
 # abstract.tcl : LEF abstract and one corner's timing view
 # ============================================================================
 
+# The views come from the routed level, so its clocks are propagated and
+# carry the tree's insertion delay into every arc.
+set clock_tree_built 1
 source [file dirname [info script]]/common.tcl
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
   error "timing views are written from constraints without driving cells (SDC_NO_DRIVERS)"
@@ -21,8 +24,7 @@ set corner [string tolower $lib_corner]
 if {[llength [get_lib_cells */BUFx2_ASAP7_75t_R]] != 1} {
   error "the session must hold one corner's libraries"
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design_name}_$corner $abstract_dir/${design_name}_$corner.lib
 
 # ----------------------------------------------------------------------------

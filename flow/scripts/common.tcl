@@ -11,10 +11,20 @@ set_thread_count $::env(NUM_THREADS)
 # ----------------------------------------------------------------------------
 # Kit and partition views
 # ----------------------------------------------------------------------------
-# One corner is read a session. Setup is judged at the slow corner, which is
-# the default; the fast and typical ones serve the partition's timing views.
-# The register files ship a typical view alone, which the constraints derate.
-set lib_corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
+# One corner is read a session up to placement. Setup is judged at the slow
+# corner, which is the default; the fast and typical ones serve the
+# partition's timing views. From the clock tree on, a stage sets
+# repair_at_corners and the session holds every repair corner, so hold is
+# repaired at the fast corner too. The register files ship a typical view
+# alone, which serves every corner and which the constraints derate.
+if {[info exists ::env(LIB_CORNER)]} {
+  set lib_corners [list $::env(LIB_CORNER)]
+} elseif {[info exists repair_at_corners] && $repair_at_corners} {
+  set lib_corners $repair_corners
+} else {
+  set lib_corners {SS}
+}
+set lib_corner [lindex $lib_corners 0]
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -31,17 +41,30 @@ foreach master $partition_masters {
 
 # The kit has two releases of some fast views; the older one is the kit's
 # default and is read alone.
-foreach flavor $threshold_flavors {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set views [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${lib_corner}_nldm_2*]]
-    read_liberty [lindex $views 0]
+proc read_corner_liberty {corner path} {
+  if {[llength $::lib_corners] > 1} {
+    read_liberty -corner $corner $path
+  } else {
+    read_liberty $path
   }
 }
-foreach master $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$master.lib
+
+if {[llength $lib_corners] > 1} {
+  define_corners {*}$lib_corners
 }
-foreach master $partition_masters {
-  read_liberty $build_dir/$master/abstract/${master}_[string tolower $lib_corner].lib
+foreach corner $lib_corners {
+  foreach flavor $threshold_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set views [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*]]
+      read_corner_liberty $corner [lindex $views 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_corner_liberty $corner $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach master $partition_masters {
+    read_corner_liberty $corner $build_dir/$master/abstract/${master}_[string tolower $corner].lib
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -50,6 +73,9 @@ foreach master $partition_masters {
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::platform_dir/setRC.tcl
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_dont_use $::dont_use_cells
 }
 
@@ -67,15 +93,19 @@ proc write_stage {stage} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Worst setup slack, worst negative slack and total negative slack of each
-# clock, over the endpoints that it captures. Bounded crossings are in the
-# worst paths below.
-proc report_clock_slack {} {
+# Worst slack, worst negative slack and total negative slack of each clock,
+# over the endpoints that it captures, for setup (max) or hold (min) at one
+# corner. Bounded crossings are in the worst paths below.
+proc report_clock_slack {{delay max} {corner ""}} {
+  set where {}
+  if {$corner ne "" && [llength $::lib_corners] > 1} {
+    set where [list -corner $corner]
+  }
   puts [format "%-10s %10s %10s %12s %9s %10s" clock "worst (ps)" "WNS (ps)" "TNS (ps)" failing endpoints]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set ends [find_timing_paths -path_group $name -group_path_count 1000000 \
-                -endpoint_path_count 1 -sort_by_slack]
+    set ends [find_timing_paths -path_delay $delay -path_group $name -group_path_count 1000000 \
+                -endpoint_path_count 1 -sort_by_slack {*}$where]
     set worst ""
     set total 0.0
     set failing 0
@@ -104,6 +134,7 @@ proc report_cells {} {
   set scan 0
   set buffers 0
   set physical 0
+  set fillers 0
   set macros 0
   set partitions 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,8 +144,10 @@ proc report_cells {} {
       incr partitions
     } elseif {[$master isBlock]} {
       incr macros
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
       incr physical
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      incr fillers
     } else {
       incr cells
       if {[string match SDF* $name]} {
@@ -127,15 +160,24 @@ proc report_cells {} {
       }
     }
   }
-  puts [format "cells %d  flops %d  scan flops %d  buffers %d  macros %d  partitions %d  taps %d" \
-          $cells $flops $scan $buffers $macros $partitions $physical]
+  puts [format "cells %d  flops %d  scan flops %d  buffers %d  macros %d  partitions %d  taps %d  fillers %d" \
+          $cells $flops $scan $buffers $macros $partitions $physical $fillers]
 }
 
 proc report_timing_summary {stage} {
   puts "==== $stage"
   report_cells
   report_design_area
-  report_clock_slack
+  if {[llength $::lib_corners] > 1} {
+    foreach corner $::lib_corners {
+      foreach delay {max min} check {setup hold} {
+        puts "---- $corner $check"
+        report_clock_slack $delay $corner
+      }
+    }
+  } else {
+    report_clock_slack
+  }
   report_tns
   report_wns
   report_worst_slack -max
@@ -144,6 +186,14 @@ proc report_timing_summary {stage} {
     report_checks -path_delay max -path_group [get_name $clock] -fields {slew cap fanout} \
       -format full_clock_expanded
   }
+  report_checks -path_delay min -fields {slew cap fanout} -format full_clock_expanded
+}
+
+proc count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
 }
 
 proc report_stage {stage} {

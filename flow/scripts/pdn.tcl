@@ -46,9 +46,19 @@ add_connects core $core_connects
 # Memory grid
 # ----------------------------------------------------------------------------
 # The memories' supply pins are M4 bars across their full width. The core's
-# M5 straps run on over each memory and drop a via onto every bar they cross.
+# M5 straps run on over each memory and drop a via onto every bar they
+# cross. A level whose settings give memory straps adds denser M5 straps
+# over each memory, because the bars are thin and a memory draws as much as
+# a few hundred cells.
+set grid_halo [expr {[info exists memory_grid_halo] ? $memory_grid_halo : $macro_halo}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
-  -orient $allowed_orientations -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -orient $allowed_orientations -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+if {[info exists memory_straps]} {
+  foreach strap $memory_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
 add_connects memories $memory_connects
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ target = os.environ["PICTURE_FILE"]
 longer_side = int(os.environ.get("PICTURE_SIZE", "800"))
 partition_lefs = os.environ.get("PICTURE_LEFS", "").split()
 strap_layers = os.environ.get("PICTURE_STRAPS", "M5 M6").split()
+show_wires = os.environ.get("PICTURE_WIRES", "0") == "1"
 
 # ----------------------------------------------------------------------------
 # Cell sizes from the kit's LEF
@@ -67,6 +68,23 @@ if special:
         x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
         straps.append((min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
 
+# Signal wires of a routed layout on the upper layers, as straight segments.
+# The lower layers would cover the cells.
+wire_layers = os.environ.get("PICTURE_WIRE_LAYERS", "M4 M5 M6").split()
+wires = []
+nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S) if show_wires else None
+if nets:
+    half = int(0.012 * units)
+    point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
+    for layer, x1, y1, x2, y2 in re.findall(
+            r"(?:ROUTED|NEW) (M\d) " + point + " " + point, nets.group(1)):
+        if layer not in wire_layers:
+            continue
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+        wires.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
+
 # ----------------------------------------------------------------------------
 # Flat picture layout
 # ----------------------------------------------------------------------------
@@ -78,6 +96,9 @@ styles = {
     "memory": (4, 0xd9822b, 0x8a4a10, 0),
     "straps": (5, 0xc04040, 0xc04040, 9),
     "pins":   (6, 0x1f9a3a, 0x1f9a3a, 0),
+    "M4 wires": (8, 0x7a9a3a, 0x7a9a3a, 0),
+    "M5 wires": (9, 0x3a7a6a, 0x3a7a6a, 0),
+    "M6 wires": (10, 0x6a4a9a, 0x6a4a9a, 0),
 }
 picture = pya.Layout()
 picture.dbu = 1.0 / units
@@ -96,11 +117,15 @@ for name, master, x, y, orientation in placed:
         kind = "partitions"
     elif master.startswith("fakeregfile"):
         kind = "memory"
+    elif master.startswith("FILLER"):
+        continue
     elif master.startswith("TAPCELL"):
         kind = "taps"
     else:
         kind = "cells"
     cell.shapes(layers[kind]).insert(pya.Box(x, y, x + w, y + h))
+for layer, box in wires:
+    cell.shapes(layers[f"{layer} wires"]).insert(pya.Box(*box))
 for box in straps:
     cell.shapes(layers["straps"]).insert(pya.Box(*box))
 grow = int(0.3 * units)
@@ -117,7 +142,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.clear_layers()
-for name in ("die", "partitions", "taps", "cells", "memory", "straps", "pins"):
+for name in ("die", "partitions", "taps", "cells", "memory", "M4 wires", "M5 wires", "M6 wires", "straps", "pins"):
     number, fill, frame, pattern = styles[name]
     node = pya.LayerPropertiesNode()
     node.source = f"{number}/0@{index + 1}"
