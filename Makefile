@@ -5,6 +5,7 @@
 # make equiv  LEVEL=hase_lane|hase_gbx   (also under the checker's name)
 # make early  LEVEL=hase_lane|hase_gbx
 # make bench
+# make four-state
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -131,6 +132,15 @@ early: $(EARLY_INPUT)
 
 bench:
 	signoff run signoff/hase_gbx.toml --only lock,design,bench --out build/signoff_bench
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
+# power-on and enable with unknowns checked, then the same on a copy of the
+# RTL with one reset removed, which must fail
+.PHONY: four-state
+four-state:
+	bash tools/four_state.sh --self-test
 
 # ============================================================================
 # Continuous integration
