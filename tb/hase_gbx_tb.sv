@@ -225,11 +225,29 @@ module hase_gbx_tb;
   longint          host_cycle = 0;
   longint          stream_shift;
 
+  // aligned words of a lane whose slot 0 carries an exact marker outside
+  // the marker period, before any release
+  bit              false_marker [4][longint];
+
+  function automatic word_t lane_word(input int lane, input longint index);
+    word_t word;
+    word = source[lane].aligned(index);
+    if (false_marker[lane].exists(index)) word[63:0] = MODEL_MARKER[lane];
+    return word;
+  endfunction
+
+  function automatic word_t lane_sent(input int lane, input longint position);
+    longint index;
+    index = position - longint'(source[lane].skew);
+    if (false_marker[lane].num() == 0) return source[lane].sent(position);
+    return offset_word(lane_word(lane, index), lane_word(lane, index - 1), source[lane].offset);
+  endfunction
+
   always @(negedge clk_host) begin
     if (streams_on) begin
       host_cycle++;
       for (int i = 0; i < 4; i++) begin
-        host_data[i] = source[i].sent(host_cycle + stream_shift);
+        host_data[i] = lane_sent(i, host_cycle + stream_shift);
       end
     end
   end
@@ -909,6 +927,7 @@ module hase_gbx_tb;
     for (int i = 0; i < 4; i++) source[i].default_errors = 3;
     power_on_reset();
     enable_port(4'hF, 1'b0);
+    false_candidate(2);
     wait_port_up("lock with three errors in every marker", bring_up_limit());
     read_register(REG_RESTART_COUNT, data);
     restarts = longint'(data[15:0]);
@@ -928,6 +947,28 @@ module hase_gbx_tb;
     word_slip(1, -1, restarts + 8);
     word_slip(2, 2, restarts + 9);
     word_slip(3, -1, restarts + 10);
+  endtask
+
+  // An exact marker 60 words ahead of the lane's first marker starts a
+  // candidate that is not confirmed. The search tracks one candidate at a
+  // time, so the true marker inside that window is passed over and the lane
+  // locks one marker period later than a lane at the same offset. The lane
+  // must be at offset 0, and its search must already run.
+  task automatic false_candidate(input int lane);
+    longint      period;
+    logic [31:0] status;
+    period = next_period(lane);
+    false_marker[lane][period * longint'(MODEL_MARKER_GAP) - 60] = 1'b1;
+    while (host_cycle < period_cycle(lane, period + 1) + 200) @(posedge clk_host);
+    read_register(REG_STATUS, status);
+    if (status[lane] !== 1'b0 || status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h one period after a false marker on lane %0d: lane 0 must be locked, lane %0d not",
+                     status, lane, lane));
+    end
+    while (host_cycle < period_cycle(lane, period + 2) + 200) @(posedge clk_host);
+    read_register(REG_STATUS, status);
+    if (status[lane] !== 1'b1) fail($sformatf("lane %0d not locked two periods after a false marker", lane));
+    note($sformatf("lane %0d passed over its marker after a false candidate and locked a period later", lane));
   endtask
 
   // The slipped lane misses its markers where they are due, loses lock,
@@ -1508,7 +1549,7 @@ module hase_gbx_tb;
     longint      start;
     int          tries;
     bit          busy_seen;
-    deadline_ns = 10000.0;
+    deadline_ns = 16000.0;
     fail_top  = '0;
     fail_lane = '0;
     if ($value$plusargs("mem_stuck_name=%s", name)) begin
@@ -1570,6 +1611,51 @@ module hase_gbx_tb;
       read_check(REG_BIST_FAIL_LANE, fail_lane);
       read_check(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE);
     end
+
+    // A line reset abandons the test. Every partition that has not answered
+    // is reported as failed, and the next test runs in full.
+    write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
+    write_check(REG_BIST_CONTROL, 32'h1, OKAY);
+    wait_host(200);
+    @(posedge clk_line);
+    #(fs(line_period_fs / 3));
+    rst_line_n = 1'b0;
+    wait_line(4);
+    #(fs(line_period_fs / 2));
+    rst_line_n = 1'b1;
+    start = host_cycle;
+    forever begin
+      read_register(REG_STATUS, data);
+      if ((data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
+      if (host_cycle - start > 4000) fatal("BIST not ended by a line reset");
+      wait_axi(8);
+    end
+    read_check(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAILED, 32'h7FF);
+    read_check(REG_BIST_FAIL_LANE, 32'h0FFF_FFFF);
+    read_register(REG_BIST_FAIL_TOP, data);
+    if ((data & ~fail_top) != 0) fail($sformatf("BIST_FAIL_TOP %h after the abandoned test, at most %h", data, fail_top));
+    read_check(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE);
+    write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
+    tries = 0;
+    do begin
+      axi_write(REG_BIST_CONTROL, 32'h1, 4'hF, response);
+      tries++;
+      if (response !== OKAY) wait_host(200);
+    end while (response !== OKAY && tries < 10);
+    if (response !== OKAY) fatal("START refused after the line reset");
+    start = host_cycle;
+    busy_seen = 1'b0;
+    forever begin
+      read_register(REG_STATUS, data);
+      if (data & STATUS_BIST_BUSY) busy_seen = 1'b1;
+      if (busy_seen && (data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
+      if (host_cycle - start > 40000) fatal("BIST after the line reset does not finish");
+      wait_axi(8);
+    end
+    note($sformatf("BIST after the line reset done after %0d host cycles", host_cycle - start));
+    read_check(REG_STATUS, STATUS_BIST_DONE | ((fail_top | fail_lane) != 0 ? STATUS_BIST_FAILED : 32'h0), 32'h7FF);
+    read_check(REG_BIST_FAIL_TOP, fail_top);
+    read_check(REG_BIST_FAIL_LANE, fail_lane);
   endtask
 
   // every lane disabled, clocks running
