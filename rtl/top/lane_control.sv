@@ -412,6 +412,12 @@ module lane_control
         hold_q <= hold_q + 4'd1;
       end
 
+      // Lanes outside the port leave reset once drained, so that their own
+      // root gates, which stay open in reset, can close.
+      if (hold_done) begin
+        host_reset_n_q <= host_reset_n_q | ~gate_target_q;
+      end
+
       if (go_bist) begin
         hold_q        <= '0;
         active_mask_q <= '1;
@@ -421,7 +427,7 @@ module lane_control
       // WAKE and BIST: partitions leave reset once the line half is ready
       if ((state_q[1] || state_q[6]) && wake_ready) begin
         wake_request_q <= 1'b1;
-        host_reset_n_q <= active_mask_q;
+        host_reset_n_q <= active_mask_q | ~gate_target_q;
         host_bypass_q  <= {LANES{active_bypass_q}};
       end
       if (state_q[6] && woken) begin
@@ -671,10 +677,11 @@ module lane_control
       case (line_state_q)
         LINE_DRAIN: begin
           if (line_hold_done) begin
-            line_state_q  <= LINE_IDLE;
-            line_open_q   <= '0;
-            line_clk_en_q <= '0;
-            wake_ack_q    <= 1'b0;
+            line_state_q   <= LINE_IDLE;
+            line_open_q    <= '0;
+            line_clk_en_q  <= '0;
+            line_reset_n_q <= '1;
+            wake_ack_q     <= 1'b0;
           end
         end
 
@@ -687,6 +694,7 @@ module lane_control
             line_bypass_q       <= active_bypass_q;
             line_open_q         <= active_mask_q;
             line_clk_en_q       <= active_mask_q;
+            line_reset_n_q      <= ~active_mask_q;
             line_bypass_lanes_q <= {LANES{active_bypass_q}};
           end
         end
@@ -697,7 +705,7 @@ module lane_control
             line_hold_q  <= '0;
           end else if (line_hold_done) begin
             line_state_q   <= LINE_AWAKE;
-            line_reset_n_q <= line_mask_q;
+            line_reset_n_q <= '1;
             wake_ack_q     <= 1'b1;
           end
         end
