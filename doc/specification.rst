@@ -236,8 +236,8 @@ bypass.
 The repacker reads the interleaved words as a bit stream and cuts it into
 240-bit info pairs, so five words give four pairs. It emits nothing until the
 first frame mark after a flush. Its phase restarts at every frame mark (a mark
-at a phase other than zero drops the partial group), and a frame of 340 words gives exactly 272 pairs (544 info
-blocks). Info block 0 of a pair is its first 120 bits and info block 1 the
+at a phase other than zero drops the partial group), and a frame of 340
+words gives exactly 272 pairs (544 info blocks). Info block 0 of a pair is its first 120 bits and info block 1 the
 next 120.
 
 5.4 Inner code
@@ -416,31 +416,31 @@ The register block is an AXI4-Lite slave on ``clk_axi`` with 12-bit byte
 addresses and 32-bit data. Bits [1:0] of an address are ignored. Byte lanes
 whose write strobe is low keep their old value.
 
-============ ======== ============ ============================================
-Offset       Name     Access       Fields
-============ ======== ============ ============================================
-12'h000      ID       read-only    32'h4853_0001
-12'h004      CONTROL  read-write   [3:0] LANE_ENABLE, [8] BYPASS; reset 0
-12'h008      STATUS   read-only    [3:0] LOCKED per lane, [4] DESKEWED,
-                                   [5] RUNNING, [8] BIST_BUSY, [9] BIST_DONE,
-                                   [10] BIST_FAILED
-12'h00C      IRQ      write 1 to   [0] LOCK_LOST, [1] SKEW_ERROR,
-             STATUS   clear        [2] BUFFER_ERROR, [3] BIST_DONE,
-                                   [4] PORT_UP
-12'h010      IRQ      read-write   [4:0] enables for IRQ_STATUS; reset 0
-             ENABLE
-12'h014      DESKEW   read-only    lane i delay (0 to 64) in [8i+6:8i]
-12'h018      LANE     read-only    [3:0] overflow, [7:4] underflow per lane,
-             ERRORS                from the last restart
-12'h01C      RESTART  read-only    [15:0] port restarts since reset,
-             COUNT                 saturating
-12'h020      BIST     write-only   [0] START; reads as 0
-             CONTROL
-12'h024      BIST     read-only    [11:0] deskew memory of lane l, slot s at
-             FAIL_TOP              bit 3l+s
-12'h028      BIST     read-only    [7l+6:7l] lane l, bit b of its bist_fail
+============ ========== ============ ============================================
+Offset       Name       Access       Fields
+============ ========== ============ ============================================
+12'h000      ID         read-only    32'h4853_0001
+12'h004      CONTROL    read-write   [3:0] LANE_ENABLE, [8] BYPASS; reset 0
+12'h008      STATUS     read-only    [3:0] LOCKED per lane, [4] DESKEWED,
+                                     [5] RUNNING, [8] BIST_BUSY, [9] BIST_DONE,
+                                     [10] BIST_FAILED
+12'h00C      IRQ        write 1 to   [0] LOCK_LOST, [1] SKEW_ERROR,
+             STATUS     clear        [2] BUFFER_ERROR, [3] BIST_DONE,
+                                     [4] PORT_UP
+12'h010      IRQ        read-write   [4:0] enables for IRQ_STATUS; reset 0
+             ENABLE    
+12'h014      DESKEW     read-only    lane i delay (0 to 64) in [8i+6:8i]
+12'h018      LANE       read-only    [3:0] overflow, [7:4] underflow per lane,
+             ERRORS                  from the last restart
+12'h01C      RESTART    read-only    [15:0] port restarts since reset,
+             COUNT                   saturating
+12'h020      BIST       write-only   [0] START; reads as 0
+             CONTROL   
+12'h024      BIST       read-only    [11:0] deskew memory of lane l, slot s at
+             FAIL_TOP                bit 3l+s
+12'h028      BIST       read-only    [7l+6:7l] lane l, bit b of its bist_fail
              FAIL_LANE
-============ ======== ============ ============================================
+============ ========== ============ ============================================
 
 ``axi_irq`` is registered and is high, one AXI cycle later, while any bit of
 IRQ_STATUS is set with its enable.

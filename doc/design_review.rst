@@ -1,0 +1,254 @@
+=========================
+Hase-GBX design review
+=========================
+
+1 Method
+========
+
+Before design work started, the architecture plan was read against the
+customer's requirements alone, for faults in normal operation, at limits, on
+errors and mode changes, and against its own budgets. A fault was kept only
+where a concrete case, worked step by step through the plan, showed it to
+fail. Each fault was fixed in the plan, whose result is the Hase-GBX
+specification, and was given the testbench run or layout run that must show it
+gone. A second reading of the changed plan added R12 to R14.
+
+2 Findings
+==========
+
+The findings are listed below. Sections named in the table are those of the
+Hase-GBX specification. A name in code type is a run of the top-level
+testbench, where ``bist`` stands for its five runs with one stuck memory bit:
+bit 40 of all 40 memories at once, a deskew memory (lane 2, slot 1), elastic
+bank 3 of lane 0, elastic bank 0 of lane 3 and interleaver branch 1 of
+lane 2. Each of them also resets the line domain during a test. The
+four-state reset simulation is ``make four-state``. Layout runs are those of
+the first full pass through layout and sign-off. The status column gives what
+has been run on the RTL and its result. Every run of the testbench passes at
+both levels of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At power-on every lane is disabled, so the lane clock gates close after
+       the first edge, and ``lane_align``, ``deskew`` and the whole partition
+       see at most one edge of reset. They stay unknown in a four-state
+       simulation, and nothing resets them when the lane is enabled later. A
+       host reset alone in mid-traffic meets the same race.
+     - high
+     - Every clock gate is open while its domain is in reset. Each partition
+       takes its two synchronized resets as ports, and enabling a lane holds
+       it in reset for four cycles after its gates open (sections 3.2 and
+       8.1).
+     - ``resets``: power-on with the lanes disabled, then enabled, leaves no
+       unknown and locks within two marker periods, and a host reset alone is
+       moved across one cycle. The four-state reset simulation.
+     - Passed. ``resets`` moves a host reset across 0.15, 0.50 and 0.85 of a
+       cycle, each followed by a new start. The four-state simulation leaves
+       no unknown on a control output after power-on and none on the line
+       ports once lanes 0 and 1 run, 4,288 host cycles after the enable. It
+       fails as it must with one reset removed.
+   * - R2
+     - A 64-row 1R1W memory cannot return a row at the edge that rewrites it.
+       The delay line then gave delays of 1 to 63 words and removed 62 words
+       of skew, where 64 are required.
+     - high
+     - Delays run from 0 to 64. Delay 0 bypasses the memory, 1 to 63 come
+       from it and 64 adds one register after it. A skew of 65 words or more
+       sets the skew error (section 4.4).
+     - ``skew``: skews of 0, 63 and 64 words, with each lane in turn earliest
+       and latest, give aligned frames at the line pins, and 65 sets the
+       error. The memory model returns unknown data when one row is read and
+       written at one edge.
+     - Passed. Four skew cases of 0 to 64 words with each lane earliest and
+       latest, and 64 words between two lanes after an enable change.
+       65 words set SKEW_ERROR with no release.
+   * - R3
+     - A virus payload alternating all-zero and all-one words keeps every
+       64-bit slot uniform through the interleaver, and the repacker moves
+       fields by 48 bits. An XOR whose two inputs flip together holds its
+       output, so only about 7% of the parity-tree XOR nodes switched in a
+       bit-level model. IR drop and the encoder hot spot would have been
+       understated about sevenfold.
+     - high
+     - The virus payload is a random pattern inverted every word.
+     - ``workload`` carries that payload. Its final-netlist activity must show
+       the shifter outputs near 1.0 per cycle and the staging and encoder XOR
+       cells at or above the rate of random data.
+     - Payload passed in ``workload``. The final-netlist activity is planned
+       for the first full layout pass.
+   * - R4
+     - The top draws about 166 mW (106 mW of memories at the stated figures
+       and about 60 mW of cells, an estimate) on 0.055 mm2, with 14 bumps per
+       rail and the columns of one rail 100 um apart. Scaling the kit's
+       measured case gave 1.9% to 3.9% of static drop for the top, against a
+       share of 1.8%.
+     - high
+     - The drop is shared as 2.0% for the top and 0.4% for a partition. The
+       top has a full-die mesh of wide M8 and M9 straps, each bump is fed
+       along the strap under its pad, and the die origin lies on the bump grid
+       so that each rail has at least two bump columns.
+     - Layout: an IR run on the first top floorplan with estimated virus
+       power, then the final virus run at each level and flat.
+     - Planned for the first full layout pass.
+   * - R5
+     - The memory Liberty already carries 1.345 pJ per clock edge on both
+       clocks, about 6 mW per macro at speed, and sign-off adds the configured
+       memory power to it. Memory power would have counted about 347 mW in
+       place of 106 mW.
+     - high
+     - Sign-off reads a run-time copy of each memory view with its internal
+       power removed, and takes the specification's 2.5 mW and 3.0 mW per
+       macro (section 11).
+     - Layout: the sign-off power report shows 106 mW of macro power in the
+       flat total, 30 mW at the top level and 19 mW per partition.
+     - Planned for the first full layout pass.
+   * - R6
+     - A partition's registers sit 150 to 200 ps (SS, estimate) behind its
+       clock pin. Clocked at the top's mean, its line outputs lose that much
+       and about 800 inputs from the top need added hold delay at FF. Clocked
+       early without saying so, the line ports start from a clock 150 ps off
+       the mean, where 30 ps are allowed.
+     - high
+     - The top clocks each partition's pins early by that partition's own
+       insertion delay at each corner and lists them as clocked apart for pin
+       timing. The partition budgets are derived with that latency, and the
+       partition's timing views are written one corner per session, without
+       driving cells.
+     - Layout: the flat-timing script at SS and FF on every partition port,
+       and the top's clock and port checks.
+     - Planned for the first full layout pass.
+   * - R7
+     - The AXI ready registers were reset synchronously. With ``rst_axi_n``
+       falling 0.2 ns before an edge and every valid of the master high, a
+       write address and its data are taken at that edge, and no response
+       ever follows.
+     - medium
+     - The ready and valid outputs are low from the assertion of
+       ``rst_axi_n`` (section 3.2).
+     - ``resets``: a reset asserted just before an edge with every valid high
+       completes no transfer, and an access in the first cycle after the
+       release completes.
+     - Passed. The reset falls 50 ps before an edge with every valid high,
+       no ready is seen at that edge, and a read right after the release
+       completes.
+   * - R8
+     - At a host bit error ratio of 2.4e-4, an exact 64-bit compare misses
+       1.5% of markers. Three misses in a row then restart the port several
+       times a second, and one miss during deskew reads as a skew of 1,360
+       words.
+     - medium
+     - A marker matches within a Hamming distance of 3. Deskew uses each
+       lane's expected marker position and tries again at the next marker
+       after a failed window (sections 4.1, 4.3 and 4.4).
+     - ``lock``: three errors in every marker during deskew and traffic keep
+       the port up, and markers with four or more errors three times in a row
+       drop lock, after which the port relocks.
+     - Passed. Three errors in every marker keep the port up. Each lane in
+       turn drops lock after markers with 4, 17 and 64 errors and the port
+       relocks. A false marker delays lock by one marker period.
+   * - R9
+     - The elastic buffer is read on ``clk_line``, so its BIST check runs
+       there, while the partition's BIST ports are on ``clk_host`` and the
+       partition had no synchronizer for the result.
+     - medium
+     - ``lane_bist`` has its own request and acknowledge synchronizers
+       (section 8.3).
+     - ``bist`` with a stuck bit in each elastic-buffer bank in turn, through
+       AXI on the final netlist. The crossing check of ``hase_lane``.
+     - Passed on the RTL, with the expected bits in BIST_FAIL_LANE for
+       elastic banks 3 of lane 0 and 0 of lane 3 and for every bank at once.
+       The crossing check and the final netlist are planned for the first
+       full layout pass.
+   * - R10
+     - ``clk_axi`` enters on its own port from the chip's divider. Timing it
+       as synchronous to ``clk_line`` with 8 ps of hold uncertainty assumes
+       that both edges reach the ports together, which the chip cannot hold
+       across corners.
+     - medium
+     - The block relies on the frequency of ``clk_axi`` only, and every path
+       between the register block and the lanes passes a synchronizer
+       (section 3.1).
+     - Layout: the crossing check of the top lists every such path under a
+       scheme.
+     - Planned for the first full layout pass.
+   * - R11
+     - Placement adds hold buffers at the memory inputs (50 ps of hold at
+       about 550 inputs per partition and 936 in the top), the clock tree and
+       scan hold buffers, about 20% over the synthesized count. The staging
+       depth moves a partition by only about 250 cells an entry. The size was
+       planned on synthesized cells, while the requirement counts placed
+       cells.
+     - medium
+     - Cells are counted at the first synthesis and at the first placement
+       with scan, and the staging depth is set on the placed count. Memories
+       are clocked from the register tree with their input registers at the
+       pin channels. The planned size is corrected if the depth cannot reach
+       it.
+     - Trial synthesis and placement for the cell counts. Layout: the placed
+       cell count of each level in the run table against 20,000 and 16,000.
+     - Counts made. The partition has 11,663 cells synthesized and 13,260
+       placed with scan at STAGE_DEPTH 6, and the top's own logic 35,624
+       placed (runs hase_lane layout 05 and hase_gbx layout 05). The planned
+       size is corrected. The counts of the full layout pass are planned.
+   * - R12
+     - Recovery of one failed lane was not defined and clashed with the common
+       deskew and start. A lane that drops lock and restarts alone would need
+       a negative delay against the running lanes, and a second common start
+       would restart those lanes in mid-frame.
+     - high
+     - Loss of lock, a buffer error or a change of the lane enables takes
+       every enabled lane down. The lanes deskew again, flush their buffers
+       and take one new common start (section 8.2).
+     - ``lock``: a lane drops lock, and every lane restarts and comes back
+       aligned. ``skew``: the lane enables are toggled.
+     - Passed. ``lock`` restarts all four lanes after each lane's loss of
+       lock, two buffer errors and four word slips, and RESTART_COUNT follows.
+       ``skew`` changes the enables while the port runs.
+   * - R13
+     - The line code was left open, with no parity matrix, bit and slot
+       order, interleaver spacing D or pad contents. The RTL and the model
+       could agree with each other while a far-end decoder fails.
+     - high
+     - Sections 5.2, 5.4 and 5.6 define a cyclic Hamming code with
+       g(x) = x^7 + x^3 + 1 extended by an overall parity bit, D = 32, the
+       pad slot value and the slot order, with known answers. No known-answer
+       codeword from the line standard itself could be obtained, so the match
+       with the line standard remains open.
+     - ``workload`` and ``bypass`` compare every line word with the model,
+       which follows sections 5.2 to 5.6.
+     - Passed for the model. Every line word matches it in ``workload`` and
+       ``bypass``, and the known answers match. The match with the line
+       standard stays open.
+   * - R14
+     - Memory BIST and lane traffic share the memories and the clock gates
+       with no rule between them. A test started with lanes running would
+       corrupt their traffic and could send test patterns out of the line
+       ports.
+     - medium
+     - BIST is accepted only with every lane down, and lane enables are
+       refused while it runs. BIST opens the gates itself and holds the data
+       path in flush (section 8.3).
+     - ``axi``: START is refused with lanes enabled, and CONTROL is refused
+       during BIST. ``bist``.
+     - Passed. START is refused with lanes enabled and CONTROL during the
+       test, and no line word leaves during any test.
+
+3 Checked and found sound
+=========================
+
+The review also recomputed the following and found no fault: the frame
+arithmetic (340 x 192 = 544 x 120 bits, and 1,088 + 1 = 363 x 3 slots), the
+repacker phase against frames and markers, the elastic buffer's use of its
+banks with a fill swing of about 10 of 256 slots, the three-cycle read path,
+the partition outline of 112 x 75 um at 52% utilization, the pin counts
+against the edge tracks, the top's own port paths, the number of scan chains
+and the number of memories.
