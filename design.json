@@ -79,9 +79,9 @@
       "+test=axi",
       "+test=bist +mem_stuck_name=u_ram +mem_stuck_bit=40 +mem_stuck_value=1",
       "+test=bist +mem_stuck_name=u_deskew.g_lane[2].g_slot[1].u_ram +mem_stuck_bit=17 +mem_stuck_value=1",
-      "+test=bist +mem_stuck_name=u_lane0.g_eb_bank[3].u_ram +mem_stuck_bit=5 +mem_stuck_value=0",
+      "+test=bist +mem_stuck_name=u_lane0.g_eb_bank[3].u_ram +mem_stuck_bit=5 +mem_stuck_value=0 +mem_stuck_row=61",
       "+test=bist +mem_stuck_name=u_lane2.u_interleaver.g_branch[1].u_ram +mem_stuck_bit=63 +mem_stuck_value=0",
-      "+test=bist +mem_stuck_name=u_lane3.g_eb_bank[0].u_ram +mem_stuck_bit=0 +mem_stuck_value=1",
+      "+test=bist +mem_stuck_name=u_lane3.g_eb_bank[0].u_ram +mem_stuck_bit=0 +mem_stuck_value=1 +mem_stuck_row=63",
       "+test=idle"
     ],
     "timescale": "1ns/1fs"

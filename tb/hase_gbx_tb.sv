@@ -223,6 +223,7 @@ module hase_gbx_tb;
   host_lane_source source [4];
   bit              streams_on = 1'b0;
   longint          host_cycle = 0;
+  real             host_edge_ns = 0.0;
   longint          stream_shift;
 
   // aligned words of a lane whose slot 0 carries an exact marker outside
@@ -246,6 +247,7 @@ module hase_gbx_tb;
   always @(negedge clk_host) begin
     if (streams_on) begin
       host_cycle++;
+      host_edge_ns = $realtime;
       for (int i = 0; i < 4; i++) begin
         host_data[i] = lane_sent(i, host_cycle + stream_shift);
       end
@@ -295,6 +297,7 @@ module hase_gbx_tb;
   lane_reference lane_model [4];
   longint        model_next [4];
   word_t         sync_first [4];
+  real           sync_time_ns [4];
   bit            check_on = 1'b0;
   bit            tolerate = 1'b0;
   bit            expect_quiet = 1'b0;
@@ -307,6 +310,15 @@ module hase_gbx_tb;
   int            fewest_frame_words;
   int            complete_frames;
   int            markers_seen;
+
+  // buffer fill seen from the ports, and the watch over a buffer error
+  longint        start_marker_cycle;
+  longint        read_slots;
+  longint        buffer_fill;
+  bit            drain_watch = 1'b0;
+  bit            drain_data = 1'b0;
+  bit            drain_seen;
+  longint        drain_fill;
 
   always @(negedge clk_line) begin
     line_cycle++;
@@ -324,6 +336,16 @@ module hase_gbx_tb;
     started = '0;
     syncing = '0;
     running = '0;
+    if (drain_watch) begin
+      for (int i = 0; i < 4; i++) begin
+        if (expect_lanes[i] && lane_state[i] == LANE_RUN && line_data[i] === '0) drain_seen = 1'b1;
+      end
+      if (drain_seen) begin
+        drain_fill  = buffer_fill;
+        drain_watch = 1'b0;
+        tolerate    = 1'b1;
+      end
+    end
     if (tolerate) begin
       for (int i = 0; i < 4; i++) lane_state[i] = LANE_WAIT;
       return;
@@ -339,6 +361,7 @@ module hase_gbx_tb;
           if (seen !== '0) begin
             if (expect_quiet) fail($sformatf("line lane %0d sends %h while the port must stay down", i, seen));
             sync_first[i] = seen;
+            sync_time_ns[i] = $realtime;
             lane_state[i] = LANE_SYNC;
             started[i]    = 1'b1;
           end
@@ -353,10 +376,10 @@ module hase_gbx_tb;
           end
           expected = lane_model[i].pull();
           frame    = lane_model[i].frame_count - 1;
-          if (seen !== expected) begin
+          if (seen !== expected && (drain_data || !drain_watch)) begin
             fail($sformatf("line lane %0d frame %0d word %0d: expected %h seen %h",
                            i, frame, bypass_mode ? int'(port_words) : position, expected, seen));
-          end else if (!bypass_mode) begin
+          end else if (seen === expected && !bypass_mode) begin
             frame_bits[i] += line_word_info_bits(position);
             if (position == 0 && frame % 4 == 0) markers_seen++;
           end
@@ -372,7 +395,22 @@ module hase_gbx_tb;
       fail($sformatf("lanes %b start while lanes %b are enabled", started, expect_lanes));
     end
     if (syncing != '0) resolve_start(syncing);
-    if (running != '0) port_words++;
+    if (running != '0) begin
+      port_words++;
+      read_slots += (!bypass_mode && position == MODEL_LINE_WORDS - 1) ? 2 : 3;
+      buffer_fill = written_slots() - read_slots;
+    end
+  endfunction
+
+  // Slots written since the start, less a constant of the pipeline. Every
+  // five host words from the start marker give four pairs, one after each
+  // word but the first, and a bypass word gives three slots.
+  function automatic longint written_slots();
+    longint words;
+    words = host_cycle - start_marker_cycle + 1;
+    if (words <= 0) return 0;
+    if (bypass_mode) return 3 * words;
+    return 4 * (4 * (words / 5) + ((words % 5) > 0 ? (words % 5) - 1 : 0));
   endfunction
 
   // expected first two words of a start at a marker period
@@ -450,8 +488,38 @@ module hase_gbx_tb;
     end
     markers_seen += needed;
     port_words   = 2;
+    read_slots   = 6;
     port_starts++;
     note($sformatf("lanes %b start at marker period %0d", lanes, chosen));
+    start_marker_cycle = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (lanes[i] && period_cycle(i, chosen) > start_marker_cycle) start_marker_cycle = period_cycle(i, chosen);
+    end
+    check_start_latency(lanes);
+  endfunction
+
+  // Host cycles from the latest lane's marker at the host pins to word 0 at
+  // the line pins. Most of it is the time to write the 96 slots ahead of the
+  // first read, so the window holds the fill mark to about two pairs or
+  // words. Its width allows for the phases of the clock crossings.
+  localparam real LATENCY_FEC    = 66.6;
+  localparam real LATENCY_BYPASS = 61.5;
+  localparam real LATENCY_SPREAD = 1.5;
+
+  function automatic void check_start_latency(input logic [3:0] lanes);
+    real marker_ns;
+    real first_ns;
+    real latency;
+    first_ns = 0.0;
+    for (int i = 0; i < 4; i++) if (lanes[i]) first_ns = sync_time_ns[i];
+    marker_ns = host_edge_ns - real'(host_cycle - start_marker_cycle) * fs(host_period_fs);
+    latency   = (first_ns - marker_ns) / fs(host_period_fs);
+    note($sformatf("word 0 leaves %0.2f host cycles after the marker", latency));
+    if (latency < (bypass_mode ? LATENCY_BYPASS : LATENCY_FEC) - LATENCY_SPREAD ||
+        latency > (bypass_mode ? LATENCY_BYPASS : LATENCY_FEC) + LATENCY_SPREAD) begin
+      fail($sformatf("word 0 leaves %0.2f host cycles after the marker, expected %0.1f +- %0.1f",
+                     latency, bypass_mode ? LATENCY_BYPASS : LATENCY_FEC, LATENCY_SPREAD));
+    end
   endfunction
 
   function automatic bit port_up();
@@ -920,6 +988,8 @@ module hase_gbx_tb;
   // marker bit errors: three keep lock, three misses in a row drop it
   task automatic test_lock();
     longint      restarts;
+    longint      underflow_fill;
+    longint      overflow_fill;
     logic [31:0] data;
     deadline_ns = 130000.0;
     set_offsets(0, 1, 0, 2);
@@ -939,8 +1009,9 @@ module hase_gbx_tb;
     lose_lock(2, restarts + 3);
 
     // a line clock 4% fast drains the buffers, 4% slow fills them
-    buffer_error(96, restarts + 5, 32'h0000_000F);
-    buffer_error(104, restarts + 6, 32'h0000_00F0);
+    buffer_error(96, restarts + 5, 32'h0000_000F, underflow_fill);
+    buffer_error(104, restarts + 6, 32'h0000_00F0, overflow_fill);
+    check_flag_span(overflow_fill - underflow_fill);
 
     // word slips: a repeated or a lost word moves the lane's markers
     word_slip(0, 1, restarts + 7);
@@ -1025,18 +1096,32 @@ module hase_gbx_tb;
     read_check(REG_IRQ_STATUS, IRQ_LOCK_LOST | IRQ_PORT_UP, IRQ_LOCK_LOST | IRQ_PORT_UP | IRQ_SKEW_ERROR | IRQ_BUFFER_ERROR);
   endtask
 
-  // Run the line clock off its ratio until a buffer error restarts the port.
-  // The words read around the error are not checked.
-  task automatic buffer_error(input int percent, input longint restarts, input logic [31:0] clear_bits);
+  // Run the line clock off its ratio until a buffer error restarts the port,
+  // and return the fill seen from the ports when the line words stop. The
+  // view of the fill lags the writes, so an underflow is flagged before any
+  // slot is read that was not written, and every word is checked up to it.
+  // An overflow is flagged only after the writes have passed the reads, so
+  // the words read before it are not checked.
+  task automatic buffer_error(input int percent, input longint restarts, input logic [31:0] clear_bits,
+                              output longint fill);
     longint      nominal;
     logic [31:0] errors;
     write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
-    nominal  = line_period_fs;
-    tolerate = 1'b1;
+    nominal     = line_period_fs;
+    drain_seen  = 1'b0;
+    drain_fill  = 0;
+    drain_data  = (percent < 100);
+    drain_watch = 1'b1;
     line_period_fs = (nominal * longint'(percent) + 50) / 100;
     poll_register(REG_STATUS, STATUS_RUNNING, 32'h0, 8 * MODEL_MARKER_GAP,
                   $sformatf("line clock at %0d%% of its period", percent));
     line_period_fs = nominal;
+    wait_line(16);
+    if (!drain_seen) fail($sformatf("line words go on after the buffer error at %0d%%", percent));
+    drain_watch = 1'b0;
+    tolerate    = 1'b1;
+    fill        = drain_fill;
+    note($sformatf("line words stop at a fill of %0d slots from the ports, line clock at %0d%%", fill, percent));
     read_check(REG_IRQ_STATUS, IRQ_BUFFER_ERROR, IRQ_BUFFER_ERROR | IRQ_LOCK_LOST | IRQ_SKEW_ERROR);
     wait_line(64);
     tolerate = 1'b0;
@@ -1048,6 +1133,22 @@ module hase_gbx_tb;
     if ((errors & clear_bits) != 0) fail($sformatf("LANE_ERRORS %h with the line clock at %0d%%", errors, percent));
     note($sformatf("LANE_ERRORS %h after the restart", errors));
   endtask
+
+  // The overflow flag at a fill of 252 slots and the underflow flag below 4
+  // lie 249 slots apart. The view lags the writes alike at both, and the
+  // words stop a few cycles after either flag while the fill moves by about
+  // a slot in eight line cycles, so only the swing of the fill within a
+  // frame remains.
+  localparam int FLAG_SPAN       = 249;
+  localparam int FLAG_SPAN_SWING = 8;
+
+  function automatic void check_flag_span(input longint span);
+    note($sformatf("the fill from the ports spans %0d slots between the two buffer errors", span));
+    if (span < FLAG_SPAN - FLAG_SPAN_SWING || span > FLAG_SPAN + FLAG_SPAN_SWING) begin
+      fail($sformatf("the fill spans %0d slots between the buffer errors, expected %0d +- %0d",
+                     span, FLAG_SPAN, FLAG_SPAN_SWING));
+    end
+  endfunction
 
   // deskew at the limits
   task automatic skew_case(input int s0, input int s1, input int s2, input int s3, input logic [3:0] lanes);
@@ -1362,11 +1463,11 @@ module hase_gbx_tb;
     // BIST with no fault, BIST_DONE interrupt
     write_check(REG_IRQ_ENABLE, IRQ_BIST_DONE, OKAY);
     write_check(REG_BIST_CONTROL, 32'h1, OKAY);
+    start = host_cycle;
     write_check(REG_CONTROL, 32'h001, SLVERR);
     write_check(REG_BIST_CONTROL, 32'h1, SLVERR);
     read_check(REG_CONTROL, 32'h0);
     busy_seen = 1'b0;
-    start = host_cycle;
     forever begin
       read_register(REG_STATUS, data);
       if (data & STATUS_BIST_BUSY) busy_seen = 1'b1;
@@ -1378,6 +1479,7 @@ module hase_gbx_tb;
       wait_axi(8);
     end
     if (!busy_seen) fail("BIST_BUSY never seen while BIST ran");
+    check_bist_time(host_cycle - start);
     read_check(REG_STATUS, STATUS_BIST_DONE, 32'h7FF);
     read_check(REG_BIST_FAIL_TOP, 32'h0);
     read_check(REG_BIST_FAIL_LANE, 32'h0);
@@ -1515,8 +1617,9 @@ module hase_gbx_tb;
 
   // memory BIST with one stuck read bit
   // The memory model sticks the bit in every memory whose path contains the
-  // given name (letters, digits and underscores compared), so the expected
-  // fail bits come from the same match over the 40 memory paths.
+  // given name (letters, digits and underscores compared), in every row or
+  // in the one given, so the expected fail bits come from the same match
+  // over the 40 memory paths.
   function automatic string plain_text(input string text);
     string kept;
     kept = "";
@@ -1537,11 +1640,18 @@ module hase_gbx_tb;
     return 1'b0;
   endfunction
 
+  // Every partition's own test takes 516 host cycles from its start, so
+  // BIST_DONE can show no earlier after START.
+  function automatic void check_bist_time(input longint cycles);
+    if (cycles < 516) fail($sformatf("BIST_DONE %0d host cycles after START, before the partitions can finish", cycles));
+  endfunction
+
   task automatic test_bist();
     string       name;
     string       pattern;
     string       path;
     int          stuck_bit;
+    int          stuck_row;
     logic [31:0] fail_top;
     logic [31:0] fail_lane;
     logic [31:0] data;
@@ -1567,9 +1677,11 @@ module hase_gbx_tb;
         end
       end
       stuck_bit = 0;
+      stuck_row = -1;
       void'($value$plusargs("mem_stuck_bit=%d", stuck_bit));
-      note($sformatf("stuck bit %0d in %s: expect BIST_FAIL_TOP %h BIST_FAIL_LANE %h",
-                     stuck_bit, name, fail_top, fail_lane));
+      void'($value$plusargs("mem_stuck_row=%d", stuck_row));
+      note($sformatf("stuck bit %0d in %s%s: expect BIST_FAIL_TOP %h BIST_FAIL_LANE %h",
+                     stuck_bit, name, stuck_row < 0 ? "" : $sformatf(" row %0d", stuck_row), fail_top, fail_lane));
       if ((fail_top | fail_lane) == 0) fail($sformatf("%s names no memory", name));
     end
     power_on_reset();
@@ -1606,6 +1718,7 @@ module hase_gbx_tb;
         wait_axi(8);
       end
       note($sformatf("BIST run %0d done after %0d host cycles", pass + 1, host_cycle - start));
+      check_bist_time(host_cycle - start);
       read_check(REG_STATUS, STATUS_BIST_DONE | ((fail_top | fail_lane) != 0 ? STATUS_BIST_FAILED : 32'h0), 32'h7FF);
       read_check(REG_BIST_FAIL_TOP, fail_top);
       read_check(REG_BIST_FAIL_LANE, fail_lane);
@@ -1653,6 +1766,7 @@ module hase_gbx_tb;
       wait_axi(8);
     end
     note($sformatf("BIST after the line reset done after %0d host cycles", host_cycle - start));
+    check_bist_time(host_cycle - start);
     read_check(REG_STATUS, STATUS_BIST_DONE | ((fail_top | fail_lane) != 0 ? STATUS_BIST_FAILED : 32'h0), 32'h7FF);
     read_check(REG_BIST_FAIL_TOP, fail_top);
     read_check(REG_BIST_FAIL_LANE, fail_lane);

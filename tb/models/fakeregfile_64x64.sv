@@ -4,7 +4,8 @@
 // Ports follow the kit's LEF. A read of the row that is written at the same
 // instant returns X, and +mem_stuck_name=PATH +mem_stuck_bit=N
 // +mem_stuck_value=V holds one read-data bit of the instance whose path
-// contains PATH (letters, digits and underscores compared).
+// contains PATH (letters, digits and underscores compared). With
+// +mem_stuck_row=R the bit is held in row R alone.
 module fakeregfile_64x64 (
   input  wire        wclk,
   input  wire        rclk,
@@ -31,6 +32,7 @@ module fakeregfile_64x64 (
   string     stuck_name;
   integer    stuck_bit;
   integer    stuck_value;
+  integer    stuck_row;
   reg        stuck_here;
 
   function automatic string plain(input string text);
@@ -61,16 +63,18 @@ module fakeregfile_64x64 (
     stuck_here  = 1'b0;
     stuck_bit   = 0;
     stuck_value = 0;
+    stuck_row   = -1;
     if ($value$plusargs("mem_stuck_name=%s", stuck_name)) begin
       void'($value$plusargs("mem_stuck_bit=%d", stuck_bit));
       void'($value$plusargs("mem_stuck_value=%d", stuck_value));
+      void'($value$plusargs("mem_stuck_row=%d", stuck_row));
       stuck_here = contains(plain($sformatf("%m")), plain(stuck_name));
     end
   end
 
-  function automatic [63:0] stuck(input [63:0] word);
+  function automatic [63:0] stuck(input [63:0] word, input integer row);
     stuck = word;
-    if (stuck_here) stuck[stuck_bit] = stuck_value[0];
+    if (stuck_here && (stuck_row < 0 || stuck_row == row)) stuck[stuck_bit] = stuck_value[0];
   endfunction
 
   // write port
@@ -93,7 +97,7 @@ module fakeregfile_64x64 (
       read_row  = raddr_in;
       read_seen = 1'b1;
       if (write_seen && write_time == $realtime && write_row == raddr_in) rdata_out <= 64'bx;
-      else rdata_out <= stuck(mem[raddr_in]);
+      else rdata_out <= stuck(mem[raddr_in], raddr_in);
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 64'bx;
     end
