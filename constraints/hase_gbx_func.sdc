@@ -273,6 +273,7 @@ set line_lanes         [get_cells {
   u_lane_control.line_open_q*
   u_lane_control.line_clk_en_q*
   u_lane_control.line_bypass_lanes_q*
+  u_lane_control.line_reset_n_q*
 }]
 
 # wake and run request levels, host to line
