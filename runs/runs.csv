@@ -26,3 +26,11 @@ hase_lane_layout_08_signoff_of_record,hase_lane,cts,0.000,0.000,0.015,-,-,4225,1
 hase_lane_layout_08_signoff_of_record,hase_lane,route_global,0.000,0.000,0.013,0,-,4245,15081,uncommitted
 hase_lane_layout_08_signoff_of_record,hase_lane,route_detail,0.000,0.000,0.013,0,0,4245,15081,uncommitted
 hase_lane_layout_08_signoff_of_record,hase_lane,final,0.000,0.000,0.013,0,0,4245,15081,uncommitted
+hase_gbx_layout_06_clock_tree_to_gds,hase_gbx,cts,0.000,0.000,0.015,-,-,39536,39769,uncommitted
+hase_gbx_layout_06_clock_tree_to_gds,hase_gbx,route_global,0.000,0.000,0.014,0,-,39970,45131,uncommitted
+hase_gbx_layout_06_clock_tree_to_gds,hase_gbx,route_detail,0.000,0.000,0.011,0,0,39970,45131,uncommitted
+hase_gbx_layout_06_clock_tree_to_gds,hase_gbx,final,0.000,0.000,0.011,0,0,39970,45131,uncommitted
+hase_gbx_layout_07_supply_mesh,hase_gbx,cts,-0.265,-1.051,0.015,-,-,39551,39387,uncommitted
+hase_gbx_layout_07_supply_mesh,hase_gbx,route_global,-0.269,-1.058,0.015,0,-,39732,41470,uncommitted
+hase_gbx_layout_07_supply_mesh,hase_gbx,route_detail,-0.273,-1.060,0.012,0,0,39732,41470,uncommitted
+hase_gbx_layout_07_supply_mesh,hase_gbx,final,-0.273,-1.060,0.012,0,0,39732,41470,uncommitted

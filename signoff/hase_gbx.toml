@@ -9,17 +9,37 @@ sdc = ["constraints/hase_gbx_func.sdc"]
 name = "shift"
 sdc = ["constraints/hase_gbx_shift.sdc"]
 
+# The register files count with the specification's power for IR alone, so
+# their views here carry no internal power of their own (make final writes
+# them). Timing and pins are the kit's typical view at every corner.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/memory_views/fakeregfile_64x64.lib", typical = "build/memory_views/fakeregfile_64x64.lib", fast = "build/memory_views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/memory_views/fakeregfile_128x64.lib", typical = "build/memory_views/fakeregfile_128x64.lib", fast = "build/memory_views/fakeregfile_128x64.lib" }
 
-# The lane partition is a hardened block; its views come from its own layout.
+# The lane partition is a hardened block. Its abstract and one timing view a
+# corner come from its routed layout, and its GDS is merged into the top's.
+# Its own sign-off run, which judges that GDS and gives its power, is the
+# one in its layout folder.
 [[macro]]
 name = "hase_lane"
+lef = "build/hase_lane/abstract/hase_lane.lef"
+gds = "build/hase_lane/results/10_final.gds"
+report = "build/hase_lane/signoff/report.json"
+lib = { slow = "build/hase_lane/abstract/hase_lane_ss.lib", typical = "build/hase_lane/abstract/hase_lane_tt.lib", fast = "build/hase_lane/abstract/hase_lane_ff.lib" }
+
+# Each partition's registers sit behind its own clock tree, so the top's
+# tree reaches the partition's clock pins early by that insertion delay at
+# each corner. The pins are clocked apart from the top's registers, and the
+# partition's registers share the top registers' mean arrival.
+[[timing.offset]]
+name = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+reason = "partition clock pins, reached early by the partition's own clock tree insertion delay so that its registers share the top registers' mean arrival"
 
 # Scan ports in the functional mode carry no data; their SDC keeps them
 # bounded at a tenth of their chain's clock period.
@@ -28,6 +48,27 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 10.0]
 output_pct = [0.0, 10.0]
+
+# Ports that the register block leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are addressed by 32-bit word, so the two byte-address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]",
+         "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+         "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+         "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+         "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register field lies in write data bits 5 to 7 or 9 to 31, so those bits and the strobes of the two upper bytes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, and the low bit of both codes is 0"
 
 # Clock-domain crossings and asynchronous resets
 [[crossing]]
@@ -59,9 +100,9 @@ reason = "status snapshot, held by the host half until the register block acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane_control.active_mask_q", "u_lane_control.active_bypass_q"]
-to = ["u_lane_control.line_mask_q", "u_lane_control.line_bypass_q", "u_lane_control.line_open_q", "u_lane_control.line_clk_en_q", "u_lane_control.line_bypass_lanes_q"]
+to = ["u_lane_control.line_mask_q", "u_lane_control.line_bypass_q", "u_lane_control.line_open_q", "u_lane_control.line_clk_en_q", "u_lane_control.line_bypass_lanes_q", "u_lane_control.line_reset_n_q"]
 gated_by = ["u_lane_control.u_sync_wake_request.stage2_q"]
-reason = "lane mask and bypass, held by the host half while its wake request is up and taken by the line half when the synchronized request rises"
+reason = "lane mask and bypass, held by the host half while its wake request is up and taken by the line half, with the partitions' line resets, when the synchronized request rises"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -71,3 +112,52 @@ reason = "scan chains are stitched in layout; the RTL leaves scan_in unread and 
 
 [files]
 synth = "build/hase_gbx/synth/1_synth.v"
+def = "build/hase_gbx/results/10_final.def"
+gds = "build/hase_gbx/results/10_final.gds"
+
+# Power from the bench's workload run, over the window in which all four
+# lanes carry the power virus. Bumps stand on a 50 um grid from the die's
+# origin, in columns that alternate VDD and VSS, and each feeds its net's
+# M9 strap under the pad. The feed points lie along that strap within the
+# pad, every 4 um. The grid stage writes them to power_sources.toml beside
+# the layout, and they are copied here whenever the M9 straps move.
+[power]
+workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+sources.VDD = [
+  ["M9", 3.000, 2.151], ["M9", 3.000, 6.151], ["M9", 3.000, 42.000], ["M9", 3.000, 46.000],
+  ["M9", 3.000, 50.000], ["M9", 3.000, 54.000], ["M9", 3.000, 58.000], ["M9", 3.000, 92.000],
+  ["M9", 3.000, 96.000], ["M9", 3.000, 100.000], ["M9", 3.000, 104.000], ["M9", 3.000, 108.000],
+  ["M9", 3.000, 142.000], ["M9", 3.000, 146.000], ["M9", 3.000, 150.000], ["M9", 3.000, 154.000],
+  ["M9", 3.000, 158.000], ["M9", 3.000, 192.000], ["M9", 3.000, 196.000], ["M9", 3.000, 200.000],
+  ["M9", 3.000, 204.000], ["M9", 3.000, 208.000], ["M9", 3.000, 242.000], ["M9", 3.000, 246.000],
+  ["M9", 3.000, 250.000], ["M9", 3.000, 254.000], ["M9", 3.000, 258.000], ["M9", 3.000, 292.000],
+  ["M9", 3.000, 296.000], ["M9", 3.000, 300.000], ["M9", 3.000, 304.000], ["M9", 3.000, 308.000],
+  ["M9", 99.000, 2.151], ["M9", 99.000, 6.151], ["M9", 99.000, 42.000], ["M9", 99.000, 46.000],
+  ["M9", 99.000, 50.000], ["M9", 99.000, 54.000], ["M9", 99.000, 58.000], ["M9", 99.000, 92.000],
+  ["M9", 99.000, 96.000], ["M9", 99.000, 100.000], ["M9", 99.000, 104.000], ["M9", 99.000, 108.000],
+  ["M9", 99.000, 142.000], ["M9", 99.000, 146.000], ["M9", 99.000, 150.000], ["M9", 99.000, 154.000],
+  ["M9", 99.000, 158.000], ["M9", 99.000, 192.000], ["M9", 99.000, 196.000], ["M9", 99.000, 200.000],
+  ["M9", 99.000, 204.000], ["M9", 99.000, 208.000], ["M9", 99.000, 242.000], ["M9", 99.000, 246.000],
+  ["M9", 99.000, 250.000], ["M9", 99.000, 254.000], ["M9", 99.000, 258.000], ["M9", 99.000, 292.000],
+  ["M9", 99.000, 296.000], ["M9", 99.000, 300.000], ["M9", 99.000, 304.000], ["M9", 99.000, 308.000]
+]
+sources.VSS = [
+  ["M9", 48.000, 2.151], ["M9", 48.000, 6.151], ["M9", 48.000, 42.000], ["M9", 48.000, 46.000],
+  ["M9", 48.000, 50.000], ["M9", 48.000, 54.000], ["M9", 48.000, 58.000], ["M9", 48.000, 92.000],
+  ["M9", 48.000, 96.000], ["M9", 48.000, 100.000], ["M9", 48.000, 104.000], ["M9", 48.000, 108.000],
+  ["M9", 48.000, 142.000], ["M9", 48.000, 146.000], ["M9", 48.000, 150.000], ["M9", 48.000, 154.000],
+  ["M9", 48.000, 158.000], ["M9", 48.000, 192.000], ["M9", 48.000, 196.000], ["M9", 48.000, 200.000],
+  ["M9", 48.000, 204.000], ["M9", 48.000, 208.000], ["M9", 48.000, 242.000], ["M9", 48.000, 246.000],
+  ["M9", 48.000, 250.000], ["M9", 48.000, 254.000], ["M9", 48.000, 258.000], ["M9", 48.000, 292.000],
+  ["M9", 48.000, 296.000], ["M9", 48.000, 300.000], ["M9", 48.000, 304.000], ["M9", 48.000, 308.000],
+  ["M9", 150.000, 2.151], ["M9", 150.000, 6.151], ["M9", 150.000, 42.000], ["M9", 150.000, 46.000],
+  ["M9", 150.000, 50.000], ["M9", 150.000, 54.000], ["M9", 150.000, 58.000], ["M9", 150.000, 92.000],
+  ["M9", 150.000, 96.000], ["M9", 150.000, 100.000], ["M9", 150.000, 104.000], ["M9", 150.000, 108.000],
+  ["M9", 150.000, 142.000], ["M9", 150.000, 146.000], ["M9", 150.000, 150.000], ["M9", 150.000, 154.000],
+  ["M9", 150.000, 158.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000], ["M9", 150.000, 200.000],
+  ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 242.000], ["M9", 150.000, 246.000],
+  ["M9", 150.000, 250.000], ["M9", 150.000, 254.000], ["M9", 150.000, 258.000], ["M9", 150.000, 292.000],
+  ["M9", 150.000, 296.000], ["M9", 150.000, 300.000], ["M9", 150.000, 304.000], ["M9", 150.000, 308.000]
+]

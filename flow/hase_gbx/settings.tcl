@@ -78,19 +78,25 @@ set clock_layers           M4-M7
 # ----------------------------------------------------------------------------
 # Straps: layer, width, spacing, pitch and offset (um). Vias: the two
 # layers and the cut pitch (um, 0 for the generator's own). M5 and M6 feed
-# the rows and the memories as in the partition. M7 crosses every
-# partition's M6 supply pins. M8 and M9 form the mesh under the bumps and
-# carry no signals. The generator's via arrays from M6 up stand closer than
-# the kit's cut spacing allows, hence the cut pitches of those connections.
+# the rows and the memories. M5 stands at half the M6 pitch, because the
+# west column draws about twice the partition's power a unit of area. Wider
+# M6 straps crowded the mouths of the channels between the partitions and
+# overflowed there. M7 crosses every partition's M6 supply pins. M8 and M9
+# form the mesh under the bumps and carry no signals, so their straps have
+# the kit's greatest width (2 um) at the least spacing that the width
+# allows. VSS bumps stand 5 to 50 um east of the west column, and the mesh
+# carries its ground current across. The generator's via arrays from M6 up
+# stand closer than the kit's cut spacing allows, hence the cut pitches of
+# those connections.
 set rail_layers            {M1 M2}
 set rail_width             0.018
 set rail_pitch             0.54
 set core_straps {
-  {M5 0.12  0.072 5.4  0.300}
+  {M5 0.12  0.072 2.7  0.300}
   {M6 0.288 0.096 5.4  0.513}
   {M7 0.544 4.856 10.8 1.000}
-  {M8 1.6   8.4   20.0 2.000}
-  {M9 1.6   8.4   20.0 0.840}
+  {M8 2.0   1.0   6.0  2.000}
+  {M9 2.0   1.0   6.0  0.840}
 }
 set core_connects          {{M1 M2 0} {M2 M5 0} {M5 M6 0} {M6 M7 0.078} {M7 M8 0.078} {M8 M9 0.114}}
 set memory_connects        {{M4 M5 0}}
@@ -100,8 +106,8 @@ set grid_starts_with       POWER
 
 # Bumps on a grid from the die's origin, in columns that alternate the nets
 # from VDD at x = 0. VDD's M9 straps are centred 3 um from the die's west
-# edge and then every 20 um, with VSS halfway, so every column's own strap
-# runs within its pads (16 um).
+# edge and then every 6 um, with VSS halfway, so every column has a strap
+# of its own net within its pads (16 um).
 set bump_pitch             50.0
 set bump_pad               16.0
 set bump_nets              {VDD VSS}
@@ -126,3 +132,55 @@ set scan_stripe            10.0
 # ----------------------------------------------------------------------------
 set place_density          0.60
 set placed_utilization     0.65
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+# Times in ps. From the tree on, every stage repairs at both corners with
+# the partitions' SS and FF views, and clock wires are estimated on the
+# layer that the tree is routed on.
+set repair_corners         {SS FF}
+set clock_wire_layer       M5
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_max_skew         25
+set memory_clock_pins      {wclk rclk}
+set setup_margin           20
+set hold_margin            15
+set routed_setup_margin    10
+set routed_hold_margin     10
+
+# Partition clock pins reach the partition early by its own insertion
+# delay, so that its registers share the top registers' mean arrival. Each
+# pin is then tuned by the size of its leaf buffer and by delay buffers in
+# front of it, for the least error over both corners. Cells under BUFx4
+# drive the 40 um to a pin with delays that routing moved by up to 20 ps,
+# so they are left out.
+set partition_clock_pins   {clk_host clk_line}
+set partition_leaf_cells   {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                            BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                            BUFx16f_ASAP7_75t_R}
+set partition_delay_buffer BUFx4_ASAP7_75t_R
+set partition_delay_depth  2
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's global routing capacity held back for the router.
+# The rails take much of M2 and the straps a tenth of M5 and M6, so less is
+# held back there. The busiest places are the mouths of the channels
+# between the partitions, on M2 and M6. Over the partitions only M7 is
+# free, and it carries the straps that feed them.
+set layer_adjustments {
+  {M2 0.40}
+  {M3 0.25}
+  {M4 0.10}
+  {M5 0.05}
+  {M6 0.05}
+  {M7 0.10}
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_cells             {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -336,6 +336,10 @@ report_partition_pins "after balancing, partition mean less top mean"
 report_clock_skew
 report_clock_skew -hold
 
+# Sign-off asks for a buffer at every port that switches, and setup repair
+# took out that of rst_line_n once, so every repair from here on keeps the
+# port buffers.
+set_opt_config -keep_port_buffers 1
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
