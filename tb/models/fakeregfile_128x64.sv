@@ -4,7 +4,8 @@
 // Ports follow the kit's LEF. A read of the row that is written at the same
 // instant returns X, and +mem_stuck_name=PATH +mem_stuck_bit=N
 // +mem_stuck_value=V holds one read-data bit of the instance whose path
-// contains PATH (letters, digits and underscores compared). With
+// holds the parts of PATH in order (letters, digits and underscores
+// compared). With
 // +mem_stuck_row=R the bit is held in row R alone.
 module fakeregfile_128x64 (
   input  wire        wclk,
@@ -47,12 +48,30 @@ module fakeregfile_128x64 (
     return kept;
   endfunction
 
-  function automatic bit contains(input string text, input string part);
-    if (part.len() == 0 || part.len() > text.len()) return 1'b0;
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+  // Each dot-separated part of the name must appear, in order, among the
+  // parts of the path, so that wrappers that a netlist run puts between
+  // them do not hide the instance.
+  function automatic bit contains(input string path, input string name);
+    string parts [$];
+    int    start;
+    int    next;
+    start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ".") begin
+        if (i > start) parts.push_back(plain(name.substr(start, i - 1)));
+        start = i + 1;
+      end
     end
-    return 1'b0;
+    if (parts.size() == 0) return 1'b0;
+    next  = 0;
+    start = 0;
+    for (int i = 0; i <= path.len() && next < parts.size(); i++) begin
+      if (i == path.len() || path[i] == ".") begin
+        if (i > start && plain(path.substr(start, i - 1)) == parts[next]) next++;
+        start = i + 1;
+      end
+    end
+    return next == parts.size();
   endfunction
 
   initial begin
@@ -68,7 +87,7 @@ module fakeregfile_128x64 (
       void'($value$plusargs("mem_stuck_bit=%d", stuck_bit));
       void'($value$plusargs("mem_stuck_value=%d", stuck_value));
       void'($value$plusargs("mem_stuck_row=%d", stuck_row));
-      stuck_here = contains(plain($sformatf("%m")), plain(stuck_name));
+      stuck_here = contains($sformatf("%m"), stuck_name);
     end
   end
 
