@@ -48,9 +48,14 @@ module fakeregfile_64x64 (
     return kept;
   endfunction
 
-  // Each dot-separated part of the name must appear, in order, among the
-  // parts of the path, so that wrappers that a netlist run puts between
-  // them do not hide the instance.
+  // Each dot-separated part of the name must end a part of the path, in
+  // order, so that the wrappers and name prefixes of a netlist run do not
+  // hide the instance.
+  function automatic bit ends_with(input string text, input string tail);
+    if (tail.len() > text.len()) return 1'b0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
   function automatic bit contains(input string path, input string name);
     string parts [$];
     int    start;
@@ -67,7 +72,7 @@ module fakeregfile_64x64 (
     start = 0;
     for (int i = 0; i <= path.len() && next < parts.size(); i++) begin
       if (i == path.len() || path[i] == ".") begin
-        if (i > start && plain(path.substr(start, i - 1)) == parts[next]) next++;
+        if (i > start && ends_with(plain(path.substr(start, i - 1)), parts[next])) next++;
         start = i + 1;
       end
     end
