@@ -10,7 +10,7 @@ hase_lane,exceptions,30
 hase_lane,hold_slack_ns,0.011093
 hase_lane,max_delays_ns,0.8462
 hase_lane,period_ns,0.9035
-hase_lane,power_mw,30.4635
+hase_lane,power_mw,30.4479
 hase_lane,setup_slack_ns,0.274792
 hase_lane,synth_cells,11656
 hase_lane,timed_endpoints,17638
