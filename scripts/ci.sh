@@ -58,6 +58,7 @@ step targets_bad    make check-floorplan-bad LEVEL=hase_lane
 step shift_lane     make scan-shift LEVEL=hase_lane
 step shift_bad      make scan-shift-bad LEVEL=hase_lane
 step equiv_lane     make equiv LEVEL=hase_lane EQUIV_NETLIST=build/hase_lane/results/4_place_global.v SCAN=1 EQUIV_DIR=build/equiv/hase_lane_placed
+step memory_views   make memory-views LEVEL=hase_lane
 signoff_step early_lane signoff/hase_lane.toml --early build/hase_lane/results/4_place_global.def --out build/ci/early_lane
 
 # top: synthesized netlist
