@@ -11,19 +11,18 @@ holds 7 more memories.
 
 <img src="doc/images/hase_gbx_routed.png" alt="routed top level" height="400">
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a whole sign-off run. The partition passes every check but the gate-level
-runs of three stuck-bit BIST cases, whose cause (the memory model's name
-match under the gate-level run's flattened names) is mended in the models
-and awaits the next whole run. The top's whole run passed 27 checks; its
-setup miss was mended by a constraint and now passes, and `levels`,
-`record` and, with the partitions' own power, the VSS drop stay open.
+The partition `hase_lane` is signed off: its whole sign-off run gives
+SIGNOFF PASS (runs/hase_lane_signoff_09_pass.rst). The top level, and so the
+design, is **not signed off**. The top is routed to GDS; its first whole run
+passed 27 checks, its setup miss on one crossing is mended by a constraint
+(the timing group now passes), and its `record` and, with the partitions'
+own power counted, its VSS drop (2.41% against 2.0%) stay open.
 
 ## Targets and results
 
 The figures come from the runs named beside them, on the commits that the
 run records give: the partition's whole sign-off run with `--record` at
-commit `84b2ef0` (runs/signoff.csv), the top's whole run on its layout of
+commit `4351c32` (runs/signoff.csv), the top's whole run on its layout of
 record (runs/hase_gbx_layout_07_supply_mesh.rst, commit `9207d88`), and the
 top's `--only timing` run on the layout rebuilt at commit `9cb0108`. Every
 figure through a memory rests on its typical-only view and is an estimate.
@@ -31,6 +30,7 @@ figure through a memory rests on its typical-only view and is an estimate.
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Host words per 363-cycle frame, each lane | 340 | 340 | testbench `workload` |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | hase_lane_signoff_09, 4351c32 |
 | Setup, partition, all modes and corners | slack >= 0 | +274.8 ps (func, SS) | partition whole run |
 | Hold, partition, all modes and corners | slack >= 0 | +11.1 ps (func, FF) | partition whole run |
 | Setup and hold, top, all modes and corners | slack >= 0 | all 39 items pass | top `--only timing`, 9cb0108 |
@@ -42,7 +42,7 @@ figure through a memory rests on its typical-only view and is an estimate.
 | Idle standard-cell power | at most 15% of virus | not run (open) | |
 | Power, workload | | partition 30.4 mW, top 85.7 mW (TT) | whole runs |
 | Partition size (plan corrected) | about 13,300 placed | 13,304 placed, 15,081 routed | hase_lane_layout_06 |
-| Top's own size (plan corrected) | about 35,000 placed | 35,520 placed, 41,470 routed | hase_gbx_layout_07 |
+| Top's own size (plan corrected) | about 35,000 placed | 35,520 placed, 42,941 routed | hase_gbx_layout_08 |
 | SLVT share of cells | at most 32% | 0.04% placed, all levels | `make counts` |
 | Channels between partitions | at most 10 um | 8.17 um | `make counts` |
 | Partition starting utilization | 52% | 52.0% at floorplan, 61.5% routed | hase_lane_layout_08 |
@@ -68,10 +68,11 @@ Closed:
   simulation, and the cell count, SLVT and channel check, each with a bad
   input that it rejects.
 
+- The partition's whole sign-off: SIGNOFF PASS.
+
 Open (signoff/pending lists each with its figure):
-- A whole sign-off run of each level on the present commit with
-  SIGNOFF PASS; the top's `levels` and `record`, and its VSS drop with the
-  partitions' power (2.41% against 2.0%).
+- A whole sign-off run of the top on the present commit, its `record`, and
+  its VSS drop with the partitions' power (2.41% against 2.0%).
 - Flat timing across the hierarchy, idle power, flat IR, the virus's
   switching activity on the final netlists.
 - Coverage in CI, and the RTL freeze.
