@@ -98,7 +98,10 @@ both levels of the sign-off command.
        so that each rail has at least two bump columns.
      - Layout: an IR run on the first top floorplan with estimated virus
        power, then the final virus run at each level and flat.
-     - Planned for the first full layout pass.
+     - Partly met. The partition's drop is 0.368% against 0.4% (its passing
+       sign-off run). The top's is 1.29% on VDD and 1.95% on VSS without the
+       partitions' power, and 2.41% on VSS with it, against 2.0%: open, and
+       the flat sum is not yet computed.
    * - R5
      - The memory Liberty already carries 1.345 pJ per clock edge on both
        clocks, about 6 mW per macro at speed, and sign-off adds the configured
@@ -110,7 +113,9 @@ both levels of the sign-off command.
        macro (section 11).
      - Layout: the sign-off power report shows 106 mW of macro power in the
        flat total, 30 mW at the top level and 19 mW per partition.
-     - Planned for the first full layout pass.
+     - Passed. With the run-time views the sign-off power reports 19.95 mW
+       of macro power per partition (0.129 mW of leakage per macro beside
+       the stated figures) and 32.1 mW at the top level, estimates.
    * - R6
      - A partition's registers sit 150 to 200 ps (SS, estimate) behind its
        clock pin. Clocked at the top's mean, its line outputs lose that much
@@ -125,7 +130,10 @@ both levels of the sign-off command.
        driving cells.
      - Layout: the flat-timing script at SS and FF on every partition port,
        and the top's clock and port checks.
-     - Planned for the first full layout pass.
+     - Partly met. On the routed top each partition's mean register arrival
+       is within 7 ps of the top's at SS and FF, the top's clock and port
+       checks pass, and so does the top's timing group. The flat-timing
+       script is not yet written.
    * - R7
      - The AXI ready registers were reset synchronously. With ``rst_axi_n``
        falling 0.2 ns before an edge and every valid of the master high, a
@@ -166,8 +174,8 @@ both levels of the sign-off command.
        AXI on the final netlist. The crossing check of ``hase_lane``.
      - Passed on the RTL, with the expected bits in BIST_FAIL_LANE for
        elastic banks 3 of lane 0 and 0 of lane 3 and for every bank at once.
-       The crossing check and the final netlist are planned for the first
-       full layout pass.
+       The crossing check of the partition and the gate-level runs on its
+       final netlist pass in its passing sign-off run.
    * - R10
      - ``clk_axi`` enters on its own port from the chip's divider. Timing it
        as synchronous to ``clk_line`` with 8 ps of hold uncertainty assumes
@@ -179,7 +187,8 @@ both levels of the sign-off command.
        (section 3.1).
      - Layout: the crossing check of the top lists every such path under a
        scheme.
-     - Planned for the first full layout pass.
+     - Passed. The crossing check of the top's whole sign-off run lists
+       every such path under a scheme.
    * - R11
      - Placement adds hold buffers at the memory inputs (50 ps of hold at
        about 550 inputs per partition and 936 in the top), the clock tree and
