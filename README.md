@@ -43,8 +43,10 @@ figure through a memory rests on its typical-only view and is an estimate.
 | Power, workload | | partition 30.4 mW, top 85.7 mW (TT) | whole runs |
 | Partition size (plan corrected) | about 13,300 placed | 13,304 placed, 15,081 routed | hase_lane_layout_06 |
 | Top's own size (plan corrected) | about 35,000 placed | 35,520 placed, 42,941 routed | hase_gbx_layout_08 |
-| SLVT share of cells | at most 32% | 0.04% placed, all levels | `make counts` |
+| SLVT share of cells | at most 32% | 0.03% partition, 2.26% top, 0.96% in all (routed) | `make counts` |
 | Channels between partitions | at most 10 um | 8.17 um | `make counts` |
+| Cells in all, routed (top + 4 partitions) | about 96,000 | 102,625 | `make counts` |
+| Scan shift through every chain, final netlists | 20 chains whole | 20 chains pass | `make scan-shift` |
 | Partition starting utilization | 52% | 52.0% at floorplan, 61.5% routed | hase_lane_layout_08 |
 | Router markers, DRC, LVS | none | 0, pass, pass (both levels) | whole runs |
 | Mutants, top / partition | 85% and 70% | 26/30, 19/20 / 30/30, 14/20 | `--only mutants` |
@@ -73,8 +75,8 @@ Closed:
 Open (signoff/pending lists each with its figure):
 - A whole sign-off run of the top on the present commit, its `record`, and
   its VSS drop with the partitions' power (2.41% against 2.0%).
-- Flat timing across the hierarchy, idle power, flat IR, the virus's
-  switching activity on the final netlists.
+- Flat timing across the hierarchy, idle power, flat IR and the virus's
+  switching activity on the final netlists (scripts not yet written).
 - Coverage in CI, and the RTL freeze.
 - The known-answer codeword from the line standard itself, and the weaknesses
   listed in signoff/pending (elastic-buffer overflow mark, stale STATUS during
