@@ -36,3 +36,4 @@ hase_gbx_layout_07_supply_mesh,hase_gbx,route_detail,-0.273,-1.060,0.012,0,0,397
 hase_gbx_layout_07_supply_mesh,hase_gbx,final,-0.273,-1.060,0.012,0,0,39732,41470,9207d88
 hase_gbx_layout_08_reset_crossing,hase_gbx,final,0.000,0.000,0.009,0,0,39746,42941,9cb0108
 hase_lane_signoff_09_pass,hase_lane,signoff,0.000,0.000,0.011,0,0,4245,15081,4351c32
+hase_gbx_signoff_09_open,hase_gbx,signoff,0.000,0.000,0.009,0,0,39746,42941,5cffecc

@@ -1,4 +1,20 @@
 name,figure,value
+hase_gbx,bench_host_words_per_frame,340
+hase_gbx,bench_virus_from_ns,9019
+hase_gbx,bench_virus_to_ns,11476
+hase_gbx,cell_area_um2,6108
+hase_gbx,core_area_um2,48742.7
+hase_gbx,die_area_um2,50786.7
+hase_gbx,excepted_endpoints,590
+hase_gbx,exceptions,51
+hase_gbx,hold_slack_ns,0.009232
+hase_gbx,max_delays_ns,0.8462
+hase_gbx,period_ns,0.9035
+hase_gbx,power_mw,207.926
+hase_gbx,setup_slack_ns,0.122723
+hase_gbx,synth_cells,26504
+hase_gbx,timed_endpoints,38201
+hase_gbx,wire_length_um,278235
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476

@@ -13,34 +13,35 @@ holds 7 more memories.
 
 The partition `hase_lane` is signed off: its whole sign-off run gives
 SIGNOFF PASS (runs/hase_lane_signoff_09_pass.rst). The top level, and so the
-design, is **not signed off**. The top is routed to GDS; its first whole run
-passed 27 checks, its setup miss on one crossing is mended by a constraint
-(the timing group now passes), and its `record` and, with the partitions'
-own power counted, its VSS drop (2.41% against 2.0%) stay open.
+design, is **not signed off**: its whole run gives SIGNOFF OPEN, with 28
+checks passing and one open, the VSS drop of 2.40% against the top's 2.0%
+share once the partitions' power is counted
+(runs/hase_gbx_signoff_09_open.rst).
 
 ## Targets and results
 
 The figures come from the runs named beside them, on the commits that the
 run records give: the partition's whole sign-off run with `--record` at
-commit `4351c32` (runs/signoff.csv), the top's whole run on its layout of
-record (runs/hase_gbx_layout_07_supply_mesh.rst, commit `9207d88`), and the
-top's `--only timing` run on the layout rebuilt at commit `9cb0108`. Every
+commit `4351c32` and the top's at commit `5cffecc` (runs/signoff.csv, on the
+top layout rebuilt at `9cb0108`), and the top's first whole run on its
+earlier layout (runs/hase_gbx_layout_07_supply_mesh.rst, commit `9207d88`). Every
 figure through a memory rests on its typical-only view and is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Host words per 363-cycle frame, each lane | 340 | 340 | testbench `workload` |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | hase_lane_signoff_09, 4351c32 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, ir open | hase_gbx_signoff_09, 5cffecc |
 | Setup, partition, all modes and corners | slack >= 0 | +274.8 ps (func, SS) | partition whole run |
 | Hold, partition, all modes and corners | slack >= 0 | +11.1 ps (func, FF) | partition whole run |
-| Setup and hold, top, all modes and corners | slack >= 0 | all 39 items pass | top `--only timing`, 9cb0108 |
+| Setup and hold, top, all modes and corners | slack >= 0 | +122.7 ps setup (SS), +9.2 ps hold (FF) | top whole run, 5cffecc |
 | Setup, top, before the constraint fix | slack >= 0 | -268.8 ps on an unbounded crossing | top whole run, 9207d88 |
 | Static IR drop, partition share | 0.4% | 0.368% | partition whole run |
 | Static IR drop, top share (without partition power) | 2.0% | VDD 1.29%, VSS 1.95% | top whole run |
-| Static IR drop, top share (with partition power) | 2.0% | VSS 2.41% (open) | hase_gbx_layout_07 |
+| Static IR drop, top share (with partition power) | 2.0% | VSS 2.40% (open), VDD passes | top whole run, 5cffecc |
 | Flat static IR drop at 1.25 x virus power | 3% | not run (open) | |
 | Idle standard-cell power | at most 15% of virus | not run (open) | |
-| Power, workload | | partition 30.4 mW, top 85.7 mW (TT) | whole runs |
+| Power, workload (TT) | | partition 30.4 mW, block 207.9 mW | whole runs |
 | Partition size (plan corrected) | about 13,300 placed | 13,304 placed, 15,081 routed | hase_lane_layout_06 |
 | Top's own size (plan corrected) | about 35,000 placed | 35,520 placed, 42,941 routed | hase_gbx_layout_08 |
 | SLVT share of cells | at most 32% | 0.03% partition, 2.26% top, 0.96% in all (routed) | `make counts` |
@@ -73,8 +74,8 @@ Closed:
 - The partition's whole sign-off: SIGNOFF PASS.
 
 Open (signoff/pending lists each with its figure):
-- A whole sign-off run of the top on the present commit, its `record`, and
-  its VSS drop with the partitions' power (2.41% against 2.0%).
+- The top's VSS drop with the partitions' power (2.40% against 2.0%), which
+  needs a change of the bump plan.
 - Flat timing across the hierarchy, idle power, flat IR and the virus's
   switching activity on the final netlists (scripts not yet written).
 - Coverage in CI, and the RTL freeze.
