@@ -242,6 +242,8 @@ set status_snapshot     [get_cells u_lane_control.snapshot_q*]
 set status_axi          [get_cells {u_lane_control.status_q* u_lane_control.axi_events_q*}]
 set status_ack          [get_cells u_lane_control.status_ack_q*]
 set status_ack_sync     [get_cells u_lane_control.u_sync_status_ack.stage1_q*]
+set host_in_reset       [get_cells u_lane_control.host_in_reset_q*]
+set host_in_reset_sync  [get_cells u_lane_control.u_sync_host_in_reset.stage1_q*]
 
 # status request toggle, host to AXI
 set_max_delay $crossing_bound -ignore_clock_latency -from $status_request -to $status_request_sync
@@ -258,6 +260,11 @@ set_false_path -hold -from $status_snapshot -to $status_axi
 set_max_delay $crossing_bound -ignore_clock_latency -from $status_ack -to $status_ack_sync
 # status acknowledge, no hold check across the unrelated clocks
 set_false_path -hold -from $status_ack -to $status_ack_sync
+
+# host reset level, host to AXI
+set_max_delay $crossing_bound -ignore_clock_latency -from $host_in_reset -to $host_in_reset_sync
+# host reset level, no hold check across the unrelated clocks
+set_false_path -hold -from $host_in_reset -to $host_in_reset_sync
 
 # ----------------------------------------------------------------------------
 # Bring-up handshakes, clk_host and clk_line

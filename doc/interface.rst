@@ -762,7 +762,7 @@ no ``sched_pad``, and the partition ignores the input.
 ``ctl_host_filled`` rises once 96 slots have been written since the last
 flush (24 codeword pairs, or 32 words in bypass) and stays high until the next
 flush or reset. The line side sets its overflow flag when its view of the
-fill reaches 252 slots and its underflow flag when the fill falls below
+fill reaches 236 slots and its underflow flag when the fill falls below
 4 slots while reading (Hase-GBX specification, section 5.5). Each flag is
 sticky until the next flush or reset and reaches ``ctl_host_errors`` through
 the partition's own synchronizer, within four ``clk_host`` cycles (3
@@ -805,7 +805,7 @@ Bit    Memory (instance in the partition)
 
 Within the partition, no memory row is read at the edge that writes it. In
 the interleaver every read trails the write of its row by at least one cycle,
-and the elastic buffer's fill stays between 4 and 252 slots, outside which an
+and the elastic buffer's fill stays between 4 and 236 slots, outside which an
 error is flagged. BIST and traffic never share a memory, because BIST runs only
 while the data path is flushed.
 

@@ -284,13 +284,16 @@ side scales it by four or three. It advances one host cycle after the write
 registers, so never ahead of the memory write. The partition reports
 ``ctl_host_filled`` once 96 slots (24 pairs or 32 words) have been written
 since the last flush. The line side flags an overflow when its view of the fill
-(written minus read slots) reaches 252 and an underflow when it falls below 4
+(written minus read slots) reaches 236 and an underflow when it falls below 4
 while reading. Overflow is checked at all times and underflow only while reading, and the
 first flag to rise blocks the other, because a fill past one mark wraps into
 the other's range. Each flag is sticky until the next flush or reset and
 reaches ``ctl_host_errors`` (bit 0 overflow, bit 1 underflow) through a
 synchronizer within three host cycles. The line side's view of the fill lags
-the writes by about five host cycles.
+the writes by about five host cycles, up to 16 slots, so it underestimates
+the fill. The overflow mark therefore stands 20 slots below the buffer's 256,
+and the overflow flag rises before any slot is read that a later write has
+overtaken. Every line word before either flag is correct.
 In steady state the fill swings by about 10 slots.
 
 5.6 Read side and pad
@@ -390,7 +393,14 @@ request and acknowledge handshake that repeats, so they are restored after a
 host reset. All status returns to the register block as one snapshot through
 a second handshake, refreshed every 10 to 20 ns, and interrupt events travel
 with it. Right after an AXI reset STATUS reads zero until the first snapshot
-arrives, about ten AXI cycles, and a START in that window gets SLVERR.
+arrives, about ten AXI cycles, and a write to CONTROL or of START in that
+window gets SLVERR, because the register block cannot yet tell whether BIST
+runs. The register block also sees the host domain's reset through a
+synchronizer. From at most three AXI cycles after ``rst_host_n`` is asserted
+until the first snapshot after its release, every register that the snapshot
+fills (STATUS, DESKEW, LANE_ERRORS, RESTART_COUNT and the two BIST_FAIL
+registers) reads zero, and a write of START gets SLVERR. CONTROL is written
+as usual then, since no BIST can run in host reset.
 
 8.3 Memory BIST
 ---------------

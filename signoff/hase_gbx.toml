@@ -80,7 +80,7 @@ reason = "each raw reset is asserted asynchronously and released through its two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_axi_regs.bist_request_q", "u_lane_control.control_request_q", "u_lane_control.control_ack_q", "u_lane_control.status_request_q", "u_lane_control.status_ack_q", "u_lane_control.wake_request_q", "u_lane_control.wake_ack_q", "u_lane_control.run_request_q", "u_lane_control.run_ack_q", "u_lane_control.line_alive_q"]
+from = ["u_axi_regs.bist_request_q", "u_lane_control.control_request_q", "u_lane_control.control_ack_q", "u_lane_control.status_request_q", "u_lane_control.status_ack_q", "u_lane_control.host_in_reset_q", "u_lane_control.wake_request_q", "u_lane_control.wake_ack_q", "u_lane_control.run_request_q", "u_lane_control.run_ack_q", "u_lane_control.line_alive_q"]
 reason = "request and acknowledge toggles or levels between the register block, the host half and the line half of lane control, each through a two-stage synchronizer"
 
 [[crossing]]

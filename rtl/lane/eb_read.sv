@@ -27,7 +27,8 @@ module eb_read
   output logic [EB_BANKS-1:0][SLOT_BITS-1:0]    bist_read_data
 );
 
-  localparam logic [7:0] OVERFLOW_FILL  = 8'(EB_SLOTS - 4);
+  // The view of the fill lags the writes by up to 16 slots.
+  localparam logic [7:0] OVERFLOW_FILL  = 8'(EB_SLOTS - 20);
   localparam logic [7:0] UNDERFLOW_FILL = 8'd4;
 
   logic [EB_BANKS-1:0][SLOT_BITS-1:0]              read_data_q;

@@ -46,7 +46,8 @@ module axi_regs
   input  logic [15:0]                     restart_count,
   input  logic [LANES*SLOTS_PER_WORD-1:0] bist_fail_top,
   input  logic [LANES*7-1:0]              bist_fail_lane,
-  input  logic [4:0]                      events
+  input  logic [4:0]                      events,
+  input  logic                            status_ready
 );
 
   // word addresses
@@ -108,7 +109,8 @@ module axi_regs
   assign merged_bypass = w_strb_q[1] ? w_data_q[8] : bypass_q;
 
   // Bypass changes only with every lane disabled before and after the write.
-  assign control_error = bist_running ||
+  // Until the first status snapshot after a reset, BIST may be running.
+  assign control_error = bist_running || !status_ready ||
                          ((merged_bypass != bypass_q) && (lane_enable_q != '0 || merged_enable != '0));
   assign start_error   = bist_running || (lane_enable_q != '0) || !port_down;
   assign irq_clear     = (write_go && aw_word_q == ADDRESS_IRQ_STATUS && w_strb_q[0]) ? w_data_q[4:0] : '0;

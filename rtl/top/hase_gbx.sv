@@ -99,6 +99,7 @@ module hase_gbx
   logic [LANES*SLOTS_PER_WORD-1:0] status_bist_fail_top;
   logic [LANES*7-1:0]              status_bist_fail_lane;
   logic [4:0]                      status_events;
+  logic                            status_ready;
 
   axi_regs u_axi_regs (
     .clk            (clk_axi),
@@ -137,7 +138,8 @@ module hase_gbx
     .restart_count  (status_restart_count),
     .bist_fail_top  (status_bist_fail_top),
     .bist_fail_lane (status_bist_fail_lane),
-    .events         (status_events)
+    .events         (status_events),
+    .status_ready   (status_ready)
   );
 
   // ==========================================================================
@@ -197,6 +199,7 @@ module hase_gbx
     .axi_bist_fail_top  (status_bist_fail_top),
     .axi_bist_fail_lane (status_bist_fail_lane),
     .axi_events         (status_events),
+    .axi_status_ready   (status_ready),
     .lane_clk           (lane_clk),
     .align_run          (align_run),
     .align_clear        (align_clear),

@@ -28,6 +28,7 @@ module lane_control
   output logic [LANES*SLOTS_PER_WORD-1:0] axi_bist_fail_top,
   output logic [LANES*7-1:0]              axi_bist_fail_lane,
   output logic [4:0]                      axi_events,
+  output logic                            axi_status_ready,
 
   // lane alignment and deskew, clk_host
   output logic [LANES-1:0]                lane_clk,
@@ -561,6 +562,9 @@ module lane_control
   logic                 status_request_axi;
   logic [SNAP_BITS-1:0] status_q;
   logic [4:0]           axi_events_q;
+  logic                 status_ready_q;
+  logic                 host_in_reset_q;
+  logic                 host_in_reset_axi;
 
   always_comb begin
     snapshot_fields = '0;
@@ -599,15 +603,42 @@ module lane_control
     .q     (status_request_axi)
   );
 
+  // host reset seen from the register block
+  always_ff @(posedge clk_host) begin
+    if (!rst_host_n) begin
+      host_in_reset_q <= 1'b1;
+    end else begin
+      host_in_reset_q <= 1'b0;
+    end
+  end
+
+  sync_bit u_sync_host_in_reset (
+    .clk   (clk_axi),
+    .rst_n (rst_axi_n),
+    .d     (host_in_reset_q),
+    .q     (host_in_reset_axi)
+  );
+
+  // While the host domain is in reset the status reads zero and the
+  // handshake keeps following the request, so the first snapshot after the
+  // reset is taken. After an AXI reset the block cannot tell whether BIST
+  // runs until a snapshot arrives, and a host in reset runs none.
   always_ff @(posedge clk_axi) begin
     if (!rst_axi_n) begin
-      status_ack_q <= 1'b0;
-      status_q     <= '0;
-      axi_events_q <= '0;
+      status_ack_q   <= 1'b0;
+      status_q       <= '0;
+      axi_events_q   <= '0;
+      status_ready_q <= 1'b0;
+    end else if (host_in_reset_axi) begin
+      status_ack_q   <= status_request_axi;
+      status_q       <= '0;
+      axi_events_q   <= '0;
+      status_ready_q <= 1'b1;
     end else if (status_request_axi != status_ack_q) begin
-      status_ack_q <= status_request_axi;
-      status_q     <= snapshot_q;
-      axi_events_q <= snapshot_q[SNAP_EVENTS +: 5];
+      status_ack_q   <= status_request_axi;
+      status_q       <= snapshot_q;
+      axi_events_q   <= snapshot_q[SNAP_EVENTS +: 5];
+      status_ready_q <= 1'b1;
     end else begin
       axi_events_q <= '0;
     end
@@ -632,6 +663,7 @@ module lane_control
   assign axi_bist_fail_top  = status_q[SNAP_FAIL_TOP +: LANES*SLOTS_PER_WORD];
   assign axi_bist_fail_lane = status_q[SNAP_FAIL_LANE +: 7*LANES];
   assign axi_events         = axi_events_q;
+  assign axi_status_ready   = status_ready_q;
 
   // ==========================================================================
   // Line half
