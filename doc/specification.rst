@@ -620,9 +620,18 @@ The partition grid has M1 and M2 rails with M5 and M6 straps, straps over
 every memory to its M4 supply pins, and its supply pins are its M6 straps.
 The top adds M7 straps over the whole die, which join the partitions' M6
 pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
-over the whole die in columns that alternate VDD and VSS, with the die's
-origin on the bump grid so each rail has at least two bump columns. Each bump
-feeds its M9 strap along the strap under the pad.
+over the whole die with the die's origin on the grid, and alternate VDD and
+VSS along both rows and columns, VDD at the origin. Each bump feeds its M9
+strap along the strap under the pad.
+
+The first plan had whole columns of one net, VDD at x = 0 and 100 um and VSS
+at 50 and 150 um. The top's own logic in the west column draws about twice a
+partition's power a unit of area, and its ground current crossed up to 48 um
+of the M8 mesh to the nearest VSS column, so the top's VSS drop reached 2.40%
+against its 2.0% share, with the mesh already at the kit's widest straps.
+With the nets alternating in both directions every column holds bumps of
+both nets, each rail still has 14 bumps, and the same layout read 1.48% on
+either rail.
 
 16 Test
 =======

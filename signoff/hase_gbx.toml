@@ -117,47 +117,48 @@ gds = "build/hase_gbx/results/10_final.gds"
 
 # Power from the bench's workload run, over the window in which all four
 # lanes carry the power virus. Bumps stand on a 50 um grid from the die's
-# origin, in columns that alternate VDD and VSS, and each feeds its net's
-# M9 strap under the pad. The feed points lie along that strap within the
-# pad, every 4 um. The grid stage writes them to power_sources.toml beside
-# the layout, and they are copied here whenever the M9 straps move.
+# origin and alternate VDD and VSS along rows and columns, and each feeds
+# its net's M9 strap under the pad. The feed points lie along that strap
+# within the pad, every 4 um. The grid stage writes them to
+# power_sources.toml beside the layout, and they are copied here whenever
+# the bumps or the M9 straps move.
 [power]
 workload = "test=workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 sources.VDD = [
-  ["M9", 3.000, 2.151], ["M9", 3.000, 6.151], ["M9", 3.000, 42.000], ["M9", 3.000, 46.000],
-  ["M9", 3.000, 50.000], ["M9", 3.000, 54.000], ["M9", 3.000, 58.000], ["M9", 3.000, 92.000],
-  ["M9", 3.000, 96.000], ["M9", 3.000, 100.000], ["M9", 3.000, 104.000], ["M9", 3.000, 108.000],
-  ["M9", 3.000, 142.000], ["M9", 3.000, 146.000], ["M9", 3.000, 150.000], ["M9", 3.000, 154.000],
-  ["M9", 3.000, 158.000], ["M9", 3.000, 192.000], ["M9", 3.000, 196.000], ["M9", 3.000, 200.000],
-  ["M9", 3.000, 204.000], ["M9", 3.000, 208.000], ["M9", 3.000, 242.000], ["M9", 3.000, 246.000],
-  ["M9", 3.000, 250.000], ["M9", 3.000, 254.000], ["M9", 3.000, 258.000], ["M9", 3.000, 292.000],
-  ["M9", 3.000, 296.000], ["M9", 3.000, 300.000], ["M9", 3.000, 304.000], ["M9", 3.000, 308.000],
-  ["M9", 99.000, 2.151], ["M9", 99.000, 6.151], ["M9", 99.000, 42.000], ["M9", 99.000, 46.000],
-  ["M9", 99.000, 50.000], ["M9", 99.000, 54.000], ["M9", 99.000, 58.000], ["M9", 99.000, 92.000],
-  ["M9", 99.000, 96.000], ["M9", 99.000, 100.000], ["M9", 99.000, 104.000], ["M9", 99.000, 108.000],
-  ["M9", 99.000, 142.000], ["M9", 99.000, 146.000], ["M9", 99.000, 150.000], ["M9", 99.000, 154.000],
-  ["M9", 99.000, 158.000], ["M9", 99.000, 192.000], ["M9", 99.000, 196.000], ["M9", 99.000, 200.000],
-  ["M9", 99.000, 204.000], ["M9", 99.000, 208.000], ["M9", 99.000, 242.000], ["M9", 99.000, 246.000],
-  ["M9", 99.000, 250.000], ["M9", 99.000, 254.000], ["M9", 99.000, 258.000], ["M9", 99.000, 292.000],
-  ["M9", 99.000, 296.000], ["M9", 99.000, 300.000], ["M9", 99.000, 304.000], ["M9", 99.000, 308.000]
+  ["M9", 3.000, 2.151], ["M9", 3.000, 6.151], ["M9", 3.000, 92.000], ["M9", 3.000, 96.000],
+  ["M9", 3.000, 100.000], ["M9", 3.000, 104.000], ["M9", 3.000, 108.000], ["M9", 3.000, 192.000],
+  ["M9", 3.000, 196.000], ["M9", 3.000, 200.000], ["M9", 3.000, 204.000], ["M9", 3.000, 208.000],
+  ["M9", 3.000, 292.000], ["M9", 3.000, 296.000], ["M9", 3.000, 300.000], ["M9", 3.000, 304.000],
+  ["M9", 3.000, 308.000], ["M9", 51.000, 42.000], ["M9", 51.000, 46.000], ["M9", 51.000, 50.000],
+  ["M9", 51.000, 54.000], ["M9", 51.000, 58.000], ["M9", 51.000, 142.000], ["M9", 51.000, 146.000],
+  ["M9", 51.000, 150.000], ["M9", 51.000, 154.000], ["M9", 51.000, 158.000], ["M9", 51.000, 242.000],
+  ["M9", 51.000, 246.000], ["M9", 51.000, 250.000], ["M9", 51.000, 254.000], ["M9", 51.000, 258.000],
+  ["M9", 99.000, 2.151], ["M9", 99.000, 6.151], ["M9", 99.000, 92.000], ["M9", 99.000, 96.000],
+  ["M9", 99.000, 100.000], ["M9", 99.000, 104.000], ["M9", 99.000, 108.000], ["M9", 99.000, 192.000],
+  ["M9", 99.000, 196.000], ["M9", 99.000, 200.000], ["M9", 99.000, 204.000], ["M9", 99.000, 208.000],
+  ["M9", 99.000, 292.000], ["M9", 99.000, 296.000], ["M9", 99.000, 300.000], ["M9", 99.000, 304.000],
+  ["M9", 99.000, 308.000], ["M9", 153.000, 42.000], ["M9", 153.000, 46.000], ["M9", 153.000, 50.000],
+  ["M9", 153.000, 54.000], ["M9", 153.000, 58.000], ["M9", 153.000, 142.000], ["M9", 153.000, 146.000],
+  ["M9", 153.000, 150.000], ["M9", 153.000, 154.000], ["M9", 153.000, 158.000], ["M9", 153.000, 242.000],
+  ["M9", 153.000, 246.000], ["M9", 153.000, 250.000], ["M9", 153.000, 254.000], ["M9", 153.000, 258.000]
 ]
 sources.VSS = [
-  ["M9", 48.000, 2.151], ["M9", 48.000, 6.151], ["M9", 48.000, 42.000], ["M9", 48.000, 46.000],
-  ["M9", 48.000, 50.000], ["M9", 48.000, 54.000], ["M9", 48.000, 58.000], ["M9", 48.000, 92.000],
-  ["M9", 48.000, 96.000], ["M9", 48.000, 100.000], ["M9", 48.000, 104.000], ["M9", 48.000, 108.000],
-  ["M9", 48.000, 142.000], ["M9", 48.000, 146.000], ["M9", 48.000, 150.000], ["M9", 48.000, 154.000],
-  ["M9", 48.000, 158.000], ["M9", 48.000, 192.000], ["M9", 48.000, 196.000], ["M9", 48.000, 200.000],
-  ["M9", 48.000, 204.000], ["M9", 48.000, 208.000], ["M9", 48.000, 242.000], ["M9", 48.000, 246.000],
-  ["M9", 48.000, 250.000], ["M9", 48.000, 254.000], ["M9", 48.000, 258.000], ["M9", 48.000, 292.000],
+  ["M9", 6.000, 42.000], ["M9", 6.000, 46.000], ["M9", 6.000, 50.000], ["M9", 6.000, 54.000],
+  ["M9", 6.000, 58.000], ["M9", 6.000, 142.000], ["M9", 6.000, 146.000], ["M9", 6.000, 150.000],
+  ["M9", 6.000, 154.000], ["M9", 6.000, 158.000], ["M9", 6.000, 242.000], ["M9", 6.000, 246.000],
+  ["M9", 6.000, 250.000], ["M9", 6.000, 254.000], ["M9", 6.000, 258.000], ["M9", 48.000, 2.151],
+  ["M9", 48.000, 6.151], ["M9", 48.000, 92.000], ["M9", 48.000, 96.000], ["M9", 48.000, 100.000],
+  ["M9", 48.000, 104.000], ["M9", 48.000, 108.000], ["M9", 48.000, 192.000], ["M9", 48.000, 196.000],
+  ["M9", 48.000, 200.000], ["M9", 48.000, 204.000], ["M9", 48.000, 208.000], ["M9", 48.000, 292.000],
   ["M9", 48.000, 296.000], ["M9", 48.000, 300.000], ["M9", 48.000, 304.000], ["M9", 48.000, 308.000],
-  ["M9", 150.000, 2.151], ["M9", 150.000, 6.151], ["M9", 150.000, 42.000], ["M9", 150.000, 46.000],
-  ["M9", 150.000, 50.000], ["M9", 150.000, 54.000], ["M9", 150.000, 58.000], ["M9", 150.000, 92.000],
-  ["M9", 150.000, 96.000], ["M9", 150.000, 100.000], ["M9", 150.000, 104.000], ["M9", 150.000, 108.000],
-  ["M9", 150.000, 142.000], ["M9", 150.000, 146.000], ["M9", 150.000, 150.000], ["M9", 150.000, 154.000],
-  ["M9", 150.000, 158.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000], ["M9", 150.000, 200.000],
-  ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 242.000], ["M9", 150.000, 246.000],
-  ["M9", 150.000, 250.000], ["M9", 150.000, 254.000], ["M9", 150.000, 258.000], ["M9", 150.000, 292.000],
+  ["M9", 102.000, 42.000], ["M9", 102.000, 46.000], ["M9", 102.000, 50.000], ["M9", 102.000, 54.000],
+  ["M9", 102.000, 58.000], ["M9", 102.000, 142.000], ["M9", 102.000, 146.000], ["M9", 102.000, 150.000],
+  ["M9", 102.000, 154.000], ["M9", 102.000, 158.000], ["M9", 102.000, 242.000], ["M9", 102.000, 246.000],
+  ["M9", 102.000, 250.000], ["M9", 102.000, 254.000], ["M9", 102.000, 258.000], ["M9", 150.000, 2.151],
+  ["M9", 150.000, 6.151], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000], ["M9", 150.000, 100.000],
+  ["M9", 150.000, 104.000], ["M9", 150.000, 108.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000],
+  ["M9", 150.000, 200.000], ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 292.000],
   ["M9", 150.000, 296.000], ["M9", 150.000, 300.000], ["M9", 150.000, 304.000], ["M9", 150.000, 308.000]
 ]

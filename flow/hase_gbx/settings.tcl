@@ -84,8 +84,7 @@ set clock_layers           M4-M7
 # overflowed there. M7 crosses every partition's M6 supply pins. M8 and M9
 # form the mesh under the bumps and carry no signals, so their straps have
 # the kit's greatest width (2 um) at the least spacing that the width
-# allows. VSS bumps stand 5 to 50 um east of the west column, and the mesh
-# carries its ground current across. The generator's via arrays from M6 up
+# allows. The generator's via arrays from M6 up
 # stand closer than the kit's cut spacing allows, hence the cut pitches of
 # those connections.
 set rail_layers            {M1 M2}
@@ -104,10 +103,12 @@ set partition_connects     {{M6 M7 0.078}}
 set supply_pin_layer       M9
 set grid_starts_with       POWER
 
-# Bumps on a grid from the die's origin, in columns that alternate the nets
-# from VDD at x = 0. VDD's M9 straps are centred 3 um from the die's west
-# edge and then every 6 um, with VSS halfway, so every column has a strap
-# of its own net within its pads (16 um).
+# Bumps on a grid from the die's origin, alternating the nets along rows and
+# columns from VDD at the origin. With whole columns of one net, the VSS
+# columns stood 48 um from the west column's logic and its ground current
+# crossed the M8 mesh (2.40% on VSS). VDD's M9 straps are centred 3 um from
+# the die's west edge and then every 6 um, with VSS halfway, so every pad
+# (16 um) has a strap of each net under it.
 set bump_pitch             50.0
 set bump_pad               16.0
 set bump_nets              {VDD VSS}

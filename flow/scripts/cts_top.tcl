@@ -299,8 +299,32 @@ foreach inst $partitions {
   foreach pin $partition_clock_pins {
     set iterm  [$inst findITerm $pin]
     set leaf   [driver_of $iterm]
+    # A pin that the builder left on a shared leaf gets a copy of that leaf,
+    # driven from the same net, so that it keeps the leaf's arrival.
     if {[llength [[$iterm getNet] getITerms]] != 2 || ![is_tree_cell $leaf]} {
-      error "[$inst getName]/$pin has no leaf buffer of its own"
+      if {![is_tree_cell $leaf]} {
+        error "[$inst getName]/$pin is not driven by a clock tree buffer"
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_partition_leaf_[$inst getName]_$pin]
+      set net  [odb::dbNet_create $block clknet_partition_leaf_[$inst getName]_$pin]
+      $net setSigType CLOCK
+      foreach leaf_iterm [$copy getITerms] {
+        if {[$leaf_iterm isInputSignal]} {
+          $leaf_iterm connect [input_net $leaf]
+        } elseif {[$leaf_iterm isOutputSignal]} {
+          $leaf_iterm connect $net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $net
+      set box [$leaf getBBox]
+      $copy setLocation [$box xMin] [$box yMin]
+      $copy setPlacementStatus PLACED
+      global_connect
+      detailed_placement
+      estimate_parasitics -placement
+      set leaf $copy
+      puts "partition clock pin [$inst getName]/$pin shared a leaf and was given a copy of it"
     }
     set best [list [worst_error [pin_errors $inst $pin]] 0 [[$leaf getMaster] getName]]
     for {set added 0} {$added <= $partition_delay_depth} {incr added} {

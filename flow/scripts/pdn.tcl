@@ -68,7 +68,14 @@ add_connects memories $memory_connects
 # them and drop via arrays at the cut pitch that the kit's V6 spacing needs.
 if {[llength $partition_masters] > 0} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_masters \
-    -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+    -halo [list $partition_halo $partition_halo $partition_halo $partition_halo] \
+    -starts_with $grid_starts_with
+  if {[info exists partition_straps]} {
+    foreach strap $partition_straps {
+      lassign $strap layer width spacing pitch offset
+      add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+  }
   add_connects partitions $partition_connects
 }
 
@@ -83,9 +90,10 @@ check_power_grid -net VSS
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Bumps stand on a grid from the die's origin, in columns that alternate the
-# two nets. Each bump feeds its own net's top strap under its pad, so the
-# feed points for sign-off lie along that strap within the pad and the die.
+# Bumps stand on a grid from the die's origin and alternate the two nets
+# along both rows and columns, so every column holds bumps of both. Each
+# bump feeds its own net's top strap under its pad, so the feed points for
+# sign-off lie along that strap within the pad and the die.
 proc top_straps {net layer} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -111,35 +119,34 @@ if {[info exists bump_pitch]} {
   set source_file [open $results_dir/power_sources.toml w]
   puts $bump_file "bump,net,x_um,y_um,strap_x_um"
   puts $source_file "# feed points of the bumps along the $bump_layer strap under each pad"
-  set columns [dict create VDD 0 VSS 0]
+  set sources [dict create]
+  set columns [dict create]
   set column 0
   for {set x 0.0} {$x <= $die_width + 1e-6} {set x [expr {$x + $bump_pitch}]} {
-    set net [lindex $bump_nets [expr {$column % [llength $bump_nets]}]]
-    set best ""
-    foreach strap [dict get $straps $net] {
-      set distance [expr {abs([lindex $strap 0] - $x)}]
-      if {$distance <= $half && ($best eq "" || $distance < abs([lindex $best 0] - $x))} {
-        set best $strap
-      }
-    }
-    if {$best eq ""} {
-      error [format "no %s strap on %s under the bump column at x = %.1f um" $net $bump_layer $x]
-    }
-    dict incr columns $net
-    set strap_x [lindex $best 0]
-    set points {}
     set row 0
     for {set y 0.0} {$y <= $die_height + 1e-6} {set y [expr {$y + $bump_pitch}]} {
+      set net [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
+      set best ""
+      foreach strap [dict get $straps $net] {
+        set distance [expr {abs([lindex $strap 0] - $x)}]
+        if {$distance <= $half && ($best eq "" || $distance < abs([lindex $best 0] - $x))} {
+          set best $strap
+        }
+      }
+      if {$best eq ""} {
+        error [format "no %s strap on %s under the bump at (%.1f, %.1f) um" $net $bump_layer $x $y]
+      }
+      set strap_x [lindex $best 0]
       set name bump_${column}_${row}
       puts $bump_file [format "%s,%s,%.3f,%.3f,%.3f" $name $net $x $y $strap_x]
       set low  [expr {max($y - $half, [lindex $best 1])}]
       set high [expr {min($y + $half, [lindex $best 2])}]
       for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $bump_feed_step}]} {
-        lappend points [format {["%s", %.3f, %.3f]} $bump_layer $strap_x $point]
+        dict lappend sources $net [format {["%s", %.3f, %.3f]} $bump_layer $strap_x $point]
       }
+      dict set columns $net $column 1
       incr row
     }
-    dict lappend sources $net {*}$points
     incr column
   }
   dict for {net points} $sources {
@@ -147,10 +154,11 @@ if {[info exists bump_pitch]} {
   }
   close $bump_file
   close $source_file
-  dict for {net count} $columns {
+  foreach net $bump_nets {
+    set count [expr {[dict exists $columns $net] ? [dict size [dict get $columns $net]] : 0}]
     puts "bump columns on $net: $count"
     if {$count < $bump_columns_per_net} {
-      error "$net has $count bump columns, fewer than $bump_columns_per_net"
+      error "$net has bumps in $count columns, fewer than $bump_columns_per_net"
     }
   }
 }
