@@ -19,6 +19,9 @@ include tools/tools.mk
 # layout stages, which read build/LEVEL/synth/1_synth.v and the func SDC
 -include flow/layout.mk
 
+# flat timing across the hierarchy, from each level's routed database
+include checks/flat.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -203,3 +206,29 @@ counts-bad:
 	    { echo "bad counts case not rejected for $$fault"; exit 1; }; \
 	done
 	@echo "bad counts case rejected"
+
+# ============================================================================
+# Flat static drop
+# ============================================================================
+# make flat-ir       the partition's own drop added to the top's at each copy
+# make flat-ir-bad   the bad case, whose sum is over the limit, must fail
+#
+# Both read the rail maps of each level's whole sign-off run, which lie in
+# the layout folders.
+FLAT_IR_TOP       ?= build/hase_gbx/signoff/ir
+FLAT_IR_PARTITION ?= build/hase_lane/signoff/ir
+FLAT_IR           := python3 checks/flat_ir.py
+
+.PHONY: flat-ir flat-ir-bad
+
+flat-ir:
+	$(FLAT_IR) --top $(FLAT_IR_TOP) --partition $(FLAT_IR_PARTITION) --instances u_lane0,u_lane1,u_lane2,u_lane3
+
+flat-ir-bad:
+	@mkdir -p build/flat_ir
+	@if $(FLAT_IR) --top tests/cases/flat_ir_bad/top --partition tests/cases/flat_ir_bad/partition \
+	    --instances u_lane0,u_lane1 > build/flat_ir/flat_ir_bad.log 2>&1; then \
+	  echo "bad flat IR case was accepted"; exit 1; fi
+	@grep -q "^MISS VSS u_lane0: 2.500% over 2.4%" build/flat_ir/flat_ir_bad.log || \
+	  { echo "bad flat IR case not rejected for VSS at u_lane0"; exit 1; }
+	@echo "bad flat IR case rejected"
