@@ -21,6 +21,10 @@ SYNTH_VT      = R L SL
 # Place and route
 # ----------------------------------------------------------------------------
 PNR_RUN       = laypnr -no_init -exit -threads $(NUM_THREADS)
+
+# the router's own repair rounds after detailed routing
+ROUTED_REPAIR_SCRIPT = tools/route_repair.tcl
+export ROUTED_REPAIR_SCRIPT
 PNR_VERSION   = $(shell laypnr -version 2>/dev/null)
 
 # ----------------------------------------------------------------------------
