@@ -77,6 +77,9 @@ STAGE_SCRIPT_8_route_detail   := route_detail
 STAGE_SCRIPT_9_fill           := fill
 STAGE_SCRIPT_10_final         := final
 
+# scripts of the tools' own that a stage sources
+STAGE_HOOKS_8_route_detail    := $(ROUTED_REPAIR_SCRIPT)
+
 .PHONY: floorplan pdn scan place_global place_detail cts route_global route_detail fill \
         final gds memory-views abstract layout-picture routed-picture check-floorplan \
         check-floorplan-bad clean-layout FORCE_LAYOUT
@@ -99,7 +102,7 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR):
 define layout_stage
 $(LAYOUT_DIR)/$(1).inputs: $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) FORCE_LAYOUT | $(RESULTS_DIR)
 	@sha256sum $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) $(SETTINGS) $(SCRIPTS)/common.tcl \
-	  $(SCRIPTS)/$(STAGE_SCRIPT_$(1)).tcl > $$@.new
+	  $(SCRIPTS)/$(STAGE_SCRIPT_$(1)).tcl $(STAGE_HOOKS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(RESULTS_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs | $(REPORTS_DIR) $(LOGS_DIR)

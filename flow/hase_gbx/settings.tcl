@@ -150,6 +150,7 @@ set setup_margin           20
 set hold_margin            15
 set routed_setup_margin    10
 set routed_hold_margin     10
+set repair_slew_margin     15
 
 # Partition clock pins reach the partition early by its own insertion
 # delay, so that its registers share the top registers' mean arrival. Each

@@ -114,6 +114,7 @@ set setup_margin         20
 set hold_margin          15
 set routed_setup_margin  10
 set routed_hold_margin   10
+set repair_slew_margin   15
 
 # ----------------------------------------------------------------------------
 # Routing

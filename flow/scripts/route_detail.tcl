@@ -20,11 +20,9 @@ detailed_route -output_drc $reports_dir/8_route_drc.rpt \
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Each round extracts, repairs at both corners and routes the changed nets
-# again, and a round that loses is taken back.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -output_drc $reports_dir/8_route_drc.rpt]
+# The router tool's own repair rounds, from the script that the tools'
+# make file names
+source $::env(ROUTED_REPAIR_SCRIPT)
 
 detailed_route -check_only -output_drc $reports_dir/8_route_drc.rpt
 puts "router markers: [count_markers $reports_dir/8_route_drc.rpt]"

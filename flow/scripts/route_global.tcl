@@ -22,9 +22,19 @@ global_route -congestion_report_file $reports_dir/7_congestion.rpt -congestion_i
 # ----------------------------------------------------------------------------
 # Repair on the routed wires
 # ----------------------------------------------------------------------------
+# Slews keep a margin, since extraction later reads them higher. The scan
+# enables are constant in either mode, which hides their trees' slews from
+# repair, so their constants are lifted while limits are repaired.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+foreach port {scan_en scan_mode} {
+  if {[llength [get_ports -quiet $port]] > 0} {
+    unset_case_analysis [get_ports $port]
+  }
+}
+repair_design -slew_margin $repair_slew_margin
+read_constraints
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports_dir/7_congestion.rpt -congestion_iterations 100 -verbose
