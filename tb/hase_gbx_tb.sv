@@ -316,7 +316,6 @@ module hase_gbx_tb;
   longint        read_slots;
   longint        buffer_fill;
   bit            drain_watch = 1'b0;
-  bit            drain_data = 1'b0;
   bit            drain_seen;
   longint        drain_fill;
 
@@ -376,7 +375,7 @@ module hase_gbx_tb;
           end
           expected = lane_model[i].pull();
           frame    = lane_model[i].frame_count - 1;
-          if (seen !== expected && (drain_data || !drain_watch)) begin
+          if (seen !== expected) begin
             fail($sformatf("line lane %0d frame %0d word %0d: expected %h seen %h",
                            i, frame, bypass_mode ? int'(port_words) : position, expected, seen));
           end else if (seen === expected && !bypass_mode) begin
@@ -929,13 +928,17 @@ module hase_gbx_tb;
     note($sformatf("model matches %0d known answers", lines));
   endtask
 
-  // power virus on four lanes, FEC mode
+  // power virus on four lanes, FEC mode, or random payload with +payload=random
   task automatic test_workload();
     logic [31:0] irq_status;
     real         traffic_from_ns;
     real         traffic_to_ns;
+    string       payload;
     check_code_answers();
-    for (int i = 0; i < 4; i++) source[i].virus = 1'b1;
+    if (!$value$plusargs("payload=%s", payload)) payload = "virus";
+    if (payload != "virus" && payload != "random") fail($sformatf("unknown payload %s", payload));
+    for (int i = 0; i < 4; i++) source[i].virus = (payload != "random");
+    note($sformatf("%s payload on every lane", payload));
     set_offsets(3, 0, 2, 4);
     set_skews(0, 5, 17, 9);
     deadline_ns = 20000.0;
@@ -1097,11 +1100,9 @@ module hase_gbx_tb;
   endtask
 
   // Run the line clock off its ratio until a buffer error restarts the port,
-  // and return the fill seen from the ports when the line words stop. The
-  // view of the fill lags the writes, so an underflow is flagged before any
-  // slot is read that was not written, and every word is checked up to it.
-  // An overflow is flagged only after the writes have passed the reads, so
-  // the words read before it are not checked.
+  // and return the fill seen from the ports when the line words stop. Both
+  // flags rise before any slot is read that was not yet written or already
+  // overtaken, so every line word is checked up to the first zero word.
   task automatic buffer_error(input int percent, input longint restarts, input logic [31:0] clear_bits,
                               output longint fill);
     longint      nominal;
@@ -1110,7 +1111,6 @@ module hase_gbx_tb;
     nominal     = line_period_fs;
     drain_seen  = 1'b0;
     drain_fill  = 0;
-    drain_data  = (percent < 100);
     drain_watch = 1'b1;
     line_period_fs = (nominal * longint'(percent) + 50) / 100;
     poll_register(REG_STATUS, STATUS_RUNNING, 32'h0, 8 * MODEL_MARKER_GAP,
@@ -1134,12 +1134,12 @@ module hase_gbx_tb;
     note($sformatf("LANE_ERRORS %h after the restart", errors));
   endtask
 
-  // The overflow flag at a fill of 252 slots and the underflow flag below 4
-  // lie 249 slots apart. The view lags the writes alike at both, and the
-  // words stop a few cycles after either flag while the fill moves by about
-  // a slot in eight line cycles, so only the swing of the fill within a
-  // frame remains.
-  localparam int FLAG_SPAN       = 249;
+  // The overflow flag rises at a fill of 236 slots and the underflow flag at
+  // 3, below the mark of 4, so they lie 233 slots apart. The view lags the
+  // writes alike at both, and the words stop a few cycles after either flag
+  // while the fill moves by about a slot in eight line cycles, so only the
+  // swing of the fill within a frame remains.
+  localparam int FLAG_SPAN       = 233;
   localparam int FLAG_SPAN_SWING = 8;
 
   function automatic void check_flag_span(input longint span);
@@ -1235,35 +1235,79 @@ module hase_gbx_tb;
     check_traffic(MODEL_LINE_WORDS + 10);
   endtask
 
-  // each reset alone in mid-traffic
-  task automatic host_reset(input real phase);
+  // each reset alone in mid-traffic, held for six host cycles or while the
+  // registers are checked
+  task automatic host_reset(input real phase, input bit held, input int delay = 0);
     tolerate = 1'b1;
-    @(posedge clk_host);
-    #(fs(longint'(phase * real'(host_period_fs))));
-    rst_host_n = 1'b0;
-    wait_host(6);
-    #(fs(host_period_fs / 5));
-    rst_host_n = 1'b1;
+    wait_host(delay);
+    if (held) begin
+      host_reset_registers(phase, 32'h000);
+    end else begin
+      @(posedge clk_host);
+      #(fs(longint'(phase * real'(host_period_fs))));
+      rst_host_n = 1'b0;
+      wait_host(6);
+      #(fs(host_period_fs / 5));
+      rst_host_n = 1'b1;
+    end
     read_check(REG_ID, ID_VALUE);
     wait_port_down($sformatf("host reset at phase %0.2f", phase), 4'hF);
     wait_port_up("after host reset", bring_up_limit() + longint'(MODEL_MARKER_GAP));
     check_traffic(200);
   endtask
 
+  // Host reset held while the registers are checked. The register block
+  // sees it through a synchronizer, so the first read is accepted no earlier
+  // than three AXI cycles after the assertion. Every register that the
+  // snapshot fills reads zero and START is refused until the release, while
+  // CONTROL is written as usual and restored before the release.
+  task automatic host_reset_registers(input real phase, input logic [31:0] control_during);
+    logic [31:0] control_before;
+    control_before = control_value;
+    @(posedge clk_host);
+    #(fs(longint'(phase * real'(host_period_fs))));
+    rst_host_n = 1'b0;
+    wait_axi(2);
+    read_check(REG_STATUS, 32'h0);
+    read_check(REG_DESKEW, 32'h0);
+    read_check(REG_LANE_ERRORS, 32'h0);
+    read_check(REG_RESTART_COUNT, 32'h0);
+    read_check(REG_BIST_FAIL_TOP, 32'h0);
+    read_check(REG_BIST_FAIL_LANE, 32'h0);
+    write_check(REG_BIST_CONTROL, 32'h1, SLVERR);
+    set_control(control_during);
+    read_check(REG_CONTROL, control_during);
+    write_check(REG_BIST_CONTROL, 32'h1, SLVERR);
+    set_control(control_before);
+    read_check(REG_CONTROL, control_before);
+    read_check(REG_STATUS, 32'h0);
+    #(fs(host_period_fs / 5));
+    rst_host_n = 1'b1;
+  endtask
+
+  localparam int IDLE_HOST_RESETS = 12;
+
   task automatic test_resets();
     logic [31:0] data;
     longint      restarts;
-    deadline_ns = 50000.0;
+    longint      fill;
+    deadline_ns = 80000.0;
     set_offsets(0, 0, 1, 0);
     set_skews(4, 0, 9, 2);
     power_on_reset();
+
+    // BIST results from an abandoned test stand ahead of the first host reset.
+    // The waits ahead of the held resets place their assertions where the
+    // status handshake is idle, so that a snapshot kept through the reset
+    // would show.
+    start_bist("after power-on");
+    abandon_bist(32'h0);
     enable_port(4'hF, 1'b0);
     wait_port_up("resets", bring_up_limit());
     check_traffic(200);
-
-    host_reset(0.15);
-    host_reset(0.50);
-    host_reset(0.85);
+    read_check(REG_BIST_FAIL_LANE, 32'h0FFF_FFFF);
+    host_reset(0.15, 1'b1, 10);
+    read_check(REG_BIST_FAIL_LANE, 32'h0);
 
     // line reset
     read_register(REG_RESTART_COUNT, data);
@@ -1288,6 +1332,13 @@ module hase_gbx_tb;
     read_register(REG_RESTART_COUNT, data);
     if (longint'(data[15:0]) <= restarts) fail($sformatf("RESTART_COUNT %0d did not count the line reset", data[15:0]));
 
+    // a restart count and buffer flags stand ahead of the next host reset
+    buffer_error(96, longint'(data[15:0]) + 1, 32'h0000_000F, fill);
+    read_check(REG_LANE_ERRORS, 32'h0000_00F0);
+    host_reset(0.85, 1'b1, 2);
+    read_check(REG_RESTART_COUNT, 32'h0);
+    host_reset(0.50, 1'b0);
+
     // AXI reset disables the lanes, and the port stays down
     tolerate = 1'b1;
     monitor_on = 1'b1;
@@ -1308,6 +1359,20 @@ module hase_gbx_tb;
     expect_quiet = 1'b1;
     wait_host(2000);
     read_check(REG_STATUS, 32'h0, 32'h3F);
+
+    // Host resets with the port down after an abandoned BIST, where a stale
+    // snapshot would show the BIST results and let a START through. Each
+    // reset falls at another point of the status handshake.
+    for (int k = 0; k < IDLE_HOST_RESETS; k++) begin
+      write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
+      start_bist("with the port down");
+      abandon_bist(32'h0);
+      wait_axi(k % 5);
+      host_reset_registers(0.1 * real'(k % 10), 32'h100);
+      wait_host(400);
+      read_check(REG_STATUS, 32'h0, 32'h7FF);
+      read_check(REG_BIST_FAIL_LANE, 32'h0);
+    end
 
     // reset asserted just before an edge with every valid high
     reset_at_handshake();
@@ -1646,6 +1711,65 @@ module hase_gbx_tb;
     if (cycles < 516) fail($sformatf("BIST_DONE %0d host cycles after START, before the partitions can finish", cycles));
   endfunction
 
+  // START is refused until a snapshot shows the port down
+  task automatic start_bist(input string what);
+    logic [1:0] response;
+    int         tries;
+    tries = 0;
+    do begin
+      axi_write(REG_BIST_CONTROL, 32'h1, 4'hF, response);
+      tries++;
+      if (response !== OKAY) wait_host(200);
+    end while (response !== OKAY && tries < 10);
+    if (response !== OKAY) fatal($sformatf("START refused %s", what));
+  endtask
+
+  // A line reset abandons the running test. Every partition that has not
+  // answered is reported as failed.
+  task automatic abandon_bist(input logic [31:0] fail_top);
+    logic [31:0] data;
+    longint      start;
+    wait_host(200);
+    @(posedge clk_line);
+    #(fs(line_period_fs / 3));
+    rst_line_n = 1'b0;
+    wait_line(4);
+    #(fs(line_period_fs / 2));
+    rst_line_n = 1'b1;
+    start = host_cycle;
+    forever begin
+      read_register(REG_STATUS, data);
+      if ((data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
+      if (host_cycle - start > 4000) fatal("BIST not ended by a line reset");
+      wait_axi(8);
+    end
+    read_check(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAILED, 32'h7FF);
+    read_check(REG_BIST_FAIL_LANE, 32'h0FFF_FFFF);
+    read_register(REG_BIST_FAIL_TOP, data);
+    if ((data & ~fail_top) != 0) fail($sformatf("BIST_FAIL_TOP %h after the abandoned test, at most %h", data, fail_top));
+    read_check(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE);
+  endtask
+
+  // An AXI reset while BIST runs. Until the first snapshot the register
+  // block cannot tell that BIST runs, so a write to CONTROL right after the
+  // release must be refused, and the test goes on.
+  task automatic axi_reset_in_bist();
+    poll_register(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, 400, "BIST busy before the AXI reset");
+    @(posedge clk_axi);
+    #(fs(axi_period_fs / 2));
+    rst_axi_n = 1'b0;
+    wait_axi(3);
+    #(fs(axi_period_fs / 3));
+    rst_axi_n = 1'b1;
+    write_check(REG_CONTROL, 32'h00F, SLVERR);
+    read_check(REG_CONTROL, 32'h0);
+    write_check(REG_BIST_CONTROL, 32'h1, SLVERR);
+    poll_register(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY, 400, "BIST busy after the AXI reset");
+    write_check(REG_CONTROL, 32'h00F, SLVERR);
+    read_check(REG_CONTROL, 32'h0);
+    note("AXI reset during BIST checked");
+  endtask
+
   task automatic test_bist();
     string       name;
     string       pattern;
@@ -1655,9 +1779,7 @@ module hase_gbx_tb;
     logic [31:0] fail_top;
     logic [31:0] fail_lane;
     logic [31:0] data;
-    logic [1:0]  response;
     longint      start;
-    int          tries;
     bit          busy_seen;
     deadline_ns = 16000.0;
     fail_top  = '0;
@@ -1694,13 +1816,7 @@ module hase_gbx_tb;
     write_check(REG_CONTROL, 32'h000, OKAY);
     wait_host(300);
 
-    tries = 0;
-    do begin
-      axi_write(REG_BIST_CONTROL, 32'h1, 4'hF, response);
-      tries++;
-      if (response !== OKAY) wait_host(200);
-    end while (response !== OKAY && tries < 10);
-    if (response !== OKAY) fatal("START refused with every lane disabled");
+    start_bist("with every lane disabled");
 
     // twice, so that the second run starts from the state the first left
     for (int pass = 0; pass < 2; pass++) begin
@@ -1725,38 +1841,14 @@ module hase_gbx_tb;
       read_check(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE);
     end
 
-    // A line reset abandons the test. Every partition that has not answered
-    // is reported as failed, and the next test runs in full.
+    // abandoned by a line reset, then a full test across an AXI reset
     write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
     write_check(REG_BIST_CONTROL, 32'h1, OKAY);
-    wait_host(200);
-    @(posedge clk_line);
-    #(fs(line_period_fs / 3));
-    rst_line_n = 1'b0;
-    wait_line(4);
-    #(fs(line_period_fs / 2));
-    rst_line_n = 1'b1;
-    start = host_cycle;
-    forever begin
-      read_register(REG_STATUS, data);
-      if ((data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
-      if (host_cycle - start > 4000) fatal("BIST not ended by a line reset");
-      wait_axi(8);
-    end
-    read_check(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_FAILED, 32'h7FF);
-    read_check(REG_BIST_FAIL_LANE, 32'h0FFF_FFFF);
-    read_register(REG_BIST_FAIL_TOP, data);
-    if ((data & ~fail_top) != 0) fail($sformatf("BIST_FAIL_TOP %h after the abandoned test, at most %h", data, fail_top));
-    read_check(REG_IRQ_STATUS, IRQ_BIST_DONE, IRQ_BIST_DONE);
+    abandon_bist(fail_top);
     write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
-    tries = 0;
-    do begin
-      axi_write(REG_BIST_CONTROL, 32'h1, 4'hF, response);
-      tries++;
-      if (response !== OKAY) wait_host(200);
-    end while (response !== OKAY && tries < 10);
-    if (response !== OKAY) fatal("START refused after the line reset");
+    start_bist("after the line reset");
     start = host_cycle;
+    axi_reset_in_bist();
     busy_seen = 1'b0;
     forever begin
       read_register(REG_STATUS, data);
