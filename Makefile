@@ -6,6 +6,7 @@
 # make early  LEVEL=hase_lane|hase_gbx
 # make bench
 # make four-state
+# make flat-timing, flat-ir, power-activity   (each with a -bad case)
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,6 +22,9 @@ include tools/tools.mk
 
 # flat timing across the hierarchy, from each level's routed database
 include checks/flat.mk
+
+# idle and virus power and the virus's switching, on the final netlists
+include checks/power.mk
 
 # ============================================================================
 # Levels

@@ -50,6 +50,10 @@ signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out bu
 signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
 signoff_step mutants    signoff/hase_gbx.toml  --only mutants --out build/ci/so_mutants
 
+# line and branch coverage of the bench at both levels
+signoff_step coverage_top  signoff/hase_gbx.toml  --only coverage --out build/ci/so_coverage_top
+signoff_step coverage_lane signoff/hase_lane.toml --only coverage --out build/ci/so_coverage_lane
+
 # partition flow through placement, with its checks
 step synth_lane     make synth LEVEL=hase_lane
 step layout_lane    make place_detail LEVEL=hase_lane
@@ -60,6 +64,10 @@ step shift_bad      make scan-shift-bad LEVEL=hase_lane
 step equiv_lane     make equiv LEVEL=hase_lane EQUIV_NETLIST=build/hase_lane/results/4_place_global.v SCAN=1 EQUIV_DIR=build/equiv/hase_lane_placed
 step memory_views   make memory-views LEVEL=hase_lane
 signoff_step early_lane signoff/hase_lane.toml --early build/hase_lane/results/4_place_global.def --out build/ci/early_lane
+
+# flat drop and power: the bad cases must be rejected
+step flat_ir_bad    make flat-ir-bad
+step power_bad      make power-activity-bad
 
 # top: synthesized netlist
 step synth_top      make synth LEVEL=hase_gbx
