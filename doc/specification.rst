@@ -630,8 +630,9 @@ partition's power a unit of area, and its ground current crossed up to 48 um
 of the M8 mesh to the nearest VSS column, so the top's VSS drop reached 2.40%
 against its 2.0% share, with the mesh already at the kit's widest straps.
 With the nets alternating in both directions every column holds bumps of
-both nets, each rail still has 14 bumps, and the same layout read 1.48% on
-either rail.
+both nets and each rail still has 14 bumps. The top's drop with the
+partitions' power is then 1.57% on VDD and 1.82% on VSS, the worst at a
+partition's supply pins.
 
 16 Test
 =======

@@ -37,7 +37,12 @@ hase_gbx_layout_07_supply_mesh,hase_gbx,final,-0.273,-1.060,0.012,0,0,39732,4147
 hase_gbx_layout_08_reset_crossing,hase_gbx,final,0.000,0.000,0.009,0,0,39746,42941,9cb0108
 hase_lane_signoff_09_pass,hase_lane,signoff,0.000,0.000,0.011,0,0,4245,15081,4351c32
 hase_gbx_signoff_09_open,hase_gbx,signoff,0.000,0.000,0.009,0,0,39746,42941,5cffecc
-hase_gbx_layout_10_bump_plan,hase_gbx,cts,0.000,0.000,0.015,-,-,39344,38352,48eda5a
-hase_gbx_layout_10_bump_plan,hase_gbx,route_global,0.000,0.000,0.014,0,-,39744,43138,48eda5a
-hase_gbx_layout_10_bump_plan,hase_gbx,route_detail,0.000,0.000,0.013,0,0,39744,43138,48eda5a
-hase_gbx_layout_10_bump_plan,hase_gbx,final,0.000,0.000,0.013,0,0,39744,43138,48eda5a
+hase_gbx_layout_10_bump_plan,hase_gbx,cts,0.000,0.000,0.015,-,-,39442,39449,a848558
+hase_gbx_layout_10_bump_plan,hase_gbx,route_global,0.000,0.000,0.014,0,-,39651,42120,a848558
+hase_gbx_layout_10_bump_plan,hase_gbx,route_detail,0.000,0.000,0.013,0,0,39651,42120,a848558
+hase_gbx_layout_10_bump_plan,hase_gbx,final,0.000,0.000,0.013,0,0,39651,42120,a848558
+hase_lane_signoff_10_frozen_rtl,hase_lane,cts,0.000,0.000,0.015,-,-,4216,14667,48eda5a
+hase_lane_signoff_10_frozen_rtl,hase_lane,route_global,0.000,0.000,0.012,0,-,4227,14760,48eda5a
+hase_lane_signoff_10_frozen_rtl,hase_lane,route_detail,0.000,0.000,0.012,0,0,4227,14760,48eda5a
+hase_lane_signoff_10_frozen_rtl,hase_lane,final,0.000,0.000,0.012,0,0,4227,14760,48eda5a
+hase_lane_signoff_10_frozen_rtl,hase_lane,signoff,0.000,0.000,0.010,0,0,4227,14760,95e1118
