@@ -236,3 +236,23 @@ flat-ir-bad:
 	@grep -q "^MISS VSS u_lane0: 2.500% over 2.4%" build/flat_ir/flat_ir_bad.log || \
 	  { echo "bad flat IR case not rejected for VSS at u_lane0"; exit 1; }
 	@echo "bad flat IR case rejected"
+
+# ============================================================================
+# Drop maps
+# ============================================================================
+# make ir-maps   pictures of each rail's drop from each level's whole
+#                sign-off run, red at the level's share of the limit
+IR_MAP := python3 flow/scripts/ir_map.py
+
+.PHONY: ir-maps
+
+ir-maps:
+	@mkdir -p doc/images
+	@for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  $(IR_MAP) build/hase_gbx/signoff/ir/$$rail.voltage.csv doc/images/hase_gbx_ir_$$lower.png --rail $$rail \
+	    --def build/hase_gbx/results/10_final.def --full-scale 14.0 --bumps build/hase_gbx/results/bumps.csv \
+	    --mark u_lane0,u_lane1,u_lane2,u_lane3 || exit 1; \
+	  $(IR_MAP) build/hase_lane/signoff/ir/$$rail.voltage.csv doc/images/hase_lane_ir_$$lower.png --rail $$rail \
+	    --def build/hase_lane/results/10_final.def --full-scale 2.8 --pixel 0.25 || exit 1; \
+	done

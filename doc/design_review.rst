@@ -22,10 +22,11 @@ testbench, where ``bist`` stands for its five runs with one stuck memory bit:
 bit 40 of all 40 memories at once, a deskew memory (lane 2, slot 1), elastic
 bank 3 of lane 0, elastic bank 0 of lane 3 and interleaver branch 1 of
 lane 2. Each of them also resets the line domain during a test. The
-four-state reset simulation is ``make four-state``. Layout runs are those of
-the first full pass through layout and sign-off. The status column gives what
-has been run on the RTL and its result. Every run of the testbench passes at
-both levels of the sign-off command.
+four-state reset simulation is ``make four-state``. Layout results are those
+of the layouts of record on the frozen RTL and of their whole sign-off runs
+(runs hase_lane signoff 10 and hase_gbx signoff 11). The status column gives
+what has been run and its result. Every run of the testbench passes at both
+levels of the sign-off command, on the RTL and on the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,13 @@ both levels of the sign-off command.
      - ``workload`` carries that payload. Its final-netlist activity must show
        the shifter outputs near 1.0 per cycle and the staging and encoder XOR
        cells at or above the rate of random data.
-     - Payload passed in ``workload``. The final-netlist activity is planned
-       for the first full layout pass.
+     - Partly met. On the final netlists (``make power-activity``) every
+       realignment shifter output switches 0.9987 to 1.0002 times a host
+       cycle. The staging and encoder XOR cells switch about 0.5 times a
+       cycle with the virus, where the review's first payload gave about
+       7%, but in four of the eight units 0.8% to 1.6% less often than with
+       random data (staging of three lanes, encoder of one), so the check
+       fails and the item is open.
    * - R4
      - The top draws about 166 mW (106 mW of memories at the stated figures
        and about 60 mW of cells, an estimate) on 0.055 mm2, with 14 bumps per
@@ -98,10 +104,12 @@ both levels of the sign-off command.
        so that each rail has at least two bump columns.
      - Layout: an IR run on the first top floorplan with estimated virus
        power, then the final virus run at each level and flat.
-     - Partly met. The partition's drop is 0.368% against 0.4% (its passing
-       sign-off run). The top's is 1.29% on VDD and 1.95% on VSS without the
-       partitions' power, and 2.41% on VSS with it, against 2.0%: open, and
-       the flat sum is not yet computed.
+     - Passed. With bump columns of one net the top's VSS drop was 2.40%
+       with the partitions' power. With the nets alternating along rows and
+       columns (section 15) the top reads 1.57% on VDD and 1.82% on VSS in
+       its whole sign-off run, the partition 0.374% in its own, and the flat
+       sum (``make flat-ir``) is at most 2.20% (VSS at u_lane1), 2.75% at
+       1.25 times the power.
    * - R5
      - The memory Liberty already carries 1.345 pJ per clock edge on both
        clocks, about 6 mW per macro at speed, and sign-off adds the configured
@@ -130,10 +138,12 @@ both levels of the sign-off command.
        driving cells.
      - Layout: the flat-timing script at SS and FF on every partition port,
        and the top's clock and port checks.
-     - Partly met. On the routed top each partition's mean register arrival
-       is within 7 ps of the top's at SS and FF, the top's clock and port
-       checks pass, and so does the top's timing group. The flat-timing
-       script is not yet written.
+     - Passed. Flat timing of the routed top with the four partition
+       netlists and their parasitics (``make flat-timing``) meets setup by
+       120.1 ps at SS and hold by 12.0 ps at FF in both modes, and every
+       partition port path passes. Each partition's mean register arrival
+       lies 11.6 ps before to 6.9 ps after the top's at SS and 6.0 ps before
+       to 4.3 ps after at FF. The top's clock and port checks pass.
    * - R7
      - The AXI ready registers were reset synchronously. With ``rst_axi_n``
        falling 0.2 ns before an edge and every valid of the master high, a
@@ -172,10 +182,10 @@ both levels of the sign-off command.
        (section 8.3).
      - ``bist`` with a stuck bit in each elastic-buffer bank in turn, through
        AXI on the final netlist. The crossing check of ``hase_lane``.
-     - Passed on the RTL, with the expected bits in BIST_FAIL_LANE for
-       elastic banks 3 of lane 0 and 0 of lane 3 and for every bank at once.
-       The crossing check of the partition and the gate-level runs on its
-       final netlist pass in its passing sign-off run.
+     - Passed, with the expected bits in BIST_FAIL_LANE for elastic banks 3
+       of lane 0 and 0 of lane 3 and for every bank at once. The crossing
+       checks of both levels and the gate-level runs of every ``bist`` run
+       on the final netlists pass in their whole sign-off runs.
    * - R10
      - ``clk_axi`` enters on its own port from the chip's divider. Timing it
        as synchronous to ``clk_line`` with 8 ps of hold uncertainty assumes
@@ -204,10 +214,11 @@ both levels of the sign-off command.
        it.
      - Trial synthesis and placement for the cell counts. Layout: the placed
        cell count of each level in the run table against 20,000 and 16,000.
-     - Counts made. The partition has 11,663 cells synthesized and 13,260
-       placed with scan at STAGE_DEPTH 6, and the top's own logic 35,624
-       placed (runs hase_lane layout 05 and hase_gbx layout 05). The planned
-       size is corrected. The counts of the full layout pass are planned.
+     - Counts made, and the planned size corrected (section 13.3). On the
+       layouts of record the partition has 11,642 cells synthesized, 13,232
+       placed and 14,760 routed, and the top's own logic 35,076 placed and
+       42,120 routed, 88,004 placed and 101,160 routed in all
+       (``make counts``).
    * - R12
      - Recovery of one failed lane was not defined and clashed with the common
        deskew and start. A lane that drops lock and restarts alone would need

@@ -46,3 +46,4 @@ hase_lane_signoff_10_frozen_rtl,hase_lane,route_global,0.000,0.000,0.012,0,-,422
 hase_lane_signoff_10_frozen_rtl,hase_lane,route_detail,0.000,0.000,0.012,0,0,4227,14760,48eda5a
 hase_lane_signoff_10_frozen_rtl,hase_lane,final,0.000,0.000,0.012,0,0,4227,14760,48eda5a
 hase_lane_signoff_10_frozen_rtl,hase_lane,signoff,0.000,0.000,0.010,0,0,4227,14760,95e1118
+hase_gbx_signoff_11_pass,hase_gbx,signoff,0.000,0.000,0.012,0,0,39651,42120,4183e0b
