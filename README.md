@@ -58,8 +58,11 @@ a memory rests on its typical-only view and is an estimate.
 
 The outlines: partition die 106.164 x 72.090 um (7,653 um2) with a core
 of 101.844 x 67.770 um (6,902 um2) at 52% starting utilization; top die
-159.894 x 317.520 um (50,770 um2). The drop maps of the top before and
-after the change of the bump plan are in doc/images (`hase_gbx_ir_*`).
+159.894 x 317.520 um (50,770 um2). The drop maps of both levels are drawn
+by `make ir-maps` from their whole sign-off runs (doc/images/`*_ir_*.png`,
+red at the level's share of the limit). The top's maps with bump columns of
+one net (`hase_gbx_ir_*_columns.png`) were drawn by the same script from the
+maps of hase_gbx signoff 09, kept aside before the next run.
 
 ## What is closed and what is open
 
