@@ -93,6 +93,21 @@ Open (signoff/pending lists each with its figure):
 - A weakness of the testbench: its check of the status during a host reset
   catches a stale snapshot only at some phases of the status handshake.
 
+Known weaknesses of the checks, each measured or reasoned, none hiding a
+failure that is known:
+- Flat timing extracts with one set of RC rules for both corners and
+  without crosstalk, and the top's constraints take each chip port's
+  reference register from all registers, which in the flat run include the
+  partitions'. It accepts only plain name lists in the partition's
+  exceptions.
+- The power and activity runs simulate without delays, so glitches are
+  missing from every payload, and nets that stay unknown over a whole
+  window (16,326 in the idle run, in gated blocks) count as still.
+- The testbench's check of the status during a host reset catches a stale
+  snapshot only when the reset meets the status handshake at rest.
+- Sign-off's drop check run alone (`--only ir`) counts the partitions at
+  zero power; only a whole run counts them.
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls, about 15 minutes). It
