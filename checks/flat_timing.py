@@ -73,7 +73,7 @@ def sha256(path):
 
 def count_exceptions(path):
     """Exception and case-analysis commands in an SDC and the files it
-    sources, one a line. The sign-off helper holds none."""
+    sources, one a line. The sign-off command's SDC procedures hold none."""
     count = 0
     with open(path) as handle:
         for line in handle:

@@ -267,7 +267,8 @@ proc partition_dropped {instance command args} {
   }
 }
 
-# The sign-off helper only places port budgets, which are dropped here.
+# The sign-off command's SDC procedures only place port budgets, which are
+# dropped here.
 proc partition_source {interpreter instance path} {
   if {[file tail $path] eq "sdc.tcl" && [string match /opt/signoff/* $path]} {
     record exception $instance dropped source $path
