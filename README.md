@@ -110,7 +110,7 @@ failure that is known:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, about 15 minutes). It
+The test command is `make ci` (what `.ci/run` calls, about 12 minutes, 19 steps). It
 runs the model tests, the testbench at both levels, the top's mutants and
 the coverage of both levels through sign-off, the partition flow through
 placement with its floorplan and scan check, its scan shift simulation
