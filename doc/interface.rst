@@ -361,10 +361,10 @@ every four ``clk_axi`` cycles and lags the host state by 5 to 8 ``clk_axi``
 cycles (typical). These fields return to zero with a host reset, including
 LANE_ERRORS, RESTART_COUNT and the BIST results, and are kept through a line
 or AXI reset. After ``rst_axi_n`` they read zero until the first snapshot
-arrives. While the host domain is held in reset no snapshot is taken, and
-depending on the phase of the handshake at the assertion these fields read
-either zero or the last snapshot from before the reset until the host domain
-leaves reset.
+arrives. The register block also sees the host reset through its own
+synchronizer: from at most three ``clk_axi`` cycles after ``rst_host_n`` is
+asserted until the first snapshot after its release, these fields read zero
+and a write of START gets SLVERR, while CONTROL is written as usual.
 
 6.2 Fields
 ----------
@@ -483,10 +483,9 @@ not reported reads 7'h7F in BIST_FAIL_LANE, so BIST_FAILED is set, and the
 next START runs a full test. A host reset during the test ends it with no
 result: BIST_BUSY and BIST_DONE read zero, and software writes START again.
 ``rst_axi_n`` during the test does not stop it. The test runs to its end and
-its results are read as usual once the first snapshot has arrived. A write to
-CONTROL in the few cycles before that snapshot is accepted even while the
-test runs, and lane control acts on it only after the test has ended, so the
-partitions return to the data path first.
+its results are read as usual once the first snapshot has arrived. Until
+that snapshot the register block cannot tell whether a test runs, so a write
+to CONTROL gets SLVERR and has no effect.
 
 6.5 Requests that meet
 ----------------------
@@ -524,8 +523,10 @@ Where two requests can meet on one register or resource, the outcome is below.
    * - Write to CONTROL while BIST_BUSY is 1, whatever its value
      - No effect, SLVERR. The lanes stay disabled.
    * - Write to CONTROL after ``rst_axi_n`` and before the first status
-       snapshot, while a test runs
-     - Written, OKAY. Lane control acts on it once the test has ended.
+       snapshot
+     - No effect, SLVERR, whether or not a test runs.
+   * - Write to CONTROL while ``rst_host_n`` is asserted
+     - Written, OKAY. No test can run in a host reset.
    * - Write to CONTROL that changes BYPASS while LANE_ENABLE is not zero
      - No effect on either field, SLVERR.
    * - Write to CONTROL that changes BYPASS and whose new LANE_ENABLE is not
