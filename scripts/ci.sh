@@ -50,6 +50,9 @@ signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out bu
 signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
 signoff_step mutants    signoff/hase_gbx.toml  --only mutants --out build/ci/so_mutants
 
+# four-state power-on, and its bad case without a reset
+step four_state     make four-state
+
 # line and branch coverage of the bench at both levels
 signoff_step coverage_top  signoff/hase_gbx.toml  --only coverage --out build/ci/so_coverage_top
 signoff_step coverage_lane signoff/hase_lane.toml --only coverage --out build/ci/so_coverage_lane

@@ -110,9 +110,10 @@ failure that is known:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, about 12 minutes, 19 steps). It
+The test command is `make ci` (what `.ci/run` calls, about 12 minutes, 20 steps). It
 runs the model tests, the testbench at both levels, the top's mutants and
-the coverage of both levels through sign-off, the partition flow through
+the coverage of both levels through sign-off, the four-state power-on
+simulation with its bad case, the partition flow through
 placement with its floorplan and scan check, its scan shift simulation
 (each with a bad case that must be rejected), equivalence of the placed
 partition netlist with the RTL, the bad cases of the flat IR and power
