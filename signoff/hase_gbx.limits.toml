@@ -80,3 +80,8 @@ load_ff = 5.0
 figure = "bench_host_words_per_frame"
 min = 340
 max = 340
+
+# Outline at RTL freeze: 159.894 x 317.520 um die with the four partitions
+[[goal]]
+figure = "die_area_um2"
+max = 50770

@@ -34,3 +34,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 106.164 x 72.090 um die, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7654
