@@ -168,7 +168,7 @@ ci:
 # placement on, so that a stage rerun early is not hidden by an older final
 # netlist. The top's shift runs with the partition's own netlist in each of
 # its four places.
-LATEST_STAGES = 5_place_detail 6_cts 7_route_global 8_route_detail 9_fill 10_final
+LATEST_STAGES = 5_place_detail 6_cts 7_route_global 8_route_detail 8_1_eco 9_fill 10_final
 stage_results = $(wildcard $(foreach stage,$(LATEST_STAGES),build/$(1)/results/$(stage).$(2)))
 latest_result = $(firstword $(if $(call stage_results,$(1),$(2)),$(shell ls -t $(call stage_results,$(1),$(2)))) \
                   build/$(1)/results/5_place_detail.$(2))

@@ -53,7 +53,7 @@ PARTITION_VIEWS  := $(foreach partition,$(PARTITIONS),$(call abstract_views,$(pa
 # unchanged files never start a stage. The constraints and the partitions'
 # views are not kept in a checkpoint, so every stage hashes them.
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place_global 5_place_detail \
-                 6_cts 7_route_global 8_route_detail 9_fill 10_final
+                 6_cts 7_route_global 8_route_detail 8_1_eco 9_fill 10_final
 
 STAGE_INPUTS_1_floorplan      := $(NETLIST)
 STAGE_INPUTS_2_pdn            := $(RESULTS_DIR)/1_floorplan.odb
@@ -63,7 +63,8 @@ STAGE_INPUTS_5_place_detail   := $(RESULTS_DIR)/4_place_global.odb
 STAGE_INPUTS_6_cts            := $(RESULTS_DIR)/5_place_detail.odb
 STAGE_INPUTS_7_route_global   := $(RESULTS_DIR)/6_cts.odb
 STAGE_INPUTS_8_route_detail   := $(RESULTS_DIR)/7_route_global.odb
-STAGE_INPUTS_9_fill           := $(RESULTS_DIR)/8_route_detail.odb
+STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_route_detail.odb
+STAGE_INPUTS_9_fill           := $(RESULTS_DIR)/8_1_eco.odb
 STAGE_INPUTS_10_final         := $(RESULTS_DIR)/9_fill.odb
 
 STAGE_SCRIPT_1_floorplan      := $(FLOORPLAN_SCRIPT)
@@ -74,13 +75,19 @@ STAGE_SCRIPT_5_place_detail   := place_detail
 STAGE_SCRIPT_6_cts            := $(CTS_SCRIPT)
 STAGE_SCRIPT_7_route_global   := route_global
 STAGE_SCRIPT_8_route_detail   := route_detail
+STAGE_SCRIPT_8_1_eco          := eco
 STAGE_SCRIPT_9_fill           := fill
 STAGE_SCRIPT_10_final         := final
 
-# scripts of the tools' own that a stage sources
+# scripts of the tools' own that a stage sources, and further constraints
 STAGE_HOOKS_8_route_detail    := $(ROUTED_REPAIR_SCRIPT)
+STAGE_HOOKS_8_1_eco           := constraints/$(LEVEL)_shift.sdc
 
-.PHONY: floorplan pdn scan place_global place_detail cts route_global route_detail fill \
+# The ECO runs once for each mode, each session reading the last one's
+# database, so that shift mode's hold is fixed on what func mode left.
+ECO_MODES := func shift
+
+.PHONY: floorplan pdn scan place_global place_detail cts route_global route_detail eco fill \
         final gds memory-views abstract layout-picture routed-picture check-floorplan \
         check-floorplan-bad clean-layout FORCE_LAYOUT
 
@@ -92,6 +99,7 @@ place_detail: $(RESULTS_DIR)/5_place_detail.odb
 cts:          $(RESULTS_DIR)/6_cts.odb
 route_global: $(RESULTS_DIR)/7_route_global.odb
 route_detail: $(RESULTS_DIR)/8_route_detail.odb
+eco:          $(RESULTS_DIR)/8_1_eco.odb
 fill:         $(RESULTS_DIR)/9_fill.odb
 final:        $(RESULTS_DIR)/10_final.odb $(RESULTS_DIR)/10_final.gds memory-views
 gds:          $(RESULTS_DIR)/10_final.gds
@@ -99,12 +107,14 @@ gds:          $(RESULTS_DIR)/10_final.gds
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR):
 	mkdir -p $@
 
-define layout_stage
+define stage_inputs
 $(LAYOUT_DIR)/$(1).inputs: $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) FORCE_LAYOUT | $(RESULTS_DIR)
 	@sha256sum $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) $(SETTINGS) $(SCRIPTS)/common.tcl \
 	  $(SCRIPTS)/$(STAGE_SCRIPT_$(1)).tcl $(STAGE_HOOKS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
+define layout_stage
 $(RESULTS_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs | $(REPORTS_DIR) $(LOGS_DIR)
 	$$(if $$(PNR_RUN),,$$(error PNR_RUN is not set: include the tools' make file))
 	$$(PNR_RUN) $(SCRIPTS)/$(STAGE_SCRIPT_$(1)).tcl > $(LOGS_DIR)/$(1).log 2>&1 || \
@@ -112,7 +122,20 @@ $(RESULTS_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs | $(REPORTS_DIR) $(LOGS_DIR)
 	@grep -hE '^(clock +worst|clk_)' $(REPORTS_DIR)/$(1).rpt || true
 endef
 
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_inputs,$(stage))))
+$(foreach stage,$(filter-out 8_1_eco,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
+
+$(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS_DIR)
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
+	@set -e; source=8_route_detail; for mode in $(ECO_MODES); do \
+	  target=8_1_eco_$$mode; \
+	  ECO_MODE=$$mode ECO_SOURCE=$$source ECO_TARGET=$$target SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	    $(PNR_RUN) $(SCRIPTS)/eco.tcl > $(LOGS_DIR)/$$target.log 2>&1 || \
+	    (tail -n 30 $(LOGS_DIR)/$$target.log; exit 1); \
+	  grep -h '^eco ' $(REPORTS_DIR)/$$target.rpt; \
+	  source=$$target; \
+	done
+	@for suffix in odb def v; do cp $(RESULTS_DIR)/8_1_eco_$(lastword $(ECO_MODES)).$$suffix $(RESULTS_DIR)/8_1_eco.$$suffix; done
 
 FORCE_LAYOUT:
 

@@ -5,7 +5,7 @@
 set repair_at_corners 1
 set clock_tree_built  1
 source [file dirname [info script]]/common.tcl
-read_stage $results_dir/8_route_detail.odb
+read_stage $results_dir/8_1_eco.odb
 
 # Taps stay where they are and the fillers close every gap beside them, so
 # each row is whole from end to end.
