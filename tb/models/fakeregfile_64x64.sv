@@ -7,6 +7,9 @@
 // holds the parts of PATH in order (letters, digits and underscores
 // compared). With
 // +mem_stuck_row=R the bit is held in row R alone.
+// +mem_fault=PATH:BIT:VALUE holds a bit in the same way, in every row, but
+// the bench is not told of it and expects a clean BIST. Several faults are
+// separated by commas.
 module fakeregfile_64x64 (
   input  wire        wclk,
   input  wire        rclk,
@@ -35,6 +38,12 @@ module fakeregfile_64x64 (
   integer    stuck_value;
   integer    stuck_row;
   reg        stuck_here;
+
+  // unannounced fault
+  string     fault_list;
+  integer    fault_bit;
+  integer    fault_value;
+  reg        fault_here;
 
   function automatic string plain(input string text);
     string kept;
@@ -96,9 +105,57 @@ module fakeregfile_64x64 (
     end
   end
 
+  // a decimal number, or -1
+  function automatic int whole(input string text);
+    if (text.len() == 0 || text.len() > 6) return -1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return -1;
+    end
+    return text.atoi();
+  endfunction
+
+  initial begin
+    string entries [$];
+    string fields [$];
+    int    start;
+    fault_here  = 1'b0;
+    fault_bit   = 0;
+    fault_value = 0;
+    if ($value$plusargs("mem_fault=%s", fault_list)) begin
+      start = 0;
+      for (int i = 0; i <= fault_list.len(); i++) begin
+        if (i == fault_list.len() || fault_list[i] == ",") begin
+          if (i > start) entries.push_back(fault_list.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (entries[e]) begin
+        fields.delete();
+        start = 0;
+        for (int i = 0; i <= entries[e].len(); i++) begin
+          if (i == entries[e].len() || entries[e][i] == ":") begin
+            fields.push_back(i > start ? entries[e].substr(start, i - 1) : "");
+            start = i + 1;
+          end
+        end
+        if (fields.size() != 3 || fields[0] == "" || whole(fields[1]) < 0 || whole(fields[1]) > 63 ||
+            whole(fields[2]) < 0 || whole(fields[2]) > 1) begin
+          $fatal(1, "mem_fault: '%s' is not PATH:BIT:VALUE with BIT 0 to 63 and VALUE 0 or 1", entries[e]);
+        end
+        if (contains($sformatf("%m"), fields[0])) begin
+          fault_here  = 1'b1;
+          fault_bit   = whole(fields[1]);
+          fault_value = whole(fields[2]);
+          $display("mem_fault: bit %0d of %m (64x64) held at %0d", fault_bit, fault_value);
+        end
+      end
+    end
+  end
+
   function automatic [63:0] stuck(input [63:0] word, input integer row);
     stuck = word;
     if (stuck_here && (stuck_row < 0 || stuck_row == row)) stuck[stuck_bit] = stuck_value[0];
+    if (fault_here) stuck[fault_bit] = fault_value[0];
   endfunction
 
   // write port
