@@ -7,6 +7,7 @@
 # make bench
 # make four-state
 # make flat-timing, flat-ir, power-activity   (each with a -bad case)
+# make signoff
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -148,6 +149,15 @@ bench:
 .PHONY: four-state
 four-state:
 	bash tools/four_state.sh --self-test
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# every level rebuilt to GDS, its whole sign-off run, then the own checks on
+# those layouts, one line each and a summary in build/signoff_all
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # ============================================================================
 # Continuous integration
