@@ -245,6 +245,16 @@ doc/images/$(LEVEL)_routed.png: $(RESULTS_DIR)/10_final.odb $(SCRIPTS)/picture.p
 routed-picture: doc/images/$(LEVEL)_routed.png
 
 # ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Reads the grid stage's file as it stands and never reruns a stage, so the
+# sign-off settings follow the last grid run.
+.PHONY: power-sources
+power-sources:
+	python3 $(SCRIPTS)/power_sources.py --level $(LEVEL) \
+	  $(RESULTS_DIR)/power_sources.toml signoff/$(LEVEL).toml
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 FLOORPLAN_CHECK := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR) \
