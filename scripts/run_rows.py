@@ -266,7 +266,8 @@ def main():
     parser.add_argument("--report", action="append", help="one stage report, read alone (repeatable)")
     args = parser.parse_args()
 
-    directory = args.reports or os.path.join("build", args.level, "reports")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = args.reports or os.path.join(root, "build", args.level, "reports")
     if args.report:
         files = [(None, name) for name in args.report]
     else:
