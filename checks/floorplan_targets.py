@@ -7,10 +7,12 @@
 Exits 1 on any miss, and on any target that cannot be judged.
 """
 import argparse
+import csv
 import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -32,6 +34,9 @@ TOP_CHAINS = {"clk_host": [16, 17], "clk_line": [18], "clk_axi": [19]}
 TOP_PARTITION_ORIENTATIONS = {"R0"}
 MAX_CHANNEL = 10.0
 EAST_STRIP = (2.5, 3.5)
+# Bumps and feed points are written to 1 nm
+ORIGIN_NET = "VDD"
+GRID_TOLERANCE = 0.001
 DEF_ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                     "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -134,6 +139,13 @@ def read_top_settings(interpreter, value, words, optional):
         "scan_exempt": list(interpreter.splitlist(optional("scan_exempt", ""))),
     }
     settings["scan_chains"] = read_chains(interpreter, words("scan_chains"))
+    if optional("bump_pitch") is not None:
+        settings.update({
+            "bump_pitch": float(value("bump_pitch")),
+            "bump_pad": float(value("bump_pad")),
+            "bump_nets": words("bump_nets"),
+            "bump_layer": value("bump_layer"),
+        })
     return settings
 
 
@@ -227,7 +239,39 @@ def read_def(path):
                                           | {layer_number(layer) for layer in pin_layers if layer_number(layer)})
     supply = "".join(re.findall(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S))
     layout["supply_layers_used"] = sorted({int(number) for number in re.findall(r"\bM(\d+)\b", supply)})
+    layout["supply_wires"], layout["supply_unparsed"] = read_special_wires(supply, layout["units"])
     return layout
+
+
+def read_special_wires(section, units):
+    """Straight special wires of each net as (layer, x1, y1, x2, y2, width) in um.
+
+    Special wires end at their points, with no extension. Vias are skipped.
+    Segments whose head cannot be read are returned apart.
+    """
+    wires = {}
+    unparsed = []
+    for entry in re.split(r"\n\s*- ", section)[1:]:
+        net = plain(entry.split()[0])
+        for segment in re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\s|\bNEW\s", entry)[1:]:
+            head = re.match(r"\s*(\S+) (\d+)((?: \+ (?:SHAPE|STYLE|MASK) \S+)*) (.*)", segment, re.S)
+            if not head:
+                unparsed.append(f"{net}: {segment.strip()[:60]}")
+                continue
+            layer, width = head.group(1), int(head.group(2)) / units
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", head.group(4)):
+                previous = points[-1] if points else (None, None)
+                point = (previous[0] if x == "*" else int(x) / units,
+                         previous[1] if y == "*" else int(y) / units)
+                if None in point:
+                    unparsed.append(f"{net}: {segment.strip()[:60]}")
+                    points = []
+                    break
+                points.append(point)
+            for start, end in zip(points, points[1:]):
+                wires.setdefault(net, []).append((layer, start[0], start[1], end[0], end[1], width))
+    return wires, unparsed
 
 
 # ----------------------------------------------------------------------------
@@ -738,24 +782,201 @@ def check_top_placed(layout, settings, cells, report):
                  f"at most {100 * settings['placed_utilization']:.0f} %")
 
 
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+def read_bumps(path):
+    with open(path, newline="") as table:
+        rows = list(csv.reader(line for line in table if line.strip() and not line.startswith("#")))
+    if not rows or rows[0][:4] != ["bump", "net", "x_um", "y_um"]:
+        raise ValueError(f"{path} does not begin with the header bump,net,x_um,y_um")
+    bumps = []
+    for row in rows[1:]:
+        if len(row) != len(rows[0]):
+            raise ValueError(f"{path}: unparsed row {','.join(row)}")
+        bumps.append({"name": row[0], "net": row[1], "x": float(row[2]), "y": float(row[3])})
+    if not bumps:
+        raise ValueError(f"{path} holds no bumps")
+    return bumps
+
+
+def read_sources(path, table=None):
+    """Feed points of each net, from [power] of a sign-off config or the top of the grid stage's file."""
+    with open(path, "rb") as source:
+        data = tomllib.load(source)
+    if table:
+        data = data.get(table, {})
+    sources = data.get("sources")
+    if not isinstance(sources, dict) or not sources:
+        raise ValueError(f"{path} holds no sources" + (f" under [{table}]" if table else ""))
+    points = {}
+    for net, entries in sources.items():
+        if not isinstance(entries, list) or not entries:
+            raise ValueError(f"{path}: sources.{net} holds no points")
+        for entry in entries:
+            if (not isinstance(entry, list) or len(entry) != 3 or not isinstance(entry[0], str)
+                    or not all(isinstance(value, (int, float)) for value in entry[1:])):
+                raise ValueError(f"{path}: sources.{net} has the malformed point {entry!r}")
+        points[net] = [(layer, float(x), float(y)) for layer, x, y in entries]
+    return points
+
+
+def listed(items, limit=8):
+    return "".join(f"\n    {item}" for item in items[:limit]) + (
+        f"\n    and {len(items) - limit} more" if len(items) > limit else "")
+
+
+def on_strap(wire, x, y):
+    _, x1, y1, x2, y2, width = wire
+    half = width / 2 + GRID_TOLERANCE / 2
+    if abs(x1 - x2) < GRID_TOLERANCE:
+        return abs(x - x1) <= half and min(y1, y2) - GRID_TOLERANCE / 2 <= y <= max(y1, y2) + GRID_TOLERANCE / 2
+    if abs(y1 - y2) < GRID_TOLERANCE:
+        return abs(y - y1) <= half and min(x1, x2) - GRID_TOLERANCE / 2 <= x <= max(x1, x2) + GRID_TOLERANCE / 2
+    return False
+
+
+def check_bumps(layout, settings, arguments, report):
+    given = [arguments.bumps, arguments.power_sources, arguments.signoff_config]
+    if "bump_pitch" not in settings:
+        if any(given):
+            report.check(False, "bump inputs", "bump files given, but the settings define no bump_pitch")
+        return
+    if not all(given):
+        report.check(False, "bump inputs", "the settings define bump_pitch, so --bumps, --power-sources "
+                     "and --signoff-config are all needed")
+        return
+    try:
+        bumps = read_bumps(arguments.bumps)
+        generated = read_sources(arguments.power_sources)
+        sources = read_sources(arguments.signoff_config, "power")
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        report.check(False, "bump inputs", str(error))
+        return
+
+    pitch = settings["bump_pitch"]
+    half_pad = settings["bump_pad"] / 2
+    nets = settings["bump_nets"]
+    layer = settings["bump_layer"]
+    left, bottom, right, top = layout["die"]
+
+    # Grid and nets
+    grid = {}
+    off_grid = []
+    wrong_net = []
+    for bump in bumps:
+        column = round((bump["x"] - left) / pitch)
+        row = round((bump["y"] - bottom) / pitch)
+        x, y = left + column * pitch, bottom + row * pitch
+        inside = left - GRID_TOLERANCE <= bump["x"] <= right + GRID_TOLERANCE and \
+            bottom - GRID_TOLERANCE <= bump["y"] <= top + GRID_TOLERANCE
+        if abs(bump["x"] - x) > GRID_TOLERANCE or abs(bump["y"] - y) > GRID_TOLERANCE or not inside:
+            off_grid.append(f"{bump['name']} at ({bump['x']:.3f}, {bump['y']:.3f}) is "
+                            f"{max(abs(bump['x'] - x), abs(bump['y'] - y)):.3f} um off the grid point "
+                            f"({x:.3f}, {y:.3f})" + ("" if inside else ", outside the die"))
+            continue
+        grid.setdefault((column, row), []).append(bump)
+        wanted = nets[(column + row) % len(nets)]
+        if bump["net"] != wanted:
+            wrong_net.append(f"{bump['name']} at ({x:.3f}, {y:.3f}) is {bump['net']}, wanted {wanted}")
+    report.check(not off_grid, "bump grid", f"{len(bumps)} bumps, {len(off_grid)} off the {pitch} um grid "
+                 f"from the die's origin ({left:.3f}, {bottom:.3f})" + listed(off_grid))
+    report.check(not wrong_net and nets[0] == ORIGIN_NET, "bump nets",
+                 f"{' and '.join(nets)} alternate along rows and columns from {nets[0]} at the origin "
+                 f"({ORIGIN_NET} wanted), {len(wrong_net)} bumps on the wrong net" + listed(wrong_net))
+
+    columns = int((right - left + GRID_TOLERANCE) // pitch) + 1
+    rows = int((top - bottom + GRID_TOLERANCE) // pitch) + 1
+    missing = [f"({left + column * pitch:.3f}, {bottom + row * pitch:.3f}) has no bump"
+               for column in range(columns) for row in range(rows) if (column, row) not in grid]
+    doubled = [f"({left + column * pitch:.3f}, {bottom + row * pitch:.3f}) has "
+               + ", ".join(bump["name"] for bump in placed)
+               for (column, row), placed in sorted(grid.items()) if len(placed) > 1]
+    report.check(not missing and not doubled, "bump coverage",
+                 f"{columns} x {rows} grid points on the die, {len(missing)} without a bump, "
+                 f"{len(doubled)} with more than one" + listed(missing + doubled))
+
+    # Feed points against the straps and the pads
+    wires = layout["supply_wires"]
+    unparsed = layout["supply_unparsed"]
+    straps = {net: [wire for wire in wires.get(net, []) if wire[0] == layer] for net in nets}
+    report.check(all(straps.values()) and not unparsed, "bump straps",
+                 ", ".join(f"{len(found)} {net} straps" for net, found in straps.items())
+                 + f" on {layer} in {layout['path']}" + listed(unparsed))
+
+    off_strap = []
+    off_pad = []
+    for net, points in sorted(sources.items()):
+        for point_layer, x, y in points:
+            where = f"{net} point ({point_layer}, {x:.3f}, {y:.3f})"
+            if point_layer != layer or not any(on_strap(wire, x, y) for wire in straps.get(net, [])):
+                off_strap.append(f"{where} lies on no {layer} strap of {net}")
+            if not any(bump["net"] == net and max(abs(x - bump["x"]), abs(y - bump["y"])) <= half_pad + GRID_TOLERANCE
+                       for bump in bumps):
+                off_pad.append(f"{where} lies under no {net} pad ({settings['bump_pad']} um)")
+    count = sum(len(points) for points in sources.values())
+    unknown = sorted(set(sources) - set(nets))
+    report.check(not off_strap and not unknown, "bump feed strap",
+                 f"{count} feed points of {arguments.signoff_config}, {len(off_strap)} off their net's "
+                 f"{layer} straps" + (f", nets {unknown} have no bumps" if unknown else "") + listed(off_strap))
+    report.check(not off_pad, "bump feed pad",
+                 f"{count} feed points, {len(off_pad)} outside every pad of their net" + listed(off_pad))
+
+    unfed = [f"{bump['name']} ({bump['net']}) at ({bump['x']:.3f}, {bump['y']:.3f}) has no feed point under its pad"
+             for bump in bumps
+             if not any(max(abs(x - bump["x"]), abs(y - bump["y"])) <= half_pad + GRID_TOLERANCE
+                        for _, x, y in sources.get(bump["net"], []))]
+    report.check(not unfed, "bump fed", f"{len(bumps)} bumps, {len(unfed)} without a feed point" + listed(unfed))
+
+    # The settings' copy against the grid stage's file
+    def rounded(points):
+        return {net: sorted((point_layer, round(x, 3), round(y, 3)) for point_layer, x, y in entries)
+                for net, entries in points.items()}
+    copy, written = rounded(sources), rounded(generated)
+    differences = []
+    for net in sorted(set(copy) | set(written)):
+        extra = sorted(set(copy.get(net, [])) - set(written.get(net, [])))
+        lost = sorted(set(written.get(net, [])) - set(copy.get(net, [])))
+        if extra or lost or len(copy.get(net, [])) != len(written.get(net, [])):
+            differences.append(f"{net}: {len(copy.get(net, []))} points against {len(written.get(net, []))}, "
+                               f"{len(extra)} not in the grid stage's file, {len(lost)} missing")
+    report.check(not differences, "bump sources",
+                 f"{arguments.signoff_config} against {arguments.power_sources}" + listed(differences))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--floorplan", help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the last placement stage")
-    parser.add_argument("--platform", required=True, help="the kit's platform folder")
+    parser.add_argument("--platform", help="the kit's platform folder")
     parser.add_argument("--lef", action="append", default=[], help="LEF abstract of a partition")
+    parser.add_argument("--bumps", help="bumps.csv written by the grid stage")
+    parser.add_argument("--power-sources", help="power_sources.toml written by the grid stage")
+    parser.add_argument("--signoff-config", help="sign-off settings whose [power] holds the feed points")
+    parser.add_argument("--only", choices=["bumps"], help="judge the bumps and their feed points alone")
     arguments = parser.parse_args()
+    if not arguments.only and not (arguments.floorplan and arguments.platform):
+        parser.error("--floorplan and --platform are needed unless --only is given")
 
     report = Report()
     try:
         settings = read_settings(arguments.settings)
-        cells = read_lef(arguments.platform, arguments.lef)
-        floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
+        if not arguments.only:
+            cells = read_lef(arguments.platform, arguments.lef)
+            floorplan = read_def(arguments.floorplan)
     except Exception as error:
         print(f"FAIL inputs: {error}")
         return 1
+
+    if arguments.only:
+        if "bump_pitch" in settings:
+            check_bumps(placed, settings, arguments, report)
+        else:
+            report.check(False, "bump inputs", f"{arguments.settings} defines no bump_pitch")
+        print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
+        return 1 if report.failed else 0
 
     if settings["level"] == "top":
         check_top_settings(settings, report)
@@ -767,6 +988,7 @@ def main():
         check_top_layers(placed, settings, report)
         check_top_placed(placed, settings, cells, report)
         check_scan(placed, settings, cells, report)
+        check_bumps(placed, settings, arguments, report)
         print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
         return 1 if report.failed else 0
 
@@ -778,6 +1000,7 @@ def main():
     check_layers(placed, settings, report)
     check_placed(placed, settings, cells, report)
     check_scan(placed, settings, cells, report)
+    check_bumps(placed, settings, arguments, report)
 
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
     return 1 if report.failed else 0
