@@ -260,9 +260,15 @@ power-sources:
 FLOORPLAN_CHECK := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR) \
                    $(foreach lef,$(filter %.lef,$(PARTITION_VIEWS)),--lef $(lef))
 
+# The top's bumps and feed points, from the grid stage and the sign-off
+# settings
+BUMP_CHECK_hase_gbx := --bumps $(RESULTS_DIR)/bumps.csv --power-sources $(RESULTS_DIR)/power_sources.toml \
+                       --signoff-config signoff/hase_gbx.toml
+
 check-floorplan: $(RESULTS_DIR)/5_place_detail.odb
 	$(FLOORPLAN_CHECK) --settings $(SETTINGS) \
-	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(RESULTS_DIR)/5_place_detail.def
+	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(RESULTS_DIR)/5_place_detail.def \
+	  $(BUMP_CHECK_$(LEVEL))
 
 # Each level's bad case must be rejected, and for the faults that it was
 # made with.
@@ -271,7 +277,23 @@ BAD_FAULTS_hase_lane    := orientation 'pin side'
 BAD_FLOORPLAN_hase_gbx  := tests/cases/floorplan_top_bad.def
 BAD_FAULTS_hase_gbx     := 'partition order' 'partition channel' orientation 'pin side' 'routing layers' 'scan chain'
 
+# The bumps have a bad case of their own, a moved bump over a small DEF
+# with the M9 straps, so that it needs no layout run.
+BAD_BUMPS_hase_gbx       := --placed tests/cases/bumps_bad.def --bumps tests/cases/bumps_bad.csv \
+                            --power-sources tests/cases/bumps_bad_sources.toml --signoff-config signoff/hase_gbx.toml
+BAD_BUMP_FAULTS_hase_gbx := 'bump grid' 'bump coverage' 'bump feed pad' 'bump fed'
+
 check-floorplan-bad: | $(LOGS_DIR)
+ifneq ($(BAD_BUMPS_$(LEVEL)),)
+	@if python3 checks/floorplan_targets.py --only bumps --settings $(SETTINGS) $(BAD_BUMPS_$(LEVEL)) \
+	    > $(LOGS_DIR)/check_bumps_bad.log 2>&1; then \
+	  echo "bad bumps were accepted"; exit 1; fi
+	@for fault in $(BAD_BUMP_FAULTS_$(LEVEL)); do \
+	  grep -q "^FAIL $$fault:" $(LOGS_DIR)/check_bumps_bad.log || \
+	    { echo "bad bumps not rejected for $$fault"; exit 1; }; \
+	done
+	@echo "bad bumps rejected"
+endif
 	@if $(FLOORPLAN_CHECK) --settings $(SETTINGS) \
 	    --floorplan $(BAD_FLOORPLAN_$(LEVEL)) --placed $(BAD_FLOORPLAN_$(LEVEL)) \
 	    > $(LOGS_DIR)/check_floorplan_bad.log 2>&1; then \
