@@ -1262,11 +1262,15 @@ module hase_gbx_tb;
   // snapshot fills reads zero and START is refused until the release, while
   // CONTROL is written as usual and restored before the release.
   task automatic host_reset_registers(input real phase, input logic [31:0] control_during);
-    logic [31:0] control_before;
-    control_before = control_value;
     @(posedge clk_host);
     #(fs(longint'(phase * real'(host_period_fs))));
     rst_host_n = 1'b0;
+    host_reset_checks(control_during);
+  endtask
+
+  task automatic host_reset_checks(input logic [31:0] control_during);
+    logic [31:0] control_before;
+    control_before = control_value;
     wait_axi(2);
     read_check(REG_STATUS, 32'h0);
     read_check(REG_DESKEW, 32'h0);
@@ -1285,7 +1289,21 @@ module hase_gbx_tb;
     rst_host_n = 1'b1;
   endtask
 
-  localparam int IDLE_HOST_RESETS = 12;
+  // A snapshot round trip takes about four AXI cycles each way, 15 host
+  // cycles in all, and one more covers the drift between the clocks.
+  localparam int STATUS_HANDSHAKE_CYCLES = 16;
+
+  task automatic wait_interrupt(input longint timeout_host, input string what);
+    longint start;
+    start = host_cycle;
+    while (axi_irq !== 1'b1) begin
+      @(negedge clk_axi);
+      if (host_cycle - start > timeout_host) begin
+        fatal($sformatf("%s: axi_irq low after %0d host cycles", what, timeout_host));
+        return;
+      end
+    end
+  endtask
 
   task automatic test_resets();
     logic [31:0] data;
@@ -1297,9 +1315,9 @@ module hase_gbx_tb;
     power_on_reset();
 
     // BIST results from an abandoned test stand ahead of the first host reset.
-    // The waits ahead of the held resets place their assertions where the
-    // status handshake is idle, so that a snapshot kept through the reset
-    // would show.
+    // The waits ahead of the two held resets place them where the status
+    // handshake is at rest, and the sweep with the port down further on
+    // meets every other phase.
     start_bist("after power-on");
     abandon_bist(32'h0);
     enable_port(4'hF, 1'b0);
@@ -1361,14 +1379,27 @@ module hase_gbx_tb;
     read_check(REG_STATUS, 32'h0, 32'h3F);
 
     // Host resets with the port down after an abandoned BIST, where a stale
-    // snapshot would show the BIST results and let a START through. Each
-    // reset falls at another point of the status handshake.
-    for (int k = 0; k < IDLE_HOST_RESETS; k++) begin
+    // snapshot would show the BIST results and let a START through. The
+    // BIST_DONE interrupt rises a fixed two AXI cycles after the register
+    // block takes a snapshot, and the resets follow it one host cycle apart,
+    // so together they meet every phase of the status handshake.
+    write_check(REG_IRQ_ENABLE, IRQ_BIST_DONE, OKAY);
+    for (int k = 0; k < STATUS_HANDSHAKE_CYCLES; k++) begin
       write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
       start_bist("with the port down");
-      abandon_bist(32'h0);
-      wait_axi(k % 5);
-      host_reset_registers(0.1 * real'(k % 10), 32'h100);
+      wait_host(200);
+      @(posedge clk_line);
+      #(fs(line_period_fs / 3));
+      rst_line_n = 1'b0;
+      wait_line(4);
+      #(fs(line_period_fs / 2));
+      rst_line_n = 1'b1;
+      wait_interrupt(2000, "BIST_DONE after a line reset with the port down");
+      wait_host(k);
+      #(fs(host_period_fs / 4));
+      rst_host_n = 1'b0;
+      note($sformatf("host reset %0d host cycles after a snapshot", k));
+      host_reset_checks(32'h100);
       wait_host(400);
       read_check(REG_STATUS, 32'h0, 32'h7FF);
       read_check(REG_BIST_FAIL_LANE, 32'h0);
