@@ -27,6 +27,9 @@ include checks/flat.mk
 # idle and virus power and the virus's switching, on the final netlists
 include checks/power.mk
 
+# memory BIST of every register file on the final netlists
+include checks/mbist.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
