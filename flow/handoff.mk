@@ -1,0 +1,165 @@
+# ============================================================================
+# handoff.mk : hand-off views of the partition and the top
+# ============================================================================
+# make handoff       views of both levels, read back and judged
+
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_LEVELS    := hase_lane hase_gbx
+HANDOFF_PARTITION := hase_lane
+HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift
+HANDOFF_THREADS   := 4
+HANDOFF_PLATFORM  ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+HANDOFF_RULES     ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+
+HANDOFF_WORK      := $(HANDOFF_DIR)/work
+HANDOFF_INPUTS    := $(HANDOFF_WORK)/inputs
+HANDOFF_STAMP     := $(HANDOFF_WORK)/inputs.sha256
+HANDOFF_SCRIPTS   := $(wildcard flow/scripts/handoff_*) flow/scripts/common.tcl
+HANDOFF_JUDGE     := python3 flow/scripts/handoff_judge.py
+
+lower_case         = $(shell echo $(1) | tr A-Z a-z)
+handoff_first      = $(firstword $(HANDOFF_CORNERS))
+
+# every session of these rules keeps to the hand-off thread count
+$(HANDOFF_DIR)/%: override NUM_THREADS = $(HANDOFF_THREADS)
+handoff: override NUM_THREADS = $(HANDOFF_THREADS)
+
+.PHONY: handoff FORCE_HANDOFF
+
+FORCE_HANDOFF:
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# The routed results are copied once at the start and only the copies are
+# read, so that a layout rerun meanwhile cannot mix two databases into one
+# hand-off. They are never prerequisites, so no layout stage is started from
+# here. A copy whose content differs from the last one starts every session
+# again.
+HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,build/$(level)/results/10_final.$(kind))) \
+                   build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS), \
+                     build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call lower_case,$(corner)).lib)
+HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/settings.tcl \
+                     $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+                   $(HANDOFF_RULES) tools/tools.mk
+
+$(HANDOFF_STAMP): FORCE_HANDOFF
+	@mkdir -p $(HANDOFF_WORK)
+	@for input in $(HANDOFF_LAYOUT) $(HANDOFF_SOURCES); do \
+	  [ -s $$input ] || { echo "handoff: FAIL, $$input is missing"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_INPUTS).new
+	@for input in $(HANDOFF_LAYOUT); do \
+	  mkdir -p $(HANDOFF_INPUTS).new/$$(dirname $${input#build/}) && \
+	  cp $$input $(HANDOFF_INPUTS).new/$${input#build/} || exit 1; \
+	done
+	@hash=$$({ cd $(HANDOFF_INPUTS).new && find . -type f | sort | xargs cat; cd $(CURDIR); \
+	  cat $(HANDOFF_SOURCES); echo '$(HANDOFF_CORNERS) $(HANDOFF_MODES) $(PNR_VERSION)'; } | sha256sum | cut -c1-64); \
+	if echo "$$hash" | cmp -s - $@ && [ -d $(HANDOFF_INPUTS) ]; then \
+	  rm -rf $(HANDOFF_INPUTS).new; \
+	else \
+	  rm -rf $(HANDOFF_INPUTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level) $(HANDOFF_WORK)/$(level)); \
+	  mv $(HANDOFF_INPUTS).new $(HANDOFF_INPUTS) && echo "$$hash" > $@; \
+	fi
+
+# ============================================================================
+# Sessions
+# ============================================================================
+# Settings of a session on one level. The layout's make file exports its
+# own values of several of these, so each is given here.
+handoff_session = NUM_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(HANDOFF_PLATFORM) BUILD_DIR=$(HANDOFF_INPUTS) \
+                  LEVEL=$(1) LEVEL_SETTINGS=flow/$(1)/settings.tcl RESULTS_DIR=$(HANDOFF_INPUTS)/$(1)/results \
+                  REPORTS_DIR=$(HANDOFF_WORK)/$(1) HANDOFF_RULES=$(HANDOFF_RULES) \
+                  HANDOFF_SOURCE=$(HANDOFF_INPUTS)/$(1)/results/10_final.odb
+
+# run a session into a log, and show the log's end if it fails
+handoff_run = mkdir -p $(dir $(2)) && $(1) $(PNR_RUN) $(3) > $(2) 2>&1 || \
+              { tail -n 20 $(2); echo "handoff: FAIL, see $(2)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views of a level at one corner
+# ----------------------------------------------------------------------------
+# Parasitics and timing model, from constraints without driving cells, each
+# corner in a session of its own. The first corner's session also writes the
+# netlists and the abstract.
+define handoff_views
+$(HANDOFF_WORK)/$(1)/views_$(2).done: $(HANDOFF_STAMP)
+	@echo "handoff $(1) views $(2)"
+	@rm -f $$@
+	@$(call handoff_run,$(call handoff_session,$(1)) SDC_FILE=constraints/$(1)_func.sdc SDC_NO_DRIVERS=1 \
+	  LIB_CORNER=$(2) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
+	  HANDOFF_LAYOUT_VIEWS=$(if $(filter $(2),$(handoff_first)),1,0),$(HANDOFF_WORK)/$(1)/views_$(2).log,\
+	  flow/scripts/handoff_views.tcl)
+	@touch $$@
+
+endef
+
+# ----------------------------------------------------------------------------
+# Constraints of a level in one mode
+# ----------------------------------------------------------------------------
+# Written from the routed database with every corner loaded, with the
+# project's results at each corner kept for the read-back.
+define handoff_constraints
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_STAMP)
+	@echo "handoff $(1) constraints $(2)"
+	@rm -f $$@
+	@$(call handoff_run,env -u SDC_NO_DRIVERS $(call handoff_session,$(1)) SDC_FILE=constraints/$(1)_$(2).sdc \
+	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_BLOCK_DIR=$(HANDOFF_INPUTS)/$(HANDOFF_PARTITION)/abstract \
+	  HANDOFF_SDC=$$@ HANDOFF_REFERENCE_DIR=$(HANDOFF_WORK)/$(1)/reference_$(2),\
+	  $(HANDOFF_WORK)/$(1)/sdc_$(2).log,flow/scripts/handoff_sdc.tcl)
+
+endef
+
+# ----------------------------------------------------------------------------
+# Read-back of a mode's constraints at one corner
+# ----------------------------------------------------------------------------
+# A fresh session with the hand-off netlist, parasitics and constraints
+# alone, and at the top the partition's hand-off abstract and timing view.
+# The session's status is kept for the judge, which fails on anything but 0.
+handoff_block_views = $(if $(filter $(1),$(HANDOFF_PARTITION)),,\
+                        $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(2).done \
+                        $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_first).done)
+
+handoff_check_settings = $(call handoff_session,$(1)) HANDOFF_CORNER=$(3) \
+                         HANDOFF_CHECK_DIR=$(4) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+                         HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call lower_case,$(3)).spef \
+                         HANDOFF_SDC=$(5) HANDOFF_BLOCK_DIR=$(HANDOFF_DIR)/$(HANDOFF_PARTITION)
+
+define handoff_check
+$(HANDOFF_WORK)/$(1)/check_$(2)_$(call lower_case,$(3))/status: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+    $(HANDOFF_WORK)/$(1)/views_$(3).done $(HANDOFF_WORK)/$(1)/views_$(handoff_first).done \
+    $(call handoff_block_views,$(1),$(3))
+	@echo "handoff $(1) read-back $(2) $(3)"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@$(call handoff_check_settings,$(1),$(2),$(3),$$(@D),$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) \
+	  $(PNR_RUN) flow/scripts/handoff_check.tcl > $$(@D)/check.log 2>&1; echo $$$$? > $$@
+
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(level),$(corner))))\
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))\
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check,$(level),$(mode),$(corner))))))
+
+# ============================================================================
+# Judgement
+# ============================================================================
+# The merged GDS is the layout's own, copied. The top's folder also holds
+# the partition's netlist, which its netlist instantiates as a module.
+HANDOFF_TOP := $(lastword $(HANDOFF_LEVELS))
+
+HANDOFF_ALL := $(foreach level,$(HANDOFF_LEVELS),\
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/views_$(corner).done) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/check_$(mode)_$(call lower_case,$(corner))/status)))
+
+handoff: $(HANDOFF_ALL)
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
+	@$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_INPUTS)/$(level)/results/10_final.gds $(HANDOFF_DIR)/$(level)/$(level).gds &&) true
+	@cp $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).v $(HANDOFF_DIR)/$(HANDOFF_TOP)/
+	@$(HANDOFF_JUDGE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --levels $(HANDOFF_LEVELS) \
+	  --partition $(HANDOFF_PARTITION) --instances $(HANDOFF_INSTANCES) --corners $(HANDOFF_CORNERS) \
+	  --modes $(HANDOFF_MODES) --rules $(HANDOFF_RULES) --platform $(HANDOFF_PLATFORM)
