@@ -2,6 +2,7 @@
 # handoff.mk : hand-off views of the partition and the top
 # ============================================================================
 # make handoff       views of both levels, read back and judged
+# make handoff-bad   each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
 HANDOFF_LEVELS    := hase_lane hase_gbx
@@ -24,9 +25,9 @@ handoff_first      = $(firstword $(HANDOFF_CORNERS))
 
 # every session of these rules keeps to the hand-off thread count
 $(HANDOFF_DIR)/%: override NUM_THREADS = $(HANDOFF_THREADS)
-handoff: override NUM_THREADS = $(HANDOFF_THREADS)
+handoff handoff-bad: override NUM_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff FORCE_HANDOFF
+.PHONY: handoff handoff-bad FORCE_HANDOFF
 
 FORCE_HANDOFF:
 
@@ -163,3 +164,39 @@ handoff: $(HANDOFF_ALL)
 	@$(HANDOFF_JUDGE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --levels $(HANDOFF_LEVELS) \
 	  --partition $(HANDOFF_PARTITION) --instances $(HANDOFF_INSTANCES) --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --rules $(HANDOFF_RULES) --platform $(HANDOFF_PLATFORM)
+
+# ============================================================================
+# Bad cases
+# ============================================================================
+# Each case is the partition's functional constraints with one fault, and
+# must be rejected for it:
+#   source   a line that sources the sign-off command's procedures, a call
+#            of one of them and an environment variable
+#   port     a port name that matches nothing, read back on the
+#            partition's hand-off views at the slow corner
+HANDOFF_BAD_DIR  := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_PORT := tests/cases/handoff_bad_port.sdc
+
+HANDOFF_BAD_FAULTS_source := 'command source' 'command at_mean_arrival' 'variable ::env'
+HANDOFF_BAD_FAULTS_port   := 'unmatched get_ports host_wrod' 'warning'
+
+handoff-bad: $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_first).done
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	@if $(HANDOFF_JUDGE) --sdc tests/cases/handoff_bad_source.sdc > $(HANDOFF_BAD_DIR)/source.log 2>&1; then \
+	  echo "bad case source was accepted"; exit 1; fi
+	@$(call handoff_check_settings,$(HANDOFF_PARTITION),func,$(handoff_first),$(HANDOFF_BAD_DIR)/port,$(HANDOFF_BAD_PORT)) \
+	  $(PNR_RUN) flow/scripts/handoff_check.tcl \
+	  > $(HANDOFF_BAD_DIR)/port_session.log 2>&1; echo $$? > $(HANDOFF_BAD_DIR)/port_status
+	@if $(HANDOFF_JUDGE) --sdc $(HANDOFF_BAD_PORT) --session $(HANDOFF_BAD_DIR)/port \
+	    --log $(HANDOFF_BAD_DIR)/port_session.log --status $(HANDOFF_BAD_DIR)/port_status \
+	    > $(HANDOFF_BAD_DIR)/port.log 2>&1; then \
+	  echo "bad case port was accepted"; exit 1; fi
+	@for case in source port; do \
+	  case $$case in source) faults=($(HANDOFF_BAD_FAULTS_source));; port) faults=($(HANDOFF_BAD_FAULTS_port));; esac; \
+	  for fault in "$${faults[@]}"; do \
+	    grep -qi "^FAIL.*$$fault" $(HANDOFF_BAD_DIR)/$$case.log || \
+	      { echo "bad case $$case not rejected for: $$fault"; exit 1; }; \
+	  done; \
+	  echo "bad case $$case rejected"; \
+	done
