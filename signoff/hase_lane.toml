@@ -79,14 +79,18 @@ synth = "build/hase_lane/synth/1_synth.v"
 def = "build/hase_lane/results/10_final.def"
 gds = "build/hase_lane/results/10_final.gds"
 
-# Power from the top's workload run, in which lane 0 stands for the
-# partition. The partition's supply pins are its M6 straps, and the top
-# feeds them where its M7 straps cross them, through via arrays. The feed
+# Power from the top's workload run over the window in which all four
+# lanes carry the power virus, with lane 0 standing for the partition.
+# Without the window the bring-up would dilute the virus's power. The
+# partition's supply pins are its M6 straps, and the top feeds them where
+# its M7 straps cross them, through via arrays. The feed
 # points are those crossings, at the partition's place in the top's
 # floorplan (x = 47.4 um, M7 straps every 10.8 um for each net), and move
 # with it. Each point lies within the 0.544 um width of its M7 strap.
 [power]
 workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 sources.VDD = [
   ["M6", 9.748, 3.185], ["M6", 20.548, 3.185], ["M6", 31.348, 3.185], ["M6", 42.148, 3.185],
   ["M6", 52.948, 3.185], ["M6", 63.748, 3.185], ["M6", 74.548, 3.185], ["M6", 85.348, 3.185],
