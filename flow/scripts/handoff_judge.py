@@ -595,6 +595,24 @@ VIEWS = ["GDS", "LEF", "Liberty", "Netlist", "SPEF", "SDC"]
 # ============================================================================
 # README
 # ============================================================================
+def session_warnings(options, levels):
+    """Distinct warnings of the sessions that wrote the views, with counts.
+    They come from the project's constraints and the kit, and are listed for
+    the reader, not judged."""
+    notes = []
+    for level in levels:
+        counts = {}
+        for file_name in sorted(os.listdir(level.work)) if os.path.isdir(level.work) else []:
+            if not file_name.endswith(".log"):
+                continue
+            for line in read_lines(os.path.join(level.work, file_name)):
+                if WARNING.search(line):
+                    text = re.sub(r"/?(?:[\w.-]+/)+(?=[\w.-]+\.(?:lib|gz|sdc|v|lef|spef|odb)\b)", "", line.strip())
+                    counts[text] = counts.get(text, 0) + 1
+        notes += [f"{level.name} writing sessions, {count}x: {text}" for text, count in sorted(counts.items())]
+    return notes
+
+
 def write_readme(options, levels, lines):
     corners = " ".join(options.corners)
     text = [
@@ -636,6 +654,7 @@ def write_readme(options, levels, lines):
     ]
     text += lines
     notes = [note for level in levels for note in level.notes]
+    notes += session_warnings(options, levels)
     if notes:
         text += ["", "Notes", "-----"] + notes
     text += ["", "Files", "-----"]

@@ -57,6 +57,7 @@ foreach corner $corners {
 # so that port budgets are placed against the routed clock arrival.
 set clock_tree_built 1
 read_db $source_db
+source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $rules_file -for_timing
 read_sdc $sdc_file
 
