@@ -225,6 +225,37 @@ package hase_model_pkg;
     return (aligned_now << offset) | (aligned_before >> (192 - offset));
   endfunction
 
+  // Power-virus pattern, read once from the payload file. The bench runs
+  // from the repository's root, as for the code's known answers.
+  localparam string VIRUS_PAYLOAD_FILE = "tests/cases/virus_payload.hex";
+
+  word_t virus_payload_pattern;
+  bit    virus_payload_ready = 1'b0;
+
+  function automatic word_t virus_pattern();
+    int    file;
+    int    found;
+    string line;
+    word_t value;
+    if (virus_payload_ready) return virus_payload_pattern;
+    file = $fopen(VIRUS_PAYLOAD_FILE, "r");
+    if (file == 0) $fatal(1, "%s cannot be read, so the virus payload is unknown", VIRUS_PAYLOAD_FILE);
+    found = 0;
+    while ($fgets(line, file)) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line.substr(0, 1) == "//") continue;
+      if (line.len() != 48 || $sscanf(line, "%h", value) != 1) begin
+        $fatal(1, "%s: line '%s' is not one 192-bit pattern in hex", VIRUS_PAYLOAD_FILE, line);
+      end
+      found++;
+    end
+    $fclose(file);
+    if (found != 1) $fatal(1, "%s holds %0d patterns, not one", VIRUS_PAYLOAD_FILE, found);
+    virus_payload_pattern = value;
+    virus_payload_ready   = 1'b1;
+    return value;
+  endfunction
+
   // One lane's aligned stream: payload with a marker in slot 0 of every
   // 1,360th word. The error mask of each marker is fixed when the marker is
   // first formed, so that later look-ups see the same word.
@@ -232,7 +263,6 @@ package hase_model_pkg;
     int               lane;
     logic [63:0]      seed;
     bit               virus;
-    word_t            virus_pattern;
     int               offset;
     int               skew;
     int               default_errors;
@@ -246,11 +276,10 @@ package hase_model_pkg;
       offset         = 0;
       skew           = 0;
       default_errors = 0;
-      virus_pattern  = {mix64(seed ^ 64'h1), mix64(seed ^ 64'h2), mix64(seed ^ 64'h3)};
     endfunction
 
     function word_t payload(input longint n);
-      if (virus) return n[0] ? ~virus_pattern : virus_pattern;
+      if (virus) return n[0] ? ~virus_pattern() : virus_pattern();
       return {mix64(seed ^ (64'(n) * 3 + 2)), mix64(seed ^ (64'(n) * 3 + 1)),
               mix64(seed ^ (64'(n) * 3))};
     endfunction
