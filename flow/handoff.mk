@@ -20,7 +20,7 @@ HANDOFF_STAMP     := $(HANDOFF_WORK)/inputs.sha256
 HANDOFF_SCRIPTS   := $(wildcard flow/scripts/handoff_*) flow/scripts/common.tcl
 HANDOFF_JUDGE     := python3 flow/scripts/handoff_judge.py
 
-lower_case         = $(shell echo $(1) | tr A-Z a-z)
+handoff_lower      = $(shell echo $(1) | tr A-Z a-z)
 handoff_first      = $(firstword $(HANDOFF_CORNERS))
 
 # every session of these rules keeps to the hand-off thread count
@@ -42,7 +42,7 @@ FORCE_HANDOFF:
 HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,build/$(level)/results/10_final.$(kind))) \
                    build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
                    $(foreach corner,$(HANDOFF_CORNERS), \
-                     build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call lower_case,$(corner)).lib)
+                     build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
 HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/settings.tcl \
                      $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
                    $(HANDOFF_RULES) tools/tools.mk
@@ -126,11 +126,11 @@ handoff_block_views = $(if $(filter $(1),$(HANDOFF_PARTITION)),,\
 
 handoff_check_settings = $(call handoff_session,$(1)) HANDOFF_CORNER=$(3) \
                          HANDOFF_CHECK_DIR=$(4) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-                         HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call lower_case,$(3)).spef \
+                         HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(3)).spef \
                          HANDOFF_SDC=$(5) HANDOFF_BLOCK_DIR=$(HANDOFF_DIR)/$(HANDOFF_PARTITION)
 
 define handoff_check
-$(HANDOFF_WORK)/$(1)/check_$(2)_$(call lower_case,$(3))/status: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+$(HANDOFF_WORK)/$(1)/check_$(2)_$(call handoff_lower,$(3))/status: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
     $(HANDOFF_WORK)/$(1)/views_$(3).done $(HANDOFF_WORK)/$(1)/views_$(handoff_first).done \
     $(call handoff_block_views,$(1),$(3))
 	@echo "handoff $(1) read-back $(2) $(3)"
@@ -155,7 +155,7 @@ HANDOFF_TOP := $(lastword $(HANDOFF_LEVELS))
 HANDOFF_ALL := $(foreach level,$(HANDOFF_LEVELS),\
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/views_$(corner).done) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/check_$(mode)_$(call lower_case,$(corner))/status)))
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/check_$(mode)_$(call handoff_lower,$(corner))/status)))
 
 handoff: $(HANDOFF_ALL)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
