@@ -8,7 +8,7 @@
     activity.py judge --top-netlist F --partition-netlist F --lef F... \\
                       --virus NETS --random NETS --idle NETS \\
                       --virus-power R --idle-power R \\
-                      [--random-power R] --summary FILE
+                      [--random-power R] --summary FILE [--parity-outputs N]
 
 The simulator writes the activity of each net of the netlist modules. The
 power session takes activity on cell pins, so "pins" gives every pin of a
@@ -25,17 +25,23 @@ from collections import defaultdict
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# Hase-GBX specification, section 12, and review item R3.
+# Hase-GBX specification, sections 12 and 15, and review item R3. Rates
+# are toggles per host cycle.
 IDLE_SHARE_LIMIT = 0.15
 SHIFTER_RATE_LOW = 0.98
 SHIFTER_RATE_HIGH = 1.02
-XOR_RATE_SHARE = 1.0
+PARITY_RATE_LOW = 0.78
+PARITY_RATE_HIGH = 0.82
+XOR_RATE_TARGETS = {"staging": 0.59, "encoder": 0.64}
 UNANNOTATED_LIMIT = 0.005
 MIN_CYCLES = 1000
 
 # Registers keep their RTL paths in the netlists.
 SHIFTER_OUTPUT = re.compile(r"^g_align\[(\d+)\]\.u_lane_align\.fine_q\[(\d+)\]")
 PARTITION_UNITS = {"staging": re.compile(r"^u_staging\."), "encoder": re.compile(r"^u_encoder\.")}
+PARITY_OUTPUT = re.compile(r"^u_encoder\.code_q\[(\d+)\]")
+CODEWORD_BITS = 128
+INFO_BITS = 120
 PARTITIONS = re.compile(r"^u_lane(\d+)$")
 
 SEQUENTIAL = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL|ICG)")
@@ -680,12 +686,34 @@ def judge(arguments):
                      f"min {low:.4f} mean {mean:.4f} max {max(rates):.4f} "
                      f"(limits {SHIFTER_RATE_LOW} to {SHIFTER_RATE_HIGH})")
 
-    # XOR cells of staging and encoder
+    # parity outputs of every codeword
     lane = modules["hase_lane"]
-    cells, cones = cone_cells(lane, directions, PARTITION_UNITS)
     partitions = sorted(name for master, name, _ in top.instances if master == "hase_lane")
     if len(partitions) != 4:
         raise InputError(f"the top has {len(partitions)} partitions, not 4")
+    parity_nets = []
+    for master, name, pins in lane.instances:
+        match = PARITY_OUTPUT.match(name)
+        if not match or not SEQUENTIAL.match(master) or int(match.group(1)) % CODEWORD_BITS < INFO_BITS:
+            continue
+        outputs = [bits[0] for pin, bits in pins.items()
+                   if directions.get(master, {}).get(pin) == "output" and len(bits) == 1]
+        if len(outputs) != 1:
+            raise InputError(f"parity register {name} has {len(outputs)} connected outputs")
+        parity_nets.append(outputs[0])
+    if len(parity_nets) != arguments.parity_outputs:
+        raise InputError(f"{len(parity_nets)} parity output registers found, where "
+                         f"{arguments.parity_outputs} are expected")
+    for partition in partitions:
+        rates = [rate(virus, [partition], net, cycles["virus"]) for net in parity_nets]
+        low, mean = min(rates), sum(rates) / len(rates)
+        verdicts.add(PARITY_RATE_LOW <= low and max(rates) <= PARITY_RATE_HIGH,
+                     f"parity outputs {partition}: {len(rates)} registers, toggles per host cycle "
+                     f"min {low:.4f} mean {mean:.4f} max {max(rates):.4f} "
+                     f"(limits {PARITY_RATE_LOW} to {PARITY_RATE_HIGH})")
+
+    # XOR cells of staging and encoder
+    cells, cones = cone_cells(lane, directions, PARTITION_UNITS)
     for unit, cone in cones.items():
         xors = [(name, xor_output(cells[name][0])) for name in cone["cells"] if xor_output(cells[name][0])]
         verdicts.note(f"{unit}: {cone['registers']} registers, {len(cone['cells'])} cells in their fan-in, "
@@ -704,10 +732,11 @@ def judge(arguments):
                          for name in cone["cells"] for pin, bits in cells[name][1].items()
                          if directions[cells[name][0]].get(pin) == "output" and len(bits) == 1]
                 means[f"{run} logic"] = sum(logic) / len(logic)
-            verdicts.add(means["virus"] >= XOR_RATE_SHARE * means["random"],
-                         f"{partition} {unit} XOR cells: mean toggles per host cycle {means['virus']:.4f} virus, "
-                         f"{means['random']:.4f} random data (ratio {means['virus'] / means['random']:.3f}, "
-                         f"at least {XOR_RATE_SHARE:.2f})")
+            target = XOR_RATE_TARGETS[unit]
+            verdicts.add(means["virus"] >= target,
+                         f"{partition} {unit} XOR cells: mean toggles per host cycle {means['virus']:.4f} virus "
+                         f"(at least {target:.2f}), {means['random']:.4f} random data "
+                         f"(ratio {means['virus'] / means['random'] if means['random'] else float('inf'):.3f})")
             verdicts.note(f"{partition} {unit}: {means['virus quiet']} of {len(xors)} XOR cells never switch "
                           f"with the virus, {means['random quiet']} with random data; all {len(cone['cells'])} "
                           f"cells of the fan-in {means['virus logic']:.4f} virus, {means['random logic']:.4f} random")
@@ -746,6 +775,7 @@ def main():
     checks.add_argument("--random-power")
     checks.add_argument("--summary", required=True)
     checks.add_argument("--word-bits", type=int, default=192, help="shifter registers a lane")
+    checks.add_argument("--parity-outputs", type=int, default=16, help="parity registers a partition")
 
     arguments = parser.parse_args()
     try:

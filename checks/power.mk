@@ -133,13 +133,13 @@ power-activity: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.rpt)
 # Bad input
 # ============================================================================
 # Small netlists of both levels with net activity as the simulator writes
-# it. The virus carries a constant payload, so the shifter outputs and the
-# XOR cells stand still, and idle draws what the virus draws. Each of these
-# must be rejected.
+# it. The virus carries a constant payload, so the shifter outputs, the
+# parity outputs and the XOR cells stand still, and idle draws what the
+# virus draws. Each of these must be rejected.
 POWER_BAD_DIR      = $(POWER_DIR)/bad
 POWER_BAD_NETLISTS = tests/cases/activity_bad_lane.v tests/cases/activity_bad_top.v
-POWER_BAD_FAULTS   = 'idle power' 'shifter outputs lane 0' 'u_lane0 staging XOR cells' \
-                     'u_lane3 encoder XOR cells'
+POWER_BAD_FAULTS   = 'idle power' 'shifter outputs lane 0' 'parity outputs u_lane0' \
+                     'u_lane0 staging XOR cells' 'u_lane3 encoder XOR cells'
 
 power-activity-bad:
 	@rm -rf $(POWER_BAD_DIR)
@@ -159,7 +159,8 @@ power-activity-bad:
 	    --virus tests/cases/activity_bad_virus.saif --random tests/cases/activity_bad_random.saif \
 	    --idle tests/cases/activity_bad_idle.saif \
 	    --virus-power $(POWER_BAD_DIR)/virus_power.rpt --idle-power $(POWER_BAD_DIR)/idle_power.rpt \
-	    --summary $(POWER_BAD_DIR)/summary.txt --word-bits 2 > $(POWER_BAD_DIR)/judge.log 2>&1; then \
+	    --summary $(POWER_BAD_DIR)/summary.txt --word-bits 2 --parity-outputs 1 \
+	    > $(POWER_BAD_DIR)/judge.log 2>&1; then \
 	  cat $(POWER_BAD_DIR)/judge.log; echo "bad activity case was accepted"; exit 1; fi
 	@cat $(POWER_BAD_DIR)/judge.log
 	@for fault in $(POWER_BAD_FAULTS); do \

@@ -610,11 +610,79 @@ the levels, 2.0% for the top from the bumps to the partitions' M6 pins and
 0.4% for a partition from its M6 pins to its cells. Flat drop is the sum. Each
 memory counts with the power of section 11 (30 mW for the top's twelve, 19 mW
 a partition, 106 mW in all), and every figure that rests on it is an
-estimate. The power virus runs all four lanes in the inner-FEC mode with a
-random 192-bit payload inverted every word, markers aside. All-ones
-alternating with all-zeros would leave each 64-bit slot uniform, and two
-flipping inputs of an XOR hold its output, so the parity trees would barely
-switch.
+estimate.
+
+The power virus runs all four lanes in the inner-FEC mode. Host word n of
+every lane is a fixed 192-bit pattern B for even n and its complement for odd
+n, markers aside, so every bit of the realignment shifter changes in every
+host cycle whatever the lane's offset. The interleaver's delays of 32 and 64
+words are even, so the interleaved words alternate in the same way. B itself
+is chosen for the parity trees, and is kept with the test vectors together
+with the command that derives it.
+
+The repacker cuts each group of five words into the pairs P1 to P4 (bits 0 to
+239, 240 to 479, 480 to 719 and 720 to 959 of the group) and loads a zero
+pair in the cycle of the group's first word. A group is five words long, so
+the next group starts on a word of the other parity and carries the
+complements of P1 to P4. A frame holds 68 groups, so the order carries on
+across frames. The pair register, the staging entries and the encoder
+therefore repeat every ten host cycles, as P1, P2, P3, P4, 0, ~P1, ~P2, ~P3,
+~P4, 0, each entry a fixed number of cycles later.
+
+Every cell in the fan-in of a staging entry or of the encoder takes its
+inputs from the registers of one pipeline stage, and all of those hold zero
+in the cycle of the zero pair. Each such net therefore returns to the same
+value every five host cycles and can change an even number of times in
+between, at most four. No cell of these units can switch more than 0.8
+times a host cycle. Random data gives 0.5.
+
+The parity outputs (bits 127:120 of each codeword) reach this bound. An
+all-ones info block has the parity 8'hFF, so complementing a block
+complements its parity. B is chosen so that, in both codewords, the parity
+of P2 is the complement of that of P1, the parity of P3 the complement of
+that of P2, and the parity of P4 the complement of that of P3. Every parity
+output then changes in each of the three steps within a group and in exactly
+one of the two steps next to the zero pair, four times in five host cycles.
+These are 48 independent linear equations over GF(2) in the 192 bits of B,
+so 144 bits are left free.
+
+The XOR cells of the trees fall short of the bound. A two-input XOR changes
+only when exactly one of its inputs changes. Let f(h) and g(h) be the most
+cells of a tree of two-input XOR cells with 2^h inputs that can change in one
+cycle, with and without a change at the root. Then f(h) = 1 + f(h-1) +
+g(h-1) and g(h) = 2 max(f(h-1), g(h-1)), with f(0) = g(0) = 0. This gives
+(2^(h+1) - 1)/3 of the 2^h - 1 cells for odd h and two thirds of them for
+even h. Such a tree therefore averages at most about 2/3 of a toggle a host
+cycle per cell, below the 0.8 of its output. A full adder's sum changes when
+all three inputs change, so trees that synthesis builds from full adders are
+not held to 2/3. In the encoder, where the check bits change in every step
+within a group and the info parity does not, a sum of an odd number of check
+bits changes 0.8 times a host cycle and one of an even number 0.4 times. Of
+the final netlist's six encoder sums, four are of the first kind and two of
+the second, so the encoder's XOR cells average exactly 2/3 once the parity
+outputs are at the bound.
+
+The free bits of B are set by a deterministic local search that evaluates the
+partition netlist's staging and encoder cells over the ten-cycle period from
+the kit's cell functions, and maximizes the mean switching of their XOR cells
+(XOR and XNOR cells and full-adder sums). On the final netlist the staging
+XOR cells then average 0.615 toggles a host cycle, against 0.500 with random
+data.
+
+The activity targets are checked on a gate-level run of the final netlists.
+The output limits are the bounds within 0.02. The XOR targets stand 0.025
+(about 4%) below the final netlist's figures, to cover the marker words and
+the ends of the measurement window, which the ten-cycle period leaves out.
+The targets are listed below in toggles per host cycle.
+
+============================= =========== ======= ============= ======== ==============
+Registers or cells            Count       Bound   Final netlist Random   Target
+============================= =========== ======= ============= ======== ==============
+Shifter outputs, each lane    192         1.0     1.0           0.5      0.98 to 1.02
+Parity outputs, each lane     16          0.8     0.8           0.5      0.78 to 0.82
+Staging XOR cells, each lane  300         0.8     0.615         0.500    at least 0.59
+Encoder XOR cells, each lane  6           0.667   0.667         0.500    at least 0.64
+============================= =========== ======= ============= ======== ==============
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, straps over
 every memory to its M4 supply pins, and its supply pins are its M6 straps.
