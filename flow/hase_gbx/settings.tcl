@@ -145,6 +145,8 @@ set clock_wire_layer       M5
 set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer      BUFx12f_ASAP7_75t_R
 set clock_max_skew         25
+# Sites kept free beside every clock cell, as in the partition
+set clock_cell_padding     13
 set memory_clock_pins      {wclk rclk}
 set setup_margin           20
 set hold_margin            15

@@ -189,6 +189,36 @@ proc report_timing_summary {stage} {
   report_checks -path_delay min -fields {slew cap fanout} -format full_clock_expanded
 }
 
+# ----------------------------------------------------------------------------
+# Clock cell spacing
+# ----------------------------------------------------------------------------
+# Clock buffers and gates draw the most current of any cell, and abutting
+# ones pile it onto one stretch of rail, which set the worst drop at both
+# levels. Every cell that drives a clock net is kept clock_cell_padding
+# sites from its neighbours, which also keeps the widest buffers out of the
+# short rows between memories.
+proc pad_clock_cells {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    error "no cell drives a clock net"
+  }
+  set_placement_padding -instances [get_cells $names] \
+    -left $::clock_cell_padding -right $::clock_cell_padding
+  puts "clock cells padded by $::clock_cell_padding sites: [llength $names]"
+}
+
 proc count_markers {report} {
   set file [open $report]
   set count [regexp -all -line {^violation type:} [read $file]]

@@ -160,6 +160,7 @@ dict for {key pins} $groups {
   incr count
 }
 global_connect
+pad_clock_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -145,6 +145,7 @@ dict for {key pins} $memory_clocks {
   incr count
 }
 global_connect
+pad_clock_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -104,6 +104,7 @@ foreach inst [$block getInsts] {
 
 # Unchanged cells stay where they are while the new and resized ones are
 # legalized, and are free again afterwards.
+pad_clock_cells
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

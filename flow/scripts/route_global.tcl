@@ -35,6 +35,7 @@ foreach port {scan_en scan_mode} {
 }
 repair_design -slew_margin $repair_slew_margin
 read_constraints
+pad_clock_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports_dir/7_congestion.rpt -congestion_iterations 100 -verbose
