@@ -540,7 +540,12 @@ module hase_gbx_tb;
   longint last_ar_cycle;
   longint last_b_cycle;
 
-  always @(posedge clk_axi) axi_cycle++;
+  real    axi_edge_ns = 0.0;
+
+  always @(posedge clk_axi) begin
+    axi_cycle++;
+    axi_edge_ns = $realtime;
+  end
 
   task automatic axi_drive_point();
     @(posedge clk_axi);
@@ -1407,6 +1412,74 @@ module hase_gbx_tb;
 
     // reset asserted just before an edge with every valid high
     reset_at_handshake();
+
+    start_before_first_snapshot();
+  endtask
+
+  // The host domain leaves reset at the third clk_host edge after the
+  // release, and its first snapshot crosses a two-stage synchronizer, so the
+  // register block takes it no earlier than the third clk_axi edge after
+  // that. A START performed at that edge must still be refused. The release
+  // is placed so that a clk_axi edge falls between the second and the third
+  // host edge, where a host domain released a cycle early would let the
+  // snapshot in an AXI cycle early.
+  task automatic start_before_first_snapshot();
+    real         host_ns;
+    real         axi_ns;
+    real         margin;
+    real         next_axi;
+    bit          placed;
+    int          waited;
+    logic [1:0]  response;
+    longint      start;
+    host_ns = fs(host_period_fs);
+    axi_ns  = fs(axi_period_fs);
+    margin  = host_ns / 4.0;
+    rst_host_n = 1'b0;
+    wait_host(8);
+    placed = 1'b0;
+    while (!placed) begin
+      @(posedge clk_host);
+      next_axi = axi_edge_ns;
+      while (next_axi <= $realtime + 2.0 * host_ns + margin) next_axi += axi_ns;
+      placed = next_axi < $realtime + 3.0 * host_ns - margin;
+    end
+    #(host_ns / 4.0);
+    rst_host_n = 1'b1;
+    wait_host(3);
+
+    // address and data taken at the second clk_axi edge, performed at the third
+    @(posedge clk_axi);
+    #(axi_ns / 4.0);
+    axi_bready  = 1'b1;
+    axi_awvalid = 1'b1;
+    axi_awaddr  = REG_BIST_CONTROL;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = 32'h1;
+    axi_wstrb   = 4'hF;
+    @(negedge clk_axi);
+    if (axi_awready !== 1'b1 || axi_wready !== 1'b1) fail("START not taken at the second clk_axi edge after the host release");
+    axi_drive_point();
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_axi);
+      waited++;
+    end while (axi_bvalid !== 1'b1 && waited < 20);
+    response = axi_bresp;
+    @(posedge clk_axi);
+    if (response !== SLVERR) begin
+      fail($sformatf("START performed at the third clk_axi edge after the host domain left reset: response %b, expected SLVERR",
+                     response));
+    end
+
+    // a later START runs a whole test
+    start_bist("after the first snapshot");
+    start = host_cycle;
+    poll_register(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_BUSY, STATUS_BIST_DONE, 4000, "BIST after the host release");
+    check_bist_time(host_cycle - start);
+    read_check(REG_BIST_FAIL_LANE, 32'h0);
   endtask
 
   task automatic reset_at_handshake();
