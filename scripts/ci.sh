@@ -49,6 +49,7 @@ step model python3 -m pytest -q tests
 signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out build/ci/so_bench_top
 signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
 signoff_step mutants    signoff/hase_gbx.toml  --only mutants --out build/ci/so_mutants
+signoff_step mutants_lane signoff/hase_lane.toml --only mutants --out build/ci/so_mutants_lane
 
 # four-state power-on, and its bad case without a reset
 step four_state     make four-state
