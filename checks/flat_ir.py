@@ -11,10 +11,17 @@ voltage at its supply pins. In the partition's own map the pins are ideal,
 so its worst entry is its own drop. Static drop scales with current, so the
 limit of 3% at 1.25 times the virus power is 2.4% at the virus power that
 both runs measure. Exits 1 on any miss and on any input that cannot be read.
+
+With --voltages-out, a voltage table of each rail is also written for the
+flat block, in the format of the level maps. The top's own instances keep
+their entries. Each partition instance is replaced by the partition's cells,
+moved to their place in the top and given the sum of the top's drop at the
+partition and the cell's own drop.
 """
 import argparse
 import csv
 import os
+import re
 import sys
 
 # ----------------------------------------------------------------------------
@@ -52,13 +59,77 @@ def read_map(path, rail, supply):
     return drops
 
 
+def read_origins(path, instances):
+    """Origin in um of each partition instance in the top's layout."""
+    if not os.path.isfile(path):
+        raise ValueError(f"{path} is missing")
+    placement = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    units = None
+    origins = {}
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            elif fields[:2] == ["END", "COMPONENTS"]:
+                break
+            match = placement.match(text)
+            if match and match.group(1) in instances:
+                name, x, y, orientation = match.groups()
+                # Only R0 is handled: any other orientation would need the partition's die to mirror cells.
+                if orientation != "N":
+                    raise ValueError(f"{path}: {name} is placed {orientation}, only N is handled")
+                origins[name] = (int(x), int(y))
+    if units is None:
+        raise ValueError(f"{path}: no distance units")
+    for instance in instances:
+        if instance not in origins:
+            raise ValueError(f"{path}: no placement of {instance}")
+    return {name: (x / units, y / units) for name, (x, y) in origins.items()}
+
+
+def write_flat(path, top_path, partition_path, rail, origins, pins):
+    """Voltage table of one rail of the flat block; returns its row count."""
+    count = 0
+    with open(path, "w", newline="") as output:
+        writer = csv.writer(output, lineterminator="\n")
+        writer.writerow(COLUMNS)
+        with open(top_path, newline="") as handle:
+            reader = csv.reader(handle)
+            next(reader)
+            for row in reader:
+                if row[0].replace("\\", "") in origins:
+                    continue
+                writer.writerow(row)
+                count += 1
+        with open(partition_path, newline="") as handle:
+            cells = list(csv.reader(handle))[1:]
+        for instance, (origin_x, origin_y) in origins.items():
+            for name, terminal, layer, x, y, volts in cells:
+                try:
+                    cell_x = float(x) + origin_x
+                    cell_y = float(y) + origin_y
+                    level = float(volts)
+                except ValueError:
+                    raise ValueError(f"{partition_path}: cannot read {name}") from None
+                level = level - pins[instance] if RAILS[rail] == "power" else level + pins[instance]
+                writer.writerow([f"{instance}/{name}", terminal, layer, f"{cell_x:.4f}", f"{cell_y:.4f}",
+                                 f"{level:.6f}"])
+                count += 1
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True, help="folder of the top's rail maps")
     parser.add_argument("--partition", required=True, help="folder of the partition's rail maps")
     parser.add_argument("--instances", required=True, help="partition instance names, comma-separated")
     parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner (V)")
+    parser.add_argument("--voltages-out", help="folder for the flat block's voltage table of each rail")
+    parser.add_argument("--def", dest="def_file", help="top's layout, which places the partitions")
     args = parser.parse_args()
+    if args.voltages_out and not args.def_file:
+        parser.error("--voltages-out needs --def")
 
     instances = [name for name in args.instances.split(",") if name]
     misses = []
@@ -87,6 +158,21 @@ def main():
     except (ValueError, OSError) as error:
         print(f"flat IR: FAIL, {error}")
         return 1
+
+    if args.voltages_out:
+        try:
+            origins = read_origins(args.def_file, instances)
+            os.makedirs(args.voltages_out, exist_ok=True)
+            for rail in RAILS:
+                pins = {row[1]: row[2] for row in rows if row[0] == rail and row[1] in origins}
+                target = os.path.join(args.voltages_out, f"{rail}.voltage.csv")
+                count = write_flat(target, os.path.join(args.top, f"{rail}.voltage.csv"),
+                                   os.path.join(args.partition, f"{rail}.voltage.csv"),
+                                   rail, origins, pins)
+                print(f"flat voltages: {count} entries written to {target}")
+        except (ValueError, OSError) as error:
+            print(f"flat IR: FAIL, {error}")
+            return 1
 
     print(f"{'rail':<5} {'where':<10} {'pins (mV)':>10} {'own (mV)':>9} {'flat (mV)':>10} {'flat (%)':>9} {'x1.25 (%)':>10}")
     for rail, where, pins, own, flat, _ in rows:
