@@ -256,19 +256,44 @@ flat-ir-bad:
 # ============================================================================
 # Drop maps
 # ============================================================================
-# make ir-maps   pictures of each rail's drop from each level's whole
-#                sign-off run, red at the level's share of the limit
-IR_MAP := python3 flow/scripts/ir_map.py
+# make ir-maps   pictures of each rail's drop at the top, in the partition
+#                and in the flat block, red at each level's share of the
+#                limit (top 14.0 mV, partition 2.8 mV, flat 16.8 mV)
+#
+# By default the maps of each level's whole sign-off run are drawn under the
+# plain names. IR_MAP_TAG=before with IR_MAP_TOP and IR_MAP_PARTITION set to
+# other runs' map folders writes doc/images/*_ir_{vdd,vss}_before.png.
+# The flat check exits 1 on a miss, which must not withhold the maps, so
+# the recipe looks for its two tables instead of its exit status.
+IR_MAP               := python3 flow/scripts/ir_map.py
+IR_MAP_TAG           ?=
+IR_MAP_TOP           ?= build/hase_gbx/signoff/ir
+IR_MAP_PARTITION     ?= build/hase_lane/signoff/ir
+IR_MAP_TOP_DEF       ?= build/hase_gbx/results/10_final.def
+IR_MAP_BUMPS         ?= build/hase_gbx/results/bumps.csv
+IR_MAP_PARTITION_DEF ?= build/hase_lane/results/10_final.def
+IR_MAP_WORK          ?= build/ir_maps
+IR_MAP_SUFFIX        := $(if $(IR_MAP_TAG),_$(IR_MAP_TAG))
+IR_MAP_FLAT          := $(IR_MAP_WORK)/flat$(IR_MAP_SUFFIX)
 
 .PHONY: ir-maps
 
 ir-maps:
-	@mkdir -p doc/images
+	@mkdir -p doc/images $(IR_MAP_WORK)
+	@rm -rf $(IR_MAP_FLAT)
+	@$(FLAT_IR) --top $(IR_MAP_TOP) --partition $(IR_MAP_PARTITION) --instances u_lane0,u_lane1,u_lane2,u_lane3 \
+	  --voltages-out $(IR_MAP_FLAT) --def $(IR_MAP_TOP_DEF) > $(IR_MAP_FLAT).log 2>&1; \
+	grep "^worst flat drop" $(IR_MAP_FLAT).log; \
+	[ $$(grep -c "^flat voltages: " $(IR_MAP_FLAT).log) -eq 2 ] || \
+	  { cat $(IR_MAP_FLAT).log; echo "no flat voltage tables written"; exit 1; }
 	@for rail in VDD VSS; do \
 	  lower=$$(echo $$rail | tr A-Z a-z); \
-	  $(IR_MAP) build/hase_gbx/signoff/ir/$$rail.voltage.csv doc/images/hase_gbx_ir_$$lower.png --rail $$rail \
-	    --def build/hase_gbx/results/10_final.def --full-scale 14.0 --bumps build/hase_gbx/results/bumps.csv \
+	  $(IR_MAP) $(IR_MAP_TOP)/$$rail.voltage.csv doc/images/hase_gbx_ir_$${lower}$(IR_MAP_SUFFIX).png --rail $$rail \
+	    --def $(IR_MAP_TOP_DEF) --full-scale 14.0 --bumps $(IR_MAP_BUMPS) \
 	    --mark u_lane0,u_lane1,u_lane2,u_lane3 || exit 1; \
-	  $(IR_MAP) build/hase_lane/signoff/ir/$$rail.voltage.csv doc/images/hase_lane_ir_$$lower.png --rail $$rail \
-	    --def build/hase_lane/results/10_final.def --full-scale 2.8 --pixel 0.25 || exit 1; \
+	  $(IR_MAP) $(IR_MAP_PARTITION)/$$rail.voltage.csv doc/images/hase_lane_ir_$${lower}$(IR_MAP_SUFFIX).png --rail $$rail \
+	    --def $(IR_MAP_PARTITION_DEF) --full-scale 2.8 --pixel 0.25 || exit 1; \
+	  $(IR_MAP) $(IR_MAP_FLAT)/$$rail.voltage.csv doc/images/flat_ir_$${lower}$(IR_MAP_SUFFIX).png --rail $$rail \
+	    --def $(IR_MAP_TOP_DEF) --full-scale 16.8 --bumps $(IR_MAP_BUMPS) \
+	    --source "the flat sum of $(IR_MAP_TOP) and $(IR_MAP_PARTITION)" || exit 1; \
 	done
