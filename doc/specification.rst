@@ -686,11 +686,12 @@ Encoder XOR cells, each lane  6           0.667   0.667         0.500    at leas
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, straps over
 every memory to its M4 supply pins, and its supply pins are its M6 straps.
-The top adds M7 straps over the whole die, which join the partitions' M6
-pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
+The top adds M7 straps over the whole die, 0.544 um wide (the kit's widest)
+every 5.4 um for each net, which join the partitions' M6 pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
 over the whole die with the die's origin on the grid, and alternate VDD and
-VSS along both rows and columns, VDD at the origin. Each bump feeds its M9
-strap along the strap under the pad.
+VSS along both rows and columns, VDD at the origin. Each bump's 16 um pad
+lands on every M9 strap of its net that lies wholly under it (three for a
+bump inside the die), and feeds them along the pad.
 
 The first plan had whole columns of one net, VDD at x = 0 and 100 um and VSS
 at 50 and 150 um. The top's own logic in the west column draws about twice a
@@ -701,6 +702,21 @@ With the nets alternating in both directions every column holds bumps of
 both nets and each rail still has 14 bumps. The top's drop with the
 partitions' power is then 1.57% on VDD and 1.82% on VSS, the worst at a
 partition's supply pins.
+
+The partition's power was first taken over the whole workload run, bring-up
+included (30.4 mW). Over the virus window alone it is 39.1 mW, and with the
+derived virus the top's VSS drop rose to 2.31% at ``u_lane1`` and the
+partition's to 0.390%, with the flat sum at 2.70%. Three changes clear the
+hot spots. Every worst point of the partition sat on a clock cell, a memory
+clock buffer abutting its leaf in the short rows between interleaver
+memories or leaf buffers bunched with input and hold buffers, so every cell
+that drives a clock net keeps 13 free sites on each side, which also keeps
+a BUFx12f out of the rows between memories. Each bump's pad lands on all of
+its net's M9 straps under it, in place of the nearest one. The top's M7
+straps stand every 5.4 um for each net in place of 10.8 um, which doubles
+the via arrays into the partitions' M6 pins and the vertical conduction
+under the M8 mesh. The figures after the changes are those of the whole
+sign-off runs in the README.
 
 16 Test
 =======

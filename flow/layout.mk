@@ -248,11 +248,14 @@ routed-picture: doc/images/$(LEVEL)_routed.png
 # Bump feed points
 # ----------------------------------------------------------------------------
 # Reads the grid stage's file as it stands and never reruns a stage, so the
-# sign-off settings follow the last grid run.
+# sign-off settings follow the last grid run. A partition's points come from
+# the top's grid stage, where the top's straps cross the partition's pins.
 .PHONY: power-sources
+POWER_SOURCES_hase_lane := $(BUILD_DIR)/hase_gbx/results/partition_sources.toml
+POWER_SOURCES           := $(or $(POWER_SOURCES_$(LEVEL)),$(RESULTS_DIR)/power_sources.toml)
+
 power-sources:
-	python3 $(SCRIPTS)/power_sources.py --level $(LEVEL) \
-	  $(RESULTS_DIR)/power_sources.toml signoff/$(LEVEL).toml
+	python3 $(SCRIPTS)/power_sources.py --level $(LEVEL) $(POWER_SOURCES) signoff/$(LEVEL).toml
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -117,9 +117,10 @@ gds = "build/hase_gbx/results/10_final.gds"
 
 # Power from the bench's workload run, over the window in which all four
 # lanes carry the power virus. Bumps stand on a 50 um grid from the die's
-# origin and alternate VDD and VSS along rows and columns, and each feeds
-# its net's M9 strap under the pad. The feed points lie along that strap
-# within the pad, every 4 um. The grid stage writes them beside the layout,
+# origin and alternate VDD and VSS along rows and columns, and each pad
+# lands on every M9 strap of its net that lies wholly under it. The feed
+# points lie along those straps within the pad, every 4 um. The grid stage
+# writes them beside the layout,
 # and make power-sources copies them here, so run it whenever the bumps or
 # the M9 straps move.
 [power]
@@ -132,35 +133,72 @@ sources.VDD = [
   ["M9", 3.000, 100.000], ["M9", 3.000, 104.000], ["M9", 3.000, 108.000], ["M9", 3.000, 192.000],
   ["M9", 3.000, 196.000], ["M9", 3.000, 200.000], ["M9", 3.000, 204.000], ["M9", 3.000, 208.000],
   ["M9", 3.000, 292.000], ["M9", 3.000, 296.000], ["M9", 3.000, 300.000], ["M9", 3.000, 304.000],
-  ["M9", 3.000, 308.000], ["M9", 51.000, 42.000], ["M9", 51.000, 46.000], ["M9", 51.000, 50.000],
-  ["M9", 51.000, 54.000], ["M9", 51.000, 58.000], ["M9", 51.000, 142.000], ["M9", 51.000, 146.000],
-  ["M9", 51.000, 150.000], ["M9", 51.000, 154.000], ["M9", 51.000, 158.000], ["M9", 51.000, 242.000],
-  ["M9", 51.000, 246.000], ["M9", 51.000, 250.000], ["M9", 51.000, 254.000], ["M9", 51.000, 258.000],
-  ["M9", 99.000, 2.151], ["M9", 99.000, 6.151], ["M9", 99.000, 92.000], ["M9", 99.000, 96.000],
-  ["M9", 99.000, 100.000], ["M9", 99.000, 104.000], ["M9", 99.000, 108.000], ["M9", 99.000, 192.000],
-  ["M9", 99.000, 196.000], ["M9", 99.000, 200.000], ["M9", 99.000, 204.000], ["M9", 99.000, 208.000],
-  ["M9", 99.000, 292.000], ["M9", 99.000, 296.000], ["M9", 99.000, 300.000], ["M9", 99.000, 304.000],
-  ["M9", 99.000, 308.000], ["M9", 153.000, 42.000], ["M9", 153.000, 46.000], ["M9", 153.000, 50.000],
-  ["M9", 153.000, 54.000], ["M9", 153.000, 58.000], ["M9", 153.000, 142.000], ["M9", 153.000, 146.000],
-  ["M9", 153.000, 150.000], ["M9", 153.000, 154.000], ["M9", 153.000, 158.000], ["M9", 153.000, 242.000],
-  ["M9", 153.000, 246.000], ["M9", 153.000, 250.000], ["M9", 153.000, 254.000], ["M9", 153.000, 258.000]
+  ["M9", 3.000, 308.000], ["M9", 45.000, 42.000], ["M9", 45.000, 46.000], ["M9", 45.000, 50.000],
+  ["M9", 45.000, 54.000], ["M9", 45.000, 58.000], ["M9", 51.000, 42.000], ["M9", 51.000, 46.000],
+  ["M9", 51.000, 50.000], ["M9", 51.000, 54.000], ["M9", 51.000, 58.000], ["M9", 57.000, 42.000],
+  ["M9", 57.000, 46.000], ["M9", 57.000, 50.000], ["M9", 57.000, 54.000], ["M9", 57.000, 58.000],
+  ["M9", 45.000, 142.000], ["M9", 45.000, 146.000], ["M9", 45.000, 150.000], ["M9", 45.000, 154.000],
+  ["M9", 45.000, 158.000], ["M9", 51.000, 142.000], ["M9", 51.000, 146.000], ["M9", 51.000, 150.000],
+  ["M9", 51.000, 154.000], ["M9", 51.000, 158.000], ["M9", 57.000, 142.000], ["M9", 57.000, 146.000],
+  ["M9", 57.000, 150.000], ["M9", 57.000, 154.000], ["M9", 57.000, 158.000], ["M9", 45.000, 242.000],
+  ["M9", 45.000, 246.000], ["M9", 45.000, 250.000], ["M9", 45.000, 254.000], ["M9", 45.000, 258.000],
+  ["M9", 51.000, 242.000], ["M9", 51.000, 246.000], ["M9", 51.000, 250.000], ["M9", 51.000, 254.000],
+  ["M9", 51.000, 258.000], ["M9", 57.000, 242.000], ["M9", 57.000, 246.000], ["M9", 57.000, 250.000],
+  ["M9", 57.000, 254.000], ["M9", 57.000, 258.000], ["M9", 93.000, 2.151], ["M9", 93.000, 6.151],
+  ["M9", 99.000, 2.151], ["M9", 99.000, 6.151], ["M9", 105.000, 2.151], ["M9", 105.000, 6.151],
+  ["M9", 93.000, 92.000], ["M9", 93.000, 96.000], ["M9", 93.000, 100.000], ["M9", 93.000, 104.000],
+  ["M9", 93.000, 108.000], ["M9", 99.000, 92.000], ["M9", 99.000, 96.000], ["M9", 99.000, 100.000],
+  ["M9", 99.000, 104.000], ["M9", 99.000, 108.000], ["M9", 105.000, 92.000], ["M9", 105.000, 96.000],
+  ["M9", 105.000, 100.000], ["M9", 105.000, 104.000], ["M9", 105.000, 108.000], ["M9", 93.000, 192.000],
+  ["M9", 93.000, 196.000], ["M9", 93.000, 200.000], ["M9", 93.000, 204.000], ["M9", 93.000, 208.000],
+  ["M9", 99.000, 192.000], ["M9", 99.000, 196.000], ["M9", 99.000, 200.000], ["M9", 99.000, 204.000],
+  ["M9", 99.000, 208.000], ["M9", 105.000, 192.000], ["M9", 105.000, 196.000], ["M9", 105.000, 200.000],
+  ["M9", 105.000, 204.000], ["M9", 105.000, 208.000], ["M9", 93.000, 292.000], ["M9", 93.000, 296.000],
+  ["M9", 93.000, 300.000], ["M9", 93.000, 304.000], ["M9", 93.000, 308.000], ["M9", 99.000, 292.000],
+  ["M9", 99.000, 296.000], ["M9", 99.000, 300.000], ["M9", 99.000, 304.000], ["M9", 99.000, 308.000],
+  ["M9", 105.000, 292.000], ["M9", 105.000, 296.000], ["M9", 105.000, 300.000], ["M9", 105.000, 304.000],
+  ["M9", 105.000, 308.000], ["M9", 147.000, 42.000], ["M9", 147.000, 46.000], ["M9", 147.000, 50.000],
+  ["M9", 147.000, 54.000], ["M9", 147.000, 58.000], ["M9", 153.000, 42.000], ["M9", 153.000, 46.000],
+  ["M9", 153.000, 50.000], ["M9", 153.000, 54.000], ["M9", 153.000, 58.000], ["M9", 147.000, 142.000],
+  ["M9", 147.000, 146.000], ["M9", 147.000, 150.000], ["M9", 147.000, 154.000], ["M9", 147.000, 158.000],
+  ["M9", 153.000, 142.000], ["M9", 153.000, 146.000], ["M9", 153.000, 150.000], ["M9", 153.000, 154.000],
+  ["M9", 153.000, 158.000], ["M9", 147.000, 242.000], ["M9", 147.000, 246.000], ["M9", 147.000, 250.000],
+  ["M9", 147.000, 254.000], ["M9", 147.000, 258.000], ["M9", 153.000, 242.000], ["M9", 153.000, 246.000],
+  ["M9", 153.000, 250.000], ["M9", 153.000, 254.000], ["M9", 153.000, 258.000]
 ]
 sources.VSS = [
   ["M9", 6.000, 42.000], ["M9", 6.000, 46.000], ["M9", 6.000, 50.000], ["M9", 6.000, 54.000],
   ["M9", 6.000, 58.000], ["M9", 6.000, 142.000], ["M9", 6.000, 146.000], ["M9", 6.000, 150.000],
   ["M9", 6.000, 154.000], ["M9", 6.000, 158.000], ["M9", 6.000, 242.000], ["M9", 6.000, 246.000],
   ["M9", 6.000, 250.000], ["M9", 6.000, 254.000], ["M9", 6.000, 258.000], ["M9", 48.000, 2.151],
-  ["M9", 48.000, 6.151], ["M9", 48.000, 92.000], ["M9", 48.000, 96.000], ["M9", 48.000, 100.000],
-  ["M9", 48.000, 104.000], ["M9", 48.000, 108.000], ["M9", 48.000, 192.000], ["M9", 48.000, 196.000],
-  ["M9", 48.000, 200.000], ["M9", 48.000, 204.000], ["M9", 48.000, 208.000], ["M9", 48.000, 292.000],
+  ["M9", 48.000, 6.151], ["M9", 54.000, 2.151], ["M9", 54.000, 6.151], ["M9", 48.000, 92.000],
+  ["M9", 48.000, 96.000], ["M9", 48.000, 100.000], ["M9", 48.000, 104.000], ["M9", 48.000, 108.000],
+  ["M9", 54.000, 92.000], ["M9", 54.000, 96.000], ["M9", 54.000, 100.000], ["M9", 54.000, 104.000],
+  ["M9", 54.000, 108.000], ["M9", 48.000, 192.000], ["M9", 48.000, 196.000], ["M9", 48.000, 200.000],
+  ["M9", 48.000, 204.000], ["M9", 48.000, 208.000], ["M9", 54.000, 192.000], ["M9", 54.000, 196.000],
+  ["M9", 54.000, 200.000], ["M9", 54.000, 204.000], ["M9", 54.000, 208.000], ["M9", 48.000, 292.000],
   ["M9", 48.000, 296.000], ["M9", 48.000, 300.000], ["M9", 48.000, 304.000], ["M9", 48.000, 308.000],
-  ["M9", 102.000, 42.000], ["M9", 102.000, 46.000], ["M9", 102.000, 50.000], ["M9", 102.000, 54.000],
-  ["M9", 102.000, 58.000], ["M9", 102.000, 142.000], ["M9", 102.000, 146.000], ["M9", 102.000, 150.000],
-  ["M9", 102.000, 154.000], ["M9", 102.000, 158.000], ["M9", 102.000, 242.000], ["M9", 102.000, 246.000],
-  ["M9", 102.000, 250.000], ["M9", 102.000, 254.000], ["M9", 102.000, 258.000], ["M9", 150.000, 2.151],
-  ["M9", 150.000, 6.151], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000], ["M9", 150.000, 100.000],
-  ["M9", 150.000, 104.000], ["M9", 150.000, 108.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000],
-  ["M9", 150.000, 200.000], ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 150.000, 292.000],
-  ["M9", 150.000, 296.000], ["M9", 150.000, 300.000], ["M9", 150.000, 304.000], ["M9", 150.000, 308.000]
+  ["M9", 54.000, 292.000], ["M9", 54.000, 296.000], ["M9", 54.000, 300.000], ["M9", 54.000, 304.000],
+  ["M9", 54.000, 308.000], ["M9", 96.000, 42.000], ["M9", 96.000, 46.000], ["M9", 96.000, 50.000],
+  ["M9", 96.000, 54.000], ["M9", 96.000, 58.000], ["M9", 102.000, 42.000], ["M9", 102.000, 46.000],
+  ["M9", 102.000, 50.000], ["M9", 102.000, 54.000], ["M9", 102.000, 58.000], ["M9", 96.000, 142.000],
+  ["M9", 96.000, 146.000], ["M9", 96.000, 150.000], ["M9", 96.000, 154.000], ["M9", 96.000, 158.000],
+  ["M9", 102.000, 142.000], ["M9", 102.000, 146.000], ["M9", 102.000, 150.000], ["M9", 102.000, 154.000],
+  ["M9", 102.000, 158.000], ["M9", 96.000, 242.000], ["M9", 96.000, 246.000], ["M9", 96.000, 250.000],
+  ["M9", 96.000, 254.000], ["M9", 96.000, 258.000], ["M9", 102.000, 242.000], ["M9", 102.000, 246.000],
+  ["M9", 102.000, 250.000], ["M9", 102.000, 254.000], ["M9", 102.000, 258.000], ["M9", 144.000, 2.151],
+  ["M9", 144.000, 6.151], ["M9", 150.000, 2.151], ["M9", 150.000, 6.151], ["M9", 156.000, 2.151],
+  ["M9", 156.000, 6.151], ["M9", 144.000, 92.000], ["M9", 144.000, 96.000], ["M9", 144.000, 100.000],
+  ["M9", 144.000, 104.000], ["M9", 144.000, 108.000], ["M9", 150.000, 92.000], ["M9", 150.000, 96.000],
+  ["M9", 150.000, 100.000], ["M9", 150.000, 104.000], ["M9", 150.000, 108.000], ["M9", 156.000, 92.000],
+  ["M9", 156.000, 96.000], ["M9", 156.000, 100.000], ["M9", 156.000, 104.000], ["M9", 156.000, 108.000],
+  ["M9", 144.000, 192.000], ["M9", 144.000, 196.000], ["M9", 144.000, 200.000], ["M9", 144.000, 204.000],
+  ["M9", 144.000, 208.000], ["M9", 150.000, 192.000], ["M9", 150.000, 196.000], ["M9", 150.000, 200.000],
+  ["M9", 150.000, 204.000], ["M9", 150.000, 208.000], ["M9", 156.000, 192.000], ["M9", 156.000, 196.000],
+  ["M9", 156.000, 200.000], ["M9", 156.000, 204.000], ["M9", 156.000, 208.000], ["M9", 144.000, 292.000],
+  ["M9", 144.000, 296.000], ["M9", 144.000, 300.000], ["M9", 144.000, 304.000], ["M9", 144.000, 308.000],
+  ["M9", 150.000, 292.000], ["M9", 150.000, 296.000], ["M9", 150.000, 300.000], ["M9", 150.000, 304.000],
+  ["M9", 150.000, 308.000], ["M9", 156.000, 292.000], ["M9", 156.000, 296.000], ["M9", 156.000, 300.000],
+  ["M9", 156.000, 304.000], ["M9", 156.000, 308.000]
 ]
 # End of generated feed points

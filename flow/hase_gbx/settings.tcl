@@ -81,7 +81,9 @@ set clock_layers           M4-M7
 # the rows and the memories. M5 stands at half the M6 pitch, because the
 # west column draws about twice the partition's power a unit of area. Wider
 # M6 straps crowded the mouths of the channels between the partitions and
-# overflowed there. M7 crosses every partition's M6 supply pins. M8 and M9
+# overflowed there. M7 crosses every partition's M6 supply pins, at the
+# kit's greatest M7 width and every 5.4 um for each net, which doubles the
+# partitions' feed points and the vertical conduction under the mesh. M8 and M9
 # form the mesh under the bumps and carry no signals, so their straps have
 # the kit's greatest width (2 um) at the least spacing that the width
 # allows. The generator's via arrays from M6 up
@@ -93,7 +95,7 @@ set rail_pitch             0.54
 set core_straps {
   {M5 0.12  0.072 2.7  0.300}
   {M6 0.288 0.096 5.4  0.513}
-  {M7 0.544 4.856 10.8 1.000}
+  {M7 0.544 2.156 5.4  1.000}
   {M8 2.0   1.0   6.0  2.000}
   {M9 2.0   1.0   6.0  0.840}
 }

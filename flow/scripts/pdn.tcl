@@ -91,9 +91,10 @@ check_power_grid -net VSS
 # Bumps
 # ----------------------------------------------------------------------------
 # Bumps stand on a grid from the die's origin and alternate the two nets
-# along both rows and columns, so every column holds bumps of both. Each
-# bump feeds its own net's top strap under its pad, so the feed points for
-# sign-off lie along that strap within the pad and the die.
+# along both rows and columns, so every column holds bumps of both. A bump's
+# pad lands on every top strap of its own net that lies wholly under it, so
+# the feed points for sign-off lie along those straps within the pad and the
+# die.
 proc top_straps {net layer} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -102,7 +103,8 @@ proc top_straps {net layer} {
         continue
       }
       lappend centres [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}] \
-        [expr {[$wire yMin] / $::dbu}] [expr {[$wire yMax] / $::dbu}]]
+        [expr {[$wire yMin] / $::dbu}] [expr {[$wire yMax] / $::dbu}] \
+        [expr {([$wire xMax] - [$wire xMin]) / $::dbu}]]
     }
   }
   return $centres
@@ -127,22 +129,30 @@ if {[info exists bump_pitch]} {
     for {set y 0.0} {$y <= $die_height + 1e-6} {set y [expr {$y + $bump_pitch}]} {
       set net [lindex $bump_nets [expr {($column + $row) % [llength $bump_nets]}]]
       set best ""
+      set landed {}
       foreach strap [dict get $straps $net] {
         set distance [expr {abs([lindex $strap 0] - $x)}]
         if {$distance <= $half && ($best eq "" || $distance < abs([lindex $best 0] - $x))} {
           set best $strap
         }
+        if {$distance + [lindex $strap 3] / 2.0 <= $half + 1e-6} {
+          lappend landed $strap
+        }
       }
       if {$best eq ""} {
         error [format "no %s strap on %s under the bump at (%.1f, %.1f) um" $net $bump_layer $x $y]
       }
-      set strap_x [lindex $best 0]
+      if {$best ni $landed} {
+        lappend landed $best
+      }
       set name bump_${column}_${row}
-      puts $bump_file [format "%s,%s,%.3f,%.3f,%.3f" $name $net $x $y $strap_x]
-      set low  [expr {max($y - $half, [lindex $best 1])}]
-      set high [expr {min($y + $half, [lindex $best 2])}]
-      for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $bump_feed_step}]} {
-        dict lappend sources $net [format {["%s", %.3f, %.3f]} $bump_layer $strap_x $point]
+      puts $bump_file [format "%s,%s,%.3f,%.3f,%.3f" $name $net $x $y [lindex $best 0]]
+      foreach strap [lsort -real -index 0 $landed] {
+        set low  [expr {max($y - $half, [lindex $strap 1])}]
+        set high [expr {min($y + $half, [lindex $strap 2])}]
+        for {set point $low} {$point <= $high + 1e-6} {set point [expr {$point + $bump_feed_step}]} {
+          dict lappend sources $net [format {["%s", %.3f, %.3f]} $bump_layer [lindex $strap 0] $point]
+        }
       }
       dict set columns $net $column 1
       incr row
@@ -161,6 +171,78 @@ if {[info exists bump_pitch]} {
       error "$net has bumps in $count columns, fewer than $bump_columns_per_net"
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Partition feed points
+# ----------------------------------------------------------------------------
+# A partition's own sign-off is fed where the top's straps cross its supply
+# pins, at the partition's place in this floorplan. Every copy must see the
+# same crossings, so that one set of points serves the partition.
+if {[llength $partition_masters] > 0} {
+  set strap_layer [lindex [lindex $partition_connects 0] 1]
+  set pin_layer   [lindex [lindex $partition_connects 0] 0]
+  set copies {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "[$inst getName] is not placed R0"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    set origin_x [expr {$origin_x / $dbu}]
+    set origin_y [expr {$origin_y / $dbu}]
+    set points [dict create]
+    foreach net $bump_nets {
+      set straps [top_straps $net $strap_layer]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne $net} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne $pin_layer} {
+              continue
+            }
+            set pin_y  [expr {($origin_y * $dbu + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+            set pin_x0 [expr {$origin_x + [$box xMin] / $dbu}]
+            set pin_x1 [expr {$origin_x + [$box xMax] / $dbu}]
+            foreach strap [lsort -real -index 0 $straps] {
+              lassign $strap strap_x strap_y0 strap_y1
+              if {$strap_x < $pin_x0 || $strap_x > $pin_x1 || $pin_y < $strap_y0 || $pin_y > $strap_y1} {
+                continue
+              }
+              dict lappend points $net [format {["%s", %.3f, %.3f]} $pin_layer \
+                [expr {$strap_x - $origin_x}] [expr {$pin_y - $origin_y}]]
+            }
+          }
+        }
+      }
+      if {![dict exists $points $net]} {
+        error "no $strap_layer strap of $net crosses the $pin_layer pins of [$inst getName]"
+      }
+    }
+    lappend copies [$inst getName] $points
+  }
+  set first [lindex $copies 1]
+  foreach {name points} $copies {
+    foreach net $bump_nets {
+      if {[lsort [dict get $points $net]] ne [lsort [dict get $first $net]]} {
+        error "$name has other feed points on $net than [lindex $copies 0]"
+      }
+    }
+  }
+  set source_file [open $results_dir/partition_sources.toml w]
+  puts $source_file "# feed points of each partition where the $strap_layer straps cross its $pin_layer pins"
+  foreach net $bump_nets {
+    set sorted [lsort -real -index 2 [lsort -real -index 1 [lmap point [dict get $first $net] {
+      string map {\[ "" \] "" \" "" , ""} $point}]]]
+    set formatted [lmap point $sorted {format {["%s", %.3f, %.3f]} {*}$point}]
+    puts $source_file "sources.$net = \[\n  [join $formatted ",\n  "]\n\]"
+    puts "partition feed points on $net: [llength $formatted]"
+  }
+  close $source_file
 }
 
 report_stage 2_pdn
