@@ -12,6 +12,9 @@ unset MAKEFLAGS MAKELEVEL MFLAGS
 layout_threads=8
 signoff_threads=8
 
+# SIGNOFF_RECORD=1 renews the sign-off figures in runs/signoff.csv.
+record=${SIGNOFF_RECORD:-}
+
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
@@ -56,7 +59,7 @@ signoff_step() {
   local name=$1 config=$2 folder=$3
   local log=$out/$name.log
   local begin=$SECONDS
-  signoff run "$config" -j "$signoff_threads" --out "$folder" >"$log" 2>&1
+  signoff run "$config" -j "$signoff_threads" --out "$folder" ${record:+--record} >"$log" 2>&1
   local verdict
   verdict=$(tail -n 1 "$log")
   case "$verdict" in
