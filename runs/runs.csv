@@ -47,3 +47,6 @@ hase_lane_signoff_10_frozen_rtl,hase_lane,route_detail,-,0.000,-,0,0,4227,14760,
 hase_lane_signoff_10_frozen_rtl,hase_lane,final,-,0.000,-,0,0,4227,14760,48eda5a
 hase_lane_signoff_10_frozen_rtl,hase_lane,signoff,0.2857,0.000,0.0097,0,0,4227,14760,95e1118
 hase_gbx_signoff_11_pass,hase_gbx,signoff,0.1251,0.000,0.0118,0,0,39651,42120,4183e0b
+hase_gbx_signoff_14_virus_hot_spots,hase_lane,signoff,0.2857,0.000,0.0097,0,0,4227,14760,cbfc8b6
+hase_gbx_signoff_14_virus_hot_spots,hase_gbx,signoff,0.1251,0.000,0.0118,0,0,39651,42120,cbfc8b6
+hase_gbx_signoff_14_virus_hot_spots,hase_lane,signoff trial A,0.1338,0.000,0.0119,0,0,-,-,c93a8b7
