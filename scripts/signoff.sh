@@ -63,8 +63,8 @@ signoff_step() {
   local verdict
   verdict=$(tail -n 1 "$log")
   case "$verdict" in
-    "SIGNOFF PASS") ;;
-    "SIGNOFF OPEN") open=$((open + 1)) ;;
+    "SIGNOFF PASS"*) ;;
+    "SIGNOFF OPEN"*) open=$((open + 1)) ;;
     *) failed=$((failed + 1)); verdict="FAIL (${verdict:-no verdict})" ;;
   esac
   local line
