@@ -143,8 +143,11 @@ set loaded 0
 foreach line [split $annotation \n] {
   if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
     set loads 0
-    foreach net [get_nets -quiet -of_objects [get_pins -quiet $name]] {
-      incr loads [expr {[llength [get_pins -of_objects $net]] - 1}]
+    foreach pin [get_pins -quiet $name] {
+      set net [$pin net]
+      if {$net ne "NULL"} {
+        incr loads [expr {[llength [get_pins -of_objects $net]] - 1}]
+      }
     }
     if {$loads > 0} {
       record unannotated $name loads $loads
