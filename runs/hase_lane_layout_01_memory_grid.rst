@@ -13,15 +13,10 @@ bars below and to the core's M6 straps above.
 2 Result
 ========
 
-The grid checker found every memory cut off from the rest of both nets.
-
-.. code-block:: text
-
-   [WARNING PDN-0259] Parts of the grid are cut off from the rest.
-   [WARNING PSM-9098] Cut off from the main part of net VDD: 7 part(s) with
-     0 cell and 7 block pins.
-   [WARNING PSM-0038] Unconnected shape on net VDD at (7.176um, 33.984um) -
-     (15.440um, 34.080um), layer: M4.
+The grid checker found every memory cut off from the rest of both nets:
+seven parts of VDD held block pins and no cell, and the memories' M4 supply
+shapes were unconnected (the tool's lines are kept with the tools' log
+excerpts).
 
 The memory straps were placed, but the generator put no V5 cut between
 them and the core's M6 straps, which run over the memories. Only the strap

@@ -18,12 +18,9 @@ The abstract blocks M1 to M6 over the whole outline (103.572 x 70.470 um).
 Its signal pins stay on the west and east edges on M4 and M6, and its
 supply pins are the thirteen M6 strap pairs. The views carry distinct
 clock-to-output delays, 175.5 ps at SS and 82.0 ps at FF for
-``line_word[0]`` into the smallest load. Each session warned once:
-
-.. code-block:: text
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with
-     -through or -to: the model may be too tight.
+``line_word[0]`` into the smallest load. Each session warned once that the
+timing model leaves out path exceptions given with -through or -to, so it
+may be too tight (the tool's line is kept with the tools' log excerpts).
 
 Every exception of the partition lies between two of its own registers, so
 none of them reaches a pin arc.
