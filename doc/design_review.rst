@@ -23,10 +23,13 @@ bit 40 of all 40 memories at once, a deskew memory (lane 2, slot 1), elastic
 bank 3 of lane 0, elastic bank 0 of lane 3 and interleaver branch 1 of
 lane 2. Each of them also resets the line domain during a test. The
 four-state reset simulation is ``make four-state``. Layout results are those
-of the layouts of record on the frozen RTL and of their whole sign-off runs
-(runs hase_lane signoff 10 and hase_gbx signoff 11). The status column gives
-what has been run and its result. Every run of the testbench passes at both
-levels of the sign-off command, on the RTL and on the final netlists.
+of the final layouts in hase_gbx signoff 15, the ``make signoff`` run from a
+clean checkout, in which the whole sign-off runs of both levels give SIGNOFF
+PASS and every check of the project passes. Figures before the drop fixes
+are those of hase_gbx signoff 14, the derived virus on the earlier layouts of
+record. The status column gives what has been run and its result. Every run
+of the testbench passes at both levels of the sign-off command, on the RTL
+and on the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +56,14 @@ levels of the sign-off command, on the RTL and on the final netlists.
        unknown and locks within two marker periods, and a host reset alone is
        moved across one cycle. The four-state reset simulation.
      - Passed. ``resets`` moves a host reset across 0.15, 0.50 and 0.85 of a
-       cycle, each followed by a new start. The four-state simulation leaves
-       no unknown on a control output after power-on and none on the line
-       ports once lanes 0 and 1 run, 4,288 host cycles after the enable. It
-       fails as it must with one reset removed.
+       cycle, each followed by a new start, and asserts it at each of 16
+       phases of the status handshake, 0 to 15 host cycles after a snapshot.
+       A status register that keeps its snapshot through the reset fails
+       the sweep at phases 10 and 12, and a START at the third ``clk_axi``
+       edge after the release must receive SLVERR. The four-state simulation
+       leaves no unknown on a control output after power-on and none on the
+       line ports once lanes 0 and 1 run, 4,288 host cycles after the
+       enable. It fails as it must with one reset removed.
    * - R2
      - A 64-row 1R1W memory cannot return a row at the edge that rewrites it.
        The delay line then gave delays of 1 to 63 words and removed 62 words
@@ -80,17 +87,24 @@ levels of the sign-off command, on the RTL and on the final netlists.
        bit-level model. IR drop and the encoder hot spot would have been
        understated about sevenfold.
      - high
-     - The virus payload is a random pattern inverted every word.
-     - ``workload`` carries that payload. Its final-netlist activity must show
-       the shifter outputs near 1.0 per cycle and the staging and encoder XOR
-       cells at or above the rate of random data.
-     - Partly met. On the final netlists (``make power-activity``) every
-       realignment shifter output switches 0.9987 to 1.0002 times a host
-       cycle. The staging and encoder XOR cells switch about 0.5 times a
-       cycle with the virus, where the review's first payload gave about
-       7%, but in four of the eight units 0.8% to 1.6% less often than with
-       random data (staging of three lanes, encoder of one), so the check
-       fails and the item is open.
+     - The virus payload is derived (Hase-GBX specification, section 15).
+       Host word n of every lane is a fixed pattern B for even n and its
+       complement for odd n. B makes every parity output change four times
+       in five host cycles and is searched for the most switching of the
+       staging and encoder XOR cells.
+     - ``workload`` carries that payload. On the final netlists
+       (``make power-activity``) the shifter outputs must toggle 0.98 to 1.02
+       times a host cycle, the parity outputs 0.78 to 0.82, the staging XOR
+       cells at least 0.59 and the encoder XOR cells at least 0.64 (section
+       15).
+     - Passed in hase_gbx signoff 15. The shifter outputs toggle 0.9987 to
+       1.0002 times a host cycle and the parity outputs 0.7988 to 0.8002.
+       The staging XOR cells average 0.6160 in every lane and the encoder
+       XOR cells 0.6665 to 0.6668, against 0.4993 to 0.5005 and 0.4953 to
+       0.5047 with random data. The previous payload, a random pattern
+       inverted every word, fails the same check in 11 of its lines on the
+       earlier final netlists, and ``make power-activity-bad`` rejects a
+       constant payload.
    * - R4
      - The top draws about 166 mW (106 mW of memories at the stated figures
        and about 60 mW of cells, an estimate) on 0.055 mm2, with 14 bumps per
@@ -99,17 +113,21 @@ levels of the sign-off command, on the RTL and on the final netlists.
        share of 1.8%.
      - high
      - The drop is shared as 2.0% for the top and 0.4% for a partition. The
-       top has a full-die mesh of wide M8 and M9 straps, each bump is fed
-       along the strap under its pad, and the die origin lies on the bump grid
-       so that each rail has at least two bump columns.
+       top has a full-die mesh of wide M8 and M9 straps, each bump's pad lands
+       on every M9 strap of its net under it, and the die origin lies on the
+       bump grid so that each rail has at least two bump columns.
      - Layout: an IR run on the first top floorplan with estimated virus
        power, then the final virus run at each level and flat.
-     - Passed. With bump columns of one net the top's VSS drop was 2.40%
-       with the partitions' power. With the nets alternating along rows and
-       columns (section 15) the top reads 1.57% on VDD and 1.82% on VSS in
-       its whole sign-off run, the partition 0.374% in its own, and the flat
-       sum (``make flat-ir``) is at most 2.20% (VSS at u_lane1), 2.75% at
-       1.25 times the power.
+     - Passed. With the derived virus and the partition's power over the
+       virus window the top read 1.592% on VDD and 2.312% on VSS at
+       ``u_lane1``, the partition 0.250% and 0.390%, and the flat sum 2.703%
+       (hase_gbx signoff 14). Three changes cleared the hot spots: 13 free
+       sites beside every clock cell, each bump's pad on every M9 strap of
+       its net under it, and the top's M7 straps every 5.4 um for each net
+       in place of 10.8 um (section 15). In hase_gbx signoff 15 the top reads
+       1.259% on VDD and 1.585% on VSS, the partition 0.208% and 0.243%, and
+       the flat sum (``make flat-ir``) at most 1.828% (VSS at ``u_lane1``),
+       2.285% at 1.25 times the power.
    * - R5
      - The memory Liberty already carries 1.345 pJ per clock edge on both
        clocks, about 6 mW per macro at speed, and sign-off adds the configured
@@ -121,9 +139,10 @@ levels of the sign-off command, on the RTL and on the final netlists.
        macro (section 11).
      - Layout: the sign-off power report shows 106 mW of macro power in the
        flat total, 30 mW at the top level and 19 mW per partition.
-     - Passed. With the run-time views the sign-off power reports 19.95 mW
-       of macro power per partition (0.129 mW of leakage per macro beside
-       the stated figures) and 32.1 mW at the top level, estimates.
+     - Passed. With the run-time views the partition's sign-off power in
+       hase_gbx signoff 15 holds 20.15 mW of register files in its 39.29 mW
+       (the stated figures and their leakage), and the block reads 243.0 mW
+       in all, estimates.
    * - R6
      - A partition's registers sit 150 to 200 ps (SS, estimate) behind its
        clock pin. Clocked at the top's mean, its line outputs lose that much
@@ -138,12 +157,11 @@ levels of the sign-off command, on the RTL and on the final netlists.
        driving cells.
      - Layout: the flat-timing script at SS and FF on every partition port,
        and the top's clock and port checks.
-     - Passed. Flat timing of the routed top with the four partition
-       netlists and their parasitics (``make flat-timing``) meets setup by
-       120.1 ps at SS and hold by 12.0 ps at FF in both modes, and every
-       partition port path passes. Each partition's mean register arrival
-       lies 11.6 ps before to 6.9 ps after the top's at SS and 6.0 ps before
-       to 4.3 ps after at FF. The top's clock and port checks pass.
+     - Passed. In hase_gbx signoff 15 flat timing of the routed top with the
+       four partition netlists and their parasitics (``make flat-timing``)
+       meets setup by 109.3 ps at SS and hold by 12.35 ps at FF in ``func``,
+       and by 320.3 ps and 12.35 ps in ``shift``. Every partition port path
+       passes, and so do the top's clock and port checks.
    * - R7
      - The AXI ready registers were reset synchronously. With ``rst_axi_n``
        falling 0.2 ns before an edge and every valid of the master high, a
@@ -184,8 +202,10 @@ levels of the sign-off command, on the RTL and on the final netlists.
        AXI on the final netlist. The crossing check of ``hase_lane``.
      - Passed, with the expected bits in BIST_FAIL_LANE for elastic banks 3
        of lane 0 and 0 of lane 3 and for every bank at once. The crossing
-       checks of both levels and the gate-level runs of every ``bist`` run
-       on the final netlists pass in their whole sign-off runs.
+       checks of both levels pass in hase_gbx signoff 15. On its final
+       netlists BIST reads STATUS 32'h200 and both fail registers zero in
+       three runs over all 40 memories, and a stuck bit in a 64x64 and in a
+       128x64 memory is caught (hase_gbx checks 13).
    * - R10
      - ``clk_axi`` enters on its own port from the chip's divider. Timing it
        as synchronous to ``clk_line`` with 8 ps of hold uncertainty assumes
@@ -214,11 +234,12 @@ levels of the sign-off command, on the RTL and on the final netlists.
        it.
      - Trial synthesis and placement for the cell counts. Layout: the placed
        cell count of each level in the run table against 20,000 and 16,000.
-     - Counts made, and the planned size corrected (section 13.3). On the
-       layouts of record the partition has 11,642 cells synthesized, 13,232
-       placed and 14,760 routed, and the top's own logic 35,076 placed and
-       42,120 routed, 88,004 placed and 101,160 routed in all
-       (``make counts``).
+     - Counts made, and the planned size corrected (section 13.3). In the
+       final layouts of hase_gbx signoff 15 the counts check
+       (``make counts``) finds 15,003 cells in the partition, 42,751 in the
+       top's own logic and 102,763 in all, against a corrected plan of
+       13,300, 35,000 and 88,000. SLVT cells are 0.02%, 1.33% and 0.56% of
+       them, and the channels are 8.166 um wide.
    * - R12
      - Recovery of one failed lane was not defined and clashed with the common
        deskew and start. A lane that drops lock and restarts alone would need
@@ -262,7 +283,78 @@ levels of the sign-off command, on the RTL and on the final netlists.
      - Passed. START is refused with lanes enabled and CONTROL during the
        test, and no line word leaves during any test.
 
-3 Checked and found sound
+3 Closure items
+===============
+
+The items below were taken up after the findings, on the way to the final
+runs. Each is listed with the run or test that covers it and its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Item
+     - Covered by
+     - Status
+   * - Derived power virus
+     - ``make power-activity`` in hase_gbx signoff 15, against the targets
+       of the Hase-GBX specification, section 15, and its bad case.
+     - Passed (R3).
+   * - IR hot spots at each level and flat
+     - The whole sign-off runs and ``make flat-ir`` in hase_gbx signoff 15,
+       with hase_gbx signoff 14 before the fixes.
+     - Passed. Top 1.585%, partition 0.243% and flat 1.828%, each on VSS
+       (R4).
+   * - ``make signoff`` from a clean checkout
+     - hase_gbx signoff 15 at commit 9bc44a7 with an empty build folder, in
+       48.7 minutes with the thread counts pinned.
+     - Passed. SIGNOFF PASS with 27 checks for the partition and 28 for the
+       top, and every check of the project passes.
+   * - Host reset at every phase of the status handshake
+     - ``resets``, with a host reset 0 to 15 host cycles after a snapshot,
+       and a START at the third ``clk_axi`` edge after the release.
+     - Passed. A stale status copy fails at phases 10 and 12 (R1).
+   * - Surviving mutants
+     - The mutant checks of both whole sign-off runs. CI also runs the
+       partition's mutants.
+     - Limits met (85% of all mutants, 70% of the control mutants). The
+       partition kills 30 of 30 mutants and 14 of 20 control mutants, the
+       top 27 of 30 (90%) and 19 of 20. Each of the ten survivors is listed
+       open with the reason no port can show it.
+   * - Line code known answer
+     - A known-answer codeword from the line standard itself.
+     - Open (R13).
+   * - Run table with worst slack
+     - The run table's rows printed from each stage's reports, with a
+       truncated report as bad case.
+     - Done. Every row holds the worst setup slack at SS and the worst hold
+       slack at FF.
+   * - Generated bump and partition feed points
+     - ``make power-sources`` for both levels from the top's grid stage, and
+       the floorplan check of the bumps and feed points against that stage,
+       with a moved bump as bad case.
+     - Passed at both levels in hase_gbx signoff 15.
+   * - ECO stage
+     - The stage between detailed routing and fill, which checks ``func``
+       and then ``shift`` and repairs only what breaks the routed margins.
+     - Done. Nothing was left to repair at either level in hase_gbx
+       signoff 15.
+   * - Hand-off views
+     - ``make handoff`` for both levels, and ``make handoff-bad`` with two
+       bad constraint files.
+     - Open. 11 of the 12 view checks pass, and both bad cases are
+       rejected. Read back, the top's ``func`` constraints give one timer
+       warning on the AXI reset.
+   * - Memory BIST on the final netlists
+     - The ``bist`` test on the final netlists of both levels, and a run
+       with stuck bits that must fail (hase_gbx checks 13).
+     - Passed. All 40 memories clean in three runs, and both stuck bits
+       caught (R9).
+   * - Integration notes
+     - Hase-GBX integration notes, with the figures of hase_gbx signoff 15.
+     - Done.
+
+4 Checked and found sound
 =========================
 
 The review also recomputed the following and found no fault: the frame
