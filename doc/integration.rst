@@ -84,7 +84,8 @@ up to the die edge. The chip keeps the following clear.
 --------------------------
 
 Nothing may be routed over the block. Its signals use M1 to M7 (the
-partitions M1 to M6), and M8 and M9 carry its supply mesh over the whole die,
+partitions M1 to M6). M7 also carries supply straps 0.544 um wide every
+5.4 um for each net, and M8 and M9 carry its supply mesh over the whole die,
 2 um straps at 1 um spacing on both layers. The abstract view obstructs every
 layer from M1 to M9 over the whole die. The only chip features over the block
 are the bumps and their connections down to its M9 straps.
@@ -258,19 +259,25 @@ y (um)     x = 0  x = 50 x = 100 x = 150
 The block's M9 straps run north to south over the whole core, 2 um wide,
 with VDD centred 3 um from the west die edge and then every 6 um and VSS
 halfway between. The M8 straps cross them east to west at the same width
-and pitch. Sign-off fed each bump into the nearest strap of its own net
-under its pad, at points every 4 um along that strap within the pad and the
-core. The straps that each bump column feeds are below. The chip's
-connection from each bump must reach at least that strap.
+and pitch. Each bump's pad lands on every M9 strap of its net that lies
+wholly under it, and sign-off fed each of those straps at points every 4 um
+along it within the pad and the core. The feed points are generated from
+the top's grid stage. The straps under each bump column are listed below,
+and the chip's connection from each bump must reach all of them.
 
-========== ============= =============
-Column     VDD strap x   VSS strap x
-========== ============= =============
-x = 0      3.0 um        6.0 um
-x = 50     51.0 um       48.0 um
-x = 100    99.0 um       102.0 um
-x = 150    153.0 um      150.0 um
-========== ============= =============
+========== ======================= =======================
+Column     VDD straps, x (um)      VSS straps, x (um)
+========== ======================= =======================
+x = 0      3.0                     6.0
+x = 50     45.0, 51.0, 57.0        48.0, 54.0
+x = 100    93.0, 99.0, 105.0       96.0, 102.0
+x = 150    147.0, 153.0            144.0, 150.0, 156.0
+========== ======================= =======================
+
+The partitions take their supply from the top's M7 straps where these cross
+their M6 supply pins. These feed points are also generated from the top's
+grid stage, so the partition's own drop is signed off at the points where
+the top feeds it.
 
 4.2 Drop budget
 ---------------
@@ -285,53 +292,101 @@ sum. Sign-off holds every bump feed point at the ideal supply, so the whole
 it to the chip, whose bumps, package and supply to the bumps must be
 budgeted outside it.
 
-The figures below are those of the runs named beside them, in percent of
-the 0.70 V supply at TT. Every figure rests on the register files' stated
-power (2.5 mW per 64x64, 3.0 mW per 128x64) and is an estimate.
+The figures below are in percent of the 0.70 V supply at TT. The final
+figures come from the whole sign-off runs and the flat drop check of
+hase_gbx signoff 15, and the figures before the drop fixes from hase_gbx
+signoff 14 on the earlier layouts. Both count each partition at its own
+sign-off power over the virus window, and every figure rests on the
+register files' stated power (2.5 mW per 64x64, 3.0 mW per 128x64) and is
+an estimate.
 
-============================ ===== =========== =============== =====================
-Figure                       Limit VDD         VSS             Run
-============================ ===== =========== =============== =====================
-Top, bumps to partition pins 2.0%  1.57%       1.82% (12.8 mV  hase_gbx signoff 11
-                                               at ``u_lane1``)
-Partition, pins to cells     0.4%  0.24%       0.374%          hase_lane signoff 10,
-                                   (1.67 mV)   (2.62 mV)       hase_gbx checks 12
-Flat, at the virus power     2.4%  1.574%      2.198%          hase_gbx checks 12
-                                   (top cells) (``u_lane1``)   (``make flat-ir``)
-Flat, at 1.25 times          3.0%  1.967%      2.747%          hase_gbx checks 12
-Left of the 3%, measured     n/a   1.03%       0.25%           hase_gbx checks 12
-                                   (7.2 mV)    (1.8 mV)
-============================ ===== =========== =============== =====================
+============================ ===== ========== ========== ========== ==========
+Figure                       Limit VDD before VSS before VDD final  VSS final
+============================ ===== ========== ========== ========== ==========
+Top, bumps to partition pins 2.0%  1.592%     2.312%     1.259%     1.585%
+                                   (11.14 mV) (16.19 mV) (8.81 mV)  (11.09 mV)
+Partition, pins to cells     0.4%  0.250%     0.390%     0.208%     0.243%
+                                   (1.75 mV)  (2.73 mV)  (1.45 mV)  (1.70 mV)
+Flat, at the virus power     2.4%  1.592%     2.703%     1.259%     1.828%
+                                                                    (12.80 mV)
+Flat, at 1.25 times          3.0%  1.990%     3.378%     1.574%     2.285%
+Left of the 3%, measured     n/a   1.010%     none       1.426%     0.715%
+                                                         (10.0 mV)  (5.0 mV)
+============================ ===== ========== ========== ========== ==========
 
-Both drop runs count each partition with the 30.42 mW of hase_lane signoff
-10. That run averages the partition's power over the whole workload test
-(11,483 ns), of which the virus window is 2,457 ns. Its standard cells
-draw 10.47 mW in that average, against 18.79 to 18.99 mW per partition in
-the virus window (hase_gbx checks 12). The drop inside the partitions and at
-their pins is therefore understated, and the flat VSS margin of 0.25% is not
-yet established at the partitions' virus power.
+In the final run the top's worst VDD point is ``clkbuf_memory_9`` at
+(6.1, 48.9 um) and its worst VSS point the centre of ``u_lane1`` at
+(100.5, 197.9 um). The partition's worst points lie at (43.8, 61.8 um) on
+VDD, a leaf clock buffer, and at (4.5, 58.3 um) on VSS. The flat VDD figure
+is set by the top's own cells, and the worst partition of the flat VDD sum
+is ``u_lane3`` at 1.154%. The flat VSS figure lies in ``u_lane1``.
 
-The drop maps of the top's whole sign-off run (hase_gbx signoff 11) are
-below, drawn by ``make ir-maps`` with red at 14.0 mV, the top's 2.0%. The
-bumps and the four partitions are marked.
+Before the fixes the top failed its share on VSS and the flat sum failed
+its 2.4%. Sign-off draws each partition's current on its centre line, and
+the centre of ``u_lane1`` lies on a VDD bump about 50 um from each of the
+four VSS bumps around it. Three changes cleared the drop (Hase-GBX
+specification, section 15). Every cell that drives a clock net keeps 13
+free sites on each side, each bump's pad lands on every M9 strap of its net
+under it, and the top's M7 straps stand every 5.4 um for each net in place
+of 10.8 um.
+
+The drop maps of the top are below, before the fixes (hase_gbx signoff 14)
+and in the final run (hase_gbx signoff 15). They are drawn by
+``make ir-maps`` with red at 14.0 mV, the top's 2.0%, and the bumps and the
+four partitions are marked.
+
+.. image:: images/hase_gbx_ir_vdd_before.png
+   :alt: VDD drop of the top before the fixes, hase_gbx signoff 14
+   :width: 45%
+
+.. image:: images/hase_gbx_ir_vss_before.png
+   :alt: VSS drop of the top before the fixes, hase_gbx signoff 14
+   :width: 45%
 
 .. image:: images/hase_gbx_ir_vdd.png
-   :alt: VDD drop of the top, hase_gbx signoff 11
+   :alt: VDD drop of the top, hase_gbx signoff 15
    :width: 45%
 
 .. image:: images/hase_gbx_ir_vss.png
-   :alt: VSS drop of the top, hase_gbx signoff 11
+   :alt: VSS drop of the top, hase_gbx signoff 15
    :width: 45%
 
-The drop maps of the partition's whole sign-off run (hase_lane signoff 10)
-are below, with red at 2.8 mV, the partition's 0.4%.
+The partition's maps follow in the same order, with red at 2.8 mV, the
+partition's 0.4%.
+
+.. image:: images/hase_lane_ir_vdd_before.png
+   :alt: VDD drop of the partition before the fixes, hase_gbx signoff 14
+   :width: 45%
+
+.. image:: images/hase_lane_ir_vss_before.png
+   :alt: VSS drop of the partition before the fixes, hase_gbx signoff 14
+   :width: 45%
 
 .. image:: images/hase_lane_ir_vdd.png
-   :alt: VDD drop of the partition, hase_lane signoff 10
+   :alt: VDD drop of the partition, hase_gbx signoff 15
    :width: 45%
 
 .. image:: images/hase_lane_ir_vss.png
-   :alt: VSS drop of the partition, hase_lane signoff 10
+   :alt: VSS drop of the partition, hase_gbx signoff 15
+   :width: 45%
+
+The flat maps add each partition cell's own drop to the top's drop at that
+partition, with red at 16.8 mV, the flat 2.4%.
+
+.. image:: images/flat_ir_vdd_before.png
+   :alt: flat VDD drop before the fixes, hase_gbx signoff 14
+   :width: 45%
+
+.. image:: images/flat_ir_vss_before.png
+   :alt: flat VSS drop before the fixes, hase_gbx signoff 14
+   :width: 45%
+
+.. image:: images/flat_ir_vdd.png
+   :alt: flat VDD drop, hase_gbx signoff 15
+   :width: 45%
+
+.. image:: images/flat_ir_vss.png
+   :alt: flat VSS drop, hase_gbx signoff 15
    :width: 45%
 
 5 Scan hookup
@@ -347,7 +402,8 @@ its chain.
 
 The 20 chains are listed below, with l the lane from 0 to 3. No chain mixes
 clocks. Lengths are those of the scan stage's chain listings of the final
-layouts of both levels.
+layouts of both levels in hase_gbx signoff 15, where ``make scan-shift``
+passes on all 20 chains.
 
 ============= ========================== ========== ======== ===================
 Top bit       Chain                      Clock      Length   ``scan_out``
@@ -421,7 +477,10 @@ A partition's engine takes 516 host cycles (Hase-GBX specification,
 section 8.3). In the testbench's ``bist`` test on the final netlists, BIST_DONE
 was read in STATUS 564 to 570 host cycles after START, about 0.52 us
 (hase_gbx checks 13). The difference is the handshakes into the host domain
-and the status snapshot back.
+and the status snapshot back. On the final netlists of hase_gbx signoff 15
+all 40 memories pass in three runs, each reading STATUS as 32'h0000_0200 and
+both fail registers as zero. A stuck bit in a 64x64 and in a 128x64 memory
+is reported in the expected bits of BIST_FAIL_TOP and BIST_FAIL_LANE.
 
 A line reset during the test ends it at once, reporting 7'h7F for every
 partition that had not finished. A host reset ends it with no result, and an
@@ -432,80 +491,103 @@ address fault that joins two rows of the same parity passes it.
 7 Views handed over
 ===================
 
-``make handoff`` builds the views from the routed layouts of record under
-``build/handoff/``, one folder a level. They are not kept in the repository.
-Each file is named after its level, with the corner or mode as a suffix (for
-example ``hase_gbx_ss.lib`` and ``hase_gbx_func.sdc``). The views are below.
+``make handoff`` builds the views of both levels from the final routed
+layouts under ``build/handoff/``, one folder a level, with a
+``README.txt`` beside them that lists every file with its size and hash,
+the extraction rules of each corner and the result of each view's check.
+The views are not kept in the repository. The files of each level are
+below, with ``L`` standing for ``hase_lane`` or ``hase_gbx``.
 
-=============== ======================== ===========================================
-View            Corners or modes         Content
-=============== ======================== ===========================================
-GDS             n/a                      the top merged with the four partitions
-LEF             n/a                      abstract with the pins of section 2, the
-                                         M9 supply pins and every layer obstructed
-Liberty         SS, TT, FF               timing model with the clock insertion
-                                         delay of each clock pin
-netlist         n/a                      for timing and simulation without fill and
-                                         tap cells, and a physical one with the
-                                         supply connections
-SPEF            SS, TT, FF               extracted parasitics of the top
-SDC             func, shift              self-contained constraints of each mode
-=============== ======================== ===========================================
+================================ ============ =====================================
+File                             View         Content
+================================ ============ =====================================
+``L.gds``                        GDS          merged layout with fill, the top
+                                              with the four partitions inside it
+``L.lef``                        LEF          abstract with the pins of section 2,
+                                              the supply pins and every layer
+                                              obstructed
+``L_ss.lib``, ``L_tt.lib``,      Liberty      timing model of each corner with the
+``L_ff.lib``                                  clock insertion delay of each clock
+                                              pin
+``L.v``                          netlist      for timing and simulation, without
+                                              fill and tap cells
+``L_physical.v``                 netlist      with fill and tap cells and the
+                                              supply connections
+``L_ss.spef``, ``L_tt.spef``,    SPEF         extracted parasitics of the level
+``L_ff.spef``
+``L_func.sdc``, ``L_shift.sdc``  SDC          self-contained constraints of each
+                                              mode
+``hase_lane.v`` (top only)       netlist      the partition's netlist, which the
+                                              top's netlist instantiates four
+                                              times
+================================ ============ =====================================
 
-Setup was signed off at SS (0.63 V, 100 C) and hold at SS and FF. The top's
-netlist instantiates ``hase_lane`` four times, and the partition's netlist is
-copied into the top's folder beside it. The partition's own views lie under
-``build/handoff/hase_lane/``. The register files have
-typical-only views, so every timing figure through a memory carries a 10%
-derate and is an estimate (Hase-GBX specification, section 11).
+The constraints are written back by the timer from the routed level with
+the project's constraints and every corner loaded. Their port budgets count
+from one register clock pin, the one nearest the mean clock arrival at all
+three corners, so one file serves every corner. The kit has one set of
+extraction rules, so the three SPEF files come from the same rules and the
+corners differ in their Liberty views only. The timing models leave out
+path exceptions given with ``-through`` or ``-to``, so they can be tighter
+than the block. The register files are empty cells in both GDS files,
+because the PDK holds no layout of them.
+
+Every view reads back and passes its check except one. The top's ``func``
+constraints, read back on the hand-off netlist and SPEF, give one timer
+warning. It says that the maximum-delay bound of ``rst_axi_n`` ends paths at
+the five gate inputs of ``u_axi_regs.port_live`` and cuts every other path
+through those pins. The bound stands there, one cell before each AXI ready
+and valid output, because the output budget of those ports leaves no time
+for a path without a launching clock. With ``scan_mode`` at 0 only the AXI
+reset passes those pins, so no functional path is cut and the warning is
+harmless. The constraints are those that were signed off and are kept.
+
+Setup was signed off at SS (0.63 V, 100 C) and hold at SS and FF. The
+register files have typical-only views, so every timing figure through a
+memory carries a 10% derate and is an estimate (Hase-GBX specification,
+section 11).
 
 8 Power
 =======
 
-The power figures of one instance are below, each from the run named beside
-it, at TT. The register files count with their stated power, so every
-figure that includes them is an estimate. The activity comes from
-simulations without delays, so glitch power is left out.
+The power figures of one instance are below, at TT, all from hase_gbx
+signoff 15. The sign-off figures are taken over the virus window of the
+workload test at both levels, and the standard-cell figures come from
+``make power-activity`` on the final netlists.
+The register files count with their stated power, so every figure that
+includes them is an estimate. The activity comes from simulations without
+delays, so glitch power is left out.
 
-=========================== ========== ======== ================ ====================
-Run                         Block (mW) Top (mW) A partition (mW) Run name
-=========================== ========== ======== ================ ====================
-Workload test, sign-off     206.3      n/a      30.42            hase_gbx signoff 11,
-                                                                 hase_lane signoff 10
-Virus, standard cells       129.01     53.43    18.79 to 18.99   hase_gbx checks 12
-Random data, standard cells 101.51     36.34    16.29 to 16.30   hase_gbx checks 12
-Idle, standard cells        4.59       4.22     0.09             hase_gbx checks 12
-=========================== ========== ======== ================ ====================
+================================== ========== =====================
+Figure                             Power (mW) Note
+================================== ========== =====================
+Block, virus, sign-off             243.0      estimate
+A partition, virus, sign-off       39.29      estimate, 20.15 mW of
+                                              it register files
+Block, virus, standard cells       131.893
+Block, random data, standard cells 102.651
+Block, idle, standard cells        4.803
+================================== ========== =====================
 
-The sign-off figure of the top is taken over the virus window of the
-workload test (9,019 to 11,476 ns), and 153.8 mW of it is the four
-partitions and the twelve deskew memories. A partition's 30.42 mW is its
-own run's average over the whole test and includes 19.95 mW of memories.
-Idle is every lane disabled with all three clocks running. Its
-standard-cell power is 3.56% of the virus's, against the specification's
-15%.
+Of the block's 243.0 mW, 189.3 mW are the four partitions and the twelve
+deskew memories. Idle is every lane disabled with all three clocks running.
+Its standard-cell power is 3.64% of the virus's, against the specification's
+15%. The partition's sign-off power was first averaged over the whole
+workload test, and now takes the virus window as the top does.
 
-For the chip's power budget, the virus's standard-cell power plus the
-memories at their stated power (106 mW, Hase-GBX specification, section 15)
-gives about 235 mW per instance, an estimate, and 294 mW at 1.25 times.
+For the chip's power budget, 243 mW per instance is the virus's
+standard-cell power with the memories at their stated power and their
+leakage, an estimate, and about 304 mW at 1.25 times.
 
 9 Open items
 ============
 
 The block is signed off at both levels. The items below stay open.
 
-- With the power virus the XOR cells of the staging registers in three lanes
-  and of the encoder in one lane switch 0.8% to 1.6% less often than with
-  random data, so the virus does not quite reach the switching of random
-  data there. The realignment shifter outputs switch 0.9987 to 1.0002 times
-  a host cycle as intended.
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
-- Eleven mutants of the RTL (six of the partition, five of the top) survive
+- Ten mutants of the RTL (six of the partition, four of the top) survive
   the testbench. Each was shown by reasoning, or by identical traces at the
   ports, to make no difference that a port can show.
-- The testbench catches a status register that keeps its last snapshot
-  through a host reset only when the reset meets the status handshake at
-  rest, about 4 host cycles in 15.
-- The drop figures of section 4.2 count the partitions at their average
-  power over the whole workload test, not over its virus window.
+- The read-back of the top's ``func`` constraints gives the timer warning of
+  section 7.
