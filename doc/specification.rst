@@ -690,8 +690,8 @@ The top adds M7 straps over the whole die, 0.544 um wide (the kit's widest)
 every 5.4 um for each net, which join the partitions' M6 pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
 over the whole die with the die's origin on the grid, and alternate VDD and
 VSS along both rows and columns, VDD at the origin. Each bump's 16 um pad
-lands on every M9 strap of its net that lies wholly under it (three for a
-bump inside the die), and feeds them along the pad.
+lands on every M9 strap of its net that lies wholly under it (two or
+three for a bump inside the die), and feeds them along the pad.
 
 The first plan had whole columns of one net, VDD at x = 0 and 100 um and VSS
 at 50 and 150 um. The top's own logic in the west column draws about twice a
