@@ -685,13 +685,14 @@ Encoder XOR cells, each lane  6           0.667   0.667         0.500    at leas
 ============================= =========== ======= ============= ======== ==============
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, straps over
-every memory to its M4 supply pins, and its supply pins are its M6 straps.
-The top adds M7 straps over the whole die, 0.544 um wide (the kit's widest)
-every 5.4 um for each net, which join the partitions' M6 pins, and a full-die mesh of wide M8 and M9 straps. Bumps are on a 50 um grid
-over the whole die with the die's origin on the grid, and alternate VDD and
-VSS along both rows and columns, VDD at the origin. Each bump's 16 um pad
-lands on every M9 strap of its net that lies wholly under it (two or
-three for a bump inside the die), and feeds them along the pad.
+every memory to its M4 supply pins, and its supply pins are its M6 straps. The
+top adds M7 straps over the whole die, 0.544 um wide (the kit's widest) every
+5.4 um for each net, which join the partitions' M6 pins, and a full-die mesh
+of wide M8 and M9 straps. Bumps are on a 50 um grid over the whole die with
+the die's origin on the grid, and alternate VDD and VSS along both rows and
+columns, VDD at the origin. Each bump's 16 um pad lands on every M9 strap of
+its net that lies wholly under it (two or three for a bump inside the die),
+and feeds them along the pad.
 
 The first plan had whole columns of one net, VDD at x = 0 and 100 um and VSS
 at 50 and 150 um. The top's own logic in the west column draws about twice a

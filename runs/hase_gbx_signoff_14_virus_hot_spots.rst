@@ -68,9 +68,9 @@ the partition's worst point is now ``clkbuf_memory_8`` at the west edge
 (VDD). The partition's worst setup path fell from +285.7 to +133.8 ps: it
 is the BIST select into an interleaver memory's read enable, with three
 hold buffers at each end for the memory's 50 ps hold, and it stays clear of
-the limit. Change B lets each bump's 16 um pad land on all two or three of its
-net's M9 straps under it inside the die, in place of the nearest one. The
-trial of A and B was stopped after its drop check, with VSS still 0.047%
+the limit. Change B lets each bump's 16 um pad land on every M9 strap of its net
+wholly under it (two or three inside the die), in place of the nearest
+one. The trial of A and B was stopped after its drop check, with VSS still 0.047%
 over the top's share.
 
 Change C doubles the top's M7 straps (0.544 um, the widest width that the
