@@ -50,3 +50,15 @@ hase_gbx_signoff_11_pass,hase_gbx,signoff,0.1251,0.000,0.0118,0,0,39651,42120,41
 hase_gbx_signoff_14_virus_hot_spots,hase_lane,signoff,0.2857,0.000,0.0097,0,0,4227,14760,cbfc8b6
 hase_gbx_signoff_14_virus_hot_spots,hase_gbx,signoff,0.1251,0.000,0.0118,0,0,39651,42120,cbfc8b6
 hase_gbx_signoff_14_virus_hot_spots,hase_lane,signoff trial A,0.1338,0.000,0.0119,0,0,-,-,c93a8b7
+hase_gbx_signoff_15_make_signoff,hase_lane,place_detail,0.2557,0.0000,-,-,-,4066,13232,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_lane,cts,0.1299,0.0000,0.0150,-,-,4228,14842,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_lane,route_global,0.1135,0.0000,0.0142,-,-,4241,15003,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_lane,route_detail,0.1269,0.0000,0.0123,-,0,4241,15003,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_lane,final,0.1269,0.0000,0.0123,-,0,4241,15003,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,place_detail,0.0844,0.0000,-,-,-,39199,35657,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,cts,0.0489,0.0000,0.0150,-,-,39571,40051,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,route_global,0.0966,0.0000,0.0140,-,-,39797,42751,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,route_detail,0.1093,0.0000,0.0138,-,0,39797,42751,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,final,0.1093,0.0000,0.0138,-,0,39797,42751,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_lane,signoff,0.1338,0.000,0.0119,0,0,4241,15003,9bc44a7
+hase_gbx_signoff_15_make_signoff,hase_gbx,signoff,0.1119,0.000,0.0131,0,0,39797,42751,9bc44a7

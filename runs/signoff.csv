@@ -2,32 +2,32 @@ name,figure,value
 hase_gbx,bench_host_words_per_frame,340
 hase_gbx,bench_virus_from_ns,9019
 hase_gbx,bench_virus_to_ns,11476
-hase_gbx,cell_area_um2,6028.32
+hase_gbx,cell_area_um2,6174.75
 hase_gbx,core_area_um2,48725.8
 hase_gbx,die_area_um2,50769.5
 hase_gbx,excepted_endpoints,594
 hase_gbx,exceptions,55
-hase_gbx,hold_slack_ns,0.011788
+hase_gbx,hold_slack_ns,0.013052
 hase_gbx,max_delays_ns,0.8462
 hase_gbx,period_ns,0.9035
-hase_gbx,power_mw,206.342
-hase_gbx,setup_slack_ns,0.125082
+hase_gbx,power_mw,242.993
+hase_gbx,setup_slack_ns,0.11188
 hase_gbx,synth_cells,26532
 hase_gbx,timed_endpoints,38217
-hase_gbx,wire_length_um,277029
+hase_gbx,wire_length_um,282191
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
-hase_lane,cell_area_um2,2377.72
+hase_lane,cell_area_um2,2392.13
 hase_lane,core_area_um2,6901.97
 hase_lane,die_area_um2,7653.36
 hase_lane,excepted_endpoints,180
 hase_lane,exceptions,30
-hase_lane,hold_slack_ns,0.009721
+hase_lane,hold_slack_ns,0.011876
 hase_lane,max_delays_ns,0.8462
 hase_lane,period_ns,0.9035
-hase_lane,power_mw,30.4202
-hase_lane,setup_slack_ns,0.285709
+hase_lane,power_mw,39.2893
+hase_lane,setup_slack_ns,0.133755
 hase_lane,synth_cells,11642
 hase_lane,timed_endpoints,17638
-hase_lane,wire_length_um,108938
+hase_lane,wire_length_um,110688
