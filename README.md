@@ -41,8 +41,8 @@ Open at release, each with its figure in signoff/pending:
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Ten mutants that no port shows (partition 91, 92, 99, 103, 106, 109; top 3,
-  4, 18, 104), each with its reason. Both levels' mutant checks pass (90% and
-  100% of all mutants, 95% and 70% of the control mutants).
+  4, 18, 104), each with its reason. Both levels' mutant checks pass (top 90% and
+  partition 100% of all mutants, 95% and 70% of the control mutants).
 - The top's `func` SDC bounds the AXI reset to five gate inputs, which a
   timer reads back with a warning that other paths through them are cut.
 
