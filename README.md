@@ -140,7 +140,7 @@ failure that is known:
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls, 21 steps; a clean clone
-at commit `4a033c2` gave 21 passed, 0 failed in 15.5 minutes). It runs the
+at commit `d020172` gave 21 passed, 0 failed in 11.9 minutes). It runs the
 model tests, the testbench at both levels, the mutants of both levels and
 the coverage of both levels through sign-off, the four-state power-on
 simulation with its bad case, the partition flow through placement with its
