@@ -410,14 +410,90 @@ control opens every partition's gates itself, holds each data path in flush,
 and refuses any write to CONTROL. So BIST patterns never meet lane traffic and
 never leave on the line ports.
 
-Each engine writes every row of its memories with a pattern and reads it
-back, then with the inverse pattern. A partition's test takes 516 host cycles.
-Its result is cleared at start and held until the next start or host reset,
-and dropping ``bist_start`` abandons the test. The pattern for row r is 64'h5555... with
-every bit inverted where r is odd. A stuck bit of any row therefore fails one
-pass. The deskew memories are tested by ``mbist_ctrl``, each partition's seven
-by its ``lane_bist``, which checks the elastic-buffer reads on ``clk_line``
-and returns the result through its own request and acknowledge synchronizers.
+Each engine writes and reads its memories through the BIST multiplexer of
+the wrapper, with the data words 5555... and AAAA... only. Its result is
+cleared at start and held until the next start or host reset, and dropping
+``bist_start`` abandons the test. The deskew memories are tested by
+``mbist_ctrl``, each partition's seven by its ``lane_bist``, which checks the
+elastic-buffer reads on ``clk_line`` and returns the result through its own
+request and acknowledge synchronizers. Both algorithms below replace those
+of release 1.0, which wrote 5555... to even rows and AAAA... to odd rows and
+read them back, then the same inverted. That pair of passes let a decoder
+fault that joins two rows of equal parity pass, and took each cell through
+one transition only.
+
+8.3.1 Partition engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The elastic buffer is written on ``clk_host`` and read on ``clk_line``, so no
+read can follow a write of the same row within one step. The engine
+therefore runs 14 passes, each of which writes every row and then reads every
+row back and compares it. In pass p, with k = p / 2 (integer division) and
+s = p mod 2, row r holds 5555... inverted where bit k of r differs from s.
+Passes with s = 0 write rows in ascending order, passes with s = 1 in
+descending order, and every pass reads in ascending order. The interleaver
+memories take all 128 rows and address bits 0 to 6, the elastic-buffer banks
+rows 0 to 63, so their last two passes are plain 5555... and AAAA... words.
+The register ``inverse_q`` holds s in bit 0 and selects bit k of the row in
+bits 7 to 1. The line checker takes bits 6 to 0 of it once for each pass,
+when it sees the new request, so the bits are held while they cross.
+
+The faults that a single run detects are given in the table below, from any
+start state, with the reason for each.
+
+================================ ==============================================
+Fault                            Reason it is detected
+================================ ==============================================
+Stuck-at 0 or 1, any bit         passes 2k and 2k+1 write complementary words
+                                 to every row and read them back
+Transition fault, either way     every cell is inverted between passes 0 and 1,
+                                 and inverted back by pass 2 or 3, and every
+                                 pass is read back in full
+Two rows joined, any pair        the rows differ in some address bit k, so
+(either row's write reaches both, their words in passes 2k and 2k+1 are
+or a read returns either or a    complements, and one of the two write orders
+mix of both)                     writes the aggressor row last
+Adjacent bits bridged            5555... and AAAA... set every pair of
+                                 neighbouring bits to opposite values
+================================ ==============================================
+
+A pass takes 128 write cycles, 128 read cycles and one cycle to take the
+elastic-buffer result, since the line checker reads its 64 rows and returns
+its acknowledge (about 70 host cycles at the nominal clocks) while the host
+side reads. With one cycle to start and one to finish, a partition's test
+takes 14 x 257 + 2 = 3,600 host cycles, 3.25 us at the nominal ``clk_host``.
+The figure holds while ``clk_line`` runs at 0.57 times the frequency of
+``clk_host`` or faster. Below that, each pass waits for the line checker.
+
+8.3.2 Deskew engine
+~~~~~~~~~~~~~~~~~~~
+
+Both ports of a deskew memory are on the lane's gated ``clk_host``, so
+``mbist_ctrl`` runs a march test, one read or write a cycle. Row r holds
+5555... inverted where r is odd (D below, with D' its inverse), and the march
+has three elements:
+
+#. every row in ascending order: write D;
+#. every row in ascending order: read D, write D';
+#. every row in descending order: read D', write D, read D.
+
+This march detects stuck-at faults, transition faults in either direction and
+every address decoder fault (a row reached by no address, an address that
+reaches no row, an address that reaches two rows, two addresses that reach one
+row). Each read is compared three cycles after its address leaves the
+sequencer. The test takes 64 + 128 + 192 = 384 cycles and four more to drain
+the comparison, so it ends long before the partitions' tests, and BIST_DONE
+follows the last partition.
+
+8.3.3 Run time and what is not detected
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Through the register port at the nominal clocks, BIST_DONE is seen in STATUS
+about 3,650 host cycles (3.3 us) after the write of START, which adds the
+status crossings and the polling to the partitions' 3,600 cycles. Neither
+engine targets coupling faults between cells of different rows, read or
+write disturb, or data retention, and no engine tests the write mask, which
+every wrapper holds at all ones.
 
 9 Registers
 ===========
