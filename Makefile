@@ -33,6 +33,9 @@ include checks/mbist.mk
 # hand-off views of both levels, read back and judged
 include flow/handoff.mk
 
+# patched source copies of the released design
+include eco/eco.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
