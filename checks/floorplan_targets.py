@@ -139,6 +139,9 @@ def read_top_settings(interpreter, value, words, optional):
         "scan_exempt": list(interpreter.splitlist(optional("scan_exempt", ""))),
     }
     settings["scan_chains"] = read_chains(interpreter, words("scan_chains"))
+    if optional("partition_connects") is not None:
+        connect = interpreter.splitlist(words("partition_connects")[0])
+        settings["partition_pin_layer"], settings["partition_strap_layer"] = connect[0], connect[1]
     if optional("bump_pitch") is not None:
         settings.update({
             "bump_pitch": float(value("bump_pitch")),
@@ -944,6 +947,288 @@ def check_bumps(layout, settings, arguments, report):
                  f"{arguments.signoff_config} against {arguments.power_sources}" + listed(differences))
 
 
+# ----------------------------------------------------------------------------
+# Partition feed points
+# ----------------------------------------------------------------------------
+def read_partition_pins(path):
+    """Name of a partition and its supply pin shapes by net, from its DEF or LEF abstract.
+
+    Shapes are (layer, x1, y1, x2, y2) in um from the partition's origin.
+    Shapes that cannot be read are returned apart.
+    """
+    with open(path) as view:
+        text = view.read()
+    if path.endswith(".lef"):
+        return read_abstract_supply_pins(path, text)
+    return read_layout_supply_pins(path, text)
+
+
+def read_layout_supply_pins(path, text):
+    design = re.search(r"\nDESIGN (\S+) ;", text)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \)", text)
+    section = re.search(r"\nPINS \d+ ;(.*?)\nEND PINS", text, re.S)
+    if not (design and units and die and section):
+        raise ValueError(f"{path} lacks its DESIGN, UNITS, DIEAREA or PINS")
+    units = float(units.group(1))
+    left, bottom = (int(value) for value in die.groups())
+    pins = {}
+    unparsed = []
+    for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+        use = re.search(r"\+ USE (\S+)", entry)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        net = re.search(r"\+ NET (\S+)", entry)
+        net = plain(net.group(1) if net else entry.split()[0])
+        pins.setdefault(net, [])
+        # Pin shapes turn about the pin's own origin, and supply pins are
+        # written N, so any other orientation is left unread.
+        for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+            shapes = re.findall(r"\+ LAYER (\S+)(?: [A-Z]+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            where = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if (len(shapes) != len(re.findall(r"\+ (?:LAYER|POLYGON|VIA)\b", port))
+                    or not where or where.group(3) != "N"):
+                unparsed.append(f"{net}: {' '.join(port.split())[:60]}")
+                continue
+            x = int(where.group(1)) - left
+            y = int(where.group(2)) - bottom
+            for layer, x1, y1, x2, y2 in shapes:
+                x1, x2 = sorted((x + int(x1), x + int(x2)))
+                y1, y2 = sorted((y + int(y1), y + int(y2)))
+                pins[net].append((layer, x1 / units, y1 / units, x2 / units, y2 / units))
+    return design.group(1), pins, unparsed
+
+
+def read_abstract_supply_pins(path, text):
+    macros = re.findall(r"^\s*MACRO (\S+)", text, re.M)
+    if len(macros) != 1:
+        raise ValueError(f"{path} holds {len(macros)} macros, one wanted")
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", text, re.M)
+    shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    pins = {}
+    unparsed = []
+    for name, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        use = re.search(r"^\s*USE (\S+) ;", body, re.M)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        pins.setdefault(name, [])
+        for port in re.findall(r"^\s*PORT\s*\n(.*?)^\s*END\s*$", body, re.M | re.S):
+            layer = None
+            for statement in port.split(";"):
+                words = statement.split()
+                if not words:
+                    continue
+                if words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and layer and len(words) in (5, 7):
+                    x1, y1, x2, y2 = (float(value) for value in words[-4:])
+                    pins[name].append((layer, min(x1, x2) + shift[0], min(y1, y2) + shift[1],
+                                       max(x1, x2) + shift[0], max(y1, y2) + shift[1]))
+                else:
+                    unparsed.append(f"{name}: {' '.join(words)[:60]}")
+    return macros[0], pins, unparsed
+
+
+def strap_box(wire):
+    _, x1, y1, x2, y2, width = wire
+    half = width / 2
+    if abs(x1 - x2) < GRID_TOLERANCE:
+        return x1 - half, min(y1, y2), x1 + half, max(y1, y2)
+    if abs(y1 - y2) < GRID_TOLERANCE:
+        return min(x1, x2), y1 - half, max(x1, x2), y1 + half
+    return None
+
+
+def inside(box, x, y):
+    margin = GRID_TOLERANCE / 2
+    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
+
+
+def centre_distance(wire, x, y):
+    """Distance of a point from a strap's centre line."""
+    _, x1, y1, x2, y2, _ = wire
+    nearest_x = min(max(x, min(x1, x2)), max(x1, x2))
+    nearest_y = min(max(y, min(y1, y2)), max(y1, y2))
+    return ((x - nearest_x) ** 2 + (y - nearest_y) ** 2) ** 0.5
+
+
+def match_points(copy, written):
+    """Points of both lists paired within the grid tolerance: the unpaired of each and the worst distance."""
+    table = {}
+    for point_layer, x, y in written:
+        table.setdefault((point_layer, round(x * 1000), round(y * 1000)), []).append((x, y))
+    extra = []
+    worst = 0.0
+    for point_layer, x, y in copy:
+        keys = [(point_layer, round(x * 1000) + step_x, round(y * 1000) + step_y)
+                for step_x in (0, -1, 1) for step_y in (0, -1, 1)]
+        found = next(((key, other) for key in keys for other in table.get(key, [])
+                      if max(abs(other[0] - x), abs(other[1] - y)) <= GRID_TOLERANCE + 1e-9), None)
+        if found is None:
+            extra.append((point_layer, x, y))
+            continue
+        table[found[0]].remove(found[1])
+        worst = max(worst, abs(found[1][0] - x), abs(found[1][1] - y))
+    lost = [(key[0], x, y) for key, entries in sorted(table.items()) for x, y in entries]
+    return extra, lost, worst
+
+
+def check_partition_feed(layout, settings, arguments, report):
+    given = [arguments.partition_config, arguments.partition_layout, arguments.partition_sources]
+    if not settings.get("partition_masters"):
+        if any(given):
+            report.check(False, "partition feed inputs", "partition feed files given, but the settings place no partitions")
+        return
+    if not all(given):
+        report.check(False, "partition feed inputs", "the settings place partitions, so --partition-config, "
+                     "--partition-layout and --partition-sources are all needed")
+        return
+    if "partition_pin_layer" not in settings:
+        report.check(False, "partition feed inputs", "the settings give no partition_connects")
+        return
+    try:
+        design, shapes, unparsed = read_partition_pins(arguments.partition_layout)
+        sources = read_sources(arguments.partition_config, "power")
+        generated = read_sources(arguments.partition_sources)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        report.check(False, "partition feed inputs", str(error))
+        return
+
+    # Pins of the partition, straps of the top and the instances
+    pin_layer = settings["partition_pin_layer"]
+    strap_layer = settings["partition_strap_layer"]
+    pins = {net: [shape[1:] for shape in found if shape[0] == pin_layer] for net, found in sorted(shapes.items())}
+    wires = {net: [wire for wire in layout["supply_wires"].get(net, []) if wire[0] == strap_layer] for net in pins}
+    straps = {net: [(wire, strap_box(wire)) for wire in found] for net, found in wires.items()}
+    instances = {name: component for name, component in sorted(layout["components"].items())
+                 if component["master"] == design}
+    problems = unparsed + layout["supply_unparsed"]
+    if design not in settings["partition_masters"]:
+        problems.append(f"{design} is not among the partition masters {settings['partition_masters']}")
+    if not instances:
+        problems.append(f"{layout['path']} places no {design}")
+    if not pins:
+        problems.append(f"{design} has no supply pins")
+    problems += [f"{net} has no {pin_layer} pins" for net, found in pins.items() if not found]
+    problems += [f"{net} has no {strap_layer} straps in {layout['path']}" for net, found in wires.items() if not found]
+    problems += [f"{net} has a slanted {strap_layer} wire at ({wire[1]:.3f}, {wire[2]:.3f})"
+                 for net, found in straps.items() for wire, box in found if box is None]
+    # Partitions are placed R0 alone, so their points are only shifted
+    problems += [f"{name} is placed {component['orientation']}, only N is transformed"
+                 for name, component in instances.items() if component["orientation"] != "N"]
+    report.check(not problems, "partition feed inputs",
+                 f"{design} of {arguments.partition_layout} with "
+                 + ", ".join(f"{len(found)} {net}" for net, found in pins.items()) + f" {pin_layer} pin shapes, "
+                 + ", ".join(f"{len(found)} {net}" for net, found in wires.items())
+                 + f" {strap_layer} straps and {len(instances)} instances in {layout['path']}" + listed(problems))
+    if problems:
+        return
+
+    # Points on the partition's pins
+    off_pin = []
+    for net, points in sorted(sources.items()):
+        for point_layer, x, y in points:
+            if point_layer != pin_layer or not any(inside(pin, x, y) for pin in pins.get(net, [])):
+                off_pin.append(f"{net} point ({point_layer}, {x:.3f}, {y:.3f}) lies on no {pin_layer} pin of {net}")
+    report.check(not off_pin, "partition feed pin",
+                 ", ".join(f"{len(points)} {net}" for net, points in sorted(sources.items()))
+                 + f" points of {arguments.partition_config}, {len(off_pin)} off their net's {pin_layer} pins of "
+                 f"{design}" + listed(off_pin))
+
+    # Points under the top's straps, and a point at every crossing. A
+    # crossing is where the centre lines of strap and pin meet within both,
+    # as the grid stage finds them. A strap whose centre line passes just
+    # beyond a pin's end still overlaps it and gets a narrow via array, but
+    # the grid stage gives it no point. That leaves the partition fed at
+    # fewer places than the top connects, the safe side, so such edge
+    # overlaps are counted and not failed.
+    off_strap = []
+    missing = []
+    doubled = []
+    crossings = {net: [] for net in pins}
+    edges = {net: [] for net in pins}
+    edge_width = 0.0
+    edge_points = 0
+    worst = 0.0
+    for name, component in instances.items():
+        origin_x, origin_y = component["origin"]
+        for net in pins:
+            placed = [(pin[0] + origin_x, pin[1] + origin_y, pin[2] + origin_x, pin[3] + origin_y) for pin in pins[net]]
+            centres = {}
+            overlaps = {}
+            for pin_index, pin in enumerate(placed):
+                for strap_index, (wire, strap) in enumerate(straps[net]):
+                    box = (max(pin[0], strap[0]), max(pin[1], strap[1]), min(pin[2], strap[2]), min(pin[3], strap[3]))
+                    if box[2] - box[0] <= GRID_TOLERANCE or box[3] - box[1] <= GRID_TOLERANCE:
+                        continue
+                    vertical = abs(wire[1] - wire[3]) < GRID_TOLERANCE
+                    across = (pin[2] - pin[0] > pin[3] - pin[1]) == vertical
+                    centre = (wire[1], (pin[1] + pin[3]) / 2) if vertical else ((pin[0] + pin[2]) / 2, wire[2])
+                    if across and inside(pin, *centre) and inside(strap, *centre):
+                        centres[(pin_index, strap_index)] = centre
+                    else:
+                        overlaps[(pin_index, strap_index)] = box
+                        edge_width = max(edge_width, min(box[2] - box[0], box[3] - box[1]))
+            crossings[net].append(len(centres))
+            edges[net].append(len(overlaps))
+            fed = dict.fromkeys(centres, 0)
+            for point_layer, x, y in sources.get(net, []):
+                top_x, top_y = x + origin_x, y + origin_y
+                under = [index for index, (_, strap) in enumerate(straps[net]) if inside(strap, top_x, top_y)]
+                if not under:
+                    nearest = min(centre_distance(wire, top_x, top_y) for wire, _ in straps[net])
+                    off_strap.append(f"{net} point ({x:.3f}, {y:.3f}) lies at ({top_x:.3f}, {top_y:.3f}) in {name}, "
+                                     f"under no {strap_layer} strap of {net}, {nearest:.3f} um from the nearest centre line")
+                    continue
+                for pin_index, pin in enumerate(placed):
+                    if not inside(pin, top_x, top_y):
+                        continue
+                    for strap_index in under:
+                        key = (pin_index, strap_index)
+                        if key in centres:
+                            fed[key] += 1
+                            worst = max(worst, abs(top_x - centres[key][0]), abs(top_y - centres[key][1]))
+                        elif key in overlaps:
+                            edge_points += 1
+            if not centres:
+                missing.append(f"no {strap_layer} strap of {net} crosses the {pin_layer} pins of {name}")
+            for key, count in fed.items():
+                where = f"{name} {net} crossing at ({centres[key][0]:.3f}, {centres[key][1]:.3f})"
+                if count == 0:
+                    missing.append(f"{where} has no point")
+                elif count > 1:
+                    doubled.append(f"{where} has {count} points")
+
+    def counted(table):
+        return ", ".join(f"{counts[0] if len(set(counts)) == 1 else '/'.join(str(value) for value in counts)} {net}"
+                         for net, counts in table.items())
+    count = sum(len(points) for points in sources.values())
+    report.check(not off_strap, "partition feed strap",
+                 f"{count} points in each of {', '.join(instances)}, {len(off_strap)} under no {strap_layer} strap "
+                 f"of their net, worst offset {worst:.3f} um from the centre of a crossing" + listed(off_strap))
+    report.check(not missing and not doubled, "partition feed coverage",
+                 f"{counted(crossings)} crossings of {strap_layer} straps over {pin_layer} pins in each of "
+                 f"{len(instances)} instances, {len(missing)} without a point, {len(doubled)} with more than one, "
+                 f"and {counted(edges)} edge overlaps of at most {edge_width:.3f} um with {edge_points} points"
+                 + listed(missing + doubled))
+
+    # The settings' copy against the grid stage's file
+    differences = []
+    worst = 0.0
+    for net in sorted(set(sources) | set(generated)):
+        extra, lost, difference = match_points(sources.get(net, []), generated.get(net, []))
+        worst = max(worst, difference)
+        differences += [f"{net} point ({point_layer}, {x:.3f}, {y:.3f}) is not in the grid stage's file"
+                        for point_layer, x, y in extra]
+        differences += [f"{net} point ({point_layer}, {x:.3f}, {y:.3f}) of the grid stage's file is missing"
+                        for point_layer, x, y in lost]
+    report.check(not differences, "partition feed file",
+                 f"{sum(len(points) for points in sources.values())} points of {arguments.partition_config} against "
+                 f"{sum(len(points) for points in generated.values())} of {arguments.partition_sources} within "
+                 f"{GRID_TOLERANCE:.3f} um, {len(differences)} unmatched, worst difference {worst:.3f} um"
+                 + listed(differences))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -954,7 +1239,11 @@ def main():
     parser.add_argument("--bumps", help="bumps.csv written by the grid stage")
     parser.add_argument("--power-sources", help="power_sources.toml written by the grid stage")
     parser.add_argument("--signoff-config", help="sign-off settings whose [power] holds the feed points")
-    parser.add_argument("--only", choices=["bumps"], help="judge the bumps and their feed points alone")
+    parser.add_argument("--partition-config", help="partition sign-off settings whose [power] holds its feed points")
+    parser.add_argument("--partition-layout", help="DEF or LEF abstract of the partition, for its supply pins")
+    parser.add_argument("--partition-sources", help="partition_sources.toml written by the top's grid stage")
+    parser.add_argument("--only", choices=["bumps", "partition-feed"],
+                        help="judge the bumps or the partition's feed points alone")
     arguments = parser.parse_args()
     if not arguments.only and not (arguments.floorplan and arguments.platform):
         parser.error("--floorplan and --platform are needed unless --only is given")
@@ -970,11 +1259,17 @@ def main():
         print(f"FAIL inputs: {error}")
         return 1
 
-    if arguments.only:
+    if arguments.only == "bumps":
         if "bump_pitch" in settings:
             check_bumps(placed, settings, arguments, report)
         else:
             report.check(False, "bump inputs", f"{arguments.settings} defines no bump_pitch")
+    elif arguments.only == "partition-feed":
+        if settings.get("partition_masters"):
+            check_partition_feed(placed, settings, arguments, report)
+        else:
+            report.check(False, "partition feed inputs", f"{arguments.settings} places no partitions")
+    if arguments.only:
         print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
         return 1 if report.failed else 0
 
@@ -989,6 +1284,7 @@ def main():
         check_top_placed(placed, settings, cells, report)
         check_scan(placed, settings, cells, report)
         check_bumps(placed, settings, arguments, report)
+        check_partition_feed(placed, settings, arguments, report)
         print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
         return 1 if report.failed else 0
 
@@ -1001,6 +1297,7 @@ def main():
     check_placed(placed, settings, cells, report)
     check_scan(placed, settings, cells, report)
     check_bumps(placed, settings, arguments, report)
+    check_partition_feed(placed, settings, arguments, report)
 
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
     return 1 if report.failed else 0

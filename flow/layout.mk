@@ -268,10 +268,20 @@ FLOORPLAN_CHECK := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR
 BUMP_CHECK_hase_gbx := --bumps $(RESULTS_DIR)/bumps.csv --power-sources $(RESULTS_DIR)/power_sources.toml \
                        --signoff-config signoff/hase_gbx.toml
 
+# The partition's feed points in its sign-off settings, against its supply
+# pins, the top's straps over every instance and the grid stage's file. The
+# pins are read from the partition's own DEF, not from the abstract that the
+# grid stage read. Another layout, such as an ECO copy, sets all three.
+PARTITION_FEED_CONFIG  ?= signoff/$(PARTITIONS).toml
+PARTITION_FEED_LAYOUT  ?= $(BUILD_DIR)/$(PARTITIONS)/results/10_final.def
+PARTITION_FEED_SOURCES ?= $(RESULTS_DIR)/partition_sources.toml
+FEED_CHECK_hase_gbx    := --partition-config $(PARTITION_FEED_CONFIG) --partition-layout $(PARTITION_FEED_LAYOUT) \
+                          --partition-sources $(PARTITION_FEED_SOURCES)
+
 check-floorplan: $(RESULTS_DIR)/5_place_detail.odb
 	$(FLOORPLAN_CHECK) --settings $(SETTINGS) \
 	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(RESULTS_DIR)/5_place_detail.def \
-	  $(BUMP_CHECK_$(LEVEL))
+	  $(BUMP_CHECK_$(LEVEL)) $(FEED_CHECK_$(LEVEL))
 
 # Each level's bad case must be rejected, and for the faults that it was
 # made with.
@@ -286,6 +296,15 @@ BAD_BUMPS_hase_gbx       := --placed tests/cases/bumps_bad.def --bumps tests/cas
                             --power-sources tests/cases/bumps_bad_sources.toml --signoff-config signoff/hase_gbx.toml
 BAD_BUMP_FAULTS_hase_gbx := 'bump grid' 'bump coverage' 'bump feed pad' 'bump fed'
 
+# So do the partition's feed points, with one point moved 0.5 um off its
+# strap along its pin over small DEFs of both levels. The point must still
+# be found on its pin.
+BAD_FEED_hase_gbx        := --placed tests/cases/partition_feed_bad_top.def \
+                            --partition-layout tests/cases/partition_feed_bad_lane.def \
+                            --partition-sources tests/cases/partition_feed_bad_sources.toml \
+                            --partition-config tests/cases/partition_feed_bad.toml
+BAD_FEED_FAULTS_hase_gbx := 'partition feed strap' 'partition feed coverage' 'partition feed file'
+
 check-floorplan-bad: | $(LOGS_DIR)
 ifneq ($(BAD_BUMPS_$(LEVEL)),)
 	@if python3 checks/floorplan_targets.py --only bumps --settings $(SETTINGS) $(BAD_BUMPS_$(LEVEL)) \
@@ -296,6 +315,18 @@ ifneq ($(BAD_BUMPS_$(LEVEL)),)
 	    { echo "bad bumps not rejected for $$fault"; exit 1; }; \
 	done
 	@echo "bad bumps rejected"
+endif
+ifneq ($(BAD_FEED_$(LEVEL)),)
+	@if python3 checks/floorplan_targets.py --only partition-feed --settings $(SETTINGS) $(BAD_FEED_$(LEVEL)) \
+	    > $(LOGS_DIR)/check_feed_bad.log 2>&1; then \
+	  echo "bad partition feed points were accepted"; exit 1; fi
+	@for fault in $(BAD_FEED_FAULTS_$(LEVEL)); do \
+	  grep -q "^FAIL $$fault:" $(LOGS_DIR)/check_feed_bad.log || \
+	    { echo "bad partition feed points not rejected for $$fault"; exit 1; }; \
+	done
+	@grep -q "^PASS partition feed pin:" $(LOGS_DIR)/check_feed_bad.log || \
+	  { echo "bad partition feed points rejected off their pins, not off their straps"; exit 1; }
+	@echo "bad partition feed points rejected"
 endif
 	@if $(FLOORPLAN_CHECK) --settings $(SETTINGS) \
 	    --floorplan $(BAD_FLOORPLAN_$(LEVEL)) --placed $(BAD_FLOORPLAN_$(LEVEL)) \
