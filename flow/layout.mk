@@ -291,10 +291,14 @@ BAD_FLOORPLAN_hase_gbx  := tests/cases/floorplan_top_bad.def
 BAD_FAULTS_hase_gbx     := 'partition order' 'partition channel' orientation 'pin side' 'routing layers' 'scan chain'
 
 # The bumps have a bad case of their own, a moved bump over a small DEF
-# with the M9 straps, so that it needs no layout run.
+# with the M9 straps, so that it needs no layout run. Its feed points stand
+# in a settings file of the case, not in the top's sign-off settings, so
+# that a new grid leaves the case as it was made.
 BAD_BUMPS_hase_gbx       := --placed tests/cases/bumps_bad.def --bumps tests/cases/bumps_bad.csv \
-                            --power-sources tests/cases/bumps_bad_sources.toml --signoff-config signoff/hase_gbx.toml
+                            --power-sources tests/cases/bumps_bad_sources.toml \
+                            --signoff-config tests/cases/bumps_bad_config.toml
 BAD_BUMP_FAULTS_hase_gbx := 'bump grid' 'bump coverage' 'bump feed pad' 'bump fed'
+BAD_BUMP_MISSES_hase_gbx := 4
 
 # So do the partition's feed points, with one point moved 0.5 um off its
 # strap along its pin over small DEFs of both levels. The point must still
@@ -314,6 +318,8 @@ ifneq ($(BAD_BUMPS_$(LEVEL)),)
 	  grep -q "^FAIL $$fault:" $(LOGS_DIR)/check_bumps_bad.log || \
 	    { echo "bad bumps not rejected for $$fault"; exit 1; }; \
 	done
+	@grep -q "^FAILED: $(BAD_BUMP_MISSES_$(LEVEL)) misses" $(LOGS_DIR)/check_bumps_bad.log || \
+	  { echo "bad bumps rejected for more than the moved bump"; exit 1; }
 	@echo "bad bumps rejected"
 endif
 ifneq ($(BAD_FEED_$(LEVEL)),)
