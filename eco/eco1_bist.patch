@@ -62,8 +62,26 @@
        row_q              <= 7'd0;
        pattern_q          <= 2'b01;
        interleave_write_q <= 1'b0;
-@@ -107,19 +124,22 @@
-           buffer_write_q     <= 1'b1;
+@@ -99,27 +116,35 @@
+     end else begin
+       fail_q[BRANCHES-1:0] <= fail_q[BRANCHES-1:0] | interleave_mismatch_q;
+       case (state_q)
++        // A line checker that was stopped mid-read by a host reset or a
++        // closed gate finishes and answers first, so that no old
++        // acknowledge can be taken for the first pass.
+         IDLE: begin
+-          state_q            <= WRITE;
+-          select_q           <= '1;
+-          fail_q             <= 7'd0;
+-          interleave_write_q <= 1'b1;
+-          buffer_write_q     <= 1'b1;
++          if (acknowledge_sync == request_q) begin
++            state_q            <= WRITE;
++            select_q           <= '1;
++            fail_q             <= 7'd0;
++            interleave_write_q <= 1'b1;
++            buffer_write_q     <= 1'b1;
++          end
          end
          WRITE: begin
 -          row_q          <= row_q + 7'd1;
@@ -89,7 +107,7 @@
              state_q           <= WAIT;
              interleave_read_q <= 1'b0;
            end
-@@ -129,15 +149,23 @@
+@@ -129,15 +154,23 @@
            // matches the request, and its result is held from then on
            if (acknowledge_sync == request_q) begin
              fail_q[6:BRANCHES] <= fail_q[6:BRANCHES] | line_fail_q;
@@ -117,7 +135,7 @@
              end
            end
          end
-@@ -156,7 +184,7 @@
+@@ -156,7 +189,7 @@
        interleave_mismatch_q <= '0;
      end else begin
        check_q               <= {check_q[0], interleave_read_q};
@@ -126,7 +144,7 @@
        interleave_mismatch_q <= interleave_mismatch;
      end
    end
-@@ -198,7 +226,7 @@
+@@ -198,7 +231,7 @@
    // ==========================================================================
    logic                  taken_q;
    logic                  reading_q;
@@ -135,7 +153,7 @@
    logic [5:0]            line_row_q;
    logic [2:0]            line_check_q;
    logic [1:0]            line_expect_odd_q;
-@@ -208,13 +236,13 @@
+@@ -208,13 +241,13 @@
  
    assign line_idle = ~reading_q & (line_check_q == 3'b000);
  
@@ -152,7 +170,7 @@
        line_row_q     <= 6'd0;
        line_fail_q    <= '0;
        acknowledge_q  <= 1'b0;
-@@ -225,7 +253,7 @@
+@@ -225,7 +258,7 @@
        if (line_idle && (request_sync != taken_q)) begin
          taken_q        <= request_sync;
          reading_q      <= 1'b1;
@@ -161,7 +179,7 @@
          line_row_q     <= 6'd0;
          line_fail_q    <= '0;
        end else begin
-@@ -245,7 +273,7 @@
+@@ -245,7 +278,7 @@
        buffer_mismatch_q <= '0;
      end else begin
        line_check_q      <= {line_check_q[1:0], reading_q};
@@ -195,19 +213,18 @@
    logic [5:0]                           row_q;
    logic [2:0]                           drain_q;
    logic                                 write_q;
-@@ -61,8 +63,9 @@
+@@ -59,10 +61,6 @@
+   logic [LANES-1:0]                     start_q;
+   logic [LANES-1:0]                     lane_done_q;
    logic [LANES*7-1:0]                   lane_fail_q;
-   logic                                 row_inverted;
- 
+-  logic                                 row_inverted;
+-
 -  // pattern 5555 on even rows, inverted on odd rows and in the second pass
 -  assign row_inverted = row_q[0] ^ inverse_pass_q;
-+  // Row r holds 5555... inverted where r is odd, and each step of the march
-+  // below reads or writes that word or its inverse.
-+  assign row_inverted = row_q[0];
  
    // ==========================================================================
    // Sequencer
-@@ -71,7 +74,7 @@
+@@ -71,7 +69,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        state_q            <= IDLE;
@@ -216,7 +233,7 @@
        row_q              <= '0;
        drain_q            <= '0;
        write_q            <= 1'b0;
-@@ -104,7 +107,7 @@
+@@ -104,7 +102,7 @@
            IDLE: begin
              if (go) begin
                state_q        <= WRITE;
@@ -225,19 +242,20 @@
                row_q          <= '0;
                start_q        <= '1;
                select_q       <= 1'b1;
-@@ -113,36 +116,70 @@
+@@ -113,36 +111,70 @@
              end
            end
  
-+          // March of three elements: every row written, then ascending a
-+          // read and a write of the inverse, then descending a read of the
-+          // inverse, a write and a read of the word. Each element visits
-+          // every row in turn, so a write that reaches a second row shows
-+          // at that row's next read.
++          // March of three elements over 5555... (D) and its inverse: every
++          // row written D, then ascending a read of D and a write of the
++          // inverse, then descending a read of the inverse, a write of D and
++          // a read of D. Every row holds the same word, so a write that also
++          // reaches another row shows at that row's next read.
            WRITE: begin
              write_q            <= 1'b1;
              address_q          <= row_q;
-             pattern_inverted_q <= row_inverted;
+-            pattern_inverted_q <= row_inverted;
++            pattern_inverted_q <= 1'b0;
              row_q              <= row_q + 6'd1;
              if (row_q == 6'd63) begin
 -              state_q <= READ;
@@ -257,11 +275,11 @@
 +            address_q <= row_q;
 +            if (step_q == 2'd0) begin
 +              read_q             <= 1'b1;
-+              pattern_inverted_q <= row_inverted;
++              pattern_inverted_q <= 1'b0;
 +              step_q             <= 2'd1;
 +            end else begin
 +              write_q            <= 1'b1;
-+              pattern_inverted_q <= ~row_inverted;
++              pattern_inverted_q <= 1'b1;
 +              step_q             <= 2'd0;
 +              if (row_q == 6'd63) begin
 +                state_q <= DOWN;
@@ -276,17 +294,17 @@
 +            case (step_q)
 +              2'd0: begin
 +                read_q             <= 1'b1;
-+                pattern_inverted_q <= ~row_inverted;
++                pattern_inverted_q <= 1'b1;
 +                step_q             <= 2'd1;
 +              end
 +              2'd1: begin
 +                write_q            <= 1'b1;
-+                pattern_inverted_q <= row_inverted;
++                pattern_inverted_q <= 1'b0;
 +                step_q             <= 2'd2;
 +              end
 +              default: begin
 +                read_q             <= 1'b1;
-+                pattern_inverted_q <= row_inverted;
++                pattern_inverted_q <= 1'b0;
 +                step_q             <= 2'd0;
 +                if (row_q == 6'd0) begin
 +                  state_q <= DRAIN;
