@@ -25,7 +25,8 @@ The algorithms are those of the Hase-GBX specification, section 8.3. The
 partition's ``lane_bist`` runs 14 write-all and read-all passes whose words
 are 5555... inverted by one row address bit, each bit taken true and
 inverted, with every second pass written in descending order. The top's
-``mbist_ctrl`` runs a three-element march on the deskew memories. Both keep
+``mbist_ctrl`` runs a three-element march (MATS++) with one background word
+on the deskew memories. Both keep
 the two data words 5555... and AAAA..., the memory wrappers, the BIST
 multiplexers, the comparators in ``deskew``, the request and acknowledge
 handshake of the partition and the register map. Only the sequencers and
@@ -60,10 +61,13 @@ mbist_ctrl   ``state_q``                             state DOWN added with the
 
 The new crossing data is ``inverse_q[6:0]`` to ``line_inverse_q``. Both keep
 the names that the released constraints bound by ``set_max_delay`` and the
-sign-off settings list as a qualified crossing. ``inverse_q`` changes only
-in the WAIT state, after the line checker's acknowledge has matched the
-request, and the next request toggles 128 host cycles later at the end of
-the write phase, so the value is settled long before it is taken.
+sign-off settings list as a qualified crossing. ``inverse_q`` returns to the
+first pass whenever ``bist_start`` is low and otherwise changes only in the
+WAIT state, after the line checker's acknowledge has matched the request.
+The next request toggles 128 host cycles later at the end of the write
+phase, so the value is settled long before it is taken. A test starts only
+once the acknowledge matches the request, so that a line checker stopped in
+mid-read by a host reset or a closed gate answers before the first pass.
 
 The bench patch checks the new duration and adds runs with joined rows and
 transition faults. The memory models gain those fault kinds in a patch of

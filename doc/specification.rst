@@ -413,7 +413,10 @@ never leave on the line ports.
 Each engine writes and reads its memories through the BIST multiplexer of
 the wrapper, with the data words 5555... and AAAA... only. Its result is
 cleared at start and held until the next start or host reset, and dropping
-``bist_start`` abandons the test. The deskew memories are tested by
+``bist_start`` abandons the test and returns the engine to its first pass.
+Lane control drops ``bist_start`` when the line domain is reset during a
+test, and every partition that has not finished then reports all seven
+memories as failed. The deskew memories are tested by
 ``mbist_ctrl``, each partition's seven by its ``lane_bist``, which checks the
 elastic-buffer reads on ``clk_line`` and returns the result through its own
 request and acknowledge synchronizers. Both algorithms below replace those
@@ -436,7 +439,11 @@ memories take all 128 rows and address bits 0 to 6, the elastic-buffer banks
 rows 0 to 63, so their last two passes are plain 5555... and AAAA... words.
 The register ``inverse_q`` holds s in bit 0 and selects bit k of the row in
 bits 7 to 1. The line checker takes bits 6 to 0 of it once for each pass,
-when it sees the new request, so the bits are held while they cross.
+when it sees the new request, so the bits are held while they cross. A test
+starts only once the line checker's acknowledge matches the host's request.
+A line checker that a host reset or a closed gate stopped in mid-read
+finishes that read first, so that its answer is not taken for the first
+pass.
 
 The faults that a single run detects are given in the table below, from any
 start state, with the reason for each.
@@ -469,9 +476,9 @@ The figure holds while ``clk_line`` runs at 0.57 times the frequency of
 ~~~~~~~~~~~~~~~~~~~
 
 Both ports of a deskew memory are on the lane's gated ``clk_host``, so
-``mbist_ctrl`` runs a march test, one read or write a cycle. Row r holds
-5555... inverted where r is odd (D below, with D' its inverse), and the march
-has three elements:
+``mbist_ctrl`` runs a march test, one read or write a cycle. Every row
+holds the same word D = 5555... or its inverse D', and the march has three
+elements:
 
 #. every row in ascending order: write D;
 #. every row in ascending order: read D, write D';
@@ -480,7 +487,10 @@ has three elements:
 This march detects stuck-at faults, transition faults in either direction and
 every address decoder fault (a row reached by no address, an address that
 reaches no row, an address that reaches two rows, two addresses that reach one
-row). Each read is compared three cycles after its address leaves the
+row). The background is the same in every row because a row-dependent
+word lets a write of a low row reach a higher one unseen. With 5555... in
+even rows and AAAA... in odd rows, a write of row 0 that also reaches row 1
+always carries the word that row 1 is next read as. Each read is compared three cycles after its address leaves the
 sequencer. The test takes 64 + 128 + 192 = 384 cycles and four more to drain
 the comparison, so it ends long before the partitions' tests, and BIST_DONE
 follows the last partition.
