@@ -88,6 +88,11 @@ enable net of a kept register of the same clock in the same module and
 follow it in its scan chain, and logic that nothing reads any more is
 removed.
 
+The registers widened from one bit keep their names with an index, so each
+counts as one register removed and its bits as registers added. Added
+registers keep the names that the new synthesis gives them, so that the
+equivalence checks pair them with the RTL.
+
 ============ ========== ======== ========= ======= ============================
 Level        Cones      Added    Removed   Logic   Scan chains
              rebuilt    regs     regs      cells

@@ -465,11 +465,14 @@ Adjacent bits bridged            5555... and AAAA... set every pair of
 ================================ ==============================================
 
 A pass takes 128 write cycles, 128 read cycles and one cycle to take the
-elastic-buffer result, since the line checker reads its 64 rows and returns
-its acknowledge (about 70 host cycles at the nominal clocks) while the host
-side reads. With one cycle to start and one to finish, a partition's test
+elastic-buffer result, since the line checker answers while the host side
+reads. From the request toggle, the line checker takes 72 line cycles (three
+to see the request and take it, 64 reads, three to compare and one to
+answer) and its answer three more host cycles, about 70 host cycles at the
+nominal clocks. With one cycle to start and one to finish, a partition's test
 takes 14 x 257 + 2 = 3,600 host cycles, 3.25 us at the nominal ``clk_host``.
-The figure holds while ``clk_line`` runs at 0.57 times the frequency of
+The figure holds while 72 line cycles and three host cycles fit in 128
+host cycles, that is while ``clk_line`` runs at 0.58 times the frequency of
 ``clk_host`` or faster. Below that, each pass waits for the line checker.
 
 8.3.2 Deskew engine
