@@ -4,6 +4,8 @@
 # ============================================================================
 # bash tools/gate_bench.sh [options] NAME PLUSARGS...
 #   --out DIR         logs and activity (build/gate_bench)
+#   --design FILE     design description that names the bench (design.json)
+#   --models DIR      the two register file models (tb/models beside FILE)
 #   --netlist FILE    a netlist, in order, partition before top
 #   --activity FILE   also write net activity (SAIF) of the window below
 #   --from WHEN       window start: a time in ns, or the name of a FIGURE
@@ -13,6 +15,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/gate_bench
+design=design.json
+models=
 netlists=()
 activity=
 from=
@@ -21,6 +25,8 @@ length=
 while [ $# -gt 0 ]; do
   case $1 in
     --out)      out=$2; shift 2 ;;
+    --design)   design=$2; shift 2 ;;
+    --models)   models=$2; shift 2 ;;
     --netlist)  netlists+=("$2"); shift 2 ;;
     --activity) activity=$2; shift 2 ;;
     --from)     from=$2; shift 2 ;;
@@ -31,7 +37,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 if [ $# -lt 1 ] || [ ${#netlists[@]} -eq 0 ]; then
-  echo "usage: $0 [--out DIR] --netlist FILE... [--activity FILE --from WHEN --to WHEN | --length NS] NAME PLUSARGS..."
+  echo "usage: $0 [--out DIR] [--design FILE] [--models DIR] --netlist FILE... [--activity FILE --from WHEN --to WHEN | --length NS] NAME PLUSARGS..."
   exit 1
 fi
 name=$1
@@ -40,15 +46,23 @@ plusargs=("$@")
 
 threads=${GATE_BENCH_THREADS:-4}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-timescale=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+if [ ! -f "$design" ]; then
+  echo "gate bench: FAIL, $design is missing"
+  exit 1
+fi
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' "$design")
 ticks_per_ns=$(python3 -c 'import re, sys
 units = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 number, unit = re.fullmatch(r"(\d+)\s*(\w+)", sys.argv[1].split("/")[1].strip()).groups()
 print(round(1 / (int(number) * units[unit])))' "$timescale")
 mkdir -p "$out"
 
-for input in "${netlists[@]}" $bench_files tb/models/fakeregfile_64x64.sv tb/models/fakeregfile_128x64.sv; do
+# Unless given, the memory models come from the tree that holds the design
+# description, so that a patched copy is simulated with its own.
+models=${models:-$(dirname "$design")/tb/models}
+
+for input in "${netlists[@]}" $bench_files "$models"/fakeregfile_64x64.sv "$models"/fakeregfile_128x64.sv; do
   if [ ! -f "$input" ]; then
     echo "gate bench: FAIL, $input is missing"
     exit 1
@@ -79,7 +93,7 @@ trap 'rm -rf "$cache"' EXIT
 list=$out/$name.f
 {
   ls "$cells"/*.v
-  ls tb/models/fakeregfile_*.sv
+  printf '%s\n' "$models"/fakeregfile_64x64.sv "$models"/fakeregfile_128x64.sv
   printf '%s\n' "${netlists[@]}"
   printf '%s\n' $bench_files
 } >"$list"
