@@ -32,12 +32,14 @@ MBIST_CLASS_PARTITION   ?= u_lane2.u_interleaver.g_branch[2].u_ram
 MBIST_JOIN_FAULTS       ?= $(MBIST_CLASS_TOP):join:2:4,$(MBIST_CLASS_PARTITION):join:10:42
 MBIST_RISE_FAULTS       ?= $(MBIST_CLASS_TOP):rise:5:9,$(MBIST_CLASS_PARTITION):rise:37:41
 MBIST_FALL_FAULTS       ?= $(MBIST_CLASS_TOP):fall:5:9,$(MBIST_CLASS_PARTITION):fall:37:41
+# A write of a low row that also reaches a higher row, the other way
+MBIST_ALIAS_FAULTS      ?= $(MBIST_CLASS_TOP):alias:0:1,$(MBIST_CLASS_PARTITION):alias:3:100
 
 MBIST_MODELS  = $(patsubst ./%,%,$(MBIST_SOURCE)/tb/models)
 MBIST_SOURCES = $(MBIST_DESIGN) $(MBIST_MODELS)/fakeregfile_64x64.sv $(MBIST_MODELS)/fakeregfile_128x64.sv \
                 tools/gate_bench.sh
 
-.PHONY: mbist-final mbist-final-bad mbist-final-join mbist-final-rise mbist-final-fall mbist-final-classes
+.PHONY: mbist-final mbist-final-bad mbist-final-join mbist-final-alias mbist-final-rise mbist-final-fall mbist-final-classes
 
 # ============================================================================
 # Judging
@@ -158,7 +160,7 @@ END {
 endef
 
 # exported to these targets alone, since the program is long
-mbist-final mbist-final-bad mbist-final-join mbist-final-rise mbist-final-fall: export MBIST_JUDGE_PROGRAM = $(MBIST_JUDGE)
+mbist-final mbist-final-bad mbist-final-join mbist-final-alias mbist-final-rise mbist-final-fall: export MBIST_JUDGE_PROGRAM = $(MBIST_JUDGE)
 
 # ============================================================================
 # Fault classes
@@ -239,7 +241,7 @@ END {
 }
 endef
 
-mbist-final-join mbist-final-rise mbist-final-fall mbist-final-classes: export MBIST_CLASS_PROGRAM = $(MBIST_CLASS)
+mbist-final-join mbist-final-alias mbist-final-rise mbist-final-fall mbist-final-classes: export MBIST_CLASS_PROGRAM = $(MBIST_CLASS)
 
 # Shell commands that judge one class and leave the result in judged.
 # Arguments: run name, class, end of its mem_fault lines, top memory,
@@ -365,6 +367,13 @@ mbist-final-join:
 	sed 's/^join/mbist-final-join/' $(MBIST_DIR)/final_join/classes; \
 	[ $$judged -eq 0 ]
 
+mbist-final-alias:
+	$(call MBIST_RUN,final_alias,'+mem_fault=$(MBIST_ALIAS_FAULTS)')
+	@echo "mbist-final (aliased rows): $$(cat $(MBIST_DIR)/final_alias/verdict)"
+	@$(call MBIST_CLASS_JUDGE,final_alias,alias,aliased,$(MBIST_CLASS_TOP),$(MBIST_CLASS_PARTITION)); \
+	sed 's/^alias/mbist-final-alias/' $(MBIST_DIR)/final_alias/classes; \
+	[ $$judged -eq 0 ]
+
 mbist-final-rise:
 	$(call MBIST_RUN,final_rise,'+mem_fault=$(MBIST_RISE_FAULTS)')
 	@echo "mbist-final (no rise): $$(cat $(MBIST_DIR)/final_rise/verdict)"
@@ -383,14 +392,14 @@ mbist-final-fall:
 # its run's files, so that a class target that stops early leaves no pass.
 # The stuck bits keep the memories of mbist-final-bad.
 mbist-final-classes:
-	@rm -rf $(MBIST_DIR)/final_bad $(MBIST_DIR)/final_join $(MBIST_DIR)/final_rise $(MBIST_DIR)/final_fall
+	@rm -rf $(MBIST_DIR)/final_bad $(MBIST_DIR)/final_join $(MBIST_DIR)/final_alias $(MBIST_DIR)/final_rise $(MBIST_DIR)/final_fall
 	@mkdir -p $(MBIST_DIR)
-	@for class in bad join rise fall; do \
+	@for class in bad join alias rise fall; do \
 	  $(MAKE) --no-print-directory mbist-final-$$class; \
 	  echo $$? > $(MBIST_DIR)/final_$$class.status; \
 	done
 	@failed=""; \
-	for class in stuck join rise fall; do \
+	for class in stuck join alias rise fall; do \
 	  case $$class in \
 	    stuck) run=final_bad ;; \
 	    *)     run=final_$$class ;; \
@@ -398,6 +407,7 @@ mbist-final-classes:
 	  case $$class in \
 	    stuck) $(call MBIST_CLASS_JUDGE,final_bad,stuck,held at [01],$(word 1,$(MBIST_BAD_MEMORIES)),$(word 2,$(MBIST_BAD_MEMORIES))) ;; \
 	    join)  $(call MBIST_CLASS_JUDGE,final_join,join,joined,$(MBIST_CLASS_TOP),$(MBIST_CLASS_PARTITION)) ;; \
+	    alias) $(call MBIST_CLASS_JUDGE,final_alias,alias,aliased,$(MBIST_CLASS_TOP),$(MBIST_CLASS_PARTITION)) ;; \
 	    rise)  $(call MBIST_CLASS_JUDGE,final_rise,rise,cannot rise,$(MBIST_CLASS_TOP),$(MBIST_CLASS_PARTITION)) ;; \
 	    fall)  $(call MBIST_CLASS_JUDGE,final_fall,fall,cannot fall,$(MBIST_CLASS_TOP),$(MBIST_CLASS_PARTITION)) ;; \
 	  esac; \
@@ -413,4 +423,4 @@ mbist-final-classes:
 	  echo "mbist-final-classes: FAIL, not caught in every run in both memories:$$failed"; \
 	  exit 1; \
 	fi; \
-	echo "mbist-final-classes: PASS, stuck bits, joined rows, rise and fall caught in all 3 runs in both memories"
+	echo "mbist-final-classes: PASS, stuck bits, joined rows, aliased rows, rise and fall caught in all 3 runs in both memories"

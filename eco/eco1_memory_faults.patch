@@ -1,18 +1,19 @@
 --- a/tb/models/fakeregfile_64x64.sv
 +++ b/tb/models/fakeregfile_64x64.sv
-@@ -9,7 +9,10 @@
+@@ -9,7 +9,11 @@
  // +mem_stuck_row=R the bit is held in row R alone.
  // +mem_fault=PATH:BIT:VALUE holds a bit in the same way, in every row, but
  // the bench is not told of it and expects a clean BIST. Several faults are
 -// separated by commas.
 +// separated by commas, and each entry may also be PATH:join:ROW:ROW (two
-+// rows share one content), PATH:rise:ROW:BIT (a cell that holds 0 keeps 0
++// rows share one content), PATH:alias:ROW:ROW (a write of the first row
++// also writes the second, and reads are unaffected), PATH:rise:ROW:BIT (a cell that holds 0 keeps 0
 +// when 1 is written) or PATH:fall:ROW:BIT (a cell that holds 1 keeps 1).
 +// A cell that holds X takes the first write of either value.
  module fakeregfile_64x64 (
    input  wire        wclk,
    input  wire        rclk,
-@@ -22,6 +25,8 @@
+@@ -22,6 +26,8 @@
    output reg  [63:0] rdata_out
  );
  
@@ -21,7 +22,7 @@
    reg [63:0] mem [0:64-1];
  
    // last edges, for the same-row check
-@@ -39,11 +44,15 @@
+@@ -39,11 +45,17 @@
    integer    stuck_row;
    reg        stuck_here;
  
@@ -34,6 +35,8 @@
 +  reg [63:0] fault_ones;
 +  reg [63:0] fault_zeros;
 +  reg        fault_join;
++  reg        fault_alias;
++  integer    fault_alias_to [0:ROWS-1];
 +  reg [5:0]  fault_row [0:ROWS-1];
 +  reg        fault_transition;
 +  reg [63:0] fault_no_rise [0:ROWS-1];
@@ -41,7 +44,7 @@
  
    function automatic string plain(input string text);
      string kept;
-@@ -114,13 +123,48 @@
+@@ -114,13 +126,50 @@
      return text.atoi();
    endfunction
  
@@ -53,7 +56,7 @@
 +             whole(fields[2]) >= 0 && whole(fields[2]) <= 1;
 +    end
 +    if (fields.size() != 4 || fields[0] == "" || whole(fields[2]) < 0 || whole(fields[2]) > 127) return 1'b0;
-+    if (fields[1] == "join") begin
++    if (fields[1] == "join" || fields[1] == "alias") begin
 +      return whole(fields[3]) >= 0 && whole(fields[3]) <= 127 && whole(fields[3]) != whole(fields[2]);
 +    end
 +    if (fields[1] == "rise" || fields[1] == "fall") return whole(fields[3]) >= 0 && whole(fields[3]) <= 63;
@@ -84,16 +87,18 @@
 +    fault_ones       = '0;
 +    fault_zeros      = '0;
 +    fault_join       = 1'b0;
++    fault_alias      = 1'b0;
 +    fault_transition = 1'b0;
 +    for (int r = 0; r < ROWS; r++) begin
 +      fault_row[r]     = r[5:0];
++      fault_alias_to[r] = -1;
 +      fault_no_rise[r] = '0;
 +      fault_no_fall[r] = '0;
 +    end
      if ($value$plusargs("mem_fault=%s", fault_list)) begin
        start = 0;
        for (int i = 0; i <= fault_list.len(); i++) begin
-@@ -138,15 +182,47 @@
+@@ -138,15 +187,51 @@
              start = i + 1;
            end
          end
@@ -108,7 +113,7 @@
 -          $display("mem_fault: bit %0d of %m (64x64) held at %0d", fault_bit, fault_value);
 +        if (!well_formed(fields)) begin
 +          $fatal(1, "mem_fault: '%s' is not %s, with BIT 0 to 63, VALUE 0 or 1, ROW 0 to 127 and two rows that differ",
-+                 entries[e], "PATH:BIT:VALUE, PATH:join:ROW:ROW, PATH:rise:ROW:BIT or PATH:fall:ROW:BIT");
++                 entries[e], "PATH:BIT:VALUE, PATH:join:ROW:ROW, PATH:alias:ROW:ROW, PATH:rise:ROW:BIT or PATH:fall:ROW:BIT");
 +        end
 +        if (!contains($sformatf("%m"), fields[0])) continue;
 +
@@ -124,13 +129,17 @@
 +        row      = whole(fields[2]);
 +        other    = whole(fields[3]);
 +        position = whole(fields[3]);
-+        if (row >= ROWS || (fields[1] == "join" && other >= ROWS)) begin
++        if (row >= ROWS || ((fields[1] == "join" || fields[1] == "alias") && other >= ROWS)) begin
 +          $fatal(1, "mem_fault: '%s' names a row beyond %m (64x64)", entries[e]);
 +        end
 +        if (fields[1] == "join") begin
 +          fault_join = 1'b1;
 +          join_rows(row, other);
 +          $display("mem_fault: rows %0d and %0d of %m (64x64) joined", row, other);
++        end else if (fields[1] == "alias") begin
++          fault_alias         = 1'b1;
++          fault_alias_to[row] = other;
++          $display("mem_fault: row %0d written into row %0d of %m (64x64) aliased", row, other);
 +        end else if (fields[1] == "rise") begin
 +          fault_transition             = 1'b1;
 +          fault_no_rise[row][position] = 1'b1;
@@ -150,7 +159,7 @@
          end
        end
      end
-@@ -155,13 +231,28 @@
+@@ -155,13 +240,32 @@
    function automatic [63:0] stuck(input [63:0] word, input integer row);
      stuck = word;
      if (stuck_here && (stuck_row < 0 || stuck_row == row)) stuck[stuck_bit] = stuck_value[0];
@@ -178,10 +187,14 @@
      if (wen_in === 1'b1) begin
 -      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 +      mem[shared(waddr_in)] <= written(mem[shared(waddr_in)], wdata_in, wmask_in, shared(waddr_in));
++      if (fault_alias && !$isunknown(waddr_in) && fault_alias_to[waddr_in] >= 0) begin
++        mem[fault_alias_to[waddr_in]] <= written(mem[fault_alias_to[waddr_in]], wdata_in, wmask_in,
++                                                 6'(fault_alias_to[waddr_in]));
++      end
        write_time    = $realtime;
        write_row     = waddr_in;
        write_seen    = 1'b1;
-@@ -178,7 +269,7 @@
+@@ -178,7 +282,7 @@
        read_row  = raddr_in;
        read_seen = 1'b1;
        if (write_seen && write_time == $realtime && write_row == raddr_in) rdata_out <= 64'bx;
@@ -192,19 +205,20 @@
      end
 --- a/tb/models/fakeregfile_128x64.sv
 +++ b/tb/models/fakeregfile_128x64.sv
-@@ -9,7 +9,10 @@
+@@ -9,7 +9,11 @@
  // +mem_stuck_row=R the bit is held in row R alone.
  // +mem_fault=PATH:BIT:VALUE holds a bit in the same way, in every row, but
  // the bench is not told of it and expects a clean BIST. Several faults are
 -// separated by commas.
 +// separated by commas, and each entry may also be PATH:join:ROW:ROW (two
-+// rows share one content), PATH:rise:ROW:BIT (a cell that holds 0 keeps 0
++// rows share one content), PATH:alias:ROW:ROW (a write of the first row
++// also writes the second, and reads are unaffected), PATH:rise:ROW:BIT (a cell that holds 0 keeps 0
 +// when 1 is written) or PATH:fall:ROW:BIT (a cell that holds 1 keeps 1).
 +// A cell that holds X takes the first write of either value.
  module fakeregfile_128x64 (
    input  wire        wclk,
    input  wire        rclk,
-@@ -22,6 +25,8 @@
+@@ -22,6 +26,8 @@
    output reg  [63:0] rdata_out
  );
  
@@ -213,7 +227,7 @@
    reg [63:0] mem [0:128-1];
  
    // last edges, for the same-row check
-@@ -39,11 +44,15 @@
+@@ -39,11 +45,17 @@
    integer    stuck_row;
    reg        stuck_here;
  
@@ -226,6 +240,8 @@
 +  reg [63:0] fault_ones;
 +  reg [63:0] fault_zeros;
 +  reg        fault_join;
++  reg        fault_alias;
++  integer    fault_alias_to [0:ROWS-1];
 +  reg [6:0]  fault_row [0:ROWS-1];
 +  reg        fault_transition;
 +  reg [63:0] fault_no_rise [0:ROWS-1];
@@ -233,7 +249,7 @@
  
    function automatic string plain(input string text);
      string kept;
-@@ -114,13 +123,48 @@
+@@ -114,13 +126,50 @@
      return text.atoi();
    endfunction
  
@@ -245,7 +261,7 @@
 +             whole(fields[2]) >= 0 && whole(fields[2]) <= 1;
 +    end
 +    if (fields.size() != 4 || fields[0] == "" || whole(fields[2]) < 0 || whole(fields[2]) > 127) return 1'b0;
-+    if (fields[1] == "join") begin
++    if (fields[1] == "join" || fields[1] == "alias") begin
 +      return whole(fields[3]) >= 0 && whole(fields[3]) <= 127 && whole(fields[3]) != whole(fields[2]);
 +    end
 +    if (fields[1] == "rise" || fields[1] == "fall") return whole(fields[3]) >= 0 && whole(fields[3]) <= 63;
@@ -276,16 +292,18 @@
 +    fault_ones       = '0;
 +    fault_zeros      = '0;
 +    fault_join       = 1'b0;
++    fault_alias      = 1'b0;
 +    fault_transition = 1'b0;
 +    for (int r = 0; r < ROWS; r++) begin
 +      fault_row[r]     = r[6:0];
++      fault_alias_to[r] = -1;
 +      fault_no_rise[r] = '0;
 +      fault_no_fall[r] = '0;
 +    end
      if ($value$plusargs("mem_fault=%s", fault_list)) begin
        start = 0;
        for (int i = 0; i <= fault_list.len(); i++) begin
-@@ -138,15 +182,47 @@
+@@ -138,15 +187,51 @@
              start = i + 1;
            end
          end
@@ -300,7 +318,7 @@
 -          $display("mem_fault: bit %0d of %m (128x64) held at %0d", fault_bit, fault_value);
 +        if (!well_formed(fields)) begin
 +          $fatal(1, "mem_fault: '%s' is not %s, with BIT 0 to 63, VALUE 0 or 1, ROW 0 to 127 and two rows that differ",
-+                 entries[e], "PATH:BIT:VALUE, PATH:join:ROW:ROW, PATH:rise:ROW:BIT or PATH:fall:ROW:BIT");
++                 entries[e], "PATH:BIT:VALUE, PATH:join:ROW:ROW, PATH:alias:ROW:ROW, PATH:rise:ROW:BIT or PATH:fall:ROW:BIT");
 +        end
 +        if (!contains($sformatf("%m"), fields[0])) continue;
 +
@@ -316,13 +334,17 @@
 +        row      = whole(fields[2]);
 +        other    = whole(fields[3]);
 +        position = whole(fields[3]);
-+        if (row >= ROWS || (fields[1] == "join" && other >= ROWS)) begin
++        if (row >= ROWS || ((fields[1] == "join" || fields[1] == "alias") && other >= ROWS)) begin
 +          $fatal(1, "mem_fault: '%s' names a row beyond %m (128x64)", entries[e]);
 +        end
 +        if (fields[1] == "join") begin
 +          fault_join = 1'b1;
 +          join_rows(row, other);
 +          $display("mem_fault: rows %0d and %0d of %m (128x64) joined", row, other);
++        end else if (fields[1] == "alias") begin
++          fault_alias         = 1'b1;
++          fault_alias_to[row] = other;
++          $display("mem_fault: row %0d written into row %0d of %m (128x64) aliased", row, other);
 +        end else if (fields[1] == "rise") begin
 +          fault_transition             = 1'b1;
 +          fault_no_rise[row][position] = 1'b1;
@@ -342,7 +364,7 @@
          end
        end
      end
-@@ -155,13 +231,28 @@
+@@ -155,13 +240,32 @@
    function automatic [63:0] stuck(input [63:0] word, input integer row);
      stuck = word;
      if (stuck_here && (stuck_row < 0 || stuck_row == row)) stuck[stuck_bit] = stuck_value[0];
@@ -370,10 +392,14 @@
      if (wen_in === 1'b1) begin
 -      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 +      mem[shared(waddr_in)] <= written(mem[shared(waddr_in)], wdata_in, wmask_in, shared(waddr_in));
++      if (fault_alias && !$isunknown(waddr_in) && fault_alias_to[waddr_in] >= 0) begin
++        mem[fault_alias_to[waddr_in]] <= written(mem[fault_alias_to[waddr_in]], wdata_in, wmask_in,
++                                                 7'(fault_alias_to[waddr_in]));
++      end
        write_time    = $realtime;
        write_row     = waddr_in;
        write_seen    = 1'b1;
-@@ -178,7 +269,7 @@
+@@ -178,7 +282,7 @@
        read_row  = raddr_in;
        read_seen = 1'b1;
        if (write_seen && write_time == $realtime && write_row == raddr_in) rdata_out <= 64'bx;
