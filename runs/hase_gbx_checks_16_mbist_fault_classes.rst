@@ -18,7 +18,7 @@ final netlists of release 1.0 (SHA-256 ``b746f4dc...`` for hase_gbx and
 ``31b89589...`` for hase_lane), at commit `716d2db` with the fault-model
 patch. Bench and memory models came from the patched source copy that holds
 the released design with fault-capable memory models and no other change.
-The memory models take four kinds of unannounced fault, of which the bench is
+The memory models take five kinds of unannounced fault, of which the bench is
 not told, so that it expects a clean BIST.
 
 ========================= ==================================================
@@ -26,6 +26,8 @@ not told, so that it expects a clean BIST.
 ========================= ==================================================
 ``PATH:BIT:VALUE``        read-data bit held at VALUE in every row
 ``PATH:join:ROW:ROW``     two rows share one content (a decoder fault)
+``PATH:alias:ROW:ROW``    a write of the first row also writes the second,
+                          and reads are unaffected (a write decoder fault)
 ``PATH:rise:ROW:BIT``     a cell that holds 0 keeps 0 when 1 is written
 ``PATH:fall:ROW:BIT``     a cell that holds 1 keeps 1 when 0 is written
 ========================= ==================================================
@@ -54,8 +56,12 @@ judge of hase_gbx checks 13 found complete.
 ========
 
 ``mbist-final-classes`` failed, as expected on release 1.0. The stuck bits
-and the blocked fall were caught in all three runs. The joined rows escaped
-every run, and the blocked rise escaped the first run in both memories.
+and the blocked fall were caught in all three runs. The joined and aliased
+rows escaped every run, and the blocked rise escaped the first run in both
+memories. The aliased rows were added after the review of the ECO plan
+showed that a march over a row-dependent word misses a write of a low row
+that also reaches a higher row of the other parity. They were run alone
+with ``make mbist-final-alias`` and the same variables.
 
 ========== ============================================== ======= ======= =======
 Class      Memory and fault                               Run 1   Run 2   Run 3
@@ -64,6 +70,8 @@ stuck bits deskew lane 2, slot 1: bit 17 held at 1        caught  caught  caught
 stuck bits interleaver lane 3, branch 1: bit 40 held at 0 caught  caught  caught
 join       deskew lane 1, slot 0: rows 2 and 4            escaped escaped escaped
 join       interleaver lane 2, branch 2: rows 10 and 42   escaped escaped escaped
+alias      deskew lane 1, slot 0: row 0 into row 1        escaped escaped escaped
+alias      interleaver lane 2, branch 2: row 3 into 100   escaped escaped escaped
 no rise    deskew lane 1, slot 0: row 5, bit 9            escaped caught  caught
 no rise    interleaver lane 2, branch 2: row 37, bit 41   escaped caught  caught
 no fall    deskew lane 1, slot 0: row 5, bit 9            caught  caught  caught
@@ -79,6 +87,7 @@ Class       Run 1 (TOP, LANE)       Run 2 (TOP, LANE)       Run 3 (TOP, LANE)
 =========== ======================= ======================= =======================
 stuck bits  00000080, 00400000      00000080, 00400000      00000080, 00400000
 join        00000000, 00000000      00000000, 00000000      00000000, 00000000
+alias       00000000, 00000000      00000000, 00000000      00000000, 00000000
 no rise     00000000, 00000000      00000008, 00010000      00000008, 00010000
 no fall     00000008, 00010000      00000008, 00010000      00000008, 00010000
 =========== ======================= ======================= =======================
@@ -97,6 +106,10 @@ leaves the shared content as the first row expects it, and every read
 matches. In a trial, rows 2 and 3 and rows 10 and 11 joined in the same
 memories were caught in all three runs, since their words differ. The
 pattern can tell two rows apart only by address bit 0.
+
+A write of row 0 that also reaches row 1, and of row 3 that also reaches
+row 100, is undone when the higher row is written later in the same
+ascending pass, and reads are not affected, so nothing shows.
 
 Row 5, bit 9 and row 37, bit 41 hold 1 in the first pass and 0 in the
 second. In the first run after power-on, the first write finds X and takes
