@@ -8,18 +8,31 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# FOUR_STATE_DESIGN names another design description, such as that of a
+# patched source copy.
+design=${FOUR_STATE_DESIGN:-design.json}
 out=${FOUR_STATE_OUT:-build/four_state}
 bench=tests/cases/four_state_tb.sv
 mkdir -p "$out"
 
-# one run: RTL folder, log name; exit status 0 only for a clean pass
+if [ ! -f "$design" ]; then
+  echo "four-state: FAIL, $design is missing"
+  exit 1
+fi
+files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+
+# The memory and clock-gate models come from the tree that holds the design
+# description, so that a patched copy is simulated with its own models.
+models=$(dirname "$design")/tb/models
+
+# one run: folder that holds the design's files, log name; exit status 0
+# only for a clean pass
 run_bench() {
-  local rtl_root=$1
+  local root=$1
   local log=$2
   local list=$out/$(basename "$log" .log).f
-  python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' \
-    | sed "s|^|$rtl_root/|" >"$list"
-  ls tb/models/*.sv >>"$list"
+  sed "s|^|$root/|" <<<"$files" >"$list"
+  ls "$models"/*.sv >>"$list"
   echo "$bench" >>"$list"
   local status=0
   poppy sim -f "$list" --top four_state_tb --seed 1 --threads 1 --timescale 1ns/1ps \
@@ -31,9 +44,9 @@ run_bench() {
 }
 
 if run_bench . "$out/four_state.log"; then
-  echo "four-state: PASS ($(grep -m1 'port running' "$out/four_state.log" || true))"
+  echo "four-state: PASS on $design ($(grep -m1 'port running' "$out/four_state.log" || true))"
 else
-  echo "four-state: FAIL, see $out/four_state.log"
+  echo "four-state: FAIL on $design, see $out/four_state.log"
   grep -m 10 -E 'Error|error|FAIL' "$out/four_state.log" || true
   exit 1
 fi
@@ -44,9 +57,16 @@ fi
 # stays unknown until the first bring-up, which the bench must report.
 bad=$(mktemp -d)
 trap 'rm -rf "$bad"' EXIT
-cp -r rtl "$bad/rtl"
-sed -i '/^      host_flush_q    <= .1;$/d' "$bad/rtl/top/lane_control.sv"
-if cmp -s rtl/top/lane_control.sv "$bad/rtl/top/lane_control.sv"; then
+for file in $files; do
+  cp --parents "$file" "$bad"
+done
+control=$(grep -m 1 'rtl/top/lane_control\.sv$' <<<"$files" || true)
+if [ -z "$control" ]; then
+  echo "four-state self-test: $design names no rtl/top/lane_control.sv"
+  exit 1
+fi
+sed -i '/^      host_flush_q    <= .1;$/d' "$bad/$control"
+if cmp -s "$control" "$bad/$control"; then
   echo "four-state self-test: the reset line was not found"
   exit 1
 fi
