@@ -36,6 +36,9 @@ include flow/handoff.mk
 # patched source copies of the released design
 include eco/eco.mk
 
+# functional ECO on the released routed layouts of both levels
+include flow/eco.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -162,8 +165,9 @@ four-state:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# every level rebuilt to GDS, its whole sign-off run, then the own checks on
-# those layouts, one line each and a summary in build/signoff_all
+# release 1.0 rebuilt to GDS, ECO 1 applied to both levels, the whole
+# sign-off of the ECO layouts, then the own checks on them, one line each
+# and a summary in build/signoff_all
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh

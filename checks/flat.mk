@@ -21,6 +21,12 @@ FLAT_UNANNOTATED_LIMIT := 0
 FLAT_DETAILED_PATHS    := 5
 FLAT_SESSION_LIMIT_S   := 900
 
+# routed databases of both levels
+FLAT_TOP_DB            ?= build/$(FLAT_TOP)/results/10_final.odb
+FLAT_PARTITION_DB      ?= build/$(FLAT_PARTITION)/results/10_final.odb
+FLAT_DB_$(FLAT_TOP)       = $(FLAT_TOP_DB)
+FLAT_DB_$(FLAT_PARTITION) = $(FLAT_PARTITION_DB)
+
 FLAT_TOP_NETLIST       ?= $(FLAT_SPEF_DIR)/$(FLAT_TOP).v
 FLAT_TOP_SPEF          ?= $(FLAT_SPEF_DIR)/$(FLAT_TOP).spef
 FLAT_PARTITION_NETLIST ?= $(FLAT_SPEF_DIR)/$(FLAT_PARTITION).v
@@ -45,13 +51,13 @@ FORCE_FLAT:
 
 $(FLAT_SPEF_DIR)/%.source: FORCE_FLAT
 	@mkdir -p $(@D)
-	@test -s build/$*/results/10_final.odb || { echo "build/$*/results/10_final.odb is missing"; exit 1; }
-	@sha256sum build/$*/results/10_final.odb flow/scripts/spef.tcl > $@.new
+	@test -s "$(FLAT_DB_$*)" || { echo "the routed database of $* ($(FLAT_DB_$*)) is missing"; exit 1; }
+	@sha256sum $(FLAT_DB_$*) flow/scripts/spef.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLAT_SPEF_DIR)/%.spef: $(FLAT_SPEF_DIR)/%.source
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
-	NUM_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(FLAT_PLATFORM) SPEF_SOURCE=build/$*/results/10_final.odb \
+	NUM_THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(FLAT_PLATFORM) SPEF_SOURCE=$(FLAT_DB_$*) \
 	  SPEF_FILE=$(FLAT_SPEF_DIR)/$*.spef SPEF_NETLIST=$(FLAT_SPEF_DIR)/$*.v \
 	  $(PNR_RUN) flow/scripts/spef.tcl > $(FLAT_SPEF_DIR)/$*.log 2>&1 || \
 	  (tail -n 20 $(FLAT_SPEF_DIR)/$*.log; rm -f $(FLAT_SPEF_DIR)/$*.spef $(FLAT_SPEF_DIR)/$*.v; exit 1)

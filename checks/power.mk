@@ -15,7 +15,15 @@ POWER_SDC               ?= constraints/hase_gbx_func.sdc
 POWER_PARTITIONS        ?= u_lane0 u_lane1 u_lane2 u_lane3
 POWER_SCOPE             := hase_gbx_tb/dut
 
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The bench, its period and the memory models come from one design
+# description and the tree that holds it, such as a patched source copy.
+POWER_DESIGN            ?= design.json
+POWER_MODELS             = $(dir $(POWER_DESIGN))tb/models
+
+POWER_PERIOD_NS  = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+                     $(POWER_DESIGN))
+POWER_BENCH      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+                     $(POWER_DESIGN))
 POWER_LEFS       = $(foreach tag,R L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                    $(POWER_PLATFORM)/lef/fakeregfile_64x64.lef $(POWER_PLATFORM)/lef/fakeregfile_128x64.lef
 POWER_RUNS       = virus random idle
@@ -40,8 +48,8 @@ power-activity power-activity-bad: override NUM_THREADS = $(POWER_THREADS)
 POWER_COPY       = $(POWER_DIR)/inputs
 POWER_LAYOUT     = $(POWER_PARTITION_NETLIST) $(POWER_TOP_NETLIST) $(POWER_PARTITION_DB) $(POWER_TOP_DB)
 POWER_NETLISTS   = $(POWER_COPY)/hase_lane.v $(POWER_COPY)/hase_gbx.v
-POWER_SOURCES    = $(POWER_SDC) design.json tb/hase_gbx_tb.sv tb/hase_model_pkg.sv tb/models/fakeregfile_64x64.sv \
-                   tb/models/fakeregfile_128x64.sv tools/gate_bench.sh checks/activity.py checks/power.tcl \
+POWER_SOURCES    = $(POWER_SDC) $(POWER_DESIGN) $(POWER_BENCH) $(POWER_MODELS)/fakeregfile_64x64.sv \
+                   $(POWER_MODELS)/fakeregfile_128x64.sv tools/gate_bench.sh checks/activity.py checks/power.tcl \
                    tools/tools.mk
 POWER_STAMP      = $(POWER_DIR)/inputs.sha256
 
@@ -50,6 +58,8 @@ $(POWER_STAMP): FORCE
 	@for input in $(POWER_LAYOUT) $(POWER_SOURCES); do \
 	  [ -f $$input ] || { echo "power-activity: FAIL, $$input is missing"; exit 1; }; \
 	done
+	@[ -n "$(POWER_PERIOD_NS)" ] && [ -n "$(POWER_BENCH)" ] || \
+	  { echo "power-activity: FAIL, $(POWER_DESIGN) gives no clock period or bench files"; exit 1; }
 	@rm -rf $(POWER_COPY).new && mkdir -p $(POWER_COPY).new
 	@cp $(POWER_PARTITION_NETLIST) $(POWER_COPY).new/hase_lane.v
 	@cp $(POWER_TOP_NETLIST) $(POWER_COPY).new/hase_gbx.v
@@ -65,6 +75,7 @@ $(POWER_STAMP): FORCE
 	fi
 
 GATE_BENCH       = GATE_BENCH_THREADS=$(POWER_THREADS) bash tools/gate_bench.sh --out $(POWER_DIR)/sim \
+                   --design $(POWER_DESIGN) --models $(POWER_MODELS) \
                    $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist))
 
 # ============================================================================

@@ -260,13 +260,19 @@ power-sources:
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-FLOORPLAN_CHECK := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR) \
-                   $(foreach lef,$(filter %.lef,$(PARTITION_VIEWS)),--lef $(lef))
+# The placed DEF is the last placement stage's. A layout that keeps the
+# floorplan, such as an ECO copy, gives its final DEF instead, with the
+# abstracts of its own partitions.
+FLOORPLAN_PLACED ?= $(RESULTS_DIR)/5_place_detail.def
+FLOORPLAN_LEFS   ?= $(filter %.lef,$(PARTITION_VIEWS))
+FLOORPLAN_CHECK  := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR) \
+                    $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
 
 # The top's bumps and feed points, from the grid stage and the sign-off
 # settings
+BUMP_CONFIG         ?= signoff/hase_gbx.toml
 BUMP_CHECK_hase_gbx := --bumps $(RESULTS_DIR)/bumps.csv --power-sources $(RESULTS_DIR)/power_sources.toml \
-                       --signoff-config signoff/hase_gbx.toml
+                       --signoff-config $(BUMP_CONFIG)
 
 # The partition's feed points in its sign-off settings, against its supply
 # pins, the top's straps over every instance and the grid stage's file. The
@@ -280,7 +286,7 @@ FEED_CHECK_hase_gbx    := --partition-config $(PARTITION_FEED_CONFIG) --partitio
 
 check-floorplan: $(RESULTS_DIR)/5_place_detail.odb
 	$(FLOORPLAN_CHECK) --settings $(SETTINGS) \
-	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(RESULTS_DIR)/5_place_detail.def \
+	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(FLOORPLAN_PLACED) \
 	  $(BUMP_CHECK_$(LEVEL)) $(FEED_CHECK_$(LEVEL))
 
 # Each level's bad case must be rejected, and for the faults that it was

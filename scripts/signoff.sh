@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : every level to GDS, its sign-off and the own checks
+# signoff.sh : release 1.0 to GDS, ECO 1, its sign-off and own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -87,7 +87,7 @@ finish() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Layout of release 1.0
 # ----------------------------------------------------------------------------
 # The partition first, with its views, then the top, which reads them. A
 # level that does not reach GDS ends the run.
@@ -96,23 +96,60 @@ step views_hase_lane  - make abstract LEVEL=hase_lane NUM_THREADS=$layout_thread
 step layout_hase_gbx  - make final LEVEL=hase_gbx NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Sign-off, partition first
+# ECO 1
 # ----------------------------------------------------------------------------
-signoff_step signoff_hase_lane signoff/hase_lane.toml build/hase_lane/signoff
-signoff_step signoff_hase_gbx  signoff/hase_gbx.toml  build/hase_gbx/signoff
+# The patched sources, then the ECO of each released layout, partition
+# first. Each must succeed for the run to go on.
+eco=build/eco1
+sources=$eco/src
+lane=$eco/hase_lane/results
+top=$eco/hase_gbx/results
+
+step eco_source    - make eco-source || finish
+step eco_hase_lane - make eco-final LEVEL=hase_lane NUM_THREADS=$layout_threads || finish
+step eco_hase_gbx  - make eco-final LEVEL=hase_gbx NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Own checks on the same layouts
+# Sign-off of ECO 1, partition first
 # ----------------------------------------------------------------------------
-step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane
-step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx
-step four_state           - make four-state
-step flat_timing          - make flat-timing
-step flat_ir              - make flat-ir
-step power_activity       virus_activity make power-activity
-step counts               - make counts
-step targets_hase_lane    - make check-floorplan LEVEL=hase_lane
-step targets_hase_gbx     - make check-floorplan LEVEL=hase_gbx
-step mbist_final          - make mbist-final
+signoff_step signoff_hase_lane_eco1 signoff/hase_lane_eco1.toml $eco/hase_lane/signoff
+signoff_step signoff_hase_gbx_eco1  signoff/hase_gbx_eco1.toml  $eco/hase_gbx/signoff
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layouts
+# ----------------------------------------------------------------------------
+# The floorplan check counts every cell into the placed utilization, so it
+# reads the ECO's routed layout before fill. The ECO keeps the floorplan,
+# and the top's bumps and feed points are those of its grid stage in
+# release 1.0.
+floorplan_targets() {
+  local level=$1
+  shift
+  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco/$level/results/e2_route.def" "$@"
+}
+
+step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco/scan_shift/hase_lane \
+  SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
+step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco/scan_shift/hase_gbx \
+  SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
+  SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
+step four_state           - make four-state FOUR_STATE_OUT=$eco/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
+step flat_timing          - make flat-timing FLAT_DIR=$eco/flat_timing \
+  FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
+step flat_ir              - make flat-ir FLAT_IR_TOP=$eco/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco/hase_lane/signoff/ir
+step power_activity       virus_activity make power-activity POWER_DIR=$eco/power_activity \
+  POWER_DESIGN=$sources/hase_gbx.json POWER_TOP_NETLIST=$top/10_final.v POWER_PARTITION_NETLIST=$lane/10_final.v \
+  POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+step counts               - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
+  COUNTS_LEFS=$eco/hase_lane/abstract/hase_lane.lef
+step targets_hase_lane    - floorplan_targets hase_lane
+step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco/hase_lane/abstract/hase_lane.lef \
+  BUMP_CONFIG=signoff/hase_gbx_eco1.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco1.toml \
+  PARTITION_FEED_LAYOUT=$lane/10_final.def
+
+mbist=(MBIST_DIR=$eco/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+       MBIST_SOURCE=$sources MBIST_DESIGN=$sources/hase_gbx.json)
+step mbist_final          - make mbist-final "${mbist[@]}"
+step mbist_final_classes  - make mbist-final-classes "${mbist[@]}"
 
 finish

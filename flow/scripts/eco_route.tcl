@@ -54,11 +54,18 @@ if {[llength $route_nets] > 0} {
 # ----------------------------------------------------------------------------
 # Findings
 # ----------------------------------------------------------------------------
-# The same margins as the timing ECO after detailed routing
+# Hold and the electrical limits take the margins of the timing ECO after
+# detailed routing. Setup is repaired up to a little under the release's
+# worst slack at this stage (partition 126.9 ps, top 107.8 ps), because only
+# the changed logic is free: its cones come from a synthesis that spends
+# spare time on area, and would otherwise eat most of the margin that the
+# release kept, while released paths, which are held, ask for nothing.
+set eco_setup_margin [dict get {hase_lane 125.0 hase_gbx 100.0} $::env(LEVEL)]
+
 proc eco_findings {} {
   set findings {}
   lassign [eco_slack] setup hold
-  if {$setup ne "" && $setup < $::routed_setup_margin} {
+  if {$setup ne "" && $setup < $::eco_setup_margin} {
     lappend findings [format "setup %.1f ps at SS" $setup]
   }
   foreach corner $::lib_corners {
@@ -161,7 +168,7 @@ if {[llength $findings] == 0} {
 
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin
-  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $routed_hold_margin
   release_held $held
   unlock_cells $locked
