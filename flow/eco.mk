@@ -2,6 +2,7 @@
 # eco.mk : functional ECO on the released routed layouts
 # ============================================================================
 # make eco-final LEVEL=hase_lane|hase_gbx   synthesis, edits, layout, views
+# make eco-frozen LEVEL=hase_lane|hase_gbx  removed cells into the sign-off settings
 # make eco-layout                           the partition, then the top
 
 ECO_LEVEL_DIR  = $(ECO1_DIR)/$(LEVEL)
@@ -235,3 +236,14 @@ eco-final: $(ECO_RESULTS)/10_final.gds $(ECO_CHAINS) $(ECO_FINAL_$(LEVEL))
 eco-layout:
 	$(MAKE) --no-print-directory eco-final LEVEL=hase_lane SETTINGS=flow/hase_lane/settings.tcl
 	$(MAKE) --no-print-directory eco-final LEVEL=hase_gbx SETTINGS=flow/hase_gbx/settings.tcl
+
+# ============================================================================
+# Removed cells for the sign-off's frozen check
+# ============================================================================
+# Reads the released and the ECO's final DEF as they stand and never reruns
+# a stage. Run it whenever the edits change, and commit the settings.
+.PHONY: eco-frozen
+
+eco-frozen:
+	python3 $(SCRIPTS)/eco_frozen.py --level $(LEVEL) $(BUILD_DIR)/$(LEVEL)/results/10_final.def \
+	  $(ECO_RESULTS)/10_final.def signoff/$(LEVEL)_eco1.toml
