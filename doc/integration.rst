@@ -401,24 +401,25 @@ scan inputs are ignored and each scan output follows the last register of
 its chain.
 
 The 20 chains are listed below, with l the lane from 0 to 3. No chain mixes
-clocks. Lengths are those of the scan stage's chain listings of the final
-layouts of both levels in hase_gbx signoff 15, where ``make scan-shift``
-passes on all 20 chains.
+clocks. Lengths are those of the chain listings of the final layouts of
+ECO 1, where ``make scan-shift`` passes on all 20 chains. ECO 1 added 7
+flip-flops to each partition's host chain 1, 6 to its line chain 0 and one
+to the top's host chain 1, which changes the inversion of all three.
 
 ============= ========================== ========== ======== ===================
 Top bit       Chain                      Clock      Length   ``scan_out``
 ============= ========================== ========== ======== ===================
 4l            lane l, host chain 0       clk_host   1,724    as shifted in
-4l + 1        lane l, host chain 1       clk_host   1,725    inverted
-4l + 2        lane l, line chain 0       clk_line   290      as shifted in
+4l + 1        lane l, host chain 1       clk_host   1,732    as shifted in
+4l + 2        lane l, line chain 0       clk_line   296      as shifted in
 4l + 3        lane l, line chain 1       clk_line   290      as shifted in
 16            top, host chain 0          clk_host   3,607    inverted
-17            top, host chain 1          clk_host   3,607    inverted
+17            top, host chain 1          clk_host   3,608    as shifted in
 18            top, line chain            clk_line   828      as shifted in
 19            top, register chain        clk_axi    204      as shifted in
 ============= ========================== ========== ======== ===================
 
-The chains hold 24,362 flip-flops. The longest takes 3,607 shift cycles,
+The chains hold 24,415 flip-flops. The longest takes 3,608 shift cycles,
 18.04 us at 200 MHz.
 
 The kit's scan flip-flop has an inverted output only, and the chains are
@@ -473,20 +474,42 @@ last lane (7 to 12 measured). Instead of polling STATUS, software can set
 bit 3 of IRQ_ENABLE and wait for ``axi_irq``. A clean test reads STATUS as
 32'h0000_0200 and both fail registers as zero.
 
-A partition's engine takes 516 host cycles (Hase-GBX specification,
-section 8.3). In the testbench's ``bist`` test on the final netlists, BIST_DONE
-was read in STATUS 564 to 570 host cycles after START, about 0.52 us
-(hase_gbx checks 13). The difference is the handshakes into the host domain
-and the status snapshot back. On the final netlists of hase_gbx signoff 15
-all 40 memories pass in three runs, each reading STATUS as 32'h0000_0200 and
-both fail registers as zero. A stuck bit in a 64x64 and in a 128x64 memory
-is reported in the expected bits of BIST_FAIL_TOP and BIST_FAIL_LANE.
+Since ECO 1 the engines run the algorithms of the Hase-GBX specification,
+section 8.3. Each partition's engine runs 14 passes, each of which writes
+every row with 5555... or AAAA..., selected by one row address bit and the
+pass, and reads every row back. The top's engine runs a three-element march
+over one background word on the deskew memories. A partition's test takes
+3,600 host cycles. In the testbench's ``bist`` test on the final netlists of
+ECO 1, BIST_DONE was read in STATUS 3,643 to 3,649 host cycles after START,
+about 3.3 us. The difference is the handshakes into the host domain and the
+status snapshot back. Software should allow 4,000 host cycles before it
+gives up.
+
+Each run detects the faults in the table below in every memory, from any
+start state.
+
+=============================== =============================================
+Fault                           Detected by
+=============================== =============================================
+stuck-at 0 or 1, any bit        both engines
+transition, rising or falling   both engines, each cell read after a rise and
+                                after a fall in every run
+two rows joined, any pair       both engines
+a write that also reaches a     both engines
+second row, either direction
+adjacent bits bridged           both engines, 5555... against AAAA...
+=============================== =============================================
+
+On the final netlists of ECO 1 all 40 memories pass in three runs, each
+reading STATUS as 32'h0000_0200 and both fail registers as zero, and every
+fault class above, injected into a 64x64 and a 128x64 memory, is reported in
+the expected bits in every run. Coupling between cells of different rows,
+read and write disturb, retention and the write mask (tied to all ones) are
+not tested.
 
 A line reset during the test ends it at once, reporting 7'h7F for every
-partition that had not finished. A host reset ends it with no result, and an
-AXI reset does not stop it. The pattern gives every even row one word and
-every odd row its inverse, so a stuck bit of any row fails the test, but an
-address fault that joins two rows of the same parity passes it.
+partition that had not finished, which calls for a new test. A host reset
+ends it with no result, and an AXI reset does not stop it.
 
 7 Views handed over
 ===================

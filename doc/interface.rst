@@ -472,15 +472,20 @@ BIST tests all 40 memories. Software writes zero to LANE_ENABLE, then writes
 about ten ``clk_axi`` cycles after the write that disabled the last lane
 (typical, 7 to 12 measured), so software repeats the write while it answers
 SLVERR. After an accepted START, BIST_BUSY is set, and the test ends about
-555 ``clk_host`` cycles later (measured), sets BIST_DONE in STATUS and in
-IRQ_STATUS, and sets BIST_FAILED if any bit of BIST_FAIL_TOP or
-BIST_FAIL_LANE is set. The line lanes stay zero throughout.
+3,650 ``clk_host`` cycles later (3,643 to 3,649 measured, about 3.3 us), sets
+BIST_DONE in STATUS and in IRQ_STATUS, and sets BIST_FAILED if any bit of
+BIST_FAIL_TOP or BIST_FAIL_LANE is set. The line lanes stay zero
+throughout. Software that waits with a time-out should allow at least 4,000
+``clk_host`` cycles (4.4 us at the nominal clock), plus one read of the
+elastic buffer (about 70 host cycles) when the START follows a host reset
+that stopped a test.
 
 A START accepted while ``rst_line_n`` is asserted waits, and the test begins
 once the line domain is out of reset. A line reset during the test ends it at
 once. BIST_DONE is set in STATUS and in IRQ_STATUS, every partition that had
 not reported reads 7'h7F in BIST_FAIL_LANE, so BIST_FAILED is set, and the
-next START runs a full test. A host reset during the test ends it with no
+next START runs a full test. 7'h7F read after a line reset therefore calls
+for a new test and is not a result. A host reset during the test ends it with no
 result: BIST_BUSY and BIST_DONE read zero, and software writes START again.
 ``rst_axi_n`` during the test does not stop it. The test runs to its end and
 its results are read as usual once the first snapshot has arrived. Until
