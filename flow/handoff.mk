@@ -5,6 +5,9 @@
 # make handoff-bad   each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
+# The shipped layouts are those of ECO 1. HANDOFF_BUILD=build gives the
+# views of release 1.0.
+HANDOFF_BUILD     ?= build/eco1
 HANDOFF_LEVELS    := hase_lane hase_gbx
 HANDOFF_PARTITION := hase_lane
 HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
@@ -39,10 +42,10 @@ FORCE_HANDOFF:
 # hand-off. They are never prerequisites, so no layout stage is started from
 # here. A copy whose content differs from the last one starts every session
 # again.
-HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,build/$(level)/results/10_final.$(kind))) \
-                   build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
+HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,$(HANDOFF_BUILD)/$(level)/results/10_final.$(kind))) \
+                   $(HANDOFF_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
                    $(foreach corner,$(HANDOFF_CORNERS), \
-                     build/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
+                     $(HANDOFF_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
 HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/settings.tcl \
                      $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
                    $(HANDOFF_RULES) tools/tools.mk
@@ -54,8 +57,8 @@ $(HANDOFF_STAMP): FORCE_HANDOFF
 	done
 	@rm -rf $(HANDOFF_INPUTS).new
 	@for input in $(HANDOFF_LAYOUT); do \
-	  mkdir -p $(HANDOFF_INPUTS).new/$$(dirname $${input#build/}) && \
-	  cp $$input $(HANDOFF_INPUTS).new/$${input#build/} || exit 1; \
+	  mkdir -p $(HANDOFF_INPUTS).new/$$(dirname $${input#$(HANDOFF_BUILD)/}) && \
+	  cp $$input $(HANDOFF_INPUTS).new/$${input#$(HANDOFF_BUILD)/} || exit 1; \
 	done
 	@hash=$$({ cd $(HANDOFF_INPUTS).new && find . -type f | sort | xargs cat; cd $(CURDIR); \
 	  cat $(HANDOFF_SOURCES); echo '$(HANDOFF_CORNERS) $(HANDOFF_MODES) $(PNR_VERSION)'; } | sha256sum | cut -c1-64); \
