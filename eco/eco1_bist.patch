@@ -329,3 +329,269 @@
              end
            end
  
+--- a/tb/hase_gbx_tb.sv
++++ b/tb/hase_gbx_tb.sv
+@@ -1431,7 +1431,9 @@
+     bit          placed;
+     int          waited;
+     logic [1:0]  response;
++    logic [31:0] data;
+     longint      start;
++    longint      clear;
+     host_ns = fs(host_period_fs);
+     axi_ns  = fs(axi_period_fs);
+     margin  = host_ns / 4.0;
+@@ -1477,8 +1479,15 @@
+     // a later START runs a whole test
+     start_bist("after the first snapshot");
+     start = host_cycle;
+-    poll_register(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_BUSY, STATUS_BIST_DONE, 4000, "BIST after the host release");
+-    check_bist_time(host_cycle - start);
++    clear = start;
++    forever begin
++      read_register(REG_STATUS, data);
++      if ((data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
++      if (host_cycle - start > 4000) fatal($sformatf("BIST after the host release: STATUS %h after 4000 host cycles", data));
++      clear = host_cycle;
++      wait_axi(16);
++    end
++    check_bist_time(host_cycle - start, clear - start);
+     read_check(REG_BIST_FAIL_LANE, 32'h0);
+   endtask
+ 
+@@ -1533,6 +1542,7 @@
+     logic [1:0]  write_response;
+     bit          busy_seen;
+     longint      start;
++    longint      clear;
+     deadline_ns = 16000.0;
+     power_on_reset();
+ 
+@@ -1637,6 +1647,7 @@
+     write_check(REG_BIST_CONTROL, 32'h1, SLVERR);
+     read_check(REG_CONTROL, 32'h0);
+     busy_seen = 1'b0;
++    clear     = start;
+     forever begin
+       read_register(REG_STATUS, data);
+       if (data & STATUS_BIST_BUSY) busy_seen = 1'b1;
+@@ -1645,10 +1656,11 @@
+         fail("BIST does not finish");
+         break;
+       end
++      clear = host_cycle;
+       wait_axi(8);
+     end
+     if (!busy_seen) fail("BIST_BUSY never seen while BIST ran");
+-    check_bist_time(host_cycle - start);
++    check_bist_time(host_cycle - start, clear - start);
+     read_check(REG_STATUS, STATUS_BIST_DONE, 32'h7FF);
+     read_check(REG_BIST_FAIL_TOP, 32'h0);
+     read_check(REG_BIST_FAIL_LANE, 32'h0);
+@@ -1784,11 +1796,13 @@
+     wait_axi(4);
+   endtask
+ 
+-  // memory BIST with one stuck read bit
++  // memory BIST with one stuck read bit or with faults of the models
+   // The memory model sticks the bit in every memory whose path contains the
+   // given name (letters, digits and underscores compared), in every row or
+   // in the one given, so the expected fail bits come from the same match
+-  // over the 40 memory paths.
++  // over the 40 memory paths. The models do not report the faults of
++  // +mem_fault, so +bist_faulty names the memories that hold them, matched
++  // in the same way.
+   function automatic string plain_text(input string text);
+     string kept;
+     kept = "";
+@@ -1809,10 +1823,60 @@
+     return 1'b0;
+   endfunction
+ 
+-  // Every partition's own test takes 516 host cycles from its start, so
+-  // BIST_DONE can show no earlier after START.
+-  function automatic void check_bist_time(input longint cycles);
+-    if (cycles < 516) fail($sformatf("BIST_DONE %0d host cycles after START, before the partitions can finish", cycles));
++  // set the fail bits of every memory whose path contains the name
++  function automatic bit mark_memories(input string name, inout logic [31:0] fail_top,
++                                       inout logic [31:0] fail_lane);
++    string pattern;
++    string path;
++    bit    found;
++    pattern = plain_text(name);
++    found   = 1'b0;
++    for (int l = 0; l < 4; l++) begin
++      for (int k = 0; k < 3; k++) begin
++        path = $sformatf("hase_gbx_tb.dut.u_deskew.g_lane[%0d].g_slot[%0d].u_ram.u_macro", l, k);
++        if (text_contains(plain_text(path), pattern)) begin
++          fail_top[3*l + k] = 1'b1;
++          found = 1'b1;
++        end
++        path = $sformatf("hase_gbx_tb.dut.u_lane%0d.u_interleaver.g_branch[%0d].u_ram.u_macro", l, k);
++        if (text_contains(plain_text(path), pattern)) begin
++          fail_lane[7*l + k] = 1'b1;
++          found = 1'b1;
++        end
++      end
++      for (int b = 0; b < 4; b++) begin
++        path = $sformatf("hase_gbx_tb.dut.u_lane%0d.g_eb_bank[%0d].u_ram.u_macro", l, b);
++        if (text_contains(plain_text(path), pattern)) begin
++          fail_lane[7*l + 3 + b] = 1'b1;
++          found = 1'b1;
++        end
++      end
++    end
++    return found;
++  endfunction
++
++  // BIST run time in host cycles from the write of START
++  // The partitions' test takes 3,600 host cycles. The START crossing, lane
++  // control's wake handshake and the start and done registers add 27 to 29,
++  // and the status snapshot and the STATUS read 8 to 20 more, so BIST_DONE
++  // is first seen 37 to 49 cycles after the partitions' test. The bounds
++  // leave a few cycles for clock phases that the runs do not meet. A pass
++  // more or fewer moves the end by 257 cycles.
++  localparam int BIST_TEST_CYCLES = 3600;
++  localparam int BIST_SEEN_AFTER  = 30;
++  localparam int BIST_SEEN_BY     = 60;
++
++  // seen is the STATUS read that shows the end, clear the read before it
++  function automatic void check_bist_time(input longint seen, input longint clear);
++    note($sformatf("BIST_DONE seen %0d host cycles after START, not yet at %0d", seen, clear));
++    if (seen < BIST_TEST_CYCLES + BIST_SEEN_AFTER) begin
++      fail($sformatf("BIST_DONE seen %0d host cycles after START, earlier than %0d", seen,
++                     BIST_TEST_CYCLES + BIST_SEEN_AFTER));
++    end
++    if (clear > BIST_TEST_CYCLES + BIST_SEEN_BY) begin
++      fail($sformatf("BIST_DONE not yet seen %0d host cycles after START, later than %0d", clear,
++                     BIST_TEST_CYCLES + BIST_SEEN_BY));
++    end
+   endfunction
+ 
+   // START is refused until a snapshot shows the port down
+@@ -1876,39 +1940,39 @@
+ 
+   task automatic test_bist();
+     string       name;
+-    string       pattern;
+-    string       path;
++    string       names;
+     int          stuck_bit;
+     int          stuck_row;
++    int          first;
+     logic [31:0] fail_top;
+     logic [31:0] fail_lane;
+     logic [31:0] data;
+     longint      start;
++    longint      clear;
+     bit          busy_seen;
+     deadline_ns = 16000.0;
+     fail_top  = '0;
+     fail_lane = '0;
+     if ($value$plusargs("mem_stuck_name=%s", name)) begin
+-      pattern = plain_text(name);
+-      for (int l = 0; l < 4; l++) begin
+-        for (int k = 0; k < 3; k++) begin
+-          path = $sformatf("hase_gbx_tb.dut.u_deskew.g_lane[%0d].g_slot[%0d].u_ram.u_macro", l, k);
+-          if (text_contains(plain_text(path), pattern)) fail_top[3*l + k] = 1'b1;
+-          path = $sformatf("hase_gbx_tb.dut.u_lane%0d.u_interleaver.g_branch[%0d].u_ram.u_macro", l, k);
+-          if (text_contains(plain_text(path), pattern)) fail_lane[7*l + k] = 1'b1;
+-        end
+-        for (int b = 0; b < 4; b++) begin
+-          path = $sformatf("hase_gbx_tb.dut.u_lane%0d.g_eb_bank[%0d].u_ram.u_macro", l, b);
+-          if (text_contains(plain_text(path), pattern)) fail_lane[7*l + 3 + b] = 1'b1;
+-        end
+-      end
++      if (!mark_memories(name, fail_top, fail_lane)) fail($sformatf("%s names no memory", name));
+       stuck_bit = 0;
+       stuck_row = -1;
+       void'($value$plusargs("mem_stuck_bit=%d", stuck_bit));
+       void'($value$plusargs("mem_stuck_row=%d", stuck_row));
+       note($sformatf("stuck bit %0d in %s%s: expect BIST_FAIL_TOP %h BIST_FAIL_LANE %h",
+                      stuck_bit, name, stuck_row < 0 ? "" : $sformatf(" row %0d", stuck_row), fail_top, fail_lane));
+-      if ((fail_top | fail_lane) == 0) fail($sformatf("%s names no memory", name));
++    end
++
++    // memories named in +bist_faulty, separated by commas
++    if ($value$plusargs("bist_faulty=%s", names)) begin
++      first = 0;
++      for (int i = 0; i <= names.len(); i++) begin
++        if (i < names.len() && names[i] != ",") continue;
++        name = i > first ? names.substr(first, i - 1) : "";
++        if (!mark_memories(name, fail_top, fail_lane)) fail($sformatf("bist_faulty: '%s' names no memory", name));
++        first = i + 1;
++      end
++      note($sformatf("faulty memories %s: expect BIST_FAIL_TOP %h BIST_FAIL_LANE %h", names, fail_top, fail_lane));
+     end
+     power_on_reset();
+ 
+@@ -1929,16 +1993,18 @@
+         write_check(REG_BIST_CONTROL, 32'h1, OKAY);
+       end
+       start = host_cycle;
++      clear = start;
+       busy_seen = 1'b0;
+       forever begin
+         read_register(REG_STATUS, data);
+         if (data & STATUS_BIST_BUSY) busy_seen = 1'b1;
+         if (busy_seen && (data & STATUS_BIST_DONE) && !(data & STATUS_BIST_BUSY)) break;
+         if (host_cycle - start > 40000) fatal($sformatf("BIST run %0d does not finish", pass + 1));
++        clear = host_cycle;
+         wait_axi(8);
+       end
+       note($sformatf("BIST run %0d done after %0d host cycles", pass + 1, host_cycle - start));
+-      check_bist_time(host_cycle - start);
++      check_bist_time(host_cycle - start, clear - start);
+       read_check(REG_STATUS, STATUS_BIST_DONE | ((fail_top | fail_lane) != 0 ? STATUS_BIST_FAILED : 32'h0), 32'h7FF);
+       read_check(REG_BIST_FAIL_TOP, fail_top);
+       read_check(REG_BIST_FAIL_LANE, fail_lane);
+@@ -1953,16 +2019,18 @@
+     start_bist("after the line reset");
+     start = host_cycle;
+     axi_reset_in_bist();
++    clear = host_cycle;
+     busy_seen = 1'b0;
+     forever begin
+       read_register(REG_STATUS, data);
+       if (data & STATUS_BIST_BUSY) busy_seen = 1'b1;
+       if (busy_seen && (data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
+       if (host_cycle - start > 40000) fatal("BIST after the line reset does not finish");
++      clear = host_cycle;
+       wait_axi(8);
+     end
+     note($sformatf("BIST after the line reset done after %0d host cycles", host_cycle - start));
+-    check_bist_time(host_cycle - start);
++    check_bist_time(host_cycle - start, clear - start);
+     read_check(REG_STATUS, STATUS_BIST_DONE | ((fail_top | fail_lane) != 0 ? STATUS_BIST_FAILED : 32'h0), 32'h7FF);
+     read_check(REG_BIST_FAIL_TOP, fail_top);
+     read_check(REG_BIST_FAIL_LANE, fail_lane);
+--- a/design.json
++++ b/design.json
+@@ -79,9 +79,9 @@
+       "+test=axi",
+       "+test=bist +mem_stuck_name=u_ram +mem_stuck_bit=40 +mem_stuck_value=1",
+       "+test=bist +mem_stuck_name=u_deskew.g_lane[2].g_slot[1].u_ram +mem_stuck_bit=17 +mem_stuck_value=1",
+-      "+test=bist +mem_stuck_name=u_lane0.g_eb_bank[3].u_ram +mem_stuck_bit=5 +mem_stuck_value=0 +mem_stuck_row=61",
+-      "+test=bist +mem_stuck_name=u_lane2.u_interleaver.g_branch[1].u_ram +mem_stuck_bit=63 +mem_stuck_value=0",
+-      "+test=bist +mem_stuck_name=u_lane3.g_eb_bank[0].u_ram +mem_stuck_bit=0 +mem_stuck_value=1 +mem_stuck_row=63",
++      "+test=bist +mem_fault=u_deskew.g_lane[0].g_slot[2].u_ram:join:31:63,u_lane1.u_interleaver.g_branch[2].u_ram:join:37:45 +bist_faulty=u_deskew.g_lane[0].g_slot[2].u_ram,u_lane1.u_interleaver.g_branch[2].u_ram",
++      "+test=bist +mem_fault=u_lane2.g_eb_bank[1].u_ram:join:8:40,u_lane3.u_interleaver.g_branch[1].u_ram:join:37:101,u_lane3.u_interleaver.g_branch[0].u_ram:rise:127:63 +bist_faulty=u_lane2.g_eb_bank[1].u_ram,u_lane3.u_interleaver.g_branch[1].u_ram,u_lane3.u_interleaver.g_branch[0].u_ram",
++      "+test=bist +mem_fault=u_deskew.g_lane[3].g_slot[1].u_ram:fall:0:33,u_lane0.g_eb_bank[2].u_ram:fall:63:0 +bist_faulty=u_deskew.g_lane[3].g_slot[1].u_ram,u_lane0.g_eb_bank[2].u_ram",
+       "+test=idle"
+     ],
+     "timescale": "1ns/1fs"
+--- a/designs/hase_lane.json
++++ b/designs/hase_lane.json
+@@ -70,9 +70,9 @@
+       "+test=axi",
+       "+test=bist +mem_stuck_name=u_ram +mem_stuck_bit=40 +mem_stuck_value=1",
+       "+test=bist +mem_stuck_name=u_deskew.g_lane[2].g_slot[1].u_ram +mem_stuck_bit=17 +mem_stuck_value=1",
+-      "+test=bist +mem_stuck_name=u_lane0.g_eb_bank[3].u_ram +mem_stuck_bit=5 +mem_stuck_value=0 +mem_stuck_row=61",
+-      "+test=bist +mem_stuck_name=u_lane2.u_interleaver.g_branch[1].u_ram +mem_stuck_bit=63 +mem_stuck_value=0",
+-      "+test=bist +mem_stuck_name=u_lane3.g_eb_bank[0].u_ram +mem_stuck_bit=0 +mem_stuck_value=1 +mem_stuck_row=63",
++      "+test=bist +mem_fault=u_deskew.g_lane[0].g_slot[2].u_ram:join:31:63,u_lane1.u_interleaver.g_branch[2].u_ram:join:37:45 +bist_faulty=u_deskew.g_lane[0].g_slot[2].u_ram,u_lane1.u_interleaver.g_branch[2].u_ram",
++      "+test=bist +mem_fault=u_lane2.g_eb_bank[1].u_ram:join:8:40,u_lane3.u_interleaver.g_branch[1].u_ram:join:37:101,u_lane3.u_interleaver.g_branch[0].u_ram:rise:127:63 +bist_faulty=u_lane2.g_eb_bank[1].u_ram,u_lane3.u_interleaver.g_branch[1].u_ram,u_lane3.u_interleaver.g_branch[0].u_ram",
++      "+test=bist +mem_fault=u_deskew.g_lane[3].g_slot[1].u_ram:fall:0:33,u_lane0.g_eb_bank[2].u_ram:fall:63:0 +bist_faulty=u_deskew.g_lane[3].g_slot[1].u_ram,u_lane0.g_eb_bank[2].u_ram",
+       "+test=idle"
+     ],
+     "timescale": "1ns/1fs"
