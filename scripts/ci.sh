@@ -45,24 +45,32 @@ signoff_step() {
 # reference model
 step model python3 -m pytest -q tests
 
-# bench at both levels, then mutants
+# bench at both levels on the released sources
 signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out build/ci/so_bench_top
 signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
-signoff_step mutants    signoff/hase_gbx.toml  --only mutants --out build/ci/so_mutants
-signoff_step mutants_lane signoff/hase_lane.toml --only mutants --out build/ci/so_mutants_lane
+
+# ECO 1: its patches apply to the released sources, and its bench passes
+step eco_source     make eco-source
+signoff_step bench_top_eco1  signoff/hase_gbx_eco1.toml  --only lock,design,bench --out build/ci/so_bench_top_eco1
+signoff_step bench_lane_eco1 signoff/hase_lane_eco1.toml --only lock,design,bench --out build/ci/so_bench_lane_eco1
+
+# mutants of the shipped RTL, which is ECO 1's
+signoff_step mutants      signoff/hase_gbx_eco1.toml  --only mutants --out build/ci/so_mutants
+signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
 
 # four-state power-on, and its bad case without a reset
 step four_state     make four-state
 
-# line and branch coverage of the bench at both levels
-signoff_step coverage_top  signoff/hase_gbx.toml  --only coverage --out build/ci/so_coverage_top
-signoff_step coverage_lane signoff/hase_lane.toml --only coverage --out build/ci/so_coverage_lane
+# line and branch coverage of the bench at both levels, on the shipped RTL
+signoff_step coverage_top  signoff/hase_gbx_eco1.toml  --only coverage --out build/ci/so_coverage_top
+signoff_step coverage_lane signoff/hase_lane_eco1.toml --only coverage --out build/ci/so_coverage_lane
 
 # partition flow through placement, with its checks
 step synth_lane     make synth LEVEL=hase_lane
 step layout_lane    make place_detail LEVEL=hase_lane
 step targets_lane   make check-floorplan LEVEL=hase_lane
 step targets_bad    make check-floorplan-bad LEVEL=hase_lane
+step targets_bad_top make check-floorplan-bad LEVEL=hase_gbx
 step shift_lane     make scan-shift LEVEL=hase_lane
 step shift_bad      make scan-shift-bad LEVEL=hase_lane
 step equiv_lane     make equiv LEVEL=hase_lane EQUIV_NETLIST=build/hase_lane/results/4_place_global.v SCAN=1 EQUIV_DIR=build/equiv/hase_lane_placed
