@@ -246,6 +246,11 @@ def brace(text):
     return "{" + text + "}"
 
 
+def database_name(name):
+    """A hierarchical name as the database keeps it, with its brackets escaped."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released-synth", required=True, help="synthesized netlist of the release")
@@ -441,7 +446,7 @@ def main():
     # new combinational cells
     out("# new next-state logic")
     for name, master in cells.items():
-        out(f"set inst [eco_create {master} {brace(args.prefix + name)}]")
+        out(f"set inst [eco_create {master} {brace(database_name(args.prefix + name))}]")
         for pin, net in new.cells[name][1].items():
             if net is None:
                 continue
@@ -462,7 +467,7 @@ def main():
     for name in added:
         master = routed.cells[sibling[name]][0]
         qn = new.cells[name][1].get("QN")
-        out(f"set inst [eco_create {master} {brace(name)}]")
+        out(f"set inst [eco_create {master} {brace(database_name(name))}]")
         out(f"eco_connect $inst CLK {brace(routed_net_of(sibling[name], 'CLK'))}")
         out(f"eco_connect $inst SE {brace(routed_net_of(sibling[name], 'SE'))}")
         out(f"eco_connect $inst D {brace(target(new.cells[name][1]['D'])[0])}")
