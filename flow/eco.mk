@@ -247,3 +247,15 @@ eco-layout:
 eco-frozen:
 	python3 $(SCRIPTS)/eco_frozen.py --level $(LEVEL) $(BUILD_DIR)/$(LEVEL)/results/10_final.def \
 	  $(ECO_RESULTS)/10_final.def signoff/$(LEVEL)_eco1.toml
+
+# ============================================================================
+# Picture
+# ============================================================================
+# The ECO's final layout with its new and repaired cells in red
+.PHONY: eco-picture
+
+eco-picture: $(ECO_RESULTS)/10_final.def | $(ECO_LOGS)
+	mkdir -p doc/images
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_RESULTS)/10_final.def PICTURE_FILE=doc/images/$(LEVEL)_eco1.png \
+	  PICTURE_SIZE=$(PICTURE_SIZE) PICTURE_LEFS='$(filter %.lef,$(ECO_PARTITION_VIEWS))' PICTURE_STRAPS= \
+	  PICTURE_MARK=$(ECO_RESULTS)/e2_route.cells klayout -zz -r $(SCRIPTS)/picture.py > $(ECO_LOGS)/picture.log 2>&1

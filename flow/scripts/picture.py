@@ -14,6 +14,12 @@ partition_lefs = os.environ.get("PICTURE_LEFS", "").split()
 strap_layers = os.environ.get("PICTURE_STRAPS", "M5 M6").split()
 show_wires = os.environ.get("PICTURE_WIRES", "0") == "1"
 
+# cells named in this file, one a line, are drawn apart (an ECO's cells)
+marked = set()
+if os.environ.get("PICTURE_MARK"):
+    with open(os.environ["PICTURE_MARK"]) as listing:
+        marked = {line.strip().replace("\\", "") for line in listing if line.strip()}
+
 # ----------------------------------------------------------------------------
 # Cell sizes from the kit's LEF
 # ----------------------------------------------------------------------------
@@ -96,6 +102,7 @@ styles = {
     "memory": (4, 0xd9822b, 0x8a4a10, 0),
     "straps": (5, 0xc04040, 0xc04040, 9),
     "pins":   (6, 0x1f9a3a, 0x1f9a3a, 0),
+    "marked": (11, 0xe02020, 0x900000, 0),
     "M4 wires": (8, 0x7a9a3a, 0x7a9a3a, 0),
     "M5 wires": (9, 0x3a7a6a, 0x3a7a6a, 0),
     "M6 wires": (10, 0x6a4a9a, 0x6a4a9a, 0),
@@ -121,6 +128,8 @@ for name, master, x, y, orientation in placed:
         continue
     elif master.startswith("TAPCELL"):
         kind = "taps"
+    elif name.replace("\\", "") in marked:
+        kind = "marked"
     else:
         kind = "cells"
     cell.shapes(layers[kind]).insert(pya.Box(x, y, x + w, y + h))
@@ -142,7 +151,8 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 view.clear_layers()
-for name in ("die", "partitions", "taps", "cells", "memory", "M4 wires", "M5 wires", "M6 wires", "straps", "pins"):
+for name in ("die", "partitions", "taps", "cells", "memory", "M4 wires", "M5 wires", "M6 wires", "straps", "pins",
+             "marked"):
     number, fill, frame, pattern = styles[name]
     node = pya.LayerPropertiesNode()
     node.source = f"{number}/0@{index + 1}"
