@@ -70,7 +70,6 @@ step synth_lane     make synth LEVEL=hase_lane
 step layout_lane    make place_detail LEVEL=hase_lane
 step targets_lane   make check-floorplan LEVEL=hase_lane
 step targets_bad    make check-floorplan-bad LEVEL=hase_lane
-step targets_bad_top make check-floorplan-bad LEVEL=hase_gbx
 step shift_lane     make scan-shift LEVEL=hase_lane
 step shift_bad      make scan-shift-bad LEVEL=hase_lane
 step equiv_lane     make equiv LEVEL=hase_lane EQUIV_NETLIST=build/hase_lane/results/4_place_global.v SCAN=1 EQUIV_DIR=build/equiv/hase_lane_placed

@@ -146,6 +146,9 @@ step targets_hase_lane    - floorplan_targets hase_lane
 step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco/hase_lane/abstract/hase_lane.lef \
   BUMP_CONFIG=signoff/hase_gbx_eco1.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco1.toml \
   PARTITION_FEED_LAYOUT=$lane/10_final.def
+# The top's bad floorplan, bump and feed-point cases read the partition's
+# views, so they run here rather than in CI.
+step targets_bad_hase_gbx - make check-floorplan-bad LEVEL=hase_gbx LAYOUT_DIR=$eco/hase_gbx
 
 mbist=(MBIST_DIR=$eco/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
        MBIST_SOURCE=$sources MBIST_DESIGN=$sources/hase_gbx.json)
