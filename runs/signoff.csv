@@ -15,6 +15,22 @@ hase_gbx,setup_slack_ns,0.11188
 hase_gbx,synth_cells,26532
 hase_gbx,timed_endpoints,38217
 hase_gbx,wire_length_um,282191
+hase_gbx_eco1,bench_host_words_per_frame,340
+hase_gbx_eco1,bench_virus_from_ns,9019
+hase_gbx_eco1,bench_virus_to_ns,11476
+hase_gbx_eco1,cell_area_um2,6180.29
+hase_gbx_eco1,core_area_um2,48725.8
+hase_gbx_eco1,die_area_um2,50769.5
+hase_gbx_eco1,excepted_endpoints,594
+hase_gbx_eco1,exceptions,55
+hase_gbx_eco1,hold_slack_ns,0.013051
+hase_gbx_eco1,max_delays_ns,0.8462
+hase_gbx_eco1,period_ns,0.9035
+hase_gbx_eco1,power_mw,243.104
+hase_gbx_eco1,setup_slack_ns,0.110878
+hase_gbx_eco1,synth_cells,26556
+hase_gbx_eco1,timed_endpoints,38221
+hase_gbx_eco1,wire_length_um,283336
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
@@ -31,3 +47,19 @@ hase_lane,setup_slack_ns,0.133755
 hase_lane,synth_cells,11642
 hase_lane,timed_endpoints,17638
 hase_lane,wire_length_um,110688
+hase_lane_eco1,bench_host_words_per_frame,340
+hase_lane_eco1,bench_virus_from_ns,9019
+hase_lane_eco1,bench_virus_to_ns,11476
+hase_lane_eco1,cell_area_um2,2407.19
+hase_lane_eco1,core_area_um2,6901.97
+hase_lane_eco1,die_area_um2,7653.36
+hase_lane_eco1,excepted_endpoints,204
+hase_lane_eco1,exceptions,30
+hase_lane_eco1,hold_slack_ns,0.011876
+hase_lane_eco1,max_delays_ns,0.8462
+hase_lane_eco1,period_ns,0.9035
+hase_lane_eco1,power_mw,39.3157
+hase_lane_eco1,setup_slack_ns,0.1213
+hase_lane_eco1,synth_cells,11740
+hase_lane_eco1,timed_endpoints,17690
+hase_lane_eco1,wire_length_um,111905
