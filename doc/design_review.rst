@@ -11,7 +11,10 @@ errors and mode changes, and against its own budgets. A fault was kept only
 where a concrete case, worked step by step through the plan, showed it to
 fail. Each fault was fixed in the plan, whose result is the Hase-GBX
 specification, and was given the testbench run or layout run that must show it
-gone. A second reading of the changed plan added R12 to R14.
+gone. A second reading of the changed plan added R12 to R14. R15 is the
+failing case that ECO 1 answers, found on the final netlists of release 1.0.
+The ECO plan was then read in the same way against the requirements and the
+specification alone, in two passes, which added R16 to R23.
 
 2 Findings
 ==========
@@ -283,6 +286,126 @@ and on the final netlists.
      - Passed. START is refused with lanes enabled and CONTROL during the
        test, and no line word leaves during any test.
 
+   * - R15
+     - The memory BIST of release 1.0 writes 5555... to even rows and
+       AAAA... to odd rows, then the inverse. Two rows whose addresses
+       differ only above bit 0 are always written alike, so a decoder fault
+       that joins them passes every run, and so does a write of a low row
+       that also reaches a higher one. Each cell makes one transition a run,
+       so the first test after power-on misses a cell that cannot rise where
+       row and bit sum to an even number, and one that cannot fall where
+       they sum odd.
+     - high
+     - ECO 1 (section 8.3). The deskew memories run a march of three
+       elements over one background word. The partition's memories run 14
+       passes that invert each row address bit in turn, true and inverted,
+       written in both directions. Every cell is read after a rise and after
+       a fall in every run, and any two rows differ in some pass.
+     - ``make mbist-final-classes`` on the final netlists: stuck bits,
+       joined rows of equal parity, aliased rows, a cell that cannot rise
+       and one that cannot fall, each in a deskew and an interleaver memory,
+       judged in each of the three BIST runs (hase_gbx checks 16).
+     - Passed on ECO 1. On release 1.0 the joined and aliased rows escape
+       all three runs and the blocked rise the first (hase_gbx checks 16).
+       On the final netlists of ECO 1 every class is caught in every run.
+   * - R16
+     - A host reset stops the partition's host engine while its line
+       checker reads, and the line gate then closes. At the next START the
+       line checker finishes that read and answers, and with a line clock
+       below half the host clock that answer could be taken for the first
+       pass, whose elastic-buffer check would then be lost. A line reset in
+       mid-test clears the line checker's answer in the same way.
+     - medium
+     - A partition's test starts only once the line checker's acknowledge
+       matches the host's request, and a line reset during a test abandons
+       it, with every partition that had not finished reporting all seven
+       memories failed (section 8.3). The engine returns to its first pass
+       whenever ``bist_start`` is low.
+     - ``resets`` (host resets after an abandoned test, then START) and the
+       five ``bist`` runs (a line reset abandons one test, which is then
+       started again).
+     - Passed at the nominal clocks. A line clock below half the host clock
+       is not simulated.
+   * - R17
+     - A march over 5555... in even rows and AAAA... in odd rows misses a
+       write of row 0 that also reaches row 1, because every such write
+       carries the word that row 1 is next read as.
+     - high
+     - The deskew march keeps one background word in every row (section
+       8.3.2).
+     - The aliased-row class of ``make mbist-final-classes`` (row 0 into
+       row 1 of a deskew memory, row 3 into row 100 of an interleaver
+       memory).
+     - Passed on the final netlists of ECO 1, caught in every run. The
+       first layout of the ECO, built with the row-dependent word, missed
+       it in the deskew memory.
+   * - R18
+     - ``inverse_q`` and ``line_inverse_q`` widen from one bit to buses. A
+       constraint or crossing entry that named the one-bit register would
+       leave the new bits without a bound.
+     - medium
+     - The released constraints name the registers with a wildcard, which
+       takes every bit, and the sign-off settings list the pair as a
+       qualified crossing gated by the request synchronizer. The bits are
+       held for 128 host cycles before they are taken.
+     - The ECO sign-off's crossings, constrained and exceptions checks.
+     - Passed in the partition's ECO sign-off (hase_gbx signoff 16).
+   * - R19
+     - A descending pass writes row 0 last, and the read phase reads row 0
+       first, one host cycle later for an interleaver memory and two line
+       cycles after the request for an elastic-buffer bank. Release 1.0
+       left at least 63 cycles there.
+     - low
+     - None. The kit's register file takes a read in the cycle after a
+       write of the same row, as its model and section 11 state. The
+       elastic buffer's read follows the request synchronizer.
+     - The ``bist`` runs on RTL and final netlists.
+     - Passed in simulation without delays. The memories' own write to read
+       timing is not modelled, since their view is typical only.
+   * - R20
+     - The test now lasts about 3,650 host cycles from START to BIST_DONE
+       in place of about 555, and an abandon by a line reset reads like a
+       real failure of all seven memories of a partition.
+     - medium
+     - The Hase-GBX interface description gives the new duration, a
+       time-out for software and the rule that 7'h7F after a line reset
+       calls for a new test.
+     - The ``bist`` runs, which hold BIST_DONE to the duration that section
+       8.3.1 derives.
+     - Passed.
+   * - R21
+     - The ECO keeps every next-state cone that random simulation finds
+       equal to the released one. A cone that differs only under a rare
+       condition (the last of 14 passes, say) could be kept by mistake, and
+       the ECO's netlist would then differ from the patched RTL.
+     - medium
+     - Added registers keep the names of the new synthesis, and the ECO's
+       final netlist is proved against the patched RTL's synthesis and
+       against the patched RTL by the sign-off's equivalence checks.
+     - The ECO sign-off's ``equiv`` and ``rtl`` checks at both levels.
+     - Passed.
+   * - R22
+     - The bound on the line clock for the partition's test length was
+       given as 0.57 times the host clock without the line checker's cycle
+       count, and the count gives 0.58.
+     - low
+     - Section 8.3.1 counts 72 line cycles and three host cycles within the
+       128 read cycles of a pass, which gives 0.58.
+     - Arithmetic, and the BIST duration of the ``bist`` runs at the
+       nominal clocks.
+     - Done.
+   * - R23
+     - The scan chains invert at every flop, so a chain that grows by an
+       odd number of flops inverts its output, and the new registers sit on
+       one clock leaf of a sibling register.
+     - low
+     - The chain listing of the ECO gives the new lengths, from which the
+       shift test and the integration notes take the inversion. The clock
+       check of the sign-off judges the leaf's slew and skew.
+     - The scan shift of every chain on the ECO's final netlists, and the
+       ECO sign-off's clocks check.
+     - Passed.
+
 3 Closure items
 ===============
 
@@ -333,8 +456,10 @@ runs. Each is listed with the run or test that covers it and its status.
      - ``make power-sources`` for both levels from the top's grid stage, and
        the floorplan check of the bumps and feed points against that stage,
        with a moved bump as bad case.
-     - Passed for the top's bumps in hase_gbx signoff 15. The partition's
-       points are generated by the same stage but not compared by a check.
+     - Passed for the top's bumps in hase_gbx signoff 15. Since hase_gbx
+       checks 17 the partition's points are compared with its M6 pins, the
+       top's M7 straps and the grid stage's file too, with a moved point as
+       bad case, and pass on the layouts of ECO 1 (hase_gbx signoff 16).
    * - ECO stage
      - The stage between detailed routing and fill, which checks ``func``
        and then ``shift`` and repairs only what breaks the routed margins.
@@ -350,10 +475,19 @@ runs. Each is listed with the run or test that covers it and its status.
      - The ``bist`` test on the final netlists of both levels, and a run
        with stuck bits that must fail (hase_gbx checks 13).
      - Passed. All 40 memories clean in three runs, and both stuck bits
-       caught (R9).
+       caught (R9). On the layouts of ECO 1 ``make mbist-final-classes``
+       also catches joined and aliased rows and blocked rises and falls in
+       every run (R15).
    * - Integration notes
      - Hase-GBX integration notes, with the figures of hase_gbx signoff 15.
-     - Done.
+     - Done, and brought to ECO 1: BIST, its duration and fault classes,
+       scan chain lengths and the power of hase_gbx signoff 16.
+   * - ECO 1 from a clean checkout
+     - ``make signoff`` rebuilds release 1.0, applies ECO 1 to both levels
+       and runs the whole sign-off of both ECO configurations and every own
+       check (hase_gbx signoff 16).
+     - Passed. SIGNOFF PASS for both ECO configurations, with their frozen
+       checks and goals, and every check of the project passes.
 
 4 Checked and found sound
 =========================

@@ -294,7 +294,8 @@ budgeted outside it.
 
 The figures below are in percent of the 0.70 V supply at TT. The final
 figures come from the whole sign-off runs and the flat drop check of
-hase_gbx signoff 15, and the figures before the drop fixes from hase_gbx
+hase_gbx signoff 15, which the layouts of ECO 1 repeat to within 0.001
+points (hase_gbx signoff 16), and the figures before the drop fixes from hase_gbx
 signoff 14 on the earlier layouts. Both count each partition at its own
 sign-off power over the virus window, and every figure rests on the
 register files' stated power (2.5 mW per 64x64, 3.0 mW per 128x64) and is
@@ -591,6 +592,11 @@ Block, virus, standard cells       131.893
 Block, random data, standard cells 102.651
 Block, idle, standard cells        4.803
 ================================== ========== =====================
+
+On the layouts of ECO 1 (hase_gbx signoff 16) the block takes 243.1 mW and
+a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
+the virus and 4.81 mW idle (3.64%), since the ECO adds fewer than 400 cells
+to the block.
 
 Of the block's 243.0 mW, 189.3 mW are the four partitions and the twelve
 deskew memories. Idle is every lane disabled with all three clocks running.
