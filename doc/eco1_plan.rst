@@ -91,15 +91,16 @@ removed.
 The registers widened from one bit keep their names with an index, so each
 counts as one register removed and its bits as registers added. Added
 registers keep the names that the new synthesis gives them, so that the
-equivalence checks pair them with the RTL.
+equivalence checks pair them with the RTL. The table gives the edits of the
+final RTL, after the changes that the review of this plan led to.
 
 ============ ========== ======== ========= ======= ============================
 Level        Cones      Added    Removed   Logic   Scan chains
              rebuilt    regs     regs      cells
 ============ ========== ======== ========= ======= ============================
-hase_lane    19         15       2         168     host chain 1 and line chain 2
+hase_lane    33         15       2         224     host chain 1 and line chain 2
                                                    grow by 7 and 6
-hase_gbx     21         2        1         124     host chain 17 grows by 1
+hase_gbx     21         2        1         122     host chain 17 grows by 1
 ============ ========== ======== ========= ======= ============================
 
 5 Layout

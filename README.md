@@ -11,21 +11,114 @@ holds 7 more memories.
 
 <img src="doc/images/hase_gbx_routed.png" alt="routed top level" height="400"> <img src="doc/images/hase_gbx_ir_vss.png" alt="top VSS drop" height="400">
 
-The block is signed off. One run of `make signoff` from a clean checkout
-with an empty build/ (hase_gbx signoff 15, commit `9bc44a7`, 44.4 minutes)
-rebuilt both levels to GDS, gave SIGNOFF PASS in the whole sign-off of the
-partition `hase_lane` and of the top `hase_gbx`, and every one of the
-project's own checks passed on those layouts, the power virus included.
-The RTL is frozen at commit `48eda5a`. Three items stay open, none of them a
+The block is signed off at release 1.1, which is release 1.0 with ECO 1, a
+stronger memory BIST applied to the released layouts of both levels. One
+run of `make signoff` from a clean checkout with an empty build/ (hase_gbx
+signoff 16, commit `6a3f9a9`) rebuilt release 1.0 to GDS, applied ECO 1 to
+the partition `hase_lane` and the top `hase_gbx`, gave SIGNOFF PASS in the
+whole sign-off of both ECO configurations, and every one of the project's
+own checks passed on the ECO layouts. Three items stay open, none of them a
 sign-off check (below and in signoff/pending).
+
+## Release 1.1
+
+Release 1.1 is commit `6a3f9a9` for the design, flow, constraints and
+sign-off settings. The released RTL, testbench and design descriptions of
+1.0 stay locked and unchanged, and make still rebuilds the 1.0 databases.
+ECO 1 is two patches in eco/, which `make eco-source` applies to a copy
+under build/eco1/src, and a scripted stage a level on the released routed
+database (`make eco-final LEVEL=...`, flow/eco.mk).
+
+Why: the BIST of release 1.0 wrote 5555... to even rows and AAAA... to odd
+rows, then the inverse. Run on the 1.0 final netlists with faults injected
+into the memory models, it missed two rows of equal parity joined, a write
+of one row that also reaches another, and a cell that cannot rise in its
+first run after power-on (runs/hase_gbx_checks_16_mbist_fault_classes.rst,
+design review R15).
+
+What changed (Hase-GBX specification, section 8.3):
+- Each partition's `lane_bist` runs 14 passes. Each writes every row with
+  5555... inverted by one row address bit, true and inverted, alternately
+  in ascending and descending order, and reads every row back. A test
+  starts only once the line checker has answered, and takes 3,600 host
+  cycles (516 before).
+- The top's `mbist_ctrl` runs a march of three elements (MATS++) over one
+  background word on the deskew memories.
+- The bench checks the new duration and has three runs with joined rows and
+  blocked transitions in place of three stuck-bit runs. The memory models
+  inject joined and aliased rows and cells that cannot rise or fall.
+- The register map and the BIST procedure are unchanged. BIST_DONE now
+  comes about 3,650 host cycles after START.
+- The partition gained 240 cells and lost 106, the top gained 141 and lost
+  79. No released cell moved. 15 registers were added to each partition
+  and 2 to the top, on their siblings' clock leaves and scan chains, so
+  host chain 1 and line chain 0 of each partition and host chain 1 of the
+  top are longer (integration notes, section 5).
+
+Signed off: both ECO configurations (signoff/hase_lane_eco1.toml,
+signoff/hase_gbx_eco1.toml), with the released limits, a [frozen] check
+against the released layouts and goals on the ECO's size, give SIGNOFF
+PASS, and every own check passes on the ECO layouts, the new BIST fault
+classes included. The run is runs/hase_gbx_signoff_16_eco1_make_signoff.rst;
+the layouts are in doc/images/hase_lane_eco1.png and
+doc/images/hase_gbx_eco1.png, with the ECO's cells in red.
+
+In the same checkout, `make handoff` built the views of both ECO levels
+under build/handoff/ (GDS with fill and the partitions merged, LEF, Liberty
+at SS, TT and FF, netlist, SPEF at SS, TT and FF, SDC for `func` and
+`shift`). Eleven of its twelve view lines pass, and the top's `func` SDC
+reads back with the timer warning of release 1.0 (open item
+`handoff_sdc`). `signoff run --release` gave SIGNOFF PASS for
+`hase_lane_eco1` (30 checks) and `hase_gbx_eco1` (31 checks, with the
+levels check on the ECO'd partition) on the same layouts.
+
+Open at release 1.1, each with its figure in signoff/pending:
+- The inner code has no known-answer codeword from the line standard itself
+  (design review R13).
+- Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
+  105, 108; top 2, 4, 18, 104), each with its reason.
+- The top's `func` SDC bounds the AXI reset to five gate inputs, which a
+  timer reads back with a warning that other paths through them are cut.
+
+<img src="doc/images/hase_lane_eco1.png" alt="partition after ECO 1" height="260"> <img src="doc/images/hase_gbx_eco1.png" alt="top after ECO 1" height="400">
+
+Every figure below comes from hase_gbx signoff 16 (`make signoff` at commit
+`6a3f9a9` with `--record`). Figures through a memory rest on its
+typical-only view and the specification's stated power, and are estimates.
+
+| Target (specification) | Limit | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Whole sign-off, partition / top | SIGNOFF PASS | 27 / 28 checks | SIGNOFF PASS, 29 / 30 checks |
+| Frozen: ports, pins, pin order, outline, placement of kept cells | unchanged | | unchanged, both levels |
+| ECO size, partition: cells added, removed, moved, nets rerouted | 269, 106, 0, 519 | | 240, 106, 0, 456 |
+| ECO size, top: cells added, removed, moved, nets rerouted | 160, 79, 0, 337 | | 141, 79, 0, 284 |
+| Setup, partition, all modes and corners | slack >= 0 | +133.8 ps | +121.3 ps (func, SS) |
+| Hold, partition | slack >= 0 | +11.9 ps | +11.9 ps (FF) |
+| Setup and hold, top | slack >= 0 | +111.9 / +13.1 ps | +110.9 / +13.1 ps |
+| Flat timing, top with four partitions | slack >= 0 | +109.3 / +12.4 ps | +107.8 / +12.4 ps |
+| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.243% | 0.208% / 0.243% |
+| Static IR drop, top, VDD / VSS | 2.0% | 1.259% / 1.585% | 1.259% / 1.586% |
+| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.828% (2.285%) | 1.829% (2.286%), VSS at u_lane1 |
+| Idle standard-cell power | at most 15% of virus | 3.64% | 3.64% (4.81 mW against 132.0 mW) |
+| Power at virus (TT), partition / block | | 39.29 / 243.0 mW | 39.32 / 243.1 mW |
+| Memory BIST fault classes, final netlists | every class caught in every run | stuck bits only | stuck, joined, aliased, rise, fall: all caught in all 3 runs |
+| BIST_DONE after START | | 564 to 570 host cycles | 3,643 to 3,649 host cycles |
+| Scan shift through every chain | 20 chains whole | pass | pass, lengths 1,724 / 1,732 / 296 / 290 a partition, 3,607 / 3,608 / 828 / 204 top |
+| Cells routed, partition / top / in all | | 15,003 / 42,751 / 102,763 | 15,137 / 42,813 / 103,361 |
+| SLVT share of cells | at most 32% | 0.56% in all | 0.59% in all |
+| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 14/20 | 27/30, 19/20 / 30/30, 15/20 |
+| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.4% / 100%, 99.1% | 99.3%, 98.2% / 100%, 98.3% |
+| Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass (both levels) |
 
 ## Release 1.0
 
 Release 1.0 is commit `9bc44a7` for the design, flow, constraints and
 sign-off settings, which the later commits leave as they are. They add the
 hand-off read-back fix of commit `1c09f4c` and the documents. In a clean
-checkout of `9bc44a7` with an empty build/, `make signoff` passed as
-described above (runs/hase_gbx_signoff_15_make_signoff.rst). In the same
+checkout of `9bc44a7` with an empty build/, `make signoff` (hase_gbx
+signoff 15, 44.4 minutes) rebuilt both levels to GDS and gave SIGNOFF PASS
+in the whole sign-off of both levels, with every own check passing
+(runs/hase_gbx_signoff_15_make_signoff.rst). In the same
 checkout, brought to commit `4a033c2`, `make handoff` then built every
 hand-off view of both levels under build/handoff/: GDS with fill and the
 partitions merged, LEF abstract, Liberty at SS, TT and FF, the final
@@ -48,6 +141,7 @@ Open at release, each with its figure in signoff/pending:
 
 ## Targets and results
 
+The table below is that of release 1.0; release 1.1's is in its section.
 Every figure below comes from hase_gbx signoff 15 (`make signoff` at commit
 `9bc44a7`, with `--record` into runs/signoff.csv), unless a run is named.
 Every figure through a memory rests on its typical-only view and the
@@ -110,13 +204,23 @@ Closed:
   grid.
 - `make signoff` from a clean checkout: SIGNOFF PASS at both levels, every
   own check passing.
+- ECO 1 (release 1.1): the BIST change as patches in eco/, its plan and the
+  review of the plan (design review R15 to R23), the scripted ECO stages on
+  the released databases of both levels, their sign-off configurations with
+  [frozen] checks and goals, and `make signoff` and `make handoff` on the
+  ECO layouts.
+- Memory BIST fault classes on the final netlists, with fault injection in
+  the memory models: stuck bits, joined and aliased rows, cells that cannot
+  rise or fall, each judged in every BIST run.
+- The partition's feed points compared with its pins, the top's straps and
+  the grid stage's file, with a moved point as bad case.
 - The project's own checks, each with a bad input that it rejects: flat
   timing, flat IR, idle power and virus activity, scan shift through every
   chain, four-state power-on, cell counts with SLVT share and channels,
   floorplan, scan and bump targets, memory BIST on the final netlists, and
   the hand-off views.
 
-Open: the three items of the release section.
+Open: the three items of the release 1.1 section.
 
 Known weaknesses of the checks, each measured or reasoned, none hiding a
 failure that is known:
@@ -132,31 +236,44 @@ failure that is known:
   and the flat IR check adds one top value per partition.
 - Sign-off's drop check run alone (`--only ir`) counts the partitions at
   zero power; only a whole run counts them.
-- The memory BIST writes one word to every even row and its inverse to every
-  odd row, so an address fault that joins two rows of equal parity passes.
-- The partition's feed points are generated from the top's grid but, unlike
-  the bump points, not compared with it by a check.
+- The memory BIST does not target coupling between cells of different rows,
+  read or write disturb, retention or the write mask, and the memory models
+  inject none of these. The bench and the sign-off simulate without delays,
+  so a memory's write-to-read timing is not exercised (design review R19).
+- The partition's start after a host reset that stopped its line checker
+  in mid-read is simulated at the nominal clocks only (design review R16).
+- The ECO keeps every next-state cone that random simulation finds equal to
+  the released one. Sign-off's equivalence checks prove the result, so a
+  wrong choice would fail there rather than pass unseen (design review R21).
+- The VSS straps of the top overlap the east end of each partition's VSS
+  pins by 0.082 um and are joined there by small vias that carry no feed
+  point, so the partition's own drop is slightly pessimistic
+  (runs/hase_gbx_checks_17_partition_feed_points.rst).
+- The top's floorplan, bump and feed-point bad cases need the partition's
+  views, so they run in `make signoff`, not in CI.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 21 steps; a clean clone
-at commit `d020172` gave 21 passed, 0 failed in 11.9 minutes). It runs the
-model tests, the testbench at both levels, the mutants of both levels and
-the coverage of both levels through sign-off, the four-state power-on
-simulation with its bad case, the partition flow through placement with its
-floorplan and scan check, its scan shift simulation (each with a bad case
-that must be rejected), equivalence of the placed partition netlist with the
-RTL, the bad cases of the flat IR and power checks, and the early sign-off
-of both levels. It closes with a line `ci: N passed, M failed`. The checks
-that need both levels routed run in `make signoff`, outside CI; their
+The test command is `make ci` (what `.ci/run` calls, 24 steps; a clean clone
+at commit `6a3f9a9` gave 24 passed, 0 failed in 22.1 minutes, beside the
+release's `make signoff`). It runs the model tests, the
+testbench at both levels on the released sources, applies the ECO patches to
+a copy of them and runs the ECO bench at both levels, then the mutants and
+the coverage of both levels on the shipped ECO 1 RTL, the four-state
+power-on simulation with its bad case, the partition flow through placement
+with its floorplan and scan check, its scan shift simulation (each with a
+bad case that must be rejected), equivalence of the placed partition netlist
+with the RTL, the bad cases of the flat IR and power checks, and the early
+sign-off of both levels. It closes with a line `ci: N passed, M failed`. The
+checks that need both levels routed run in `make signoff`, outside CI; their
 results are in runs/.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | both levels to GDS, their whole sign-off, then every own check; summary in build/signoff_all |
-| `make handoff` | hand-off views of both levels under build/handoff/, read back and judged (`make handoff-bad`) |
+| `make signoff` | release 1.0 to GDS, ECO 1 on both levels, the whole sign-off of both ECO configurations, then every own check; summary in build/signoff_all |
+| `make handoff` | hand-off views of both ECO levels under build/handoff/, read back and judged (`HANDOFF_BUILD=build` for release 1.0, `make handoff-bad`) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
@@ -174,8 +291,13 @@ Other targets:
 | `make flat-ir` | flat static drop from both levels' sign-off maps |
 | `make power-activity` | idle and virus power and switching on the final netlists |
 | `make mbist-final` | memory BIST of all 40 register files on the final netlists (`-bad` with stuck bits) |
+| `make mbist-final-classes` | the BIST fault classes (stuck, joined, aliased, rise, fall), each judged in every run |
+| `make eco-source` | the released sources with the ECO patches, under build/eco1/src |
+| `make eco-final LEVEL=...` | ECO 1 on a level's released layout: synthesis, netlist edits, placement, routing, repair, fill, GDS, views |
+| `make eco-frozen LEVEL=...` | the ECO's removed cells into its sign-off settings |
+| `make eco-picture LEVEL=...` | the ECO layout with its cells marked, in doc/images |
 | `make ir-maps` | pictures of each level's and the flat drop maps |
-| `signoff run signoff/LEVEL.toml` | the whole sign-off of a level (partition first) |
+| `signoff run signoff/LEVEL_eco1.toml` | the whole sign-off of a level after ECO 1 (partition first); `signoff/LEVEL.toml` is release 1.0's |
 
 Required tools: the machine's `signoff` command is the project's sign-off, and
 only its SIGNOFF PASS counts as signed off. Synthesis, place and route,
@@ -189,7 +311,8 @@ repository.
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog: package, wrappers (rtl/lib), partition (rtl/lane), top (rtl/top) |
+| rtl/ | SystemVerilog of release 1.0: package, wrappers (rtl/lib), partition (rtl/lane), top (rtl/top) |
+| eco/ | ECO patches against the released sources, and the make file that applies them |
 | tb/ | testbench, reference model package, own models of the register files |
 | model/, tests/ | Python reference model, its tests and vectors |
 | constraints/ | SDC for each level and mode |
