@@ -783,8 +783,9 @@ clock enables high, both resets released and both flushes high, and holds it
 until ``bist_done`` is high. The partition then tests its seven memories,
 checking the elastic-buffer reads on ``clk_line`` and returning their result
 through its own request and acknowledge synchronizers. It sets ``bist_fail``
-and raises ``bist_done`` 516 ``clk_host`` cycles after ``bist_start`` rises
-(measured). ``bist_done`` stays high while ``bist_start`` stays high and falls
+and raises ``bist_done`` about 3,600 ``clk_host`` cycles after ``bist_start``
+rises (3,599 measured, release 1.0 took 516). A test starts only once the
+line checker has answered any read left from before it. ``bist_done`` stays high while ``bist_start`` stays high and falls
 within two cycles after ``bist_start`` falls. ``bist_fail`` is cleared when
 ``bist_start`` rises and holds its value from ``bist_done`` until
 ``bist_start`` rises again or ``rst_host_n`` is asserted. The top raises
