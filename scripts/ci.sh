@@ -45,9 +45,10 @@ signoff_step() {
 # reference model
 step model python3 -m pytest -q tests
 
-# bench at both levels on the released sources
-signoff_step bench_top  signoff/hase_gbx.toml  --only lock,design,bench --out build/ci/so_bench_top
-signoff_step bench_lane signoff/hase_lane.toml --only lock,design,bench --out build/ci/so_bench_lane
+# the released sources against the lock and their design descriptions; their
+# bench is the shipped one with the ECO patches, run below
+signoff_step design_top  signoff/hase_gbx.toml  --only lock,design --out build/ci/so_design_top
+signoff_step design_lane signoff/hase_lane.toml --only lock,design --out build/ci/so_design_lane
 
 # ECO 1: its patches apply to the released sources, and its bench passes
 step eco_source     make eco-source
