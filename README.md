@@ -255,15 +255,15 @@ failure that is known:
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls, 24 steps; a clean clone
-at commit `a9df4b5` gave 24 passed, 0 failed in 16.8 minutes). It runs the model tests, the lock
-and design checks of the released sources, applies the ECO patches to a
-copy of them and runs the shipped bench at both levels, then the mutants and
-the coverage of both levels on the shipped ECO 1 RTL, the four-state
-power-on simulation with its bad case, the partition flow through placement
-with its floorplan and scan check, its scan shift simulation (each with a
-bad case that must be rejected), equivalence of the placed partition netlist
-with the RTL, the bad cases of the flat IR and power checks, and the early
-sign-off of both levels. It closes with a line `ci: N passed, M failed`. The
+at commit `a9df4b5` gave 24 passed, 0 failed in 16.8 minutes). It runs the
+model tests, the lock and design checks of the released sources, applies
+the ECO patches to a copy of them and runs the shipped bench at both levels,
+then the mutants and the coverage of both levels on the shipped ECO 1 RTL,
+the four-state power-on simulation with its bad case, the partition flow
+through placement with its floorplan and scan check, its scan shift
+simulation (each with a bad case that must be rejected), equivalence of the
+placed partition netlist with the RTL, the bad cases of the flat IR and
+power checks, and the early sign-off of both levels. It closes with a line `ci: N passed, M failed`. The
 checks that need both levels routed run in `make signoff`, outside CI; their
 results are in runs/. Commit `526d857`, which also ran the released bench
 at both levels, took 21.1 minutes.
