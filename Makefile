@@ -39,6 +39,9 @@ include eco/eco.mk
 # functional ECO on the released routed layouts of both levels
 include flow/eco.mk
 
+# spare groups on the layouts of ECO 1
+include flow/spares.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
