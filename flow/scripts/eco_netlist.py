@@ -2,17 +2,6 @@
 # ============================================================================
 # eco_netlist.py : netlist edits of a functional ECO
 # ============================================================================
-"""Write the database edits that bring a routed netlist to a resynthesized one.
-
-The changed module's outputs are all registers, so the ECO rebuilds the
-next-state logic of that module's registers alone. A register whose fan-in
-cone in the new synthesis differs in structure from the released synthesis
-gets the new cone, copied gate for gate under new names, with its leaves
-joined to the routed database's nets. Registers that the new synthesis no
-longer has are removed, and new ones are added on a clock leaf and a scan
-chain of a register of the same clock. The old cones are swept where
-nothing reads them any more.
-"""
 import argparse
 import glob
 import gzip
