@@ -7,7 +7,7 @@
 # make bench
 # make four-state
 # make flat-timing, flat-ir, power-activity   (each with a -bad case)
-# make signoff
+# make signoff, signoff-eco1
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -168,12 +168,18 @@ four-state:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# release 1.0 rebuilt to GDS, ECO 1 applied to both levels, the whole
-# sign-off of the ECO layouts, then the own checks on them, one line each
+# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels, the whole
+# sign-off of the ECO 2 layouts, then the own checks on them, one line each
 # and a summary in build/signoff_all
-.PHONY: signoff
+.PHONY: signoff signoff-eco1
 signoff:
 	bash scripts/signoff.sh
+
+# The whole sign-off of release 1.1's configurations on the ECO 1 layouts
+signoff-eco1:
+	$(MAKE) --no-print-directory eco-layout
+	signoff run signoff/hase_lane_eco1.toml -j 8 --out build/eco1/hase_lane/signoff
+	signoff run signoff/hase_gbx_eco1.toml -j 8 --out build/eco1/hase_gbx/signoff
 
 # ============================================================================
 # Continuous integration

@@ -50,8 +50,11 @@ step model python3 -m pytest -q tests
 signoff_step design_top  signoff/hase_gbx.toml  --only lock,design --out build/ci/so_design_top
 signoff_step design_lane signoff/hase_lane.toml --only lock,design --out build/ci/so_design_lane
 
-# ECO 1: its patches apply to the released sources, and its bench passes
+# ECO 1: its patches apply to the released sources, and its bench passes;
+# ECO 2's configurations read the same sources
 step eco_source     make eco-source
+signoff_step design_top_eco2  signoff/hase_gbx_eco2.toml  --only lock,design --out build/ci/so_design_top_eco2
+signoff_step design_lane_eco2 signoff/hase_lane_eco2.toml --only lock,design --out build/ci/so_design_lane_eco2
 signoff_step bench_top_eco1  signoff/hase_gbx_eco1.toml  --only lock,design,bench --out build/ci/so_bench_top_eco1
 signoff_step bench_lane_eco1 signoff/hase_lane_eco1.toml --only lock,design,bench --out build/ci/so_bench_lane_eco1
 

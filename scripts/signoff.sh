@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : release 1.0 to GDS, ECO 1, its sign-off and own checks
+# signoff.sh : release 1.0 to GDS, ECOs 1 and 2, sign-off, own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -102,55 +102,67 @@ step layout_hase_gbx  - make final LEVEL=hase_gbx NUM_THREADS=$layout_threads ||
 # first. Each must succeed for the run to go on.
 eco=build/eco1
 sources=$eco/src
-lane=$eco/hase_lane/results
-top=$eco/hase_gbx/results
 
 step eco_source    - make eco-source || finish
 step eco_hase_lane - make eco-final LEVEL=hase_lane NUM_THREADS=$layout_threads || finish
 step eco_hase_gbx  - make eco-final LEVEL=hase_gbx NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Sign-off of ECO 1, partition first
+# ECO 2
 # ----------------------------------------------------------------------------
-signoff_step signoff_hase_lane_eco1 signoff/hase_lane_eco1.toml $eco/hase_lane/signoff
-signoff_step signoff_hase_gbx_eco1  signoff/hase_gbx_eco1.toml  $eco/hase_gbx/signoff
+# Spare groups on the layouts of ECO 1, partition first
+step spares_hase_lane - make spare-final LEVEL=hase_lane NUM_THREADS=$layout_threads || finish
+step spares_hase_gbx  - make spare-final LEVEL=hase_gbx NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Own checks on the ECO layouts
+# Sign-off of ECO 2, partition first
+# ----------------------------------------------------------------------------
+eco2=build/eco2
+lane=$eco2/hase_lane/results
+top=$eco2/hase_gbx/results
+
+signoff_step signoff_hase_lane_eco2 signoff/hase_lane_eco2.toml $eco2/hase_lane/signoff
+signoff_step signoff_hase_gbx_eco2  signoff/hase_gbx_eco2.toml  $eco2/hase_gbx/signoff
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO 2 layouts
 # ----------------------------------------------------------------------------
 # The floorplan check counts every cell into the placed utilization, so it
-# reads the ECO's routed layout before fill. The ECO keeps the floorplan,
-# and the top's bumps and feed points are those of its grid stage in
-# release 1.0.
+# reads the routed layout before fill. The ECOs keep the floorplan, and the
+# top's bumps and feed points are those of its grid stage in release 1.0.
 floorplan_targets() {
   local level=$1
   shift
-  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco/$level/results/e2_route.def" "$@"
+  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco2/$level/results/s1_spares.def" "$@"
 }
 
-step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco/scan_shift/hase_lane \
+step spares_check_hase_lane   - make spare-check LEVEL=hase_lane
+step spares_check_hase_gbx    - make spare-check LEVEL=hase_gbx
+step spares_bad_hase_lane     - make spare-check-bad LEVEL=hase_lane
+step spares_bad_hase_gbx      - make spare-check-bad LEVEL=hase_gbx
+step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco2/scan_shift/hase_lane \
   SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
-step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco/scan_shift/hase_gbx \
+step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco2/scan_shift/hase_gbx \
   SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
   SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
-step four_state           - make four-state FOUR_STATE_OUT=$eco/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
-step flat_timing          - make flat-timing FLAT_DIR=$eco/flat_timing \
+step four_state           - make four-state FOUR_STATE_OUT=$eco2/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
+step flat_timing          - make flat-timing FLAT_DIR=$eco2/flat_timing \
   FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
-step flat_ir              - make flat-ir FLAT_IR_TOP=$eco/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco/hase_lane/signoff/ir
-step power_activity       virus_activity make power-activity POWER_DIR=$eco/power_activity \
+step flat_ir              - make flat-ir FLAT_IR_TOP=$eco2/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco2/hase_lane/signoff/ir
+step power_activity       virus_activity make power-activity POWER_DIR=$eco2/power_activity \
   POWER_DESIGN=$sources/hase_gbx.json POWER_TOP_NETLIST=$top/10_final.v POWER_PARTITION_NETLIST=$lane/10_final.v \
   POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
 step counts               - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
-  COUNTS_LEFS=$eco/hase_lane/abstract/hase_lane.lef
+  COUNTS_LEFS=$eco2/hase_lane/abstract/hase_lane.lef
 step targets_hase_lane    - floorplan_targets hase_lane
-step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco/hase_lane/abstract/hase_lane.lef \
-  BUMP_CONFIG=signoff/hase_gbx_eco1.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco1.toml \
+step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco2/hase_lane/abstract/hase_lane.lef \
+  BUMP_CONFIG=signoff/hase_gbx_eco2.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco2.toml \
   PARTITION_FEED_LAYOUT=$lane/10_final.def
 # The top's bad floorplan, bump and feed-point cases read the partition's
 # views, so they run here rather than in CI.
-step targets_bad_hase_gbx - make check-floorplan-bad LEVEL=hase_gbx LAYOUT_DIR=$eco/hase_gbx
+step targets_bad_hase_gbx - make check-floorplan-bad LEVEL=hase_gbx LAYOUT_DIR=$eco2/hase_gbx
 
-mbist=(MBIST_DIR=$eco/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+mbist=(MBIST_DIR=$eco2/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
        MBIST_SOURCE=$sources MBIST_DESIGN=$sources/hase_gbx.json)
 step mbist_final          - make mbist-final "${mbist[@]}"
 step mbist_final_classes  - make mbist-final-classes "${mbist[@]}"

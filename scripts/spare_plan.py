@@ -18,7 +18,7 @@ from spare_settings import read_settings, read_def, lef_sizes, lattice, diamond_
 # ----------------------------------------------------------------------------
 def read_cells(lib_dir, names):
     cells = {}
-    for path in sorted(glob.glob(os.path.join(lib_dir, "*_RVT_SS_*"))):
+    for path in sorted(glob.glob(os.path.join(lib_dir, "*VT_SS_*"))):
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
@@ -77,7 +77,8 @@ def arcs(text):
     blocks = re.split(r"\btiming \(\) \{", text)[1:]
     result = []
     for block in blocks:
-        if "rising_edge" in block or "setup" in block or "hold" in block:
+        kind = re.search(r"timing_type : (\w+)", block)
+        if kind and kind.group(1) not in ("rising_edge", "combinational"):
             continue
         tables = [table(block, kind) for kind in ("cell_rise", "rise_transition", "cell_fall", "fall_transition")]
         if all(tables):
@@ -101,6 +102,25 @@ def stage(cell_arcs, slew, load):
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+def added(cells, driver, spare, length, args, endpoint_c):
+    """Delay that a spare at the end of a wire of the given length, and one
+    as long back, adds to a path: put into it, and in place of a gate."""
+    wire_c = args.wire_ff_um * length
+    wire_r = args.wire_ohm_um * length / 1000.0  # kohm, so that kohm x fF = ps
+    spare_in = max(pin_caps(cells[spare]).values())
+    driver_arcs = arcs(cells[driver])
+    before, _ = stage(driver_arcs, args.slew_ps, endpoint_c)
+    after, slew_out = stage(driver_arcs, args.slew_ps, wire_c + spare_in)
+    wire_1 = wire_r * (wire_c / 2.0 + spare_in) * math.log(2)
+    slew_in = math.hypot(slew_out, 2.2 * wire_r * (wire_c / 2.0 + spare_in))
+    spare_delay, _ = stage(arcs(cells[spare]), slew_in, wire_c + endpoint_c)
+    wire_2 = wire_r * (wire_c / 2.0 + endpoint_c) * math.log(2)
+    replaced, _ = stage(arcs(cells[spare]), args.slew_ps, endpoint_c)
+    insert = args.derate * ((after - before) + wire_1 + spare_delay + wire_2)
+    swap = args.derate * ((after - before) + wire_1 + spare_delay - replaced + wire_2)
+    return insert, swap, args.derate * (after - before), args.derate * (wire_1 + wire_2)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/spares.tsv")
@@ -111,6 +131,7 @@ def main():
     parser.add_argument("--wire-ohm-um", type=float, default=32.3151, help="signal wire resistance, ohm/um")
     parser.add_argument("--wire-ff-um", type=float, default=0.173323, help="signal wire capacitance, fF/um")
     parser.add_argument("--derate", type=float, default=1.05)
+    parser.add_argument("--detour", type=float, default=1.5, help="routed length over Manhattan length")
     parser.add_argument("--slew-ps", type=float, default=20.0, help="slew into the path's driver")
     parser.add_argument("--load", default="SDFHx1_ASAP7_75t_R:D", help="the path's endpoint pin")
     args = parser.parse_args()
@@ -118,95 +139,58 @@ def main():
     settings = read_settings(args.settings)
     sizes, _ = lef_sizes(sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))) + args.lef)
     reach = settings["reach_um"]
-    pitch = settings["pitch_um"]
-    slacks = dict(item.split("=") for item in args.slack)
+    slacks = {level: float(value) for level, value in (item.split("=") for item in args.slack)}
 
-    # Setup: a spare of one group put on the worst path of a level, with
-    # its wires to and from the path each as long as the reach. The path's
-    # driver then sees the wire to the spare instead of its own endpoint.
-    names = sorted({cell for mix in settings["mix"].values() for cell in mix} | {args.load.split(":")[0]})
-    cells = read_cells(os.path.join(args.platform, "lib", "NLDM"), names)
-    wire_c = args.wire_ff_um * reach
-    wire_r = args.wire_ohm_um * reach / 1000.0  # kohm, so that kohm x fF = ps
-    load_cell, load_pin = args.load.split(":")
-    endpoint_c = pin_caps(cells[load_cell])[load_pin]
-
-    print(f"reach {reach} um, pitch {pitch} um; wire to the spare and back {2 * reach} um, "
-          f"{wire_c:.2f} fF and {wire_r * 1000:.0f} ohm each way; derate {args.derate}")
-    print("every figure in ps with the derate; driver: added delay of the path's driver; wire: Elmore")
-    print(f"{'spare':<24}{'driver +ps':>11}{'wire ps':>9}{'spare ps':>10}{'wire ps':>9}{'added ps':>10}{'swap ps':>10}")
-    worst_swap = 0.0
-    inserted = {}
-    worst_total = 0.0
-    worst_name = ""
-    for spare in sorted({cell for mix in settings["mix"].values() for cell in mix if not cell.startswith("SDF")}):
-        spare_in = max(pin_caps(cells[spare]).values())
-        results = []
-        for driver in sorted({cell for mix in settings["mix"].values() for cell in mix if not cell.startswith("SDF")}):
-            driver_arcs = arcs(cells[driver])
-            before, _ = stage(driver_arcs, args.slew_ps, endpoint_c)
-            after, slew_out = stage(driver_arcs, args.slew_ps, wire_c + spare_in)
-            wire_1 = wire_r * (wire_c / 2.0 + spare_in) * math.log(2)
-            slew_in = math.hypot(slew_out, 2.2 * wire_r * (wire_c / 2.0 + spare_in))
-            spare_delay, spare_slew = stage(arcs(cells[spare]), slew_in, wire_c + endpoint_c)
-            wire_2 = wire_r * (wire_c / 2.0 + endpoint_c) * math.log(2)
-            total = args.derate * ((after - before) + wire_1 + spare_delay + wire_2)
-            # The same gate in the path's own place, at the endpoint
-            replaced, _ = stage(arcs(cells[spare]), args.slew_ps, endpoint_c)
-            swap = args.derate * ((after - before) + wire_1 + spare_delay - replaced + wire_2)
-            results.append((total, after - before, wire_1, spare_delay, wire_2, swap, driver))
-        total, driver_delta, wire_1, spare_delay, wire_2, swap, driver = max(results)
-        worst_swap = max(worst_swap, swap)
-        d = args.derate
-        print(f"{spare:<24}{d * driver_delta:>11.1f}{d * wire_1:>9.1f}{d * spare_delay:>10.1f}{d * wire_2:>9.1f}{total:>10.1f}{swap:>10.1f}   worst driver {driver}")
-        inserted[spare] = total
-        if total > worst_total:
-            worst_total, worst_name = total, spare
-    print(f"worst delay added by a spare put into the path {worst_total:.1f} ps ({worst_name}); "
-          f"by a spare in place of a gate of its type {worst_swap:.1f} ps")
-    for level, slack in sorted(slacks.items()):
-        print(f"{level}: released worst setup slack {float(slack):.1f} ps, left after a spare in place of a gate "
-              f"{float(slack) - worst_swap:.1f} ps, after a spare put into the path {float(slack) - worst_total:.1f} ps")
-        fit = sorted((delay, name) for name, delay in inserted.items() if delay <= float(slack))
-        print(f"{level}: spares that fit into its worst path as an extra gate: "
-              + ", ".join(f"{name.split('_')[0]} {delay:.1f}" for delay, name in fit))
-
-    # Groups and share of each level
+    # Every driving cell type of the released layouts, flip-flops included
+    drivers = set()
     for item in args.defs:
         level, path = item.split("=")
-        mix = settings["mix"][level]
-        inputs = 0
-        area = 0.0
-        for cell, count in mix.items():
-            inputs += count * len(pin_caps(cells[cell]))
-            area += count * sizes[cell][0] * sizes[cell][1]
-        ties = math.ceil(inputs / settings["tie_fanout"])
-        area += ties * sizes[settings["tie_cell"]][0] * sizes[settings["tie_cell"]][1]
-        layout = read_def(path, sizes)
-        std_area = sum(cell["area"] for cell in layout["cells"] if cell["kind"] == "std")
-        centres = [cell["centre"] for cell in layout["cells"] if cell["kind"] == "std"]
-        spots = [spot for spot in lattice(layout["die"], pitch) if diamond_holds(spot, pitch, centres)]
-        # A spot whose cells all lie within the reach, less a margin for the
-        # spread of a legalized group, of other spots is left out, fewest
-        # cells first. Cells that no spot then reaches get a spot of their own.
-        margin = settings["reach_um"] - pitch
-        near = settings["reach_um"] - margin
-        held = {spot: [c for c in centres if abs(c[0] - spot[0]) + abs(c[1] - spot[1]) <= pitch] for spot in spots}
-        kept = list(spots)
-        for spot in sorted(spots, key=lambda s: len(held[s])):
-            others = [o for o in kept if o != spot]
-            if all(any(abs(c[0] - x) + abs(c[1] - y) <= near for x, y in others) for c in held[spot]):
-                kept = others
-        spots = kept
-        added = 0
-        for centre in centres:
-            if not any(abs(centre[0] - x) + abs(centre[1] - y) <= near for x, y in spots):
-                spots.append(centre)
-                added += 1
-        count = len(spots)
-        print(f"{level}: {sum(mix.values())} spares and {ties} tie cells a group, {inputs} inputs, "
-              f"{area:.2f} um2 a group; {count - added} lattice spots hold standard cells and {added} more reach the rest; "
-              f"{count * area:.1f} um2 = {100 * count * area / std_area:.2f}% of {std_area:.1f} um2 of standard cells")
+        for cell in read_def(path, sizes)["cells"]:
+            if cell["kind"] == "std" and not cell["master"].startswith(("TIE", "ICG")):
+                drivers.add(cell["master"])
+    spares = sorted({cell for mix in settings["mix"].values() for cell in mix if not cell.startswith("SDF")})
+    slvt = [name.replace("_R", "_SL") for name in spares]
+    names = sorted(drivers | set(spares) | set(slvt) | {args.load.split(":")[0]})
+    cells = read_cells(os.path.join(args.platform, "lib", "NLDM"), names)
+    load_cell, load_pin = args.load.split(":")
+    endpoint_c = pin_caps(cells[load_cell])[load_pin]
+    print(f"SS, derate {args.derate}, {args.wire_ohm_um:.1f} ohm/um and {args.wire_ff_um:.3f} fF/um, "
+          f"endpoint {args.load}, {args.slew_ps:.0f} ps into the driver; {len(drivers)} driver types of the layouts")
+
+    # Each spare at the reach, worst over every driver
+    print(f"\n{'spare at ' + str(int(reach)) + ' um':<22}{'driver':>8}{'wires':>7}{'put in':>8}{'swap':>7}"
+          f"{'swap x' + str(args.detour):>10}{'RVT-SLVT':>10}   worst driver")
+    by_driver = {}
+    for spare in spares:
+        rows = []
+        for driver in sorted(drivers):
+            insert, swap, load, wires = added(cells, driver, spare, reach, args, endpoint_c)
+            detour = added(cells, driver, spare, reach * args.detour, args, endpoint_c)[1]
+            rows.append((swap, insert, load, wires, detour, driver))
+            by_driver[driver] = max(by_driver.get(driver, (0, 0, "")), (swap, detour, spare))
+        swap, insert, load, wires, detour, driver = max(rows)
+        step = args.derate * (stage(arcs(cells[spare]), args.slew_ps, endpoint_c)[0]
+                              - stage(arcs(cells[spare.replace("_R", "_SL")]), args.slew_ps, endpoint_c)[0])
+        print(f"{spare.split('_')[0]:<22}{load:>8.1f}{wires:>7.1f}{insert:>8.1f}{swap:>7.1f}{detour:>10.1f}{step:>10.1f}   {driver}")
+
+    # Drivers ranked by the worst swap they see
+    print(f"\n{'driver':<26}{'swap':>7}{'swap x' + str(args.detour):>10}   worst spare")
+    ranked = sorted(by_driver.items(), key=lambda item: -item[1][0])
+    for driver, (swap, detour, spare) in ranked[:6] + [item for item in ranked if item[0].startswith("SDF")][:1]:
+        print(f"{driver:<26}{swap:>7.1f}{detour:>10.1f}   {spare.split('_')[0]}")
+
+    # Reach within which a swap fits the worst slack of each level
+    for level, slack in sorted(slacks.items()):
+        for label, pool in (("every driver", drivers), ("drivers other than full adders", {d for d in drivers if not d.startswith("FA")})):
+            fits = 0
+            for length in range(1, int(reach) + 1):
+                worst = max(added(cells, driver, spare, length * args.detour, args, endpoint_c)[1]
+                            for driver in pool for spare in spares)
+                if worst + 0.0 > slack:
+                    break
+                fits = length
+            print(f"{level}: with {label}, a swap with {args.detour} times the Manhattan wire fits the worst slack "
+                  f"of {slack:.1f} ps for groups up to {fits} um away")
 
 
 if __name__ == "__main__":
