@@ -102,20 +102,29 @@ def stage(cell_arcs, slew, load):
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+ARCS = {}
+
+
+def cell_arcs(cells, name):
+    if name not in ARCS:
+        ARCS[name] = arcs(cells[name])
+    return ARCS[name]
+
+
 def added(cells, driver, spare, length, args, endpoint_c):
     """Delay that a spare at the end of a wire of the given length, and one
     as long back, adds to a path: put into it, and in place of a gate."""
     wire_c = args.wire_ff_um * length
     wire_r = args.wire_ohm_um * length / 1000.0  # kohm, so that kohm x fF = ps
     spare_in = max(pin_caps(cells[spare]).values())
-    driver_arcs = arcs(cells[driver])
+    driver_arcs = cell_arcs(cells, driver)
     before, _ = stage(driver_arcs, args.slew_ps, endpoint_c)
     after, slew_out = stage(driver_arcs, args.slew_ps, wire_c + spare_in)
     wire_1 = wire_r * (wire_c / 2.0 + spare_in) * math.log(2)
     slew_in = math.hypot(slew_out, 2.2 * wire_r * (wire_c / 2.0 + spare_in))
-    spare_delay, _ = stage(arcs(cells[spare]), slew_in, wire_c + endpoint_c)
+    spare_delay, _ = stage(cell_arcs(cells, spare), slew_in, wire_c + endpoint_c)
     wire_2 = wire_r * (wire_c / 2.0 + endpoint_c) * math.log(2)
-    replaced, _ = stage(arcs(cells[spare]), args.slew_ps, endpoint_c)
+    replaced, _ = stage(cell_arcs(cells, spare), args.slew_ps, endpoint_c)
     insert = args.derate * ((after - before) + wire_1 + spare_delay + wire_2)
     swap = args.derate * ((after - before) + wire_1 + spare_delay - replaced + wire_2)
     return insert, swap, args.derate * (after - before), args.derate * (wire_1 + wire_2)
@@ -181,16 +190,18 @@ def main():
 
     # Reach within which a swap fits the worst slack of each level
     for level, slack in sorted(slacks.items()):
-        for label, pool in (("every driver", drivers), ("drivers other than full adders", {d for d in drivers if not d.startswith("FA")})):
-            fits = 0
-            for length in range(1, int(reach) + 1):
-                worst = max(added(cells, driver, spare, length * args.detour, args, endpoint_c)[1]
-                            for driver in pool for spare in spares)
-                if worst + 0.0 > slack:
-                    break
-                fits = length
-            print(f"{level}: with {label}, a swap with {args.detour} times the Manhattan wire fits the worst slack "
-                  f"of {slack:.1f} ps for groups up to {fits} um away")
+        pools = (("every driver", drivers), ("drivers other than full adders", {d for d in drivers if not d.startswith("FA")}))
+        for label, pool in pools:
+            for what, index in (("a swap", 1), ("an added gate", 0)):
+                for factor in (1.0, args.detour):
+                    fits = 0
+                    for length in range(1, int(reach) + 1):
+                        worst = max(added(cells, driver, spare, length * factor, args, endpoint_c)[index]
+                                    for driver in pool for spare in spares)
+                        if worst > slack:
+                            break
+                        fits = length
+                    print(f"{level}: {what}, {label}, wire {factor} x Manhattan: fits {slack:.1f} ps with groups up to {fits} um away")
 
 
 if __name__ == "__main__":
