@@ -146,11 +146,16 @@ spare-layout:
 # ============================================================================
 # Plan and picture
 # ============================================================================
-# The plan's figures, from ECO 1's final layouts
+# The plan's figures, from ECO 1's final layouts. The driver types of each
+# level's worst setup path are those of release 1.1's sign-off reports.
+SPARE_PATH_hase_lane := SDFHx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R,BUFx3_ASAP7_75t_R,BUFx4_ASAP7_75t_R,INVx1_ASAP7_75t_R,INVx2_ASAP7_75t_R,AO32x1_ASAP7_75t_R
+SPARE_PATH_hase_gbx  := SDFHx4_ASAP7_75t_SL,INVx3_ASAP7_75t_R,INVx4_ASAP7_75t_L,INVx5_ASAP7_75t_R,BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_R,BUFx4_ASAP7_75t_R,BUFx5_ASAP7_75t_R,BUFx12f_ASAP7_75t_R,OA21x2_ASAP7_75t_R
+
 spare-plan:
 	python3 scripts/spare_plan.py --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR) \
 	  --def hase_lane=$(ECO1_DIR)/hase_lane/results/10_final.def --def hase_gbx=$(ECO1_DIR)/hase_gbx/results/10_final.def \
-	  --lef $(ECO1_DIR)/hase_lane/abstract/hase_lane.lef --slack hase_lane=121.3 --slack hase_gbx=110.9
+	  --lef $(ECO1_DIR)/hase_lane/abstract/hase_lane.lef --slack hase_lane=121.3 --slack hase_gbx=110.9 \
+	  --path hase_lane=$(SPARE_PATH_hase_lane) --path hase_gbx=$(SPARE_PATH_hase_gbx)
 
 .PHONY: spare-picture
 spare-picture: $(SPARE_RESULTS)/10_final.def | $(SPARE_LOGS)

@@ -143,6 +143,7 @@ def main():
     parser.add_argument("--detour", type=float, default=1.5, help="routed length over Manhattan length")
     parser.add_argument("--slew-ps", type=float, default=20.0, help="slew into the path's driver")
     parser.add_argument("--load", default="SDFHx1_ASAP7_75t_R:D", help="the path's endpoint pin")
+    parser.add_argument("--path", action="append", default=[], help="LEVEL=CELL,CELL: driver types of its worst path")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -159,7 +160,8 @@ def main():
                 drivers.add(cell["master"])
     spares = sorted({cell for mix in settings["mix"].values() for cell in mix if not cell.startswith("SDF")})
     slvt = [name.replace("_R", "_SL") for name in spares]
-    names = sorted(drivers | set(spares) | set(slvt) | {args.load.split(":")[0]})
+    paths = {level: set(value.split(",")) for level, value in (item.split("=") for item in args.path)}
+    names = sorted(drivers | set(spares) | set(slvt) | {args.load.split(":")[0]} | set().union(*paths.values()))
     cells = read_cells(os.path.join(args.platform, "lib", "NLDM"), names)
     load_cell, load_pin = args.load.split(":")
     endpoint_c = pin_caps(cells[load_cell])[load_pin]
@@ -187,6 +189,16 @@ def main():
     ranked = sorted(by_driver.items(), key=lambda item: -item[1][0])
     for driver, (swap, detour, spare) in ranked[:6] + [item for item in ranked if item[0].startswith("SDF")][:1]:
         print(f"{driver:<26}{swap:>7.1f}{detour:>10.1f}   {spare.split('_')[0]}")
+
+    # The worst path of each level, with its own drivers, at the reach
+    for level, pool in sorted(paths.items()):
+        for index, what in ((1, "a swap"), (0, "an added gate")):
+            for factor in (1.0, args.detour):
+                value, driver, spare = max((added(cells, d, sp, reach * factor, args, endpoint_c)[index], d, sp)
+                                           for d in pool for sp in spares)
+                print(f"{level} worst path: {what} {reach:.0f} um away, wire {factor} x Manhattan, adds up to "
+                      f"{value:.1f} ps ({driver.split('_')[0]} driving {spare.split('_')[0]}), "
+                      f"{slacks.get(level, 0.0) - value:+.1f} ps left")
 
     # Reach within which a swap fits the worst slack of each level
     for level, slack in sorted(slacks.items()):
