@@ -6,6 +6,7 @@
 # bash tools/scan_shift.sh --bad LEVEL ...  the same on a copy of NETLIST
 #                                           with one scan input moved, which
 #                                           must fail
+# SCAN_SPARES=PREFIX names the spare flip-flops, which join no chain.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -68,8 +69,12 @@ run_shift() {
   if [ -n "$partition_netlist" ]; then
     partition_options=(--partition-netlist "$partition_netlist" --partition-chains "$partition_chains")
   fi
+  local spare_options=()
+  if [ -n "${SCAN_SPARES:-}" ]; then
+    spare_options=(--spares "$SCAN_SPARES")
+  fi
   python3 tools/scan_shift_bench.py --netlist "$design" --top "$level" --chains "$chains" \
-    "${partition_options[@]}" --bench "$bench" | tee "$log" || return 1
+    "${partition_options[@]}" "${spare_options[@]}" --bench "$bench" | tee "$log" || return 1
 
   {
     ls "$cells"/*.v

@@ -89,18 +89,22 @@ def read_instances(module):
 # ----------------------------------------------------------------------------
 # Chain membership
 # ----------------------------------------------------------------------------
-def check_members(label, instances, chains):
-    """Every chain flop is a scan flop of the netlist and every scan flop is in a chain."""
+def check_members(label, instances, chains, spares=None):
+    """Every chain flop is a scan flop of the netlist and every scan flop is in
+    a chain, but for spare flip-flops, which join none."""
     scan_flops = {name for name, instance in instances.items() if SCAN_FLOP.match(instance["master"])}
+    spare_flops = {name for name in scan_flops if spares and name.startswith(spares)}
     listed = [flop for chain in chains for flop in chain["flops"]]
     missing = [flop for flop in listed if flop not in scan_flops]
     repeated = len(listed) - len(set(listed))
-    outside = scan_flops - set(listed)
-    passed = not missing and not repeated and not outside
+    outside = scan_flops - spare_flops - set(listed)
+    chained_spares = sorted(spare_flops & set(listed))
+    passed = not missing and not repeated and not outside and not chained_spares
     print(f"{'PASS' if passed else 'FAIL'} {label} chain members: {len(scan_flops)} scan flops in the netlist, "
           f"{len(listed)} in {len(chains)} chains, {len(missing)} not found, {repeated} repeated, "
-          f"{len(outside)} outside every chain")
-    for flop in (missing + sorted(outside))[:5]:
+          f"{len(outside)} outside every chain, {len(spare_flops)} spare flip-flops, "
+          f"{len(chained_spares)} of them on a chain")
+    for flop in (missing + sorted(outside) + chained_spares)[:5]:
         print(f"    {flop}")
     return passed
 
@@ -308,6 +312,7 @@ def main():
     parser.add_argument("--partition-chains", help="chain list of that partition")
     parser.add_argument("--bench", help="testbench to write")
     parser.add_argument("--break", dest="broken", help="write a copy of the netlist with one scan input moved")
+    parser.add_argument("--spares", help="name prefix of the spare flip-flops, which join no chain")
     arguments = parser.parse_args()
 
     try:
@@ -319,7 +324,7 @@ def main():
         module = module_text(arguments.netlist, arguments.top)
         ports = read_ports(module)
         instances = read_instances(module)
-        passed = check_members(arguments.top, instances, chains)
+        passed = check_members(arguments.top, instances, chains, arguments.spares)
         for chain in chains:
             chain["owner"] = ""
             chain["local_bit"] = chain["bit"]
@@ -329,7 +334,7 @@ def main():
             partition = module_names(arguments.partition_netlist)[0]
             partition_chains = read_chains(arguments.partition_chains)
             partition_instances = read_instances(module_text(arguments.partition_netlist, partition))
-            passed &= check_members(partition, partition_instances, partition_chains)
+            passed &= check_members(partition, partition_instances, partition_chains, arguments.spares)
             copies = sorted((name for name, instance in instances.items() if instance["master"] == partition),
                             key=lambda name: int(re.sub(r"\D", "", name) or 0))
             width = max(chain["bit"] for chain in partition_chains) + 1
