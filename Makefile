@@ -213,10 +213,10 @@ SCAN_PARTITION          ?= $(SCAN_PARTITION_$(LEVEL))
 .PHONY: scan-shift scan-shift-bad counts counts-bad
 
 scan-shift:
-	bash tools/scan_shift.sh $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
+	SCAN_SPARES='$(SCAN_SPARES)' bash tools/scan_shift.sh $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
 
 scan-shift-bad:
-	bash tools/scan_shift.sh --bad $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
+	SCAN_SPARES='$(SCAN_SPARES)' bash tools/scan_shift.sh --bad $(LEVEL) $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION)
 
 COUNTS_PARTITION_DEF ?= $(call latest_result,hase_lane,def)
 COUNTS_TOP_DEF       ?= $(call latest_result,hase_gbx,def)

@@ -472,7 +472,7 @@ def check_top_layers(layout, settings, report):
                  f"supply metal used {layout['supply_layers_used']}, top {settings['supply_pin_layer']}")
 
 
-def check_scan(layout, settings, cells, report):
+def check_scan(layout, settings, cells, report, spares=None):
     nets = layout["nets"]
     components = layout["components"]
     if not nets:
@@ -567,8 +567,13 @@ def check_scan(layout, settings, cells, report):
         seen.update(order)
         found += 1 if ok else 0
     report.check(found == len(expected), "scan chain count", f"{found} of {len(expected)} chains whole")
-    report.check(seen == scan_flops and bool(scan_flops), "scan coverage",
-                 f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+    # Spare flip-flops join no chain.
+    spare_flops = {name for name in scan_flops if spares and name.startswith(spares)}
+    report.check(seen == scan_flops - spare_flops and bool(scan_flops), "scan coverage",
+                 f"{len(seen)} of {len(scan_flops) - len(spare_flops)} scan flops on a chain")
+    if spares:
+        report.check(bool(spare_flops) and not spare_flops & seen, "scan spares",
+                     f"{len(spare_flops)} spare flip-flops, {len(spare_flops & seen)} of them on a chain")
     plain_flops = [name for name, component in components.items()
                    if component["master"].startswith(("DFF", "DHL", "DLL"))
                    and not any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["scan_exempt"])]
@@ -1242,6 +1247,7 @@ def main():
     parser.add_argument("--partition-config", help="partition sign-off settings whose [power] holds its feed points")
     parser.add_argument("--partition-layout", help="DEF or LEF abstract of the partition, for its supply pins")
     parser.add_argument("--partition-sources", help="partition_sources.toml written by the top's grid stage")
+    parser.add_argument("--spares", help="name prefix of the spare flip-flops, which join no chain")
     parser.add_argument("--only", choices=["bumps", "partition-feed"],
                         help="judge the bumps or the partition's feed points alone")
     arguments = parser.parse_args()
@@ -1282,7 +1288,7 @@ def main():
         check_top_pins(placed, settings, partitions, report)
         check_top_layers(placed, settings, report)
         check_top_placed(placed, settings, cells, report)
-        check_scan(placed, settings, cells, report)
+        check_scan(placed, settings, cells, report, arguments.spares)
         check_bumps(placed, settings, arguments, report)
         check_partition_feed(placed, settings, arguments, report)
         print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} misses")
@@ -1295,7 +1301,7 @@ def main():
     check_pins(placed, settings, report)
     check_layers(placed, settings, report)
     check_placed(placed, settings, cells, report)
-    check_scan(placed, settings, cells, report)
+    check_scan(placed, settings, cells, report, arguments.spares)
     check_bumps(placed, settings, arguments, report)
     check_partition_feed(placed, settings, arguments, report)
 

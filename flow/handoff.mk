@@ -5,9 +5,9 @@
 # make handoff-bad   each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
-# The shipped layouts are those of ECO 1. HANDOFF_BUILD=build gives the
-# views of release 1.0.
-HANDOFF_BUILD     ?= build/eco1
+# The shipped layouts are those of ECO 2 (release 1.2). HANDOFF_BUILD gives
+# the views of release 1.1 with build/eco1 and of release 1.0 with build.
+HANDOFF_BUILD     ?= build/eco2
 HANDOFF_LEVELS    := hase_lane hase_gbx
 HANDOFF_PARTITION := hase_lane
 HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3

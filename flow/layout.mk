@@ -264,6 +264,8 @@ power-sources:
 # floorplan, such as an ECO copy, gives its final DEF instead, with the
 # abstracts of its own partitions.
 FLOORPLAN_PLACED ?= $(RESULTS_DIR)/5_place_detail.def
+# Name prefix of spare flip-flops, which join no scan chain (ECO 2's layouts)
+FLOORPLAN_SPARES ?=
 FLOORPLAN_LEFS   ?= $(filter %.lef,$(PARTITION_VIEWS))
 FLOORPLAN_CHECK  := python3 checks/floorplan_targets.py --platform $(PLATFORM_DIR) \
                     $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
@@ -287,7 +289,7 @@ FEED_CHECK_hase_gbx    := --partition-config $(PARTITION_FEED_CONFIG) --partitio
 check-floorplan: $(RESULTS_DIR)/5_place_detail.odb
 	$(FLOORPLAN_CHECK) --settings $(SETTINGS) \
 	  --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(FLOORPLAN_PLACED) \
-	  $(BUMP_CHECK_$(LEVEL)) $(FEED_CHECK_$(LEVEL))
+	  $(BUMP_CHECK_$(LEVEL)) $(FEED_CHECK_$(LEVEL)) $(if $(FLOORPLAN_SPARES),--spares $(FLOORPLAN_SPARES))
 
 # Each level's bad case must be rejected, and for the faults that it was
 # made with.

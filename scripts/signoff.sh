@@ -130,19 +130,24 @@ signoff_step signoff_hase_gbx_eco2  signoff/hase_gbx_eco2.toml  $eco2/hase_gbx/s
 # The floorplan check counts every cell into the placed utilization, so it
 # reads the routed layout before fill. The ECOs keep the floorplan, and the
 # top's bumps and feed points are those of its grid stage in release 1.0.
+# Spare flip-flops join no scan chain: the scan checks take them by the
+# spares' name prefix.
+spare_prefix=$(awk -F'\t' '$1 == "setting" && $2 == "prefix" {print $3}' flow/spares.tsv)
+
 floorplan_targets() {
   local level=$1
   shift
-  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco2/$level/results/s1_spares.def" "$@"
+  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco2/$level/results/s1_spares.def" \
+    FLOORPLAN_SPARES="$spare_prefix" "$@"
 }
 
 step spares_check_hase_lane   - make spare-check LEVEL=hase_lane
 step spares_check_hase_gbx    - make spare-check LEVEL=hase_gbx
 step spares_bad_hase_lane     - make spare-check-bad LEVEL=hase_lane
 step spares_bad_hase_gbx      - make spare-check-bad LEVEL=hase_gbx
-step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco2/scan_shift/hase_lane \
+step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco2/scan_shift/hase_lane SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
-step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco2/scan_shift/hase_gbx \
+step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco2/scan_shift/hase_gbx SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
   SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
 step four_state           - make four-state FOUR_STATE_OUT=$eco2/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
