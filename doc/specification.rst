@@ -457,9 +457,9 @@ Transition fault, either way     every cell is inverted between passes 0 and 1,
                                  and inverted back by pass 2 or 3, and every
                                  pass is read back in full
 Two rows joined, any pair        the rows differ in some address bit k, so
-(either row's write reaches both, their words in passes 2k and 2k+1 are
-or a read returns either or a    complements, and one of the two write orders
-mix of both)                     writes the aggressor row last
+(either row's write reaches      their words in passes 2k and 2k+1 are
+both, or a read returns either   complements, and one of the two write orders
+or a mix of both)                writes the aggressor row last
 Adjacent bits bridged            5555... and AAAA... set every pair of
                                  neighbouring bits to opposite values
 ================================ ==============================================
@@ -661,6 +661,199 @@ kit's scan flip-flops have an inverted output only), the fine shifter alone
 is about 5,200 multiplexer cells, and placement adds about 8,600 buffers.
 Nothing is padded or cut to reach a size.
 
+13.4 Spare cells
+----------------
+
+Since release 1.2 both levels carry spare cells in their base layers, so
+that a fault found after the masks are made can be fixed by a change of
+metal and via layers alone. ECO 2 added them to the routed layouts of
+release 1.1 without moving any released cell, and they change no function.
+The settings of this section are read by the layout stage that places the
+spares, by the project's spare check and by the script that prints the
+figures below (``make spare-plan``).
+
+Mix of a group
+~~~~~~~~~~~~~~
+
+A group holds each cell type that made up at least 2% of the cells that
+ECO 1's netlist edits added at its level (239 cells in the partition, 124 at
+the top, registers included), and what a small fix needs beyond them: an
+inverter, a NAND2, a NOR2, an AND-OR and an OR-AND gate, a 2-input mux, a
+buffer, an XOR2 for the parity and compare logic of both levels, and scan
+flip-flops of the kind that every register of the design maps to
+(``SDFHx1``). The kit has no 2-input mux cell, so an ``AO22x1`` with one of
+the group's inverters on its select serves as one. Inverters made up a third
+of ECO 1's edits, so a group has four; ``AO32x1`` came next (9% and 18%), so
+it has two. The partition's edits added 15 registers in 239 cells and the
+top's 2 in 124, so a partition group has two flip-flops and a top group one.
+All spares are of the design's main threshold flavour (RVT).
+
+============ ================================================= ==============
+Level        Spares of one group                               Cells
+============ ================================================= ==============
+hase_lane    INVx1 x4, AO32x1 x2, AND2x2, OA21x2, OA211x2,     24 + 5 tie,
+             OR2x2, AND3x1, AO21x1, AO33x2, OAI22x1, AOI21x1,  79 inputs
+             AO332x1, OA332x1, NAND2x1, NOR2x1, AO22x1,
+             XOR2x2, BUFx2, SDFHx1 x2
+hase_gbx     INVx1 x4, AO32x1 x2, AND2x2, OR2x2, AO21x1,       23 + 5 tie,
+             OA211x2, AND3x1, AO221x1, AO331x1, OR3x1, AND4x1, 73 inputs
+             AO332x1, OA21x2, NAND2x1, NOR2x1, AO22x1, XOR2x2,
+             BUFx2, SDFHx1
+============ ================================================= ==============
+
+Ties, outputs, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a spare, the flip-flops' included, is tied low through one
+  of its own group's ``TIELOx1`` cells, each of which feeds at most 16
+  inputs, the nearest first: five tie cells a group at both levels. A metal
+  change that uses a spare cuts that input's short wire from its tie net and
+  wires the input to its new source. No spare input is left open, and none
+  is tied to a net of the design. A fix that needs a constant 1 takes a
+  spare inverter whose input stays tied low, or repeats an input that the
+  fix already has.
+- Every spare output is left open, so no spare drives or loads a released
+  net.
+- A spare flip-flop's clock pin is tied low like its other inputs. It is not
+  hung on a clock leaf: that would load a released clock net, change the
+  tree that the release was timed with, and clock a register that does
+  nothing. A change that uses a spare flip-flop wires its clock pin to the
+  nearest leaf net of the domain that it joins and times that leaf, setup
+  and hold, again. On the layouts of ECO 2 the nearest clock driver of a
+  spare flip-flop lies at a median of 5.0 um in the partition and 3.4 um at
+  the top, and at most 29.5 um and 43.8 um. ``SDFHx1`` has no reset: a used
+  spare flip-flop that needs one takes it through a spare AND2 on its D.
+- Spare flip-flops join no scan chain. Joining one would rewire released
+  scan nets and change the chain lengths of section 16. ``SE`` and ``SI``
+  are tied low, so in shift mode a spare flip-flop, as in functional mode,
+  holds its state. A change that uses one either stitches it into the chain
+  of its clock domain beside its nearest register (the chain then grows by
+  one and inverts once more) or leaves it out of scan, and says which. The
+  project's scan checks take the spare flip-flops, by their name prefix, as
+  outside every chain, and fail if one is on a chain.
+- In four-state simulation an unclocked spare flip-flop holds an unknown
+  state for ever. Its output drives nothing, so the unknown reaches no port
+  and no released register.
+- Timing: the spares' inputs are constant, so no path starts, ends or passes
+  in a spare, and the spare flip-flops have no clock and are not timed.
+- Equivalence: with no output connected, the spares add no logic to any
+  released output or register, and the netlist stays equivalent to the RTL.
+- Names: cells and nets of ECO 2 start with ``spare_``. Group *n*'s spares
+  are ``spare_g<n>_<type>_<k>``, the type without its library suffix and
+  *k* counted from 0 for each type; its tie cells are ``spare_g<n>_tie<k>``
+  and their nets ``spare_g<n>_tie<k>_net``. Groups are numbered in the order
+  of placement. A later change and the sign-off settings find them by that
+  pattern, and at the top it names only the top's own spares.
+
+Pitch and places
+~~~~~~~~~~~~~~~~
+
+Every standard cell of a level, spares, tap and fill cells aside, lies within
+25 um (Manhattan) of a complete group, taken as the largest distance from the
+cell's centre to the centre of any spare of that group. The groups start from
+a lattice of spots whose diamonds of Manhattan radius 20 um (the pitch) cover
+the core: a grid of 20 um from the core's lower left corner, where column and
+row numbers add up to an even number, so that every point of the core lies
+within 20 um of a spot. That leaves 5 um for the spread of a group's cells
+around its spot. A spot whose 20 um diamond holds no standard cell of the
+level is left out, and so is a spot whose cells all lie within 20 um of the
+other spots, fewest cells first.
+
+Each group goes where a box of 5 x 5 um around it has 1.5 times the group's
+area free, so that its cells stay within a few um of each other; narrow
+strips, as between a memory and the die's edge, take a tall box (3 x 10 or
+2 x 16 um) instead. With no such room within 20 um, each cell takes the free
+site nearest the spot. Free sites are those that the rows leave between
+released cells, memories, partitions and blockages, less 13 sites
+(0.70 um) on each side of every clock driver, kept for a later fix of the
+clock tree, and less the floorplan's regions (the pad scheduler's at the
+top). The stage reports each group whose centre lies more than 2 um from its
+spot. If a standard cell then lies more than 25 um from every complete
+group, a further group goes to the free sites nearest that cell, one at a
+time, until none does.
+
+On ECO 1's layouts this gave 19 groups in the partition (15 of the 18
+lattice spots that hold standard cells, and four further groups) and 63 at
+the top (57 of 58, and six further groups). The stage's report lists 12
+groups in the partition and 33 at the top whose centre lies more than 2 um
+from their spot. A further group places each cell at the free site nearest
+the lost cell, and so spreads wider, up to 14.1 um from its centre. The
+farthest standard cell lies 24.35 um from its nearest complete group in the
+partition and 24.62 um at the top.
+
+Delay of a fix at the farthest group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that uses a spare of the farthest group adds a wire of up to 25 um to
+the spare and one as long back. The figures below are at SS, with the
+signal wire's resistance and capacitance of the kit's layout settings
+(32.3 ohm/um and 0.173 fF/um: 808 ohm and 4.33 fF for 25 um), 5% OCV on
+cells and nets, a ``SDFHx1`` D pin at the end of the path and a 20 ps slew
+into the driver. A swap puts the spare in place of a gate of its own type,
+and adds the load of the wire and the spare to the driver, both wires and
+the spare's own wire load; the spare is RVT, so a swap for an SLVT gate adds
+the step between the flavours too (5.3 to 27.8 ps). An added gate puts the
+spare into the path, and adds its own delay as well. The routed wire may
+detour: the table gives the Manhattan length and 1.5 times it.
+
+==================================== ============== =============== ==========
+On each level's worst path           Manhattan      1.5 x           released
+==================================== ============== =============== ==========
+hase_lane, a swap                    97.1 ps        146.4 ps        +121.3 ps
+hase_lane, an added gate             152.9 ps       194.9 ps
+hase_gbx, a swap                     56.2 ps        87.9 ps         +110.9 ps
+hase_gbx, an added gate              118.1 ps       144.9 ps
+==================================== ============== =============== ==========
+
+The worst path's drivers are those of release 1.1's sign-off reports: in the
+partition ``SDFHx1`` (the start, which binds), ``BUFx2`` to ``BUFx4``,
+``INVx1``, ``INVx2`` and ``AO32x1``; at the top ``SDFHx4`` (SLVT),
+``INVx3`` to ``INVx5``, ``BUFx2`` to ``BUFx12f`` and ``OA21x2``. The worst
+spare on them is ``NAND2x1`` for a swap and ``OA332x1`` as an added gate.
+The wires themselves add 3.1 to 3.5 ps there and back; what counts is the
+load of 50 um of wire on the driving cell and on the spare.
+
+So a swap with a Manhattan wire at the farthest group meets setup on the
+worst path of both levels, with 24.2 ps left in the partition and 54.7 ps at
+the top, and with a 1.5 times detour at the top (23.0 ps left). It does not
+in the partition with that detour (25.1 ps short), nor does an added gate at
+25 um on either level (31.6 ps and 7.2 ps short). Over every driver type of
+the layouts the worst is ``FAx1``, which adds 227.4 ps for a swap at 25 um;
+without the full adders a swap at the top fits any path with the released
+worst slack from groups up to 23 um away (15 um with the detour), and an
+added gate up to 10 um (6 um). A fix on one of the few paths within about
+150 ps of their limit therefore takes the nearest group, which is a few um
+away for most cells, and is timed before it is taped out; ``make
+spare-plan`` prints the figures for every spare and driver type.
+
+Share
+~~~~~
+
+The spares and their tie cells take between 1% and 3% of each level's
+standard-cell area, tap and fill cells not counted, and the stage fails
+above 3%. A partition group is 3.19 um2 and a top group 2.74 um2. On the
+layouts of ECO 2 the partition's 19 groups are 551 cells and 60.67 um2,
+2.52% of 2,407.19 um2, and the top's 63 groups 1,764 cells and 172.69 um2,
+2.79% of 6,180.29 um2. The partition's groups are repeated in each of the
+four copies. The top's groups go only in its own rows and channels, never
+inside a partition's outline.
+
+How they are added, and what a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 starts from each level's routed database of ECO 1, the partition
+first. With every released cell locked, the stage finds the free sites by a
+query of the rows and the placed cells, places the groups and their tie
+cells there, wires the tie nets and routes only those nets (the router may
+relay a few released nets beside them, which the sign-off goals count), and
+puts fill back. The partition's views are written again, one corner a
+session, and the top's ECO reads them; the partition's abstract stays the
+same as ECO 1's. A metal-only change uses the spares' pins through V1 and
+M2 to M6 in the partition, and V1 and M2 to M7 at the top, where only M7
+crosses a partition. It never touches the cell layers (M1 shapes, V0 and
+below), the supply straps on M7 or M8 and M9. A fix inside the partition
+changes all four copies.
+
 14 Timing budgets
 =================
 
@@ -826,5 +1019,8 @@ top             clk_axi     1                      scan_in[19]
 =============== =========== ====================== ==========================
 
 Partition i's chains use top ports scan_in[4i+3:4i] and scan_out[4i+3:4i].
+Since release 1.2 the spare flip-flops of section 13.4 (38 in each
+partition, 63 at the top) are on no chain, and the chain lengths are those
+of release 1.1.
 Memory BIST covers all 40 memories, is started and read through the
 registers, and runs in the simulation of the final netlists.
