@@ -14,7 +14,13 @@ specification, and was given the testbench run or layout run that must show it
 gone. A second reading of the changed plan added R12 to R14. R15 is the
 failing case that ECO 1 answers, found on the final netlists of release 1.0.
 The ECO plan was then read in the same way against the requirements and the
-specification alone, in two passes, which added R16 to R23.
+specification alone, in two passes, which added R16 to R23. The plan of
+ECO 2, the spare cells of release 1.2, was read before any layout by a reader
+who had no part in it, with only the requirements, the specification and the
+plan, working cases through it: pitch against the free sites near the
+encoders and the lane clock roots, tie-cell fanout and antenna, four-state
+power-on with unclocked spare flip-flops, scan and the shift mode,
+equivalence with the RTL, and constants in timing. That added R24 to R34.
 
 2 Findings
 ==========
@@ -405,6 +411,135 @@ and on the final netlists.
      - The scan shift of every chain on the ECO's final netlists, and the
        ECO sign-off's clocks check.
      - Passed.
+   * - R24
+     - With one group on each spot of a 20 um lattice, every group's cells
+       spread over free sites wherever the rows have room, so a group can
+       end up split across several um, and the count and the share were
+       first estimated from the die area rather than from where the cells
+       are. A cell near a memory, an edge or a crowded encoder could then
+       lie more than 25 um from a complete group, and the share could
+       leave the 1% to 3% band.
+     - high
+     - Section 13.4: spots are taken from the core's corner and kept only
+       where standard cells are; each group is placed compactly in a box
+       with 1.5 times its area free, tall boxes in strips; a cell still
+       beyond 25 um gets a further group at the free sites nearest it; the
+       stage fails above 3%.
+     - The spare check's reach and share items at both levels, and its bad
+       layout with a group removed, which must fail reach.
+     - Passed in hase_gbx signoff 17: 19 and 63 groups, farthest cell
+       24.35 and 24.62 um, 2.52% and 2.79%. The bad layout fails with 799
+       cells beyond reach.
+   * - R25
+     - Free sites next to clock drivers are what a later fix of the clock
+       tree needs to resize or add a buffer, and the pad scheduler's region
+       at the top is kept for its own cells. Spares placed there would take
+       that room.
+     - high
+     - The site query keeps 13 sites on each side of every clock driver and
+       the floorplan's regions out of the free sites (section 13.4).
+     - The spare check's places item, which fails a spare inside a
+       partition, a region or a clock driver's keep-out.
+     - Passed in hase_gbx signoff 17 (156 and 535 clock drivers).
+   * - R26
+     - The first delay estimate took one driver and one spare. A path's
+       real driver can be weaker (a flip-flop's output or a full adder),
+       the spare can be of a slower flavour than the gate it replaces, and
+       the routed wire detours, so the plan could claim a fix meets setup
+       where it does not.
+     - high
+     - The plan's figures time every driver type of the layouts against
+       every spare, with the step between RVT and SLVT and a 1.5 times
+       detour, and the drivers of each level's worst path (section 13.4).
+     - ``make spare-plan`` on ECO 1's layouts.
+     - Done, with a weakness: a swap at the farthest group meets setup on
+       both worst paths with Manhattan wires, but not in the partition with
+       a 1.5 times detour (25.1 ps short), and an added gate at 25 um does
+       not on either level (31.6 and 7.2 ps short). A fix on such a path
+       must take a nearer group and be timed before tape-out.
+   * - R27
+     - Unclocked spare flip-flops could be reported as unconstrained
+       registers, and fail the sign-off's constraint checks.
+     - medium
+     - Their clock is tied low, so they are constant and not timed
+       (section 13.4).
+     - The ``constrained`` and ``clocks`` checks of both ECO 2 sign-off
+       runs, and the project's flat timing.
+     - Passed in hase_gbx signoff 17, with no unclocked register reported.
+   * - R28
+     - A spare flip-flop that a fix uses needs a clock leaf and may need a
+       reset, and it can lie far from the nearest clock driver.
+     - medium
+     - The fix wires its clock to the nearest leaf of its domain and times
+       that leaf again, and takes a reset through a spare AND2 on D
+       (section 13.4). The spare check reports each flip-flop's distance
+       to the nearest clock driver.
+     - The spare check's flip-flop note.
+     - Reported: median 5.0 and 3.4 um, farthest 29.5 um in the partition
+       and 43.8 um at the top. A fix that uses the farthest one adds a long
+       clock wire, which this plan does not time.
+   * - R29
+     - Spare flip-flops in no chain fail a check of full scan, and in a
+       chain they change the released chain lengths.
+     - medium
+     - Spare flip-flops join no chain; a fix that uses one stitches it into
+       its domain's chain or leaves it out of scan, and says which (sections
+       13.4 and 16). The scan checks take the spares by their name prefix.
+     - The scan shift of every chain and the floorplan check's scan items
+       on ECO 2's layouts, each of which also fails when told that chained
+       flip-flops are spares.
+     - Passed in hase_gbx signoff 17, chain lengths those of release 1.1.
+       The first clean run failed both scan checks on the 38 and 63 spare
+       flip-flops, before the checks knew them.
+   * - R30
+     - The sign-off goals could miss cells or nets that the ECO adds beside
+       the spares: fill put back, and released nets that the router relays
+       beside the new tie nets.
+     - medium
+     - Goals come from the site query's cell and net counts; fill is not a
+       cell of the netlist; nets_rerouted allows the tie nets and the
+       released nets that the router relaid in the development run.
+     - The ECO 2 sign-off runs' goals.
+     - Passed in hase_gbx signoff 17 (551 and 1,764 cells added, none
+       removed or moved). The first partition run failed its goal, 132
+       nets against 95 tie nets, and the goal was set from the router's
+       count.
+   * - R31
+     - Names were not fixed, so a later change and the sign-off settings
+       could not find the spares by one pattern at both levels.
+     - low
+     - ``spare_g<n>_<type>_<k>``, tie cells ``spare_g<n>_tie<k>`` and nets
+       ``spare_g<n>_tie<k>_net`` (section 13.4).
+     - The spare check, which finds every group by that pattern, and the
+       sign-off settings' ``except`` patterns.
+     - Passed.
+   * - R32
+     - The layers a metal-only change may use were not given, nor that a
+       fix inside the partition changes all four copies.
+     - low
+     - V1 and M2 to M6 in the partition, V1 and M2 to M7 at the top with
+       only M7 over a partition, never M1 shapes, V0 or below, the M7 straps
+       or M8 and M9 (section 13.4 and the integration notes).
+     - Reading.
+     - Done.
+   * - R33
+     - A tie cell with many long branches could break an antenna rule, and
+       a tie net's routed topology is not checked.
+     - low
+     - Each tie cell feeds at most 16 inputs of its own group, the nearest
+       first, so its nets stay a few um long.
+     - The spare check's ties item. The kit has no antenna rules, so the
+       sign-off's antenna check is not applicable.
+     - Passed for the fanout and the group; no check of the tie nets'
+       routed topology (a weakness).
+   * - R34
+     - Every input is tied low, so a fix that needs a constant 1 has no tie
+       high cell to use.
+     - low
+     - A spare inverter with its input left tied low gives a 1, or the fix
+       repeats an input that it already has (section 13.4).
+     - Reading.
+     - Done.
 
 3 Closure items
 ===============
@@ -432,7 +567,8 @@ runs. Each is listed with the run or test that covers it and its status.
      - hase_gbx signoff 15 at commit 9bc44a7 with an empty build folder, in
        44.4 minutes with the thread counts pinned.
      - Passed. SIGNOFF PASS with 27 checks for the partition and 28 for the
-       top, and every check of the project passes.
+       top, the record check, not applicable in a recording run, not among
+       them, and every check of the project passes.
    * - Host reset at every phase of the status handshake
      - ``resets``, with a host reset 0 to 15 host cycles after a snapshot,
        and a START at the third ``clk_axi`` edge after the release.
@@ -481,13 +617,21 @@ runs. Each is listed with the run or test that covers it and its status.
    * - Integration notes
      - Hase-GBX integration notes, with the figures of hase_gbx signoff 15.
      - Done, and brought to ECO 1: BIST, its duration and fault classes,
-       scan chain lengths and the power of hase_gbx signoff 16.
+       scan chain lengths and the power of hase_gbx signoff 16; and to
+       ECO 2: the spare groups, their use and layers.
    * - ECO 1 from a clean checkout
      - ``make signoff`` rebuilds release 1.0, applies ECO 1 to both levels
        and runs the whole sign-off of both ECO configurations and every own
        check (hase_gbx signoff 16).
      - Passed. SIGNOFF PASS for both ECO configurations, with their frozen
        checks and goals, and every check of the project passes.
+   * - ECO 2 from a clean checkout
+     - ``make signoff`` rebuilds release 1.0, applies ECO 1 and then ECO 2
+       to both levels, and runs the whole sign-off of both ECO 2
+       configurations, every own check and the spare check with its two bad
+       layouts (hase_gbx signoff 17).
+     - Passed. SIGNOFF PASS for both ECO 2 configurations, with their
+       frozen checks and goals, and every check of the project passes.
 
 4 Checked and found sound
 =========================

@@ -405,7 +405,9 @@ The 20 chains are listed below, with l the lane from 0 to 3. No chain mixes
 clocks. Lengths are those of the chain listings of the final layouts of
 ECO 1, where ``make scan-shift`` passes on all 20 chains. ECO 1 added 7
 flip-flops to each partition's host chain 1, 6 to its line chain 0 and one
-to the top's host chain 1, which changes the inversion of all three.
+to the top's host chain 1, which changes the inversion of all three. ECO 2
+leaves the chains as they are, since its spare flip-flops are on no chain
+(section 9).
 
 ============= ========================== ========== ======== ===================
 Top bit       Chain                      Clock      Length   ``scan_out``
@@ -597,6 +599,10 @@ On the layouts of ECO 1 (hase_gbx signoff 16) the block takes 243.1 mW and
 a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
 the virus and 4.81 mW idle (3.64%), since the ECO adds fewer than 400 cells
 to the block.
+On the layouts of ECO 2 (hase_gbx signoff 17) the block takes 243.1 mW and
+a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
+the virus and 4.81 mW idle (3.64%): the unused spares add only their
+leakage.
 
 Of the block's 243.0 mW, 189.3 mW are the four partitions and the twelve
 deskew memories. Idle is every lane disabled with all three clocks running.
@@ -608,8 +614,76 @@ For the chip's power budget, 243 mW per instance is the virus's
 standard-cell power with the memories at their stated power and their
 leakage, an estimate, and about 304 mW at 1.25 times.
 
-9 Open items
-============
+9 Spare cells
+=============
+
+Since release 1.2 both levels carry spare cells in their base layers, for a
+fix by metal and via layers alone after the masks are made (Hase-GBX
+specification, section 13.4). No metal-only change has been made yet: every
+spare is unused, with all its inputs tied low and its outputs open.
+
+Each group holds the spares below and five ``TIELOx1`` tie cells, which tie
+every input of the group low, at most 16 inputs a tie cell. All spares are
+RVT.
+
+============ ============================================== ====== ========= ==========
+Level        Spares of one group                            Groups Cells     Share
+============ ============================================== ====== ========= ==========
+hase_lane    INVx1 x4, AO32x1 x2, AND2x2, OA21x2, OA211x2,  19     551       60.67 um2,
+             OR2x2, AND3x1, AO21x1, AO33x2, OAI22x1,                         2.52%
+             AOI21x1, AO332x1, OA332x1, NAND2x1, NOR2x1,
+             AO22x1, XOR2x2, BUFx2, SDFHx1 x2 (24)
+hase_gbx     INVx1 x4, AO32x1 x2, AND2x2, OR2x2, AO21x1,    63     1,764     172.69 um2,
+             OA211x2, AND3x1, AO221x1, AO331x1, OR3x1,                       2.79%
+             AND4x1, AO332x1, OA21x2, NAND2x1, NOR2x1,
+             AO22x1, XOR2x2, BUFx2, SDFHx1 (23)
+============ ============================================== ====== ========= ==========
+
+The share is of each level's standard-cell area, tap and fill cells not
+counted. The partition's groups are part of its layout, so each of the four
+copies has them: one instance of the block holds 4 x 19 + 63 = 139 groups
+and 3,968 spare and tie cells. The top's groups lie only in its own rows and
+channels, never inside a partition.
+
+The groups are spread over the core so that every standard cell of a level
+lies within 25 um (Manhattan) of a complete group, measured to the farthest
+spare of that group; the farthest cell is 24.35 um away in the partition and
+24.62 um at the top. They start from a lattice of 20 um and keep out of the
+floorplan's regions and of 13 sites on each side of every clock driver. The
+cells are named ``spare_g<n>_<type>_<k>`` (for example
+``spare_g4_NAND2x1_0``), the tie cells ``spare_g<n>_tie<k>`` and their nets
+``spare_g<n>_tie<k>_net``, so a fix finds them by the prefix ``spare_``.
+
+A metal-only change uses a spare as follows.
+
+- It cuts the short wire from the spare's input to its group's tie net and
+  wires the input to its new source, and wires the spare's output, which is
+  open, to its new loads. A constant 1 comes from a spare inverter whose
+  input stays tied low.
+- A 2-input mux is an ``AO22x1`` with a spare inverter on its select.
+- A swap for a gate of the same type fits the worst path of either level
+  when the group is at most 25 um away and the wire runs straight; an added
+  gate on a path within about 150 ps of its limit needs a nearer group. The
+  specification gives the delays, and ``make spare-plan`` prints them for
+  every spare and driver type. Every change is timed again before tape-out.
+- A spare flip-flop has its clock pin tied low and is on no scan chain. A
+  change that uses one wires its clock pin to the nearest leaf net of its
+  domain (the nearest clock driver is a median 5.0 um away in the
+  partition and 3.4 um at the top, at most 29.5 and 43.8 um), times that
+  leaf again, takes a reset through a spare AND2 on its D if it needs one,
+  and either stitches it into its domain's chain beside its nearest register
+  or leaves it out of scan. Stitched in, the chain grows by one and its
+  inversion flips (section 5).
+- The change may touch V1 and M2 to M6 in the partition, and V1 and M2 to
+  M7 at the top, where only M7 runs over a partition. It leaves the cell
+  layers (M1 shapes, V0 and below), the M7 supply straps and M8 and M9 as
+  they are. A fix inside the partition changes all four copies, and a fix of
+  the block changes both instances on the chip.
+- The kit has no antenna rules, so the block's sign-off has no antenna
+  check; the chip's own antenna check applies to a change.
+
+10 Open items
+=============
 
 The block is signed off at both levels. The items below stay open.
 
