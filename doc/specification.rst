@@ -818,10 +818,13 @@ worst path of both levels, with 24.2 ps left in the partition and 54.7 ps at
 the top, and with a 1.5 times detour at the top (23.0 ps left). It does not
 in the partition with that detour (25.1 ps short), nor does an added gate at
 25 um on either level (31.6 ps and 7.2 ps short). Over every driver type of
-the layouts the worst is ``FAx1``, which adds 227.4 ps for a swap at 25 um;
-without the full adders a swap at the top fits any path with the released
-worst slack from groups up to 23 um away (15 um with the detour), and an
-added gate up to 10 um (6 um). A fix on one of the few paths within about
+the layouts the worst is ``FAx1``, which adds 227.4 ps for a swap at 25 um.
+With any driver type, a path with the released worst slack takes a swap
+from groups up to 11 um away in the partition and 10 um at the top (7 um
+at both with the detour), and an added gate up to 6 and 5 um (4 and 3 um).
+Without the full adders a swap fits from groups up to 25 um away in the
+partition and 23 um at the top (17 and 15 um with the detour), and an added
+gate up to 13 and 10 um (8 and 6 um). A fix on one of the few paths within about
 150 ps of their limit therefore takes the nearest group, which is a few um
 away for most cells, and is timed before it is taped out; ``make
 spare-plan`` prints the figures for every spare and driver type.
