@@ -31,6 +31,22 @@ hase_gbx_eco1,setup_slack_ns,0.110878
 hase_gbx_eco1,synth_cells,26556
 hase_gbx_eco1,timed_endpoints,38221
 hase_gbx_eco1,wire_length_um,283336
+hase_gbx_eco2,bench_host_words_per_frame,340
+hase_gbx_eco2,bench_virus_from_ns,9019
+hase_gbx_eco2,bench_virus_to_ns,11476
+hase_gbx_eco2,cell_area_um2,6352.97
+hase_gbx_eco2,core_area_um2,48725.8
+hase_gbx_eco2,die_area_um2,50769.5
+hase_gbx_eco2,excepted_endpoints,594
+hase_gbx_eco2,exceptions,55
+hase_gbx_eco2,hold_slack_ns,0.013064
+hase_gbx_eco2,max_delays_ns,0.8462
+hase_gbx_eco2,period_ns,0.9035
+hase_gbx_eco2,power_mw,243.127
+hase_gbx_eco2,setup_slack_ns,0.110534
+hase_gbx_eco2,synth_cells,26556
+hase_gbx_eco2,timed_endpoints,38221
+hase_gbx_eco2,wire_length_um,284692
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
@@ -63,3 +79,19 @@ hase_lane_eco1,setup_slack_ns,0.1213
 hase_lane_eco1,synth_cells,11740
 hase_lane_eco1,timed_endpoints,17690
 hase_lane_eco1,wire_length_um,111905
+hase_lane_eco2,bench_host_words_per_frame,340
+hase_lane_eco2,bench_virus_from_ns,9019
+hase_lane_eco2,bench_virus_to_ns,11476
+hase_lane_eco2,cell_area_um2,2467.85
+hase_lane_eco2,core_area_um2,6901.97
+hase_lane_eco2,die_area_um2,7653.36
+hase_lane_eco2,excepted_endpoints,204
+hase_lane_eco2,exceptions,30
+hase_lane_eco2,hold_slack_ns,0.011883
+hase_lane_eco2,max_delays_ns,0.8462
+hase_lane_eco2,period_ns,0.9035
+hase_lane_eco2,power_mw,39.3193
+hase_lane_eco2,setup_slack_ns,0.121271
+hase_lane_eco2,synth_cells,11740
+hase_lane_eco2,timed_endpoints,17690
+hase_lane_eco2,wire_length_um,112458
