@@ -5,7 +5,7 @@
 # make equiv  LEVEL=hase_lane|hase_gbx   (also under the checker's name)
 # make early  LEVEL=hase_lane|hase_gbx
 # make bench
-# make four-state
+# make four-state, four-state-final
 # make flat-timing, flat-ir, power-activity   (each with a -bad case)
 # make signoff, signoff-eco1
 
@@ -161,9 +161,16 @@ bench:
 # ============================================================================
 # power-on and enable with unknowns checked, then the same on a copy of the
 # RTL with one reset removed, which must fail
-.PHONY: four-state
+.PHONY: four-state four-state-final
 four-state:
 	bash tools/four_state.sh --self-test
+
+# The same bench on the final netlists of both levels, spares included, then
+# on a copy of the top's in which an unclocked spare flip-flop drives a
+# partition input, which must fail
+FOUR_STATE_FINAL ?= build/eco2/hase_lane/results/10_final.v build/eco2/hase_gbx/results/10_final.v
+four-state-final:
+	FOUR_STATE_NETLISTS='$(FOUR_STATE_FINAL)' bash tools/four_state.sh --self-test
 
 # ============================================================================
 # Whole sign-off

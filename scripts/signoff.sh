@@ -151,6 +151,8 @@ step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco2/
   SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
   SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
 step four_state           - make four-state FOUR_STATE_OUT=$eco2/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
+step four_state_final     - make four-state-final FOUR_STATE_OUT=$eco2/four_state_final FOUR_STATE_DESIGN=$sources/hase_gbx.json \
+  FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
 step flat_timing          - make flat-timing FLAT_DIR=$eco2/flat_timing \
   FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
 step flat_ir              - make flat-ir FLAT_IR_TOP=$eco2/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco2/hase_lane/signoff/ir
