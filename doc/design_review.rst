@@ -458,14 +458,21 @@ and on the final netlists.
        not on either level (31.6 and 7.2 ps short). A fix on such a path
        must take a nearer group and be timed before tape-out.
    * - R27
-     - Unclocked spare flip-flops could be reported as unconstrained
-       registers, and fail the sign-off's constraint checks.
+     - Unclocked spare flip-flops hold an unknown state for ever in a
+       four-state power-on, and could be reported as unconstrained
+       registers and fail the sign-off's constraint checks.
      - medium
-     - Their clock is tied low, so they are constant and not timed
-       (section 13.4).
-     - The ``constrained`` and ``clocks`` checks of both ECO 2 sign-off
-       runs, and the project's flat timing.
-     - Passed in hase_gbx signoff 17, with no unclocked register reported.
+     - Their outputs are open, so the unknown reaches no port or released
+       register; their clock is tied low, so they are constant and not
+       timed (section 13.4).
+     - The four-state power-on on ECO 2's final netlists, with a bad netlist
+       in which a spare flip-flop drives a partition input and which must
+       fail; the ``constrained`` and ``clocks`` checks of both ECO 2
+       sign-off runs; the project's flat timing.
+     - Passed in hase_gbx signoff 17: no unknown at any checked port after
+       reset, the bad netlist fails on that input, and no unclocked
+       register is reported. Until then the four-state run covered the RTL
+       alone, which has no spares.
    * - R28
      - A spare flip-flop that a fix uses needs a clock leaf and may need a
        reset, and it can lie far from the nearest clock driver.

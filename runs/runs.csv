@@ -66,3 +66,7 @@ hase_lane_eco1_01_layout,hase_lane,eco_route,0.1142,0.000,0.0123,-,0,4256,15137,
 hase_gbx_eco1_01_layout,hase_gbx,eco_route,0.1078,0.000,0.0138,-,0,39803,42813,6a3f9a9
 hase_gbx_signoff_16_eco1_make_signoff,hase_lane,signoff,0.1213,0.000,0.0119,0,0,4256,15137,6a3f9a9
 hase_gbx_signoff_16_eco1_make_signoff,hase_gbx,signoff,0.1109,0.000,0.0131,0,0,39803,42813,6a3f9a9
+hase_lane_eco2_01_layout,hase_lane,final,0.1141,0.0000,0.0123,-,0,4317,15688,f8513fa
+hase_gbx_eco2_01_layout,hase_gbx,final,0.1075,0.0000,0.0138,-,0,39975,44577,f8513fa
+hase_gbx_signoff_17_eco2_make_signoff,hase_lane,signoff,0.1213,0.000,0.0119,0,0,4317,15688,f8513fa
+hase_gbx_signoff_17_eco2_make_signoff,hase_gbx,signoff,0.1105,0.000,0.0131,0,0,39975,44577,f8513fa
