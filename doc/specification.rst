@@ -83,10 +83,13 @@ rst_line_n   Every line-side register returns to reset: the pad scheduler, the
 rst_axi_n    The registers return to their defaults, which disable every lane,
              so lane control takes all lanes down. ``axi_awready``,
              ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
-             ``axi_rvalid`` are low from the moment ``rst_axi_n`` is asserted,
-             not from the next clock edge, so no transfer completes while the
+             ``axi_rvalid`` are low while the synchronized AXI reset is
+             asserted. It asserts with ``rst_axi_n``, through the
+             synchronizer's asynchronous clear, so the outputs fall without
+             waiting for a clock edge and no transfer completes while the
              registers are in reset. The first access after release is
-             accepted normally.
+             accepted normally, at the third ``clk_axi`` edge after the
+             release (section 9.1).
 ============ ==================================================================
 
 Every clock gate is open while its domain is in reset, so the logic behind it
@@ -561,6 +564,57 @@ Where requests meet on one register or resource, the outcome is below.
   are outstanding at most. A new address is not accepted until the last
   response has been taken.
 
+9.1 Handshake at reset
+----------------------
+
+Since release 1.3 the five handshake outputs carry the synchronized AXI
+reset (``rst_axi_sync_n``, the second stage of the AXI reset synchronizer)
+and no longer the pin ``rst_axi_n`` itself. ``axi_awready``, ``axi_wready``
+and ``axi_arready`` are each the AND of their own condition with
+``rst_axi_sync_n``, and ``axi_bvalid`` and ``axi_rvalid`` the AND of their
+register with ``rst_axi_sync_n`` OR ``scan_mode``. The events at an AXI
+reset are listed below, with E1, E2 and E3 the first three rising edges of
+``clk_axi`` after ``rst_axi_n`` rises.
+
+=================== ===========================================================
+Event               Handshake outputs
+=================== ===========================================================
+``rst_axi_n`` falls Both synchronizer stages clear at once, without a clock,
+                    and ``rst_axi_sync_n`` falls one clear-to-output delay
+                    later. All five outputs fall a few gates after that, still
+                    without a clock. A write or read whose handshake edge
+                    comes after that completes no transfer.
+in reset            All five outputs are low in every ``clk_axi`` cycle in
+                    which ``rst_axi_sync_n`` is low. The first ``clk_axi``
+                    edge in reset clears every register of the block, so a
+                    write or read that was in flight is dropped and its
+                    response is never given.
+``rst_axi_n`` rises The synchronizer's first stage takes a 1 at E1 and its
+                    second at E2. The outputs stay low until E2.
+after E2            The readies rise shortly after E2. A request whose valid
+                    is high before E3 is accepted at E3, the first edge at
+                    which a ready can be sampled high. The valids rise only
+                    for a write or read accepted after the reset.
+=================== ===========================================================
+
+If ``rst_axi_n`` rises within the synchronizer's setup and hold window of E1,
+its first stage may take the 1 at E2 instead, and the first request is
+accepted at E4. A request presented while ``rst_axi_n`` is still low, or
+before E3, waits and is accepted at E3.
+
+In scan mode (``scan_mode`` = 1) the synchronizer is held out of reset, so
+``rst_axi_n`` has no effect and the outputs follow their registers and
+inputs, in shift as in capture.
+
+Release 1.2 and earlier gated the two valids and all three readies with the
+pin ``rst_axi_n`` itself. The outputs then fell one gate after the pin rather
+than one clear-to-output delay later, and rose at the same edge as now. That
+left a path without a launching clock from an input pin to five outputs,
+which the ports' budget of 930 ps each way could not hold, so the signed-off
+constraints bounded it to the gates before the ports and a timer reading
+them back warned that other paths through those gates were cut. Section 13.5
+gives the metal-only change that made the switch.
+
 10 Memory map of partition ports
 ================================
 
@@ -856,6 +910,106 @@ M2 to M6 in the partition, and V1 and M2 to M7 at the top, where only M7
 crosses a partition. It never touches the cell layers (M1 shapes, V0 and
 below), the supply straps on M7 or M8 and M9. A fix inside the partition
 changes all four copies.
+
+13.5 AXI reset change (ECO 3)
+-----------------------------
+
+Release 1.3 is release 1.2 with one metal-only change at the top, which
+makes the AXI handshake outputs carry the synchronized AXI reset in place of
+the pin ``rst_axi_n`` (section 9.1). The partition is that of release 1.2.
+
+Function
+~~~~~~~~
+
+Two changes were weighed. Dropping the ``port_live`` term altogether leaves
+``axi_bvalid`` and ``axi_rvalid`` high after ``rst_axi_n`` falls until the
+next ``clk_axi`` edge, since their registers reset synchronously, so a
+master could complete a response at that edge while the block is in reset.
+Taking ``rst_axi_sync_n`` in place of the pin keeps the outputs falling
+without a clock, because the synchronizer's second stage clears
+asynchronously with the pin, and removes the path from the input pin. It is
+the change made: ``port_live`` becomes ``rst_axi_sync_n`` OR ``scan_mode``.
+The readies already carry ``rst_axi_sync_n``, so at release nothing changes,
+and at assertion the outputs fall one clear-to-output delay of the
+synchronizer (about 95 ps at SS) and one inverter later than before.
+
+A timer that leaves preset and clear arcs off, the usual default, then sees
+only clocked paths at the five ports, from the synchronizer's second stage
+and the register block's own registers. The falling edge at assertion goes
+through the clear arc and is not timed. The port stays in reset for at least
+two ``clk_axi`` cycles, so that edge has no budget to meet.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+A query of the released top (``make eco3-plan``) finds the gate that drives
+``u_axi_regs.port_live``, its input that ``rst_axi_n`` reaches through
+buffers, and every net that carries the synchronizer's second stage, with
+its polarity, through buffers and inverters. The input moves to the nearest
+net of the right polarity. No spare cell is used, and no cell is added,
+removed, moved or resized.
+
+=========================== ==================================================
+Item                        Released top
+=========================== ==================================================
+gate                        ``_28293_`` (``OR2x2``), ``port_live`` = A OR B,
+                            B on ``scan_mode``
+pin moved                   ``_28293_/A``
+from net                    ``net8554``, the input buffer of ``rst_axi_n``,
+                            which keeps its other load (the synchronizers'
+                            clear)
+to net                      ``net2730`` (driver ``rebuffer2730``, ``BUFx4``,
+                            24 loads), 2.22 um from the pin
+next candidate              ``_09841_`` (``INVx1`` after the second stage's
+                            ``QN``, 4 loads), 2.71 um
+=========================== ==================================================
+
+Two nets are rewired, ``net8554`` loses a pin and ``net2730`` gains one. The
+router may lay again a few released wires beside them. ECO 2 laid again 38
+released nets beside 315 new ones at the top, about one for every eight, so
+the change is planned at 2 nets and the sign-off goal on rerouted nets is set
+at 4, which allows two neighbours. The wires use V1 and M2 to M7 only, the
+layers of section 13.4, and the cell layers, the M7 straps and M8 and M9 are
+left as they are.
+
+Timing of the new path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new path runs from the second stage's clock through ``QN``, the
+inverter ``_28292_``, the buffers ``rebuffer2729`` and ``rebuffer2730``,
+the new wire, ``_28293_``, one AND gate and the output buffer to each valid
+port, against the output delay of 930 ps with 25 ps of setup uncertainty at
+SS and 8 ps of hold uncertainty at FF. The plan times it on the released
+placement with wires estimated from it, after the pin is moved in memory.
+The same estimate, on the released paths that the move leaves alone, is
+within 5 ps of their extracted figures.
+
+=============== =============== =============== ===============================
+Output          setup SS (ps)   hold FF (ps)    released setup / hold (ps)
+=============== =============== =============== ===============================
+axi_bvalid      +345.5          +135.5          +496.1 / +76.8
+axi_rvalid      +333.4          +140.3          +499.7 / +72.2
+axi_awready     +319.8          +59.2           +488.3 / +64.1
+axi_wready      +309.5          +62.1           +476.9 / +65.3
+axi_arready     +336.3          +58.5           +447.1 / +59.0
+=============== =============== =============== ===============================
+
+The readies lose about 170 ps because their ``port_live`` input now comes
+from the synchronizer too, through one more gate than their own reset term.
+Every output keeps more than 300 ps, against a worst setup slack of
++110.5 ps at the top. The arrival at ``axi_bvalid`` is 578.0 ps at SS, of
+which 201.5 ps is the clock's insertion delay. In the ``shift`` mode
+``scan_mode`` holds ``port_live`` at 1, so the new path carries no
+transition there.
+
+Constraints
+~~~~~~~~~~~
+
+The ``set_max_delay`` from ``rst_axi_n`` to the ``port_live`` pins and the
+``set_dont_touch`` on that net are removed, and ``rst_axi_n`` stays bounded
+to its synchronizer alone. A timer reading the constraints
+back then has no internal pin as an endpoint. Every other exception and its
+reason is unchanged.
 
 14 Timing budgets
 =================
