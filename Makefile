@@ -42,6 +42,10 @@ include flow/eco.mk
 # spare groups on the layouts of ECO 1
 include flow/spares.mk
 
+# AXI reset change on the top of ECO 2, and its bench
+include flow/eco3.mk
+-include eco/eco3_bench.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
