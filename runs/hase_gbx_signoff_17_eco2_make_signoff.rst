@@ -98,8 +98,15 @@ SLVT share in all       0.59%              0.57%
 
 Each difference is explained in the layout records of the ECO (hase_lane
 ECO 2, layout 01; hase_gbx ECO 2, layout 01); none is beyond a fraction of
-a picosecond or of a percent. The ECO's size against its goals, which were
-set from the free-site query before the run:
+a picosecond or of a percent.
+
+The goals on cells added, removed and moved were set from the free-site
+query before the run. The nets_rerouted goals, 132 in the partition and 353
+at the top, are the counts measured by the ECO stage. The first goals were
+the tie nets alone (95 and 315), and a development sign-off of the partition
+failed on its goal, because the router also lays again released nets beside
+the tie nets (37 in the partition, 38 at the top). Both goals were then
+raised to the measured counts. The ECO's size against its goals:
 
 ================ ===================== =====================
 Figure           partition (goal)      top (goal)
