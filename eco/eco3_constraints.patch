@@ -1,19 +1,20 @@
 diff -ru a/constraints/hase_gbx_func.sdc b/constraints/hase_gbx_func.sdc
 --- a/constraints/hase_gbx_func.sdc	2026-12-21 16:27:51.393690230 +0000
-+++ b/constraints/hase_gbx_func.sdc	2026-12-21 16:28:00.820103484 +0000
-@@ -99,6 +99,11 @@
++++ b/constraints/hase_gbx_func.sdc	2026-12-21 16:34:05.966707739 +0000
+@@ -99,6 +99,12 @@
  set_output_delay {*}$axi -max 930 $axi_outputs
  set_output_delay {*}$axi -min 0   $axi_outputs
  
 +# The ready and valid outputs also fall as the AXI reset synchronizer clears,
-+# through its asynchronous clear arc. That edge is left untimed: the port
-+# then stays in reset for at least two clk_axi cycles, and the outputs are
-+# timed from the synchronizer's clock as clocked data.
++# through its asynchronous clear arc, which a timer follows only with clear
++# arcs on and then leaves unconstrained, since rst_axi_n has no input delay.
++# The port stays in reset until the second clk_axi edge after the pin
++# releases, and from then on the outputs are clocked data.
 +
  # ----------------------------------------------------------------------------
  # Scan
  # ----------------------------------------------------------------------------
-@@ -174,22 +179,6 @@
+@@ -174,22 +180,6 @@
  # AXI reset pin, no hold check without a clock
  set_false_path -hold -from [get_ports rst_axi_n]
  
