@@ -60,12 +60,12 @@ proc eco3_source_port {net} {
 }
 
 # Nets after a flip-flop's output through buffers and inverters, each with
-# the number of inversions from the output
+# the number of inversions and of cells from the output
 proc eco3_tree {net} {
-  set found [dict create [$net getName] 0]
-  set queue [list $net 0]
+  set found [dict create [$net getName] {0 0}]
+  set queue [list $net 0 0]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net parity]
+    set queue [lassign $queue net parity depth]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -81,8 +81,8 @@ proc eco3_tree {net} {
           continue
         }
         set next_parity [expr {$kind eq "invert" ? 1 - $parity : $parity}]
-        dict set found [$next getName] $next_parity
-        lappend queue $next $next_parity
+        dict set found [$next getName] [list $next_parity [expr {$depth + 1}]]
+        lappend queue $next $next_parity [expr {$depth + 1}]
       }
     }
   }
@@ -110,8 +110,12 @@ proc eco3_instance {pattern} {
 # ----------------------------------------------------------------------------
 # The change
 # ----------------------------------------------------------------------------
-# The port_live gate's input that the AXI reset pin reaches moves to the
-# nearest net that carries the synchronized reset in the same polarity.
+# The port_live gate's input that the AXI reset pin reaches moves to a net
+# that carries the synchronized reset in the same polarity: of those with a
+# pin within eco3_reach um of the gate's pin, the one fewest cells after the
+# synchronizer, so that the outputs fall soonest, and then the nearest.
+set eco3_reach 5.0
+
 proc eco3_find {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -141,7 +145,8 @@ proc eco3_find {} {
   set inverted [expr {[[$output getMTerm] getName] eq "QN" ? 1 : 0}]
   lassign [eco3_centre $pin] pin_x pin_y
   set candidates {}
-  dict for {name parity} [eco3_tree [$output getNet]] {
+  dict for {name walk} [eco3_tree [$output getNet]] {
+    lassign $walk parity depth
     if {($parity + $inverted) % 2 != 0} {
       continue
     }
@@ -155,15 +160,22 @@ proc eco3_find {} {
       }
     }
     lappend candidates [list $name [[[eco3_driver $net] getInst] getName] \
-                          [expr {[llength [$net getITerms]] - 1}] $nearest]
+                          [expr {[llength [$net getITerms]] - 1}] $depth $nearest]
   }
-  if {[llength $candidates] == 0} {
-    error "no net carries the synchronized AXI reset"
+  set candidates [lsort -real -index 4 $candidates]
+  set reached {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 4] <= $::eco3_reach} {
+      lappend reached $candidate
+    }
   }
-  set candidates [lsort -real -index 3 $candidates]
+  if {[llength $reached] == 0} {
+    error "no net of the synchronized AXI reset lies within $::eco3_reach um of the pin"
+  }
+  set chosen [lindex [lsort -integer -index 3 $reached] 0]
   dict create gate [$gate getName] master [[$gate getMaster] getName] \
     pin [[$pin getMTerm] getName] old [[$pin getNet] getName] \
-    new [lindex $candidates 0 0] distance [lindex $candidates 0 3] \
+    new [lindex $chosen 0] depth [lindex $chosen 3] distance [lindex $chosen 4] \
     stage2 [$stage2 getName] output [[$output getMTerm] getName] candidates $candidates
 }
 
@@ -175,12 +187,13 @@ proc eco3_print {change} {
   puts "pin moved               [dict get $change gate]/[dict get $change pin]"
   set old [$block findNet [dict get $change old]]
   puts "from net                [dict get $change old] (from rst_axi_n, [llength [$old getITerms]] pins)"
-  puts "to net                  [dict get $change new] ([format %.2f [dict get $change distance]] um from the pin)"
+  puts "to net                  [dict get $change new] ([dict get $change depth] cells after the synchronizer,\
+    [format %.2f [dict get $change distance]] um from the pin)"
   puts "nets of the synchronized reset, nearest first:"
-  puts [format "  %-32s %-24s %6s %12s" net driver loads "distance um"]
+  puts [format "  %-32s %-24s %6s %6s %12s" net driver loads cells "distance um"]
   foreach candidate [dict get $change candidates] {
-    lassign $candidate name driver loads distance
-    puts [format "  %-32s %-24s %6d %12.2f" $name $driver $loads $distance]
+    lassign $candidate name driver loads depth distance
+    puts [format "  %-32s %-24s %6d %6d %12.2f" $name $driver $loads $depth $distance]
   }
 }
 
@@ -224,4 +237,29 @@ proc eco3_paths {title change} {
     report_checks -path_delay $delay -corner $corner -from $stage2 -to [get_ports axi_bvalid] \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1
   }
+  eco3_assertion
+}
+
+# Delay from the reset pin's fall to each output's fall, through the
+# synchronizer's clear, which a timer follows only with clear arcs on. The
+# path has no constraint, so the arrival is reported.
+proc eco3_assertion {} {
+  set ::sta_preset_clear_arcs_enabled 1
+  puts [format "%-14s %16s %16s" output "latest fall SS" "latest fall FF"]
+  foreach output $::eco3_outputs {
+    set arrivals {}
+    foreach corner {SS FF} {
+      set paths [find_timing_paths -unconstrained -path_delay max -corner $corner -fall_to [get_ports $output] \
+                   -from [get_ports rst_axi_n] -group_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend arrivals -
+      } else {
+        lappend arrivals [format %.1f [sta::time_sta_ui [[[lindex $paths 0] path] arrival]]]
+      }
+    }
+    puts [format "%-14s %16s %16s" $output {*}$arrivals]
+  }
+  report_checks -unconstrained -path_delay max -corner SS -from [get_ports rst_axi_n] -fall_to [get_ports axi_bvalid] \
+    -fields {slew cap fanout} -digits 1
+  set ::sta_preset_clear_arcs_enabled 0
 }

@@ -91,6 +91,26 @@ if nets:
         x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
         wires.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
 
+# Wires of the nets named in this file, one a line, on every layer, drawn
+# apart and framed (an ECO's rewired nets)
+marked_wires = []
+if os.environ.get("PICTURE_MARK_NETS"):
+    with open(os.environ["PICTURE_MARK_NETS"]) as listing:
+        marked_nets = {line.strip().replace("\\", "") for line in listing if line.strip()}
+    every_net = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
+    half = int(0.4 * units)
+    point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
+    for entry in re.split(r"\n\s*- ", every_net)[1:]:
+        if entry.split()[0].replace("\\", "") not in marked_nets:
+            continue
+        for x1, y1, x2, y2 in re.findall(r"(?:ROUTED|NEW) M\d+ " + point + " " + point, entry):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+            marked_wires.append((min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+    if not marked_wires:
+        raise SystemExit(f"picture: no wire of {sorted(marked_nets)} in {source}")
+
 # ----------------------------------------------------------------------------
 # Flat picture layout
 # ----------------------------------------------------------------------------
@@ -140,6 +160,16 @@ for box in straps:
 grow = int(0.3 * units)
 for box in pin_boxes:
     cell.shapes(layers["pins"]).insert(pya.Box(*box).enlarged(grow, grow))
+if marked_wires:
+    for box in marked_wires:
+        cell.shapes(layers["marked"]).insert(pya.Box(*box))
+    frame = pya.Box()
+    for box in marked_wires:
+        frame += pya.Box(*box)
+    outer = frame.enlarged(int(8 * units), int(8 * units))
+    inner = frame.enlarged(int(6 * units), int(6 * units))
+    ring = pya.Region(outer) - pya.Region(inner)
+    cell.shapes(layers["marked"]).insert(ring)
 
 # ----------------------------------------------------------------------------
 # Draw
@@ -163,5 +193,11 @@ for name in ("die", "partitions", "taps", "cells", "memory", "M4 wires", "M5 wir
 view.max_hier()
 view.zoom_fit()
 box = cell.bbox()
+
+# PICTURE_WINDOW (x1 y1 x2 y2 in um) draws that part alone
+if os.environ.get("PICTURE_WINDOW"):
+    x1, y1, x2, y2 = (round(float(value) * units) for value in os.environ["PICTURE_WINDOW"].split())
+    box = pya.Box(x1, y1, x2, y2)
+    view.zoom_box(pya.DBox(x1 / units, y1 / units, x2 / units, y2 / units))
 scale = longer_side / max(box.width(), box.height())
 view.save_image(target, max(1, round(scale * box.width())), max(1, round(scale * box.height())))
