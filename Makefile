@@ -7,7 +7,7 @@
 # make bench
 # make four-state, four-state-final
 # make flat-timing, flat-ir, power-activity   (each with a -bad case)
-# make signoff, signoff-eco1
+# make signoff, signoff-eco1, signoff-eco2
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -172,17 +172,18 @@ four-state:
 # The same bench on the final netlists of both levels, spares included, then
 # on a copy of the top's in which an unclocked spare flip-flop drives a
 # partition input, which must fail
-FOUR_STATE_FINAL ?= build/eco2/hase_lane/results/10_final.v build/eco2/hase_gbx/results/10_final.v
+FOUR_STATE_FINAL ?= build/eco2/hase_lane/results/10_final.v build/eco3/hase_gbx/results/10_final.v
 four-state-final:
 	FOUR_STATE_NETLISTS='$(FOUR_STATE_FINAL)' bash tools/four_state.sh --self-test
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels, the whole
-# sign-off of the ECO 2 layouts, then the own checks on them, one line each
-# and a summary in build/signoff_all
-.PHONY: signoff signoff-eco1
+# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels and ECO 3
+# to the top, the whole sign-off of release 1.3 (the partition of ECO 2, the
+# top of ECO 3), then the own checks on it, one line each and a summary in
+# build/signoff_all
+.PHONY: signoff signoff-eco1 signoff-eco2
 signoff:
 	bash scripts/signoff.sh
 
@@ -191,6 +192,12 @@ signoff-eco1:
 	$(MAKE) --no-print-directory eco-layout
 	signoff run signoff/hase_lane_eco1.toml -j 8 --out build/eco1/hase_lane/signoff
 	signoff run signoff/hase_gbx_eco1.toml -j 8 --out build/eco1/hase_gbx/signoff
+
+# The whole sign-off of release 1.2's configurations on the ECO 2 layouts
+signoff-eco2:
+	$(MAKE) --no-print-directory spare-layout
+	signoff run signoff/hase_lane_eco2.toml -j 8 --out build/eco2/hase_lane/signoff
+	signoff run signoff/hase_gbx_eco2.toml -j 8 --out build/eco2/hase_gbx/signoff
 
 # ============================================================================
 # Continuous integration

@@ -5,9 +5,17 @@
 # make handoff-bad   each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
-# The shipped layouts are those of ECO 2 (release 1.2). HANDOFF_BUILD gives
-# the views of release 1.1 with build/eco1 and of release 1.0 with build.
-HANDOFF_BUILD     ?= build/eco2
+# The shipped layouts are release 1.3's: the top of ECO 3 with its patched
+# constraints, and the partition of ECO 2. HANDOFF_BUILD gives both levels
+# from one folder, build/eco2 for release 1.2 (with HANDOFF_TOP_SDC_DIR set
+# to constraints), build/eco1 for 1.1 and build for 1.0.
+HANDOFF_LANE_BUILD  ?= build/eco2
+HANDOFF_TOP_BUILD   ?= build/eco3
+HANDOFF_TOP_SDC_DIR ?= $(if $(HANDOFF_BUILD),constraints,build/eco3/src/constraints)
+HANDOFF_BUILD_hase_lane = $(or $(HANDOFF_BUILD),$(HANDOFF_LANE_BUILD))
+HANDOFF_BUILD_hase_gbx  = $(or $(HANDOFF_BUILD),$(HANDOFF_TOP_BUILD))
+HANDOFF_SDC_DIR_hase_lane = constraints
+HANDOFF_SDC_DIR_hase_gbx  = $(HANDOFF_TOP_SDC_DIR)
 HANDOFF_LEVELS    := hase_lane hase_gbx
 HANDOFF_PARTITION := hase_lane
 HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
@@ -42,13 +50,16 @@ FORCE_HANDOFF:
 # hand-off. They are never prerequisites, so no layout stage is started from
 # here. A copy whose content differs from the last one starts every session
 # again.
-HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,$(HANDOFF_BUILD)/$(level)/results/10_final.$(kind))) \
-                   $(HANDOFF_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
+HANDOFF_PARTITION_BUILD := $(HANDOFF_BUILD_$(HANDOFF_PARTITION))
+HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,$(HANDOFF_BUILD_$(level))/$(level)/results/10_final.$(kind))) \
+                   $(HANDOFF_PARTITION_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION).lef \
                    $(foreach corner,$(HANDOFF_CORNERS), \
-                     $(HANDOFF_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
+                     $(HANDOFF_PARTITION_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
+handoff_sdc      = $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2).sdc
 HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/settings.tcl \
-                     $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+                     $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)))) \
                    $(HANDOFF_RULES) tools/tools.mk
+HANDOFF_LEVEL_PATTERN := $(subst $(eval) ,|,$(strip $(HANDOFF_LEVELS)))
 
 $(HANDOFF_STAMP): FORCE_HANDOFF
 	@mkdir -p $(HANDOFF_WORK)
@@ -57,8 +68,9 @@ $(HANDOFF_STAMP): FORCE_HANDOFF
 	done
 	@rm -rf $(HANDOFF_INPUTS).new
 	@for input in $(HANDOFF_LAYOUT); do \
-	  mkdir -p $(HANDOFF_INPUTS).new/$$(dirname $${input#$(HANDOFF_BUILD)/}) && \
-	  cp $$input $(HANDOFF_INPUTS).new/$${input#$(HANDOFF_BUILD)/} || exit 1; \
+	  copy=$$(echo $$input | sed -E 's#^.*/($(HANDOFF_LEVEL_PATTERN))/#\1/#') && \
+	  mkdir -p $(HANDOFF_INPUTS).new/$$(dirname $$copy) && \
+	  cp $$input $(HANDOFF_INPUTS).new/$$copy || exit 1; \
 	done
 	@hash=$$({ cd $(HANDOFF_INPUTS).new && find . -type f | sort | xargs cat; cd $(CURDIR); \
 	  cat $(HANDOFF_SOURCES); echo '$(HANDOFF_CORNERS) $(HANDOFF_MODES) $(PNR_VERSION)'; } | sha256sum | cut -c1-64); \
@@ -93,7 +105,7 @@ define handoff_views
 $(HANDOFF_WORK)/$(1)/views_$(2).done: $(HANDOFF_STAMP)
 	@echo "handoff $(1) views $(2)"
 	@rm -f $$@
-	@$(call handoff_run,$(call handoff_session,$(1)) SDC_FILE=constraints/$(1)_func.sdc SDC_NO_DRIVERS=1 \
+	@$(call handoff_run,$(call handoff_session,$(1)) SDC_FILE=$(call handoff_sdc,$(1),func) SDC_NO_DRIVERS=1 \
 	  LIB_CORNER=$(2) HANDOFF_LEVEL_DIR=$(HANDOFF_DIR)/$(1) \
 	  HANDOFF_LAYOUT_VIEWS=$(if $(filter $(2),$(handoff_first)),1,0),$(HANDOFF_WORK)/$(1)/views_$(2).log,\
 	  flow/scripts/handoff_views.tcl)
@@ -110,7 +122,7 @@ define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_STAMP)
 	@echo "handoff $(1) constraints $(2)"
 	@rm -f $$@
-	@$(call handoff_run,env -u SDC_NO_DRIVERS $(call handoff_session,$(1)) SDC_FILE=constraints/$(1)_$(2).sdc \
+	@$(call handoff_run,env -u SDC_NO_DRIVERS $(call handoff_session,$(1)) SDC_FILE=$(call handoff_sdc,$(1),$(2)) \
 	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_BLOCK_DIR=$(HANDOFF_INPUTS)/$(HANDOFF_PARTITION)/abstract \
 	  HANDOFF_SDC=$$@ HANDOFF_REFERENCE_DIR=$(HANDOFF_WORK)/$(1)/reference_$(2),\
 	  $(HANDOFF_WORK)/$(1)/sdc_$(2).log,flow/scripts/handoff_sdc.tcl)

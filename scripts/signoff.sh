@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : release 1.0 to GDS, ECOs 1 and 2, sign-off, own checks
+# signoff.sh : release 1.0 to GDS, ECOs 1 to 3, sign-off, own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -115,20 +115,31 @@ step spares_hase_lane - make spare-final LEVEL=hase_lane NUM_THREADS=$layout_thr
 step spares_hase_gbx  - make spare-final LEVEL=hase_gbx NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Sign-off of ECO 2, partition first
+# ECO 3
+# ----------------------------------------------------------------------------
+# The AXI reset change on the top of ECO 2; the partition stays ECO 2's
+eco3=build/eco3
+sources=$eco3/src
+
+step eco3_source   - make eco3-source || finish
+step eco3_hase_gbx - make eco3-final NUM_THREADS=$layout_threads || finish
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.3: the partition of ECO 2, the top of ECO 3
 # ----------------------------------------------------------------------------
 eco2=build/eco2
 lane=$eco2/hase_lane/results
-top=$eco2/hase_gbx/results
+top=$eco3/hase_gbx/results
 
 signoff_step signoff_hase_lane_eco2 signoff/hase_lane_eco2.toml $eco2/hase_lane/signoff
-signoff_step signoff_hase_gbx_eco2  signoff/hase_gbx_eco2.toml  $eco2/hase_gbx/signoff
+signoff_step signoff_hase_gbx_eco3  signoff/hase_gbx_eco3.toml  $eco3/hase_gbx/signoff
 
 # ----------------------------------------------------------------------------
-# Own checks on the ECO 2 layouts
+# Own checks on the layouts of release 1.3
 # ----------------------------------------------------------------------------
 # The floorplan check counts every cell into the placed utilization, so it
-# reads the routed layout before fill. The ECOs keep the floorplan, and the
+# reads the routed layout before fill, which for both levels is ECO 2's
+# spare stage: ECO 3 moves no cell. The ECOs keep the floorplan, and the
 # top's bumps and feed points are those of its grid stage in release 1.0.
 # Spare flip-flops join no scan chain: the scan checks take them by the
 # spares' name prefix.
@@ -142,36 +153,47 @@ floorplan_targets() {
 }
 
 step spares_check_hase_lane   - make spare-check LEVEL=hase_lane
-step spares_check_hase_gbx    - make spare-check LEVEL=hase_gbx
+step spares_check_hase_gbx    - make spare-check LEVEL=hase_gbx SPARE_CHECK_DEF=$top/10_final.def
 step spares_bad_hase_lane     - make spare-check-bad LEVEL=hase_lane
-step spares_bad_hase_gbx      - make spare-check-bad LEVEL=hase_gbx
-step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco2/scan_shift/hase_lane SCAN_SPARES="$spare_prefix" \
+step spares_bad_hase_gbx      - make spare-check-bad LEVEL=hase_gbx SPARE_CHECK_DEF=$top/10_final.def
+step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco3/scan_shift/hase_lane SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
-step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco2/scan_shift/hase_gbx SCAN_SPARES="$spare_prefix" \
+step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco3/scan_shift/hase_gbx SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
   SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
-step four_state           - make four-state FOUR_STATE_OUT=$eco2/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
-step four_state_final     - make four-state-final FOUR_STATE_OUT=$eco2/four_state_final FOUR_STATE_DESIGN=$sources/hase_gbx.json \
+step four_state           - make four-state FOUR_STATE_OUT=$eco3/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
+step four_state_final     - make four-state-final FOUR_STATE_OUT=$eco3/four_state_final FOUR_STATE_DESIGN=$sources/hase_gbx.json \
   FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
-step flat_timing          - make flat-timing FLAT_DIR=$eco2/flat_timing \
+step flat_timing          - make flat-timing FLAT_DIR=$eco3/flat_timing \
   FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
-step flat_ir              - make flat-ir FLAT_IR_TOP=$eco2/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco2/hase_lane/signoff/ir
-step power_activity       virus_activity make power-activity POWER_DIR=$eco2/power_activity \
+step flat_ir              - make flat-ir FLAT_IR_TOP=$eco3/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco2/hase_lane/signoff/ir
+step power_activity       virus_activity make power-activity POWER_DIR=$eco3/power_activity \
   POWER_DESIGN=$sources/hase_gbx.json POWER_TOP_NETLIST=$top/10_final.v POWER_PARTITION_NETLIST=$lane/10_final.v \
   POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
 step counts               - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
   COUNTS_LEFS=$eco2/hase_lane/abstract/hase_lane.lef
 step targets_hase_lane    - floorplan_targets hase_lane
 step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco2/hase_lane/abstract/hase_lane.lef \
-  BUMP_CONFIG=signoff/hase_gbx_eco2.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco2.toml \
+  BUMP_CONFIG=signoff/hase_gbx_eco3.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco2.toml \
   PARTITION_FEED_LAYOUT=$lane/10_final.def
 # The top's bad floorplan, bump and feed-point cases read the partition's
 # views, so they run here rather than in CI.
 step targets_bad_hase_gbx - make check-floorplan-bad LEVEL=hase_gbx LAYOUT_DIR=$eco2/hase_gbx
 
-mbist=(MBIST_DIR=$eco2/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+mbist=(MBIST_DIR=$eco3/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
        MBIST_SOURCE=$sources MBIST_DESIGN=$sources/hase_gbx.json)
 step mbist_final          - make mbist-final "${mbist[@]}"
 step mbist_final_classes  - make mbist-final-classes "${mbist[@]}"
+
+# The handshake at an AXI reset on the final netlists, then on a copy of
+# the top's in which a ready output carries no reset, which must fail
+bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
+step eco3_bench_final     - make eco3-bench-final "${bench[@]}"
+step eco3_bench_bad       - make eco3-bench-bad "${bench[@]}"
+
+# Mask layers of the top against release 1.2: only V1 and M2 to M7 differ,
+# then a copy with an M1 box added, which must fail
+step eco3_layers          - make eco3-layers
+step eco3_layers_bad      - make eco3-layers-bad
 
 finish
