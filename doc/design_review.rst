@@ -21,6 +21,13 @@ plan, working cases through it: pitch against the free sites near the
 encoders and the lane clock roots, tie-cell fanout and antenna, four-state
 power-on with unclocked spare flip-flops, scan and the shift mode,
 equivalence with the RTL, and constants in timing. That added R24 to R34.
+The plan of ECO 3, the AXI handshake of release 1.3, was read before any
+layout in the same way, with only the requirements, the specification and
+the plan's RTL and constraint patches, working through transfers in flight
+at the assertion, requests just after the pin's and the synchronizer's
+release, scan shift and capture, the four-state power-on, each reset alone
+and the hand-off read-back. That added R35 to R47. R48 was found by the
+testbench written for ECO 3.
 
 2 Findings
 ==========
@@ -547,6 +554,155 @@ and on the final netlists.
        repeats an input that it already has (section 13.4).
      - Reading.
      - Done.
+
+   * - R35
+     - Since the outputs now fall after the synchronizer, a ``clk_axi`` edge
+       can come after the registers take the reset but before the master
+       sees the outputs fall, so the master can see a handshake that the
+       block drops.
+     - medium
+     - The window belongs to any reset asserted asynchronously to the
+       clock, and release 1.2 had it too, up to about 220 ps shorter at SS.
+       The specification now says that an AXI reset resets both ends, that
+       the master takes ``rst_axi_n`` as AXI4-Lite requires, and that a
+       transfer in flight at the assertion is lost at both ends (section
+       9.1; interface, section 5.4; integration notes, section 10).
+     - Reading. No bench run has delays, so the window itself is not
+       simulated (a weakness).
+     - Done in the documents.
+   * - R36
+     - The plan let requests be held while ``rst_axi_n`` is low, which AXI
+       forbids a master in reset, and did not say that the master must be
+       reset with the block.
+     - low
+     - As R35. The bench still presents a request while the pin is low, to
+       show that the block takes nothing before E3.
+     - ``+test=resets``: a write and a read presented in reset are taken at
+       E3.
+     - Passed on the RTL and the final netlists (``make
+       eco3-bench-final``).
+   * - R37
+     - The delay from the assertion to the outputs' fall was given as one
+       clear-to-output delay and one inverter, which leaves out the input
+       buffers, the scan OR and the gates after ``port_live``.
+     - low
+     - The specification gives the timer's figures with clear arcs on, at
+       most 394 ps at SS and 186 ps at FF on the layout, against 168 to
+       368 ps and 79 to 174 ps in release 1.2 (section 13.5).
+     - ``make eco3-final``: the handshake paths of both layouts in both
+       modes, with the assertion delays.
+     - Done.
+   * - R38
+     - The nearest net of the synchronized reset (``net2730``, after two
+       buffers) was chosen by distance alone, though ``_09841_``, 0.49 um
+       farther, is two buffers nearer the synchronizer.
+     - low
+     - The stage takes the net fewest cells after the synchronizer within
+       5 um of the pin, ``_09841_``, which makes the outputs fall about
+       110 ps sooner at SS and gives the readies 90 ps more setup slack than
+       the nearest net would (section 13.5).
+     - ``make eco3-plan`` and the stage's report of the chosen net.
+     - Done.
+   * - R39
+     - The readies' loss of setup slack did not match its explanation, and
+       the hold column of the plan gave only the paths from the
+       synchronizer.
+     - low
+     - The specification gives, for each output, the plan's estimate and
+       the layout's figure of the worst path from the synchronizer beside
+       the released worst slack, and explains the readies' loss by the
+       ``port_live`` path, two gates longer than their own reset term
+       (section 13.5).
+     - The ECO 3 sign-off run's slack check, which times every path at SS
+       and FF in both modes.
+     - Passed (hase_gbx_eco3).
+   * - R40
+     - The nets that gain or lose a pin (``_09841_``, ``net8554``) and their
+       other loads were not timed again in the plan.
+     - low
+     - The stage extracts the layout and reports the worst setup and hold
+       of the whole top before and after, and sign-off times every path.
+     - The stage's report and the ECO 3 sign-off run.
+     - Passed: the top's worst slack is unchanged at the stage.
+   * - R41
+     - With preset and clear arcs on, a timer sees paths from ``rst_axi_n``
+       through the synchronizer's clear to the five ports, unconstrained,
+       and a chip that gives ``rst_axi_n`` an input delay would time them
+       against the port budget.
+     - medium
+     - The constraints' comment, the specification (section 13.5) and the
+       integration notes (section 10) state the usual timer setting and the
+       false path through the clear pins that such a chip must add.
+     - ``make handoff``: the top's constraints read back at SS, TT and FF.
+     - Passed without a warning; with clear arcs on the paths are reported
+       by ``make eco3-final`` and are unconstrained.
+   * - R42
+     - The claim that the port stays in reset for two cycles is wrong after
+       a pulse shorter than one cycle, and no minimum pulse was given.
+     - low
+     - The synchronized reset stays low until E2 after the release, so the
+       registers see it at two edges at least, after any pulse that meets
+       the synchronizer's minimum clear width (section 9.1 and the
+       constraints' comment).
+     - Reading. No bench run applies a pulse shorter than one cycle (a
+       weakness).
+     - Done in the documents.
+   * - R43
+     - "Nothing changes at release" was not exact: with ``clk_axi`` stopped
+       in reset, release 1.2 drove the valids from unreset registers from
+       the release to E1, and release 1.3 keeps them low until E2.
+     - low
+     - The specification states the difference (section 9.1).
+     - The four-state power-on on the RTL and the final netlists.
+     - Passed (``make four-state``, ``make four-state-final``).
+   * - R44
+     - In a four-state run with the clock stopped in reset, ``axi_irq``,
+       ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are unknown until the
+       first edge. The change does not cause it.
+     - low
+     - None needed: the specification gives those outputs from the first
+       edge of ``clk_axi`` (interface, section 2.2).
+     - The four-state power-on, which runs with the clocks on.
+     - Passed; the clock-stopped case is not simulated (a weakness).
+   * - R45
+     - ``scan_mode`` masks the moved input of ``port_live``, so scan cannot
+       test it, and the synchronizer's flip-flops are on no chain.
+     - low
+     - As it was for the pin's input in release 1.2. Stated in section 9.1.
+       No ATPG is run on the block (a weakness listed since release 1.0).
+     - The scan shift through every chain, with the chain lengths of
+       release 1.2.
+     - Passed for the shift; the input itself is untestable by scan.
+   * - R46
+     - The plan named the layers of the new wires but not that the old
+       wire's removal leaves the M1 mask and the cells alone.
+     - low
+     - The stage locks every cell and routes on M2 to M7; the sign-off
+       keeps ``base_layers`` and holds V0 and V7 to M9; the project's layer
+       comparison of the two GDS files allows only V1 and M2 to M7 to differ
+       (section 13.5).
+     - The ECO 3 sign-off run's frozen check, and ``make eco3-layers`` with
+       its bad GDS (an M1 box added).
+     - Passed: only V1 and M2 to M4 differ, the M1 mask is unchanged.
+   * - R47
+     - Sections 3.2 and 9.1 disagreed on the first access: E3 against E3 or
+       E4.
+     - low
+     - Section 3.2 gives E4 too, for a release within the synchronizer's
+       setup and hold window.
+     - Reading.
+     - Done.
+   * - R48
+     - The released bench asserts ``rst_axi_n`` at the falling edge of
+       ``clk_axi``, where its monitors sample, so with the outputs now
+       falling a few events after the pin its own check fails on the
+       ECO 3 RTL and netlist.
+     - low
+     - The ECO 3 bench patch asserts the AXI resets a third of a period
+       after the rising edge, away from every sampling point.
+     - ``+test=resets`` and the ``bist`` runs on the RTL, and ``make
+       eco3-bench-final`` on the final netlists.
+     - Passed.
 
 3 Closure items
 ===============

@@ -197,8 +197,8 @@ Each input was timed behind a BUFx2_ASAP7_75t_R driver and each output into
 5 fF. In ``func`` the scan ports carry no data and are bounded at a tenth of
 their chain's clock period. Each reset port is bounded by one line period to
 its synchronizer and has no hold check. ``rst_axi_n`` also forces the five
-AXI handshake outputs low without a clock (Hase-GBX interface, section 2.2),
-so the chip must treat that path as asynchronous.
+AXI handshake outputs low without a clock, through its synchronizer's
+asynchronous clear (section 10).
 
 3.3 Resets
 ----------
@@ -218,8 +218,9 @@ rst_host_n   Every lane goes down and every ``line_data_N`` is zero within
              16 ``clk_line`` cycles. The register port keeps working.
 rst_line_n   Every ``line_data_N`` is zero from the first or second rising
              edge of ``clk_line``. The register port keeps working.
-rst_axi_n    The five AXI handshake outputs are low at once, and a transfer
-             in progress is dropped without a response. CONTROL returns to
+rst_axi_n    The five AXI handshake outputs are low within 394 ps at SS, and
+             a transfer in progress is dropped without a response. The
+             master must take the same reset. CONTROL returns to
              zero, so every lane goes down and ``line_data_N`` is zero about
              25 ``clk_line`` cycles later.
 ============ ===============================================================
@@ -558,15 +559,11 @@ path exceptions given with ``-through`` or ``-to``, so they can be tighter
 than the block. The register files are empty cells in both GDS files,
 because the PDK holds no layout of them.
 
-Every view reads back and passes its check except one. The top's ``func``
-constraints, read back on the hand-off netlist and SPEF, give one timer
-warning. It says that the maximum-delay bound of ``rst_axi_n`` ends paths at
-the five gate inputs of ``u_axi_regs.port_live`` and cuts every other path
-through those pins. The bound stands there, one cell before each AXI ready
-and valid output, because the output budget of those ports leaves no time
-for a path without a launching clock. With ``scan_mode`` at 0 only the AXI
-reset passes those pins, so no functional path is cut and the warning is
-harmless. The constraints are those that were signed off and are kept.
+Every view reads back and passes its check, the constraints of both modes
+at SS, TT and FF without a timer warning. Up to release 1.2 the top's
+``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
+``u_axi_regs.port_live`` and gave one warning on read-back. Since release
+1.3 no exception ends at an internal pin (section 10).
 
 Setup was signed off at SS (0.63 V, 100 C) and hold at SS and FF. The
 register files have typical-only views, so every timing figure through a
@@ -682,7 +679,36 @@ A metal-only change uses a spare as follows.
 - The kit has no antenna rules, so the block's sign-off has no antenna
   check; the chip's own antenna check applies to a change.
 
-10 Open items
+10 AXI reset since release 1.3
+==============================
+
+Release 1.3 changes the top alone, by one metal-only change on the routed
+layout of release 1.2 (Hase-GBX specification, sections 9.1 and 13.5). The
+five AXI handshake outputs carry the synchronized AXI reset in place of the
+pin ``rst_axi_n``.
+
+- At the assertion both synchronizer flip-flops clear without a clock, and
+  the outputs fall within 394 ps of the pin at SS and 186 ps at FF. The
+  first request after the release is accepted at the third rising edge of
+  ``clk_axi``, as before.
+- The master must take ``rst_axi_n`` too. A transfer in flight at the
+  assertion is lost at both ends.
+- A timer with preset and clear arcs off, the usual default, sees only
+  clocked paths at the five ports. With them on it also sees paths from
+  ``rst_axi_n`` through the clear pins of ``u_reset_axi.stage1_q`` and
+  ``u_reset_axi.stage2_q`` to the five ports, unconstrained because
+  ``rst_axi_n`` has no input delay. A chip that gives ``rst_axi_n`` an input
+  delay must add a false path through those clear pins.
+- The change moved input A of the gate ``_28293_`` from ``net8554`` (the
+  input buffer of ``rst_axi_n``) to ``_09841_`` (the inverter after the
+  second stage). It rewired those two nets on V1 and M2 to M4, and left the
+  cells, fill, M1, M5 to M9 and every other net as they were. No spare cell
+  was used.
+- Spares left: 19 groups in each partition copy and 63 at the top, all
+  unused (section 9).
+- The partition, its views and its GDS are those of release 1.2.
+
+11 Open items
 =============
 
 The block is signed off at both levels. The items below stay open.
@@ -692,5 +718,3 @@ The block is signed off at both levels. The items below stay open.
 - Ten mutants of the RTL (six of the partition, four of the top) survive
   the testbench. Each was shown by reasoning, or by identical traces at the
   ports, to make no difference that a port can show.
-- The read-back of the top's ``func`` constraints gives the timer warning of
-  section 7.

@@ -72,17 +72,18 @@ rst_line_n   ``line_data_N`` of every lane is zero from the first or second
              rising edge of ``clk_line`` after the assertion. The register
              port keeps working.
 rst_axi_n    ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``
-             and ``axi_rvalid`` are low from the assertion itself.
+             and ``axi_rvalid`` are low from the assertion, without a clock,
+             within 394 ps at SS.
              ``axi_bresp``, ``axi_rdata``, ``axi_rresp`` and ``axi_irq`` are
              zero from the first rising edge of ``clk_axi``. CONTROL returns
              to zero, so ``line_data_N`` of every lane is zero about
              25 ``clk_line`` cycles after that edge (typical).
 ============ ==================================================================
 
-The path from ``rst_axi_n`` to the five handshake outputs is asynchronous on
-purpose. It is bounded by one line period (846.2 ps) to the gates where it
-joins the handshake logic, one cell before each port, and carries no port
-budget.
+Since release 1.3 the five handshake outputs carry the synchronized AXI
+reset, whose two flip-flops clear asynchronously with ``rst_axi_n``. The fall
+at the assertion goes through their clear arc and carries no port budget;
+from the release on, the outputs are clocked data of ``clk_axi``.
 
 3 Ports of hase_gbx
 ===================
@@ -320,6 +321,11 @@ assertion is dropped without a response. After ``rst_axi_n`` rises,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high from the second
 rising edge of ``clk_axi``, so a request that is already waiting is taken at
 the third edge and completed normally against the reset values.
+
+The master must take ``rst_axi_n`` too, as AXI4-Lite requires of its reset.
+The assertion is asynchronous, so a handshake at a ``clk_axi`` edge close to
+it may be seen by the master and not by the block, and a transfer in flight
+then is lost at both ends.
 
 5.5 Interrupt
 -------------

@@ -89,7 +89,8 @@ rst_axi_n    The registers return to their defaults, which disable every lane,
              waiting for a clock edge and no transfer completes while the
              registers are in reset. The first access after release is
              accepted normally, at the third ``clk_axi`` edge after the
-             release (section 9.1).
+             release, or the fourth if the release falls within the
+             synchronizer's setup and hold window (section 9.1).
 ============ ==================================================================
 
 Every clock gate is open while its domain is in reset, so the logic behind it
@@ -582,8 +583,8 @@ Event               Handshake outputs
 ``rst_axi_n`` falls Both synchronizer stages clear at once, without a clock,
                     and ``rst_axi_sync_n`` falls one clear-to-output delay
                     later. All five outputs fall a few gates after that, still
-                    without a clock. A write or read whose handshake edge
-                    comes after that completes no transfer.
+                    without a clock, at most 394 ps after the pin at SS and
+                    186 ps at FF (section 13.5).
 in reset            All five outputs are low in every ``clk_axi`` cycle in
                     which ``rst_axi_sync_n`` is low. The first ``clk_axi``
                     edge in reset clears every register of the block, so a
@@ -602,18 +603,39 @@ its first stage may take the 1 at E2 instead, and the first request is
 accepted at E4. A request presented while ``rst_axi_n`` is still low, or
 before E3, waits and is accepted at E3.
 
+An AXI reset resets both ends of the interface. As AXI4-Lite requires of its
+reset, the master must take ``rst_axi_n`` too, so that it drops its valids
+and forgets its outstanding transfers. The assertion is asynchronous to
+``clk_axi``, so at an edge close to it the two ends can disagree on a
+handshake: the block's registers may already take the reset while the
+master still sees a ready or valid, which reaches it up to the fall delay
+above plus the port budget of 930 ps later. A transfer in flight at the
+assertion is therefore lost at both ends, and neither may rely on its
+completion. Release 1.2 had the same window, up to about 220 ps shorter at
+SS. Any pulse on ``rst_axi_n`` that meets the synchronizer flip-flops'
+minimum clear width keeps ``rst_axi_sync_n`` low until E2, so every register
+of the block sees the reset at two edges at least.
+
 In scan mode (``scan_mode`` = 1) the synchronizer is held out of reset, so
 ``rst_axi_n`` has no effect and the outputs follow their registers and
 inputs, in shift as in capture.
 
 Release 1.2 and earlier gated the two valids and all three readies with the
-pin ``rst_axi_n`` itself. The outputs then fell one gate after the pin rather
-than one clear-to-output delay later, and rose at the same edge as now. That
-left a path without a launching clock from an input pin to five outputs,
-which the ports' budget of 930 ps each way could not hold, so the signed-off
-constraints bounded it to the gates before the ports and a timer reading
-them back warned that other paths through those gates were cut. Section 13.5
-gives the metal-only change that made the switch.
+pin ``rst_axi_n`` itself. The outputs then fell a gate after the pin rather
+than after the synchronizer's clear, and rose at the same edge as now. With
+``clk_axi`` stopped during the reset, release 1.2 drove ``axi_bvalid`` and
+``axi_rvalid`` from their registers, which no edge had reset, between the
+pin's release and E1; since release 1.3 they stay low until E2. The pin's
+gating left a path without a launching clock from an input pin to five
+outputs, which the ports' budget of 930 ps each way could not hold, so the
+signed-off constraints bounded it to the gates before the ports and a timer
+reading them back warned that other paths through those gates were cut.
+Section 13.5 gives the metal-only change that made the switch.
+
+The gate input that carries ``rst_axi_sync_n`` into ``port_live`` is held by
+``scan_mode`` in test and cannot be tested by scan, as the pin's input could
+not before. The synchronizer's two flip-flops have an asynchronous clear and
+are on no chain.
 
 10 Memory map of partition ports
 ================================
@@ -929,15 +951,21 @@ Taking ``rst_axi_sync_n`` in place of the pin keeps the outputs falling
 without a clock, because the synchronizer's second stage clears
 asynchronously with the pin, and removes the path from the input pin. It is
 the change made: ``port_live`` becomes ``rst_axi_sync_n`` OR ``scan_mode``.
-The readies already carry ``rst_axi_sync_n``, so at release nothing changes,
-and at assertion the outputs fall one clear-to-output delay of the
-synchronizer (about 95 ps at SS) and one inverter later than before.
+The readies already carry ``rst_axi_sync_n``, so at release the first
+request is accepted at the same edge as before. At assertion the valids fall
+up to about 220 ps later at SS than in release 1.2, after the path through
+the pin's input buffers, the synchronizer's clear and its inverter, and the
+readies up to about 60 ps later (section 9.1 and the table below).
 
 A timer that leaves preset and clear arcs off, the usual default, then sees
 only clocked paths at the five ports, from the synchronizer's second stage
 and the register block's own registers. The falling edge at assertion goes
-through the clear arc and is not timed. The port stays in reset for at least
-two ``clk_axi`` cycles, so that edge has no budget to meet.
+through the clear arc and is not timed. The port then stays in reset until the
+second ``clk_axi`` edge after the release, so that edge has no budget to
+meet. A timer with clear arcs on sees paths from ``rst_axi_n`` through the
+synchronizer's clear pins to the five ports, unconstrained because
+``rst_axi_n`` has no input delay; a chip team that gives it one must add a
+false path through those clear pins (integration notes, section 10).
 
 Netlist change
 ~~~~~~~~~~~~~~
@@ -945,9 +973,11 @@ Netlist change
 A query of the released top (``make eco3-plan``) finds the gate that drives
 ``u_axi_regs.port_live``, its input that ``rst_axi_n`` reaches through
 buffers, and every net that carries the synchronizer's second stage, with
-its polarity, through buffers and inverters. The input moves to the nearest
-net of the right polarity. No spare cell is used, and no cell is added,
-removed, moved or resized.
+its polarity and the number of buffers and inverters after the flip-flop.
+Of the nets of the right polarity with a pin within 5 um of the moved pin,
+the one fewest cells after the synchronizer is taken, so that the outputs
+fall soonest at assertion, and the nearest among equals. No spare cell is
+used, and no cell is added, removed, moved or resized.
 
 =========================== ==================================================
 Item                        Released top
@@ -958,49 +988,71 @@ pin moved                   ``_28293_/A``
 from net                    ``net8554``, the input buffer of ``rst_axi_n``,
                             which keeps its other load (the synchronizers'
                             clear)
-to net                      ``net2730`` (driver ``rebuffer2730``, ``BUFx4``,
-                            24 loads), 2.22 um from the pin
-next candidate              ``_09841_`` (``INVx1`` after the second stage's
-                            ``QN``, 4 loads), 2.71 um
+to net                      ``_09841_`` (driver ``_28292_``, ``INVx1`` after
+                            the second stage's ``QN``, 4 loads), 2.71 um
+                            from the pin
+nearest net                 ``net2730`` (``BUFx4``, 3 cells after the
+                            flip-flop, 24 loads), 2.22 um, which would
+                            delay the outputs' fall by two more buffers,
+                            about 110 ps at SS
 =========================== ==================================================
 
-Two nets are rewired, ``net8554`` loses a pin and ``net2730`` gains one. The
+Two nets are rewired, ``net8554`` loses a pin and ``_09841_`` gains one. The
 router may lay again a few released wires beside them. ECO 2 laid again 38
 released nets beside 315 new ones at the top, about one for every eight, so
 the change is planned at 2 nets and the sign-off goal on rerouted nets is set
 at 4, which allows two neighbours. The wires use V1 and M2 to M7 only, the
 layers of section 13.4, and the cell layers, the M7 straps and M8 and M9 are
-left as they are.
+left as they are. A new V1 via's bottom enclosure lies inside the cell's M1
+pin, so the M1 mask stays the same.
 
 Timing of the new path
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The new path runs from the second stage's clock through ``QN``, the
-inverter ``_28292_``, the buffers ``rebuffer2729`` and ``rebuffer2730``,
-the new wire, ``_28293_``, one AND gate and the output buffer to each valid
-port, against the output delay of 930 ps with 25 ps of setup uncertainty at
-SS and 8 ps of hold uncertainty at FF. The plan times it on the released
-placement with wires estimated from it, after the pin is moved in memory.
-The same estimate, on the released paths that the move leaves alone, is
-within 5 ps of their extracted figures.
+inverter ``_28292_``, the new wire, ``_28293_``, one AND gate and the output
+buffer to each valid port, against the output delay of 930 ps with 25 ps of
+setup uncertainty at SS and 8 ps of hold uncertainty at FF. The readies gain
+the same path through their ``port_live`` input, beside their own reset
+term. The plan timed it on the released placement with wires estimated from
+it, after the pin was moved in memory; the same estimate, on the released
+paths that the move leaves alone, is within 5 ps of their extracted
+figures. The table gives the plan's estimate and the extracted figures of
+the ECO's layout for the worst path from the synchronizer, and the
+released worst slack at each output.
 
-=============== =============== =============== ===============================
-Output          setup SS (ps)   hold FF (ps)    released setup / hold (ps)
-=============== =============== =============== ===============================
-axi_bvalid      +345.5          +135.5          +496.1 / +76.8
-axi_rvalid      +333.4          +140.3          +499.7 / +72.2
-axi_awready     +319.8          +59.2           +488.3 / +64.1
-axi_wready      +309.5          +62.1           +476.9 / +65.3
-axi_arready     +336.3          +58.5           +447.1 / +59.0
-=============== =============== =============== ===============================
+=============== =================== =================== ======================
+Output          plan, setup / hold  layout, setup /     release 1.2, setup /
+                (ps)                hold (ps)           hold (ps)
+=============== =================== =================== ======================
+axi_bvalid      +451.1 / +91.6      +444.7 / +94.0      +496.1 / +76.8
+axi_rvalid      +439.0 / +96.4      +433.5 / +98.4      +499.7 / +72.2
+axi_awready     +424.0 / +62.0      +417.5 / +63.5      +488.3 / +64.1
+axi_wready      +413.8 / +65.0      +406.1 / +66.7      +476.9 / +65.3
+axi_arready     +441.6 / +87.1      +435.5 / +88.6      +447.1 / +59.0
+=============== =================== =================== ======================
 
-The readies lose about 170 ps because their ``port_live`` input now comes
-from the synchronizer too, through one more gate than their own reset term.
-Every output keeps more than 300 ps, against a worst setup slack of
-+110.5 ps at the top. The arrival at ``axi_bvalid`` is 578.0 ps at SS, of
-which 201.5 ps is the clock's insertion delay. In the ``shift`` mode
-``scan_mode`` holds ``port_live`` at 1, so the new path carries no
-transition there.
+The readies lose 12 to 71 ps of setup because the ``port_live`` path, two
+gates longer than their own reset term from ``_09841_``, now starts at the
+synchronizer too. Every output keeps more than 400 ps, against a worst
+setup slack of +110.5 ps at the top. In the ``shift`` mode ``scan_mode``
+holds ``port_live`` at 1, so the new path carries no transition there, and
+the outputs keep more than 2.6 ns.
+
+With clear arcs on, the outputs fall after ``rst_axi_n`` as the table below
+gives, the latest path at each corner, on the ECO's layout and in release
+1.2.
+
+=============== =================== ===================
+Output          ECO 3, SS / FF (ps) release 1.2, SS /
+                                    FF (ps)
+=============== =================== ===================
+axi_bvalid      384.8 / 181.4       167.6 / 79.4
+axi_rvalid      393.9 / 185.9       176.6 / 83.9
+axi_awready     380.5 / 179.7       319.9 / 150.0
+axi_wready      388.5 / 183.4       327.9 / 153.9
+axi_arready     377.6 / 178.0       368.2 / 174.3
+=============== =================== ===================
 
 Constraints
 ~~~~~~~~~~~
