@@ -145,12 +145,18 @@ eco3-stages: $(ECO3_RESULTS)/10_final.gds $(ECO3_RESULTS)/3_scan_chains.txt $(EC
 # ============================================================================
 # Picture
 # ============================================================================
-# The top with the two rewired nets marked
+# The top with the two rewired nets marked, whole and around the change (um)
+ECO3_PICTURE_WINDOW := 6 0 40 16
+
 eco3-picture: $(ECO3_RESULTS)/10_final.def | $(ECO3_LOGS)
 	mkdir -p doc/images
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO3_RESULTS)/10_final.def PICTURE_FILE=doc/images/hase_gbx_eco3.png \
 	  PICTURE_SIZE=$(PICTURE_SIZE) PICTURE_LEFS='$(ECO2_DIR)/hase_lane/abstract/hase_lane.lef' PICTURE_STRAPS= \
 	  PICTURE_MARK_NETS=$(ECO3_RESULTS)/m1_metal.nets klayout -zz -r $(SCRIPTS)/picture.py > $(ECO3_LOGS)/picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO3_RESULTS)/10_final.def PICTURE_FILE=doc/images/hase_gbx_eco3_detail.png \
+	  PICTURE_SIZE=$(PICTURE_SIZE) PICTURE_LEFS='$(ECO2_DIR)/hase_lane/abstract/hase_lane.lef' PICTURE_STRAPS= \
+	  PICTURE_WINDOW='$(ECO3_PICTURE_WINDOW)' PICTURE_MARK_SIZES='0.05 1.5 0.2' PICTURE_MARK_NETS=$(ECO3_RESULTS)/m1_metal.nets \
+	  klayout -zz -r $(SCRIPTS)/picture.py > $(ECO3_LOGS)/picture_detail.log 2>&1
 
 # ============================================================================
 # Mask layers

@@ -98,7 +98,10 @@ if os.environ.get("PICTURE_MARK_NETS"):
     with open(os.environ["PICTURE_MARK_NETS"]) as listing:
         marked_nets = {line.strip().replace("\\", "") for line in listing if line.strip()}
     every_net = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S).group(1)
-    half = int(0.4 * units)
+    # half width of a marked wire and the frame's gap and width, in um
+    mark_half, frame_gap, frame_width = (float(value) for value in
+                                         os.environ.get("PICTURE_MARK_SIZES", "0.4 6 2").split())
+    half = int(mark_half * units)
     point = r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)"
     for entry in re.split(r"\n\s*- ", every_net)[1:]:
         if entry.split()[0].replace("\\", "") not in marked_nets:
@@ -166,8 +169,8 @@ if marked_wires:
     frame = pya.Box()
     for box in marked_wires:
         frame += pya.Box(*box)
-    outer = frame.enlarged(int(8 * units), int(8 * units))
-    inner = frame.enlarged(int(6 * units), int(6 * units))
+    outer = frame.enlarged(int((frame_gap + frame_width) * units), int((frame_gap + frame_width) * units))
+    inner = frame.enlarged(int(frame_gap * units), int(frame_gap * units))
     ring = pya.Region(outer) - pya.Region(inner)
     cell.shapes(layers["marked"]).insert(ring)
 
