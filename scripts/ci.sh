@@ -58,20 +58,20 @@ signoff_step design_lane_eco2 signoff/hase_lane_eco2.toml --only lock,design --o
 signoff_step bench_top_eco1  signoff/hase_gbx_eco1.toml  --only lock,design,bench --out build/ci/so_bench_top_eco1
 signoff_step bench_lane_eco1 signoff/hase_lane_eco1.toml --only lock,design,bench --out build/ci/so_bench_lane_eco1
 
-# ECO 3: its patches apply after ECO 1's, and its top's sources and bench
-# are described as its configuration expects
+# ECO 3: its patches apply after ECO 1's, its top's sources are described
+# as its configuration expects, and the shipped bench of the top passes
 step eco3_source    make eco3-source
-signoff_step design_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design --out build/ci/so_design_top_eco3
+signoff_step bench_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design,bench --out build/ci/so_bench_top_eco3
 
-# mutants of the shipped RTL, which is ECO 1's
-signoff_step mutants      signoff/hase_gbx_eco1.toml  --only mutants --out build/ci/so_mutants
+# mutants of the shipped RTL: the top's of ECO 3, the partition's of ECO 1
+signoff_step mutants      signoff/hase_gbx_eco3.toml  --only mutants --out build/ci/so_mutants
 signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
 
 # four-state power-on, and its bad case without a reset
 step four_state     make four-state
 
 # line and branch coverage of the bench at both levels, on the shipped RTL
-signoff_step coverage_top  signoff/hase_gbx_eco1.toml  --only coverage --out build/ci/so_coverage_top
+signoff_step coverage_top  signoff/hase_gbx_eco3.toml  --only coverage --out build/ci/so_coverage_top
 signoff_step coverage_lane signoff/hase_lane_eco1.toml --only coverage --out build/ci/so_coverage_lane
 
 # partition flow through placement, with its checks
