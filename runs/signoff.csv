@@ -47,6 +47,22 @@ hase_gbx_eco2,setup_slack_ns,0.110534
 hase_gbx_eco2,synth_cells,26556
 hase_gbx_eco2,timed_endpoints,38221
 hase_gbx_eco2,wire_length_um,284692
+hase_gbx_eco3,bench_host_words_per_frame,340
+hase_gbx_eco3,bench_virus_from_ns,9019
+hase_gbx_eco3,bench_virus_to_ns,11476
+hase_gbx_eco3,cell_area_um2,6352.97
+hase_gbx_eco3,core_area_um2,48725.8
+hase_gbx_eco3,die_area_um2,50769.5
+hase_gbx_eco3,excepted_endpoints,584
+hase_gbx_eco3,exceptions,54
+hase_gbx_eco3,hold_slack_ns,0.013064
+hase_gbx_eco3,max_delays_ns,0.8462
+hase_gbx_eco3,period_ns,0.9035
+hase_gbx_eco3,power_mw,243.127
+hase_gbx_eco3,setup_slack_ns,0.110534
+hase_gbx_eco3,synth_cells,26522
+hase_gbx_eco3,timed_endpoints,38216
+hase_gbx_eco3,wire_length_um,284694
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
