@@ -580,7 +580,7 @@ and on the final netlists.
      - ``+test=resets``: a write and a read presented in reset are taken at
        E3.
      - Passed on the RTL and the final netlists (``make
-       eco3-bench-final``).
+       eco3-bench-final``, hase_gbx signoff 18).
    * - R37
      - The delay from the assertion to the outputs' fall was given as one
        clear-to-output delay and one inverter, which leaves out the input
@@ -615,7 +615,7 @@ and on the final netlists.
        (section 13.5).
      - The ECO 3 sign-off run's slack check, which times every path at SS
        and FF in both modes.
-     - Passed (hase_gbx_eco3).
+     - Passed (hase_gbx signoff 18).
    * - R40
      - The nets that gain or lose a pin (``_09841_``, ``net8554``) and their
        other loads were not timed again in the plan.
@@ -683,7 +683,8 @@ and on the final netlists.
        (section 13.5).
      - The ECO 3 sign-off run's frozen check, and ``make eco3-layers`` with
        its bad GDS (an M1 box added).
-     - Passed: only V1 and M2 to M4 differ, the M1 mask is unchanged.
+     - Passed in hase_gbx signoff 18: only V1 and M2 to M4 differ, the M1
+       mask is unchanged.
    * - R47
      - Sections 3.2 and 9.1 disagreed on the first access: E3 against E3 or
        E4.
@@ -767,9 +768,10 @@ runs. Each is listed with the run or test that covers it and its status.
    * - Hand-off views
      - ``make handoff`` for both levels, and ``make handoff-bad`` with two
        bad constraint files.
-     - Open. 11 of the 12 view checks pass, and both bad cases are
-       rejected. Read back, the top's ``func`` constraints give one timer
-       warning on the AXI reset.
+     - Passed since release 1.3 (hase_gbx signoff 18): all 12 view checks
+       pass, the top's ``func`` constraints of ECO 3 read back without a
+       warning, and both bad cases are rejected. Up to release 1.2 the
+       top's ``func`` constraints gave one timer warning on the AXI reset.
    * - Memory BIST on the final netlists
      - The ``bist`` test on the final netlists of both levels, and a run
        with stuck bits that must fail (hase_gbx checks 13).
@@ -781,7 +783,9 @@ runs. Each is listed with the run or test that covers it and its status.
      - Hase-GBX integration notes, with the figures of hase_gbx signoff 15.
      - Done, and brought to ECO 1: BIST, its duration and fault classes,
        scan chain lengths and the power of hase_gbx signoff 16; and to
-       ECO 2: the spare groups, their use and layers.
+       ECO 2: the spare groups, their use and layers; and to ECO 3: the AXI
+       reset since release 1.3, the layers and nets of the change, the
+       spares left and the timer's clear arcs (section 10).
    * - ECO 1 from a clean checkout
      - ``make signoff`` rebuilds release 1.0, applies ECO 1 to both levels
        and runs the whole sign-off of both ECO configurations and every own
@@ -795,6 +799,15 @@ runs. Each is listed with the run or test that covers it and its status.
        layouts (hase_gbx signoff 17).
      - Passed. SIGNOFF PASS for both ECO 2 configurations, with their
        frozen checks and goals, and every check of the project passes.
+   * - ECO 3 from a clean checkout
+     - ``make signoff`` rebuilds release 1.0, applies ECO 1 and ECO 2 to
+       both levels and ECO 3 to the top, and runs the whole sign-off of the
+       partition's ECO 2 and the top's ECO 3 configuration, every own
+       check, the reset bench on the final netlists and the mask-layer
+       comparison, each with its bad case (hase_gbx signoff 18).
+     - Passed. SIGNOFF PASS for both configurations, the top's with its
+       frozen check (base layers kept) and goals, and every check of the
+       project passes.
 
 4 Checked and found sound
 =========================

@@ -7,9 +7,75 @@ the four 200G lanes of one 800G retimer port, delivered as the hard block
 ``hase_gbx`` with four ``hase_lane`` partitions. Each release after 1.0 is
 the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
-Release 1.2 is the current release.
+Release 1.3 is the current release.
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
+sign-off settings; the later commits add the run records, documents and CI.
+It is release 1.2 with ECO 3, one metal-only change at the top. The
+partition, its views and its GDS are those of release 1.2. The released
+sources of 1.0, ECO 1's patches and ECO 2's stage stay as they were, and
+make still rebuilds releases 1.0 to 1.2; ``make signoff-eco1`` and ``make
+signoff-eco2`` still sign off releases 1.1 and 1.2.
+
+Why: the AXI ready and valid outputs were gated by the pin ``rst_axi_n``
+itself, a path without a launching clock from an input pin to five outputs
+that the ports' budget of 930 ps each way cannot hold. The constraints
+bounded it to the five gate inputs of ``u_axi_regs.port_live``, and a timer
+reading them back warned that other paths through those pins were cut (open
+item ``handoff_sdc`` up to release 1.2), so a chip team would have had to
+except the path by hand.
+
+What ECO 3 changed (Hase-GBX specification, sections 3.2, 9.1 and 13.5;
+integration notes, section 10):
+
+- ``port_live`` is ``rst_axi_sync_n`` OR ``scan_mode``, the synchronized
+  AXI reset in place of the pin. The outputs still fall without a clock at
+  the assertion, through the synchronizer's asynchronous clear, up to about
+  220 ps later at SS than before, and the first request after the release
+  is still accepted at the third rising edge of ``clk_axi``.
+- The netlist change, found by query: input A of ``_28293_`` moves from
+  ``net8554`` (the input buffer of ``rst_axi_n``) to ``_09841_`` (the
+  inverter after the synchronizer's second stage), the net of the right
+  polarity fewest cells after the synchronizer within 5 um of the pin. No
+  cell was added, removed, moved or resized, and no spare was used. The two
+  nets were routed again on V1 and M2 to M4, no other net was touched, and
+  the M1 mask, the cells and fill, M5 to M9 are unchanged.
+- The ``func`` constraints lose the bound from ``rst_axi_n`` to the
+  ``port_live`` pins and the ``set_dont_touch`` on that net, and
+  ``rst_axi_n`` is bounded to its synchronizer alone.
+- The RTL, constraint and bench changes are patches in eco/ against ECO 1's
+  sources. The bench models the synchronizer and checks that every
+  handshake output is 0 in each ``clk_axi`` cycle in which it is low, and
+  that the first write and read after each AXI reset are accepted at E3.
+- The plan was read before any layout by a reader who had no part in it
+  (design review R35 to R47); R48 was found by the bench.
+
+Signed off: the partition by its ECO 2 configuration
+(signoff/hase_lane_eco2.toml), the top by signoff/hase_gbx_eco3.toml, with
+the released limits, ECO 3's design description, a [frozen] check against
+release 1.2's routed top (ports, netlist, clock tree, logic, placement,
+base layers, pins, pin order and outline kept; the moved pin and the five
+outputs excepted; V0 and V7 to M9 held) and goals of no cell changed and
+at most 4 nets rerouted. Both give SIGNOFF PASS, and every own check passes
+on the layouts of release 1.3, among them the layer comparison of the two
+GDS files, which allows only V1 and M2 to M7 to differ. The run is
+runs/hase_gbx_signoff_18_eco3_make_signoff.rst, the stage's record
+runs/hase_gbx_eco3_01_layout.rst.
+
+``make handoff`` passes all twelve view lines, the top's ``func`` SDC read
+back at SS, TT and FF without a warning, and ``handoff_sdc`` is closed.
+
+Open at release 1.3, each with its figure in signoff/pending: the line
+code's known answer and the mutants that no port shows (nine, the top's
+four on ECO 3's RTL). Neither is a sign-off check.
+
+.. image:: images/hase_gbx_eco3_detail.png
+   :alt: the two rewired nets of ECO 3, framed
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -206,7 +272,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -377,7 +443,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and
@@ -409,7 +475,7 @@ Open at release, each with its figure in signoff/pending:
 - The top's ``func`` SDC bounds the AXI reset to five gate inputs, which a
   timer reads back with a warning that other paths through them are cut.
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The table below is that of release 1.0; releases 1.1 and 1.2 have theirs

@@ -70,3 +70,6 @@ hase_lane_eco2_01_layout,hase_lane,final,0.1141,0.0000,0.0123,-,0,4317,15688,f85
 hase_gbx_eco2_01_layout,hase_gbx,final,0.1075,0.0000,0.0138,-,0,39975,44577,f8513fa
 hase_gbx_signoff_17_eco2_make_signoff,hase_lane,signoff,0.1213,0.000,0.0119,0,0,4317,15688,f8513fa
 hase_gbx_signoff_17_eco2_make_signoff,hase_gbx,signoff,0.1105,0.000,0.0131,0,0,39975,44577,f8513fa
+hase_gbx_eco3_01_layout,hase_gbx,final,0.1075,0.0000,0.0138,-,0,39975,44577,9734d57
+hase_gbx_signoff_18_eco3_make_signoff,hase_lane,signoff,0.1213,0.000,0.0119,0,0,4317,15688,9734d57
+hase_gbx_signoff_18_eco3_make_signoff,hase_gbx,signoff,0.1105,0.000,0.0131,0,0,39975,44577,9734d57
