@@ -715,6 +715,6 @@ The block is signed off at both levels. The items below stay open.
 
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
-- Ten mutants of the RTL (six of the partition, four of the top) survive
+- Nine mutants of the RTL (five of the partition, four of the top) survive
   the testbench. Each was shown by reasoning, or by identical traces at the
   ports, to make no difference that a port can show.
