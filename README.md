@@ -9,41 +9,48 @@ a 1.18 GHz line clock. The top level `hase_gbx` places four copies of the
 hardened lane partition `hase_lane` and 12 deskew memories; each partition
 holds 7 more memories.
 
-<img src="doc/images/hase_gbx_eco2.png" alt="top after ECO 2, spares in red" height="250">
+<img src="doc/images/hase_gbx_eco3.png" alt="top of release 1.3, the nets of ECO 3 framed" height="250">
 
-The block is signed off at release 1.2, which is release 1.1 with ECO 2,
-spare cells added to the base layers of both levels for metal-only changes.
-Release 1.1 is release 1.0 with ECO 1, a stronger memory BIST. One run of
-`make signoff` from a clean checkout with an empty build/ (hase_gbx signoff
-17, commit `f8513fa`) rebuilt release 1.0 to GDS, applied ECO 1 and then
-ECO 2 to the partition `hase_lane` and the top `hase_gbx`, gave SIGNOFF PASS
-in the whole sign-off of both ECO 2 configurations, and every one of the
-project's own checks passed on the ECO 2 layouts. Three items stay open,
-none of them a sign-off check (below and in signoff/pending).
+The block is signed off at release 1.3, which is release 1.2 with ECO 3, a
+metal-only change at the top that makes the AXI ready and valid outputs
+carry the synchronized AXI reset in place of the reset pin. Release 1.2 added
+spare cells to both levels (ECO 2), and release 1.1 a stronger memory BIST
+(ECO 1). One run of `make signoff` from a clean checkout with an empty build/
+(hase_gbx signoff 18, commit `9734d57`) rebuilt release 1.0 to GDS, applied
+ECO 1 and ECO 2 to the partition `hase_lane` and the top `hase_gbx` and
+ECO 3 to the top, gave SIGNOFF PASS in the whole sign-off of the partition's
+ECO 2 configuration and the top's ECO 3 configuration, and every one of the
+project's own checks passed on those layouts. `make handoff` passed all
+twelve view lines. Two items stay open, neither of them a sign-off check
+(below and in signoff/pending).
 
-The history of releases 1.0 to 1.2, with what each release changed and why,
+The history of releases 1.0 to 1.3, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
 [Hase-GBX release notes](doc/release_notes.rst). Placement, pins, clocks,
-supply, scan, memory BIST and the views for the chip team are described in
-the [Hase-GBX integration notes](doc/integration.rst).
+supply, scan, memory BIST, the AXI reset and the views for the chip team are
+described in the [Hase-GBX integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from hase_gbx signoff 17 (`make signoff` at commit
-`f8513fa` with `--record`, runs/hase_gbx_signoff_17_eco2_make_signoff.rst).
-Mutants and coverage are those of the shipped ECO 1 RTL, which ECO 2 leaves
-as it is. Check counts are the checks passed, the record check not among
-them. Figures through a memory rest on its typical-only view and the
-specification's stated power, and are estimates.
+Every figure below comes from hase_gbx signoff 18 (`make signoff` at commit
+`9734d57` with `--record`, runs/hase_gbx_signoff_18_eco3_make_signoff.rst).
+The partition is release 1.2's. Mutants and coverage are those of the
+shipped RTL, ECO 3's at the top and ECO 1's in the partition. Check counts
+are the checks passed, the record check not among them. Figures through a
+memory rest on its typical-only view and the specification's stated power,
+and are estimates.
 
-| Target (specification) | Limit | Release 1.2 |
+| Target (specification) | Limit | Release 1.3 |
 |---|---|---|
 | Host words per 363-cycle frame, each lane | 340 | 340 |
 | Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks |
-| Frozen against release 1.1's routed layout | unchanged | ports, netlist, clock tree, logic, placement, pins, pin order, outline; spares excepted |
-| ECO size, partition: cells added, removed, moved, nets rerouted | goals of the ECO | ECO 2: 551, 0, 0, 132 (goals 551, 0, 0, 132) |
-| ECO size, top: cells added, removed, moved, nets rerouted | goals of the ECO | ECO 2: 1,764, 0, 0, 353 (goals 1,764, 0, 0, 353) |
-| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79% |
+| Top frozen against release 1.2's routed layout | metal-only | ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline; the moved pin and the five outputs it feeds excepted; V0 and V7 to M9 held |
+| Mask layers changed, top (own check) | V1, M2 to M7 only | V1, M2, V2, M3, V3, M4; M1 mask unchanged |
+| ECO 3 size, top: cells added, removed, moved, resized, nets rerouted | goals 0, 0, 0, 0, 4 | 0, 0, 0, 0, 2 |
+| AXI handshake from the synchronizer, setup SS / hold FF | slack >= 0 | +406.1 / +63.5 ps worst of the five outputs |
+| AXI outputs' fall after `rst_axi_n`, clear arcs on, SS / FF | without a clock | at most 393.9 / 185.9 ps |
+| Hand-off views read back | 12 lines | 12 pass, top `func` SDC without a warning |
+| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79%, none used |
 | Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um |
 | Setup, partition, all modes and corners | slack >= 0 | +121.3 ps (func, SS) |
 | Hold, partition | slack >= 0 | +11.9 ps (FF) |
@@ -63,9 +70,13 @@ specification's stated power, and are estimates.
 | Router markers, DRC, LVS | none | 0, pass, pass (both levels) |
 | Die area, partition / top (goal) | 7,654 / 50,770 um2 | 7,653.4 / 50,769.5 um2 |
 
-The release notes compare each release with the one before it and give
-release 1.0's virus activity and channels, which the later tables do not
-repeat.
+Against release 1.2 only the AXI handshake rows differ: the five outputs
+keep 406 to 445 ps of setup slack from the synchronizer (447 to 500 ps
+before, over all their paths), and the valids fall up to 217 ps later at the
+assertion. The top's worst slack, drop and power are the same to the digits
+shown. The release notes compare each release with the one before it and
+give release 1.0's virus activity and channels, which the later tables do
+not repeat.
 
 ## What is closed and what is open
 
@@ -97,6 +108,15 @@ Closed:
   sign-off configurations with [frozen] checks and goals, the spare check
   with two bad layouts, and `make signoff` and `make handoff` on the ECO 2
   layouts.
+- ECO 3 (release 1.3): the AXI handshake at reset and the metal-only change
+  in the specification (sections 9.1 and 13.5), the review of the plan
+  (design review R35 to R47), RTL, constraint and bench patches in eco/, the
+  scripted change on ECO 2's routed top with its plan query, the top's
+  sign-off configuration with [frozen] checks (base layers kept) and goals,
+  the reset bench on the final netlists with a bad netlist, the mask-layer
+  comparison with a bad GDS, and `make signoff` and `make handoff` on the
+  layouts of release 1.3, whose top constraints now read back without a
+  warning.
 - Memory BIST fault classes on the final netlists, with fault injection in
   the memory models: stuck bits, joined and aliased rows, cells that cannot
   rise or fall, each judged in every BIST run.
@@ -106,18 +126,19 @@ Closed:
   timing, flat IR, idle power and virus activity, scan shift through every
   chain, four-state power-on on the RTL and on the final netlists, cell
   counts with SLVT share and channels, floorplan, scan and bump targets,
-  memory BIST on the final netlists, the spares against their plan, and the
-  hand-off views.
+  memory BIST on the final netlists, the spares against their plan, the
+  AXI reset bench on the final netlists, the mask layers of a metal-only
+  change, and the hand-off views.
 
-Release 1.2 keeps the three open items of release 1.1, each with its figure
-in signoff/pending and none of them a sign-off check:
+Release 1.3 keeps two open items of release 1.2, each with its figure in
+signoff/pending and neither of them a sign-off check:
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
   105, 108; top 2, 4, 18, 104), each with its reason.
-- The top's `func` SDC bounds the AXI reset to five gate inputs, which a
-  timer reads back with a warning that other paths through them are cut
-  (`handoff_sdc`).
+
+The third, the timer warning on the top's `func` constraints
+(`handoff_sdc`), is closed by ECO 3.
 
 Known weaknesses of the checks, each measured or reasoned, none hiding a
 failure that is known:
@@ -161,16 +182,30 @@ failure that is known:
   flip-flops outside the chains are not shown to cost no coverage.
 - The scan checks take spare flip-flops by their name prefix; a register of
   the design named with that prefix would be excused from the chains too.
+- Sign-off's frozen check counts each new V1 via as an M1 change, since the
+  via's bottom enclosure is M1, so the ECO 3 configuration does not hold
+  M1; the project's own layer comparison of the two GDS files stands in and
+  shows the M1 mask unchanged (design review R46).
+- The benches run without delays, so the fall of the AXI outputs after
+  `rst_axi_n` (up to 394 ps at SS), the window in which the master and the
+  block can disagree on a handshake at the assertion, a reset pulse shorter
+  than one `clk_axi` cycle and a power-on with `clk_axi` stopped are given
+  by the timer and by reasoning, not simulated (R35, R42, R44).
+- The AXI reset bench samples the outputs once a cycle, at the falling edge
+  of `clk_axi`, and its bad netlist takes the reset from `axi_awready`
+  alone. The moved input of `port_live` is held by `scan_mode` in test and
+  cannot be tested by scan (R45).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 26 steps; a clean clone
-at commit `9935e15` with an empty HOME gave 26 passed, 0 failed in 15.0
-minutes). It runs the model tests, the lock and design checks of the
+The test command is `make ci` (what `.ci/run` calls, 28 steps; a clean clone
+at commit `971198a` with no HOME gave 28 passed, 0 failed in 15.6
+minutes, run alone). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
-and the design description of the ECO 2 configurations, runs the shipped
-bench at both levels,
-then the mutants and the coverage of both levels on the shipped ECO 1 RTL,
+and the design description of the ECO 2 configurations, runs the bench of
+release 1.1 at both levels and the shipped bench of the ECO 3 top,
+then the mutants and the coverage of both levels on the shipped RTL (the
+top's of ECO 3, the partition's of ECO 1),
 the four-state power-on simulation with its bad case, the partition flow
 through placement with its floorplan and scan check, its scan shift
 simulation (each with a bad case that must be rejected), equivalence of the
@@ -178,16 +213,16 @@ placed partition netlist with the RTL, the bad cases of the flat IR and
 power checks, and the early sign-off of both levels. It closes with a line
 `ci: N passed, M failed`. The checks that need both levels routed, the
 spare check and the four-state run on the final netlists among them, run in
-`make signoff`, outside CI; their results are in runs/. Commit `526d857`, which also ran the released bench
-at both levels, took 21.1 minutes.
+`make signoff`, outside CI; their results are in runs/. Commit `526d857`,
+which also ran the released bench at both levels, took 21.1 minutes.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, the whole sign-off of both ECO 2 configurations, then every own check and the spare check; summary in build/signoff_all |
-| `make signoff-eco1` | release 1.1: ECO 1 on both levels and the whole sign-off of both ECO 1 configurations |
-| `make handoff` | hand-off views of both ECO 2 levels under build/handoff/, read back and judged (`HANDOFF_BUILD=build/eco1` for release 1.1, `build` for 1.0; `make handoff-bad`) |
+| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, the whole sign-off of the partition's ECO 2 and the top's ECO 3 configuration, then every own check; summary in build/signoff_all |
+| `make signoff-eco1`, `make signoff-eco2` | release 1.1 or 1.2: its ECOs on both levels and the whole sign-off of both of its configurations |
+| `make handoff` | hand-off views of release 1.3 (the partition of ECO 2, the top of ECO 3) under build/handoff/, read back and judged (`HANDOFF_BUILD=build/eco2` for release 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad`) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
@@ -200,7 +235,7 @@ Other targets:
 | `make check-floorplan LEVEL=...` | floorplan, scan and bump targets |
 | `make scan-shift LEVEL=...` | shift through every chain |
 | `make four-state` | four-state power-on simulation and its bad case |
-| `make four-state-final` | the same on the ECO 2 final netlists, spares included, and its bad netlist |
+| `make four-state-final` | the same on the final netlists of release 1.3, spares included, and its bad netlist |
 | `make counts` | cell counts, SLVT share, channels |
 | `make flat-timing` | flat timing of the top with its partitions, both modes, SS and FF |
 | `make flat-ir` | flat static drop from both levels' sign-off maps |
@@ -216,7 +251,13 @@ Other targets:
 | `make spare-check LEVEL=...` | the level's spares against the plan (`-bad` with a group removed and an input left open) |
 | `make spare-plan` | the plan's figures: mix, reach and the delay of a fix at the farthest group |
 | `make spare-picture LEVEL=...` | the ECO 2 layout with its spares marked, in doc/images |
-| `signoff run signoff/LEVEL_eco2.toml` | the whole sign-off of a level after ECO 2 (partition first); `LEVEL_eco1.toml` is release 1.1's, `LEVEL.toml` release 1.0's |
+| `make eco3-source` | the released sources with ECO 1's and ECO 3's patches, and the top's constraints, under build/eco3/src |
+| `make eco3-plan` | the pin and net of ECO 3 found on ECO 2's top, and the handshake timed before and after the move |
+| `make eco3-final` | ECO 3 on ECO 2's top: synthesis of the patched RTL, the metal change, final database, GDS, handshake paths in both modes |
+| `make eco3-bench-final` | the reset test on the final netlists (`eco3-bench-bad` with a netlist whose ready carries no reset) |
+| `make eco3-layers` | the mask layers that differ from release 1.2's GDS (`-bad` with an M1 box added) |
+| `make eco3-picture` | the ECO 3 top with the rewired nets framed, whole and around the change |
+| `signoff run signoff/hase_gbx_eco3.toml` | the whole sign-off of the top of release 1.3, after `signoff/hase_lane_eco2.toml`; `LEVEL_eco2.toml` is release 1.2's, `LEVEL_eco1.toml` 1.1's, `LEVEL.toml` 1.0's |
 
 Required tools: the machine's `signoff` command is the project's sign-off, and
 only its SIGNOFF PASS counts as signed off. Synthesis, place and route,
@@ -231,7 +272,7 @@ repository.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of release 1.0: package, wrappers (rtl/lib), partition (rtl/lane), top (rtl/top) |
-| eco/ | ECO patches against the released sources, and the make file that applies them |
+| eco/ | ECO patches against the released sources, the make file that applies them, and the ECO 3 bench targets |
 | tb/ | testbench, reference model package, own models of the register files |
 | model/, tests/ | Python reference model, its tests and vectors |
 | constraints/ | SDC for each level and mode |
