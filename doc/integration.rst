@@ -708,7 +708,70 @@ pin ``rst_axi_n``.
   unused (section 9).
 - The partition, its views and its GDS are those of release 1.2.
 
-11 Open items
+11 Known limitations
+====================
+
+The checks of the block have the known weaknesses below, each measured or
+reasoned. None of them hides a failure that is known.
+
+- Flat timing extracts with one set of RC rules for both corners and
+  without crosstalk, and the top's constraints take each chip port's
+  reference register from all registers, which in the flat run include the
+  partitions'.
+- The power and activity runs simulate without delays, so glitches are
+  missing from every payload, and nets that stay unknown over a whole
+  window count as still. The virus's XOR targets are set from the final
+  netlist, so a new synthesis needs ``python3 model/virus.py`` again.
+- Sign-off draws a partition's current on the centre line of the instance,
+  and the flat IR check adds one top value per partition.
+- Sign-off's drop check run alone (``--only ir``) counts the partitions at
+  zero power; only a whole run counts them.
+- The memory BIST does not target coupling between cells of different rows,
+  read or write disturb, retention or the write mask, and the memory models
+  inject none of these. The bench and the sign-off simulate without delays,
+  so a memory's write-to-read timing is not exercised (design review R19).
+- The partition's start after a host reset that stopped its line checker
+  in mid-read is simulated at the nominal clocks only (design review R16).
+- The ECO keeps every next-state cone that random simulation finds equal to
+  the released one. Sign-off's equivalence checks prove the result, so a
+  wrong choice would fail there rather than pass unseen (design review R21).
+- The VSS straps of the top overlap the east end of each partition's VSS
+  pins by 0.082 um and are joined there by small vias that carry no feed
+  point, so the partition's own drop is slightly pessimistic
+  (hase_gbx checks 17).
+- The top's floorplan, bump and feed-point bad cases need the partition's
+  views, so they run in ``make signoff``, not in CI.
+- The spare plan's delays are estimates from the kit's Liberty tables and an
+  Elmore wire, not a timed change. By them a swap at the farthest group
+  meets setup on both levels' worst paths with a straight wire, but not in
+  the partition with a 1.5 times detour (25.1 ps short), and an added gate
+  at 25 um does not on either level (31.6 and 7.2 ps short); such a fix must
+  take a nearer group (design review R26).
+- A spare flip-flop can lie up to 29.5 um (partition) and 43.8 um (top) from
+  the nearest clock driver, and its clock wire is not planned (design
+  review R28).
+- The spare check judges each tie net's cells and fanout, not its routed
+  topology (design review R33), and no test pattern generation has been
+  run, so the spare flip-flops outside the chains are not shown to cost no
+  coverage.
+- The scan checks take spare flip-flops by their name prefix; a register of
+  the design named with that prefix would be excused from the chains too.
+- Sign-off's frozen check counts each new V1 via as an M1 change, since the
+  via's bottom enclosure is M1, so the ECO 3 configuration does not hold
+  M1; the project's own layer comparison of the two GDS files stands in and
+  shows the M1 mask unchanged (design review R46).
+- The benches run without delays, so the fall of the AXI outputs after
+  ``rst_axi_n`` (up to 394 ps at SS), the window in which the master and the
+  block can disagree on a handshake at the assertion, a reset pulse shorter
+  than one ``clk_axi`` cycle and a power-on with ``clk_axi`` stopped are
+  given by the timer and by reasoning, not simulated (design review R35,
+  R42, R44).
+- The AXI reset bench samples the outputs once a cycle, at the falling edge
+  of ``clk_axi``, and its bad netlist takes the reset from ``axi_awready``
+  alone. The moved input of ``port_live`` is held by ``scan_mode`` in test
+  and cannot be tested by scan (design review R45).
+
+12 Open items
 =============
 
 The block is signed off at both levels. The items below stay open.

@@ -80,55 +80,29 @@ not repeat.
 
 ## What is closed and what is open
 
-Closed:
+Closed, each release with what it changed, why, and its sign-off and
+hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
 - Specification, interface and review table (doc/), with R1 to R14 and the
   later closure items, their tests and results; integration notes.
-- Python reference model with known-answer vectors, and the virus payload
-  derived through it (model/, tests/cases/); a SystemVerilog model in the
-  testbench that matches them.
-- Full-size RTL of both levels with all 40 memories, frozen at `48eda5a`.
+- Python reference model with known-answer vectors and the virus payload
+  (model/, tests/cases/), matched by a SystemVerilog model in the testbench.
+- Full-size RTL of both levels with all 40 memories, frozen at `48eda5a`,
+  and constraints by mode (`func`, `shift`) for both levels.
 - Self-checking top-level testbench with 12 runs, all passing at both levels
-  on the RTL and on the final netlists. Its host-reset run meets the status
-  handshake at every phase.
-- Constraints by mode (`func`, `shift`) for both levels.
-- Layout of both levels to GDS with an ECO stage after detailed routing, the
-  partition's abstract and timing views (one corner a session), the top's
-  merged GDS, and the bump and partition feed points generated from the
-  grid.
-- `make signoff` from a clean checkout: SIGNOFF PASS at both levels, every
-  own check passing.
-- ECO 1 (release 1.1): the BIST change as patches in eco/, its plan and the
-  review of the plan (design review R15 to R23), the scripted ECO stages on
-  the released databases of both levels, their sign-off configurations with
-  [frozen] checks and goals, and `make signoff` and `make handoff` on the
-  ECO layouts.
-- ECO 2 (release 1.2): spare groups in both levels, their plan in the
-  specification (section 13.4) and the review of the plan (design review
-  R24 to R34), the scripted spare stages on ECO 1's databases, their
-  sign-off configurations with [frozen] checks and goals, the spare check
-  with two bad layouts, and `make signoff` and `make handoff` on the ECO 2
-  layouts.
-- ECO 3 (release 1.3): the AXI handshake at reset and the metal-only change
-  in the specification (sections 9.1 and 13.5), the review of the plan
-  (design review R35 to R47), RTL, constraint and bench patches in eco/, the
-  scripted change on ECO 2's routed top with its plan query, the top's
-  sign-off configuration with [frozen] checks (base layers kept) and goals,
-  the reset bench on the final netlists with a bad netlist, the mask-layer
-  comparison with a bad GDS, and `make signoff` and `make handoff` on the
-  layouts of release 1.3, whose top constraints now read back without a
-  warning.
-- Memory BIST fault classes on the final netlists, with fault injection in
-  the memory models: stuck bits, joined and aliased rows, cells that cannot
-  rise or fall, each judged in every BIST run.
-- The partition's feed points compared with its pins, the top's straps and
-  the grid stage's file, with a moved point as bad case.
+  on the RTL and on the final netlists.
+- Release 1.0, both levels laid out to GDS with their views and signed off
+  by `make signoff` (the release notes, section 4 Release 1.0).
+- Release 1.1, ECO 1, the stronger memory BIST with its fault classes judged
+  on the final netlists (the release notes, section 3 Release 1.1).
+- Release 1.2, ECO 2, spare groups in both levels and their check (the
+  release notes, section 2 Release 1.2).
+- Release 1.3, ECO 3, the AXI handshake at reset by a metal-only change at
+  the top (the release notes, section 1 Release 1.3).
 - The project's own checks, each with a bad input that it rejects: flat
-  timing, flat IR, idle power and virus activity, scan shift through every
-  chain, four-state power-on on the RTL and on the final netlists, cell
-  counts with SLVT share and channels, floorplan, scan and bump targets,
-  memory BIST on the final netlists, the spares against their plan, the
-  AXI reset bench on the final netlists, the mask layers of a metal-only
-  change, and the hand-off views.
+  timing, flat IR, idle power and virus activity, scan shift, four-state
+  power-on, cell counts, floorplan, scan and bump targets, memory BIST, the
+  partition's feed points, the spares, the AXI reset bench, the mask layers
+  of a metal-only change, and the hand-off views.
 
 Release 1.3 keeps two open items of release 1.2, each with its figure in
 signoff/pending and neither of them a sign-off check:
@@ -140,61 +114,10 @@ signoff/pending and neither of them a sign-off check:
 The third, the timer warning on the top's `func` constraints
 (`handoff_sdc`), is closed by ECO 3.
 
-Known weaknesses of the checks, each measured or reasoned, none hiding a
-failure that is known:
-- Flat timing extracts with one set of RC rules for both corners and
-  without crosstalk, and the top's constraints take each chip port's
-  reference register from all registers, which in the flat run include the
-  partitions'.
-- The power and activity runs simulate without delays, so glitches are
-  missing from every payload, and nets that stay unknown over a whole
-  window count as still. The virus's XOR targets are set from the final
-  netlist, so a new synthesis needs `python3 model/virus.py` again.
-- Sign-off draws a partition's current on the centre line of the instance,
-  and the flat IR check adds one top value per partition.
-- Sign-off's drop check run alone (`--only ir`) counts the partitions at
-  zero power; only a whole run counts them.
-- The memory BIST does not target coupling between cells of different rows,
-  read or write disturb, retention or the write mask, and the memory models
-  inject none of these. The bench and the sign-off simulate without delays,
-  so a memory's write-to-read timing is not exercised (design review R19).
-- The partition's start after a host reset that stopped its line checker
-  in mid-read is simulated at the nominal clocks only (design review R16).
-- The ECO keeps every next-state cone that random simulation finds equal to
-  the released one. Sign-off's equivalence checks prove the result, so a
-  wrong choice would fail there rather than pass unseen (design review R21).
-- The VSS straps of the top overlap the east end of each partition's VSS
-  pins by 0.082 um and are joined there by small vias that carry no feed
-  point, so the partition's own drop is slightly pessimistic
-  (runs/hase_gbx_checks_17_partition_feed_points.rst).
-- The top's floorplan, bump and feed-point bad cases need the partition's
-  views, so they run in `make signoff`, not in CI.
-- The spare plan's delays are estimates from the kit's Liberty tables and an
-  Elmore wire, not a timed change. By them a swap at the farthest group
-  meets setup on both levels' worst paths with a straight wire, but not in
-  the partition with a 1.5 times detour (25.1 ps short), and an added gate
-  at 25 um does not on either level (31.6 and 7.2 ps short); such a fix must
-  take a nearer group (design review R26).
-- A spare flip-flop can lie up to 29.5 um (partition) and 43.8 um (top) from
-  the nearest clock driver, and its clock wire is not planned (R28).
-- The spare check judges each tie net's cells and fanout, not its routed
-  topology (R33), and no test pattern generation has been run, so the spare
-  flip-flops outside the chains are not shown to cost no coverage.
-- The scan checks take spare flip-flops by their name prefix; a register of
-  the design named with that prefix would be excused from the chains too.
-- Sign-off's frozen check counts each new V1 via as an M1 change, since the
-  via's bottom enclosure is M1, so the ECO 3 configuration does not hold
-  M1; the project's own layer comparison of the two GDS files stands in and
-  shows the M1 mask unchanged (design review R46).
-- The benches run without delays, so the fall of the AXI outputs after
-  `rst_axi_n` (up to 394 ps at SS), the window in which the master and the
-  block can disagree on a handshake at the assertion, a reset pulse shorter
-  than one `clk_axi` cycle and a power-on with `clk_axi` stopped are given
-  by the timer and by reasoning, not simulated (R35, R42, R44).
-- The AXI reset bench samples the outputs once a cycle, at the falling edge
-  of `clk_axi`, and its bad netlist takes the reset from `axi_awready`
-  alone. The moved input of `port_live` is held by `scan_mode` in test and
-  cannot be tested by scan (R45).
+The checks have known weaknesses, each measured or reasoned and none hiding
+a failure that is known. They are listed in the
+[Hase-GBX integration notes](doc/integration.rst), section 11 Known
+limitations.
 
 ## Building and testing
 
