@@ -7,7 +7,7 @@
 # make bench
 # make four-state, four-state-final
 # make flat-timing, flat-ir, power-activity   (each with a -bad case)
-# make signoff, signoff-eco1, signoff-eco2
+# make signoff, signoff-eco1, signoff-eco2, signoff-eco3
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -45,6 +45,9 @@ include flow/spares.mk
 # AXI reset change on the top of ECO 2, and its bench
 include flow/eco3.mk
 -include eco/eco3_bench.mk
+
+# power recovery on the layouts of release 1.3
+include flow/eco4.mk
 
 # ============================================================================
 # Levels
@@ -172,18 +175,18 @@ four-state:
 # The same bench on the final netlists of both levels, spares included, then
 # on a copy of the top's in which an unclocked spare flip-flop drives a
 # partition input, which must fail
-FOUR_STATE_FINAL ?= build/eco2/hase_lane/results/10_final.v build/eco3/hase_gbx/results/10_final.v
+FOUR_STATE_FINAL ?= build/eco4/hase_lane/results/10_final.v build/eco4/hase_gbx/results/10_final.v
 four-state-final:
 	FOUR_STATE_NETLISTS='$(FOUR_STATE_FINAL)' bash tools/four_state.sh --self-test
 
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels and ECO 3
-# to the top, the whole sign-off of release 1.3 (the partition of ECO 2, the
-# top of ECO 3), then the own checks on it, one line each and a summary in
+# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels, ECO 3 to
+# the top and ECO 4 to both levels, the whole sign-off of release 1.4 (both
+# levels of ECO 4), then the own checks on it, one line each and a summary in
 # build/signoff_all
-.PHONY: signoff signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-eco1 signoff-eco2 signoff-eco3
 signoff:
 	bash scripts/signoff.sh
 
@@ -198,6 +201,13 @@ signoff-eco2:
 	$(MAKE) --no-print-directory spare-layout
 	signoff run signoff/hase_lane_eco2.toml -j 8 --out build/eco2/hase_lane/signoff
 	signoff run signoff/hase_gbx_eco2.toml -j 8 --out build/eco2/hase_gbx/signoff
+
+# The whole sign-off of release 1.3's configurations, the partition of ECO 2
+# and the top of ECO 3
+signoff-eco3:
+	$(MAKE) --no-print-directory eco3-final
+	signoff run signoff/hase_lane_eco2.toml -j 8 --out build/eco2/hase_lane/signoff
+	signoff run signoff/hase_gbx_eco3.toml -j 8 --out build/eco3/hase_gbx/signoff
 
 # ============================================================================
 # Continuous integration

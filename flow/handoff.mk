@@ -5,12 +5,13 @@
 # make handoff-bad   each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
-# The shipped layouts are release 1.3's: the top of ECO 3 with its patched
-# constraints, and the partition of ECO 2. HANDOFF_BUILD gives both levels
-# from one folder, build/eco2 for release 1.2 (with HANDOFF_TOP_SDC_DIR set
-# to constraints), build/eco1 for 1.1 and build for 1.0.
-HANDOFF_LANE_BUILD  ?= build/eco2
-HANDOFF_TOP_BUILD   ?= build/eco3
+# The shipped layouts are release 1.4's, both levels of ECO 4, with the
+# top's constraints of ECO 3. Release 1.3 is HANDOFF_LANE_BUILD=build/eco2
+# with HANDOFF_TOP_BUILD=build/eco3. HANDOFF_BUILD gives both levels from one
+# folder, build/eco2 for release 1.2 (with HANDOFF_TOP_SDC_DIR set to
+# constraints), build/eco1 for 1.1 and build for 1.0.
+HANDOFF_LANE_BUILD  ?= build/eco4
+HANDOFF_TOP_BUILD   ?= build/eco4
 HANDOFF_TOP_SDC_DIR ?= $(if $(HANDOFF_BUILD),constraints,build/eco3/src/constraints)
 HANDOFF_BUILD_hase_lane = $(or $(HANDOFF_BUILD),$(HANDOFF_LANE_BUILD))
 HANDOFF_BUILD_hase_gbx  = $(or $(HANDOFF_BUILD),$(HANDOFF_TOP_BUILD))
