@@ -181,3 +181,29 @@ power-activity-bad:
 	@grep -q '^PASS annotation virus' $(POWER_BAD_DIR)/judge.log || \
 	  { echo "bad activity case not fully annotated, so it was not judged as intended"; exit 1; }
 	@echo "bad activity case rejected"
+
+# ============================================================================
+# Target
+# ============================================================================
+# make power-target      the virus's standard-cell power against the target
+#                        of release 1.4 (specification, section 13.6)
+# make power-target-bad  a summary over the target, and one without the
+#                        figure, must fail
+POWER_TARGET_MW   ?= 118.8
+POWER_TARGET_READ  = awk -v limit=$(POWER_TARGET_MW) \
+                       '/^ *standard-cell power virus: / { found = 1; value = $$4 } \
+                        END { if (!found) { print "power-target: FAIL, no virus figure in " FILENAME; exit 1 } \
+                              verdict = (value <= limit) ? "PASS" : "FAIL"; \
+                              printf "power-target: %s, %.3f mW at the virus (at most %.1f mW)\n", verdict, value, limit; \
+                              exit verdict != "PASS" }'
+
+.PHONY: power-target power-target-bad
+power-target:
+	@[ -f $(POWER_DIR)/summary.txt ] || { echo "power-target: FAIL, $(POWER_DIR)/summary.txt is missing"; exit 1; }
+	@$(POWER_TARGET_READ) $(POWER_DIR)/summary.txt
+
+power-target-bad:
+	@for case in tests/cases/power_summary_over.txt tests/cases/power_summary_cut.txt; do \
+	  if $(POWER_TARGET_READ) $$case; then echo "power-target: the bad case $$case passed"; exit 1; fi; \
+	done
+	@echo "power-target: both bad summaries rejected"
