@@ -63,6 +63,10 @@ signoff_step bench_lane_eco1 signoff/hase_lane_eco1.toml --only lock,design,benc
 step eco3_source    make eco3-source
 signoff_step bench_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design,bench --out build/ci/so_bench_top_eco3
 
+# ECO 4: both configurations read the sources of release 1.3 as described
+signoff_step design_lane_eco4 signoff/hase_lane_eco4.toml --only lock,design --out build/ci/so_design_lane_eco4
+signoff_step design_top_eco4  signoff/hase_gbx_eco4.toml  --only lock,design --out build/ci/so_design_top_eco4
+
 # mutants of the shipped RTL: the top's of ECO 3, the partition's of ECO 1
 signoff_step mutants      signoff/hase_gbx_eco3.toml  --only mutants --out build/ci/so_mutants
 signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
@@ -88,6 +92,7 @@ signoff_step early_lane signoff/hase_lane.toml --early build/hase_lane/results/4
 # flat drop and power: the bad cases must be rejected
 step flat_ir_bad    make flat-ir-bad
 step power_bad      make power-activity-bad
+step power_target_bad make power-target-bad
 
 # top: synthesized netlist
 step synth_top      make synth LEVEL=hase_gbx

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : release 1.0 to GDS, ECOs 1 to 3, sign-off, own checks
+# signoff.sh : release 1.0 to GDS, ECOs 1 to 4, sign-off, own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -118,6 +118,7 @@ step spares_hase_gbx  - make spare-final LEVEL=hase_gbx NUM_THREADS=$layout_thre
 # ECO 3
 # ----------------------------------------------------------------------------
 # The AXI reset change on the top of ECO 2; the partition stays ECO 2's
+eco2=build/eco2
 eco3=build/eco3
 sources=$eco3/src
 
@@ -125,62 +126,72 @@ step eco3_source   - make eco3-source || finish
 step eco3_hase_gbx - make eco3-final NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 1.3: the partition of ECO 2, the top of ECO 3
+# ECO 4
 # ----------------------------------------------------------------------------
-eco2=build/eco2
-lane=$eco2/hase_lane/results
-top=$eco3/hase_gbx/results
+# Power recovery on release 1.3's layouts, the partition first, whose views
+# the top reads
+eco4=build/eco4
 
-signoff_step signoff_hase_lane_eco2 signoff/hase_lane_eco2.toml $eco2/hase_lane/signoff
-signoff_step signoff_hase_gbx_eco3  signoff/hase_gbx_eco3.toml  $eco3/hase_gbx/signoff
+step eco4_hase_lane - make eco4-final LEVEL=hase_lane SETTINGS=flow/hase_lane/settings.tcl NUM_THREADS=$layout_threads || finish
+step eco4_hase_gbx  - make eco4-final LEVEL=hase_gbx SETTINGS=flow/hase_gbx/settings.tcl NUM_THREADS=$layout_threads || finish
 
 # ----------------------------------------------------------------------------
-# Own checks on the layouts of release 1.3
+# Sign-off of release 1.4: both levels of ECO 4
+# ----------------------------------------------------------------------------
+lane=$eco4/hase_lane/results
+top=$eco4/hase_gbx/results
+
+signoff_step signoff_hase_lane_eco4 signoff/hase_lane_eco4.toml $eco4/hase_lane/signoff
+signoff_step signoff_hase_gbx_eco4  signoff/hase_gbx_eco4.toml  $eco4/hase_gbx/signoff
+
+# ----------------------------------------------------------------------------
+# Own checks on the layouts of release 1.4
 # ----------------------------------------------------------------------------
 # The floorplan check counts every cell into the placed utilization, so it
-# reads the routed layout before fill, which for both levels is ECO 2's
-# spare stage: ECO 3 moves no cell. The ECOs keep the floorplan, and the
-# top's bumps and feed points are those of its grid stage in release 1.0.
-# Spare flip-flops join no scan chain: the scan checks take them by the
-# spares' name prefix.
+# reads the routed layout before fill, which for both levels is ECO 4's
+# sizing stage. The ECOs keep the floorplan, and the top's bumps and feed
+# points are those of its grid stage in release 1.0. Spare flip-flops join
+# no scan chain: the scan checks take them by the spares' name prefix.
 spare_prefix=$(awk -F'\t' '$1 == "setting" && $2 == "prefix" {print $3}' flow/spares.tsv)
 
 floorplan_targets() {
   local level=$1
   shift
-  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco2/$level/results/s1_spares.def" \
+  make check-floorplan LEVEL="$level" FLOORPLAN_PLACED="$eco4/$level/results/r1_size.def" \
     FLOORPLAN_SPARES="$spare_prefix" "$@"
 }
 
-step spares_check_hase_lane   - make spare-check LEVEL=hase_lane
+step spares_check_hase_lane   - make spare-check LEVEL=hase_lane SPARE_CHECK_DEF=$lane/10_final.def
 step spares_check_hase_gbx    - make spare-check LEVEL=hase_gbx SPARE_CHECK_DEF=$top/10_final.def
-step spares_bad_hase_lane     - make spare-check-bad LEVEL=hase_lane
+step spares_bad_hase_lane     - make spare-check-bad LEVEL=hase_lane SPARE_CHECK_DEF=$lane/10_final.def
 step spares_bad_hase_gbx      - make spare-check-bad LEVEL=hase_gbx SPARE_CHECK_DEF=$top/10_final.def
-step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco3/scan_shift/hase_lane SCAN_SPARES="$spare_prefix" \
+step scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco4/scan_shift/hase_lane SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
-step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco3/scan_shift/hase_gbx SCAN_SPARES="$spare_prefix" \
+step scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco4/scan_shift/hase_gbx SCAN_SPARES="$spare_prefix" \
   SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
   SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
-step four_state           - make four-state FOUR_STATE_OUT=$eco3/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
-step four_state_final     - make four-state-final FOUR_STATE_OUT=$eco3/four_state_final FOUR_STATE_DESIGN=$sources/hase_gbx.json \
+step four_state           - make four-state FOUR_STATE_OUT=$eco4/four_state FOUR_STATE_DESIGN=$sources/hase_gbx.json
+step four_state_final     - make four-state-final FOUR_STATE_OUT=$eco4/four_state_final FOUR_STATE_DESIGN=$sources/hase_gbx.json \
   FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
-step flat_timing          - make flat-timing FLAT_DIR=$eco3/flat_timing \
+step flat_timing          - make flat-timing FLAT_DIR=$eco4/flat_timing \
   FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
-step flat_ir              - make flat-ir FLAT_IR_TOP=$eco3/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco2/hase_lane/signoff/ir
-step power_activity       virus_activity make power-activity POWER_DIR=$eco3/power_activity \
+step flat_ir              - make flat-ir FLAT_IR_TOP=$eco4/hase_gbx/signoff/ir FLAT_IR_PARTITION=$eco4/hase_lane/signoff/ir
+step power_activity       virus_activity make power-activity POWER_DIR=$eco4/power_activity \
   POWER_DESIGN=$sources/hase_gbx.json POWER_TOP_NETLIST=$top/10_final.v POWER_PARTITION_NETLIST=$lane/10_final.v \
   POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+step power_target         power_recovery make power-target POWER_DIR=$eco4/power_activity
+step power_breakdown      - make eco4-power
 step counts               - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
-  COUNTS_LEFS=$eco2/hase_lane/abstract/hase_lane.lef
+  COUNTS_LEFS=$eco4/hase_lane/abstract/hase_lane.lef
 step targets_hase_lane    - floorplan_targets hase_lane
-step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco2/hase_lane/abstract/hase_lane.lef \
-  BUMP_CONFIG=signoff/hase_gbx_eco3.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco2.toml \
+step targets_hase_gbx     - floorplan_targets hase_gbx FLOORPLAN_LEFS=$eco4/hase_lane/abstract/hase_lane.lef \
+  BUMP_CONFIG=signoff/hase_gbx_eco4.toml PARTITION_FEED_CONFIG=signoff/hase_lane_eco4.toml \
   PARTITION_FEED_LAYOUT=$lane/10_final.def
 # The top's bad floorplan, bump and feed-point cases read the partition's
 # views, so they run here rather than in CI.
 step targets_bad_hase_gbx - make check-floorplan-bad LEVEL=hase_gbx LAYOUT_DIR=$eco2/hase_gbx
 
-mbist=(MBIST_DIR=$eco3/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+mbist=(MBIST_DIR=$eco4/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
        MBIST_SOURCE=$sources MBIST_DESIGN=$sources/hase_gbx.json)
 step mbist_final          - make mbist-final "${mbist[@]}"
 step mbist_final_classes  - make mbist-final-classes "${mbist[@]}"
@@ -191,8 +202,9 @@ bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
 step eco3_bench_final     - make eco3-bench-final "${bench[@]}"
 step eco3_bench_bad       - make eco3-bench-bad "${bench[@]}"
 
-# Mask layers of the top against release 1.2: only V1 and M2 to M7 differ,
-# then a copy with an M1 box added, which must fail
+# Mask layers of ECO 3's top against release 1.2: only V1 and M2 to M7
+# differ, then a copy with an M1 box added, which must fail. Release 1.3
+# stays buildable, and this check still judges its layout.
 step eco3_layers          - make eco3-layers
 step eco3_layers_bad      - make eco3-layers-bad
 
