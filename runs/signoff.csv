@@ -63,6 +63,22 @@ hase_gbx_eco3,setup_slack_ns,0.110534
 hase_gbx_eco3,synth_cells,26522
 hase_gbx_eco3,timed_endpoints,38216
 hase_gbx_eco3,wire_length_um,284694
+hase_gbx_eco4,bench_host_words_per_frame,340
+hase_gbx_eco4,bench_virus_from_ns,9019
+hase_gbx_eco4,bench_virus_to_ns,11476
+hase_gbx_eco4,cell_area_um2,6026.96
+hase_gbx_eco4,core_area_um2,48725.8
+hase_gbx_eco4,die_area_um2,50769.5
+hase_gbx_eco4,excepted_endpoints,584
+hase_gbx_eco4,exceptions,54
+hase_gbx_eco4,hold_slack_ns,0.008168
+hase_gbx_eco4,max_delays_ns,0.8462
+hase_gbx_eco4,period_ns,0.9035
+hase_gbx_eco4,power_mw,235.688
+hase_gbx_eco4,setup_slack_ns,0.061012
+hase_gbx_eco4,synth_cells,26522
+hase_gbx_eco4,timed_endpoints,38216
+hase_gbx_eco4,wire_length_um,285151
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
@@ -111,3 +127,19 @@ hase_lane_eco2,setup_slack_ns,0.121271
 hase_lane_eco2,synth_cells,11740
 hase_lane_eco2,timed_endpoints,17690
 hase_lane_eco2,wire_length_um,112458
+hase_lane_eco4,bench_host_words_per_frame,340
+hase_lane_eco4,bench_virus_from_ns,9019
+hase_lane_eco4,bench_virus_to_ns,11476
+hase_lane_eco4,cell_area_um2,2382.01
+hase_lane_eco4,core_area_um2,6901.97
+hase_lane_eco4,die_area_um2,7653.36
+hase_lane_eco4,excepted_endpoints,204
+hase_lane_eco4,exceptions,30
+hase_lane_eco4,hold_slack_ns,0.008454
+hase_lane_eco4,max_delays_ns,0.8462
+hase_lane_eco4,period_ns,0.9035
+hase_lane_eco4,power_mw,38.3977
+hase_lane_eco4,setup_slack_ns,0.075686
+hase_lane_eco4,synth_cells,11740
+hase_lane_eco4,timed_endpoints,17690
+hase_lane_eco4,wire_length_um,112039
