@@ -27,7 +27,15 @@ the plan's RTL and constraint patches, working through transfers in flight
 at the assertion, requests just after the pin's and the synchronizer's
 release, scan shift and capture, the four-state power-on, each reset alone
 and the hand-off read-back. That added R35 to R47. R48 was found by the
-testbench written for ECO 3.
+testbench written for ECO 3. The plan of ECO 4, the power recovery of
+release 1.4, was read by a reader who had no part in it, with only the
+requirements and the specification with the plan, working through hold at
+FF after a clock buffer or a leaf load changes, the kept margin on each clock
+and in shift, the partition's new views against the top's boundary paths and
+flat timing, spares under buffer and resize commands, the keep-outs beside
+clock drivers, the virus window and activity, and the idle ratio. That added
+R49 to R57. R58 to R61 were found by the trial runs of the ECO 4 stage and by
+sign-off on them.
 
 2 Findings
 ==========
@@ -704,6 +712,140 @@ and on the final netlists.
      - ``+test=resets`` and the ``bist`` runs on the RTL, and ``make
        eco3-bench-final`` on the final netlists.
      - Passed.
+   * - R49
+     - The stage judges its changes in the functional mode alone, so a
+       change on a scan link (a clock buffer stepped down under a chain's
+       capture register, a hold buffer on a Q to SI link made smaller or
+       taken out) could break shift hold at FF unseen.
+     - high
+     - The functional mode keeps every register's scan-input hold check,
+       so the stage judges the links too, and its reports in both modes
+       give the same worst hold. Hold buffers only take slower cells, and a
+       buffer that leads to a scan input or a port is never taken out
+       (section 13.6).
+     - Sign-off hold in the shift mode at FF for both ECO 4
+       configurations; ``make eco4-modes``; the scan shift through every
+       chain on the final netlists.
+     - Passed in hase_gbx signoff 19: shift hold at FF +8.5 ps in the partition and +8.2 ps at the top, and every chain shifts whole.
+   * - R50
+     - The partition and the top could each spend the slack of a boundary
+       path, the partition against its own budget and the top against
+       release 1.3's views, leaving the flat path short.
+     - high
+     - The partition is recovered first and its views are written again,
+       one corner a session, before the top's stage reads them and judges
+       its boundary paths against them. Clock gates are never resized.
+     - Flat timing at SS and FF in both modes on the final layouts; the
+       top's sign-off with the partition's ECO 4 views.
+     - Passed in hase_gbx signoff 19: flat setup +58.5 ps and hold +5.3 ps at FF in both modes.
+   * - R51
+     - Nothing judged the level again after changes were taken back for
+       slew, and taking a buffer out loads its driver's other branches.
+     - medium
+     - The check after a buffer is taken out covers every pin on the
+       driver's merged net. After the changes taken back the whole level
+       is judged again before routing, and the stage fails below 50 ps of
+       setup or 5 ps of hold.
+     - The stage's own check; ``make eco4-modes`` after routing; sign-off.
+     - Passed: one path of the top was mended before routing, and the levels keep +61.8 and +50.5 ps on the stage's own extraction.
+   * - R52
+     - The port budgets count from the mean clock arrival, which the
+       resized clock buffers move, so the interface moves with it.
+     - medium
+     - The budgets stay the specification's shares from the mean arrival
+       (section 14), as the constraints define them. The stage reads them
+       again after each batch of clock steps, and the reports give the mean
+       arrival of every clock before and after, which the hand-off views
+       carry and the integration notes state.
+     - ``make eco4-modes``; the port budgets and port skew in sign-off;
+       ``make handoff``.
+     - Passed: the mean arrival moved by at most 1.7 ps; the port budgets and port skew pass in hase_gbx signoff 19.
+   * - R53
+     - The spare reach of section 13.4 rested on release 1.3's slack, and
+       a swap at the farthest group costs more than the slack that ECO 4
+       leaves.
+     - medium
+     - The reach is computed again at ECO 4's worst slack for every spare
+       and driver type (section 13.6).
+     - ``make eco4-spare-plan``.
+     - Done; the figures are in section 13.6.
+   * - R54
+     - The forecast misses the target, and the one change that reaches it,
+       ``STAGE_DEPTH`` 4, is an RTL change. The depth of 6 was chosen in
+       section 13.3 to bring the partition near its planned size.
+     - medium
+     - None in ECO 4, whose RTL stays that of release 1.3. The target stays
+       open with its best figure and this cause, and the depth is left to a
+       later release that changes the RTL.
+     - ``signoff/pending``.
+     - Open.
+   * - R55
+     - The delay cell ``HB1xp67`` comes from a family that the project
+       bars, so neither its legality in place nor the reason for the bar
+       was answered.
+     - low
+     - The bar keeps weak drivers off real loads. As a hold buffer the
+       cell drives one pin and its slew is checked. It is narrower than the
+       buffers it replaces, and the placer checks every resized cell in
+       place with all others locked.
+     - The stage's legality check; sign-off placement, routing and DRC.
+     - Passed in hase_gbx signoff 19: no router marker, DRC and LVS clean at both levels.
+   * - R56
+     - The goals leave out the idle run, while the hold buffers behind the
+       host inputs, 35% of idle power, change.
+     - low
+     - The power check judges idle against 15% of the virus, and the run
+       record compares it with release 1.3's 4.81 mW.
+     - ``make power-activity`` on the ECO 4 layouts.
+     - Passed: 3.766 mW idle, 3.02% of the virus, against 4.807 mW before.
+   * - R57
+     - The power table's all-level port buffers (3.185 mW) are not the top
+       plus four times the partition column (3.150 mW).
+     - low
+     - The partition column is ``u_lane0``; the all-levels column sums the
+       four partitions, which differ by a few hundredths of a mW with their
+       places at the top. Stated under the table.
+     - Reading.
+     - Done.
+   * - R58
+     - In a trial run the stage made cells of the scan enable tree smaller,
+       whose nets either mode holds constant, so their slew was not timed
+       in the stage but sign-off found 1,027 scan enable pins over 320 ps.
+     - high
+     - Cells whose outputs have no timed slew keep their size.
+     - Sign-off's slew check in both modes.
+     - Passed in hase_gbx signoff 19: no pin over its slew limit in either mode.
+   * - R59
+     - The constraints take the port budgets from the mean clock arrival
+       when they are read, so after the clock steps the stage judged with
+       stale budgets, and a trial top ended at -1.4 ps of hold on the host
+       inputs.
+     - high
+     - The stage reads the constraints again after extraction and after
+       each batch of clock steps, and steps of a batch that leaves less
+       than the kept slack go back.
+     - ``make eco4-modes``; sign-off.
+     - Passed in hase_gbx signoff 19: hold +8.2 ps at the top.
+   * - R60
+     - Stepping down every leaf of the partition together moved its scan
+       input's hold view, and the top's paths into ``u_lane3/scan_in``
+       missed hold by 5.8 ps.
+     - high
+     - Buffers above a port register, scan inputs included through their
+       hold buffers, keep their size.
+     - The top's stage and sign-off with the partition's ECO 4 views;
+       flat timing.
+     - Passed in hase_gbx signoff 19 and in flat timing.
+   * - R61
+     - Downsizing and taking buffers out shrank the top's standard-cell
+       area so far that its spares took 3.09% of it, over the 3% of
+       section 13.4.
+     - medium
+     - The stage keeps the standard-cell area above the spares' area over
+       2.95%, hold buffers first since they give the most power for their
+       area.
+     - The spare check on the final layouts.
+     - Passed: the top's spares take 2.95% and the partition's 2.61%.
 
 3 Closure items
 ===============
@@ -808,6 +950,15 @@ runs. Each is listed with the run or test that covers it and its status.
      - Passed. SIGNOFF PASS for both configurations, the top's with its
        frozen check (base layers kept) and goals, and every check of the
        project passes.
+   * - ECO 4 from a clean checkout
+     - ``make signoff`` rebuilds release 1.0, applies ECOs 1 to 3 and then
+       ECO 4 to both levels, and runs the whole sign-off of both ECO 4
+       configurations, every own check on the ECO 4 layouts, the power
+       target and the power breakdown before and after (hase_gbx signoff
+       19).
+     - SIGNOFF PASS for both ECO 4 configurations, with their frozen checks
+       and goals, and every own check passes but the power target, which
+       stays open at 124.563 mW against 118.8 mW after three attempts.
 
 4 Checked and found sound
 =========================

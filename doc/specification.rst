@@ -1063,6 +1063,229 @@ to its synchronizer alone. A timer reading the constraints
 back then has no internal pin as an endpoint. Every other exception and its
 reason is unchanged.
 
+13.6 Power recovery (ECO 4)
+---------------------------
+
+Release 1.4 is release 1.3 with the setup slack beyond 5% of the line period
+given to power, in place on the routed layouts of both levels. Release 1.3
+keeps +121.3 ps in the partition, +110.5 ps at the top and +107.5 ps flat,
+13% to 14% of the 846.2 ps line period. ECO 4 keeps 42.3 ps (5%) and changes
+no function: cells take smaller masters where they stand, and hold and
+timing buffers that their paths no longer need are taken out. The RTL, the
+testbench and the patches of ECO 1 and ECO 3 are unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table below gives the standard-cell power at the power virus by kind of
+cell, at TT, from the project's power check on release 1.3's final netlists
+(the virus window of the workload run, 2,720.5 host cycles). A cell's
+switching power is that of the net it drives, so the clock network carries
+the clock wires and the registers' clock pins, and each register its own
+clock-pin internal power. Memories count apart at the figures of section 11
+(106 mW in all).
+
+========================= ========== ============== ========== =======
+Cells                     top        one partition  all levels share
+========================= ========== ============== ========== =======
+Clock tree and gates      6.461      2.834          17.797     13.5%
+Registers                 23.904     11.093         68.277     51.7%
+Hold buffers              5.493      1.197          10.279     7.8%
+Timing buffers            6.802      0.750          9.803      7.4%
+Port buffers              1.770      0.345          3.185      2.4%
+Logic                     10.271     3.105          22.692     17.2%
+Spares                    0.000      0.000          0.000      0.0%
+All standard cells (mW)   54.702     19.324         132.034    100%
+Idle run (mW)             4.444      0.091          4.807
+========================= ========== ============== ========== =======
+
+The partition column is ``u_lane0``, and the all-levels column sums the
+four partitions, whose figures differ by a few hundredths of a mW.
+Standard-cell leakage is 0.022 mW at TT, so the threshold flavour is no
+lever. By unit, the registers of the staging (14.46 mW), realignment
+(11.44 mW), interleaver (10.03 mW), deskew (9.91 mW) and gearbox (7.66 mW)
+draw the most, and the logic of the realignment (6.13 mW), deskew
+(3.70 mW), interleaver (3.49 mW) and elastic buffer (3.15 mW). In the idle
+run the top's clock root buffers (1.32 mW in all), the hold buffers behind
+the host data inputs (1.67 mW) and the lane control's registers draw the
+rest. ``make power-activity`` writes the per-cell report and
+``scripts/power_breakdown.py`` the breakdown by kind and unit.
+
+Every register is a scan flip-flop (``SDFHx1`` for 95% of them, the kit's
+smallest), and the trees are built of ``BUFx12f`` leaves. The table below
+gives the masters on release 1.3's layouts.
+
+================ ============================================= ==================================================
+Level            Clock tree                                    Registers
+================ ============================================= ==================================================
+hase_lane        148 BUFx12f, 5 BUFx4, 1 BUFx8, 2 clock gates  3,860 SDFHx1, 167 SDFHx2, 6 SDFHx3, 9 SDFHx4
+hase_gbx         251 BUFx12f, 226 BUFx8, 50 BUFx4 to BUFx6f,   7,836 SDFHx1, 321 SDFHx2, 22 SDFHx3, 68 SDFHx4,
+                 8 clock gates                                 6 DFFASRHQNx1
+================ ============================================= ==================================================
+
+Each cell counts below with the worst setup slack at SS through any of its
+pins, on the project's own extraction (``make eco4-modes``), which reads
+about 7 ps below sign-off's. Nearly every timed cell lies on paths with
+more than 42.3 ps, so slack does not limit the recovery; hold, slew and the
+port budgets do.
+
+==================== ============= =============
+Setup slack at SS    hase_lane     hase_gbx
+==================== ============= =============
+100 to 150 ps        125           227
+150 to 200 ps        47            1,929
+200 to 300 ps        279           14,867
+300 ps and above     14,013        24,145
+No timed path        1,224         3,409
+Above 42.3 ps        14,464        41,168
+==================== ============= =============
+
+Plan and forecast
+~~~~~~~~~~~~~~~~~
+
+The forecast below takes each lever alone on release 1.3's routed layout
+with its virus activity and the kit's Liberty tables at TT (``make
+eco4-forecast``), and gives the change of standard-cell power with the
+worst setup and hold that it leaves.
+
+=================================== ================ ================ =======================
+Lever, alone                        partition (mW)   top (mW)         setup / hold left
+=================================== ================ ================ =======================
+Hold buffers to the delay cell      -0.68            -2.70            top 20.3 ps if all
+Hold buffers BUFx4 to BUFx2         -0.25            -0.90            hold 4.5 / 3.8 ps
+Clock BUFx12f to BUFx8, all         -0.43            -0.74            hold 11.9 / 7.0 ps
+Clock BUFx12f to BUFx4, all         -0.73            -1.24            hold fails
+Registers to SDFHx1                 +0.01            -0.10
+Timing buffers to BUFx2, all        -0.02            -0.10            top setup fails
+=================================== ================ ================ =======================
+
+The levers are taken in this order, each cell only where its own checks
+pass:
+
+#. Clock buffers step down through the tree's own sizes (``BUFx12f``,
+   ``BUFx8``, ``BUFx4``), first every buffer of a size together and then one
+   by one, while the whole level keeps 55 ps of setup and 10 ps of hold at
+   FF and the clock pins they drive stay under 80 ps of slew at SS (about
+   53 ps at TT against the 60 ps limit). Buffers above a port register,
+   scan inputs included, keep their size, so that the partition's timing
+   views and the skew among port registers stay as released. The port
+   budgets follow the mean clock arrival, so the constraints are read again
+   after every 20 steps, and the last steps of a batch go back until the
+   level keeps its slack and the mean arrival of every clock stays within
+   2 ps of release 1.3's at SS and FF. Flat timing takes the mean over both
+   levels, so a level that moved its own would cost the other's boundary
+   paths, and the chip's balance against the views stays as it was.
+#. Every other cell takes the smallest master of its family that keeps
+   55 ps of setup on its own pins and on its drivers' pins, keeps hold at
+   10 ps or where it was, and leaves no more than 290 ps of slew on the
+   pins it drives. Hold buffers may take the kit's delay cell
+   ``HB1xp67``, which the layout's own repair never chose because the
+   project bars the weak xp cells to keep them off real loads. As a hold
+   buffer the cell drives one pin, its slew is checked, and it is narrower
+   than the buffer it replaces, so it stands where that buffer stood. Cells on nets that a mode holds constant, such as the
+   scan enable tree, keep their size, because their slew is not timed.
+   The spares must keep at most 3% of the standard-cell area (section
+   13.4), so the other cells shrink only down to an area at which the
+   spares take 2.95%, hold buffers first, since they give the most power
+   for their area.
+#. Hold and timing buffers (``hold*``, ``rebuffer*``) whose path keeps
+   55 ps of setup and 15 ps of hold without them are taken out, and their
+   driver takes their loads. A buffer that leads to a scan input stays,
+   because the functional mode does not time the shift path. A buffer that
+   fails the checks goes back with its own name, master and place.
+#. Any pin that ends over its slew limit, further on than the checks
+   above see, takes back the change of its driver or of the cells one
+   stage before it. The whole level is then judged again, and each worst
+   path under 50 ps of setup or 5 ps of hold gets back what the stage
+   changed on it before the changed nets are routed.
+
+The forecast of the levers together is about 8 mW, to 124 mW, which misses
+the target of 118.8 mW (10% below 132.0 mW). No change in place reaches it.
+Registers draw 51.7% and are the kit's smallest scan flip-flop, and most of
+the clock network's power is the switching of clock wires and register
+clock pins (11.6 of 17.8 mW), which no buffer size changes. A new clock tree
+is the next attempt: built again from release 1.0's placement with only
+``BUFx4`` and ``BUFx8`` (``make eco4-tree-trial``), the partition's tree
+draws the same 2.80 mW as the released tree at that stage, with 254 buffers
+in place of 154 and 1,624 hold buffers in place of 1,458. What would reach
+the target is fewer registers. The staging has ``STAGE_DEPTH`` 6 (section
+13.3) and could run with the planned 4, which takes 516 registers out of
+each partition, about 5 mW with their clock pins and logic, but that changes
+the RTL and the latency by two host cycles, so it is not an ECO.
+
+============ =============================================================== ==================
+Attempt      Change                                                          Virus power (mW)
+============ =============================================================== ==================
+release 1.3  none                                                            132.034
+1            clock buffers one by one, every other cell sized, hold          125.019
+             buffers to the delay cell
+2            as 1, with the port budgets read again, cells on constant nets  124.563
+             kept, hold and timing buffers taken out, the spares' share
+             and each clock's mean arrival held
+3            new clock tree of the partition from release 1.0's              no saving at the
+             placement                                                       clock tree stage
+============ =============================================================== ==================
+
+A trial of attempt 2 without the share and the mean arrival held reached
+122.515 mW, but left the top's spares at 3.09% of its standard-cell area
+and the top's hold into a partition's scan input at -5.8 ps.
+
+Release 1.4 carries attempt 2. The target stays open with its best figure.
+
+What stays unchanged
+~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, pin order and outline of both levels; the logic, every
+register by its name; the scan chains, their order and lengths; the 40
+memories and their places; the spare groups of section 13.4 with their
+masters, places and tie nets (the stage marks every spare as not to be
+touched, and the spare check passes unchanged); the free sites beside every
+clock driver (a smaller master keeps its origin, so its neighbours' sites
+only grow); and the virus activity, the same bench window with the
+activity check at its targets. No cell is added or moved. The partition's
+abstract stays that of release 1.3, so the top's floorplan and bumps stand.
+
+Margins and sign-off goals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst setup at SS stays at 42.3 ps or more at each level and flat, in both
+modes and on every clock, and hold at FF at 0 or more with the 8 ps
+uncertainty. The stage aims at 55 ps and 10 ps because the changed nets are
+routed again afterwards and flat timing reads hold inside a partition a few
+ps lower than the partition alone. The sign-off goals of each level are the
+stage's own counts from its query of release 1.3's layout: cells resized
+and removed, no cell added or moved, nets rerouted up to 1.4 times the
+nets that the stage routes (sign-off counted about one neighbour laid again
+for every three changed nets on trials of the stage), power from the power
+check of the new layout, and setup slack of at least 0.0423 ns.
+
+Spare reach at the new slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan of section 13.4 is computed again at ECO 4's worst setup
+slack at sign-off, +75.6 ps in the partition and +61.0 ps at the top,
+with the driver types of each level's new worst path (``make
+eco4-spare-plan``). The table below gives the distance from a group within
+which a fix still meets setup on a path with that slack, over every driver
+type of the layouts and over all but the full adders, for a Manhattan wire
+and one 1.5 times as long.
+
+================================== =============== ===============
+Fix, drivers                       hase_lane       hase_gbx
+================================== =============== ===============
+Swap, every driver                 6 um (4 um)     4 um (2 um)
+Swap, all but full adders          15 um (10 um)   12 um (8 um)
+Added gate, every driver           none            none
+Added gate, all but full adders    1 um (none)     none
+================================== =============== ===============
+
+On each level's worst path a swap at the farthest group, 25 um away, adds
+up to 97.1 ps in the partition (21.5 ps short) and 53.4 ps at the top
+(7.6 ps left, 26.9 ps short with the detour). A fix on a path within
+about 100 ps of its limit therefore takes a group a few um away, as the
+nearest group is for most cells, and is timed before it is taped out.
+Paths with more slack keep the reach of section 13.4.
+
 14 Timing budgets
 =================
 
@@ -1101,7 +1324,8 @@ the levels, 2.0% for the top from the bumps to the partitions' M6 pins and
 0.4% for a partition from its M6 pins to its cells. Flat drop is the sum. Each
 memory counts with the power of section 11 (30 mW for the top's twelve, 19 mW
 a partition, 106 mW in all), and every figure that rests on it is an
-estimate.
+estimate. Release 1.4 gives the setup slack beyond 5% of the line period
+to standard-cell power (section 13.6).
 
 The power virus runs all four lanes in the inner-FEC mode. Host word n of
 every lane is a fixed 192-bit pattern B for even n and its complement for odd
