@@ -73,3 +73,7 @@ hase_gbx_signoff_17_eco2_make_signoff,hase_gbx,signoff,0.1105,0.000,0.0131,0,0,3
 hase_gbx_eco3_01_layout,hase_gbx,final,0.1075,0.0000,0.0138,-,0,39975,44577,9734d57
 hase_gbx_signoff_18_eco3_make_signoff,hase_lane,signoff,0.1213,0.000,0.0119,0,0,4317,15688,9734d57
 hase_gbx_signoff_18_eco3_make_signoff,hase_gbx,signoff,0.1105,0.000,0.0131,0,0,39975,44577,9734d57
+hase_gbx_eco4_01_layout,hase_lane,final,0.0618,0.0000,0.0091,-,0,4231,15208,1fc54ab
+hase_gbx_eco4_01_layout,hase_gbx,final,0.0523,0.0000,0.0077,-,0,39649,43881,1fc54ab
+hase_gbx_signoff_19_eco4_make_signoff,hase_lane,signoff,0.0757,0.000,0.0085,0,0,4231,15208,1fc54ab
+hase_gbx_signoff_19_eco4_make_signoff,hase_gbx,signoff,0.0610,0.000,0.0082,0,0,39649,43881,1fc54ab
