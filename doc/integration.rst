@@ -170,6 +170,13 @@ Liberty views give the insertion delay of each clock pin at each corner. The
 chip's clock tree is balanced against it, so the block's registers and the
 chip's registers share one mean clock arrival.
 
+Release 1.4 steps some of the trees' buffers down one size (Hase-GBX
+specification, section 13.6) and keeps the mean clock arrival of every
+clock within 2 ps of release 1.3's at SS and FF. On the final layouts it
+moved by at most 1.7 ps (the top's ``clk_host``, 421.1 to 422.8 ps at SS),
+so a chip balanced against release 1.3's views stays balanced. The views of
+release 1.4 give the new insertion delays.
+
 3.2 Port budgets
 ----------------
 
@@ -560,7 +567,10 @@ than the block. The register files are empty cells in both GDS files,
 because the PDK holds no layout of them.
 
 Every view reads back and passes its check, the constraints of both modes
-at SS, TT and FF without a timer warning. Up to release 1.2 the top's
+at SS, TT and FF without a timer warning, but one in release 1.4: the
+partition's ``func`` constraints read back at FF give the worst setup slack
+of ``clk_host`` 479.61 ps against 479.64 ps in the project's own session,
+a difference that is not explained yet (section 12). Up to release 1.2 the top's
 ``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
 ``u_axi_regs.port_live`` and gave one warning on read-back. Since release
 1.3 no exception ends at an internal pin (section 10).
@@ -601,8 +611,31 @@ a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
 the virus and 4.81 mW idle (3.64%): the unused spares add only their
 leakage.
 
-Of the block's 243.0 mW, 189.3 mW are the four partitions and the twelve
-deskew memories. Idle is every lane disabled with all three clocks running.
+Release 1.4 (hase_gbx signoff 19) gives the setup slack beyond 5% of the
+line period to power (Hase-GBX specification, section 13.6). The block takes
+235.7 mW and a partition 38.40 mW at sign-off, the block's standard cells
+124.563 mW with the virus (132.034 in release 1.3) and 3.766 mW idle
+(3.02%). Of the 7.5 mW saved, 4.6 mW is the hold buffers, which now use the
+kit's delay cell. A partition's own figures are below, at sign-off, beside
+release 1.3's.
+
+=============================== ================ ================
+Partition figure                Release 1.3      Release 1.4
+=============================== ================ ================
+Power at the virus (mW)         39.32            38.40
+Standard cells, power check     19.324           18.404
+Worst setup, SS (ps)            +121.3           +75.7
+Worst hold, FF (ps)             +11.9            +8.5
+Static drop, VDD / VSS          0.209 / 0.243%   0.208 / 0.211%
+Mean clock latency (ps)         249.1            248.6
+=============================== ================ ================
+
+The top keeps +61.0 ps of setup and +8.2 ps of hold, and flat timing +58.5
+and +5.3 ps. The timing views of release 1.4 are those that ``make handoff``
+writes from these layouts.
+
+Of the block's 243.0 mW in release 1.3, 189.3 mW are the four partitions
+and the twelve deskew memories. Idle is every lane disabled with all three clocks running.
 Its standard-cell power is 3.64% of the virus's, against the specification's
 15%. The partition's sign-off power was first averaged over the whole
 workload test, and now takes the virus window as the top does.
@@ -770,12 +803,36 @@ reasoned. None of them hides a failure that is known.
   of ``clk_axi``, and its bad netlist takes the reset from ``axi_awready``
   alone. The moved input of ``port_live`` is held by ``scan_mode`` in test
   and cannot be tested by scan (design review R45).
+- The power recovery of release 1.4 judges each resize on the pins of the
+  cell and of its drivers, and each removed buffer on its merged net. A
+  slower edge that carries past the next stage is caught only by the
+  whole-level check before routing and by sign-off (design review R51).
+- Flat hold at FF keeps +5.3 ps in release 1.4, against +12.4 ps before,
+  because the top's input registers behind the host ports and the
+  partitions' registers now take less hold margin (section 8).
+- The delay cell ``HB1xp67`` that serves as hold buffer in release 1.4
+  comes from the kit's xp cells, which the layout's own repair never uses.
+  It is placed, routed and checked by sign-off like every cell, but has no
+  history in the project's earlier releases (design review R55).
+- The goal for rerouted nets allows 1.4 times the nets that the ECO 4 stage
+  routes, set from what sign-off counted on two trials, not from a model of
+  the router.
+- The clock tree trial of release 1.4 was judged at the clock tree stage on
+  placement estimates and was not routed.
 
 12 Open items
 =============
 
 The block is signed off at both levels. The items below stay open.
 
+- The power recovery of release 1.4 reaches 124.563 mW of standard cells
+  at the virus against the target of 118.8 mW, after three attempts
+  (Hase-GBX specification, section 13.6). Registers draw half the power and
+  are the kit's smallest scan flip-flop; fewer registers, such as a staging
+  depth of 4, would reach it, which changes the RTL.
+- The hand-off read-back of the partition's ``func`` constraints at FF in
+  release 1.4 gives the worst setup slack of ``clk_host`` 0.03 ps below the
+  project's own session, so one of the twelve view lines fails.
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
 - Nine mutants of the RTL (five of the partition, four of the top) survive
