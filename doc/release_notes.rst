@@ -7,9 +7,79 @@ the four 200G lanes of one 800G retimer port, delivered as the hard block
 ``hase_gbx`` with four ``hase_lane`` partitions. Each release after 1.0 is
 the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
-Release 1.3 is the current release.
+Release 1.4 is the current release.
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is commit ``1fc54ab`` for the design, flow, constraints and
+sign-off settings; the later commits add the run records, documents and CI.
+It is release 1.3 with ECO 4, a power recovery in place on the routed
+layouts of both levels. The RTL, the testbench and the patches of ECO 1 and
+ECO 3 are unchanged, make still rebuilds releases 1.0 to 1.3, and ``make
+signoff-eco3`` still signs off release 1.3.
+
+Why: release 1.3 kept 107 to 121 ps of setup slack at SS, 13% to 14% of the
+line period, while the power virus drew 132.0 mW in standard cells. ECO 4
+keeps 42.3 ps (5%) and gives the rest to power.
+
+What ECO 4 changed (Hase-GBX specification, section 13.6):
+
+- Hold buffers take the kit's delay cell ``HB1xp67``, other cells the
+  smallest master of their family that keeps the slack, and a few clock
+  buffers one size down, each judged on its own paths or the whole level.
+- Hold and timing buffers whose paths keep their slack without them are
+  taken out.
+- Every cell keeps its place, no cell is added, the spares are untouched
+  and keep at most 3% of the standard-cell area, and each clock's mean
+  arrival stays within 2 ps of release 1.3's, so the port budgets and the
+  chip's balance stand.
+
+Signed off: both levels by their ECO 4 configurations
+(signoff/hase_lane_eco4.toml, signoff/hase_gbx_eco4.toml), with the
+released limits, release 1.3's design descriptions, a [frozen] check
+against release 1.3's routed layouts (ports, logic, clock tree, placement,
+pins, pin order and outline kept; the resized clock buffers and the removed
+buffers excepted) and goals set from the stage: in the partition 1,749
+cells resized, 480 removed and 3,806 nets rerouted (goal 3,943), at the top
+9,188, 696 and 14,058 (goal 18,469), none added or moved, power 38.40 and
+235.69 mW (goals 38.45 and 235.8) and setup of at least 42.3 ps (+75.7 and
++61.0 ps). Both give SIGNOFF PASS, with 29 and 30 checks, in hase_gbx
+signoff 19, ``make signoff`` from a clean checkout at ``1fc54ab``
+(runs/hase_gbx_signoff_19_eco4_make_signoff.rst). Every own check passes on
+the layouts of release 1.4 but the power target: flat timing +58.5 ps of
+setup and +5.3 ps of hold, flat drop 1.759% (2.199% at 1.25 times), the
+spares at 2.61% and 2.95% of the standard-cell area, scan shift, four-state
+power-on, memory BIST with every fault class and the AXI reset bench.
+
+``make handoff`` writes the views of both levels of ECO 4 and passes eleven
+of its twelve view lines. The partition's ``func`` constraints read back at
+FF give the worst setup slack of ``clk_host`` 0.03 ps below the project's
+own session (479.61 against 479.64 ps), which stays open as
+``handoff_sdc``.
+
+Power: the project's power check gives 124.563 mW of standard cells at the
+virus (132.034 in release 1.3), top 50.912 and a partition 18.404 mW, and
+3.766 mW idle (4.807), 3.02% of the virus. The target of 118.8 mW is not
+met after three attempts and stays open (signoff/pending,
+``power_recovery``): registers draw 51.7% and are the kit's smallest scan
+flip-flop, and most of the clock network's power is the switching of clock
+wires and register clock pins. Fewer registers, such as ``STAGE_DEPTH`` 4,
+would reach it, which changes the RTL.
+
+The plan was read by a reader who had no part in it (design review R49 to
+R57); R58 to R61 were found by trial runs of the stage. The stage's record
+is runs/hase_gbx_eco4_01_layout.rst.
+
+Open at release 1.4, each with its figure in signoff/pending: the power
+target, the hand-off read-back of the partition's ``func`` constraints at
+FF, the line code's known answer and the mutants that no port shows. None
+is a sign-off check.
+
+.. image:: images/hase_gbx_eco4.png
+   :alt: the top of release 1.4 with its resized cells marked
+
+2 Release 1.3
 =============
 
 Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
@@ -75,7 +145,7 @@ four on ECO 3's RTL). Neither is a sign-off check.
 .. image:: images/hase_gbx_eco3_detail.png
    :alt: the two rewired nets of ECO 3, framed
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -272,7 +342,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -443,7 +513,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and
