@@ -569,8 +569,10 @@ because the PDK holds no layout of them.
 Every view reads back and passes its check, the constraints of both modes
 at SS, TT and FF without a timer warning, but one in release 1.4: the
 partition's ``func`` constraints read back at FF give the worst setup slack
-of ``clk_host`` 479.61 ps against 479.64 ps in the project's own session,
-a difference that is not explained yet (section 12). Up to release 1.2 the top's
+of ``clk_host`` 479.61 ps against a reference of 479.64 ps. The reference
+comes from a session with all three corners loaded; the project's
+constraints with FF alone, as sign-off times, also give 479.61 ps (section
+12). Up to release 1.2 the top's
 ``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
 ``u_axi_regs.port_live`` and gave one warning on read-back. Since release
 1.3 no exception ends at an internal pin (section 10).
@@ -831,8 +833,9 @@ The block is signed off at both levels. The items below stay open.
   are the kit's smallest scan flip-flop; fewer registers, such as a staging
   depth of 4, would reach it, which changes the RTL.
 - The hand-off read-back of the partition's ``func`` constraints at FF in
-  release 1.4 gives the worst setup slack of ``clk_host`` 0.03 ps below the
-  project's own session, so one of the twelve view lines fails.
+  release 1.4 gives the worst setup slack of ``clk_host`` 0.03 ps below its
+  reference, which is taken with all three corners loaded, so one of the
+  twelve view lines fails.
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
 - Nine mutants of the RTL (five of the partition, four of the top) survive

@@ -163,10 +163,13 @@ session, and the judge compares to 0.01 ps:
    hase_lane SDC: build/handoff/work/hase_lane/check_func_ff: slack.rpt differs, read back: slack setup clk_host 479.61 0.00 0 7457
    hase_lane SDC: build/handoff/work/hase_lane/check_func_ff: slack.rpt differs, project: slack setup clk_host 479.64 0.00 0 7457
 
-The difference appeared with ECO 4 and is not explained yet. The two
-sessions differ in the corners loaded and in the parasitics, extracted in
-the project's session and read from the written SPEF in the read-back.
-Every other figure of every view agrees, the top's constraints included.
-It stays open as ``handoff_sdc`` in signoff/pending.
+The reference comes from the session that writes the constraints, with
+all three corners loaded. The project's own constraints in a session with
+FF alone, as sign-off times each corner, give 479.61 ps too (the session
+run by hand with ``HANDOFF_CORNERS=FF``), so the reference carries the
+several-corner session's mixing of clock latency, which the resized clock
+buffers of ECO 4 brought to 0.03 ps. Every other figure of every view
+agrees, the top's constraints included. It stays open as ``handoff_sdc`` in
+signoff/pending, until the reference is taken one corner a session.
 
 RELEASE_TEXT
