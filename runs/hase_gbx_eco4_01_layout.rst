@@ -75,6 +75,23 @@ clock arrival of each clock moved by at most 1.7 ps (top ``clk_host``
 421.1 to 422.8 ps at SS). Every cell kept its place, no cell was added, and
 the placer legalized the resized cells with all others locked.
 
+The cell slack histogram at SS after the stage (``make eco4-modes``,
+reports/slack_final_func.rpt), against release 1.3's in the specification's
+ECO 4 section:
+
+==================== ============= =============
+Setup slack at SS    hase_lane     hase_gbx
+==================== ============= =============
+42.3 to 60 ps        0             67
+60 to 80 ps          114           1,198
+80 to 100 ps         104           2,496
+100 to 150 ps        596           4,616
+150 to 200 ps        1,132         3,701
+200 to 300 ps        1,707         10,544
+300 ps and above     10,331        17,850
+No timed path        1,224         3,409
+==================== ============= =============
+
 3 Clock tree trial
 ==================
 
