@@ -57,7 +57,8 @@ of its twelve view lines. The partition's ``func`` constraints read back at
 FF give the worst setup slack of ``clk_host`` 0.03 ps below the reference
 (479.61 against 479.64 ps), which is taken with all three corners loaded,
 while the project's constraints with FF alone give 479.61 ps too. It stays
-open as ``handoff_sdc``.
+open as ``handoff_sdc``. ``signoff run --release`` passes on both ECO 4
+configurations, with 30 and 31 checks, the record among them.
 
 Power: the project's power check gives 124.563 mW of standard cells at the
 virus (132.034 in release 1.3), top 50.912 and a partition 18.404 mW, and

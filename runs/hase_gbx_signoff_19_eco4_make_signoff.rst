@@ -172,4 +172,13 @@ buffers of ECO 4 brought to 0.03 ps. Every other figure of every view
 agrees, the top's constraints included. It stays open as ``handoff_sdc`` in
 signoff/pending, until the reference is taken one corner a session.
 
-RELEASE_TEXT
+Then ``signoff run --release`` ran on both ECO 4 configurations in the
+same checkout, at ``9752036``, which holds the recorded figures: both end in
+SIGNOFF PASS, ``hase_lane_eco4`` with 30 checks (29 and the record) in
+about 16 minutes and ``hase_gbx_eco4`` with 31 (30 and the record) in about
+28 minutes, the two beside each other and beside the hand-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS hase_lane_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hase_gbx_eco4: 31 passed; not applicable: antenna, rebuilt, faults

@@ -9,22 +9,28 @@ a 1.18 GHz line clock. The top level `hase_gbx` places four copies of the
 hardened lane partition `hase_lane` and 12 deskew memories; each partition
 holds 7 more memories.
 
-<img src="doc/images/hase_gbx_eco3.png" alt="top of release 1.3, the nets of ECO 3 framed" height="250">
+<img src="doc/images/hase_gbx_eco4.png" alt="top of release 1.4, the cells that ECO 4 resized marked" height="250">
 
-The block is signed off at release 1.3, which is release 1.2 with ECO 3, a
-metal-only change at the top that makes the AXI ready and valid outputs
-carry the synchronized AXI reset in place of the reset pin. Release 1.2 added
-spare cells to both levels (ECO 2), and release 1.1 a stronger memory BIST
-(ECO 1). One run of `make signoff` from a clean checkout with an empty build/
-(hase_gbx signoff 18, commit `9734d57`) rebuilt release 1.0 to GDS, applied
-ECO 1 and ECO 2 to the partition `hase_lane` and the top `hase_gbx` and
-ECO 3 to the top, gave SIGNOFF PASS in the whole sign-off of the partition's
-ECO 2 configuration and the top's ECO 3 configuration, and every one of the
-project's own checks passed on those layouts. `make handoff` passed all
-twelve view lines. Two items stay open, neither of them a sign-off check
-(below and in signoff/pending).
+The block is at release 1.4, which is release 1.3 with ECO 4, a power
+recovery in place on the routed layouts of both levels: cells take smaller
+masters where they stand, hold buffers take the kit's delay cell, and hold
+and timing buffers that their paths no longer need are taken out, keeping
+5% of the line period as setup margin. Release 1.3 made the AXI handshake
+outputs carry the synchronized AXI reset (ECO 3), release 1.2 added spare
+cells (ECO 2), and release 1.1 a stronger memory BIST (ECO 1). One run of
+`make signoff` from a clean checkout with an empty build/ (hase_gbx signoff
+19, commit `1fc54ab`) rebuilt release 1.0 to GDS, applied ECOs 1 to 4, gave
+SIGNOFF PASS in the whole sign-off of both ECO 4 configurations, and every
+one of the project's own checks passed on those layouts but the power
+target of ECO 4: the virus's standard-cell power fell from 132.0 to
+124.6 mW against the target of 118.8 mW, which stays open after three
+attempts (below and in signoff/pending). `make handoff` passed eleven of
+its twelve view lines; the partition's `func` constraints read back at FF
+0.03 ps off a reference taken with all three corners loaded, which stays
+open too. `signoff run --release` passed on both ECO 4 configurations
+(30 and 31 checks, the record among them).
 
-The history of releases 1.0 to 1.3, with what each release changed and why,
+The history of releases 1.0 to 1.4, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
 [Hase-GBX release notes](doc/release_notes.rst). Placement, pins, clocks,
 supply, scan, memory BIST, the AXI reset and the views for the chip team are
@@ -32,51 +38,59 @@ described in the [Hase-GBX integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from hase_gbx signoff 18 (`make signoff` at commit
-`9734d57` with `--record`, runs/hase_gbx_signoff_18_eco3_make_signoff.rst).
-The partition is release 1.2's. Mutants and coverage are those of the
-shipped RTL, ECO 3's at the top and ECO 1's in the partition. Check counts
-are the checks passed, the record check not among them. Figures through a
-memory rest on its typical-only view and the specification's stated power,
-and are estimates.
+Every figure below comes from hase_gbx signoff 19 (`make signoff` at commit
+`1fc54ab` with `--record`, runs/hase_gbx_signoff_19_eco4_make_signoff.rst),
+with release 1.3's from hase_gbx signoff 18. Mutants and coverage are those
+of the shipped RTL, ECO 3's at the top and ECO 1's in the partition. Check
+counts are the checks passed, the record check not among them. Figures
+through a memory rest on its typical-only view and the specification's
+stated power, and are estimates.
 
-| Target (specification) | Limit | Release 1.3 |
+| Target (specification) | Limit | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| Host words per 363-cycle frame, each lane | 340 | 340 | 340 |
+| Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks |
+| Standard-cell power at the virus, all levels (own check, TT) | 118.8 mW | 132.034 mW | 124.563 mW, open |
+| Idle standard-cell power | at most 4.81 mW and 15% of virus | 4.807 mW, 3.64% | 3.766 mW, 3.02% |
+| Power at virus (TT), partition / block | goals 38.45 / 235.8 mW | 39.32 / 243.1 mW | 38.40 / 235.7 mW |
+| Frozen against release 1.3's routed layouts | ports, logic, clock tree, placement, pins, pin order, outline | | kept; resized clock buffers and removed buffers excepted |
+| ECO 4 size, partition / top: added, removed, moved, resized, nets rerouted | goals 0, 480, 0, 1,749, 3,943 / 0, 696, 0, 9,188, 18,469 | | 0, 480, 0, 1,749, 3,806 / 0, 696, 0, 9,188, 14,058 |
+| Setup, partition / top, all modes and corners | at least 42.3 ps | +121.3 / +110.5 ps | +75.7 / +61.0 ps |
+| Hold, partition / top (FF) | slack >= 0 | +11.9 / +13.1 ps | +8.5 / +8.2 ps |
+| Flat timing, top with four partitions, setup / hold | 42.3 ps / 0 | +107.5 / +12.4 ps | +58.5 / +5.3 ps |
+| Mean clock arrival moved, any clock, SS and FF | 2 ps (stage) | | at most 1.7 ps |
+| Static IR drop, partition, VDD / VSS | 0.4% | 0.209% / 0.243% | 0.208% / 0.211% |
+| Static IR drop, top, VDD / VSS | 2.0% | 1.259% / 1.586% | 1.163% / 1.548% |
+| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.829% (2.286%) | 1.759% (2.199%), VSS at u_lane1 |
+| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79% | 19, 2.61% / 63, 2.95%, none used |
+| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.35 / 24.62 um |
+| Hand-off views read back | 12 lines | 12 pass | 11 of 12 pass; the partition's `func` SDC reads back at FF 0.03 ps off its reference, open |
+| Scan shift through every chain | 20 chains whole | pass | pass, lengths as in release 1.3 |
+| Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs |
+| Cells routed, partition / top / in all | | 15,688 / 44,577 / 107,329 | 15,208 / 43,881 / 104,713 |
+| SLVT share of cells | at most 32% | 0.57% in all | 0.26% in all |
+| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | 27/30, 19/20 / 30/30, 15/20 |
+| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% | 99.3%, 98.2% / 100%, 98.3% |
+| Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass (both levels) |
+| Die area, partition / top (goal) | 7,654 / 50,770 um2 | 7,653.4 / 50,769.5 um2 | same |
+
+The power by kind of cell, all levels at the virus, in mW (the power check,
+``make eco4-power``):
+
+| Cells | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Host words per 363-cycle frame, each lane | 340 | 340 |
-| Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks |
-| Top frozen against release 1.2's routed layout | metal-only | ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline; the moved pin and the five outputs it feeds excepted; V0 and V7 to M9 held |
-| Mask layers changed, top (own check) | V1, M2 to M7 only | V1, M2, V2, M3, V3, M4; M1 mask unchanged |
-| ECO 3 size, top: cells added, removed, moved, resized, nets rerouted | goals 0, 0, 0, 0, 4 | 0, 0, 0, 0, 2 |
-| AXI handshake from the synchronizer, setup SS / hold FF | slack >= 0 | +406.1 / +63.5 ps worst of the five outputs |
-| AXI outputs' fall after `rst_axi_n`, clear arcs on, SS / FF | without a clock | at most 393.9 / 185.9 ps |
-| Hand-off views read back | 12 lines | 12 pass, top `func` SDC without a warning |
-| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79%, none used |
-| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um |
-| Setup, partition, all modes and corners | slack >= 0 | +121.3 ps (func, SS) |
-| Hold, partition | slack >= 0 | +11.9 ps (FF) |
-| Setup and hold, top | slack >= 0 | +110.5 / +13.1 ps |
-| Flat timing, top with four partitions | slack >= 0 | +107.5 / +12.4 ps |
-| Static IR drop, partition, VDD / VSS | 0.4% | 0.209% / 0.243% |
-| Static IR drop, top, VDD / VSS | 2.0% | 1.259% / 1.586% |
-| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.829% (2.286%), VSS at u_lane1 |
-| Idle standard-cell power | at most 15% of virus | 3.64% (4.81 mW against 132.0 mW) |
-| Power at virus (TT), partition / block | | 39.32 / 243.1 mW |
-| Scan shift through every chain | 20 chains whole | pass, lengths 1,724 / 1,732 / 296 / 290 a partition, 3,607 / 3,608 / 828 / 204 top, spare flip-flops on no chain |
-| Memory BIST fault classes, final netlists | every class caught in every run | stuck, joined, aliased, rise, fall: all caught in all 3 runs |
-| Cells routed, partition / top / in all | | 15,688 / 44,577 / 107,329 |
-| SLVT share of cells | at most 32% | 0.57% in all |
-| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 |
-| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% |
-| Router markers, DRC, LVS | none | 0, pass, pass (both levels) |
-| Die area, partition / top (goal) | 7,654 / 50,770 um2 | 7,653.4 / 50,769.5 um2 |
+| Clock tree and gates | 17.80 | 17.58 |
+| Registers | 68.28 | 67.87 |
+| Hold buffers | 10.28 | 4.58 |
+| Timing buffers | 9.80 | 8.68 |
+| Port buffers | 3.18 | 3.02 |
+| Logic | 22.69 | 22.83 |
+| All standard cells | 132.03 | 124.56 |
 
-Against release 1.2 only the AXI handshake rows differ: the five outputs
-keep 406 to 445 ps of setup slack from the synchronizer (447 to 500 ps
-before, over all their paths), and the valids fall up to 217 ps later at the
-assertion. The top's worst slack, drop and power are the same to the digits
-shown. The release notes compare each release with the one before it and
-give release 1.0's virus activity and channels, which the later tables do
-not repeat.
+The release notes compare each release with the one before it and give
+release 1.0's virus activity and channels, which the later tables do not
+repeat. The specification's section 13.6 gives the breakdown by unit, the
+cell slack histogram and the forecast of each lever.
 
 ## What is closed and what is open
 
@@ -91,28 +105,40 @@ hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
 - Self-checking top-level testbench with 12 runs, all passing at both levels
   on the RTL and on the final netlists.
 - Release 1.0, both levels laid out to GDS with their views and signed off
-  by `make signoff` (the release notes, section 4 Release 1.0).
+  by `make signoff` (the release notes, section 5 Release 1.0).
 - Release 1.1, ECO 1, the stronger memory BIST with its fault classes judged
-  on the final netlists (the release notes, section 3 Release 1.1).
+  on the final netlists (the release notes, section 4 Release 1.1).
 - Release 1.2, ECO 2, spare groups in both levels and their check (the
-  release notes, section 2 Release 1.2).
+  release notes, section 3 Release 1.2).
 - Release 1.3, ECO 3, the AXI handshake at reset by a metal-only change at
-  the top (the release notes, section 1 Release 1.3).
+  the top (the release notes, section 2 Release 1.3).
+- Release 1.4, ECO 4, the power recovery in place on both levels, signed
+  off with the margin kept, the spares and the clock arrival as they were
+  (the release notes, section 1 Release 1.4).
 - The project's own checks, each with a bad input that it rejects: flat
   timing, flat IR, idle power and virus activity, scan shift, four-state
   power-on, cell counts, floorplan, scan and bump targets, memory BIST, the
   partition's feed points, the spares, the AXI reset bench, the mask layers
   of a metal-only change, and the hand-off views.
 
-Release 1.3 keeps two open items of release 1.2, each with its figure in
-signoff/pending and neither of them a sign-off check:
+Release 1.4 has four open items, each with its figure in signoff/pending
+and none of them a sign-off check:
+- The power target of ECO 4: 124.563 mW of standard cells at the virus
+  against 118.8 mW, after three attempts (sizing in place, sizing with
+  buffers taken out, a new clock tree). Registers draw half of it and are
+  the kit's smallest scan flip-flop; fewer registers, such as a staging
+  depth of 4, would reach it, which changes the RTL (Hase-GBX
+  specification, section 13.6).
+- The hand-off read-back of the partition's `func` constraints at FF gives
+  the worst setup slack of `clk_host` 0.03 ps below its reference
+  (479.61 against 479.64 ps), so one of the twelve view lines of
+  `make handoff` fails; the other eleven pass. The reference comes from a
+  session with all three corners loaded, and the project's constraints with
+  FF alone give 479.61 ps too.
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
   105, 108; top 2, 4, 18, 104), each with its reason.
-
-The third, the timer warning on the top's `func` constraints
-(`handoff_sdc`), is closed by ECO 3.
 
 The checks have known weaknesses, each measured or reasoned and none hiding
 a failure that is known. They are listed in the
@@ -121,19 +147,20 @@ limitations.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 28 steps; a clean clone
-at commit `971198a` with no HOME gave 28 passed, 0 failed in 15.6
-minutes, run alone). It runs the model tests, the lock and design checks of the
+The test command is `make ci` (what `.ci/run` calls, 31 steps; a clean clone
+at commit `1fc54ab` with an empty HOME gave 31 passed, 0 failed in 16.0
+minutes, beside the first 16 minutes of hase_gbx signoff 19). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
-and the design description of the ECO 2 configurations, runs the bench of
-release 1.1 at both levels and the shipped bench of the ECO 3 top,
+and the design description of the ECO 2 and ECO 4 configurations, runs the
+bench of release 1.1 at both levels and the shipped bench of the ECO 3 top,
 then the mutants and the coverage of both levels on the shipped RTL (the
 top's of ECO 3, the partition's of ECO 1),
 the four-state power-on simulation with its bad case, the partition flow
 through placement with its floorplan and scan check, its scan shift
 simulation (each with a bad case that must be rejected), equivalence of the
 placed partition netlist with the RTL, the bad cases of the flat IR and
-power checks, and the early sign-off of both levels. It closes with a line
+power checks and of the power target, and the early sign-off of both
+levels. It closes with a line
 `ci: N passed, M failed`. The checks that need both levels routed, the
 spare check and the four-state run on the final netlists among them, run in
 `make signoff`, outside CI; their results are in runs/. Commit `526d857`,
@@ -143,9 +170,9 @@ Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, the whole sign-off of the partition's ECO 2 and the top's ECO 3 configuration, then every own check; summary in build/signoff_all |
-| `make signoff-eco1`, `make signoff-eco2` | release 1.1 or 1.2: its ECOs on both levels and the whole sign-off of both of its configurations |
-| `make handoff` | hand-off views of release 1.3 (the partition of ECO 2, the top of ECO 3) under build/handoff/, read back and judged (`HANDOFF_BUILD=build/eco2` for release 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad`) |
+| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, the whole sign-off of both ECO 4 configurations, then every own check; summary in build/signoff_all |
+| `make signoff-eco1`, `make signoff-eco2`, `make signoff-eco3` | release 1.1, 1.2 or 1.3: its ECOs and the whole sign-off of both of its configurations |
+| `make handoff` | hand-off views of release 1.4 (both levels of ECO 4) under build/handoff/, read back and judged (`HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad`) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
@@ -158,7 +185,7 @@ Other targets:
 | `make check-floorplan LEVEL=...` | floorplan, scan and bump targets |
 | `make scan-shift LEVEL=...` | shift through every chain |
 | `make four-state` | four-state power-on simulation and its bad case |
-| `make four-state-final` | the same on the final netlists of release 1.3, spares included, and its bad netlist |
+| `make four-state-final` | the same on the final netlists of release 1.4, spares included, and its bad netlist |
 | `make counts` | cell counts, SLVT share, channels |
 | `make flat-timing` | flat timing of the top with its partitions, both modes, SS and FF |
 | `make flat-ir` | flat static drop from both levels' sign-off maps |
@@ -180,7 +207,15 @@ Other targets:
 | `make eco3-bench-final` | the reset test on the final netlists (`eco3-bench-bad` with a netlist whose ready carries no reset) |
 | `make eco3-layers` | the mask layers that differ from release 1.2's GDS (`-bad` with an M1 box added) |
 | `make eco3-picture` | the ECO 3 top with the rewired nets framed, whole and around the change |
-| `signoff run signoff/hase_gbx_eco3.toml` | the whole sign-off of the top of release 1.3, after `signoff/hase_lane_eco2.toml`; `LEVEL_eco2.toml` is release 1.2's, `LEVEL_eco1.toml` 1.1's, `LEVEL.toml` 1.0's |
+| `make eco4-final LEVEL=...` | ECO 4 on release 1.3's layout of the level: sizing, buffers taken out, changed nets routed, fill, GDS, views, slack reports in both modes |
+| `make eco4-frozen LEVEL=...` | the resized clock buffers and removed buffers into the level's ECO 4 sign-off settings |
+| `make eco4-forecast LEVEL=...` | each lever's power, setup and hold on release 1.3's layout |
+| `make eco4-tree-trial` | the partition's clock tree built again with smaller buffers, against the released tree |
+| `make eco4-power` | the power check on release 1.3 and on ECO 4, and the breakdown by kind of cell and unit |
+| `make power-target` | the virus's standard-cell power against ECO 4's target (`-bad` with two bad summaries) |
+| `make eco4-spare-plan` | the spare plan's figures at ECO 4's worst slack |
+| `make eco4-picture LEVEL=...` | the ECO 4 layout with its changed cells marked, in doc/images |
+| `signoff run signoff/hase_gbx_eco4.toml` | the whole sign-off of the top of release 1.4, after `signoff/hase_lane_eco4.toml`; `hase_gbx_eco3.toml` with `hase_lane_eco2.toml` is release 1.3's, `LEVEL_eco2.toml` 1.2's, `LEVEL_eco1.toml` 1.1's, `LEVEL.toml` 1.0's |
 
 Required tools: the machine's `signoff` command is the project's sign-off, and
 only its SIGNOFF PASS counts as signed off. Synthesis, place and route,
