@@ -170,7 +170,11 @@ run by hand with ``HANDOFF_CORNERS=FF``), so the reference carries the
 several-corner session's mixing of clock latency, which the resized clock
 buffers of ECO 4 brought to 0.03 ps. Every other figure of every view
 agrees, the top's constraints included. It stays open as ``handoff_sdc`` in
-signoff/pending, until the reference is taken one corner a session.
+signoff/pending. A reference taken one corner a session with the
+project's constraints, tried by hand on all twelve pairs of level, mode and
+corner, picks another reference register at each corner and differs from
+the read-back on more lines, so the fix needs the written constraints' one
+reference register in sessions of one corner each, which is not made yet.
 
 Then ``signoff run --release`` ran on both ECO 4 configurations in the
 same checkout, at ``9752036``, which holds the recorded figures: both end in
