@@ -29,7 +29,7 @@ HANDOFF_RULES     ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_INPUTS    := $(HANDOFF_WORK)/inputs
 HANDOFF_STAMP     := $(HANDOFF_WORK)/inputs.sha256
-HANDOFF_SCRIPTS   := $(wildcard flow/scripts/handoff_*) flow/scripts/common.tcl
+HANDOFF_SCRIPTS   := $(wildcard flow/scripts/handoff_*) flow/scripts/common.tcl flow/handoff.mk
 HANDOFF_JUDGE     := python3 flow/scripts/handoff_judge.py
 
 handoff_lower      = $(shell echo $(1) | tr A-Z a-z)
@@ -115,23 +115,28 @@ $(HANDOFF_WORK)/$(1)/views_$(2).done: $(HANDOFF_STAMP)
 endef
 
 # ----------------------------------------------------------------------------
-# Constraints of a level in one mode
+# Constraints of a level in one mode at one corner
 # ----------------------------------------------------------------------------
-# Written from the routed database with every corner loaded, with the
-# project's results at each corner kept for the read-back.
+# Written from the routed database in a session that holds one corner, as
+# sign-off times each corner, with the project's results of that session
+# kept for the read-back. Port budgets count from the register clock pin
+# nearest that corner's mean arrival, which the project's constraints pick
+# at each corner alone; with several corners loaded one pin served all
+# of them and the clock latencies of the corners mixed, so that a file
+# written there could not give sign-off's slack at every corner.
 define handoff_constraints
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_STAMP)
-	@echo "handoff $(1) constraints $(2)"
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(HANDOFF_STAMP)
+	@echo "handoff $(1) constraints $(2) $(3)"
 	@rm -f $$@
 	@$(call handoff_run,env -u SDC_NO_DRIVERS $(call handoff_session,$(1)) SDC_FILE=$(call handoff_sdc,$(1),$(2)) \
-	  HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_BLOCK_DIR=$(HANDOFF_INPUTS)/$(HANDOFF_PARTITION)/abstract \
-	  HANDOFF_SDC=$$@ HANDOFF_REFERENCE_DIR=$(HANDOFF_WORK)/$(1)/reference_$(2),\
-	  $(HANDOFF_WORK)/$(1)/sdc_$(2).log,flow/scripts/handoff_sdc.tcl)
+	  HANDOFF_CORNERS='$(3)' HANDOFF_BLOCK_DIR=$(HANDOFF_INPUTS)/$(HANDOFF_PARTITION)/abstract \
+	  HANDOFF_SDC=$$@ HANDOFF_REFERENCE_DIR=$(HANDOFF_WORK)/$(1)/reference_$(2)_$(call handoff_lower,$(3)),\
+	  $(HANDOFF_WORK)/$(1)/sdc_$(2)_$(call handoff_lower,$(3)).log,flow/scripts/handoff_sdc.tcl)
 
 endef
 
 # ----------------------------------------------------------------------------
-# Read-back of a mode's constraints at one corner
+# Read-back of a mode's constraints at their corner
 # ----------------------------------------------------------------------------
 # A fresh session with the hand-off netlist, parasitics and constraints
 # alone, and at the top the partition's hand-off abstract and timing view.
@@ -146,20 +151,21 @@ handoff_check_settings = $(call handoff_session,$(1)) HANDOFF_CORNER=$(3) \
                          HANDOFF_SDC=$(5) HANDOFF_BLOCK_DIR=$(HANDOFF_DIR)/$(HANDOFF_PARTITION)
 
 define handoff_check
-$(HANDOFF_WORK)/$(1)/check_$(2)_$(call handoff_lower,$(3))/status: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+$(HANDOFF_WORK)/$(1)/check_$(2)_$(call handoff_lower,$(3))/status: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc \
     $(HANDOFF_WORK)/$(1)/views_$(3).done $(HANDOFF_WORK)/$(1)/views_$(handoff_first).done \
     $(call handoff_block_views,$(1),$(3))
 	@echo "handoff $(1) read-back $(2) $(3)"
 	@rm -rf $$(@D) && mkdir -p $$(@D)
-	@$(call handoff_check_settings,$(1),$(2),$(3),$$(@D),$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc) \
+	@$(call handoff_check_settings,$(1),$(2),$(3),$$(@D),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc) \
 	  $(PNR_RUN) flow/scripts/handoff_check.tcl > $$(@D)/check.log 2>&1; echo $$$$? > $$@
 
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_views,$(level),$(corner))))\
-  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(level),$(mode)))\
-    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check,$(level),$(mode),$(corner))))))
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(level),$(mode),$(corner)))\
+      $(eval $(call handoff_check,$(level),$(mode),$(corner))))))
 
 # ============================================================================
 # Judgement
@@ -170,8 +176,9 @@ HANDOFF_TOP := $(lastword $(HANDOFF_LEVELS))
 
 HANDOFF_ALL := $(foreach level,$(HANDOFF_LEVELS),\
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/views_$(corner).done) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)/check_$(mode)_$(call handoff_lower,$(corner))/status)))
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                   $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(call handoff_lower,$(corner)).sdc \
+                   $(HANDOFF_WORK)/$(level)/check_$(mode)_$(call handoff_lower,$(corner))/status)))
 
 handoff: $(HANDOFF_ALL)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
@@ -190,13 +197,21 @@ handoff: $(HANDOFF_ALL)
 #            of one of them and an environment variable
 #   port     a port name that matches nothing, read back on the
 #            partition's hand-off views at the slow corner
+#   corner   the partition's functional constraints of the first corner
+#            read back at the last one, whose reference pin they do not
+#            hold: the slack must differ from the project's there
 HANDOFF_BAD_DIR  := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_PORT := tests/cases/handoff_bad_port.sdc
 
 HANDOFF_BAD_FAULTS_source := 'command source' 'command at_mean_arrival' 'variable ::env'
 HANDOFF_BAD_FAULTS_port   := 'unmatched get_ports host_wrod' 'warning'
+HANDOFF_BAD_FAULTS_corner := 'slack.rpt differs'
+handoff_last      = $(lastword $(HANDOFF_CORNERS))
+HANDOFF_BAD_CORNER_SDC := $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION)_func_$(call handoff_lower,$(handoff_first)).sdc
 
-handoff-bad: $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_first).done
+handoff-bad: $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_first).done \
+    $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_last).done $(HANDOFF_BAD_CORNER_SDC) \
+    $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION)_func_$(call handoff_lower,$(handoff_last)).sdc
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
 	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
 	@if $(HANDOFF_JUDGE) --sdc tests/cases/handoff_bad_source.sdc > $(HANDOFF_BAD_DIR)/source.log 2>&1; then \
@@ -208,8 +223,17 @@ handoff-bad: $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/views_$(handoff_first).done
 	    --log $(HANDOFF_BAD_DIR)/port_session.log --status $(HANDOFF_BAD_DIR)/port_status \
 	    > $(HANDOFF_BAD_DIR)/port.log 2>&1; then \
 	  echo "bad case port was accepted"; exit 1; fi
-	@for case in source port; do \
-	  case $$case in source) faults=($(HANDOFF_BAD_FAULTS_source));; port) faults=($(HANDOFF_BAD_FAULTS_port));; esac; \
+	@$(call handoff_check_settings,$(HANDOFF_PARTITION),func,$(handoff_last),$(HANDOFF_BAD_DIR)/corner,$(HANDOFF_BAD_CORNER_SDC)) \
+	  $(PNR_RUN) flow/scripts/handoff_check.tcl \
+	  > $(HANDOFF_BAD_DIR)/corner_session.log 2>&1; echo $$? > $(HANDOFF_BAD_DIR)/corner_status
+	@if $(HANDOFF_JUDGE) --sdc $(HANDOFF_BAD_CORNER_SDC) --session $(HANDOFF_BAD_DIR)/corner \
+	    --log $(HANDOFF_BAD_DIR)/corner_session.log --status $(HANDOFF_BAD_DIR)/corner_status \
+	    --reference $(HANDOFF_WORK)/$(HANDOFF_PARTITION)/reference_func_$(call handoff_lower,$(handoff_last)) \
+	    --corner $(handoff_last) > $(HANDOFF_BAD_DIR)/corner.log 2>&1; then \
+	  echo "bad case corner was accepted"; exit 1; fi
+	@for case in source port corner; do \
+	  case $$case in source) faults=($(HANDOFF_BAD_FAULTS_source));; port) faults=($(HANDOFF_BAD_FAULTS_port));; \
+	    corner) faults=($(HANDOFF_BAD_FAULTS_corner));; esac; \
 	  for fault in "$${faults[@]}"; do \
 	    grep -qi "^FAIL.*$$fault" $(HANDOFF_BAD_DIR)/$$case.log || \
 	      { echo "bad case $$case not rejected for: $$fault"; exit 1; }; \

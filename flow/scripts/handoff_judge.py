@@ -568,25 +568,23 @@ class Level:
     # ------------------------------------------------------------------------
     def sdc(self):
         faults = []
-        names = [f"{self.name}_{mode}.sdc" for mode in self.options.modes]
+        pairs = [(mode, corner) for mode in self.options.modes for corner in self.options.corners]
+        names = [f"{self.name}_{mode}_{corner.lower()}.sdc" for mode, corner in pairs]
         if not self.need(faults, *names):
             return faults, ""
-        sessions = 0
-        for mode, name in zip(self.options.modes, names):
+        for (mode, corner), name in zip(pairs, names):
             faults += check_sdc(self.path(name))
-            for corner in self.options.corners:
-                folder = os.path.join(self.work, f"check_{mode}_{corner.lower()}")
-                session_faults, findings = judge_session(
-                    folder, os.path.join(folder, "check.log"), os.path.join(folder, "status"),
-                    os.path.join(self.work, f"reference_{mode}"), corner)
-                faults += session_faults
-                sessions += 1
-                if findings and corner == self.options.corners[0]:
-                    self.notes.append(f"{name}: check_setup, as with the project's constraints: "
-                                      + "; ".join(line[len("setup "):] for line in findings))
-        return faults, (f"{' '.join(self.options.modes)}, standard commands only, read back at "
-                        f"{' '.join(self.options.corners)} ({sessions} sessions) without a warning, "
-                        f"slack as with the project's constraints")
+            folder = os.path.join(self.work, f"check_{mode}_{corner.lower()}")
+            session_faults, findings = judge_session(
+                folder, os.path.join(folder, "check.log"), os.path.join(folder, "status"),
+                os.path.join(self.work, f"reference_{mode}_{corner.lower()}"), corner)
+            faults += session_faults
+            if findings and corner == self.options.corners[0]:
+                self.notes.append(f"{name}: check_setup, as with the project's constraints: "
+                                  + "; ".join(line[len("setup "):] for line in findings))
+        return faults, (f"{' '.join(self.options.modes)} at {' '.join(self.options.corners)} "
+                        f"({len(names)} files), standard commands only, each read back at its corner "
+                        f"without a warning, slack as with the project's constraints there")
 
 
 VIEWS = ["GDS", "LEF", "Liberty", "Netlist", "SPEF", "SDC"]
@@ -634,11 +632,14 @@ def write_readme(options, levels, lines):
         "",
         "Constraints",
         "-----------",
-        "One file a mode, written back by the timer from the routed level with the",
-        "project's constraints and every corner loaded. Port budgets count from",
-        "one register clock pin (-reference_pin), the one nearest the mean clock",
-        f"arrival at {corners} together, so the same file serves every corner.",
-        "Each file was read back at each corner on the hand-off netlist and SPEF",
+        "One file a mode and corner, <level>_<mode>_<corner>.sdc, written back by",
+        "the timer from the routed level with the project's constraints in a",
+        "session that held that corner alone, as sign-off times each corner. Port",
+        "budgets count from one register clock pin (-reference_pin), the one",
+        "nearest that corner's mean clock arrival, so the files of one mode",
+        "differ in that pin and in the comment that lists the session's",
+        f"libraries. Corners: {corners}.",
+        "Each file was read back at its corner on the hand-off netlist and SPEF",
         "alone, and gave the same slack and check_setup findings as the project's",
         "constraints in the writing session.",
         "",
@@ -685,12 +686,15 @@ def main():
     parser.add_argument("--session")
     parser.add_argument("--log")
     parser.add_argument("--status")
+    parser.add_argument("--reference", help="the writing session's results that the read-back must give")
+    parser.add_argument("--corner")
     options = parser.parse_args()
 
     if options.sdc:
         faults = check_sdc(options.sdc)
         if options.session:
-            faults += judge_session(options.session, options.log, options.status)[0]
+            faults += judge_session(options.session, options.log, options.status,
+                                    options.reference, options.corner)[0]
         for fault in faults[:40]:
             print(f"FAIL {fault}")
         if len(faults) > 40:

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_sdc.tcl : self-contained constraints of one mode
+# handoff_sdc.tcl : self-contained constraints of one mode at one corner
 # ============================================================================
 
 source $::env(LEVEL_SETTINGS)
@@ -12,6 +12,7 @@ set rules_file   $::env(HANDOFF_RULES)
 set sdc_file     $::env(SDC_FILE)
 set sdc_out      $::env(HANDOFF_SDC)
 set corners      $::env(HANDOFF_CORNERS)
+set corner       [lindex $corners 0]
 set block_dir    [expr {[llength $partition_masters] ? $::env(HANDOFF_BLOCK_DIR) : ""}]
 
 if {[info exists ::env(SDC_NO_DRIVERS)]} {
@@ -24,11 +25,16 @@ foreach path [list $source_db $rules_file $sdc_file] {
 }
 
 # ----------------------------------------------------------------------------
-# Libraries of every corner
+# Libraries of one corner
 # ----------------------------------------------------------------------------
 # Port budgets count from the register clock pin nearest the mean arrival.
-# With every corner in the session one pin is chosen for all of them, so a
-# single file a mode serves each corner.
+# Sign-off times each corner in a session of its own, where the project's
+# constraints pick that corner's pin. With several corners loaded, one pin
+# was chosen for all of them and the clock latencies of the corners mixed,
+# so the file is written one corner a session, as sign-off reads it.
+if {[llength $corners] != 1} {
+  error "hand-off constraints are written one corner a session, not $corners"
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach flavor $threshold_flavors {
@@ -64,9 +70,9 @@ read_sdc $sdc_file
 file mkdir [file dirname $sdc_out]
 write_sdc -digits 4 $sdc_out
 
-# With several corners loaded the driving cell is written with the slow
-# corner's library, which no other corner's session holds. The project's
-# constraints name the cell alone, so the library is taken out again.
+# The driving cell is written with the name of the library that the
+# session read, which a reader of the file may have under another name. The
+# project's constraints name the cell alone, so the library is taken out.
 set file [open $sdc_out]
 set text [read $file]
 close $file
@@ -78,11 +84,9 @@ close $file
 # ----------------------------------------------------------------------------
 # Reference results
 # ----------------------------------------------------------------------------
-# Slack and setup findings under the project's constraints, which the
-# hand-off constraints must give again when read back at each corner.
+# Slack and setup findings under the project's constraints at this corner,
+# which the hand-off constraints must give again when read back there.
 set reference_dir $::env(HANDOFF_REFERENCE_DIR)
 file mkdir $reference_dir
-foreach corner $corners {
-  write_slack_summary $reference_dir/slack_[string tolower $corner].rpt $corner
-}
+write_slack_summary $reference_dir/slack_[string tolower $corner].rpt $corner
 write_setup_summary $reference_dir/setup.rpt
