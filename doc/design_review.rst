@@ -35,7 +35,7 @@ and in shift, the partition's new views against the top's boundary paths and
 flat timing, spares under buffer and resize commands, the keep-outs beside
 clock drivers, the virus window and activity, and the idle ratio. That added
 R49 to R57. R58 to R61 were found by the trial runs of the ECO 4 stage and by
-sign-off on them.
+sign-off on them, and R62 by the hand-off of release 1.4.
 
 2 Findings
 ==========
@@ -846,6 +846,20 @@ and on the final netlists.
        area.
      - The spare check on the final layouts.
      - Passed: the top's spares take 2.95% and the partition's 2.61%.
+   * - R62
+     - The hand-off constraints of a mode were written with SS, TT and FF
+       loaded, so one reference register served all three corners and the
+       reference results mixed the corners' clock latency. On release 1.4
+       the partition's ``func`` file read back at FF 0.03 ps off that
+       reference, and sign-off, one corner a session, picks another
+       register at each corner.
+     - low
+     - The hand-off writes one file a mode and corner, each in a session of
+       that corner alone, and reads each back at its own corner.
+     - ``make handoff``, and ``make handoff-bad`` with the SS file read at
+       FF as a bad case.
+     - Passed in hase_gbx checks 20: all twelve view lines on release 1.4
+       and 1.3, and the bad case rejected.
 
 3 Closure items
 ===============
@@ -909,11 +923,15 @@ runs. Each is listed with the run or test that covers it and its status.
        signoff 15.
    * - Hand-off views
      - ``make handoff`` for both levels, and ``make handoff-bad`` with two
-       bad constraint files.
-     - Passed since release 1.3 (hase_gbx signoff 18): all 12 view checks
+       bad constraint files and, since hase_gbx checks 20, a file read at
+       another corner than its own.
+     - Passed in release 1.3 (hase_gbx signoff 18): all 12 view checks
        pass, the top's ``func`` constraints of ECO 3 read back without a
        warning, and both bad cases are rejected. Up to release 1.2 the
        top's ``func`` constraints gave one timer warning on the AXI reset.
+       At release 1.4 (hase_gbx signoff 19) 11 of 12 passed (R62); with the
+       constraints one file a mode and corner all 12 pass and the three
+       bad cases are rejected (hase_gbx checks 20).
    * - Memory BIST on the final netlists
      - The ``bist`` test on the final netlists of both levels, and a run
        with stuck bits that must fail (hase_gbx checks 13).

@@ -549,30 +549,35 @@ File                             View         Content
                                               supply connections
 ``L_ss.spef``, ``L_tt.spef``,    SPEF         extracted parasitics of the level
 ``L_ff.spef``
-``L_func.sdc``, ``L_shift.sdc``  SDC          self-contained constraints of each
-                                              mode
+``L_func_ss.sdc`` and the rest,  SDC          self-contained constraints of each
+``L_MODE_CORNER.sdc``                         mode (``func``, ``shift``) at each
+                                              corner (``ss``, ``tt``, ``ff``)
 ``hase_lane.v`` (top only)       netlist      the partition's netlist, which the
                                               top's netlist instantiates four
                                               times
 ================================ ============ =====================================
 
 The constraints are written back by the timer from the routed level with
-the project's constraints and every corner loaded. Their port budgets count
-from one register clock pin, the one nearest the mean clock arrival at all
-three corners, so one file serves every corner. The kit has one set of
-extraction rules, so the three SPEF files come from the same rules and the
-corners differ in their Liberty views only. The timing models leave out
-path exceptions given with ``-through`` or ``-to``, so they can be tighter
-than the block. The register files are empty cells in both GDS files,
-because the PDK holds no layout of them.
+the project's constraints, one mode and one corner a session, as sign-off
+times each corner. Their port budgets count from one register clock pin,
+the one nearest that corner's mean clock arrival, so the three files of a
+mode differ in that pin and in the comment that lists the session's
+libraries; each file goes with the analysis of its own corner. The kit has
+one set of extraction rules, so the three SPEF files come from the same
+rules and the corners differ in their Liberty views only. The timing models
+leave out path exceptions given with ``-through`` or ``-to``, so they can
+be tighter than the block. The register files are empty cells in both GDS
+files, because the PDK holds no layout of them.
 
-Every view reads back and passes its check, the constraints of both modes
-at SS, TT and FF without a timer warning, but one in release 1.4: the
-partition's ``func`` constraints read back at FF give the worst setup slack
-of ``clk_host`` 479.61 ps against a reference of 479.64 ps. The reference
-comes from a session with all three corners loaded; the project's
-constraints with FF alone, as sign-off times, also give 479.61 ps (section
-12). Up to release 1.2 the top's
+Every view reads back and passes its check, each constraints file at its
+own corner without a timer warning and with the slack and ``check_setup``
+findings of the project's constraints in its writing session. Up to the
+first hand-off of release 1.4 one file a mode was written with all three
+corners loaded; its reference pin then served every corner, the clock
+latencies of the corners mixed in that session, and the partition's
+``func`` file read back at FF 0.03 ps off its reference (Hase-GBX release
+notes, section 1).
+Up to release 1.2 the top's
 ``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
 ``u_axi_regs.port_live`` and gave one warning on read-back. Since release
 1.3 no exception ends at an internal pin (section 10).
@@ -832,10 +837,6 @@ The block is signed off at both levels. The items below stay open.
   (Hase-GBX specification, section 13.6). Registers draw half the power and
   are the kit's smallest scan flip-flop; fewer registers, such as a staging
   depth of 4, would reach it, which changes the RTL.
-- The hand-off read-back of the partition's ``func`` constraints at FF in
-  release 1.4 gives the worst setup slack of ``clk_host`` 0.03 ps below its
-  reference, which is taken with all three corners loaded, so one of the
-  twelve view lines fails.
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
 - Nine mutants of the RTL (five of the partition, four of the top) survive

@@ -52,13 +52,21 @@ setup and +5.3 ps of hold, flat drop 1.759% (2.199% at 1.25 times), the
 spares at 2.61% and 2.95% of the standard-cell area, scan shift, four-state
 power-on, memory BIST with every fault class and the AXI reset bench.
 
-``make handoff`` writes the views of both levels of ECO 4 and passes eleven
-of its twelve view lines. The partition's ``func`` constraints read back at
-FF give the worst setup slack of ``clk_host`` 0.03 ps below the reference
-(479.61 against 479.64 ps), which is taken with all three corners loaded,
-while the project's constraints with FF alone give 479.61 ps too. It stays
-open as ``handoff_sdc``. ``signoff run --release`` passes on both ECO 4
-configurations, with 30 and 31 checks, the record among them.
+``make handoff`` at ``1fc54ab`` wrote the views of both levels of ECO 4 and
+passed eleven of its twelve view lines. The partition's ``func`` constraints
+read back at FF gave the worst setup slack of ``clk_host`` 0.03 ps below the
+reference (479.61 against 479.64 ps), which was taken with all three corners
+loaded, while the project's constraints with FF alone give 479.61 ps too.
+Commit ``9ab7a41`` changes the hand-off alone: it writes the constraints
+one mode and corner a session, ``L_MODE_CORNER.sdc``, as sign-off times
+each corner, so each file's reference pin is the one that the project's
+constraints pick at that corner, and reads each back at its own corner.
+On the same layouts all twelve view lines pass, and a new bad case, a
+file read at another corner than its own, is rejected for its slack
+(runs/hase_gbx_checks_20_handoff_per_corner.rst). The layouts, the
+sign-off and the released design are unchanged. ``signoff run --release``
+passes on both ECO 4 configurations, with 30 and 31 checks, the record
+among them.
 
 Power: the project's power check gives 124.563 mW of standard cells at the
 virus (132.034 in release 1.3), top 50.912 and a partition 18.404 mW, and
@@ -74,9 +82,9 @@ R57); R58 to R61 were found by trial runs of the stage. The stage's record
 is runs/hase_gbx_eco4_01_layout.rst.
 
 Open at release 1.4, each with its figure in signoff/pending: the power
-target, the hand-off read-back of the partition's ``func`` constraints at
-FF, the line code's known answer and the mutants that no port shows. None
-is a sign-off check.
+target, the line code's known answer and the mutants that no port shows.
+None is a sign-off check. The hand-off read-back of the partition's
+``func`` constraints at FF, open at ``1fc54ab``, is closed by ``9ab7a41``.
 
 .. image:: images/hase_gbx_eco4.png
    :alt: the top of release 1.4 with its resized cells marked

@@ -175,6 +175,9 @@ project's constraints, tried by hand on all twelve pairs of level, mode and
 corner, picks another reference register at each corner and differs from
 the read-back on more lines, so the fix needs the written constraints' one
 reference register in sessions of one corner each, which is not made yet.
+Since commit ``9ab7a41`` the hand-off writes one file a mode and corner,
+each in a session of that corner alone, and all twelve lines pass on this
+checkout's layouts (hase_gbx checks 20).
 
 Then ``signoff run --release`` ran on both ECO 4 configurations in the
 same checkout, at ``9752036``, which holds the recorded figures: both end in

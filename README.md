@@ -25,10 +25,13 @@ one of the project's own checks passed on those layouts but the power
 target of ECO 4: the virus's standard-cell power fell from 132.0 to
 124.6 mW against the target of 118.8 mW, which stays open after three
 attempts (below and in signoff/pending). `make handoff` passed eleven of
-its twelve view lines; the partition's `func` constraints read back at FF
-0.03 ps off a reference taken with all three corners loaded, which stays
-open too. `signoff run --release` passed on both ECO 4 configurations
-(30 and 31 checks, the record among them).
+its twelve view lines there: the partition's `func` constraints, written
+with all three corners loaded, read back at FF 0.03 ps off their
+reference. Since commit `9ab7a41` the hand-off writes the constraints one
+mode and corner a session, as sign-off times each corner, and all twelve
+lines pass on the same layouts (hase_gbx checks 20). `signoff run
+--release` passed on both ECO 4 configurations (30 and 31 checks, the
+record among them).
 
 The history of releases 1.0 to 1.4, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
@@ -40,7 +43,9 @@ described in the [Hase-GBX integration notes](doc/integration.rst).
 
 Every figure below comes from hase_gbx signoff 19 (`make signoff` at commit
 `1fc54ab` with `--record`, runs/hase_gbx_signoff_19_eco4_make_signoff.rst),
-with release 1.3's from hase_gbx signoff 18. Mutants and coverage are those
+but the hand-off line of release 1.4, which comes from hase_gbx checks 20
+(`make handoff` at `9ab7a41` on the layouts of signoff 19), with release
+1.3's from hase_gbx signoff 18. Mutants and coverage are those
 of the shipped RTL, ECO 3's at the top and ECO 1's in the partition. Check
 counts are the checks passed, the record check not among them. Figures
 through a memory rest on its typical-only view and the specification's
@@ -64,7 +69,7 @@ stated power, and are estimates.
 | Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.829% (2.286%) | 1.759% (2.199%), VSS at u_lane1 |
 | Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79% | 19, 2.61% / 63, 2.95%, none used |
 | Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.35 / 24.62 um |
-| Hand-off views read back | 12 lines | 12 pass | 11 of 12 pass; the partition's `func` SDC reads back at FF 0.03 ps off its reference, open |
+| Hand-off views read back | 12 lines | 12 pass | 12 pass (hase_gbx checks 20, `9ab7a41`; 11 of 12 at `1fc54ab`) |
 | Scan shift through every chain | 20 chains whole | pass | pass, lengths as in release 1.3 |
 | Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs |
 | Cells routed, partition / top / in all | | 15,688 / 44,577 / 107,329 | 15,208 / 43,881 / 104,713 |
@@ -115,13 +120,17 @@ hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
 - Release 1.4, ECO 4, the power recovery in place on both levels, signed
   off with the margin kept, the spares and the clock arrival as they were
   (the release notes, section 1 Release 1.4).
+- The hand-off constraints one mode and corner a session, read back at
+  their corner with the slack of the project's constraints there: all
+  twelve view lines of `make handoff` pass on release 1.4 (hase_gbx checks
+  20, commit `9ab7a41`).
 - The project's own checks, each with a bad input that it rejects: flat
   timing, flat IR, idle power and virus activity, scan shift, four-state
   power-on, cell counts, floorplan, scan and bump targets, memory BIST, the
   partition's feed points, the spares, the AXI reset bench, the mask layers
   of a metal-only change, and the hand-off views.
 
-Release 1.4 has four open items, each with its figure in signoff/pending
+Release 1.4 has three open items, each with its figure in signoff/pending
 and none of them a sign-off check:
 - The power target of ECO 4: 124.563 mW of standard cells at the virus
   against 118.8 mW, after three attempts (sizing in place, sizing with
@@ -129,12 +138,6 @@ and none of them a sign-off check:
   the kit's smallest scan flip-flop; fewer registers, such as a staging
   depth of 4, would reach it, which changes the RTL (Hase-GBX
   specification, section 13.6).
-- The hand-off read-back of the partition's `func` constraints at FF gives
-  the worst setup slack of `clk_host` 0.03 ps below its reference
-  (479.61 against 479.64 ps), so one of the twelve view lines of
-  `make handoff` fails; the other eleven pass. The reference comes from a
-  session with all three corners loaded, and the project's constraints with
-  FF alone give 479.61 ps too.
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
@@ -172,7 +175,7 @@ Other targets:
 |---|---|
 | `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, the whole sign-off of both ECO 4 configurations, then every own check; summary in build/signoff_all |
 | `make signoff-eco1`, `make signoff-eco2`, `make signoff-eco3` | release 1.1, 1.2 or 1.3: its ECOs and the whole sign-off of both of its configurations |
-| `make handoff` | hand-off views of release 1.4 (both levels of ECO 4) under build/handoff/, read back and judged (`HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad`) |
+| `make handoff` | hand-off views of release 1.4 (both levels of ECO 4) under build/handoff/, the constraints one file a mode and corner, read back and judged (`HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad` for its three bad cases) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
