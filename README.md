@@ -152,7 +152,8 @@ limitations.
 
 The test command is `make ci` (what `.ci/run` calls, 31 steps; a clean clone
 at commit `1fc54ab` with an empty HOME gave 31 passed, 0 failed in 16.0
-minutes, beside the first 16 minutes of hase_gbx signoff 19). It runs the model tests, the lock and design checks of the
+minutes, beside the first 16 minutes of hase_gbx signoff 19, and one at
+`3933209`, alone on the machine, the same in 15.1 minutes). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
 and the design description of the ECO 2 and ECO 4 configurations, runs the
 bench of release 1.1 at both levels and the shipped bench of the ECO 3 top,
