@@ -49,6 +49,12 @@ include flow/eco3.mk
 # power recovery on the layouts of release 1.3
 include flow/eco4.mk
 
+# the speed grade, synthesis to GDS at both levels
+include flow/speed.mk
+
+# release 1.3 timed at the speed grade's clocks
+include flow/speed_plan.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
@@ -94,7 +100,7 @@ endef
 # Synthesis
 # ============================================================================
 SYNTH_DIR    = build/$(LEVEL)/synth
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(wildcard $(dir $(FUNC_SDC))clocks.tcl) $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_HASH   = $(call content_hash,$(SYNTH_INPUTS),$(LEVEL) $(RTL_FILES) $(BLACKBOX_$(LEVEL)) $(SYNTH_VT) $(SYNTH_VERSION))
 
 .PHONY: synth

@@ -277,7 +277,14 @@ proc partition_source {interpreter instance path} {
   set file [open $path]
   set text [read $file]
   close $file
-  $interpreter eval $text
+
+  # The file's own name stands as the script's, so that it can source a
+  # file beside it, such as a grade's clock periods.
+  set outer [$interpreter eval {info script}]
+  $interpreter eval [list info script $path]
+  set status [catch {$interpreter eval $text} message options]
+  $interpreter eval [list info script $outer]
+  return -options $options $message
 }
 
 set partition_clock_ports {}

@@ -5,22 +5,36 @@
 LEVEL        ?= hase_lane
 NUM_THREADS  ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NETLIST      ?= build/$(LEVEL)/synth/1_synth.v
-SDC_FILE     ?= constraints/$(LEVEL)_func.sdc
+SDC_DIR      ?= constraints
+SETTINGS_DIR ?= flow
+NETLIST      ?= $(BUILD_DIR)/$(LEVEL)/synth/1_synth.v
+SDC_FILE     ?= $(SDC_DIR)/$(LEVEL)_func.sdc
 PICTURE_SIZE ?= 800
 
-BUILD_DIR    := build
+BUILD_DIR    ?= build
 LAYOUT_DIR   ?= $(BUILD_DIR)/$(LEVEL)
 RESULTS_DIR  := $(LAYOUT_DIR)/results
 REPORTS_DIR  := $(LAYOUT_DIR)/reports
 LOGS_DIR     := $(LAYOUT_DIR)/logs
 ABSTRACT_DIR := $(LAYOUT_DIR)/abstract
-SETTINGS     ?= flow/$(LEVEL)/settings.tcl
+SETTINGS     ?= $(SETTINGS_DIR)/$(LEVEL)/settings.tcl
+# files that the constraints source, such as a grade's clock periods
+SDC_SOURCES  := $(wildcard $(SDC_DIR)/clocks.tcl)
 SCRIPTS      := flow/scripts
 LAYOUT_MK    := $(lastword $(MAKEFILE_LIST))
 
 export LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR
 export LEVEL_SETTINGS := $(SETTINGS)
+
+# Footprint: a routed layout of another build whose outline and pins the
+# floorplan takes over, in place of those it would derive
+FOOTPRINT_BUILD ?=
+FOOTPRINT_DEF   := $(if $(FOOTPRINT_BUILD),$(FOOTPRINT_BUILD)/$(LEVEL)/results/10_final.def)
+export FOOTPRINT_DEF
+
+# Spare groups: SPARES=1 places and ties them at detailed placement
+SPARES          ?=
+SPARE_SETTINGS  ?= flow/spares.tsv
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -55,7 +69,7 @@ PARTITION_VIEWS  := $(foreach partition,$(PARTITIONS),$(call abstract_views,$(pa
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place_global 5_place_detail \
                  6_cts 7_route_global 8_route_detail 8_1_eco 9_fill 10_final
 
-STAGE_INPUTS_1_floorplan      := $(NETLIST)
+STAGE_INPUTS_1_floorplan      := $(NETLIST) $(FOOTPRINT_DEF)
 STAGE_INPUTS_2_pdn            := $(RESULTS_DIR)/1_floorplan.odb
 STAGE_INPUTS_3_scan           := $(RESULTS_DIR)/2_pdn.odb
 STAGE_INPUTS_4_place_global   := $(RESULTS_DIR)/3_scan.odb
@@ -81,7 +95,18 @@ STAGE_SCRIPT_10_final         := final
 
 # scripts of the tools' own that a stage sources, and further constraints
 STAGE_HOOKS_8_route_detail    := $(ROUTED_REPAIR_SCRIPT)
-STAGE_HOOKS_8_1_eco           := constraints/$(LEVEL)_shift.sdc
+STAGE_HOOKS_8_1_eco           := $(SDC_DIR)/$(LEVEL)_shift.sdc
+
+# With spares, detailed placement finds their free sites on its legal
+# rows and places and ties the groups there, so that the tree, the repairs
+# and the router work around them.
+SPARE_STAGE_LEFS = $(KIT_LEFS) $(filter %.lef,$(PARTITION_VIEWS))
+ifneq ($(SPARES),)
+STAGE_HOOKS_5_place_detail    := $(SPARE_SETTINGS) $(SCRIPTS)/spare_sites.py checks/spare_settings.py \
+                                 $(SCRIPTS)/spare_cells.tcl
+export SPARE_SITES_COMMAND = python3 $(SCRIPTS)/spare_sites.py --settings $(SPARE_SETTINGS) --level $(LEVEL) --share-at-final \
+                             $(foreach lef,$(SPARE_STAGE_LEFS),--lef $(lef))
+endif
 
 # The ECO runs once for each mode, each session reading the last one's
 # database, so that shift mode's hold is fixed on what func mode left.
@@ -109,7 +134,7 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(ABSTRACT_DIR):
 
 define stage_inputs
 $(LAYOUT_DIR)/$(1).inputs: $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) FORCE_LAYOUT | $(RESULTS_DIR)
-	@sha256sum $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(PARTITION_VIEWS) $(SETTINGS) $(SCRIPTS)/common.tcl \
+	@sha256sum $(STAGE_INPUTS_$(1)) $(SDC_FILE) $(SDC_SOURCES) $(PARTITION_VIEWS) $(SETTINGS) $(SCRIPTS)/common.tcl \
 	  $(SCRIPTS)/$(STAGE_SCRIPT_$(1)).tcl $(STAGE_HOOKS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -129,7 +154,7 @@ $(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
 	@set -e; source=8_route_detail; for mode in $(ECO_MODES); do \
 	  target=8_1_eco_$$mode; \
-	  ECO_MODE=$$mode ECO_SOURCE=$$source ECO_TARGET=$$target SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	  ECO_MODE=$$mode ECO_SOURCE=$$source ECO_TARGET=$$target SDC_FILE=$(SDC_DIR)/$(LEVEL)_$$mode.sdc \
 	    $(PNR_RUN) $(SCRIPTS)/eco.tcl > $(LOGS_DIR)/$$target.log 2>&1 || \
 	    (tail -n 30 $(LOGS_DIR)/$$target.log; exit 1); \
 	  grep -h '^eco ' $(REPORTS_DIR)/$$target.rpt; \
@@ -192,7 +217,7 @@ memory-views: $(MEMORY_VIEWS)
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef
 
 $(LAYOUT_DIR)/11_abstract.inputs: $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) FORCE_LAYOUT | $(ABSTRACT_DIR)
-	@sha256sum $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) $(SETTINGS) $(SCRIPTS)/common.tcl \
+	@sha256sum $(RESULTS_DIR)/$(ABSTRACT_SOURCE).odb $(SDC_FILE) $(SDC_SOURCES) $(SETTINGS) $(SCRIPTS)/common.tcl \
 	  $(SCRIPTS)/abstract.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -213,9 +238,10 @@ $(call abstract_views,$(LEVEL)) &: $(LAYOUT_DIR)/11_abstract.inputs | $(LOGS_DIR
 ifneq ($(PARTITIONS),)
 $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
-	  LEVEL=$(partition) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
-	  SDC_FILE=constraints/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=flow/$(partition)/settings.tcl PNR_RUN='$(PNR_RUN)' &&) true
+	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
+	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_BUILD=$(FOOTPRINT_BUILD) SPARES=$(SPARES) \
+	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 
 # ----------------------------------------------------------------------------

@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_target / $core_aspect)}] $row_height]
 set core_width  [snap [expr {$core_target / $core_height}] $site_width]
+
+# A footprint fixes the die instead, and the core keeps the margin inside it.
+set footprint [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_DEF) : ""}]
+if {$footprint ne ""} {
+  source [file dirname [info script]]/footprint.tcl
+  lassign [footprint_die $footprint] die_llx die_lly die_urx die_ury
+  set core_width  [expr {$die_urx - $die_llx - 2 * $core_margin}]
+  set core_height [expr {$die_ury - $die_lly - 2 * $core_margin}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set core_llx    $core_margin
@@ -149,8 +158,12 @@ foreach bus $ordered_buses {
 # into a short stretch of the edge.
 set busiest [expr {max([llength $west], [llength $east])}]
 set pin_spacing [snap_down [expr {($die_height - 2 * $corner_keepout) / $busiest}] 0.048]
-place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $corner_keepout \
-  -min_distance $pin_spacing
+if {$footprint ne ""} {
+  footprint_pins $footprint
+} else {
+  place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $corner_keepout \
+    -min_distance $pin_spacing
+}
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -94,11 +94,26 @@ set core_ury  [expr {$core_lly + [snap_up [expr {$stack_lly + $stack_height - $c
 set core_height [expr {$core_ury - $core_lly}]
 
 set column_width [snap_up [expr {($cell_area + $memory_area) / ($column_utilization * $core_height)}] $site_width]
+
+# A footprint fixes the die instead, and the column takes what the stack
+# and the east strip leave of it.
+set footprint [expr {[info exists ::env(FOOTPRINT_DEF)] ? $::env(FOOTPRINT_DEF) : ""}]
+if {$footprint ne ""} {
+  source [file dirname [info script]]/footprint.tcl
+  lassign [footprint_die $footprint] die_llx die_lly die_urx die_ury
+  set core_urx [expr {$die_urx - $core_margin}]
+  set stack_llx [snap_down [expr {$core_urx - $east_strip - $partition_halo - $partition_width}] $site_width]
+  set column_width [expr {$stack_llx - $partition_halo - $core_llx}]
+}
 set column_urx   [expr {$core_llx + $column_width}]
 set stack_llx    [snap_up [expr {$column_urx + $partition_halo}] $site_width]
 set core_urx     [snap_up [expr {$stack_llx + $partition_width + $partition_halo + $east_strip}] $site_width]
 set die_width    [expr {$core_urx + $core_margin}]
 set die_height   [expr {$core_ury + $core_margin}]
+if {$footprint ne "" && (abs($die_width - $die_urx) > 1e-3 || abs($die_height - $die_ury) > 1e-3)} {
+  error [format "die %.3f x %.3f um differs from the footprint's %.3f x %.3f um" \
+           $die_width $die_height $die_urx $die_ury]
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -237,8 +252,12 @@ foreach group [list $south_axi_pins $south_test_pins] share $south_shares {
   set south $end
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $corner_keepout -min_distance [snap_down $pin_spacing 0.048]
+if {$footprint ne ""} {
+  footprint_pins $footprint
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance $corner_keepout -min_distance [snap_down $pin_spacing 0.048]
+}
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -162,6 +162,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True, help="placements and tie nets for the stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--share-at-final", action="store_true",
+                        help="placement before the tree and repairs: the spare check judges the share on the final layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -269,7 +271,9 @@ def main():
     report.append(f"groups {len(groups)}, cells {sum(len(g['placed']) for g in groups)}, "
                   f"tie nets {sum(len(g['ties']) for g in groups)}, area {spare_area:.2f} um2, "
                   f"{100 * spare_area / std_area:.2f}% of {std_area:.2f} um2 of standard cells")
-    if spare_area > SHARE_LIMIT * std_area:
+    if spare_area > SHARE_LIMIT * std_area and args.share_at_final:
+        report.append(f"note: over {100 * SHARE_LIMIT:.0f}% of the placed standard cells, left to the check of the final layout")
+    elif spare_area > SHARE_LIMIT * std_area:
         report.append(f"FAIL: the spares take more than {100 * SHARE_LIMIT:.0f}% of the standard-cell area")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
