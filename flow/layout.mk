@@ -10,6 +10,7 @@ SETTINGS_DIR ?= flow
 NETLIST      ?= $(BUILD_DIR)/$(LEVEL)/synth/1_synth.v
 SDC_FILE     ?= $(SDC_DIR)/$(LEVEL)_func.sdc
 PICTURE_SIZE ?= 800
+PICTURE_NAME ?= $(LEVEL)
 
 BUILD_DIR    ?= build
 LAYOUT_DIR   ?= $(BUILD_DIR)/$(LEVEL)
@@ -252,23 +253,23 @@ endif
 PICTURE_STRAPS_hase_lane := M5 M6
 PICTURE_STRAPS           := $(PICTURE_STRAPS_$(LEVEL))
 
-doc/images/$(LEVEL)_placed.png: $(RESULTS_DIR)/5_place_detail.odb $(SCRIPTS)/picture.py | $(LOGS_DIR)
+doc/images/$(PICTURE_NAME)_placed.png: $(RESULTS_DIR)/5_place_detail.odb $(SCRIPTS)/picture.py | $(LOGS_DIR)
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(RESULTS_DIR)/5_place_detail.def PICTURE_FILE=$@ PICTURE_SIZE=$(PICTURE_SIZE) \
 	  PICTURE_LEFS='$(filter %.lef,$(PARTITION_VIEWS))' PICTURE_STRAPS='$(PICTURE_STRAPS)' \
 	  klayout -zz -r $(SCRIPTS)/picture.py > $(LOGS_DIR)/picture.log 2>&1
 
-layout-picture: doc/images/$(LEVEL)_placed.png
+layout-picture: doc/images/$(PICTURE_NAME)_placed.png
 
 # The routed level shows its upper signal wires in place of the straps,
 # which would cover them.
-doc/images/$(LEVEL)_routed.png: $(RESULTS_DIR)/10_final.odb $(SCRIPTS)/picture.py | $(LOGS_DIR)
+doc/images/$(PICTURE_NAME)_routed.png: $(RESULTS_DIR)/10_final.odb $(SCRIPTS)/picture.py | $(LOGS_DIR)
 	mkdir -p $(dir $@)
 	PICTURE_DEF=$(RESULTS_DIR)/10_final.def PICTURE_FILE=$@ PICTURE_SIZE=$(PICTURE_SIZE) \
 	  PICTURE_LEFS='$(filter %.lef,$(PARTITION_VIEWS))' PICTURE_STRAPS= \
 	  PICTURE_WIRES=1 klayout -zz -r $(SCRIPTS)/picture.py > $(LOGS_DIR)/picture_routed.log 2>&1
 
-routed-picture: doc/images/$(LEVEL)_routed.png
+routed-picture: doc/images/$(PICTURE_NAME)_routed.png
 
 # ----------------------------------------------------------------------------
 # Bump feed points

@@ -171,8 +171,9 @@ spare-picture: $(SPARE_RESULTS)/10_final.def | $(SPARE_LOGS)
 # make spare-check-bad LEVEL= the same layout with a group taken out and
 #                             with an input off its tie net, which must fail
 SPARE_CHECK_DEF ?= $(SPARE_RESULTS)/10_final.def
+SPARE_CHECK_LEFS ?= $(SPARE_LEFS)
 SPARE_CHECK = python3 checks/spares.py --settings $(SPARE_SETTINGS) --level $(LEVEL) \
-                $(foreach lef,$(SPARE_LEFS),--lef $(lef)) $(foreach partition,$(PARTITIONS),--partition $(partition))
+                $(foreach lef,$(SPARE_CHECK_LEFS),--lef $(lef)) $(foreach partition,$(PARTITIONS),--partition $(partition))
 
 .PHONY: spare-check spare-check-bad
 spare-check:
@@ -180,7 +181,7 @@ spare-check:
 
 spare-check-bad: | $(SPARE_LOGS)
 	python3 scripts/spares_bad_case.py $(SPARE_CHECK_DEF) $(SPARE_LEVEL_DIR)/bad --settings $(SPARE_SETTINGS) \
-	  $(foreach lef,$(SPARE_LEFS),--lef $(lef))
+	  $(foreach lef,$(SPARE_CHECK_LEFS),--lef $(lef))
 	@set -e; for case in group_removed:reach input_open:ties; do \
 	  file=$${case%%:*}; fault=$${case##*:}; \
 	  if $(SPARE_CHECK) --def $(SPARE_LEVEL_DIR)/bad/$$file.def > $(SPARE_LOGS)/spare_check_$$file.log 2>&1; then \

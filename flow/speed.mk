@@ -11,14 +11,14 @@ SPEED_CLOCKS     := $(SPEED_SDC_DIR)/clocks.tcl
 SPEED_SETTINGS   := flow/speed
 SPEED_THREADS    ?= $(NUM_THREADS)
 
-# Release 1.3's function: the partition's sources with ECO 1's patches, the
-# top's with ECO 1's and ECO 3's
-SPEED_SOURCE_hase_lane := $(ECO1_DIR)/src
-SPEED_SOURCE_hase_gbx  := $(ECO3_DIR)/src
-SPEED_SOURCE            = $(SPEED_SOURCE_$(LEVEL))
-SPEED_RTL_hase_lane     = $(call json_files,$(SPEED_SOURCE_hase_lane)/hase_lane.json)
-SPEED_RTL_hase_gbx      = $(filter-out $(filter-out $(SPEED_SOURCE_hase_gbx)/rtl/lane/hase_lane.sv, \
-                            $(wildcard $(SPEED_SOURCE_hase_gbx)/rtl/lane/*.sv)),$(call json_files,$(SPEED_SOURCE_hase_gbx)/hase_gbx.json))
+# Release 1.3's function: the released sources with ECO 1's and ECO 3's
+# patches, in a copy of the grade's own. ECO 3 leaves the partition's
+# sources as ECO 1 made them, and its testbench is release 1.3's.
+SPEED_SOURCE_DIR := $(SPEED_DIR)/src
+SPEED_PATCHES    := $(ECO1_PATCHES) $(ECO3_PATCHES)
+SPEED_RTL_hase_lane  = $(call json_files,$(SPEED_SOURCE_DIR)/hase_lane.json)
+SPEED_RTL_hase_gbx   = $(filter-out $(filter-out $(SPEED_SOURCE_DIR)/rtl/lane/hase_lane.sv, \
+                         $(wildcard $(SPEED_SOURCE_DIR)/rtl/lane/*.sv)),$(call json_files,$(SPEED_SOURCE_DIR)/hase_gbx.json))
 
 # Release 1.4's routed layouts give the outline and the pins, so that either
 # grade fits the same chip floorplan.
@@ -37,23 +37,18 @@ SPEED_LAYOUT = $(MAKE) --no-print-directory -f flow/layout.mk LEVEL=$(LEVEL) BUI
 
 FORCE_SPEED:
 
-# The grade's design descriptions: release 1.3's, with the grade's clock
-# periods, constraints and settings
-SPEED_DESIGN_hase_lane := $(SPEED_DIR)/src/hase_lane.json
-SPEED_DESIGN_hase_gbx  := $(SPEED_DIR)/src/hase_gbx.json
-SPEED_CLOCKS_TOOL      := python3 scripts/speed_clocks.py $(SPEED_CLOCKS)
+# The grade's design descriptions are those of the copy with the grade's
+# clock periods, constraints and settings.
+SPEED_CLOCKS_TOOL := python3 scripts/speed_clocks.py $(SPEED_CLOCKS)
 
-speed-source: $(SPEED_SOURCE)/hase_gbx.json $(SPEED_DESIGN_hase_lane) $(SPEED_DESIGN_hase_gbx)
+speed-source: $(SPEED_SOURCE_DIR)/hase_gbx.json
 
-$(SPEED_DESIGN_hase_lane): $(SPEED_SOURCE_hase_lane)/hase_gbx.json $(SPEED_CLOCKS) scripts/speed_clocks.py
-	@mkdir -p $(@D)
-	$(SPEED_CLOCKS_TOOL) --design $(SPEED_SOURCE_hase_lane)/hase_lane.json --out $@ \
-	  --sdc-dir $(SPEED_SDC_DIR) --settings-dir $(SPEED_SETTINGS)
-
-$(SPEED_DESIGN_hase_gbx): $(SPEED_SOURCE_hase_gbx)/hase_gbx.json $(SPEED_CLOCKS) scripts/speed_clocks.py
-	@mkdir -p $(@D)
-	$(SPEED_CLOCKS_TOOL) --design $(SPEED_SOURCE_hase_gbx)/hase_gbx.json --out $@ \
-	  --sdc-dir $(SPEED_SDC_DIR) --settings-dir $(SPEED_SETTINGS)
+$(SPEED_SOURCE_DIR)/hase_gbx.json: $(SPEED_PATCHES) $(ECO3_RELEASED) scripts/eco_design.py $(SPEED_CLOCKS) scripts/speed_clocks.py
+	$(call eco_copy,$(SPEED_SOURCE_DIR),$(SPEED_PATCHES),$(ECO3_RELEASED))
+	@for level in hase_lane hase_gbx; do \
+	  $(SPEED_CLOCKS_TOOL) --design $(SPEED_SOURCE_DIR)/$$level.json --out $(SPEED_SOURCE_DIR)/$$level.json \
+	    --sdc-dir $(SPEED_SDC_DIR) --settings-dir $(SPEED_SETTINGS) || exit 1; \
+	done
 
 # A period written as an expression must stop the reader.
 .PHONY: speed-clocks-bad
@@ -89,3 +84,49 @@ speed-final: speed-synth speed-footprint
 speed-layout:
 	$(MAKE) --no-print-directory speed-final LEVEL=hase_lane
 	$(MAKE) --no-print-directory speed-final LEVEL=hase_gbx
+
+# ============================================================================
+# Sign-off settings, checks and pictures of the grade
+# ============================================================================
+# The feed points of both levels come from the grade's grid stage at the
+# top, as for the base grade.
+SPEED_POWER_SOURCES_hase_lane := $(SPEED_DIR)/hase_gbx/results/partition_sources.toml
+SPEED_POWER_SOURCES_hase_gbx  := $(SPEED_DIR)/hase_gbx/results/power_sources.toml
+
+.PHONY: speed-power-sources speed-check-floorplan speed-pictures signoff-speed
+
+speed-power-sources:
+	python3 $(SCRIPTS)/power_sources.py --level $(LEVEL) $(SPEED_POWER_SOURCES_$(LEVEL)) signoff/$(LEVEL)_speed.toml
+
+# The floorplan check counts every cell into the placed utilization, so it
+# reads the routed level before fill. Spare flip-flops join no scan chain.
+SPEED_SPARE_PREFIX    = $(shell awk -F'\t' '$$1 == "setting" && $$2 == "prefix" {print $$3}' flow/spares.tsv)
+SPEED_FLOORPLAN_hase_gbx = FLOORPLAN_LEFS=$(SPEED_DIR)/hase_lane/abstract/hase_lane.lef \
+                           BUMP_CONFIG=signoff/hase_gbx_speed.toml PARTITION_FEED_CONFIG=signoff/hase_lane_speed.toml \
+                           PARTITION_FEED_LAYOUT=$(SPEED_DIR)/hase_lane/results/10_final.def
+
+speed-check-floorplan:
+	$(SPEED_LAYOUT) check-floorplan FLOORPLAN_PLACED=$(SPEED_DIR)/$(LEVEL)/results/8_1_eco.def \
+	  FLOORPLAN_SPARES=$(SPEED_SPARE_PREFIX) $(SPEED_FLOORPLAN_$(LEVEL))
+
+speed-pictures:
+	$(SPEED_LAYOUT) layout-picture routed-picture PICTURE_NAME=$(LEVEL)_speed
+
+# Release 1.4 first, whose layouts are the footprint, then the grade and
+# its own checks
+signoff-speed:
+	bash scripts/signoff.sh speed
+
+# The spare check against the plan, with the grade's partition abstract at
+# the top, and its bad cases in the grade's folder
+SPEED_SPARE_LEFS = $(KIT_LEFS) $(if $(filter hase_gbx,$(LEVEL)),$(SPEED_DIR)/hase_lane/abstract/hase_lane.lef)
+
+.PHONY: speed-spare-check speed-spare-check-bad
+
+speed-spare-check:
+	$(MAKE) --no-print-directory spare-check LEVEL=$(LEVEL) SPARE_CHECK_DEF=$(SPEED_DIR)/$(LEVEL)/results/10_final.def \
+	  SPARE_CHECK_LEFS='$(SPEED_SPARE_LEFS)'
+
+speed-spare-check-bad:
+	$(MAKE) --no-print-directory spare-check-bad LEVEL=$(LEVEL) SPARE_CHECK_DEF=$(SPEED_DIR)/$(LEVEL)/results/10_final.def \
+	  SPARE_CHECK_LEFS='$(SPEED_SPARE_LEFS)' SPARE_LEVEL_DIR=$(SPEED_DIR)/$(LEVEL)/spare_check

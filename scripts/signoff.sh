@@ -1,9 +1,16 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : release 1.0 to GDS, ECOs 1 to 4, sign-off, own checks
+# signoff.sh : both grades to GDS, sign-off and own checks
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+# 'speed' signs off the speed grade alone, on release 1.4's footprint.
+grades=${1:-both}
+case "$grades" in
+  both|speed) ;;
+  *) echo "usage: signoff.sh [speed]"; exit 2 ;;
+esac
 
 unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
 unset MAKEFLAGS MAKELEVEL MFLAGS
@@ -16,6 +23,7 @@ signoff_threads=8
 record=${SIGNOFF_RECORD:-}
 
 out=build/signoff_all
+[ "$grades" = speed ] && out=build/signoff_speed
 rm -rf "$out"
 mkdir -p "$out"
 start_time=$(date +%s)
@@ -138,6 +146,11 @@ step eco4_hase_gbx  - make eco4-final LEVEL=hase_gbx SETTINGS=flow/hase_gbx/sett
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.4: both levels of ECO 4
 # ----------------------------------------------------------------------------
+# Spare flip-flops join no scan chain: the scan checks of both grades take
+# them by the spares' name prefix.
+spare_prefix=$(awk -F'\t' '$1 == "setting" && $2 == "prefix" {print $3}' flow/spares.tsv)
+
+base_grade() {
 lane=$eco4/hase_lane/results
 top=$eco4/hase_gbx/results
 
@@ -150,9 +163,7 @@ signoff_step signoff_hase_gbx_eco4  signoff/hase_gbx_eco4.toml  $eco4/hase_gbx/s
 # The floorplan check counts every cell into the placed utilization, so it
 # reads the routed layout before fill, which for both levels is ECO 4's
 # sizing stage. The ECOs keep the floorplan, and the top's bumps and feed
-# points are those of its grid stage in release 1.0. Spare flip-flops join
-# no scan chain: the scan checks take them by the spares' name prefix.
-spare_prefix=$(awk -F'\t' '$1 == "setting" && $2 == "prefix" {print $3}' flow/spares.tsv)
+# points are those of its grid stage in release 1.0.
 
 floorplan_targets() {
   local level=$1
@@ -207,5 +218,61 @@ step eco3_bench_bad       - make eco3-bench-bad "${bench[@]}"
 # stays buildable, and this check still judges its layout.
 step eco3_layers          - make eco3-layers
 step eco3_layers_bad      - make eco3-layers-bad
+}
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# Release 1.3's function built again at the grade's clocks in release 1.4's
+# footprint, the partition first, then its sign-off and the top's, then the
+# own checks on the grade's layouts. The grade's design description carries
+# its clock periods, which the benches take.
+speed_grade() {
+  local speed=build/speed
+  local lane=$speed/hase_lane/results
+  local top=$speed/hase_gbx/results
+  local design=$speed/src/hase_gbx.json
+
+  step speed_source          - make speed-source LEVEL=hase_gbx || return
+  step speed_hase_lane       - make speed-final LEVEL=hase_lane SPEED_THREADS=$layout_threads || return
+  step speed_hase_gbx        - make speed-final LEVEL=hase_gbx SPEED_THREADS=$layout_threads || return
+
+  signoff_step signoff_hase_lane_speed signoff/hase_lane_speed.toml $speed/hase_lane/signoff
+  signoff_step signoff_hase_gbx_speed  signoff/hase_gbx_speed.toml  $speed/hase_gbx/signoff
+
+  step speed_spares_hase_lane      - make speed-spare-check LEVEL=hase_lane
+  step speed_spares_hase_gbx       - make speed-spare-check LEVEL=hase_gbx
+  step speed_spares_bad_hase_lane  - make speed-spare-check-bad LEVEL=hase_lane
+  step speed_spares_bad_hase_gbx   - make speed-spare-check-bad LEVEL=hase_gbx
+  step speed_scan_shift_hase_lane  - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$speed/scan_shift/hase_lane \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
+  step speed_scan_shift_hase_gbx   - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$speed/scan_shift/hase_gbx \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
+    SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
+  step speed_four_state_final      - make four-state-final FOUR_STATE_OUT=$speed/four_state_final \
+    FOUR_STATE_DESIGN=$design FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
+  step speed_flat_timing           - make flat-timing FLAT_DIR=$speed/flat_timing FLAT_CONSTRAINTS=constraints/speed \
+    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
+  step speed_flat_ir               - make flat-ir FLAT_IR_TOP=$speed/hase_gbx/signoff/ir \
+    FLAT_IR_PARTITION=$speed/hase_lane/signoff/ir
+  step speed_power_activity        - make power-activity POWER_DIR=$speed/power_activity POWER_DESIGN=$design \
+    POWER_SDC=constraints/speed/hase_gbx_func.sdc POWER_TOP_NETLIST=$top/10_final.v \
+    POWER_PARTITION_NETLIST=$lane/10_final.v POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+  step speed_counts                - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
+    COUNTS_LEFS=$speed/hase_lane/abstract/hase_lane.lef
+  step speed_targets_hase_lane     - make speed-check-floorplan LEVEL=hase_lane
+  step speed_targets_hase_gbx      - make speed-check-floorplan LEVEL=hase_gbx
+
+  local mbist=(MBIST_DIR=$speed/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+               MBIST_SOURCE=$speed/src MBIST_DESIGN=$design)
+  step speed_mbist_final           - make mbist-final "${mbist[@]}"
+  step speed_mbist_final_classes   - make mbist-final-classes "${mbist[@]}"
+
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
+  step speed_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
+  step speed_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
+}
+
+[ "$grades" = both ] && base_grade
+speed_grade
 finish

@@ -4,7 +4,9 @@
 
 # The sites file holds one line a cell (name, master, place, row
 # orientation) and one a tie net (name, driver pin, loads). Every input of
-# a spare must end on a tie net, and no output may drive a net.
+# a spare must end on a tie net, and no output may drive a net. Cells and
+# tie nets are not to be touched, or the repairs would split the tie nets
+# and give each load a tie cell of its own.
 proc place_spare_groups {sites_file} {
   set block   [ord::get_db_block]
   set db      [ord::get_db]
@@ -59,6 +61,13 @@ proc place_spare_groups {sites_file} {
   }
   if {[llength $faults] > 0} {
     error "the spares have [llength $faults] faults: [join [lrange $faults 0 9] {, }]"
+  }
+
+  foreach name $cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  foreach name $nets {
+    [$block findNet $name] setDoNotTouch 1
   }
   puts "spares: [llength $cells] cells and [llength $nets] tie nets placed"
   return [list $cells $nets]
