@@ -27,10 +27,11 @@ LAYOUT_MK    := $(lastword $(MAKEFILE_LIST))
 export LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR
 export LEVEL_SETTINGS := $(SETTINGS)
 
-# Footprint: a routed layout of another build whose outline and pins the
-# floorplan takes over, in place of those it would derive
-FOOTPRINT_BUILD ?=
-FOOTPRINT_DEF   := $(if $(FOOTPRINT_BUILD),$(FOOTPRINT_BUILD)/$(LEVEL)/results/10_final.def)
+# Footprint: a folder of LEVEL_footprint.def files, each the outline and
+# pins of another layout, which the floorplan takes over in place of those
+# it would derive
+FOOTPRINT_DIR ?=
+FOOTPRINT_DEF := $(if $(FOOTPRINT_DIR),$(FOOTPRINT_DIR)/$(LEVEL)_footprint.def)
 export FOOTPRINT_DEF
 
 # Spare groups: SPARES=1 places and ties them at detailed placement
@@ -241,7 +242,7 @@ $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_BUILD=$(FOOTPRINT_BUILD) SPARES=$(SPARES) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) SPARES=$(SPARES) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 

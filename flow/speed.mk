@@ -21,8 +21,10 @@ SPEED_RTL_hase_gbx   = $(filter-out $(filter-out $(SPEED_SOURCE_DIR)/rtl/lane/ha
                          $(wildcard $(SPEED_SOURCE_DIR)/rtl/lane/*.sv)),$(call json_files,$(SPEED_SOURCE_DIR)/hase_gbx.json))
 
 # Release 1.4's routed layouts give the outline and the pins, so that either
-# grade fits the same chip floorplan.
-SPEED_FOOTPRINT  := $(ECO4_DIR)
+# grade fits the same chip floorplan. Their footprints are kept in the
+# grade's settings, and sign-off's frozen check holds the grade to the
+# layouts themselves.
+SPEED_FOOTPRINT  := $(SPEED_SETTINGS)
 
 # Every variable of the layout is given, since the calling make exports its
 # own level's netlist and constraints.
@@ -30,7 +32,7 @@ SPEED_LAYOUT = $(MAKE) --no-print-directory -f flow/layout.mk LEVEL=$(LEVEL) BUI
                  LAYOUT_DIR=$(SPEED_DIR)/$(LEVEL) NETLIST=$(SPEED_DIR)/$(LEVEL)/synth/1_synth.v \
                  SDC_DIR=$(SPEED_SDC_DIR) SDC_FILE=$(SPEED_SDC_DIR)/$(LEVEL)_func.sdc \
                  SETTINGS_DIR=$(SPEED_SETTINGS) SETTINGS=$(SPEED_SETTINGS)/$(LEVEL)/settings.tcl \
-                 FOOTPRINT_BUILD=$(SPEED_FOOTPRINT) SPARES=1 NUM_THREADS=$(SPEED_THREADS) \
+                 FOOTPRINT_DIR=$(SPEED_FOOTPRINT) SPARES=1 NUM_THREADS=$(SPEED_THREADS) \
                  PNR_RUN='$(PNR_RUN)' FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: speed-source speed-synth speed-footprint speed-final speed-layout speed-stage FORCE_SPEED
@@ -65,20 +67,22 @@ speed-synth: speed-source
 	  RTL_FILES_$(LEVEL)='$(strip $(SPEED_RTL_$(LEVEL)))' FUNC_SDC=$(SPEED_SDC_DIR)/$(LEVEL)_func.sdc \
 	  NUM_THREADS=$(SPEED_THREADS)
 
-# The footprint is never rebuilt from here, only checked for.
+# The footprint files, written again from release 1.4's routed layouts
 speed-footprint:
-	@test -s $(SPEED_FOOTPRINT)/$(LEVEL)/results/10_final.def || \
-	  { echo "speed: release 1.4's layout of $(LEVEL) is missing, run make eco4-final LEVEL=$(LEVEL)"; exit 1; }
+	@for level in hase_lane hase_gbx; do \
+	  python3 scripts/footprint_def.py $(ECO4_DIR)/$$level/results/10_final.def \
+	    $(SPEED_FOOTPRINT)/$${level}_footprint.def || exit 1; \
+	done
 
 # One stage and those before it, such as make speed-stage LEVEL=hase_lane
 # STAGE=place_detail
-speed-stage: speed-synth speed-footprint
+speed-stage: speed-synth
 	$(SPEED_LAYOUT) $(STAGE)
 
 SPEED_FINAL_hase_lane := final abstract
 SPEED_FINAL_hase_gbx  := final
 
-speed-final: speed-synth speed-footprint
+speed-final: speed-synth
 	$(SPEED_LAYOUT) $(SPEED_FINAL_$(LEVEL))
 
 speed-layout:

@@ -67,6 +67,19 @@ signoff_step bench_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design,bench 
 signoff_step design_lane_eco4 signoff/hase_lane_eco4.toml --only lock,design --out build/ci/so_design_lane_eco4
 signoff_step design_top_eco4  signoff/hase_gbx_eco4.toml  --only lock,design --out build/ci/so_design_top_eco4
 
+# Speed grade: its copy of release 1.3's sources, described as its
+# configurations expect, the bad cases of its period reader and of the
+# baseline's path table, and the early check of its partition placed in
+# release 1.4's footprint
+step speed_source      make speed-source LEVEL=hase_gbx
+signoff_step design_lane_speed signoff/hase_lane_speed.toml --only lock,design --out build/ci/so_design_lane_speed
+signoff_step design_top_speed  signoff/hase_gbx_speed.toml  --only lock,design --out build/ci/so_design_top_speed
+step speed_clocks_bad  make speed-clocks-bad
+step speed_paths_bad   make speed-baseline-bad
+step layout_lane_speed make speed-stage LEVEL=hase_lane STAGE="place_global memory-views"
+signoff_step early_lane_speed signoff/hase_lane_speed.toml --early build/speed/hase_lane/results/4_place_global.def \
+  --out build/ci/early_lane_speed
+
 # mutants of the shipped RTL: the top's of ECO 3, the partition's of ECO 1
 signoff_step mutants      signoff/hase_gbx_eco3.toml  --only mutants --out build/ci/so_mutants
 signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
