@@ -112,9 +112,11 @@ reason = "scan chains are stitched in layout; the RTL leaves scan_in unread and 
 
 # ECO 4 starts from release 1.3's routed top (ECO 3's) and gives the setup
 # slack beyond the kept margin to power: cells take smaller masters in
-# their own places, and their nets are routed again. No cell is added,
-# removed or moved, every register keeps its name, and the spares stay as
-# they were. The partitions are those of ECO 4.
+# their own places, and their nets are routed again, and the 696 hold and
+# timing buffers that their paths no longer need are taken out, their loads
+# joining the net that fed them. No cell is added or moved, every register
+# keeps its name, and the spares stay as they were. The partitions are
+# those of ECO 4.
 [frozen]
 start = "build/eco3/hase_gbx/results/10_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
