@@ -1,8 +1,10 @@
 # ============================================================================
 # handoff.mk : hand-off views of the partition and the top
 # ============================================================================
-# make handoff       views of both levels, read back and judged
-# make handoff-bad   each bad constraints case must be rejected
+# make handoff        views of both levels of both grades, read back and
+#                     judged, and the grades' footprints compared
+# make handoff-grade  one grade's views, as the variables below give it
+# make handoff-bad    each bad constraints case must be rejected
 
 HANDOFF_DIR       ?= build/handoff
 # The shipped layouts are release 1.4's, both levels of ECO 4, with the
@@ -15,8 +17,9 @@ HANDOFF_TOP_BUILD   ?= build/eco4
 HANDOFF_TOP_SDC_DIR ?= $(if $(HANDOFF_BUILD),constraints,build/eco3/src/constraints)
 HANDOFF_BUILD_hase_lane = $(or $(HANDOFF_BUILD),$(HANDOFF_LANE_BUILD))
 HANDOFF_BUILD_hase_gbx  = $(or $(HANDOFF_BUILD),$(HANDOFF_TOP_BUILD))
-HANDOFF_SDC_DIR_hase_lane = constraints
-HANDOFF_SDC_DIR_hase_gbx  = $(HANDOFF_TOP_SDC_DIR)
+HANDOFF_SDC_DIR_hase_lane = $(or $(HANDOFF_SDC_DIR),constraints)
+HANDOFF_SDC_DIR_hase_gbx  = $(or $(HANDOFF_SDC_DIR),$(HANDOFF_TOP_SDC_DIR))
+HANDOFF_SETTINGS_DIR     ?= flow
 HANDOFF_LEVELS    := hase_lane hase_gbx
 HANDOFF_PARTITION := hase_lane
 HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
@@ -37,9 +40,9 @@ handoff_first      = $(firstword $(HANDOFF_CORNERS))
 
 # every session of these rules keeps to the hand-off thread count
 $(HANDOFF_DIR)/%: override NUM_THREADS = $(HANDOFF_THREADS)
-handoff handoff-bad: override NUM_THREADS = $(HANDOFF_THREADS)
+handoff-grade handoff-bad: override NUM_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-bad FORCE_HANDOFF
+.PHONY: handoff handoff-grade handoff-bad handoff-footprint-bad FORCE_HANDOFF
 
 FORCE_HANDOFF:
 
@@ -57,8 +60,9 @@ HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,$(HA
                    $(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_PARTITION_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
 handoff_sdc      = $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2).sdc
-HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),flow/$(level)/settings.tcl \
-                     $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)))) \
+HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SETTINGS_DIR)/$(level)/settings.tcl \
+                     $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))) \
+                     $(wildcard $(HANDOFF_SDC_DIR_$(level))/clocks.tcl)) \
                    $(HANDOFF_RULES) tools/tools.mk
 HANDOFF_LEVEL_PATTERN := $(subst $(eval) ,|,$(strip $(HANDOFF_LEVELS)))
 
@@ -88,7 +92,7 @@ $(HANDOFF_STAMP): FORCE_HANDOFF
 # Settings of a session on one level. The layout's make file exports its
 # own values of several of these, so each is given here.
 handoff_session = NUM_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(HANDOFF_PLATFORM) BUILD_DIR=$(HANDOFF_INPUTS) \
-                  LEVEL=$(1) LEVEL_SETTINGS=flow/$(1)/settings.tcl RESULTS_DIR=$(HANDOFF_INPUTS)/$(1)/results \
+                  LEVEL=$(1) LEVEL_SETTINGS=$(HANDOFF_SETTINGS_DIR)/$(1)/settings.tcl RESULTS_DIR=$(HANDOFF_INPUTS)/$(1)/results \
                   REPORTS_DIR=$(HANDOFF_WORK)/$(1) HANDOFF_RULES=$(HANDOFF_RULES) \
                   HANDOFF_SOURCE=$(HANDOFF_INPUTS)/$(1)/results/10_final.odb
 
@@ -180,13 +184,40 @@ HANDOFF_ALL := $(foreach level,$(HANDOFF_LEVELS),\
                    $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(call handoff_lower,$(corner)).sdc \
                    $(HANDOFF_WORK)/$(level)/check_$(mode)_$(call handoff_lower,$(corner))/status)))
 
-handoff: $(HANDOFF_ALL)
+handoff-grade: $(HANDOFF_ALL)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
 	@$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_INPUTS)/$(level)/results/10_final.gds $(HANDOFF_DIR)/$(level)/$(level).gds &&) true
 	@cp $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).v $(HANDOFF_DIR)/$(HANDOFF_TOP)/
 	@$(HANDOFF_JUDGE) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --levels $(HANDOFF_LEVELS) \
 	  --partition $(HANDOFF_PARTITION) --instances $(HANDOFF_INSTANCES) --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --rules $(HANDOFF_RULES) --platform $(HANDOFF_PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Both grades
+# ----------------------------------------------------------------------------
+# The speed grade's views in a folder of their own, from its layouts,
+# constraints and settings, then its partition's abstract against the base
+# grade's: outline, pins, their layers and shapes must be the same.
+HANDOFF_SPEED_DIR := build/handoff_speed
+HANDOFF_SPEED     := HANDOFF_DIR=$(HANDOFF_SPEED_DIR) HANDOFF_BUILD=build/speed HANDOFF_SDC_DIR=constraints/speed \
+                     HANDOFF_SETTINGS_DIR=flow/speed
+HANDOFF_FOOTPRINT := python3 checks/lef_footprint.py
+
+handoff:
+	$(MAKE) --no-print-directory handoff-grade
+	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_SPEED)
+	$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef \
+	  $(HANDOFF_SPEED_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef
+
+# A copy of the base grade's abstract with one pin moved must be rejected.
+handoff-footprint-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@if $(HANDOFF_FOOTPRINT) tests/cases/lef_footprint_base.lef tests/cases/lef_footprint_moved.lef \
+	    > $(HANDOFF_WORK)/bad/footprint.log 2>&1; then \
+	  echo "bad footprint was accepted"; exit 1; fi
+	@grep -q "^FAIL pin host_valid" $(HANDOFF_WORK)/bad/footprint.log || \
+	  { cat $(HANDOFF_WORK)/bad/footprint.log; echo "bad footprint rejected for another reason"; exit 1; }
+	@echo "bad footprint rejected"
 
 # ============================================================================
 # Bad cases

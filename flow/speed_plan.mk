@@ -75,3 +75,15 @@ BASELINE_FLAT_DIR := $(BASELINE_DIR)/flat
 speed-flat:
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BASELINE_FLAT_DIR) FLAT_CONSTRAINTS=$(BASELINE_CONSTRAINTS) \
 	  FLAT_TOP_DB=$(BASELINE_DB_hase_gbx) FLAT_PARTITION_DB=$(BASELINE_DB_hase_lane)
+
+# ----------------------------------------------------------------------------
+# The grade's own layouts
+# ----------------------------------------------------------------------------
+# The same sessions and kinds on the grade's final layouts, the top with
+# the grade's partition views
+.PHONY: speed-paths
+
+speed-paths:
+	$(MAKE) --no-print-directory speed-baseline BASELINE_DIR=build/speed/paths \
+	  BASELINE_DB_hase_lane=build/speed/hase_lane/results/10_final.odb \
+	  BASELINE_DB_hase_gbx=build/speed/hase_gbx/results/10_final.odb BASELINE_VIEWS=build/speed

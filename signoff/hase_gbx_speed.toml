@@ -14,12 +14,12 @@ sdc = ["constraints/speed/hase_gbx_shift.sdc"]
 # them). Timing and pins are the kit's typical view at every corner.
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco3/src/tb/models/fakeregfile_64x64.sv"]
+model = ["build/speed/src/tb/models/fakeregfile_64x64.sv"]
 lib = { slow = "build/speed/memory_views/fakeregfile_64x64.lib", typical = "build/speed/memory_views/fakeregfile_64x64.lib", fast = "build/speed/memory_views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco3/src/tb/models/fakeregfile_128x64.sv"]
+model = ["build/speed/src/tb/models/fakeregfile_128x64.sv"]
 lib = { slow = "build/speed/memory_views/fakeregfile_128x64.lib", typical = "build/speed/memory_views/fakeregfile_128x64.lib", fast = "build/speed/memory_views/fakeregfile_128x64.lib" }
 
 # The lane partition is the grade's own. Its abstract and one timing view a
