@@ -35,7 +35,15 @@ and in shift, the partition's new views against the top's boundary paths and
 flat timing, spares under buffer and resize commands, the keep-outs beside
 clock drivers, the virus window and activity, and the idle ratio. That added
 R49 to R57. R58 to R61 were found by the trial runs of the ECO 4 stage and by
-sign-off on them, and R62 by the hand-off of release 1.4.
+sign-off on them, and R62 by the hand-off of release 1.4. The plan of the
+speed grade was read before its layouts of record by a reader who had no
+part in it, with only the requirements and the specification with the
+plan, working through hold at FF with faster cells and new trees, the port
+budgets and crossings at the new periods, the elastic buffer's latency,
+the pad sequencer, scan shift, the IR shares and idle ratio with more
+power, the SLVT count and the spares' reach. That added R63 to R86. The
+flow's first runs of the grade, which brought up its footprint and spare
+stages, ran while the plan was read.
 
 2 Findings
 ==========
@@ -860,6 +868,230 @@ and on the final netlists.
        FF as a bad case.
      - Passed in hase_gbx checks 20: all twelve view lines on release 1.4
        and 1.3, and the bad case rejected.
+   * - R63
+     - Release 1.3's hold at FF does not carry over to the grade, because its
+       trees are built again and its repairs may take LVT and SLVT
+       cells, which shorten the fast paths. The plan forecast neither
+       the hold buffers that this adds nor their power.
+     - medium
+     - Hold at FF is judged at each level, in both modes and flat, on the
+       grade's own layouts, and the hold buffers' power comes from the
+       power check of those layouts.
+     - Sign-off hold of both speed-grade configurations; ``make flat-timing``
+       on the grade; ``make power-activity`` on the grade.
+     - Passed on the grade's layouts (hase_gbx speed 01): hold at FF +13.5 ps
+       in the partition, +13.3 ps at the top, +11.25 ps flat.
+   * - R64
+     - The only failing paths of release 1.3 at the grade end on register-file
+       pins that need 50 ps of hold, and a third of their delay is hold
+       buffers, so they sit between setup at SS and hold at FF, and
+       faster cells make the hold side worse.
+     - high
+     - The grade's repairs place the hold buffers again at the grade's period
+       and keep the 50 ps of hold at FF; the same endpoints are listed
+       at both corners on the grade's layouts.
+     - ``make speed-paths``: the baseline's sessions on the grade's final
+       layouts, setup at SS and hold at FF.
+     - Passed: no endpoint of either level below +50 ps of setup or +10 ps of
+       hold (hase_gbx speed 01).
+   * - R65
+     - Flat timing reads hold inside a partition a few ps lower than the
+       partition alone, and the plan named no flat hold check of the
+       grade, where both trees are new.
+     - medium
+     - The grade's flat timing runs at SS and FF in both modes in ``make
+       signoff``.
+     - ``make flat-timing`` on the grade's layouts.
+     - Passed: flat hold at FF +11.25 ps in both modes, against +13.3 ps at the
+       top alone.
+   * - R66
+     - At the grade the partition's 25% input share leaves the top 31.4 ps over
+       its 165 ps estimate, and the 20% output share 55.2 ps over 92 ps,
+       and the plan did not say whether the estimate includes the top's
+       skew and OCV.
+     - medium
+     - The shares stay as in section 14; the top's boundary paths are timed
+       against the partition's views at SS and FF by sign-off and flat.
+     - Sign-off of the top with the grade's partition views; flat timing, paths
+       by where they start and end.
+     - Passed: flat setup top to partitions +168.0 ps at worst, partitions to
+       top above it, at SS.
+   * - R67
+     - The plan checked host inputs and line outputs only. The partition's
+       ``clk_line`` inputs (``sched_start``, ``sched_pad``, the line
+       reset), whose pulses run about 125 um from the pad scheduler, and
+       the ``clk_host`` outputs were not named.
+     - medium
+     - Every partition port is timed by the top's sign-off on its views and by
+       flat timing.
+     - Flat timing, paths into and out of each partition, at SS and FF.
+     - Passed, as R66.
+   * - R68
+     - The top's two ``clk_line`` boundary paths at +36.4 ps on release 1.3 at
+       the grade take about 674 ps, which a register-to-register
+       boundary path does not explain, and the plan did not name them.
+     - medium
+     - They are the top's scan outputs from ``u_lane1`` and ``u_lane2`` timed
+       in the functional mode, whose delay lies inside the partition's
+       view (the run record of the baseline).
+     - Path reports of the baseline; ``make speed-paths`` on the grade.
+     - Explained in hase_gbx speed 00; no such path below +50 ps on the grade.
+   * - R69
+     - One line period on each Gray pointer bit bounds the skew between bits
+       only to 735.8 ps, which with 20 ps of tree skew at each end
+       leaves 9.8 ps within the 785.6 ps between pointer changes (17.3
+       ps at the base grade), and nothing reports the skew between the
+       bits.
+     - medium
+     - The plan states the margin. The bound is kept at one line period, as for
+       the base grade.
+     - Sign-off's crossing check and the max-delay slack of the pointer paths.
+     - Open as a weakness: the skew between the bits is not reported.
+   * - R70
+     - The synchronizers' MTBF falls at the grade, because each stage has 110
+       to 118 ps less time to resolve and the rates rise, and the kit
+       gives no metastability data.
+     - low
+     - The plan says that MTBF is not checked at either grade.
+     - None.
+     - Not checked (listed in the integration notes' known limitations).
+   * - R71
+     - The plan said that the read side stays six line cycles, where section
+       5.6 gives three line cycles from the read address to the line
+       port and five from ``sched_start`` to word 0.
+     - medium
+     - The plan gives the cycles of section 5.6 and says that they hold while
+       no RTL patch adds a stage. The grade has no RTL patch.
+     - The testbench's runs on the grade's final netlists, which check the
+       latency and the lanes' equality at sign-off.
+     - Passed: sign-off's gate-level runs of the bench at both levels of the
+       grade.
+   * - R72
+     - A new synthesis at the grade trades spare time for area, so release
+       1.3's +165.2 ps on ``clk_line`` in the partition is not inherited
+       by the pad sequencer.
+     - low
+     - The pad sequencer's loop is timed on the grade's own layout.
+     - ``make speed-paths``; sign-off setup at SS.
+     - Passed: no endpoint below +50 ps; partition ``clk_line`` +184.5 ps at
+       SS.
+   * - R73
+     - Hold in shift does not depend on the period and worsens with faster
+       cells and new trees, and the chain lengths of the scan hookup no
+       longer describe the grade.
+     - medium
+     - Shift hold at FF is judged at each level and flat, and the scan shift
+       runs through every chain of the grade's netlists.
+     - Sign-off hold in ``shift``; flat timing; ``make scan-shift`` on the
+       grade.
+     - Passed: shift hold at FF +13.3 ps at the top and +11.25 ps flat; every
+       chain shifts.
+   * - R74
+     - Scaling IR by each level's total power with the memories fixed
+       understates the drop at the worst points, which carry mostly
+       standard-cell current that scales by 1.15. Scaled so, the top's
+       VSS margin is 0.18%, not 0.28%.
+     - medium
+     - The plan gives both scalings, the standard-cell one as the bound.
+     - Sign-off IR of both levels and ``make flat-ir`` on the grade.
+     - See the speed-grade run of record.
+   * - R75
+     - The plan's fallback of M7 straps over the encoders and the lane clock
+       roots cites room that section 15 does not reserve, and the top's
+       M7 straps are already the kit's widest.
+     - medium
+     - The plan names the M8 and M9 mesh for the top and more M5 straps in a
+       partition, neither in the forecast.
+     - The IR maps of the grade.
+     - Not needed: see R74.
+   * - R76
+     - The plan did not say that the testbench's workload and idle runs, which
+       give the power check its activity, run at the grade's clocks. At
+       the base periods the power would read 13% low.
+     - high
+     - The grade's design descriptions carry the periods of the clocks file,
+       and the power check and sign-off take the bench's period from
+       them.
+     - ``make power-activity`` on the grade, whose runs carry
+       ``+period_ns=0.7856``; sign-off power.
+     - Passed: virus 151.217 mW, idle 5.352 mW (3.54%), against 132.034 and
+       4.807 mW at the base grade.
+   * - R77
+     - Release 1.3's idle is 3.64% of the virus, not 3%.
+     - low
+     - The plan gives 3.6%.
+     - ``make power-activity`` on the grade.
+     - Passed: 3.54%.
+   * - R78
+     - The plan's forecast of the SLVT share had no stated basis, and no
+       setting caps the flavour.
+     - medium
+     - The plan says that the count check judges the share on the final
+       layouts.
+     - ``make counts`` on the grade.
+     - Passed: 1.32% in all (3.17% at the top), against 32%.
+   * - R79
+     - At the grade's slack the spares' reach for a fix on a worst path falls,
+       and the plan did not compute it again.
+     - high
+     - The plan states that a fix near a path's limit takes the nearest group,
+       as at the base grade.
+     - The spare plan at the grade's slack.
+     - Open: the spare plan's distances were not computed at the grade's slack.
+   * - R80
+     - Spares placed at detailed placement cannot keep the 13 free sites beside
+       every clock driver, because the tree is not yet built, and the
+       top's spares need at least 5,756 um2 of standard cells to stay
+       within 3%.
+     - medium
+     - The spare check judges the keep-outs and the share on the final layouts.
+     - ``make speed-spare-check`` at both levels.
+     - Passed: no spare in the keep-out of 175 and 427 clock drivers; shares
+       2.38% and 2.75%.
+   * - R81
+     - The plan listed a top realignment path at +14.2 ps and then said that
+       the realignment shifter keeps more than +50 ps.
+     - high
+     - The plan names the realignment in ``u_lane_align`` at +14.2 ps as the
+       known risk below +50 ps.
+     - ``make speed-paths`` on the grade.
+     - Passed: no top endpoint below +50 ps on the grade.
+   * - R82
+     - The plan's count of 14 failing and near paths did not match its list of
+       22.
+     - low
+     - Corrected to four failing endpoints and 18 more below +50 ps.
+     - The baseline's tables.
+     - Done.
+   * - R83
+     - The plan's base partition count of 11,747 differs from section 13.3's
+       11,663.
+     - low
+     - The plan says that 11,747 is release 1.3's, from ECO 1's synthesis.
+     - The grade's synthesis report.
+     - Done: 11,763 cells at the grade.
+   * - R84
+     - The frequencies of the grade's table come from the rounded periods.
+     - low
+     - The plan says so.
+     - None.
+     - Done.
+   * - R85
+     - Interface figures that depend on the period are not restated for the
+       grade: the AXI reset's fall delay plus the 930 ps budget must
+       stay under 1,471.6 ps, and BIST finishes sooner.
+     - medium
+     - The AXI reset bench and memory BIST run on the grade's final netlists.
+     - ``make eco3-bench-final`` and ``make mbist-final`` on the grade.
+     - Passed on the grade's layouts; the fall delay is not timed with clear
+       arcs.
+   * - R86
+     - The closure of the memory write paths rests on typical-only views with a
+       10% derate, so it is an estimate.
+     - medium
+     - Every figure through a memory is marked as an estimate.
+     - None beyond the derate.
+     - Listed as a weakness.
 
 3 Closure items
 ===============

@@ -55,6 +55,8 @@ asynchronous to both other clocks and every signal between the register block
 and the lanes passes a synchronizer. In bypass the line clock runs at the host
 rate (0.9035 ns), which the functional mode covers.
 
+The speed grade of section 13.7 runs all three clocks 15% faster.
+
 3.2 Resets
 ----------
 
@@ -1286,6 +1288,199 @@ about 100 ps of its limit therefore takes a group a few um away, as the
 nearest group is for most cells, and is timed before it is taped out.
 Paths with more slack keep the reach of section 13.4.
 
+13.7 Speed grade
+----------------
+
+The speed grade is the block with both functional clocks 15% faster, in
+release 1.4's footprint, so that either grade drops into the same chip
+floorplan and bump map. Its function is release 1.3's: the partition is
+built from the released sources with ECO 1's patches, and the top with ECO
+1's and ECO 3's, both with their testbench. It is a new implementation from
+synthesis to GDS at both levels, and release 1.4's layouts stay the base
+grade.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The grade's clocks are given below. ``clk_host`` keeps the base grade's
+ratio to ``clk_line`` (363 to 340), and ``clk_axi`` is still ``clk_line``
+divided by two. The grade's constraints read the periods from one file of
+clock periods, and the project's own checks of the grade read them from the
+same file. The grade's design descriptions carry the same periods, so the
+testbench's workload and idle runs, which give the power check its
+activity, run at the grade's clocks. The frequencies in the table are those
+of the rounded periods.
+
+============ =========== ============ ============== =====================
+Clock        Base (ns)   Grade (ns)   Grade (MHz)    Mode
+============ =========== ============ ============== =====================
+clk_line     0.8462      0.7358       1,359.1        func
+clk_host     0.9035      0.7856       1,272.9        func
+clk_axi      1.6924      1.4716       679.5          func
+all three    5.0         5.0          200            shift
+============ =========== ============ ============== =====================
+
+The port budgets stay in picoseconds, because the SerDes and the AXI
+controller do not get faster with the block. The table below gives what
+each leaves inside the block at the grade's periods.
+
+=============== ========= =========== ================ ================
+Ports           Clock     Delay (ps)  Left, base (ps)  Left, grade (ps)
+=============== ========= =========== ================ ================
+host_data_*     clk_host  360         543.5            425.6
+line_data_*     clk_line  340         506.2            395.8
+axi_* inputs    clk_axi   930         762.4            541.6
+axi_* outputs   clk_axi   930         762.4            541.6
+scan_*          all       2,000       3,000            3,000
+=============== ========= =========== ================ ================
+
+A partition's port budgets stay the shares of section 14 (25% of the period
+at its inputs, 20% at its outputs), which leave the top 196.4 ps before a
+host input and 147.2 ps after a line output of the partition at the grade,
+against about 165 ps and 92 ps that the top's flop, wire and buffers take.
+Every crossing and every raw reset is bounded by one line period, 735.8 ps,
+with its hold check dropped, as section 14 states for the base grade. The
+uncertainties, OCV, corners, IR shares, idle share, SLVT ceiling, cell
+ceilings, outline, bump plan and the 340 host words per 363-cycle frame are
+those of the base grade.
+
+Release 1.3 at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts were timed unchanged against the grade's
+constraints, each level, mode and corner in a session of its own, and flat
+with the project's flat timing check. Setup fails only on ``clk_host``, by a
+few ps, and hold is met everywhere. The table below gives the worst slack
+in ps.
+
+================ ============= ============ ============ ==========
+Check            hase_lane     hase_gbx     flat         kind
+================ ============= ============ ============ ==========
+setup clk_host   -3.8 (2)      -10.4 (2)    -10.41 (10)  memory write
+setup clk_line   +165.2        +36.4        \-           boundary
+setup clk_axi    \-            +185.5       \-           \-
+crossings        +202.7        +209.8       \-           \-
+hold SS          +38.3         +34.4        +34.39       \-
+hold FF          +12.3         +13.8        +12.35       \-
+================ ============= ============ ============ ==========
+
+The figures in parentheses are failing endpoints; the flat run's ten are
+the top's two and each partition's two, 31.78 ps in all. Both failing
+groups are the memory BIST's select fanning out to register-file inputs
+(``u_lane_bist.select_q`` into interleaver branch 1's enables and address,
+``u_mbist_ctrl.select_q`` into the deskew memories' write data). They are
+logic paths of about 630 ps, a third of it hold buffers in front of the
+memory pins, and 7 to 21 ps of wire. Below +50 ps there are in addition 13
+register paths of the partition's BIST (+2.4 ps at worst), and at the top
+the realignment in ``u_lane_align`` (+14.2 ps), the BIST controller
+(+26.4 ps), the deskew (+45.3 ps) and two line paths across the partition
+boundary (+36.4 ps), 22 endpoints in all. The partition's parity trees, its
+pad sequencer and the elastic buffer's read path keep more than +50 ps.
+
+Closure plan
+~~~~~~~~~~~~
+
+The levers are taken in the order below, each with the forecast that the
+figures above give.
+
+================================ =====================================================
+Lever                            Forecast
+================================ =====================================================
+Synthesis at the grade's clocks  Synthesis meets the grade's clocks on its own estimate
+                                 and gives about the base grade's cells (11,763 in the
+                                 partition against release 1.3's 11,747, from ECO 1's
+                                 synthesis), since it trades spare time for area at
+                                 either period.
+Repair at the grade's clocks     Placement, the tree stage and the routed repair aim at
+                                 the grade's periods with the base grade's margins (20 ps
+                                 of setup and 15 ps of hold before routing, 10 ps each
+                                 after). The four failing endpoints need 14 to 21 ps
+                                 to reach the margin before routing, and the other 18
+                                 below +50 ps up to 18 ps, within reach of sizing and
+                                 of a new placement of the hold buffers at the memory
+                                 inputs, whose 50 ps of hold at FF the repairs keep.
+LVT and SLVT                     Taken by the repairs where sizing falls short. No
+                                 setting caps the flavour, and the count check judges
+                                 the 32% ceiling on the final layouts. Release 1.3 uses
+                                 0.26% SLVT, and with about 22 endpoints to mend the
+                                 grade is expected to stay near that share.
+Clock trees                      Insertion delay and skew as in release 1.4 (skew
+                                 bound 20 ps in the partition, 25 ps at the top). The
+                                 partition's views are written from its routed layout
+                                 one corner a session, and the top's tree reaches the
+                                 partition pins early by their latency, as in the base
+                                 grade.
+Useful skew                      Not needed by the forecast.
+Memory and partition places      Those of release 1.4, moved only for a cause that a
+                                 report shows.
+RTL change                       Not needed by the forecast. A patch in the ECO folder
+                                 would be applied to a copy of release 1.3's sources
+                                 only for a path that placement at SS shows cannot
+                                 close otherwise.
+================================ =====================================================
+
+The known risks stay the same at the shorter period: the realignment
+shifter and the parity trees on ``clk_host``, the pad sequencer's loop in
+one line cycle, and the elastic buffer's read to the line port within six
+line cycles, equal across lanes. Of these only the realignment, at
++14.2 ps, is below +50 ps on release 1.3's layout at the grade. The elastic
+buffer's read path is counted in cycles and set by the RTL (three line
+cycles from the read address to the line port, section 5.6), so it stays
+equal across lanes and within the six cycles at either grade while no RTL
+patch adds a stage. The Gray write pointer's bits are each bounded by one
+line period, 735.8 ps, which with 20 ps of tree skew at each end leaves
+9.8 ps within the 785.6 ps between pointer changes (17.3 ps in the base
+grade). The kit gives no metastability data, so the synchronizers' MTBF,
+which falls with the shorter periods, is not checked at either grade.
+
+Power and IR forecast
+~~~~~~~~~~~~~~~~~~~~~
+
+Switching power scales with frequency, and leakage is 0.02 mW, so the
+standard cells at the virus draw about 15% more (release 1.3's 132.0 mW
+gives 151.8 mW), while each memory counts with its fixed figure of section
+11. The table below scales release 1.3's sign-off figures in two ways: with
+the total power of each level, and, as a bound, with the standard cells'
+1.15 alone, since the worst points lie at clock cells and at the
+partitions' supply pins, which carry mostly standard-cell current.
+
+=================== ============ ============ ============ ============ ==========
+Figure              Release 1.3  Grade, total Grade, 1.15  Share        Margin
+=================== ============ ============ ============ ============ ==========
+Partition power     39.32 mW     42.4 mW      \-           \-           \-
+Block power         243.13 mW    264 mW       \-           \-           \-
+Partition IR VSS    0.243%       0.26%        0.28%        0.4%         0.12%
+Top IR VSS          1.586%       1.72%        1.82%        2.0%         0.18%
+Flat IR             1.829%       1.98%        2.10%        2.4%         0.30%
+Flat IR at 1.25x    2.286%       2.48%        2.63%        3.0%         0.37%
+=================== ============ ============ ============ ============ ==========
+
+The forecast keeps every rail inside its share with the base grade's grid,
+so no strap or via is added before the maps show a need. The top's M7
+straps are already the kit's widest at 5.4 um a net, so a need at the top
+would be met in the M8 and M9 mesh and its vias, and a need in a partition
+by more M5 straps over the encoders and the lane clock roots. Neither is in
+the forecast. The idle run scales with the same frequency, so idle stays
+near the base grade's 3.6% of the virus.
+
+Spares and footprint
+~~~~~~~~~~~~~~~~~~~~
+
+The spare groups of section 13.4 are part of the grade's base layers: the
+detailed placement of each level places and ties them on its free sites,
+and the tree, the repairs and the router work around them. Their share of
+the standard-cell area is judged on the final layout, because the tree and
+the repairs have not yet added their cells at placement. The footprint is
+that of release 1.4's routed layouts: each level's floorplan takes their
+die and the exact place, layer and size of every pin, and sign-off's frozen
+check keeps ports, pins, pin order and outline against them with nothing
+excepted.
+
+The spares' reach at the grade's slack is that of the spare plan of
+section 13.4 read at the grade's worst slack. A fix on a path within a few
+tens of ps of its limit takes the nearest group or none, as the reach
+table of section 13.6 already shows for the base grade at +61 ps.
+
 14 Timing budgets
 =================
 
@@ -1314,6 +1509,8 @@ and the partition's SDC states it as a share of the period. Clock-domain
 crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most
 one line period (846.2 ps) with ``set_false_path -hold``. No false or
 multicycle path lies inside one clock.
+
+Section 13.7 gives the budgets and bounds of the speed grade.
 
 15 Power
 ========

@@ -77,3 +77,13 @@ hase_gbx_eco4_01_layout,hase_lane,final,0.0618,0.0000,0.0091,-,0,4231,15208,1fc5
 hase_gbx_eco4_01_layout,hase_gbx,final,0.0523,0.0000,0.0077,-,0,39649,43881,1fc54ab
 hase_gbx_signoff_19_eco4_make_signoff,hase_lane,signoff,0.0757,0.000,0.0085,0,0,4231,15208,1fc54ab
 hase_gbx_signoff_19_eco4_make_signoff,hase_gbx,signoff,0.0610,0.000,0.0082,0,0,39649,43881,1fc54ab
+hase_gbx_speed_01_layout,hase_lane,place_detail,0.1529,0.0000,-,-,-,4122,13744,36be54c
+hase_gbx_speed_01_layout,hase_lane,cts,0.1087,0.0000,0.0150,-,-,4302,15450,36be54c
+hase_gbx_speed_01_layout,hase_lane,route_global,0.1533,0.0000,0.0144,-,-,4317,15591,36be54c
+hase_gbx_speed_01_layout,hase_lane,route_detail,0.1566,0.0000,0.0135,-,0,4317,15591,36be54c
+hase_gbx_speed_01_layout,hase_lane,final,0.1566,0.0000,0.0135,-,0,4317,15591,36be54c
+hase_gbx_speed_01_layout,hase_gbx,place_detail,0.1063,0.0000,-,-,-,39268,36908,36be54c
+hase_gbx_speed_01_layout,hase_gbx,cts,0.0252,0.0000,0.0150,-,-,39612,41188,36be54c
+hase_gbx_speed_01_layout,hase_gbx,route_global,0.0890,0.0000,0.0141,-,-,39872,44226,36be54c
+hase_gbx_speed_01_layout,hase_gbx,route_detail,0.1010,0.0000,0.0133,-,0,39872,44226,36be54c
+hase_gbx_speed_01_layout,hase_gbx,final,0.1010,0.0000,0.0133,-,0,39872,44226,36be54c

@@ -1,0 +1,128 @@
+===================================================
+hase_gbx speed grade, layout 01: both levels to GDS
+===================================================
+
+1 Runs
+======
+
+``make speed-layout`` built the speed grade from release 1.3's sources,
+the partition first and then the top with the partition's views, 8
+threads each: about 55 s for the partition and 2 minutes for the top,
+synthesis included. The sources are a copy of the released ones with the
+patches of ECO 1 and ECO 3 (build/speed/src), and the constraints read the
+grade's periods from constraints/speed/clocks.tcl. The first runs brought
+the grade's flow up and failed for the causes below; each fix went into the
+next run.
+
+=== =========================================== =================================================
+Run Result                                      Cause and fix
+=== =========================================== =================================================
+1   partition at +128.8 ps, but every stage      The calling make exports its own level's netlist
+    read release 1.0's netlist and the base      and constraints, and the layout's make takes an
+    grade's constraints                          exported value before its default. The grade's
+                                                 layout now names every variable.
+2   top stopped before its last repair: "the     Spares placed after routing, as ECO 2 did, found
+    reach cannot be met" for a cell in the east  the top's east strip full of port registers and
+    strip beside ``u_lane2``                     their buffers, which the grade's repairs had
+                                                 grown (1,149 cells there against 975). Detailed
+                                                 placement now places and ties the groups, and the
+                                                 tree, the repairs and the router work around them.
+3   top stopped at placement: the spares over    Before the tree and the repairs, the top's
+    3% of the standard-cell area                 standard cells are fewer than at the end. The
+                                                 share is judged on the final layout by the spare
+                                                 check, and the placement stage only notes it.
+4   spare check failed: 18,493 faults in the     The repairs after the tree split every tie net
+    partition, groups incomplete, outputs        and gave each load a tie cell of its own. The
+    connected, share 4.42%                       spares and their tie nets are now marked as not
+                                                 to be touched once they are connected.
+5   both levels to GDS, every own check passes   of record
+=== =========================================== =================================================
+
+Release 1.4's outline and pins are kept by files generated from its routed
+layouts (flow/speed/LEVEL_footprint.def, ``make speed-footprint``), which
+the floorplan reads in place of the outline and pins that it would derive.
+The floorplan log of each level gives the base grade's figures, and the
+memories and partitions stand where they stood, since their places follow
+from the core and the settings:
+
+.. code-block:: text
+
+   hase_lane  footprint: 419 pins from flow/speed/hase_lane_footprint.def
+              core 101.844 x 67.770 um, die 106.164 x 72.090 um, utilization 52.1 %
+   hase_gbx   die 159.894 x 317.520 um, core 2.160 2.160 157.734 315.360, channels 8.166 um
+              column 44.226 um wide, utilization 50.1 %, east strip 3.024 um
+
+2 Stages
+========
+
+Worst setup at SS and hold at FF over every clock, in ps, from each stage's
+report (the router's own extraction):
+
+=============== ============ ============ ============ ============
+Stage           lane setup   lane hold    top setup    top hold
+=============== ============ ============ ============ ============
+place_detail    +152.9       \-           +106.3       \-
+cts             +108.7       +15.0        +25.2        +15.0
+route_global    +153.3       +14.4        +89.0        +14.1
+route_detail    +156.6       +13.5        +101.0       +13.3
+final           +156.6       +13.5        +101.0       +13.3
+=============== ============ ============ ============ ============
+
+The routed repair of both modes found nothing to fix at either level
+(``eco func: nothing to fix``, ``eco shift: nothing to fix``). No endpoint
+of either level lies below +50 ps of setup at SS or +10 ps of hold at FF in
+either mode (``make speed-paths``, the baseline's sessions on these
+layouts), so the memory write paths that fail on release 1.3 at the grade
+close with the rest. Synthesis gave 11,763 cells in the partition, against
+11,747 in release 1.3, and met the grade's clocks on its own estimate.
+
+The spares, as the placement stage placed them and the spare check judges
+them on the final layouts:
+
+.. code-block:: text
+
+   hase_lane  PASS reach: every one of 15069 standard cells lies within 25 um of a complete group;
+              the farthest is _12630_ at 24.38 um
+              PASS share: 522 cells, 57.47 um2, 2.38% of 2410.26 um2 of standard cells
+   hase_gbx   PASS reach: every one of 42518 standard cells lies within 25 um of a complete group;
+              the farthest is rebuffer1432 at 24.38 um
+              PASS share: 1708 cells, 167.20 um2, 2.75% of 6082.21 um2 of standard cells
+
+3 Own checks
+============
+
+Every own check of the grade passed on these layouts, run one by one with
+the grade's paths: the spare check and its bad cases at both levels, scan
+shift through every chain, four-state power-on on the final netlists, flat
+timing, cell counts, the floorplan, scan, bump and feed-point targets,
+memory BIST with every fault class, the AXI reset bench and its bad case,
+and the power check with the virus activity at the grade's periods
+(``+period_ns=0.7856``, from the grade's design description). The figures:
+
+.. code-block:: text
+
+   flat timing   func SS setup +113.10 ps, func FF hold +11.25 ps, shift SS setup +262.95 ps,
+                 shift FF hold +11.25 ps, 0 failing endpoints
+   counts        SLVT share hase_lane 0.01 % (2 of 15,591), hase_gbx 3.17 % (1,400 of 44,226),
+                 in all 1.32 % (1,408 of 106,590), at most 32 %
+   power         standard-cell power virus 151.217 mW, idle 5.352 mW, 3.54% (limit 15%)
+
+The virus's 151.2 mW is the plan's 151.8 mW within 0.4%. The partition's
+own sign-off, run with ``--record`` on the same layout, gave power
+42.418 mW and IR 0.259% against the plan's 42.4 mW and 0.26% to 0.28%.
+The whole sign-off of both levels and the figures of record are those of
+the clean ``make signoff`` run.
+
+4 Pictures
+==========
+
+doc/images/hase_lane_speed_placed.png and hase_gbx_speed_placed.png show
+each level at detailed placement, doc/images/hase_lane_speed_routed.png and
+hase_gbx_speed_routed.png the routed levels (``make speed-pictures``).
+
+5 Not run
+=========
+
+The spare plan's fix distances were not computed again at the grade's
+slack, and no ATPG was run. The hold margin of the memory inputs rests on
+the register files' typical-only views with their 10% derate.
