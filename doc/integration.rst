@@ -576,7 +576,7 @@ first hand-off of release 1.4 one file a mode was written with all three
 corners loaded; its reference pin then served every corner, the clock
 latencies of the corners mixed in that session, and the partition's
 ``func`` file read back at FF 0.03 ps off its reference (Hase-GBX release
-notes, section 1).
+notes, section 2).
 Up to release 1.2 the top's
 ``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
 ``u_axi_regs.port_live`` and gave one warning on read-back. Since release
@@ -827,7 +827,73 @@ reasoned. None of them hides a failure that is known.
 - The clock tree trial of release 1.4 was judged at the clock tree stage on
   placement estimates and was not routed.
 
-12 Open items
+12 Speed grade
+==============
+
+The speed grade is the same block with both functional clocks 15% faster
+(Hase-GBX specification, section 13.7). It has release 1.4's outline, pins,
+pin order, ports and bump plan, so either grade drops into the same chip
+floorplan, and the chip team changes only the timing views and the
+constraints between the grades: the Liberty views, the netlists, the SPEF
+and the SDC files of the grade's hand-off, not the LEF, the GDS footprint
+or the bumps. ``make handoff`` writes the grade's views under
+``build/handoff_speed/`` and compares the grade's partition abstract with
+the base grade's, outline and every pin, which must be the same.
+
+The grade's clocks are given below. Scan shift stays at 5.0 ns, and the
+port budgets of section 3.2 stay in picoseconds.
+
+========== =============== =============== ==================================
+Clock      Base (ns)       Grade (ns)      Relation
+========== =============== =============== ==================================
+clk_host   0.9035          0.7856          reference of the host lanes
+clk_line   0.8462          0.7358          363:340 of ``clk_host``
+clk_axi    1.6924          1.4716          ``clk_line`` divided by two
+========== =============== =============== ==================================
+
+Every crossing and raw reset is bounded by one line period, 735.8 ps, at
+the grade. The chip must hold the period of ``clk_axi`` at 1.4716 ns or more
+for a grade part.
+
+The partition's clock insertion delays from its timing views are below, in
+ps, at the smallest input transition of each view (earliest to latest
+register). The top's tree reaches each partition's clock pins early by them,
+as in the base grade.
+
+============ ================ ================ ================ ================
+Corner       clk_host, base   clk_host, grade  clk_line, base   clk_line, grade
+============ ================ ================ ================ ================
+SS           216.8 to 274.3   221.9 to 271.5   134.4 to 178.6   121.5 to 157.3
+TT           154.8 to 196.9   158.1 to 195.0   96.9 to 127.2    88.5 to 116.8
+FF           120.4 to 154.6   122.9 to 152.9   75.9 to 98.4     69.7 to 94.8
+============ ================ ================ ================ ================
+
+The grade's figures beside the base grade's are below, from the speed
+grade's layouts (hase_gbx speed 01) and their sign-off with ``--record``.
+Power is at TT over the virus window; the register files count with their
+stated power, so every figure that includes them is an estimate.
+
+=================================== ================ ================
+Figure                              Base (1.4)       Speed grade
+=================================== ================ ================
+Partition setup at SS (ps)          +75.7            +165.1
+Partition hold at FF (ps)           +8.5             +13.4
+Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +113.1 / +11.3
+Partition power at sign-off (mW)    38.40            42.42
+Standard cells at the virus (mW)    124.563          151.217
+Idle standard cells (mW)            3.766 (3.02%)    5.352 (3.54%)
+Partition IR, VDD / VSS             0.208 / 0.211%   0.20 / 0.26%
+Top IR, VDD / VSS                   1.163 / 1.548%   1.30 / 1.71%
+Flat IR (at 1.25 times)             1.759% (2.199%)  1.971% (2.463%)
+SLVT share of cells                 0.26%            1.32%
+=================================== ================ ================
+
+For the chip's power budget a grade part draws about 15% more standard-cell
+power than a base part, the memories unchanged. The flat drop stays within
+its 2.4% at the virus and 3% at 1.25 times, with the base grade's grid and
+bumps.
+
+13 Open items
 =============
 
 The block is signed off at both levels. The items below stay open.

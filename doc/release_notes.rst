@@ -7,9 +7,49 @@ the four 200G lanes of one 800G retimer port, delivered as the hard block
 ``hase_gbx`` with four ``hase_lane`` partitions. Each release after 1.0 is
 the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
-Release 1.4 is the current release.
+Release 1.5 adds a speed grade beside release 1.4, which stays the base
+grade.
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 adds the speed grade: the function of release 1.3 with both
+functional clocks 15% faster (``clk_line`` 0.7358 ns, ``clk_host``
+0.7856 ns, ``clk_axi`` 1.4716 ns), in release 1.4's footprint, built anew
+from synthesis to GDS at both levels. Release 1.4's layouts stay the base
+grade, and make still rebuilds releases 1.0 to 1.4 by their own targets.
+No RTL patch was needed, so the grade's sources are the released ones with
+the patches of ECO 1 and ECO 3.
+
+Why: a faster grade of the same part, which drops into the same chip
+floorplan and bump map.
+
+What the grade adds (Hase-GBX specification, section 13.7):
+
+- Constraints of both levels and modes that read the clock periods from one
+  file, which the grade's design descriptions, its testbench runs and its
+  own checks also take.
+- Both levels built in a folder of their own (``make speed-layout``), with
+  release 1.4's outline and exact pins kept by generated footprint files,
+  and the spare groups of section 13.4 placed and tied at detailed
+  placement, in the base layers.
+- Sign-off configurations with the grade's locked limits
+  (signoff/hase_lane_speed.toml, signoff/hase_gbx_speed.toml), whose
+  [frozen] check keeps ports, pins, pin order and outline against release
+  1.4's routed layouts with nothing excepted.
+- ``make signoff`` signs off both grades and runs every own check on each,
+  ``make signoff-speed`` the grade alone, and ``make handoff`` writes and
+  reads back the views of both grades.
+
+Before any layout of record, release 1.3 was timed at the grade (hase_gbx
+speed 00): setup failed by 3.8 ps in the partition and 10.4 ps at the top,
+on the memory BIST's select into register-file pins, and hold was met. The
+plan was read by a reader who had no part in it (design review R63 to R86).
+The grade closed with the flow's own repairs at the grade's clocks, with no
+useful skew, no RTL change and no move of a memory or partition.
+
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit ``1fc54ab`` for the design, flow, constraints and
@@ -89,7 +129,7 @@ None is a sign-off check. The hand-off read-back of the partition's
 .. image:: images/hase_gbx_eco4.png
    :alt: the top of release 1.4 with its resized cells marked
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
@@ -155,7 +195,7 @@ four on ECO 3's RTL). Neither is a sign-off check.
 .. image:: images/hase_gbx_eco3_detail.png
    :alt: the two rewired nets of ECO 3, framed
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -352,7 +392,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -523,7 +563,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and

@@ -27,7 +27,7 @@ repair_design
 # Only endpoints that miss setup are touched, so a level that meets timing
 # after the electrical repair is left as it is.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}[expr {[info exists place_repair_options] ? $place_repair_options : {}}]
 
 estimate_parasitics -placement
 report_stage 4_place_global

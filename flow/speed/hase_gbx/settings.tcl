@@ -135,6 +135,9 @@ set scan_stripe            10.0
 # ----------------------------------------------------------------------------
 set place_density          0.60
 set placed_utilization     0.65
+# The grade's setup repair at placement took the port buffers off 11 AXI
+# inputs, which sign-off's port buffer check fails, so it keeps buffers.
+set place_repair_options   {-skip_buffer_removal}
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair

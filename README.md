@@ -110,16 +110,16 @@ hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
 - Self-checking top-level testbench with 12 runs, all passing at both levels
   on the RTL and on the final netlists.
 - Release 1.0, both levels laid out to GDS with their views and signed off
-  by `make signoff` (the release notes, section 5 Release 1.0).
+  by `make signoff` (the release notes, section 6 Release 1.0).
 - Release 1.1, ECO 1, the stronger memory BIST with its fault classes judged
-  on the final netlists (the release notes, section 4 Release 1.1).
+  on the final netlists (the release notes, section 5 Release 1.1).
 - Release 1.2, ECO 2, spare groups in both levels and their check (the
-  release notes, section 3 Release 1.2).
+  release notes, section 4 Release 1.2).
 - Release 1.3, ECO 3, the AXI handshake at reset by a metal-only change at
-  the top (the release notes, section 2 Release 1.3).
+  the top (the release notes, section 3 Release 1.3).
 - Release 1.4, ECO 4, the power recovery in place on both levels, signed
   off with the margin kept, the spares and the clock arrival as they were
-  (the release notes, section 1 Release 1.4).
+  (the release notes, section 2 Release 1.4).
 - The hand-off constraints one mode and corner a session, read back at
   their corner with the slack of the project's constraints there: all
   twelve view lines of `make handoff` pass on release 1.4 (hase_gbx checks
