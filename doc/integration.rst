@@ -837,8 +837,9 @@ floorplan, and the chip team changes only the timing views and the
 constraints between the grades: the Liberty views, the netlists, the SPEF
 and the SDC files of the grade's hand-off, not the LEF, the GDS footprint
 or the bumps. ``make handoff`` writes the grade's views under
-``build/handoff_speed/`` and compares the grade's partition abstract with
-the base grade's, outline and every pin, which must be the same.
+``build/handoff_speed/`` and compares the abstract of each level of the
+grade with the base grade's, outline and every pin, which must be the
+same.
 
 The grade's clocks are given below. Scan shift stays at 5.0 ns, and the
 port budgets of section 3.2 stay in picoseconds.

@@ -196,7 +196,7 @@ handoff-grade: $(HANDOFF_ALL)
 # Both grades
 # ----------------------------------------------------------------------------
 # The speed grade's views in a folder of their own, from its layouts,
-# constraints and settings, then its partition's abstract against the base
+# constraints and settings, then each level's abstract against the base
 # grade's: outline, pins, their layers and shapes must be the same.
 HANDOFF_SPEED_DIR := build/handoff_speed
 HANDOFF_SPEED     := HANDOFF_DIR=$(HANDOFF_SPEED_DIR) HANDOFF_BUILD=build/speed HANDOFF_SDC_DIR=constraints/speed \
@@ -206,8 +206,8 @@ HANDOFF_FOOTPRINT := python3 checks/lef_footprint.py
 handoff:
 	$(MAKE) --no-print-directory handoff-grade
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_SPEED)
-	$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef \
-	  $(HANDOFF_SPEED_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef
+	@$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(level)/$(level).lef \
+	  $(HANDOFF_SPEED_DIR)/$(level)/$(level).lef &&) true
 
 # A copy of the base grade's abstract with one pin moved must be rejected.
 handoff-footprint-bad:

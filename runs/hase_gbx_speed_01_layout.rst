@@ -35,7 +35,14 @@ Run Result                                      Cause and fix
     partition, groups incomplete, outputs        and gave each load a tie cell of its own. The
     connected, share 4.42%                       spares and their tie nets are now marked as not
                                                  to be touched once they are connected.
-5   both levels to GDS, every own check passes   of record
+5   both levels to GDS, every own check passes;  The grade's setup repair at placement took out
+    the top's sign-off failed its port buffer    276 buffers, among them the port buffers of 11
+    check on 11 AXI inputs                       AXI inputs (``axi_araddr[2]`` to ``[5]``,
+                                                 ``axi_wdata[0]`` and six more), which the base
+                                                 grade's repair, with nothing to mend at
+                                                 placement, had left. The grade's top setting
+                                                 keeps buffers in that repair.
+6   both levels to GDS, both sign-offs pass      of record
 === =========================================== =================================================
 
 Release 1.4's outline and pins are kept by files generated from its routed
@@ -61,12 +68,17 @@ report (the router's own extraction):
 =============== ============ ============ ============ ============
 Stage           lane setup   lane hold    top setup    top hold
 =============== ============ ============ ============ ============
-place_detail    +152.9       \-           +106.3       \-
-cts             +108.7       +15.0        +25.2        +15.0
-route_global    +153.3       +14.4        +89.0        +14.1
-route_detail    +156.6       +13.5        +101.0       +13.3
-final           +156.6       +13.5        +101.0       +13.3
+place_detail    +152.9       \-           +98.2        \-
+cts             +108.7       +15.0        +36.4        +14.8
+route_global    +153.3       +14.4        +53.1        +12.9
+route_detail    +156.6       +13.5        +83.4        +15.0
+final           +156.6       +13.5        +83.4        +15.0
 =============== ============ ============ ============ ============
+
+The top of run 5, whose repair at placement took buffers out, ended at
++101.0 ps and +13.3 ps. Keeping the buffers costs it 17.6 ps of setup,
+since the setup repair has fewer moves, and leaves 44,944 cells against
+44,226.
 
 The routed repair of both modes found nothing to fix at either level
 (``eco func: nothing to fix``, ``eco shift: nothing to fix``). No endpoint

@@ -87,3 +87,8 @@ hase_gbx_speed_01_layout,hase_gbx,cts,0.0252,0.0000,0.0150,-,-,39612,41188,36be5
 hase_gbx_speed_01_layout,hase_gbx,route_global,0.0890,0.0000,0.0141,-,-,39872,44226,36be54c
 hase_gbx_speed_01_layout,hase_gbx,route_detail,0.1010,0.0000,0.0133,-,0,39872,44226,36be54c
 hase_gbx_speed_01_layout,hase_gbx,final,0.1010,0.0000,0.0133,-,0,39872,44226,36be54c
+hase_gbx_speed_01_layout,hase_gbx,place_detail,0.0982,0.0000,-,-,-,39365,36926,830faee
+hase_gbx_speed_01_layout,hase_gbx,cts,0.0364,0.0000,0.0148,-,-,39598,40765,830faee
+hase_gbx_speed_01_layout,hase_gbx,route_global,0.0531,0.0000,0.0129,-,-,39899,44413,830faee
+hase_gbx_speed_01_layout,hase_gbx,route_detail,0.0834,0.0000,0.0150,-,0,39940,44944,830faee
+hase_gbx_speed_01_layout,hase_gbx,final,0.0834,0.0000,0.0150,-,0,39940,44944,830faee

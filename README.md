@@ -9,99 +9,84 @@ a 1.18 GHz line clock. The top level `hase_gbx` places four copies of the
 hardened lane partition `hase_lane` and 12 deskew memories; each partition
 holds 7 more memories.
 
-<img src="doc/images/hase_gbx_eco4.png" alt="top of release 1.4, the cells that ECO 4 resized marked" height="250">
+<img src="doc/images/hase_gbx_speed_routed.png" alt="top of the speed grade, routed" height="250">
 
-The block is at release 1.4, which is release 1.3 with ECO 4, a power
-recovery in place on the routed layouts of both levels: cells take smaller
-masters where they stand, hold buffers take the kit's delay cell, and hold
-and timing buffers that their paths no longer need are taken out, keeping
-5% of the line period as setup margin. Release 1.3 made the AXI handshake
-outputs carry the synchronized AXI reset (ECO 3), release 1.2 added spare
-cells (ECO 2), and release 1.1 a stronger memory BIST (ECO 1). One run of
-`make signoff` from a clean checkout with an empty build/ (hase_gbx signoff
-19, commit `1fc54ab`) rebuilt release 1.0 to GDS, applied ECOs 1 to 4, gave
-SIGNOFF PASS in the whole sign-off of both ECO 4 configurations, and every
-one of the project's own checks passed on those layouts but the power
-target of ECO 4: the virus's standard-cell power fell from 132.0 to
-124.6 mW against the target of 118.8 mW, which stays open after three
-attempts (below and in signoff/pending). `make handoff` passed eleven of
-its twelve view lines there: the partition's `func` constraints, written
-with all three corners loaded, read back at FF 0.03 ps off their
-reference. Since commit `9ab7a41` the hand-off writes the constraints one
-mode and corner a session, as sign-off times each corner, and all twelve
-lines pass on the same layouts (hase_gbx checks 20). `signoff run
---release` passed on both ECO 4 configurations (30 and 31 checks, the
-record among them).
+The block is at release 1.5, which adds a speed grade beside release 1.4.
+The speed grade is release 1.3's function with both functional clocks 15%
+faster (`clk_line` 0.7358 ns, `clk_host` 0.7856 ns, `clk_axi` 1.4716 ns),
+built anew from synthesis to GDS at both levels in release 1.4's footprint,
+so that either grade drops into the same chip floorplan and bump map.
+Release 1.4 stays the base grade: release 1.3 with ECO 4, a power recovery
+in place on the routed layouts of both levels. Release 1.3 made the AXI
+handshake outputs carry the synchronized AXI reset (ECO 3), release 1.2
+added spare cells (ECO 2), and release 1.1 a stronger memory BIST (ECO 1).
 
-The history of releases 1.0 to 1.4, with what each release changed and why,
+One run of `make signoff` from a clean checkout with an empty build/
+(hase_gbx signoff 20, commit `830faee`) rebuilt release 1.0 to GDS, applied
+ECOs 1 to 4, built the speed grade, gave SIGNOFF PASS in the whole sign-off
+of both levels of both grades, and every one of the project's own checks
+passed on both grades' layouts but the power target of ECO 4, which stays
+open after three attempts (below and in signoff/pending). `make handoff`
+passed all twelve view lines of each grade and found the grade's partition
+abstract equal to the base grade's in outline and pins. `signoff run
+--release` passed on both speed-grade configurations.
+
+The history of releases 1.0 to 1.5, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
 [Hase-GBX release notes](doc/release_notes.rst). Placement, pins, clocks,
-supply, scan, memory BIST, the AXI reset and the views for the chip team are
-described in the [Hase-GBX integration notes](doc/integration.rst).
+supply, scan, memory BIST, the AXI reset, the speed grade and the views for
+the chip team are described in the
+[Hase-GBX integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from hase_gbx signoff 19 (`make signoff` at commit
-`1fc54ab` with `--record`, runs/hase_gbx_signoff_19_eco4_make_signoff.rst),
-but the hand-off line of release 1.4, which comes from hase_gbx checks 20
-(`make handoff` at `9ab7a41` on the layouts of signoff 19), with release
-1.3's from hase_gbx signoff 18. Mutants and coverage are those
-of the shipped RTL, ECO 3's at the top and ECO 1's in the partition. Check
+Every figure below comes from hase_gbx signoff 20 (`make signoff` at commit
+`830faee` with `--record`, runs/hase_gbx_signoff_20_speed_make_signoff.rst),
+the hand-off lines from hase_gbx checks 21 (`make handoff` in the same
+checkout). Mutants and coverage are those of the shipped RTL, ECO 3's at
+the top and ECO 1's in the partition, which the speed grade shares. Check
 counts are the checks passed, the record check not among them. Figures
 through a memory rest on its typical-only view and the specification's
-stated power, and are estimates.
+stated power, and are estimates. The speed grade's limits are those of the
+base grade with the faster clocks (Hase-GBX specification, section 13.7).
 
-| Target (specification) | Limit | Release 1.3 | Release 1.4 |
+| Target (specification) | Limit | Release 1.4, base grade | Release 1.5, speed grade |
 |---|---|---|---|
+| Clocks `clk_line` / `clk_host` / `clk_axi` | | 0.8462 / 0.9035 / 1.6924 ns | 0.7358 / 0.7856 / 1.4716 ns |
 | Host words per 363-cycle frame, each lane | 340 | 340 | 340 |
 | Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks |
-| Standard-cell power at the virus, all levels (own check, TT) | 118.8 mW | 132.034 mW | 124.563 mW, open |
-| Idle standard-cell power | at most 4.81 mW and 15% of virus | 4.807 mW, 3.64% | 3.766 mW, 3.02% |
-| Power at virus (TT), partition / block | goals 38.45 / 235.8 mW | 39.32 / 243.1 mW | 38.40 / 235.7 mW |
-| Frozen against release 1.3's routed layouts | ports, logic, clock tree, placement, pins, pin order, outline | | kept; resized clock buffers and removed buffers excepted |
-| ECO 4 size, partition / top: added, removed, moved, resized, nets rerouted | goals 0, 480, 0, 1,749, 3,943 / 0, 696, 0, 9,188, 18,469 | | 0, 480, 0, 1,749, 3,806 / 0, 696, 0, 9,188, 14,058 |
-| Setup, partition / top, all modes and corners | at least 42.3 ps | +121.3 / +110.5 ps | +75.7 / +61.0 ps |
-| Hold, partition / top (FF) | slack >= 0 | +11.9 / +13.1 ps | +8.5 / +8.2 ps |
-| Flat timing, top with four partitions, setup / hold | 42.3 ps / 0 | +107.5 / +12.4 ps | +58.5 / +5.3 ps |
-| Mean clock arrival moved, any clock, SS and FF | 2 ps (stage) | | at most 1.7 ps |
-| Static IR drop, partition, VDD / VSS | 0.4% | 0.209% / 0.243% | 0.208% / 0.211% |
-| Static IR drop, top, VDD / VSS | 2.0% | 1.259% / 1.586% | 1.163% / 1.548% |
-| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.829% (2.286%) | 1.759% (2.199%), VSS at u_lane1 |
-| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.52% / 63, 2.79% | 19, 2.61% / 63, 2.95%, none used |
-| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.35 / 24.62 um |
-| Hand-off views read back | 12 lines | 12 pass | 12 pass (hase_gbx checks 20, `9ab7a41`; 11 of 12 at `1fc54ab`) |
-| Scan shift through every chain | 20 chains whole | pass | pass, lengths as in release 1.3 |
+| Footprint: ports, pins, pin order, outline against release 1.4's routed layouts | kept, nothing excepted | | kept at both levels |
+| Setup at SS, partition / top, both modes | 0 (base: 42.3 ps kept) | +75.7 / +61.0 ps | +165.1 / +82.8 ps |
+| Hold at FF, partition / top, both modes | 0 | +8.5 / +8.2 ps | +13.4 / +14.6 ps |
+| Flat timing, top with four partitions, setup SS / hold FF | 0 | +58.5 / +5.3 ps | {FLAT} |
+| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.211% | 0.20% / 0.259% |
+| Static IR drop, top, VDD / VSS | 2.0% | 1.163% / 1.548% | {TOPIR} |
+| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.759% (2.199%) | {FLATIR} |
+| Standard-cell power at the virus, all levels (own check, TT) | base: 118.8 mW | 124.563 mW, open | {VIRUS} |
+| Idle standard-cell power | 15% of virus | 3.766 mW, 3.02% | {IDLE} |
+| Power at virus (TT), partition / block, sign-off | | 38.40 / 235.7 mW | 42.42 / 264.2 mW |
+| SLVT share of cells | at most 32% | 0.26% in all | {SLVT} |
+| Cells routed, partition / top / in all | | 15,208 / 43,881 / 104,713 | {CELLS} |
+| Channels between partitions | at most 10 um | 8.166 um | 8.166 um |
+| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.61% / 63, 2.95% | {SPARES} |
+| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | {REACH} |
+| Hand-off views read back | 12 lines | 12 pass | {HANDOFF} |
+| Scan shift through every chain | 20 chains whole | pass | pass |
 | Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs |
-| Cells routed, partition / top / in all | | 15,688 / 44,577 / 107,329 | 15,208 / 43,881 / 104,713 |
-| SLVT share of cells | at most 32% | 0.57% in all | 0.26% in all |
-| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | 27/30, 19/20 / 30/30, 15/20 |
-| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% | 99.3%, 98.2% / 100%, 98.3% |
+| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | the same RTL |
+| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% | the same RTL |
 | Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass (both levels) |
 | Die area, partition / top (goal) | 7,654 / 50,770 um2 | 7,653.4 / 50,769.5 um2 | same |
 
-The power by kind of cell, all levels at the virus, in mW (the power check,
-``make eco4-power``):
-
-| Cells | Release 1.3 | Release 1.4 |
-|---|---|---|
-| Clock tree and gates | 17.80 | 17.58 |
-| Registers | 68.28 | 67.87 |
-| Hold buffers | 10.28 | 4.58 |
-| Timing buffers | 9.80 | 8.68 |
-| Port buffers | 3.18 | 3.02 |
-| Logic | 22.69 | 22.83 |
-| All standard cells | 132.03 | 124.56 |
-
-The release notes compare each release with the one before it and give
-release 1.0's virus activity and channels, which the later tables do not
-repeat. The specification's section 13.6 gives the breakdown by unit, the
-cell slack histogram and the forecast of each lever.
+The release notes compare each release with the one before it. The
+specification's section 13.6 gives release 1.4's power by kind of cell and
+unit, and section 13.7 the speed grade's plan and forecasts.
 
 ## What is closed and what is open
 
 Closed, each release with what it changed, why, and its sign-off and
 hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
-- Specification, interface and review table (doc/), with R1 to R14 and the
+- Specification, interface and review table (doc/), with R1 to R86 and the
   later closure items, their tests and results; integration notes.
 - Python reference model with known-answer vectors and the virus payload
   (model/, tests/cases/), matched by a SystemVerilog model in the testbench.
@@ -119,25 +104,28 @@ hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
   the top (the release notes, section 3 Release 1.3).
 - Release 1.4, ECO 4, the power recovery in place on both levels, signed
   off with the margin kept, the spares and the clock arrival as they were
-  (the release notes, section 2 Release 1.4).
-- The hand-off constraints one mode and corner a session, read back at
-  their corner with the slack of the project's constraints there: all
-  twelve view lines of `make handoff` pass on release 1.4 (hase_gbx checks
-  20, commit `9ab7a41`).
+  (the release notes, section 2 Release 1.4). Its hand-off constraints are
+  written one mode and corner a session and read back at their corner.
+- Release 1.5, the speed grade, planned from release 1.3 timed at the
+  grade's clocks and read by an independent reviewer (R63 to R86), built
+  to GDS at both levels in release 1.4's footprint with the spares in its
+  base layers, and signed off at both levels and flat (the release notes,
+  section 1 Release 1.5).
 - The project's own checks, each with a bad input that it rejects: flat
   timing, flat IR, idle power and virus activity, scan shift, four-state
   power-on, cell counts, floorplan, scan and bump targets, memory BIST, the
   partition's feed points, the spares, the AXI reset bench, the mask layers
-  of a metal-only change, and the hand-off views.
+  of a metal-only change, the hand-off views, the grade's clock periods,
+  the grade's path table and the footprint of two abstracts.
 
-Release 1.4 has three open items, each with its figure in signoff/pending
-and none of them a sign-off check:
-- The power target of ECO 4: 124.563 mW of standard cells at the virus
-  against 118.8 mW, after three attempts (sizing in place, sizing with
-  buffers taken out, a new clock tree). Registers draw half of it and are
-  the kit's smallest scan flip-flop; fewer registers, such as a staging
-  depth of 4, would reach it, which changes the RTL (Hase-GBX
-  specification, section 13.6).
+Three items stay open, each with its figure in signoff/pending and none of
+them a sign-off check:
+- The power target of ECO 4 in the base grade: 124.563 mW of standard
+  cells at the virus against 118.8 mW, after three attempts (sizing in
+  place, sizing with buffers taken out, a new clock tree). Registers draw
+  half of it and are the kit's smallest scan flip-flop; fewer registers,
+  such as a staging depth of 4, would reach it, which changes the RTL
+  (Hase-GBX specification, section 13.6).
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
@@ -146,37 +134,43 @@ and none of them a sign-off check:
 The checks have known weaknesses, each measured or reasoned and none hiding
 a failure that is known. They are listed in the
 [Hase-GBX integration notes](doc/integration.rst), section 11 Known
-limitations.
+limitations. For the speed grade, the spare plan's fix distances were not
+computed again at its slack (R79), the Gray pointer's skew between bits is
+not reported (R69), and the synchronizers' MTBF is not checked at either
+grade (R70).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 31 steps; a clean clone
-at commit `1fc54ab` with an empty HOME gave 31 passed, 0 failed in 16.0
-minutes, beside the first 16 minutes of hase_gbx signoff 19, and one at
-`3933209`, alone on the machine, the same in 15.1 minutes). It runs the model tests, the lock and design checks of the
+The test command is `make ci` (what `.ci/run` calls, {CISTEPS} steps; {CIRUN}). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
 and the design description of the ECO 2 and ECO 4 configurations, runs the
 bench of release 1.1 at both levels and the shipped bench of the ECO 3 top,
-then the mutants and the coverage of both levels on the shipped RTL (the
-top's of ECO 3, the partition's of ECO 1),
-the four-state power-on simulation with its bad case, the partition flow
-through placement with its floorplan and scan check, its scan shift
-simulation (each with a bad case that must be rejected), equivalence of the
-placed partition netlist with the RTL, the bad cases of the flat IR and
-power checks and of the power target, and the early sign-off of both
-levels. It closes with a line
+checks the speed grade's sources, lock and design descriptions, the bad
+cases of its clock-period reader and path table, and the early sign-off of
+its partition placed in release 1.4's footprint, then the mutants and the
+coverage of both levels on the shipped RTL (the top's of ECO 3, the
+partition's of ECO 1), the four-state power-on simulation with its bad
+case, the partition flow through placement with its floorplan and scan
+check, its scan shift simulation (each with a bad case that must be
+rejected), equivalence of the placed partition netlist with the RTL, the
+bad cases of the flat IR and power checks and of the power target, and the
+early sign-off of both levels. It closes with a line
 `ci: N passed, M failed`. The checks that need both levels routed, the
 spare check and the four-state run on the final netlists among them, run in
-`make signoff`, outside CI; their results are in runs/. Commit `526d857`,
-which also ran the released bench at both levels, took 21.1 minutes.
+`make signoff`, outside CI; their results are in runs/.
 
 Other targets:
 
 | Command | Result |
 |---|---|
-| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, the whole sign-off of both ECO 4 configurations, then every own check; summary in build/signoff_all |
+| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, the whole sign-off of both ECO 4 configurations and every own check on them, then the speed grade to GDS, the whole sign-off of both of its configurations and every own check on its layouts; summary in build/signoff_all |
+| `make signoff-speed` | releases 1.0 to 1.4 to GDS without their sign-off, then the speed grade alone as in `make signoff`; summary in build/signoff_speed |
+| `make speed-layout` | the speed grade's partition, then its top, from synthesis to GDS and views under build/speed (`make speed-final LEVEL=...` one level, `make speed-stage LEVEL=... STAGE=...` up to one stage) |
+| `make speed-baseline`, `make speed-flat`, `make speed-paths` | release 1.3's layouts timed at the grade's clocks by level, mode and corner, and flat; the same sessions on the grade's layouts (`speed-baseline-bad`, `speed-clocks-bad` for the bad cases) |
+| `make speed-footprint` | the grade's footprint files written again from release 1.4's routed layouts |
+| `make speed-pictures LEVEL=...`, `make speed-check-floorplan LEVEL=...`, `make speed-spare-check LEVEL=...` | the grade's pictures, floorplan targets and spare check |
 | `make signoff-eco1`, `make signoff-eco2`, `make signoff-eco3` | release 1.1, 1.2 or 1.3: its ECOs and the whole sign-off of both of its configurations |
-| `make handoff` | hand-off views of release 1.4 (both levels of ECO 4) under build/handoff/, the constraints one file a mode and corner, read back and judged (`HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad` for its three bad cases) |
+| `make handoff` | hand-off views of both grades, release 1.4 under build/handoff/ and the speed grade under build/handoff_speed/, the constraints one file a mode and corner, read back and judged, and each level's abstract of the grade compared with the base grade's (`make handoff-grade` one grade: `HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad` and `make handoff-footprint-bad` for the bad cases) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
@@ -219,6 +213,7 @@ Other targets:
 | `make power-target` | the virus's standard-cell power against ECO 4's target (`-bad` with two bad summaries) |
 | `make eco4-spare-plan` | the spare plan's figures at ECO 4's worst slack |
 | `make eco4-picture LEVEL=...` | the ECO 4 layout with its changed cells marked, in doc/images |
+| `signoff run signoff/hase_gbx_speed.toml` | the whole sign-off of the speed grade's top, after `signoff/hase_lane_speed.toml` |
 | `signoff run signoff/hase_gbx_eco4.toml` | the whole sign-off of the top of release 1.4, after `signoff/hase_lane_eco4.toml`; `hase_gbx_eco3.toml` with `hase_lane_eco2.toml` is release 1.3's, `LEVEL_eco2.toml` 1.2's, `LEVEL_eco1.toml` 1.1's, `LEVEL.toml` 1.0's |
 
 Required tools: the machine's `signoff` command is the project's sign-off, and
@@ -237,8 +232,8 @@ repository.
 | eco/ | ECO patches against the released sources, the make file that applies them, and the ECO 3 bench targets |
 | tb/ | testbench, reference model package, own models of the register files |
 | model/, tests/ | Python reference model, its tests and vectors |
-| constraints/ | SDC for each level and mode |
-| flow/ | layout stage scripts and per-level settings |
+| constraints/ | SDC for each level and mode; constraints/speed the speed grade's, with its clock periods |
+| flow/ | layout stage scripts and per-level settings; flow/speed the speed grade's settings and footprint files |
 | tools/ | tool commands, synthesis script, equivalence job |
 | checks/ | floorplan, scan, cell count, flat timing, flat IR, power, memory BIST and spare checks |
 | signoff/ | sign-off settings, locked limits, pending items |
