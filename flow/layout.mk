@@ -101,14 +101,24 @@ STAGE_HOOKS_8_1_eco           := $(SDC_DIR)/$(LEVEL)_shift.sdc
 
 # With spares, detailed placement finds their free sites on its legal
 # rows and places and ties the groups there, so that the tree, the repairs
-# and the router work around them.
+# and the router work around them. After detailed routing a top-up stage
+# adds a group beside any cell that the repairs put beyond the groups'
+# reach, such as a buffer in a channel between partitions.
 SPARE_STAGE_LEFS = $(KIT_LEFS) $(filter %.lef,$(PARTITION_VIEWS))
+SPARE_SITES_TOOL = python3 $(SCRIPTS)/spare_sites.py --settings $(SPARE_SETTINGS) --level $(LEVEL) \
+                   $(foreach lef,$(SPARE_STAGE_LEFS),--lef $(lef))
 ifneq ($(SPARES),)
 STAGE_HOOKS_5_place_detail    := $(SPARE_SETTINGS) $(SCRIPTS)/spare_sites.py checks/spare_settings.py \
                                  $(SCRIPTS)/spare_cells.tcl
-export SPARE_SITES_COMMAND = python3 $(SCRIPTS)/spare_sites.py --settings $(SPARE_SETTINGS) --level $(LEVEL) --share-at-final \
-                             $(foreach lef,$(SPARE_STAGE_LEFS),--lef $(lef))
+export SPARE_SITES_COMMAND = $(SPARE_SITES_TOOL) --share-at-final
+LAYOUT_STAGES := $(subst 8_route_detail,8_route_detail 8_0_spares,$(LAYOUT_STAGES))
+STAGE_INPUTS_8_0_spares       := $(RESULTS_DIR)/8_route_detail.odb
+STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_0_spares.odb
+STAGE_SCRIPT_8_0_spares       := spare_topup
+STAGE_HOOKS_8_0_spares        := $(SPARE_SETTINGS) $(SCRIPTS)/spare_sites.py checks/spare_settings.py \
+                                 $(SCRIPTS)/spare_cells.tcl $(SCRIPTS)/eco_report.tcl
 endif
+ECO_FIRST_SOURCE := $(if $(SPARES),8_0_spares,8_route_detail)
 
 # The ECO runs once for each mode, each session reading the last one's
 # database, so that shift mode's hold is fixed on what func mode left.
@@ -150,11 +160,11 @@ $(RESULTS_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs | $(REPORTS_DIR) $(LOGS_DIR)
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_inputs,$(stage))))
-$(foreach stage,$(filter-out 8_1_eco,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(filter-out 8_0_spares 8_1_eco,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
 
 $(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS_DIR)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
-	@set -e; source=8_route_detail; for mode in $(ECO_MODES); do \
+	@set -e; source=$(ECO_FIRST_SOURCE); for mode in $(ECO_MODES); do \
 	  target=8_1_eco_$$mode; \
 	  ECO_MODE=$$mode ECO_SOURCE=$$source ECO_TARGET=$$target SDC_FILE=$(SDC_DIR)/$(LEVEL)_$$mode.sdc \
 	    $(PNR_RUN) $(SCRIPTS)/eco.tcl > $(LOGS_DIR)/$$target.log 2>&1 || \
@@ -163,6 +173,23 @@ $(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS
 	  source=$$target; \
 	done
 	@for suffix in odb def v; do cp $(RESULTS_DIR)/8_1_eco_$(lastword $(ECO_MODES)).$$suffix $(RESULTS_DIR)/8_1_eco.$$suffix; done
+
+# The top-up's sites come from the routed rows and cells. With none to
+# add, the routed level passes on as it is.
+$(RESULTS_DIR)/8_0_spares.odb: $(LAYOUT_DIR)/8_0_spares.inputs | $(REPORTS_DIR) $(LOGS_DIR)
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
+	$(SPARE_SITES_TOOL) --top-up --def $(RESULTS_DIR)/8_route_detail.def \
+	  --out $(RESULTS_DIR)/8_0_spares_sites.tsv --report $(REPORTS_DIR)/8_0_spares_sites.rpt > $(LOGS_DIR)/8_0_spares_sites.log 2>&1 || \
+	  (cat $(LOGS_DIR)/8_0_spares_sites.log; exit 1)
+	@tail -n 1 $(REPORTS_DIR)/8_0_spares_sites.rpt
+	@if grep -q '^cell' $(RESULTS_DIR)/8_0_spares_sites.tsv; then \
+	  SPARE_SITES=$(RESULTS_DIR)/8_0_spares_sites.tsv $(PNR_RUN) $(SCRIPTS)/spare_topup.tcl > $(LOGS_DIR)/8_0_spares.log 2>&1 || \
+	    (tail -n 30 $(LOGS_DIR)/8_0_spares.log; exit 1); \
+	  grep '^spares added' $(LOGS_DIR)/8_0_spares.log; \
+	else \
+	  for suffix in odb def v; do cp $(RESULTS_DIR)/8_route_detail.$$suffix $(RESULTS_DIR)/8_0_spares.$$suffix; done; \
+	  echo "spares added: none"; \
+	fi
 
 FORCE_LAYOUT:
 

@@ -134,3 +134,18 @@ speed-spare-check:
 speed-spare-check-bad:
 	$(MAKE) --no-print-directory spare-check-bad LEVEL=$(LEVEL) SPARE_CHECK_DEF=$(SPEED_DIR)/$(LEVEL)/results/10_final.def \
 	  SPARE_CHECK_LEFS='$(SPEED_SPARE_LEFS)' SPARE_LEVEL_DIR=$(SPEED_DIR)/$(LEVEL)/spare_check
+
+# The spare plan's figures at the grade's worst setup slack at sign-off,
+# with the data drivers of each level's worst path there
+SPEED_SLACK_hase_lane := 165.1
+SPEED_SLACK_hase_gbx  := 82.8
+SPEED_PATH_hase_lane  := SDFHx1_ASAP7_75t_R,SDFHx2_ASAP7_75t_R,AND2x2_ASAP7_75t_R,NAND2x1_ASAP7_75t_R,NOR2x1_ASAP7_75t_R,OA211x2_ASAP7_75t_R,OA331x1_ASAP7_75t_R,OR2x2_ASAP7_75t_R
+SPEED_PATH_hase_gbx   := BUFx4_ASAP7_75t_R,BUFx8_ASAP7_75t_R,SDFHx1_ASAP7_75t_R
+
+.PHONY: speed-spare-plan
+speed-spare-plan:
+	python3 scripts/spare_plan.py --settings $(SPARE_SETTINGS) --platform $(PLATFORM_DIR) \
+	  --def hase_lane=$(SPEED_DIR)/hase_lane/results/10_final.def --def hase_gbx=$(SPEED_DIR)/hase_gbx/results/10_final.def \
+	  --lef $(SPEED_DIR)/hase_lane/abstract/hase_lane.lef \
+	  --slack hase_lane=$(SPEED_SLACK_hase_lane) --slack hase_gbx=$(SPEED_SLACK_hase_gbx) \
+	  --path hase_lane=$(SPEED_PATH_hase_lane) --path hase_gbx=$(SPEED_PATH_hase_gbx)

@@ -16,6 +16,9 @@ proc place_spare_groups {sites_file} {
 
   set file [open $sites_file]
   foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
     set fields [split $line \t]
     switch [lindex $fields 0] {
       cell {

@@ -164,6 +164,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--share-at-final", action="store_true",
                         help="placement before the tree and repairs: the spare check judges the share on the final layout")
+    parser.add_argument("--top-up", action="store_true",
+                        help="the layout holds groups already: add groups only for cells beyond their reach")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -175,8 +177,20 @@ def main():
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     layout = read_def(args.def_file, sizes, text=text)
-    if any(cell["name"].startswith(settings["prefix"]) for cell in layout["cells"]):
+    prefix = settings["prefix"]
+    existing = {}
+    for cell in layout["cells"]:
+        if not cell["name"].startswith(prefix):
+            continue
+        match = re.match(rf"{re.escape(prefix)}g(\d+)_(.+)$", cell["name"])
+        if not match:
+            sys.exit(f"spare sites: FAIL, spare {cell['name']} has no group in its name")
+        if not match.group(2).startswith("tie"):
+            existing.setdefault(int(match.group(1)), []).append(cell)
+    if existing and not args.top_up:
         sys.exit("spare sites: FAIL, the start layout already holds spares")
+    if args.top_up and sorted(existing) != list(range(len(existing))):
+        sys.exit("spare sites: FAIL, the groups of the layout are not numbered from 0 without gaps")
     rows = Rows(text, units, layout["cells"])
 
     # Clock drivers keep their free sites, and no group goes into a region
@@ -196,7 +210,7 @@ def main():
         rows.block(tuple(int(match.group(i)) / units for i in range(2, 6)))
     pitch = settings["pitch_um"]
     reach = settings["reach_um"]
-    centres = [cell["centre"] for cell in layout["cells"] if cell["kind"] == "std"]
+    centres = [cell["centre"] for cell in layout["cells"] if cell["kind"] == "std" and not cell["name"].startswith(prefix)]
 
     # Lattice spots that hold standard cells, less those whose cells other
     # spots hold too, fewest cells first
@@ -235,8 +249,16 @@ def main():
             note += ", moved: no room at the spot"
         report.append(note)
 
+    # A top-up keeps the layout's groups as they stand and adds none on the
+    # lattice.
+    for index in sorted(existing):
+        groups.append({"spares": [cell["centre"] for cell in existing[index]], "placed": {}, "ties": [], "inputs": []})
+    if args.top_up:
+        report.append(f"top-up: {len(existing)} groups in the layout")
+        kept = []
     for spot in kept:
         add_group(spot, "lattice")
+    limit = 4 * len(kept) + 10 + len(existing)
 
     # Cells farther than the reach from every complete group get a group at
     # the free sites nearest them, one at a time.
@@ -249,7 +271,7 @@ def main():
                 break
         if lost is None:
             break
-        if len(groups) > 4 * len(kept) + 10:
+        if len(groups) > limit:
             sys.exit("spare sites: FAIL, the reach cannot be met")
         add_group(lost, f"for the cell at ({lost[0]:.2f}, {lost[1]:.2f})", compact=False)
 
@@ -267,6 +289,7 @@ def main():
             lines.append(f"net\t{tie}_net\t{tie}/L\t" + " ".join(loads))
 
     spare_area = sum(sizes[m][0] * sizes[m][1] for g in groups for m, *_ in g["placed"].values())
+    spare_area += sum(cell["area"] for cell in layout["cells"] if cell["name"].startswith(prefix))
     std_area = sum(cell["area"] for cell in layout["cells"] if cell["kind"] == "std")
     report.append(f"groups {len(groups)}, cells {sum(len(g['placed']) for g in groups)}, "
                   f"tie nets {sum(len(g['ties']) for g in groups)}, area {spare_area:.2f} um2, "
