@@ -79,6 +79,22 @@ hase_gbx_eco4,setup_slack_ns,0.061012
 hase_gbx_eco4,synth_cells,26522
 hase_gbx_eco4,timed_endpoints,38216
 hase_gbx_eco4,wire_length_um,285151
+hase_gbx_speed,bench_host_words_per_frame,340
+hase_gbx_speed,bench_virus_from_ns,7843
+hase_gbx_speed,bench_virus_to_ns,9980
+hase_gbx_speed,cell_area_um2,6320.43
+hase_gbx_speed,core_area_um2,48725.8
+hase_gbx_speed,die_area_um2,50769.5
+hase_gbx_speed,excepted_endpoints,584
+hase_gbx_speed,exceptions,54
+hase_gbx_speed,hold_slack_ns,0.014584
+hase_gbx_speed,max_delays_ns,0.7358
+hase_gbx_speed,period_ns,0.7856
+hase_gbx_speed,power_mw,264.169
+hase_gbx_speed,setup_slack_ns,0.082769
+hase_gbx_speed,synth_cells,26742
+hase_gbx_speed,timed_endpoints,38216
+hase_gbx_speed,wire_length_um,282316
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
@@ -143,3 +159,19 @@ hase_lane_eco4,setup_slack_ns,0.075686
 hase_lane_eco4,synth_cells,11740
 hase_lane_eco4,timed_endpoints,17690
 hase_lane_eco4,wire_length_um,112039
+hase_lane_speed,bench_host_words_per_frame,340
+hase_lane_speed,bench_virus_from_ns,7843
+hase_lane_speed,bench_virus_to_ns,9980
+hase_lane_speed,cell_area_um2,2467.74
+hase_lane_speed,core_area_um2,6901.97
+hase_lane_speed,die_area_um2,7653.36
+hase_lane_speed,excepted_endpoints,204
+hase_lane_speed,exceptions,30
+hase_lane_speed,hold_slack_ns,0.013354
+hase_lane_speed,max_delays_ns,0.7358
+hase_lane_speed,period_ns,0.7856
+hase_lane_speed,power_mw,42.4185
+hase_lane_speed,setup_slack_ns,0.165114
+hase_lane_speed,synth_cells,11756
+hase_lane_speed,timed_endpoints,17690
+hase_lane_speed,wire_length_um,110479
