@@ -879,8 +879,8 @@ and on the final netlists.
        power check of those layouts.
      - Sign-off hold of both speed-grade configurations; ``make flat-timing``
        on the grade; ``make power-activity`` on the grade.
-     - Passed on the grade's layouts (hase_gbx speed 01): hold at FF +13.5 ps
-       in the partition, +13.3 ps at the top, +11.25 ps flat.
+     - Passed in hase_gbx signoff 20: hold at FF +13.4 ps in the partition,
+       +14.6 ps at the top and +13.5 ps flat.
    * - R64
      - The only failing paths of release 1.3 at the grade end on register-file
        pins that need 50 ps of hold, and a third of their delay is hold
@@ -893,7 +893,8 @@ and on the final netlists.
      - ``make speed-paths``: the baseline's sessions on the grade's final
        layouts, setup at SS and hold at FF.
      - Passed: no endpoint of either level below +50 ps of setup or +10 ps of
-       hold (hase_gbx speed 01).
+       hold on the grade's layouts (``make speed-paths``, hase_gbx speed
+       01).
    * - R65
      - Flat timing reads hold inside a partition a few ps lower than the
        partition alone, and the plan named no flat hold check of the
@@ -902,8 +903,7 @@ and on the final netlists.
      - The grade's flat timing runs at SS and FF in both modes in ``make
        signoff``.
      - ``make flat-timing`` on the grade's layouts.
-     - Passed: flat hold at FF +11.25 ps in both modes, against +13.3 ps at the
-       top alone.
+     - Passed in hase_gbx signoff 20: flat hold at FF +13.5 ps in both modes.
    * - R66
      - At the grade the partition's 25% input share leaves the top 31.4 ps over
        its 165 ps estimate, and the 20% output share 55.2 ps over 92 ps,
@@ -914,8 +914,9 @@ and on the final netlists.
        against the partition's views at SS and FF by sign-off and flat.
      - Sign-off of the top with the grade's partition views; flat timing, paths
        by where they start and end.
-     - Passed: flat setup top to partitions +168.0 ps at worst, partitions to
-       top above it, at SS.
+     - Passed: flat setup from the top into the partitions +175.0 ps at worst,
+       and from the partitions to the top +154.1 ps, at SS (hase_gbx
+       signoff 20).
    * - R67
      - The plan checked host inputs and line outputs only. The partition's
        ``clk_line`` inputs (``sched_start``, ``sched_pad``, the line
@@ -973,8 +974,8 @@ and on the final netlists.
      - low
      - The pad sequencer's loop is timed on the grade's own layout.
      - ``make speed-paths``; sign-off setup at SS.
-     - Passed: no endpoint below +50 ps; partition ``clk_line`` +184.5 ps at
-       SS.
+     - Passed: no endpoint below +50 ps; the partition's worst setup at SS is
+       +165.1 ps (hase_gbx signoff 20).
    * - R73
      - Hold in shift does not depend on the period and worsens with faster
        cells and new trees, and the chain lengths of the scan hookup no
@@ -984,8 +985,9 @@ and on the final netlists.
        runs through every chain of the grade's netlists.
      - Sign-off hold in ``shift``; flat timing; ``make scan-shift`` on the
        grade.
-     - Passed: shift hold at FF +13.3 ps at the top and +11.25 ps flat; every
-       chain shifts.
+     - Passed in hase_gbx signoff 20: shift hold at FF +13.4 ps in the
+       partition, +14.6 ps at the top and +13.5 ps flat; every chain
+       shifts.
    * - R74
      - Scaling IR by each level's total power with the memories fixed
        understates the drop at the worst points, which carry mostly
@@ -994,7 +996,8 @@ and on the final netlists.
      - medium
      - The plan gives both scalings, the standard-cell one as the bound.
      - Sign-off IR of both levels and ``make flat-ir`` on the grade.
-     - See the speed-grade run of record.
+     - Passed in hase_gbx signoff 20: partition VSS 0.259%, top VSS 1.712%,
+       flat 1.972% (2.465% at 1.25 times), within both forecasts.
    * - R75
      - The plan's fallback of M7 straps over the encoders and the lane clock
        roots cites room that section 15 does not reserve, and the top's
@@ -1003,7 +1006,8 @@ and on the final netlists.
      - The plan names the M8 and M9 mesh for the top and more M5 straps in a
        partition, neither in the forecast.
      - The IR maps of the grade.
-     - Not needed: see R74.
+     - Not needed: every rail is within its share with the base grade's grid
+       (R74).
    * - R76
      - The plan did not say that the testbench's workload and idle runs, which
        give the power check its activity, run at the grade's clocks. At
@@ -1014,14 +1018,15 @@ and on the final netlists.
        them.
      - ``make power-activity`` on the grade, whose runs carry
        ``+period_ns=0.7856``; sign-off power.
-     - Passed: virus 151.217 mW, idle 5.352 mW (3.54%), against 132.034 and
-       4.807 mW at the base grade.
+     - Passed in hase_gbx signoff 20: virus 152.990 mW, idle 5.951 mW (3.89%),
+       the runs at ``+period_ns=0.7856``, against 124.563 and 3.766 mW
+       in the base grade.
    * - R77
      - Release 1.3's idle is 3.64% of the virus, not 3%.
      - low
      - The plan gives 3.6%.
      - ``make power-activity`` on the grade.
-     - Passed: 3.54%.
+     - Passed: 3.89%.
    * - R78
      - The plan's forecast of the SLVT share had no stated basis, and no
        setting caps the flavour.
@@ -1029,7 +1034,8 @@ and on the final netlists.
      - The plan says that the count check judges the share on the final
        layouts.
      - ``make counts`` on the grade.
-     - Passed: 1.32% in all (3.17% at the top), against 32%.
+     - Passed in hase_gbx signoff 20: 1.45% in all, 3.44% at the top, where
+       most are the port buffers that placement puts in.
    * - R79
      - At the grade's slack the spares' reach for a fix on a worst path falls,
        and the plan did not compute it again.
@@ -1037,7 +1043,10 @@ and on the final netlists.
      - The plan states that a fix near a path's limit takes the nearest group,
        as at the base grade.
      - The spare plan at the grade's slack.
-     - Open: the spare plan's distances were not computed at the grade's slack.
+     - Done (``make speed-spare-plan``, hase_gbx speed 01): at the grade's
+       worst slack a swap fits with groups up to 17 um away in the
+       partition and 7 um at the top, an added gate up to 11 and 1 um; a
+       fix near a path's limit takes the nearest group.
    * - R80
      - Spares placed at detailed placement cannot keep the 13 free sites beside
        every clock driver, because the tree is not yet built, and the
@@ -1046,8 +1055,10 @@ and on the final netlists.
      - medium
      - The spare check judges the keep-outs and the share on the final layouts.
      - ``make speed-spare-check`` at both levels.
-     - Passed: no spare in the keep-out of 175 and 427 clock drivers; shares
-       2.38% and 2.75%.
+     - Passed in hase_gbx signoff 20: no spare in the keep-out of the 175 and
+       640 clock drivers; shares 2.38% and 2.76%. A top-up after routing
+       added one group at the top for two buffers that the repairs put
+       in a channel.
    * - R81
      - The plan listed a top realignment path at +14.2 ps and then said that
        the realignment shifter keeps more than +50 ps.
@@ -1209,6 +1220,18 @@ runs. Each is listed with the run or test that covers it and its status.
      - SIGNOFF PASS for both ECO 4 configurations, with their frozen checks
        and goals, and every own check passes but the power target, which
        stays open at 124.563 mW against 118.8 mW after three attempts.
+   * - Speed grade from a clean checkout
+     - ``make signoff`` builds release 1.4 as before, then the speed grade
+       from synthesis to GDS at both levels in release 1.4's footprint,
+       runs the whole sign-off of both speed-grade configurations and every
+       own check on the grade's layouts (hase_gbx signoff 20); ``make
+       handoff`` writes and reads back the views of both grades and
+       compares their abstracts (hase_gbx checks 21).
+     - SIGNOFF PASS for both grades at both levels, the speed grade's
+       frozen footprint kept with nothing excepted; every own check passes
+       on the grade's layouts; all twelve view lines of each grade pass and
+       the abstracts are equal; ``--release`` passes on both speed-grade
+       configurations.
 
 4 Checked and found sound
 =========================

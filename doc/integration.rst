@@ -869,24 +869,27 @@ TT           154.8 to 196.9   158.1 to 195.0   96.9 to 127.2    88.5 to 116.8
 FF           120.4 to 154.6   122.9 to 152.9   75.9 to 98.4     69.7 to 94.8
 ============ ================ ================ ================ ================
 
-The grade's figures beside the base grade's are below, from the speed
-grade's layouts (hase_gbx speed 01) and their sign-off with ``--record``.
-Power is at TT over the virus window; the register files count with their
-stated power, so every figure that includes them is an estimate.
+The grade's figures beside the base grade's are below, from hase_gbx
+signoff 20, the ``make signoff`` run that signed off both grades. Power is
+at TT over the virus window; the register files count with their stated
+power, so every figure that includes them is an estimate.
 
 =================================== ================ ================
 Figure                              Base (1.4)       Speed grade
 =================================== ================ ================
 Partition setup at SS (ps)          +75.7            +165.1
 Partition hold at FF (ps)           +8.5             +13.4
-Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +113.1 / +11.3
+Top setup at SS (ps)                +61.0            +82.8
+Top hold at FF (ps)                 +8.2             +14.6
+Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +86.9 / +13.5
 Partition power at sign-off (mW)    38.40            42.42
-Standard cells at the virus (mW)    124.563          151.217
-Idle standard cells (mW)            3.766 (3.02%)    5.352 (3.54%)
-Partition IR, VDD / VSS             0.208 / 0.211%   0.20 / 0.26%
-Top IR, VDD / VSS                   1.163 / 1.548%   1.30 / 1.71%
-Flat IR (at 1.25 times)             1.759% (2.199%)  1.971% (2.463%)
-SLVT share of cells                 0.26%            1.32%
+Block power at sign-off (mW)        235.7            264.2
+Standard cells at the virus (mW)    124.563          152.990
+Idle standard cells (mW)            3.766 (3.02%)    5.951 (3.89%)
+Partition IR, VDD / VSS             0.208 / 0.211%   0.204 / 0.259%
+Top IR, VDD / VSS                   1.163 / 1.548%   1.336 / 1.712%
+Flat IR (at 1.25 times)             1.759% (2.199%)  1.972% (2.465%)
+SLVT share of cells                 0.26%            1.45%
 =================================== ================ ================
 
 For the chip's power budget a grade part draws about 15% more standard-cell

@@ -46,7 +46,45 @@ speed 00): setup failed by 3.8 ps in the partition and 10.4 ps at the top,
 on the memory BIST's select into register-file pins, and hold was met. The
 plan was read by a reader who had no part in it (design review R63 to R86).
 The grade closed with the flow's own repairs at the grade's clocks, with no
-useful skew, no RTL change and no move of a memory or partition.
+useful skew, no RTL change and no move of a memory or partition. Two
+findings of its first runs changed the grade's flow (runs/hase_gbx_speed_01_layout.rst):
+the top's setup repair at placement keeps its buffers, since it had taken
+the port buffers off 11 AXI inputs, and a top-up stage after detailed
+routing adds a spare group beside any cell that the repairs put beyond the
+groups' reach (one group at the top, beside two buffers in a channel).
+
+Signed off: both levels by their speed-grade configurations
+(signoff/hase_lane_speed.toml, signoff/hase_gbx_speed.toml), with the
+grade's locked limits, the grade's design descriptions of release 1.3's
+sources and a [frozen] check against release 1.4's routed layouts that
+keeps ports, pins, pin order and outline with nothing excepted. Both give
+SIGNOFF PASS, with 29 and 30 checks, in hase_gbx signoff 20, ``make
+signoff`` from a clean checkout at ``5749b7e``
+(runs/hase_gbx_signoff_20_speed_make_signoff.rst), which signed off release
+1.4 again in the same run. Every own check passes on the grade's layouts:
+setup +165.1 ps in the partition, +82.8 ps at the top and +86.9 ps flat,
+hold at FF +13.4, +14.6 and +13.5 ps, flat drop 1.972% (2.465% at 1.25
+times), 152.990 mW of standard cells at the virus and 5.951 mW idle
+(3.89%), 1.45% SLVT cells, the spares at 2.38% and 2.76% of the
+standard-cell area, scan shift, four-state power-on, memory BIST with every
+fault class and the AXI reset bench.
+
+The grade's figures beside release 1.4's:
+
+=================================== ================ ================
+Figure                              Release 1.4      Speed grade
+=================================== ================ ================
+Partition setup SS / hold FF (ps)   +75.7 / +8.5     +165.1 / +13.4
+Top setup SS / hold FF (ps)         +61.0 / +8.2     +82.8 / +14.6
+Flat setup SS / hold FF (ps)        +58.5 / +5.3     +86.9 / +13.5
+Partition / block power (mW)        38.40 / 235.7    42.42 / 264.2
+Partition IR VSS                    0.211%           0.259%
+Top IR VSS                          1.548%           1.712%
+Flat IR (at 1.25 times)             1.759% (2.199%)  1.972% (2.465%)
+Virus / idle cells (mW)             124.563 / 3.766  152.990 / 5.951
+SLVT share                          0.26%            1.45%
+Cells in all                        104,713          107,336
+=================================== ================ ================
 
 
 2 Release 1.4

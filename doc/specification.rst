@@ -1468,9 +1468,12 @@ Spares and footprint
 
 The spare groups of section 13.4 are part of the grade's base layers: the
 detailed placement of each level places and ties them on its free sites,
-and the tree, the repairs and the router work around them. Their share of
-the standard-cell area is judged on the final layout, because the tree and
-the repairs have not yet added their cells at placement. The footprint is
+and the tree, the repairs and the router work around them. After detailed
+routing a top-up stage adds a group beside any cell that the repairs put
+beyond the groups' reach, such as a buffer in a channel between
+partitions, and routes its tie nets. Their share of the standard-cell area
+is judged on the final layout, because the tree and the repairs have not
+yet added their cells at placement. The footprint is
 that of release 1.4's routed layouts: each level's floorplan takes their
 die and the exact place, layer and size of every pin, and sign-off's frozen
 check keeps ports, pins, pin order and outline against them with nothing

@@ -42,7 +42,15 @@ Run Result                                      Cause and fix
                                                  grade's repair, with nothing to mend at
                                                  placement, had left. The grade's top setting
                                                  keeps buffers in that repair.
-6   both levels to GDS, both sign-offs pass      of record
+6   both levels to GDS, both sign-offs pass;     The groups were planned on the placed cells, and
+    the top's spare check failed its reach:      the repairs after the tree put buffers where no
+    ``rebuffer11191`` 33.35 um from a group      cell stood at placement, here in the channel
+    (and one more)                               between ``u_lane0`` and ``u_lane1``. A top-up
+                                                 stage after detailed routing now adds a group
+                                                 beside any cell beyond the reach and routes its
+                                                 tie nets: one group of 28 cells at the top, none
+                                                 in the partition.
+7   both levels to GDS, every check passes       of record
 === =========================================== =================================================
 
 Release 1.4's outline and pins are kept by files generated from its routed
@@ -88,42 +96,63 @@ layouts), so the memory write paths that fail on release 1.3 at the grade
 close with the rest. Synthesis gave 11,763 cells in the partition, against
 11,747 in release 1.3, and met the grade's clocks on its own estimate.
 
-The spares, as the placement stage placed them and the spare check judges
-them on the final layouts:
+The spares, 18 groups in the partition and 62 at the top, one of them
+from the top-up, as the spare check judges them on the final layouts:
 
 .. code-block:: text
 
    hase_lane  PASS reach: every one of 15069 standard cells lies within 25 um of a complete group;
               the farthest is _12630_ at 24.38 um
               PASS share: 522 cells, 57.47 um2, 2.38% of 2410.26 um2 of standard cells
-   hase_gbx   PASS reach: every one of 42518 standard cells lies within 25 um of a complete group;
-              the farthest is rebuffer1432 at 24.38 um
-              PASS share: 1708 cells, 167.20 um2, 2.75% of 6082.21 um2 of standard cells
+   hase_gbx   PASS reach: every one of 43236 standard cells lies within 25 um of a complete group;
+              the farthest is rebuffer1439 at 24.81 um
+              PASS share: 1736 cells, 169.94 um2, 2.76% of 6150.49 um2 of standard cells
 
 3 Own checks
 ============
 
-Every own check of the grade passed on these layouts, run one by one with
-the grade's paths: the spare check and its bad cases at both levels, scan
-shift through every chain, four-state power-on on the final netlists, flat
-timing, cell counts, the floorplan, scan, bump and feed-point targets,
+Every own check of the grade passed on the layouts of run 7, run one by one
+with the grade's paths: the spare check and its bad cases at both levels,
+scan shift through every chain, four-state power-on on the final netlists,
+flat timing, cell counts, the floorplan, scan, bump and feed-point targets,
 memory BIST with every fault class, the AXI reset bench and its bad case,
 and the power check with the virus activity at the grade's periods
 (``+period_ns=0.7856``, from the grade's design description). The figures:
 
 .. code-block:: text
 
-   flat timing   func SS setup +113.10 ps, func FF hold +11.25 ps, shift SS setup +262.95 ps,
-                 shift FF hold +11.25 ps, 0 failing endpoints
-   counts        SLVT share hase_lane 0.01 % (2 of 15,591), hase_gbx 3.17 % (1,400 of 44,226),
-                 in all 1.32 % (1,408 of 106,590), at most 32 %
-   power         standard-cell power virus 151.217 mW, idle 5.352 mW, 3.54% (limit 15%)
+   flat timing   func SS setup +86.89 ps, func FF hold +13.52 ps, shift SS setup +257.30 ps,
+                 shift FF hold +13.52 ps, 0 failing endpoints
+   counts        SLVT share hase_lane 0.01 % (2 of 15,591), hase_gbx 3.44 % (1,545 of 44,972),
+                 in all 1.45 % (1,553 of 107,336), at most 32 %
+   power         standard-cell power virus 152.990 mW, idle 5.951 mW, 3.89% (limit 15%)
 
-The virus's 151.2 mW is the plan's 151.8 mW within 0.4%. The partition's
-own sign-off, run with ``--record`` on the same layout, gave power
-42.418 mW and IR 0.259% against the plan's 42.4 mW and 0.26% to 0.28%.
-The whole sign-off of both levels and the figures of record are those of
-the clean ``make signoff`` run.
+The virus's 153.0 mW is the plan's 151.8 mW within 0.8%. Most of the top's
+SLVT cells are the 1,528 port buffers that placement puts in. The whole
+sign-off of both levels, with ``--record``, passed on the same layouts
+(partition 29 checks, top 30), and the figures of record are those of the
+clean ``make signoff`` run, hase_gbx signoff 20, which rebuilt these
+layouts byte for byte.
+
+The spare plan's figures at the grade's worst setup slack at sign-off,
++165.1 ps in the partition and +82.8 ps at the top, with the data drivers
+of each level's worst path there (``make speed-spare-plan``), against
+release 1.4's at +75.6 and +61.0 ps (Hase-GBX specification, section
+13.6):
+
+================================== =============== ===============
+Fix, drivers                       hase_lane       hase_gbx
+================================== =============== ===============
+Swap, every driver                 17 um (11 um)   7 um (4 um)
+Swap, all but full adders          25 um (23 um)   17 um (11 um)
+Added gate, every driver           11 um (7 um)    1 um (1 um)
+Added gate, all but full adders    24 um (16 um)   3 um (2 um)
+================================== =============== ===============
+
+The figure in parentheses is for a wire 1.5 times the Manhattan length. On
+the partition's worst path a swap at the farthest group, 25 um away, leaves
++68.0 ps; at the top it is 14.3 ps short, so a fix near the top's worst
+path takes a group within a few um, as the nearest group is for most cells.
 
 4 Pictures
 ==========
@@ -135,6 +164,5 @@ hase_gbx_speed_routed.png the routed levels (``make speed-pictures``).
 5 Not run
 =========
 
-The spare plan's fix distances were not computed again at the grade's
-slack, and no ATPG was run. The hold margin of the memory inputs rests on
-the register files' typical-only views with their 10% derate.
+No ATPG was run. The hold margin of the memory inputs rests on the
+register files' typical-only views with their 10% derate.

@@ -92,3 +92,4 @@ hase_gbx_speed_01_layout,hase_gbx,cts,0.0364,0.0000,0.0148,-,-,39598,40765,830fa
 hase_gbx_speed_01_layout,hase_gbx,route_global,0.0531,0.0000,0.0129,-,-,39899,44413,830faee
 hase_gbx_speed_01_layout,hase_gbx,route_detail,0.0834,0.0000,0.0150,-,0,39940,44944,830faee
 hase_gbx_speed_01_layout,hase_gbx,final,0.0834,0.0000,0.0150,-,0,39940,44944,830faee
+hase_gbx_speed_01_layout,hase_gbx,final,0.0834,0.0000,0.0150,-,0,39943,44972,5749b7e

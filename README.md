@@ -22,13 +22,13 @@ handshake outputs carry the synchronized AXI reset (ECO 3), release 1.2
 added spare cells (ECO 2), and release 1.1 a stronger memory BIST (ECO 1).
 
 One run of `make signoff` from a clean checkout with an empty build/
-(hase_gbx signoff 20, commit `830faee`) rebuilt release 1.0 to GDS, applied
+(hase_gbx signoff 20, commit `5749b7e`) rebuilt release 1.0 to GDS, applied
 ECOs 1 to 4, built the speed grade, gave SIGNOFF PASS in the whole sign-off
 of both levels of both grades, and every one of the project's own checks
 passed on both grades' layouts but the power target of ECO 4, which stays
 open after three attempts (below and in signoff/pending). `make handoff`
-passed all twelve view lines of each grade and found the grade's partition
-abstract equal to the base grade's in outline and pins. `signoff run
+passed all twelve view lines of each grade and found the grade's abstract
+of each level equal to the base grade's in outline and pins. `signoff run
 --release` passed on both speed-grade configurations.
 
 The history of releases 1.0 to 1.5, with what each release changed and why,
@@ -41,9 +41,9 @@ the chip team are described in the
 ## Targets and results
 
 Every figure below comes from hase_gbx signoff 20 (`make signoff` at commit
-`830faee` with `--record`, runs/hase_gbx_signoff_20_speed_make_signoff.rst),
-the hand-off lines from hase_gbx checks 21 (`make handoff` in the same
-checkout). Mutants and coverage are those of the shipped RTL, ECO 3's at
+`5749b7e` with `--record`, runs/hase_gbx_signoff_20_speed_make_signoff.rst),
+the hand-off lines from hase_gbx checks 21 (`make handoff` at `2dd0433` on
+the same layouts). Mutants and coverage are those of the shipped RTL, ECO 3's at
 the top and ECO 1's in the partition, which the speed grade shares. Check
 counts are the checks passed, the record check not among them. Figures
 through a memory rest on its typical-only view and the specification's
@@ -58,19 +58,19 @@ base grade with the faster clocks (Hase-GBX specification, section 13.7).
 | Footprint: ports, pins, pin order, outline against release 1.4's routed layouts | kept, nothing excepted | | kept at both levels |
 | Setup at SS, partition / top, both modes | 0 (base: 42.3 ps kept) | +75.7 / +61.0 ps | +165.1 / +82.8 ps |
 | Hold at FF, partition / top, both modes | 0 | +8.5 / +8.2 ps | +13.4 / +14.6 ps |
-| Flat timing, top with four partitions, setup SS / hold FF | 0 | +58.5 / +5.3 ps | {FLAT} |
-| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.211% | 0.20% / 0.259% |
-| Static IR drop, top, VDD / VSS | 2.0% | 1.163% / 1.548% | {TOPIR} |
-| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.759% (2.199%) | {FLATIR} |
-| Standard-cell power at the virus, all levels (own check, TT) | base: 118.8 mW | 124.563 mW, open | {VIRUS} |
-| Idle standard-cell power | 15% of virus | 3.766 mW, 3.02% | {IDLE} |
+| Flat timing, top with four partitions, setup SS / hold FF | 0 | +58.5 / +5.3 ps | +86.9 / +13.5 ps |
+| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.211% | 0.204% / 0.259% |
+| Static IR drop, top, VDD / VSS | 2.0% | 1.163% / 1.548% | 1.34% / 1.71% |
+| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.759% (2.199%) | 1.972% (2.465%) |
+| Standard-cell power at the virus, all levels (own check, TT) | base: 118.8 mW | 124.563 mW, open | 152.990 mW, no target |
+| Idle standard-cell power | 15% of virus | 3.766 mW, 3.02% | 5.951 mW, 3.89% |
 | Power at virus (TT), partition / block, sign-off | | 38.40 / 235.7 mW | 42.42 / 264.2 mW |
-| SLVT share of cells | at most 32% | 0.26% in all | {SLVT} |
-| Cells routed, partition / top / in all | | 15,208 / 43,881 / 104,713 | {CELLS} |
+| SLVT share of cells | at most 32% | 0.26% in all | 1.45% in all (3.44% at the top) |
+| Cells routed, partition / top / in all | | 15,208 / 43,881 / 104,713 | 15,591 / 44,972 / 107,336 |
 | Channels between partitions | at most 10 um | 8.166 um | 8.166 um |
-| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.61% / 63, 2.95% | {SPARES} |
-| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | {REACH} |
-| Hand-off views read back | 12 lines | 12 pass | {HANDOFF} |
+| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.61% / 63, 2.95% | 18, 2.38% / 62, 2.76% |
+| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.38 / 24.81 um |
+| Hand-off views read back | 12 lines | 12 pass | 12 pass; both abstracts equal to the base grade's in outline and pins |
 | Scan shift through every chain | 20 chains whole | pass | pass |
 | Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs |
 | Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | the same RTL |
@@ -141,7 +141,9 @@ grade (R70).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, {CISTEPS} steps; {CIRUN}). It runs the model tests, the lock and design checks of the
+The test command is `make ci` (what `.ci/run` calls, 38 steps; a clean clone at commit `2dd0433` with an
+empty HOME gave 38 passed, 0 failed in 12.9 minutes, beside the release
+sign-off of the speed grade's top). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
 and the design description of the ECO 2 and ECO 4 configurations, runs the
 bench of release 1.1 at both levels and the shipped bench of the ECO 3 top,
