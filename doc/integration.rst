@@ -827,6 +827,12 @@ reasoned. None of them hides a failure that is known.
 - The clock tree trial of release 1.4 was judged at the clock tree stage on
   placement estimates and was not routed.
 
+- At the speed grade, each Gray pointer bit is bounded by one line period,
+  which with the trees' skew leaves about 10 ps within one host period
+  between pointer changes, and the skew between the bits is not reported
+  (design review R69). The synchronizers' MTBF is not checked at either
+  grade, because the PDK gives no metastability data (R70).
+
 12 Speed grade
 ==============
 

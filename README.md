@@ -134,8 +134,7 @@ them a sign-off check:
 The checks have known weaknesses, each measured or reasoned and none hiding
 a failure that is known. They are listed in the
 [Hase-GBX integration notes](doc/integration.rst), section 11 Known
-limitations. For the speed grade, the spare plan's fix distances were not
-computed again at its slack (R79), the Gray pointer's skew between bits is
+limitations. For the speed grade, the Gray pointer's skew between bits is
 not reported (R69), and the synchronizers' MTBF is not checked at either
 grade (R70).
 
