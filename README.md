@@ -140,9 +140,10 @@ grade (R70).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 38 steps; a clean clone at commit `2dd0433` with an
-empty HOME gave 38 passed, 0 failed in 12.9 minutes, beside the release
-sign-off of the speed grade's top). It runs the model tests, the lock and design checks of the
+The test command is `make ci` (what `.ci/run` calls, 38 steps; a clean clone at commit `e6f817c` with an
+empty HOME, alone on the machine, gave 38 passed, 0 failed in 10.7 minutes,
+and one at `2dd0433` the same in 12.9 minutes beside the release sign-off of
+the speed grade's top). It runs the model tests, the lock and design checks of the
 released sources, applies the ECO patches to a copy of them, checks the lock
 and the design description of the ECO 2 and ECO 4 configurations, runs the
 bench of release 1.1 at both levels and the shipped bench of the ECO 3 top,
