@@ -30,6 +30,9 @@ include checks/power.mk
 # memory BIST of every register file on the final netlists
 include checks/mbist.mk
 
+# arrival spread of the Gray write pointer at its synchronizer
+include checks/gray_skew.mk
+
 # hand-off views of both levels, read back and judged
 include flow/handoff.mk
 
