@@ -58,6 +58,9 @@ include flow/speed.mk
 # release 1.3 timed at the speed grade's clocks
 include flow/speed_plan.mk
 
+# the compact derivative, synthesis to GDS at both levels
+include flow/compact.mk
+
 # ============================================================================
 # Levels
 # ============================================================================

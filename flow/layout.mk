@@ -34,6 +34,12 @@ FOOTPRINT_DIR ?=
 FOOTPRINT_DEF := $(if $(FOOTPRINT_DIR),$(FOOTPRINT_DIR)/$(LEVEL)_footprint.def)
 export FOOTPRINT_DEF
 
+# Pin order: a folder of LEVEL_footprint.def files whose pins the floorplan
+# keeps in order on each edge of its own outline
+PIN_ORDER_DIR ?=
+PIN_ORDER_DEF := $(if $(PIN_ORDER_DIR),$(PIN_ORDER_DIR)/$(LEVEL)_footprint.def)
+export PIN_ORDER_DEF
+
 # Spare groups: SPARES=1 places and ties them at detailed placement
 SPARES          ?=
 SPARE_SETTINGS  ?= flow/spares.tsv
@@ -71,7 +77,7 @@ PARTITION_VIEWS  := $(foreach partition,$(PARTITIONS),$(call abstract_views,$(pa
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_place_global 5_place_detail \
                  6_cts 7_route_global 8_route_detail 8_1_eco 9_fill 10_final
 
-STAGE_INPUTS_1_floorplan      := $(NETLIST) $(FOOTPRINT_DEF)
+STAGE_INPUTS_1_floorplan      := $(NETLIST) $(FOOTPRINT_DEF) $(PIN_ORDER_DEF)
 STAGE_INPUTS_2_pdn            := $(RESULTS_DIR)/1_floorplan.odb
 STAGE_INPUTS_3_scan           := $(RESULTS_DIR)/2_pdn.odb
 STAGE_INPUTS_4_place_global   := $(RESULTS_DIR)/3_scan.odb
@@ -125,7 +131,7 @@ ECO_FIRST_SOURCE := $(if $(SPARES),8_0_spares,8_route_detail)
 ECO_MODES := func shift
 
 .PHONY: floorplan pdn scan place_global place_detail cts route_global route_detail eco fill \
-        final gds memory-views abstract layout-picture routed-picture check-floorplan \
+        final gds memory-views abstract layout-picture routed-picture congestion-picture check-floorplan \
         check-floorplan-bad clean-layout FORCE_LAYOUT
 
 floorplan:    $(RESULTS_DIR)/1_floorplan.odb
@@ -269,7 +275,7 @@ $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) SPARES=$(SPARES) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 
@@ -298,6 +304,21 @@ doc/images/$(PICTURE_NAME)_routed.png: $(RESULTS_DIR)/10_final.odb $(SCRIPTS)/pi
 	  PICTURE_WIRES=1 klayout -zz -r $(SCRIPTS)/picture.py > $(LOGS_DIR)/picture_routed.log 2>&1
 
 routed-picture: doc/images/$(PICTURE_NAME)_routed.png
+
+# Global-route congestion, from a routing heat map that OpenROAD's GUI
+# builds off screen on the level's global routes
+CONGESTION_LEFS := $(KIT_LEFS) $(filter %.lef,$(PARTITION_VIEWS))
+
+doc/images/$(PICTURE_NAME)_congestion.png: $(RESULTS_DIR)/7_route_global.odb $(SCRIPTS)/congestion_map.tcl \
+    $(SCRIPTS)/congestion_map.py | $(LOGS_DIR)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen CONGESTION_LEFS='$(CONGESTION_LEFS)' CONGESTION_DEF=$(RESULTS_DIR)/7_route_global.def \
+	  CONGESTION_CSV=$(LAYOUT_DIR)/congestion.csv timeout 900 openroad -gui -no_init -exit $(SCRIPTS)/congestion_map.tcl \
+	  > $(LOGS_DIR)/congestion_map.log 2>&1 || (tail -n 20 $(LOGS_DIR)/congestion_map.log; exit 1)
+	python3 $(SCRIPTS)/congestion_map.py $(LAYOUT_DIR)/congestion.csv $@ --def $(RESULTS_DIR)/7_route_global.def \
+	  $(foreach lef,$(CONGESTION_LEFS),--lef $(lef))
+
+congestion-picture: doc/images/$(PICTURE_NAME)_congestion.png
 
 # ----------------------------------------------------------------------------
 # Bump feed points

@@ -10,6 +10,10 @@ other way stops the caller instead of being missed.
 
   speed_clocks.py CLOCKS --get host_period_ns
   speed_clocks.py CLOCKS --design IN.json --out OUT.json --sdc-dir DIR --settings-dir DIR
+  speed_clocks.py --design IN.json --out OUT.json --sdc-dir DIR --settings-dir DIR
+
+Without a clocks file the design keeps its own periods, and only its
+constraints and settings are named anew.
 """
 import argparse
 import json
@@ -38,7 +42,7 @@ def read_periods(path):
 
 
 def grade_design(design, periods, sdc_dir, settings_dir):
-    for clock in design["clocks"]:
+    for clock in design["clocks"] if periods is not None else []:
         name = PORT_PERIODS.get(clock["port"])
         if name is None:
             sys.exit(f"speed clocks: FAIL, no period for clock {clock['port']}")
@@ -55,7 +59,7 @@ def grade_design(design, periods, sdc_dir, settings_dir):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("clocks")
+    parser.add_argument("clocks", nargs="?")
     parser.add_argument("--get", help="one figure, NAME_period_ns or NAME_period_ps")
     parser.add_argument("--design")
     parser.add_argument("--out")
@@ -63,8 +67,10 @@ def main():
     parser.add_argument("--settings-dir")
     args = parser.parse_args()
 
-    periods = read_periods(args.clocks)
+    periods = read_periods(args.clocks) if args.clocks else None
     if args.get:
+        if periods is None:
+            sys.exit("speed clocks: FAIL, --get needs a clocks file")
         match = re.fullmatch(r"(\w+)_period_(ns|ps)", args.get)
         if not match or match.group(1) not in periods:
             sys.exit(f"speed clocks: FAIL, {args.clocks} gives no {args.get}")

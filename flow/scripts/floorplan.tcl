@@ -158,8 +158,24 @@ foreach bus $ordered_buses {
 # into a short stretch of the edge.
 set busiest [expr {max([llength $west], [llength $east])}]
 set pin_spacing [snap_down [expr {($die_height - 2 * $corner_keepout) / $busiest}] 0.048]
+set pin_order [expr {[info exists ::env(PIN_ORDER_DEF)] ? $::env(PIN_ORDER_DEF) : ""}]
 if {$footprint ne ""} {
   footprint_pins $footprint
+} elseif {$pin_order ne ""} {
+  # The other layout's pins between the corner keep-outs of each edge go
+  # to the same share of this edge.
+  source [file dirname [info script]]/footprint.tcl
+  lassign [footprint_die $pin_order] - - old_width old_height
+  set anchors {}
+  foreach edge {west east} {
+    dict set anchors $edge [list [list $corner_keepout $corner_keepout] \
+      [list [expr {$old_height - $corner_keepout}] [expr {$die_height - $corner_keepout}]]]
+  }
+  foreach edge {south north} {
+    dict set anchors $edge [list [list $corner_keepout $corner_keepout] \
+      [list [expr {$old_width - $corner_keepout}] [expr {$die_width - $corner_keepout}]]]
+  }
+  ordered_pins $pin_order $anchors $pin_order_spacing
 } else {
   place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance $corner_keepout \
     -min_distance $pin_spacing

@@ -252,8 +252,37 @@ foreach group [list $south_axi_pins $south_test_pins] share $south_shares {
   set south $end
 }
 
+set pin_order [expr {[info exists ::env(PIN_ORDER_DEF)] ? $::env(PIN_ORDER_DEF) : ""}]
 if {$footprint ne ""} {
   footprint_pins $footprint
+} elseif {$pin_order ne ""} {
+  # The other layout's stack is found as this one is, from its partition's
+  # outline, so that each lane's pins stay level with their partition and
+  # the south pins under the column. Its die must come out as the file's.
+  source [file dirname [info script]]/footprint.tcl
+  lassign [footprint_die $pin_order] - - old_width old_height
+  set partition_order [file join [file dirname $pin_order] ${partition_master}_footprint.def]
+  lassign [footprint_die $partition_order] - - old_partition_width old_partition_height
+  set old_step   [snap_up [expr {$old_partition_height + $partition_channel}] $partition_grid_y]
+  set old_stack  [expr {($lanes - 1) * $old_step + $old_partition_height}]
+  set old_core_ury [expr {$core_lly + [snap_up [expr {$stack_lly + $old_stack - $core_lly}] $row_height]}]
+  if {abs($old_core_ury + $core_margin - $old_height) > 1e-3} {
+    error [format "the stack of %.3f um partitions gives a die %.3f um high, not the %.3f um of %s" \
+             $old_partition_height [expr {$old_core_ury + $core_margin}] $old_height $pin_order]
+  }
+  set old_stack_llx [snap_down [expr {$old_width - $core_margin - $east_strip - $partition_halo - $old_partition_width}] $site_width]
+
+  set side [list [list $corner_keepout $corner_keepout]]
+  for {set lane [expr {$lanes - 1}]} {$lane >= 0} {incr lane -1} {
+    set old_y [expr {$stack_lly + ($lanes - 1 - $lane) * $old_step}]
+    lassign [lindex $partition_boxes $lane] llx lly urx ury
+    lappend side [list $old_y $lly] [list [expr {$old_y + $old_partition_height}] $ury]
+  }
+  lappend side [list [expr {$old_height - $corner_keepout}] [expr {$die_height - $corner_keepout}]]
+  set bottom [list [list $corner_keepout $corner_keepout] \
+                   [list [expr {$old_stack_llx - $partition_halo}] $column_urx] \
+                   [list [expr {$old_width - $corner_keepout}] [expr {$die_width - $corner_keepout}]]]
+  ordered_pins $pin_order [dict create west $side east $side south $bottom north $bottom] $pin_order_spacing
 } else {
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -corner_avoidance $corner_keepout -min_distance [snap_down $pin_spacing 0.048]

@@ -14,6 +14,10 @@ proc place_spare_groups {sites_file} {
   set cells   {}
   set nets    {}
 
+  # A level whose rows fill up keeps its groups FIRM, so that later
+  # legalization cannot pull a group apart beyond its reach.
+  set status  [expr {[info exists ::spare_placement_status] ? $::spare_placement_status : "PLACED"}]
+
   set file [open $sites_file]
   foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} {
@@ -26,7 +30,7 @@ proc place_spare_groups {sites_file} {
         set inst [odb::dbInst_create $block [$db findMaster $master] $name]
         $inst setOrient [dict get $orients $orient]
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus $status
         lappend cells $name
       }
       net {
