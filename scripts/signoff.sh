@@ -5,11 +5,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# 'speed' signs off the speed grade alone, on release 1.4's footprint.
-grades=${1:-both}
+# 'speed' signs off the speed grade alone, on release 1.4's footprint, and
+# 'compact' the compact derivative alone. Both build release 1.4 first.
+grades=${1:-all}
 case "$grades" in
-  both|speed) ;;
-  *) echo "usage: signoff.sh [speed]"; exit 2 ;;
+  all|speed|compact) ;;
+  *) echo "usage: signoff.sh [speed|compact]"; exit 2 ;;
 esac
 
 unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
@@ -23,7 +24,7 @@ signoff_threads=8
 record=${SIGNOFF_RECORD:-}
 
 out=build/signoff_all
-[ "$grades" = speed ] && out=build/signoff_speed
+[ "$grades" != all ] && out=build/signoff_$grades
 rm -rf "$out"
 mkdir -p "$out"
 start_time=$(date +%s)
@@ -216,6 +217,11 @@ step eco3_bench_bad       - make eco3-bench-bad "${bench[@]}"
 # Mask layers of ECO 3's top against release 1.2: only V1 and M2 to M7
 # differ, then a copy with an M1 box added, which must fail. Release 1.3
 # stays buildable, and this check still judges its layout.
+# Spread of the elastic buffer's Gray write pointer at the first
+# synchronizer stage, then a late and a missing bit that must fail
+step gray_skew            - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb GRAY_SKEW_OUT=$eco4/gray_skew
+step gray_skew_bad        - make gray-skew-bad GRAY_SKEW_OUT=$eco4/gray_skew
+
 step eco3_layers          - make eco3-layers
 step eco3_layers_bad      - make eco3-layers-bad
 }
@@ -271,8 +277,67 @@ speed_grade() {
   local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
   step speed_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
   step speed_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
+  step speed_gray_skew             - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
+    GRAY_SKEW_SDC=constraints/speed/hase_lane_func.sdc GRAY_SKEW_OUT=$speed/gray_skew
 }
 
-[ "$grades" = both ] && base_grade
-speed_grade
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+# Release 1.3's function at the base clocks, laid out anew at 60% starting
+# utilization with release 1.4's pin order, the partition first, then its
+# sign-off and the top's, then the own checks on the derivative's layouts.
+compact_grade() {
+  local compact=build/compact
+  local lane=$compact/hase_lane/results
+  local top=$compact/hase_gbx/results
+  local design=$compact/src/hase_gbx.json
+  local constraints=$compact/src/constraints
+
+  step compact_source          - make compact-source || return
+  step compact_hase_lane       - make compact-final LEVEL=hase_lane COMPACT_THREADS=$layout_threads || return
+  step compact_hase_gbx        - make compact-final LEVEL=hase_gbx COMPACT_THREADS=$layout_threads || return
+
+  signoff_step signoff_hase_lane_compact signoff/hase_lane_compact.toml $compact/hase_lane/signoff
+  signoff_step signoff_hase_gbx_compact  signoff/hase_gbx_compact.toml  $compact/hase_gbx/signoff
+
+  step compact_spares_hase_lane      - make compact-spare-check LEVEL=hase_lane
+  step compact_spares_hase_gbx       - make compact-spare-check LEVEL=hase_gbx
+  step compact_spares_bad_hase_lane  - make compact-spare-check-bad LEVEL=hase_lane
+  step compact_spares_bad_hase_gbx   - make compact-spare-check-bad LEVEL=hase_gbx
+  step compact_scan_shift_hase_lane  - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$compact/scan_shift/hase_lane \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
+  step compact_scan_shift_hase_gbx   - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$compact/scan_shift/hase_gbx \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
+    SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
+  step compact_four_state_final      - make four-state-final FOUR_STATE_OUT=$compact/four_state_final \
+    FOUR_STATE_DESIGN=$design FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
+  step compact_flat_timing           - make flat-timing FLAT_DIR=$compact/flat_timing FLAT_CONSTRAINTS=$constraints \
+    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
+  step compact_flat_ir               - make flat-ir FLAT_IR_TOP=$compact/hase_gbx/signoff/ir \
+    FLAT_IR_PARTITION=$compact/hase_lane/signoff/ir
+  step compact_power_activity        - make power-activity POWER_DIR=$compact/power_activity POWER_DESIGN=$design \
+    POWER_SDC=$constraints/hase_gbx_func.sdc POWER_TOP_NETLIST=$top/10_final.v \
+    POWER_PARTITION_NETLIST=$lane/10_final.v POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+  step compact_power_target          - make power-target POWER_DIR=$compact/power_activity POWER_TARGET_MW=132.034
+  step compact_counts                - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
+    COUNTS_LEFS=$compact/hase_lane/abstract/hase_lane.lef
+  step compact_targets_hase_lane     - make compact-check-floorplan LEVEL=hase_lane
+  step compact_targets_hase_gbx      - make compact-check-floorplan LEVEL=hase_gbx
+
+  local mbist=(MBIST_DIR=$compact/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+               MBIST_SOURCE=$compact/src MBIST_DESIGN=$design)
+  step compact_mbist_final           - make mbist-final "${mbist[@]}"
+  step compact_mbist_final_classes   - make mbist-final-classes "${mbist[@]}"
+
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
+  step compact_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
+  step compact_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
+  step compact_gray_skew             - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
+    GRAY_SKEW_SDC=$constraints/hase_lane_func.sdc GRAY_SKEW_OUT=$compact/gray_skew
+}
+
+[ "$grades" = all ] && base_grade
+[ "$grades" != compact ] && speed_grade
+[ "$grades" != speed ] && compact_grade
 finish
