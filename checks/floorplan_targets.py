@@ -95,6 +95,7 @@ def read_settings(path):
         "scan_prefix": words("scan_flop_twins")[1],
         "scan_exempt": list(interpreter.splitlist(optional("scan_exempt", ""))),
         "memories": [words("interleaver_memories"), words("buffer_memories")],
+        "start_utilization": float(optional("start_utilization", START_UTILIZATION)),
     }
     settings["scan_chains"] = read_chains(interpreter, words("scan_chains"))
     return settings
@@ -116,6 +117,8 @@ def read_top_settings(interpreter, value, words, optional):
         "partition_orientations": words("partition_orientations"),
         "east_strip": float(value("east_strip")),
         "column_utilization": float(value("column_utilization")),
+        "start_utilization": optional("start_utilization"),
+        "min_die_width": optional("min_die_width"),
         "placed_utilization": float(value("placed_utilization")),
         "macro_halo": float(value("macro_halo")),
         "pin_channel": float(value("pin_channel")),
@@ -314,8 +317,8 @@ def is_macro(master, cells):
 
 
 def check_settings(settings, report):
-    report.check(abs(settings["core_utilization"] - START_UTILIZATION) < 1e-6, "settings utilization",
-                 f"{settings['core_utilization']} against {START_UTILIZATION}")
+    report.check(abs(settings["core_utilization"] - settings["start_utilization"]) < 1e-6, "settings utilization",
+                 f"{settings['core_utilization']} against {settings['start_utilization']}")
     report.check(settings["pin_channel"] >= MIN_PIN_CHANNEL, "settings pin channel",
                  f"{settings['pin_channel']} um, at least {MIN_PIN_CHANNEL}")
     report.check(settings["macro_halo"] > 0, "settings halo", f"{settings['macro_halo']} um")
@@ -598,6 +601,10 @@ def check_placed(layout, settings, cells, report):
 # Checks of the top
 # ----------------------------------------------------------------------------
 def check_top_settings(settings, report):
+    if settings["start_utilization"] is not None:
+        target = float(settings["start_utilization"])
+        report.check(abs(settings["column_utilization"] - target) < 1e-6, "settings utilization",
+                     f"column {settings['column_utilization']} against {target}")
     report.check(0 < settings["partition_channel"] <= MAX_CHANNEL, "settings channel",
                  f"{settings['partition_channel']} um, at most {MAX_CHANNEL}")
     report.check(EAST_STRIP[0] <= settings["east_strip"] <= EAST_STRIP[1], "settings east strip",
@@ -657,6 +664,10 @@ def check_partitions(layout, settings, cells, report):
 
 
 def check_top_utilization(layout, settings, cells, partitions, report):
+    if settings["min_die_width"] is not None:
+        width = layout["die"][2] - layout["die"][0]
+        report.check(width >= float(settings["min_die_width"]), "die width",
+                     f"{width:.3f} um, at least {float(settings['min_die_width']):.1f}")
     core = core_box(layout)
     if core is None or not partitions:
         report.check(False, "floorplan utilization", f"{layout['path']} has no rows or partitions")

@@ -8,6 +8,10 @@ The size, origin and every pin (direction, use, and each port's layers and
 rectangles) must be the same. Obstructions are the implementation's and
 are not compared. Prints one PASS or FAIL line a part and exits 1 on any
 difference or on a file it cannot read.
+
+With --order the outlines may differ: the signal pins must be the same and
+lie on the same edges in the same order, by the centre of each pin's first
+rectangle along its edge.
 """
 import re
 import sys
@@ -49,10 +53,58 @@ def read_lef(path):
     return {"name": name, "size": size.groups(), "origin": origin.groups() if origin else ("0", "0"), "pins": pins}
 
 
+EDGE_TOLERANCE = 0.001
+
+
+def edge_order(lef, path):
+    """Signal pin names of each edge, in order along it."""
+    width, height = (float(value) for value in lef["size"])
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    for pin, (_, use, shapes) in lef["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        x1, y1, x2, y2 = shapes[0][1]
+        gaps = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
+        edge = min(gaps, key=gaps.get)
+        if gaps[edge] > EDGE_TOLERANCE:
+            sys.exit(f"FAIL read {path}: pin {pin} does not touch an edge")
+        along = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+        edges[edge].append((along, pin))
+    return {edge: [pin for _, pin in sorted(pins)] for edge, pins in edges.items()}
+
+
+def compare_order(base, other, paths):
+    faults = 0
+    base_edges, other_edges = edge_order(base, paths[0]), edge_order(other, paths[1])
+    for edge in base_edges:
+        ours, theirs = base_edges[edge], other_edges[edge]
+        if ours == theirs:
+            print(f"PASS order {edge}: {len(ours)} pins in the same order")
+            continue
+        faults += 1
+        if sorted(ours) != sorted(theirs):
+            moved = sorted(set(ours) ^ set(theirs))
+            print(f"FAIL order {edge}: {len(ours)} and {len(theirs)} pins, not on both: {moved[:5]}")
+        else:
+            first = next(index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b)
+            print(f"FAIL order {edge}: position {first} holds {ours[first]} and {theirs[first]}")
+    return faults
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: lef_footprint.py BASE.lef OTHER.lef")
-    base, other = (read_lef(path) for path in sys.argv[1:])
+    args = sys.argv[1:]
+    order = "--order" in args
+    args = [arg for arg in args if arg != "--order"]
+    if len(args) != 2:
+        sys.exit("usage: lef_footprint.py [--order] BASE.lef OTHER.lef")
+    base, other = (read_lef(path) for path in args)
+    if order:
+        faults = compare_order(base, other, args)
+        verdict_name = base["name"] == other["name"]
+        print(f"{'PASS' if verdict_name else 'FAIL'} macro: {base['name']} and {other['name']}")
+        faults += not verdict_name
+        print(f"pin order: {'PASS' if faults == 0 else 'FAIL'}, {args[1]} against {args[0]}")
+        sys.exit(1 if faults else 0)
     faults = 0
 
     def verdict(ok, part, text):
@@ -78,7 +130,7 @@ def main():
         verdict(True, "pin shapes", f"every pin's direction, use, layers and rectangles are the same")
     elif differing > 10:
         print(f"FAIL pin shapes: {differing} pins differ")
-    print(f"footprint: {'PASS' if faults == 0 else 'FAIL'}, {sys.argv[2]} against {sys.argv[1]}")
+    print(f"footprint: {'PASS' if faults == 0 else 'FAIL'}, {args[1]} against {args[0]}")
     sys.exit(1 if faults else 0)
 
 

@@ -1,8 +1,8 @@
 # ============================================================================
 # handoff.mk : hand-off views of the partition and the top
 # ============================================================================
-# make handoff        views of both levels of both grades, read back and
-#                     judged, and the grades' footprints compared
+# make handoff        views of both levels of every build, read back and
+#                     judged, and their footprints and pin order compared
 # make handoff-grade  one grade's views, as the variables below give it
 # make handoff-bad    each bad constraints case must be rejected
 
@@ -203,13 +203,24 @@ HANDOFF_SPEED     := HANDOFF_DIR=$(HANDOFF_SPEED_DIR) HANDOFF_BUILD=build/speed 
                      HANDOFF_SETTINGS_DIR=flow/speed
 HANDOFF_FOOTPRINT := python3 checks/lef_footprint.py
 
+# The compact derivative's views in a folder of their own too. Its outline
+# and pin positions are new, so each level's abstract is held to the base
+# grade's pins on the same edges in the same order.
+HANDOFF_COMPACT_DIR := build/handoff_compact
+HANDOFF_COMPACT     := HANDOFF_DIR=$(HANDOFF_COMPACT_DIR) HANDOFF_BUILD=build/compact \
+                       HANDOFF_SDC_DIR=build/compact/src/constraints HANDOFF_SETTINGS_DIR=flow/compact
+
 handoff:
 	$(MAKE) --no-print-directory handoff-grade
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_SPEED)
+	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_COMPACT)
 	@$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(level)/$(level).lef \
 	  $(HANDOFF_SPEED_DIR)/$(level)/$(level).lef &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOOTPRINT) --order $(HANDOFF_DIR)/$(level)/$(level).lef \
+	  $(HANDOFF_COMPACT_DIR)/$(level)/$(level).lef &&) true
 
-# A copy of the base grade's abstract with one pin moved must be rejected.
+# A copy of the base grade's abstract with one pin moved must be rejected,
+# and a smaller one with two pins swapped must fail the order.
 handoff-footprint-bad:
 	@mkdir -p $(HANDOFF_WORK)/bad
 	@if $(HANDOFF_FOOTPRINT) tests/cases/lef_footprint_base.lef tests/cases/lef_footprint_moved.lef \
@@ -218,6 +229,13 @@ handoff-footprint-bad:
 	@grep -q "^FAIL pin host_valid" $(HANDOFF_WORK)/bad/footprint.log || \
 	  { cat $(HANDOFF_WORK)/bad/footprint.log; echo "bad footprint rejected for another reason"; exit 1; }
 	@echo "bad footprint rejected"
+	@if $(HANDOFF_FOOTPRINT) --order tests/cases/lef_order_base.lef tests/cases/lef_order_swapped.lef \
+	    > $(HANDOFF_WORK)/bad/order.log 2>&1; then \
+	  echo "bad pin order was accepted"; exit 1; fi
+	@grep -q "^FAIL order west: position 0 holds host_word\[0\] and host_word\[1\]" $(HANDOFF_WORK)/bad/order.log && \
+	  grep -q "^PASS order east" $(HANDOFF_WORK)/bad/order.log || \
+	  { cat $(HANDOFF_WORK)/bad/order.log; echo "bad pin order rejected for another reason"; exit 1; }
+	@echo "bad pin order rejected"
 
 # ============================================================================
 # Bad cases
