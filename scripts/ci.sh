@@ -80,6 +80,21 @@ step layout_lane_speed make speed-stage LEVEL=hase_lane STAGE="place_global memo
 signoff_step early_lane_speed signoff/hase_lane_speed.toml --early build/speed/hase_lane/results/4_place_global.def \
   --out build/ci/early_lane_speed
 
+# Compact derivative: its copy of release 1.3's sources, described as its
+# configurations expect, and the early check of its partition placed in
+# its own outline with release 1.4's pin order
+step compact_source      make compact-source
+signoff_step design_lane_compact signoff/hase_lane_compact.toml --only lock,design --out build/ci/so_design_lane_compact
+signoff_step design_top_compact  signoff/hase_gbx_compact.toml  --only lock,design --out build/ci/so_design_top_compact
+step layout_lane_compact make compact-stage LEVEL=hase_lane STAGE="place_global memory-views"
+signoff_step early_lane_compact signoff/hase_lane_compact.toml --early build/compact/hase_lane/results/4_place_global.def \
+  --out build/ci/early_lane_compact
+
+# bad cases of the Gray pointer's skew and of the abstracts' footprint and
+# pin order
+step gray_skew_bad     make gray-skew-bad GRAY_SKEW_OUT=build/ci/gray_skew
+step footprint_bad     make handoff-footprint-bad
+
 # mutants of the shipped RTL: the top's of ECO 3, the partition's of ECO 1
 signoff_step mutants      signoff/hase_gbx_eco3.toml  --only mutants --out build/ci/so_mutants
 signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
