@@ -194,7 +194,7 @@ POWER_TARGET_READ  = awk -v limit=$(POWER_TARGET_MW) \
                        '/^ *standard-cell power virus: / { found = 1; value = $$4 } \
                         END { if (!found) { print "power-target: FAIL, no virus figure in " FILENAME; exit 1 } \
                               verdict = (value <= limit) ? "PASS" : "FAIL"; \
-                              printf "power-target: %s, %.3f mW at the virus (at most %.1f mW)\n", verdict, value, limit; \
+                              printf "power-target: %s, %.3f mW at the virus (at most %.3f mW)\n", verdict, value, limit; \
                               exit verdict != "PASS" }'
 
 .PHONY: power-target power-target-bad

@@ -126,6 +126,20 @@ STAGE_HOOKS_8_0_spares        := $(SPARE_SETTINGS) $(SCRIPTS)/spare_sites.py che
 endif
 ECO_FIRST_SOURCE := $(if $(SPARES),8_0_spares,8_route_detail)
 
+# Power recovery: POWER_RECOVERY=1 sizes the routed level into its slack
+# with ECO 4's stage and settings before the ECO stage, which then mends
+# what sizing left in either mode.
+POWER_RECOVERY  ?=
+ECO4_SETTINGS   ?= flow/eco4_settings.tcl
+ifneq ($(POWER_RECOVERY),)
+LAYOUT_STAGES := $(subst 8_1_eco,8_0_power 8_1_eco,$(LAYOUT_STAGES))
+STAGE_INPUTS_8_0_power        := $(RESULTS_DIR)/$(ECO_FIRST_SOURCE).odb
+STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_0_power.odb
+STAGE_SCRIPT_8_0_power        := eco4_size
+STAGE_HOOKS_8_0_power         := $(ECO4_SETTINGS) $(SCRIPTS)/eco_report.tcl
+ECO_FIRST_SOURCE := 8_0_power
+endif
+
 # The ECO runs once for each mode, each session reading the last one's
 # database, so that shift mode's hold is fixed on what func mode left.
 ECO_MODES := func shift
@@ -166,7 +180,16 @@ $(RESULTS_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs | $(REPORTS_DIR) $(LOGS_DIR)
 endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_inputs,$(stage))))
-$(foreach stage,$(filter-out 8_0_spares 8_1_eco,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
+$(foreach stage,$(filter-out 8_0_spares 8_0_power 8_1_eco,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
+
+# The sizing stage writes its results under its own name.
+$(RESULTS_DIR)/8_0_power.odb: $(LAYOUT_DIR)/8_0_power.inputs | $(REPORTS_DIR) $(LOGS_DIR)
+	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
+	ECO4_BASE=$(STAGE_INPUTS_8_0_power) ECO4_SETTINGS=$(ECO4_SETTINGS) \
+	  $(PNR_RUN) $(SCRIPTS)/eco4_size.tcl > $(LOGS_DIR)/8_0_power.log 2>&1 || \
+	  (tail -n 30 $(LOGS_DIR)/8_0_power.log; exit 1)
+	@for suffix in odb def v; do cp $(RESULTS_DIR)/r1_size.$$suffix $(RESULTS_DIR)/8_0_power.$$suffix; done
+	@sed -n '/^==== r1_size/,$$p' $(REPORTS_DIR)/r1_size.rpt
 
 $(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS_DIR)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
@@ -275,7 +298,7 @@ $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) POWER_RECOVERY=$(POWER_RECOVERY) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 
