@@ -29,7 +29,7 @@ COMPACT_LAYOUT = $(MAKE) --no-print-directory -f flow/layout.mk LEVEL=$(LEVEL) B
                    LAYOUT_DIR=$(COMPACT_DIR)/$(LEVEL) NETLIST=$(COMPACT_DIR)/$(LEVEL)/synth/1_synth.v \
                    SDC_DIR=$(COMPACT_SDC_DIR) SDC_FILE=$(COMPACT_SDC_DIR)/$(LEVEL)_func.sdc \
                    SETTINGS_DIR=$(COMPACT_SETTINGS) SETTINGS=$(COMPACT_SETTINGS)/$(LEVEL)/settings.tcl \
-                   FOOTPRINT_DIR= PIN_ORDER_DIR=$(COMPACT_PIN_ORDER) SPARES=1 POWER_RECOVERY=1 NUM_THREADS=$(COMPACT_THREADS) \
+                   FOOTPRINT_DIR= PIN_ORDER_DIR=$(COMPACT_PIN_ORDER) SPARES=1 NUM_THREADS=$(COMPACT_THREADS) \
                    PNR_RUN='$(PNR_RUN)' FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: compact-source compact-synth compact-final compact-layout compact-stage

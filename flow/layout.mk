@@ -126,12 +126,12 @@ STAGE_HOOKS_8_0_spares        := $(SPARE_SETTINGS) $(SCRIPTS)/spare_sites.py che
 endif
 ECO_FIRST_SOURCE := $(if $(SPARES),8_0_spares,8_route_detail)
 
-# Power recovery: POWER_RECOVERY=1 sizes the routed level into its slack
-# with ECO 4's stage and settings before the ECO stage, which then mends
-# what sizing left in either mode.
-POWER_RECOVERY  ?=
+# Power recovery: a level whose settings hold 'set power_recovery 1' is
+# sized into its slack with ECO 4's stage and settings before the ECO
+# stage, which then mends what sizing left in either mode.
+POWER_RECOVERY  := $(shell awk '$$1 == "set" && $$2 == "power_recovery" {print $$3}' $(SETTINGS))
 ECO4_SETTINGS   ?= flow/eco4_settings.tcl
-ifneq ($(POWER_RECOVERY),)
+ifeq ($(POWER_RECOVERY),1)
 LAYOUT_STAGES := $(subst 8_1_eco,8_0_power 8_1_eco,$(LAYOUT_STAGES))
 STAGE_INPUTS_8_0_power        := $(RESULTS_DIR)/$(ECO_FIRST_SOURCE).odb
 STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_0_power.odb
@@ -298,7 +298,7 @@ $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) POWER_RECOVERY=$(POWER_RECOVERY) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 

@@ -21,7 +21,11 @@ set lane_partitions        {u_lane0 u_lane1 u_lane2 u_lane3}
 set partition_channel      8.0
 set partition_grid_y       0.192
 set partition_halo         1.08
-set east_strip             3.024
+# The line-port strip is four sites wider than release 1.4's: at 3.024 um
+# the derivative's shorter strip was 68% full, and the legalizer took a
+# leaf clock buffer of 13 port registers 118 um west, past the partition,
+# which broke the clock slew limit.
+set east_strip             3.240
 
 # The west column holds the top's own cells and the deskew memories. Its
 # width comes from their area at this utilization over the stack's height.
@@ -163,7 +167,10 @@ set clock_cell_padding     13
 set memory_clock_pins      {wclk rclk}
 set setup_margin           20
 set hold_margin            15
-set routed_setup_margin    10
+# The BIST fail paths from u_lane0 cross about 250 um of the west column to
+# the BIST controller and came out of routing at +12.3 ps, so the repairs
+# after detailed routing and in the ECO stage keep 40 ps.
+set routed_setup_margin    40
 set routed_hold_margin     10
 set repair_slew_margin     15
 

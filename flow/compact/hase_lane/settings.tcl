@@ -146,6 +146,14 @@ set layer_adjustments {
 }
 
 # ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# The first layout drew 132.124 mW of standard-cell power at the virus,
+# over release 1.3's 132.034 mW, so the partition is sized into its slack
+# by ECO 4's stage after routing. The top is left as routed.
+set power_recovery         1
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # One pair a threshold flavour, since a row of one flavour's implant takes
