@@ -313,7 +313,8 @@ compact_grade() {
   step compact_four_state_final      - make four-state-final FOUR_STATE_OUT=$compact/four_state_final \
     FOUR_STATE_DESIGN=$design FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
   step compact_flat_timing           - make flat-timing FLAT_DIR=$compact/flat_timing FLAT_CONSTRAINTS=$constraints \
-    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb
+    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb \
+    FLAT_MEMORY_VIEWS="$compact/memory_views/fakeregfile_64x64.lib $compact/memory_views/fakeregfile_128x64.lib"
   step compact_flat_ir               - make flat-ir FLAT_IR_TOP=$compact/hase_gbx/signoff/ir \
     FLAT_IR_PARTITION=$compact/hase_lane/signoff/ir
   step compact_power_activity        - make power-activity POWER_DIR=$compact/power_activity POWER_DESIGN=$design \
