@@ -15,6 +15,22 @@ hase_gbx,setup_slack_ns,0.11188
 hase_gbx,synth_cells,26532
 hase_gbx,timed_endpoints,38217
 hase_gbx,wire_length_um,282191
+hase_gbx_compact,bench_host_words_per_frame,340
+hase_gbx_compact,bench_virus_from_ns,9019
+hase_gbx_compact,bench_virus_to_ns,11476
+hase_gbx_compact,cell_area_um2,6234.28
+hase_gbx_compact,core_area_um2,42392.5
+hase_gbx_compact,die_area_um2,44284.7
+hase_gbx_compact,excepted_endpoints,584
+hase_gbx_compact,exceptions,54
+hase_gbx_compact,hold_slack_ns,0.011524
+hase_gbx_compact,max_delays_ns,0.8462
+hase_gbx_compact,period_ns,0.9035
+hase_gbx_compact,power_mw,239.436
+hase_gbx_compact,setup_slack_ns,0.041515
+hase_gbx_compact,synth_cells,26522
+hase_gbx_compact,timed_endpoints,38216
+hase_gbx_compact,wire_length_um,290803
 hase_gbx_eco1,bench_host_words_per_frame,340
 hase_gbx_eco1,bench_virus_from_ns,9019
 hase_gbx_eco1,bench_virus_to_ns,11476
@@ -111,6 +127,22 @@ hase_lane,setup_slack_ns,0.133755
 hase_lane,synth_cells,11642
 hase_lane,timed_endpoints,17638
 hase_lane,wire_length_um,110688
+hase_lane_compact,bench_host_words_per_frame,340
+hase_lane_compact,bench_virus_from_ns,9019
+hase_lane_compact,bench_virus_to_ns,11476
+hase_lane_compact,cell_area_um2,2384.94
+hase_lane_compact,core_area_um2,5986.91
+hase_lane_compact,die_area_um2,6693.75
+hase_lane_compact,excepted_endpoints,204
+hase_lane_compact,exceptions,30
+hase_lane_compact,hold_slack_ns,0.011622
+hase_lane_compact,max_delays_ns,0.8462
+hase_lane_compact,period_ns,0.9035
+hase_lane_compact,power_mw,38.6378
+hase_lane_compact,setup_slack_ns,0.102242
+hase_lane_compact,synth_cells,11740
+hase_lane_compact,timed_endpoints,17690
+hase_lane_compact,wire_length_um,111722
 hase_lane_eco1,bench_host_words_per_frame,340
 hase_lane_eco1,bench_virus_from_ns,9019
 hase_lane_eco1,bench_virus_to_ns,11476
