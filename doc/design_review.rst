@@ -43,7 +43,13 @@ budgets and crossings at the new periods, the elastic buffer's latency,
 the pad sequencer, scan shift, the IR shares and idle ratio with more
 power, the SLVT count and the spares' reach. That added R63 to R86. The
 flow's first runs of the grade, which brought up its footprint and spare
-stages, ran while the plan was read.
+stages, ran while the plan was read. The plan of the compact derivative
+was read in the same way by a reader who had no part in it, working
+through placement density and congestion, the pin channels, hold at FF,
+the port budgets, the partition boundary with the partition's new
+insertion delay, the bump map and IR, the spares' reach, scan and the
+idle ratio. That added R87 to R101, while the derivative's first layouts
+ran.
 
 2 Findings
 ==========
@@ -946,8 +952,17 @@ and on the final netlists.
      - medium
      - The plan states the margin. The bound is kept at one line period, as for
        the base grade.
-     - Sign-off's crossing check and the max-delay slack of the pointer paths.
-     - Open as a weakness: the skew between the bits is not reported.
+     - Sign-off's crossing check and the max-delay slack of the pointer paths;
+       since release 1.6 ``make gray-skew`` on each build's routed
+       partition at SS and FF against one ``clk_host`` period less the
+       33 ps capture window (section 5.5), with a late and a missing bit
+       as bad case.
+     - Closed in release 1.6 (hase_gbx signoff 21): spread at SS and FF
+       23.8 and 10.7 ps in release 1.4, 19.1 and 8.0 ps in the speed
+       grade, 28.2 and 12.1 ps in the compact derivative, against 870.5,
+       752.6 and 870.5 ps. The spread is taken between the bits' late
+       arrivals; a late arrival against another bit's early one is not
+       computed.
    * - R70
      - The synchronizers' MTBF falls at the grade, because each stage has 110
        to 118 ps less time to resolve and the rates rise, and the kit
@@ -1104,6 +1119,150 @@ and on the final netlists.
      - None beyond the derate.
      - Listed as a weakness.
 
+   * - R87
+     - The compact derivative's top VSS forecast of 1.82 to 1.85% scaled
+       release 1.3 and left out the bump row lost over the north of
+       ``u_lane0`` (86.8 um from a VSS bump, against 65.3 um) and the
+       east column's pads, which land on fewer M9 straps.
+     - high
+     - IR is run on the first routed layout of both levels, before closure,
+       and the grid is changed only where the maps show a need.
+     - Sign-off's IR check at both levels and ``make flat-ir`` at the virus
+       and at 1.25 times, with the maps of section 13.8.
+     - Passed: the first layout gave 1.876% on VDD at the north of
+       ``u_lane0`` and 1.808% on VSS at the top, within the 2.0% share, so
+       no strap or via was changed. The top's VDD margin of 0.12% is the
+       derivative's smallest (hase_gbx compact 01).
+   * - R88
+     - The plan's outline (aspect 1.58, 101.7 x 65.9 um) has a core too
+       narrow for the elastic-buffer row, 6,702 um2 of die, and stale
+       figures (1,460 hold buffers, a 48.5 um row, 61%).
+     - medium
+     - The specification's section 13.8 gives the outlines of the floorplan
+       stage (aspect 1.62, 102.870 x 65.070 um and 152.928 x 289.170 um),
+       the 47.24 um row and the hold-buffer counts.
+     - The floorplan check and sign-off's die-area goal.
+     - Passed: 6,693.8 and 44,222.2 um2.
+   * - R89
+     - The elastic-buffer row would leave 3.45 um a channel if each of the
+       four banks had its own channel.
+     - medium
+     - Each bank faces west: the first onto the open core, the other three
+       onto the 4.6 um channels between the banks, as section 13.8 now
+       states.
+     - The floorplan check's pin-channel figures.
+     - Passed: 10.54 um and three 4.6 um channels.
+   * - R90
+     - The partition's host inputs keep a minimum input delay of 0, so 544
+       hold buffers (about 0.4 mW a partition) stand in front of the host
+       input registers.
+     - medium
+     - Not taken: the port budgets are release 1.4's, which the derivative
+       keeps unchanged.
+     - Flat timing at FF and the partition's hold at SS and FF.
+     - Listed as a lever for a later release.
+   * - R91
+     - The early memory clock tap was rejected on a setup cost that does not
+       hold (+121 ps would keep about +101 ps), and the delay cell
+       ``HB1xp67`` stays barred from hold repair.
+     - medium
+     - Not taken in the derivative: the tree and the cell bar stay those of
+       release 1.3, and the power bar is met without them.
+     - Flat timing and the hold-buffer table.
+     - Listed as a lever for a later release.
+   * - R92
+     - The placed-density bars are core averages: the partition's logic rows
+       reach about 83% and the top's west column about 80%.
+     - medium
+     - The bars stay core averages; routing without markers and timing at
+       sign-off judge the crowded rows.
+     - The floorplan check, global routing and sign-off's routing and DRC
+       checks.
+     - Passed: no router marker at either level. No regional bar exists,
+       which is listed as a weakness.
+   * - R93
+     - The top's channels could be 8.19 um in the same die, where all of the
+       top's global-route overflow lies (51 tracks at the mouth between
+       ``u_lane0`` and ``u_lane1``).
+     - medium
+     - The channels stay at 8.082 um, from the 8.0 um setting on the
+       partition grid; the mouths route without markers.
+     - Global routing and the top's DRC.
+     - Passed: no router marker.
+   * - R94
+     - The linear pin map can put M4 pins in front of a memory row on both
+       partition edges.
+     - medium
+     - The memories keep their insets from the core edges (5.0 um for the
+       interleaver row, 1.5 um for the elastic-buffer row), so every pin
+       has a path round the row; the router judges it.
+     - The partition's routing and DRC checks and the hand-off's
+       comparison of pin order.
+     - Passed: no router marker, pin order equal to release 1.4's on every
+       edge.
+   * - R95
+     - The partition's insertion delay was still an estimate, and sizing a
+       partition after the top's tree is built would cost boundary hold.
+     - medium
+     - The order is fixed by make: the partition is routed, sized, mended
+       and its views written at each corner, and only then is the top
+       built, whose tree reaches the partition's pins early by those
+       views. Sizing keeps each clock's mean arrival within 2 ps of the
+       derivative's own.
+     - Flat timing at SS and FF, and sign-off's port-skew check.
+     - Passed (hase_gbx signoff 21).
+   * - R96
+     - The 0.09 mW overshoot of the first layout was met with ECO 4's full
+       sizing (about 7 mW), which brings paths toward 55 ps, where a
+       spare's reach for a timing fix shrinks.
+     - medium
+     - Only the partition is sized; the top is left as routed.
+     - The power target and the spare check on the final layouts.
+     - Passed (hase_gbx signoff 21).
+   * - R97
+     - The first partition layout kept +269.2 ps of setup against release
+       1.3's +121.3 ps, without an explanation.
+     - medium
+     - Release 1.3's worst partition path is ECO 1's BIST path
+       (``u_lane_bist.row_q`` to ``pattern_q``), which the ECO added to a
+       routed layout. The derivative synthesizes ECO 1's logic with the
+       rest, and its worst path is another (``host_bypass_q`` to
+       ``u_eb_write.unit_count_q``).
+     - Sign-off's timing on the first layout.
+     - Agreed: sign-off gave +273.4 ps on the first layout.
+   * - R98
+     - The virus pattern and its activity targets were derived on release
+       1.3's netlist and may not hold on a new synthesis.
+     - medium
+     - The activity check runs on the derivative's final netlists with the
+       same targets.
+     - ``make power-activity`` on the derivative.
+     - Passed: the encoders' XOR cells toggle 0.667 a host cycle on average
+       against 0.64.
+   * - R99
+     - Sizing and a top-up can take the top's spares over 3%, and
+       lattice spots of the partition fall in pin channels and the neck.
+     - medium
+     - The top is not sized, and the groups are fixed from detailed
+       placement on, so that the top-up has little to add.
+     - The spare check on the final layouts of both levels.
+     - Passed (hase_gbx signoff 21).
+   * - R100
+     - A new synthesis changes the scan chain lengths, and more hold
+       buffers end on scan inputs.
+     - low
+     - The derivative's own chain lengths come from its scan stage.
+     - ``make scan-shift`` through every chain of both levels.
+     - Passed (hase_gbx signoff 21).
+   * - R101
+     - The BIST fail path from ``u_lane0`` kept only +15.3 ps on an earlier
+       layout of the top.
+     - low
+     - None beyond timing: the layout of record keeps its margin.
+     - Flat timing at SS.
+     - Passed: the top's worst setup at SS is +114.3 ps on the first
+       layout.
+
 3 Closure items
 ===============
 
@@ -1233,6 +1392,21 @@ runs. Each is listed with the run or test that covers it and its status.
        the abstracts are equal; ``--release`` passes on both speed-grade
        configurations.
 
+   * - Compact derivative from a clean checkout
+     - ``make signoff`` builds release 1.4 and the speed grade as before,
+       then the compact derivative from synthesis to GDS at both levels at
+       60% starting utilization with release 1.4's pin order, runs the
+       whole sign-off of both compact configurations and every own check
+       on the derivative's layouts (hase_gbx signoff 21); ``make handoff``
+       writes and reads back the views of all three builds and holds the
+       derivative's abstracts to release 1.4's pin order (hase_gbx checks
+       22).
+     - SIGNOFF PASS for all three builds at both levels, the derivative's
+       frozen ports and pin order kept; every own check passes on the
+       derivative's layouts, its power target among them (128.090 mW
+       against 132.034 mW); all twelve view lines of each build pass;
+       ``--release`` passes on both compact configurations.
+
 4 Checked and found sound
 =========================
 
@@ -1242,4 +1416,9 @@ repacker phase against frames and markers, the elastic buffer's use of its
 banks with a fill swing of about 10 of 256 slots, the three-cycle read path,
 the partition outline of 112 x 75 um at 52% utilization, the pin counts
 against the edge tracks, the top's own port paths, the number of scan chains
-and the number of memories.
+and the number of memories. The reading of the compact derivative's plan
+recomputed both outlines against their caps, the elastic-buffer row's fit,
+the neck between the memory rows, the top's width and area, the
+utilizations, the bump count, the IR scaling, the power forecast, the idle
+ratio, the port budgets, the memories' hold need of 63 ps, the 20 scan
+chains and the partition's spare share, and found them sound.

@@ -827,11 +827,19 @@ reasoned. None of them hides a failure that is known.
 - The clock tree trial of release 1.4 was judged at the clock tree stage on
   placement estimates and was not routed.
 
-- At the speed grade, each Gray pointer bit is bounded by one line period,
-  which with the trees' skew leaves about 10 ps within one host period
-  between pointer changes, and the skew between the bits is not reported
-  (design review R69). The synchronizers' MTBF is not checked at either
-  grade, because the PDK gives no metastability data (R70).
+- The Gray pointer's check takes the spread between the bits' late
+  arrivals at SS and at FF; a late arrival of one bit against an early one
+  of another is not computed (design review R69). The synchronizers' MTBF
+  is not checked in any build, because the PDK gives no metastability data
+  (R70).
+- The compact derivative's placed-density bars are averages over the core;
+  no bar holds a region such as the neck between the partition's memory
+  rows or a lane band of the top's west column (design review R92). Its
+  host input hold buffers and memory-input hold buffers are those of
+  release 1.3's constraints and tree (R90, R91).
+- The compact derivative's worst flat drop, 2.048% at the north of
+  ``u_lane0``, leaves 0.35% of the 2.4% share, the least of the three
+  builds (R87).
 
 12 Speed grade
 ==============
@@ -903,10 +911,111 @@ power than a base part, the memories unchanged. The flat drop stays within
 its 2.4% at the virus and 3% at 1.25 times, with the base grade's grid and
 bumps.
 
-13 Open items
+13 Compact derivative
+=====================
+
+The compact derivative is the same block at the base grade's clocks in a
+smaller outline (Hase-GBX specification, section 13.8), for a chip with
+less room for the port. Its function, clocks, port budgets, scan chains,
+register map and BIST are those of release 1.4. Its ports and the order of
+the pins along each edge are release 1.4's, so the chip's routing to the
+SerDes and the AXI controller keeps its order, while the outline, the pin
+positions and the bump map are new. ``make handoff`` writes its views under
+``build/handoff_compact/`` and holds each level's abstract to release
+1.4's: the same pins on the same edges in the same order.
+
+The outlines of the three builds are below. The partitions stack against
+the east edge as in release 1.4, ``u_lane0`` at the north, at
+x = 43.794 um in the derivative.
+
+================================ ================== ================== ==================
+Figure                           Release 1.4        Speed grade        Compact derivative
+================================ ================== ================== ==================
+Die (um)                         159.894 x 317.520  159.894 x 317.520  153.144 x 289.170
+Die (um2)                        50,769.5           50,769.5           44,284.7
+Partition (um)                   106.164 x 72.090   106.164 x 72.090   102.870 x 65.070
+Partition (um2)                  7,653.4            7,653.4            6,693.8
+Channels between partitions (um) 8.166              8.166              8.082
+East line-port strip (um)        3.024              3.024              3.240
+================================ ================== ================== ==================
+
+The pins keep their layers and shapes, and their positions along each
+edge follow release 1.4's between the corner keep-outs and the partitions'
+edges, each on a track of its layer. The span of each edge is below, in um
+along the edge from the die's origin; the order within each span is that of
+section 2.
+
+=============== ================= ======================== ========================
+Level and edge  Pins              Release 1.4              Compact derivative
+=============== ================= ======================== ========================
+top, west       770 (M4, M6)      28.428 to 290.988        25.884 to 265.020
+top, east       770 (M6, M4)      7.440 to 296.976         6.928 to 270.416
+top, south      151 (M5)          2.268 to 46.188          2.268 to 42.732
+lane, west      222 (M4, M6)      2.028 to 69.996          2.028 to 62.988
+lane, east      197 (M4, M6)      2.028 to 67.692          2.028 to 60.924
+=============== ================= ======================== ========================
+
+The bump grid keeps its 50 um pitch from the die's origin and its
+alternation of nets (section 4.1). The derivative's die holds four columns
+(x = 0, 50, 100 and 150 um) and six rows (y = 0 to 250 um), 24 bumps, 12 a
+net against 14; the row at y = 300 um falls outside the shorter die. The
+bumps at x = 150 um overhang the east edge by 4.86 um.
+
+The partition's clock insertion delays from its timing views are below, in
+ps, at the smallest input transition of each view (earliest to latest
+register), beside release 1.4's. The top's tree reaches each partition's
+clock pins early by them.
+
+======== ================ ================ ================ ================
+Corner   clk_host, 1.4    clk_host, comp.  clk_line, 1.4    clk_line, comp.
+======== ================ ================ ================ ================
+SS       216.8 to 274.3   183.9 to 239.3   134.4 to 178.6   131.9 to 167.4
+TT       154.8 to 196.9   132.3 to 172.7   96.9 to 127.2    95.7 to 119.3
+FF       120.4 to 154.6   103.3 to 136.3   75.9 to 98.4     75.2 to 93.2
+======== ================ ================ ================ ================
+
+The derivative's figures beside the other two builds' are below, from
+hase_gbx signoff 21, the ``make signoff`` run that signed off all three.
+Power is at TT over the virus window; the register files count with their
+stated power, so every figure that includes them is an estimate.
+
+=================================== ================ ================ ================
+Figure                              Release 1.4      Speed grade      Compact
+=================================== ================ ================ ================
+Partition setup at SS (ps)          +75.7            +165.1           +102.2
+Partition hold at FF (ps)           +8.5             +13.4            +11.6
+Top setup at SS (ps)                +61.0            +82.8            +41.5
+Top hold at FF (ps)                 +8.2             +14.6            +11.5
+Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +86.9 / +13.5    +45.9 / +10.4
+Partition power at sign-off (mW)    38.40            42.42            38.64
+Block power at sign-off (mW)        235.7            264.2            239.4
+Standard cells at the virus (mW)    124.563          152.990          128.090
+Idle standard cells (mW)            3.766 (3.02%)    5.951 (3.89%)    4.651 (3.63%)
+Partition IR, VDD / VSS             0.208 / 0.211%   0.204 / 0.259%   0.209 / 0.219%
+Top IR, VDD / VSS                   1.163 / 1.548%   1.336 / 1.712%   1.839 / 1.771%
+Flat IR (at 1.25 times)             1.759% (2.199%)  1.972% (2.465%)  2.048% (2.560%)
+SLVT share of cells                 0.26%            1.45%            0.38%
+Gray pointer spread, SS / FF (ps)   23.8 / 10.7      19.1 / 8.0       28.2 / 12.1
+=================================== ================ ================ ================
+
+The derivative's worst flat drop is on VDD at the north of ``u_lane0``,
+which has no bump row above it since the die is shorter (the maps
+hase_gbx_ir_vdd_compact.png and flat_ir_vdd_compact.png in doc/images).
+It stays within the 2.4% at the virus and 3% at 1.25 times with release
+1.4's grid.
+
+For a compact part the chip team changes the footprint (outline, pin
+positions and the partition's place), the bump map of the block's area,
+the LEF abstract, the GDS and the timing views: the Liberty views, the
+netlists, the SPEF and the SDC files of the derivative's hand-off. The
+ports, the pin order on each edge, the clocks, the register map, the
+scan chains' ports and the BIST sequence stay as in release 1.4.
+
+14 Open items
 =============
 
-The block is signed off at both levels. The items below stay open.
+The block is signed off at both levels in all three builds. The items
+below stay open.
 
 - The power recovery of release 1.4 reaches 124.563 mW of standard cells
   at the virus against the target of 118.8 mW, after three attempts

@@ -8,9 +8,84 @@ the four 200G lanes of one 800G retimer port, delivered as the hard block
 the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
 Release 1.5 adds a speed grade beside release 1.4, which stays the base
-grade.
+grade, and release 1.6 a compact derivative beside both.
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 adds the compact derivative: the function of release 1.3 at the
+base grade's clocks in about 12.5% less area at each level, laid out anew
+from synthesis to GDS at 60% starting utilization in place of 52%. The
+partition's die is 6,693.8 um2 (102.870 x 65.070 um) and the top's
+44,284.7 um2 (153.144 x 289.170 um), against 7,653.4 and 50,769.5 um2. The
+ports and the pin order on each edge are release 1.4's; the outline, the
+pin positions and the bump map are new. Releases 1.4 and 1.5 stay as they
+are, and make still builds them.
+
+Why: a part for a chip with less room for the port.
+
+What the derivative adds (Hase-GBX specification, section 13.8):
+
+- Its own copy of release 1.3's sources with both levels' constraints
+  (``make compact-source``), both levels built in a folder of their own
+  (``make compact-layout``), and its settings by level and stage.
+- Pins placed in release 1.4's order: each pin's position on release 1.4's
+  edge is carried over to the new edge between the corner keep-outs and,
+  at the top, the partitions' edges, then taken to the next free track.
+- The spare groups of section 13.4 placed at detailed placement and held
+  there, a top-up after routing, and the partition sized into its slack
+  after routing by ECO 4's stage, which brought the standard cells at the
+  virus from 132.124 mW on the first layout to 128.090 mW.
+- A line-port strip of 3.240 um, four sites wider than release 1.4's, and
+  a routed setup margin of 40 ps at the top.
+- Sign-off configurations with the derivative's locked limits
+  (signoff/hase_lane_compact.toml, signoff/hase_gbx_compact.toml), whose
+  [frozen] check keeps ports and pin order against release 1.4's routed
+  layouts.
+- The floorplan check takes the starting utilization and the least die
+  width from each level's settings; ``make handoff`` writes the
+  derivative's views and holds its abstracts to release 1.4's pin order;
+  the Gray pointer's skew is reported on all three builds (design review
+  R69, closed).
+
+The plan was read by a reader who had no part in it (design review R87 to
+R101) while the first layouts ran. The first layouts and what each run
+changed are in runs/hase_gbx_compact_01_layout.rst: the spare groups are
+held after placement, the partition alone is sized for power, the east
+strip is wider and the top keeps 40 ps after routing. IR ran on the first
+routed layout, before closure, and needed no grid change.
+
+Signed off: both levels by their compact configurations, with SIGNOFF PASS
+in hase_gbx signoff 21, ``make signoff`` from a clean checkout, which
+signed off release 1.4 and the speed grade again in the same run. Every own
+check passes on the derivative's layouts: setup +102.2 ps in the
+partition, +41.5 ps at the top and +45.9 ps flat, hold at FF +11.6, +11.5
+and +10.4 ps, flat drop 2.048% (2.560% at 1.25 times), 128.090 mW of
+standard cells at the virus against 132.034 mW, 4.651 mW idle (3.63%),
+0.38% SLVT cells, the spares at 2.19% and 2.43% of the standard-cell area,
+scan shift, four-state power-on, memory BIST with every fault class and the
+AXI reset bench.
+
+The derivative's figures beside release 1.4's:
+
+=================================== ==================== ====================
+Figure                              Release 1.4          Compact
+=================================== ==================== ====================
+Partition / top die (um2)           7,653.4 / 50,769.5   6,693.8 / 44,284.7
+Partition setup SS / hold FF (ps)   +75.7 / +8.5         +102.2 / +11.6
+Top setup SS / hold FF (ps)         +61.0 / +8.2         +41.5 / +11.5
+Flat setup SS / hold FF (ps)        +58.5 / +5.3         +45.9 / +10.4
+Partition / block power (mW)        38.40 / 235.7        38.64 / 239.4
+Partition IR VDD / VSS              0.208% / 0.211%      0.209% / 0.219%
+Top IR VDD / VSS                    1.163% / 1.548%      1.839% / 1.771%
+Flat IR (at 1.25 times)             1.759% (2.199%)      2.048% (2.560%)
+Virus / idle cells (mW)             124.563 / 3.766      128.090 / 4.651
+SLVT share                          0.26%                0.38%
+Cells in all                        104,713              105,392
+Bumps a net                         14                   12
+=================================== ==================== ====================
+
+2 Release 1.5
 =============
 
 Release 1.5 adds the speed grade: the function of release 1.3 with both
@@ -87,7 +162,7 @@ Cells in all                        104,713          107,336
 =================================== ================ ================
 
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is commit ``1fc54ab`` for the design, flow, constraints and
@@ -167,7 +242,7 @@ None is a sign-off check. The hand-off read-back of the partition's
 .. image:: images/hase_gbx_eco4.png
    :alt: the top of release 1.4 with its resized cells marked
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
@@ -233,7 +308,7 @@ four on ECO 3's RTL). Neither is a sign-off check.
 .. image:: images/hase_gbx_eco3_detail.png
    :alt: the two rewired nets of ECO 3, framed
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -430,7 +505,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -601,7 +676,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and

@@ -302,6 +302,16 @@ and the overflow flag rises before any slot is read that a later write has
 overtaken. Every line word before either flag is correct.
 In steady state the fill swings by about 10 slots.
 
+The write pointer changes at most once a ``clk_host`` period, and a
+``clk_line`` capture sees a valid Gray value, old or new, as long as two
+successive changes do not overlap at the first synchronizer stage. The
+spread of the eight bits' arrival times at the first-stage registers,
+measured from the launching ``clk_host`` edge with the launch clock tree
+included, must therefore stay below one ``clk_host`` period less a capture
+window of the 25 ps setup and 8 ps hold uncertainty: 870.5 ps at the base
+clocks and 752.6 ps in the speed grade. It is reported on each build's
+routed partition at SS and FF.
+
 5.6 Read side and pad
 ---------------------
 
@@ -697,7 +707,7 @@ memories sit along the north edge in the west half and the four elastic-buffer
 memories along the south edge in the east half, each with its pins facing the
 logic and a pin channel of at least 4 um. Host pins are on the west edge and
 line pins on the east edge, on M4 and M6. The partition routes signals on M1
-to M6.
+to M6. The compact derivative starts at 60% (section 13.8).
 
 13.2 Top
 --------
@@ -712,7 +722,9 @@ controller and the reset and control synchronizers sit at the south of the
 west column over the AXI pins. The pad scheduler sits between ``u_lane1`` and
 ``u_lane2`` at the west edge of the partition stack, so its pulses reach all
 four partitions over equal lengths. With 112 x 75 um partitions the die is
-about 166 x 332 um. The top routes signals on M1 to M7.
+about 166 x 332 um. The top routes signals on M1 to M7. The compact
+derivative's west column starts at 60% and its die is 153.1 x 289.2 um
+(section 13.8).
 
 13.3 Size
 ---------
@@ -1427,10 +1439,9 @@ line cycles, equal across lanes. Of these only the realignment, at
 buffer's read path is counted in cycles and set by the RTL (three line
 cycles from the read address to the line port, section 5.6), so it stays
 equal across lanes and within the six cycles at either grade while no RTL
-patch adds a stage. The Gray write pointer's bits are each bounded by one
-line period, 735.8 ps, which with 20 ps of tree skew at each end leaves
-9.8 ps within the 785.6 ps between pointer changes (17.3 ps in the base
-grade). The kit gives no metastability data, so the synchronizers' MTBF,
+patch adds a stage. The spread of the Gray write pointer's bits at the
+first synchronizer stage must stay below 752.6 ps at the grade (section
+5.5), and each bit's path is also bounded by one line period. The kit gives no metastability data, so the synchronizers' MTBF,
 which falls with the shorter periods, is not checked at either grade.
 
 Power and IR forecast
@@ -1483,6 +1494,264 @@ The spares' reach at the grade's slack is that of the spare plan of
 section 13.4 read at the grade's worst slack. A fix on a path within a few
 tens of ps of its limit takes the nearest group or none, as the reach
 table of section 13.6 already shows for the base grade at +61 ps.
+
+13.8 Compact derivative
+-----------------------
+
+The compact derivative is release 1.3's function at the base clocks for a
+chip with less room for the port, built again from synthesis to GDS at both
+levels at 60% starting utilization in place of 52%, counted on the core
+inside the margin. The partition's die must not exceed 6,700 um2, and the
+top's die must not exceed 44,300 um2 and must be at least 150 um wide. The
+ports and the order of the pins along each edge are release 1.4's, so that
+the chip's routing to the SerDes and the AXI controller keeps its order,
+while the outline and the pin positions are new. Sources, constraints,
+margins, corners, IR shares, the idle bar, the SLVT bar, the cell ceilings,
+the throughput figure, the scan chains, the spares and the floorplan rules
+are those of release 1.4's specification, and the standard-cell power at
+the virus must not exceed release 1.3's 132.034 mW.
+
+Area budget
+~~~~~~~~~~~
+
+The table below gives the cells of each level on the routed layouts of
+releases 1.3 and 1.4 by kind, as count and um2, the top without its
+partitions. The clock tree counts the tree's buffers and the clock gates,
+the timing buffers those of the setup, slew and load repairs, and the
+logic everything else, ties and ECO 1's cells included.
+
+================ ================= ================= ================== ==================
+Cells            hase_lane 1.3     hase_lane 1.4     hase_gbx 1.3       hase_gbx 1.4
+================ ================= ================= ================== ==================
+Registers        4,042 / 1,476.7   4,042 / 1,473.3   8,253 / 3,019.6    8,253 / 3,008.5
+Logic            8,144 / 664.4     8,144 / 662.1     19,249 / 1,773.1   19,249 / 1,757.3
+Clock tree       156 / 40.5        156 / 40.0        535 / 113.5        535 / 108.6
+Hold buffers     1,616 / 137.5     1,168 / 68.6      5,329 / 453.2      5,329 / 311.1
+Timing buffers   763 / 57.2        731 / 46.9        7,922 / 706.8      7,226 / 557.6
+Port buffers     416 / 30.8        416 / 30.4        1,525 / 114.2      1,525 / 111.3
+Spares           551 / 60.7        551 / 60.7        1,764 / 172.7      1,764 / 172.7
+All of the above 15,688 / 2,467.9  15,208 / 2,382.0  44,577 / 6,353.0   43,881 / 6,027.0
+Taps             2,411 / 70.3      2,411 / 70.3      6,853 / 199.8      6,853 / 199.8
+Fill             71,749 / 2,035.3  75,208 / 2,121.2  220,271 / 6,264.4  234,251 / 6,590.5
+Memories         7 / 1,779.0       7 / 1,779.0       12 / 2,809.0       12 / 2,809.0
+================ ================= ================= ================== ==================
+
+With halos and pin channels, the partition's memory rows take 48.9% of
+the derivative's core (42.4% in release 1.4), and the deskew rows 30.8% of
+the top's core outside the partitions (26.4%).
+
+Outlines and placed density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core holds its synthesized cells (1,813.5 um2) and
+memories (1,779.0 um2) at 60% with an aspect of 1.62, and the top's west
+column its own cells (4,117.0 um2) and memories (2,809.0 um2) at 60%. The
+table below compares the outlines with release 1.4's. Final utilization is
+that of the floorplan check, every cell but fill over the partition's core
+or the top's core less the partitions, with release 1.3's cells.
+
+============================== ================== ==================
+Figure                         Release 1.4        Derivative
+============================== ================== ==================
+Partition die (um)             106.164 x 72.090   102.870 x 65.070
+Partition die (um2)            7,653.4            6,693.8
+Partition core (um2)           6,902.0            5,986.9
+Partition final utilization    61.3%              71.9%
+Top die (um)                   159.894 x 317.520  153.144 x 289.170
+Top die (um2)                  50,769.5           44,284.7
+Top core less partitions (um2) 18,112.3           15,556.0
+West column (um)               44.226             40.554
+Top final utilization          49.9%              59.9%
+============================== ================== ==================
+
+The derivative's first layouts had these outlines, with a 3.024 um east
+strip and a top die of 152.928 x 289.170 um, and reached 71.8% and 59.2%. Its floorplan check reads the routed layout before fill and takes
+the derivative's targets from its settings: a starting utilization of 60%
+at both levels, a die at least 150 um wide at the top, and a placed-density
+bar of 76% in the partition and 65% at the top, 4.1 and 5.1 points above
+the forecast. The bars allow about 10% and 13% more standard cells than
+release 1.3 has. The base grade's targets stay as section 13.1 gives them.
+
+Pins keep release 1.4's order along each edge. The floorplan reads each
+level's pins from release 1.4's routed layout and carries each pin's
+position over to the new edge piecewise linearly, between the corner
+keep-outs and, at the top, between the partitions' edges, so that each
+lane's host and line pins stay level with their partition and the AXI and
+test pins under the west column. Each pin then takes the next free track
+of its layer at least 0.192 um from the one before it on that layer, and
+keeps its layer and shape. Sign-off's frozen check holds ports and pin
+order against release 1.4's routed layouts, and the hand-off compares each
+level's abstract with release 1.4's, edge by edge.
+
+Fixed widths
+~~~~~~~~~~~~
+
+The elastic-buffer row (four 8.36 um memories and three 4.6 um pin
+channels, 47.24 um) and its 1.5 um inset must lie in the east half. Each
+bank faces west, the first onto the open core and the others onto the
+channels between the banks, so the partition's core must be at least 97.48
+um wide. At 1.62 it is 98.55 um wide, 0.51 um to spare, where an aspect of
+1.5 would fail. Aspects from 1.60 to 1.70 keep the row and the die cap. The
+core's 60.75 um height is less than the two memory heights (61.6 um), so
+every route on M1 to M4 between the host and line sides passes a neck of
+10.54 um between the two rows. In release 1.4 the neck was 13.83 um, with
+6.13 um between the rows.
+
+A lane's three deskew memories, their pin channels and the 1.08 um inset
+need a west column of at least 39.744 um after site snapping. The top's
+width adds the column, two 1.08 um partition halos, the 102.870 um
+partition, the east strip and two 2.16 um margins. At 60% the column is
+40.554 um, which leaves 0.85 um beside the westmost memory's pin channel
+(4.52 um in release 1.4), and the deskew row fills 98% of its width. The
+east strip holds the 768 line-port registers, their buffers and the spare
+groups that reach them. At release 1.4's 3.024 um it was 68% full on the
+derivative's shorter edge, against 64% in release 1.4, and the legalizer
+took the leaf clock buffer of 13 port registers 118 um west, past the
+partition, which broke the clock slew limit and the port registers' skew.
+The strip is therefore 3.240 um, four sites wider, which brings it back to
+64% and the die to 153.144 x 289.170 um, 44,284.7 um2, 15 um2 under the
+cap. The channels are 8.082 um and cannot grow within the cap, since each
+um on the three channels costs 459 um2.
+
+Bumps stand every 50 um from the die's origin. A die at least 150 um wide
+keeps the column at x = 150 um, whose pads overhang the east edge by
+4.86 um. At 289.17 um high the die loses the row at y = 300 um, so each
+net has 12 bumps. The M9 straps end at x = 147 um (VDD) and 150 um (VSS),
+so the east column's VDD bumps land on one strap and its VSS bumps on two,
+in place of two and three.
+
+Congestion
+~~~~~~~~~~
+
+The table below gives the global router's figures for release 1.0's
+layouts, whose routes release 1.4 keeps, and the derivative's first.
+
+============== ======= ========== ========= ========= ==================================
+Layout         Usage   Over 100%  Tightest  Overflow  Tightest place
+============== ======= ========== ========= ========= ==================================
+hase_lane 1.0  26.8%   5.0%       121%      none      pin edge of ``g_eb_bank[0]``
+hase_lane new  31.8%   6.1%       117%      2 tracks  pin edge of ``g_eb_bank[0]``
+hase_gbx 1.0   15.6%   0.0%       105%      none      pin channel of a deskew memory
+hase_gbx new   19.0%   0.2%       112%      51 tracks channel mouth, u_lane0 to u_lane1
+============== ======= ========== ========= ========= ==================================
+
+The derivative's partition overflows in the neck at ``g_eb_bank[0]`` and
+between banks 2 and 3, and the neck, with registers of the interleaver,
+repacker and staging, carries the most demand. At the top every overflow
+is horizontal at the west mouths of the channels between partitions, 36 of
+39 gcells between ``u_lane0`` and ``u_lane1``. The deskew pin channels
+carry the most demand at both outlines, and each lane band keeps 22.6 um
+(26.1 um) above and below its memories for its input buffers and
+``lane_align`` with its fine shifter. Both levels routed without violations.
+
+An aspect of 1.65 to 1.70 widens the neck to 11.5 to 12.8 um within both
+caps but shortens the edge for the partition's 222 west pins. Partial
+placement blockages can cap the density in the neck and the pin channels,
+and the interleaver's channels can grow (10.0 um spare), the
+elastic-buffer row's cannot. At the top, partial blockages at the channel
+mouths and a larger corner keep-out for the partitions' west pins keep
+cells and pins off the crossings.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.3's partition has 1,616 hold buffers, of which 1,458 were placed
+at the tree stage. The table below counts them by the pins that their
+chains end on, through further hold buffers and up to three gates.
+
+================================ ========== ========== ==================
+Chains end on                    1.3        1.4        First layout
+================================ ========== ========== ==================
+Memory inputs                    837        411        945
+Host input registers             570        557        544
+Other registers                  31         24         55
+Scan inputs                      158        158        225
+Other logic                      20         18         47
+All                              1,616      1,168      1,816
+================================ ========== ========== ==================
+
+Of the buffers before memory inputs, 695 lie within 5 um of a memory's
+pin edge (median 2.8 um), most of them before the wrapper's BIST
+multiplexer. Every memory input needs 50 ps of hold, plus the 10% derate
+and 8 ps of uncertainty, more than the flip-flop and gates give, so a chain
+has one to four buffers. The 192 host input registers take three each,
+since the host inputs have a minimum input delay of 0.
+
+Every memory clock pin already hangs on the register tree on its own leaf
+at the registers' depth. The registers that launch into a memory stand a
+median 18 um from its pins (90 of 656 within 5 um), so placing them at the
+pin channels on the memory's leaf takes up to 20 ps of skew out of the
+check. A memory leaf tapped one level earlier (about 20 ps of useful skew)
+costs setup on paths that keep +121 ps with about a third of their delay in
+hold buffers (section 13.7), and an early tap for the host input registers
+moves the mean arrival of ``clk_host``. The delay cell ``HB1xp67`` of release 1.4 halves the
+hold-buffer area (1.2 points of utilization), but the cell bar keeps it out
+of the repairs.
+
+Power, IR and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative draws release 1.3's power on a smaller area. The table
+below scales release 1.3's sign-off drops in percent of 0.7 V, the
+partition's by its current density (1.153) and the top's by its current
+density (1.148) and by the current of each bump (1.167).
+
+==================== ============ ============ ============== ========== ==========
+Figure               Release 1.4  Release 1.3  Derivative     Share      Margin
+==================== ============ ============ ============== ========== ==========
+Partition VDD        0.208%       0.209%       0.24%          0.4%       0.16%
+Partition VSS        0.211%       0.243%       0.28%          0.4%       0.12%
+Top VDD              1.163%       1.259%       1.45 to 1.47%  2.0%       0.53%
+Top VSS              1.548%       1.586%       1.82 to 1.85%  2.0%       0.15%
+Flat VSS             1.759%       1.829%       2.10 to 2.13%  2.4%       0.27%
+Flat VSS at 1.25x    2.199%       2.286%       2.63 to 2.66%  3.0%       0.34%
+==================== ============ ============ ============== ========== ==========
+
+Every rail stays inside its share with the base grade's straps and vias,
+so none is added before the maps show a need, and IR is run on the first
+routed layout of both levels, before closure. The maps are to be read at
+the north of ``u_lane0``, which has no bump row above it, and at the east
+column, whose pads land on fewer straps. A need would be met in the M8 and
+M9 mesh, since the M7 straps are already the kit's widest.
+
+Wire capacitance carries about 15% of the standard-cell power at the virus
+(20.2 of 132.0 mW in release 1.3). Wires 7% shorter, the partition's linear
+shrink, would save 1.4 mW. The first layouts route 0.9% less wire in the
+partition and 3.0% more at the top, with 200 more hold buffers in each
+partition and 731 fewer at the top, which gives 132.0 mW. The forecast is
+therefore 130.6 to 132.0 mW, 6 to 7 mW above release 1.4's 124.563 mW, unless
+the derivative takes ECO 4's levers (section 13.6). The first layout drew
+132.124 mW, 0.09 mW over the bar, so the derivative's flow sizes the
+routed partition into its slack with ECO 4's sizing stage and settings,
+before the stage that mends both modes' last violations, and keeps each
+clock's mean arrival within 2 ps of the partition's own before the top is
+built on its views. The top is left as routed: the bar needs far less
+than ECO 4's 7 mW, and the stage's buffer put-back stopped on a destroyed
+pin at the derivative's top. Sizing the four partitions gives 128.091 mW.
+
+Release 1.3's worst paths are logic paths of about 630 ps with 7 to 21 ps
+of wire (section 13.7), so shorter wires gain a few ps at most. By the
+layout's own timing the first layouts keep +269.2 ps of setup at SS and
++13.6 ps of hold at FF in the partition and +114.3 and +12.2 ps at the top
+(release 1.3's sign-off: +121.3 and +11.9 ps, +110.5 and +13.1 ps).
+Release 1.3's worst partition path is ECO 1's BIST path, which the ECO
+added to a routed layout; the derivative synthesizes that logic with the
+rest, and its worst partition path is another, which explains the gain.
+After the partition's sizing the BIST fail paths from ``u_lane0`` to the
+BIST controller, across about 250 um of the west column, came out of
+routing at +12.3 ps, so the top's repairs after detailed routing and in
+the ECO stage keep 40 ps of setup.
+
+Spares
+~~~~~~
+
+The spare groups of section 13.4 are placed and tied at detailed
+placement, as in the speed grade, with a top-up after detailed routing.
+In the fuller rows of the derivative the legalizer after global routing
+pulled a group's flip-flop 24 um from the rest of its group, so that a
+port buffer in the east strip lost its reach and no free site lay near
+enough for a top-up group. The derivative's groups are therefore fixed
+from detailed placement on, and the repairs place around them.
 
 14 Timing budgets
 =================

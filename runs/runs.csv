@@ -93,3 +93,26 @@ hase_gbx_speed_01_layout,hase_gbx,route_global,0.0531,0.0000,0.0129,-,-,39899,44
 hase_gbx_speed_01_layout,hase_gbx,route_detail,0.0834,0.0000,0.0150,-,0,39940,44944,830faee
 hase_gbx_speed_01_layout,hase_gbx,final,0.0834,0.0000,0.0150,-,0,39940,44944,830faee
 hase_gbx_speed_01_layout,hase_gbx,final,0.0834,0.0000,0.0150,-,0,39943,44972,5749b7e
+hase_gbx_compact_01_layout,hase_lane,place_detail,0.2188,0.0000,-,-,-,4106,13609,180823b
+hase_gbx_compact_01_layout,hase_lane,cts,0.2132,0.0000,0.0148,-,-,4286,15423,180823b
+hase_gbx_compact_01_layout,hase_lane,route_global,0.2656,0.0000,0.0145,-,-,4301,15567,180823b
+hase_gbx_compact_01_layout,hase_lane,route_detail,0.2692,0.0000,0.0136,-,0,4301,15567,180823b
+hase_gbx_compact_01_layout,hase_lane,final,0.2692,0.0000,0.0136,-,0,4301,15567,180823b
+run_rows: build/compact/hase_gbx/reports/9_fill.rpt:6: note: [INFO EST-0332] In places all signal layers along x or y are closed. Estimates and repairs lead wires round these.
+hase_gbx_compact_01_layout,hase_gbx,place_detail,0.1280,0.0000,-,-,-,35459,37178,180823b
+hase_gbx_compact_01_layout,hase_gbx,cts,0.0752,0.0000,0.0150,-,-,35791,41025,180823b
+hase_gbx_compact_01_layout,hase_gbx,route_global,0.0874,0.0000,0.0129,-,-,35978,43287,180823b
+hase_gbx_compact_01_layout,hase_gbx,route_detail,0.1143,0.0000,0.0122,-,0,35978,43287,180823b
+hase_gbx_compact_01_layout,hase_gbx,final,0.1143,0.0000,0.0122,-,0,35980,43315,180823b
+hase_gbx_compact_01_layout,hase_lane,place_detail,0.2188,0.0000,-,-,-,4106,13609,e49246e
+hase_gbx_compact_01_layout,hase_lane,cts,0.2132,0.0000,0.0148,-,-,4286,15423,e49246e
+hase_gbx_compact_01_layout,hase_lane,route_global,0.2656,0.0000,0.0145,-,-,4301,15567,e49246e
+hase_gbx_compact_01_layout,hase_lane,route_detail,0.2692,0.0000,0.0136,-,0,4301,15567,e49246e
+hase_gbx_compact_01_layout,hase_lane,final,0.0880,0.0000,0.0104,-,0,4230,15359,e49246e
+hase_gbx_compact_01_layout,hase_gbx,place_detail,0.1886,0.0000,-,-,-,35489,37444,e49246e
+hase_gbx_compact_01_layout,hase_gbx,cts,0.1166,0.0000,0.0150,-,-,35785,41203,e49246e
+hase_gbx_compact_01_layout,hase_gbx,route_global,-0.0713,-0.0713,0.0144,-,-,35965,43456,e49246e
+hase_gbx_compact_01_layout,hase_gbx,route_detail,0.0445,0.0000,0.0145,-,0,36003,43956,e49246e
+hase_gbx_compact_01_layout,hase_gbx,final,0.0445,0.0000,0.0145,-,0,36003,43956,e49246e
+hase_gbx_signoff_21,hase_lane,final,0.0880,0.0000,0.0104,-,0,4230,15359,596a30d
+hase_gbx_signoff_21,hase_gbx,final,0.0445,0.0000,0.0145,-,0,36003,43956,596a30d
