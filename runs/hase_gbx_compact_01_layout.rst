@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 hase_gbx compact derivative, layout 01: both levels to GDS
-=========================================================
+==========================================================
 
 1 Runs
 ======
@@ -31,8 +31,8 @@ Run Result                                       Cause and fix
     132.034 mW                                   recovery after routing.
 3   ECO 4's sizing stage on both levels: the     The partition went from +269.2 to +87.8 ps of
     partition sized; the top stopped in the      setup with 561 buffers taken out. At the top
-    stage's buffer put-back ("dbITerm_connect:   the stage's put-back of a removed buffer met a
-    the object was destroyed")                   pin that a later removal had destroyed. Only
+    stage's buffer put-back, on a connection     the stage's put-back of a removed buffer met a
+    to a pin that no longer existed              pin that a later removal had destroyed. Only
                                                  the partition is sized, which the power bar
                                                  allows.
 4   trial: 6 sites of clock-cell padding at the  The buffer stayed far away and 69 port

@@ -98,7 +98,6 @@ hase_gbx_compact_01_layout,hase_lane,cts,0.2132,0.0000,0.0148,-,-,4286,15423,180
 hase_gbx_compact_01_layout,hase_lane,route_global,0.2656,0.0000,0.0145,-,-,4301,15567,180823b
 hase_gbx_compact_01_layout,hase_lane,route_detail,0.2692,0.0000,0.0136,-,0,4301,15567,180823b
 hase_gbx_compact_01_layout,hase_lane,final,0.2692,0.0000,0.0136,-,0,4301,15567,180823b
-run_rows: build/compact/hase_gbx/reports/9_fill.rpt:6: note: [INFO EST-0332] In places all signal layers along x or y are closed. Estimates and repairs lead wires round these.
 hase_gbx_compact_01_layout,hase_gbx,place_detail,0.1280,0.0000,-,-,-,35459,37178,180823b
 hase_gbx_compact_01_layout,hase_gbx,cts,0.0752,0.0000,0.0150,-,-,35791,41025,180823b
 hase_gbx_compact_01_layout,hase_gbx,route_global,0.0874,0.0000,0.0129,-,-,35978,43287,180823b
