@@ -48,7 +48,7 @@ derivative and the views for the chip team are described in the
 
 Every figure below comes from hase_gbx signoff 21 (`make signoff` at commit
 `596a30d` with `--record`, runs/hase_gbx_signoff_21_compact_make_signoff.rst),
-the hand-off lines from hase_gbx checks 22 (`make handoff` on the same
+the hand-off lines from hase_gbx checks 22 (`make handoff` at `880e6f1` on the same
 layouts). Mutants and coverage are those of the shipped RTL, ECO 3's at the
 top and ECO 1's in the partition, which all three builds share. Check
 counts are the checks passed, the record check not among them. Figures
@@ -164,7 +164,8 @@ its flat drop keeps the least margin of the three builds, 2.048% against
 
 The test command is `make ci` (what `.ci/run` calls, 45 steps; a clean
 clone at commit `596a30d` with an empty HOME gave 45 passed, 0 failed in
-12.7 minutes, beside the first steps of the release sign-off). It runs the
+12.7 minutes, beside the first steps of the release sign-off, and one at
+`75ee9f9` the same in 10.6 minutes alone). It runs the
 model tests, the lock and design checks of the released sources, applies
 the ECO patches to a copy of them, checks the lock and the design
 description of the ECO 2 and ECO 4 configurations, runs the bench of
