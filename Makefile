@@ -61,6 +61,9 @@ include flow/speed_plan.mk
 # the compact derivative, synthesis to GDS at both levels
 include flow/compact.mk
 
+# the low-power release, synthesis to GDS at both levels
+include flow/lp.mk
+
 # ============================================================================
 # Levels
 # ============================================================================

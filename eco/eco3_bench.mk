@@ -8,8 +8,8 @@ ECO3_BENCH_LANE     ?= build/eco2/hase_lane/results/10_final.v
 ECO3_BENCH_TOP      ?= build/eco3/hase_gbx/results/10_final.v
 ECO3_BENCH_DESIGN   ?= build/eco3/src/hase_gbx.json
 ECO3_BENCH_THREADS  ?= 4
-ECO3_BENCH_FINAL    := build/eco3/bench_final
-ECO3_BENCH_BAD      := build/eco3/bench_bad
+ECO3_BENCH_FINAL    ?= build/eco3/bench_final
+ECO3_BENCH_BAD      ?= build/eco3/bench_bad
 
 # the assertion on the synchronized reset, and the releases that the reset
 # test checks at E3

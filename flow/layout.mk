@@ -29,9 +29,10 @@ export LEVEL_SETTINGS := $(SETTINGS)
 
 # Footprint: a folder of LEVEL_footprint.def files, each the outline and
 # pins of another layout, which the floorplan takes over in place of those
-# it would derive
-FOOTPRINT_DIR ?=
-FOOTPRINT_DEF := $(if $(FOOTPRINT_DIR),$(FOOTPRINT_DIR)/$(LEVEL)_footprint.def)
+# it would derive. FOOTPRINT_LEVELS limits it to some levels.
+FOOTPRINT_DIR    ?=
+FOOTPRINT_LEVELS ?= hase_lane hase_gbx
+FOOTPRINT_DEF    := $(if $(and $(FOOTPRINT_DIR),$(filter $(LEVEL),$(FOOTPRINT_LEVELS))),$(FOOTPRINT_DIR)/$(LEVEL)_footprint.def)
 export FOOTPRINT_DEF
 
 # Pin order: a folder of LEVEL_footprint.def files whose pins the floorplan
@@ -298,7 +299,7 @@ $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
-	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
+	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) FOOTPRINT_LEVELS='$(FOOTPRINT_LEVELS)' PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
 endif
 

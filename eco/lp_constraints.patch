@@ -1,0 +1,31 @@
+diff -ru a/constraints/hase_lane_func.sdc b/constraints/hase_lane_func.sdc
+--- a/constraints/hase_lane_func.sdc
++++ b/constraints/hase_lane_func.sdc
+@@ -64,11 +64,17 @@
+ #   output    65 + 27 =  92 ps, taken as 20% of the period
+ #
+ # The fast corner's clock-to-output and wire (about 35 ps) are left as hold
+-# margin against the top's skew, so every minimum delay is 0.
++# margin against the top's skew, so every minimum delay is 0, except on the
++# host inputs. There the top's registers sit one wire from the pins, and
++# 10 ps of the 35 ps are taken as minimum delay, which leaves the top's
++# launch skew and early derate (about 25 ps at FF) as margin and spares the
++# partition most of its hold buffers behind those pins. Flat hold at FF
++# judges the figure.
+ source /opt/signoff/sdc.tcl
+ 
+ set input_share  0.25
+ set output_share 0.20
++set host_min_input 10
+ 
+ # Scan chains 0 and 1 shift on clk_host and chains 2 and 3 on clk_line, as
+ # layout stitches them. With scan_en held at 0 they carry no data here, and
+@@ -100,7 +106,7 @@
+ 
+ set host [at_mean_arrival clk_host]
+ set_input_delay  {*}$host -max [expr {$input_share * $host_period}]  $host_inputs
+-set_input_delay  {*}$host -min 0                                     $host_inputs
++set_input_delay  {*}$host -min $host_min_input                       $host_inputs
+ set_output_delay {*}$host -max [expr {$output_share * $host_period}] $host_outputs
+ set_output_delay {*}$host -min 0                                     $host_outputs
+ 
