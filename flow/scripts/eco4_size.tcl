@@ -504,18 +504,38 @@ proc pin_of {term} {
   get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
 }
 
+# A later removal upstream can merge the buffer's input net into another
+# and destroy it, and a put-back can make a new net of its name, so the
+# net is found by name. Without it the buffer goes back in front of its
+# loads on the net that now holds them, and a load that was itself taken
+# out is left.
 proc put_back {saved} {
-  lassign $saved name master x y orient input_net output_name loads
+  lassign $saved name master x y orient input_net output_name loads input_name
   set block [ord::get_db_block]
+  set terms {}
+  foreach load $loads {
+    lassign $load owner terminal
+    set owner_inst [$block findInst $owner]
+    if {$owner_inst ne "NULL"} {
+      lappend terms [$owner_inst findITerm $terminal]
+    }
+  }
+  if {$input_name ne ""} {
+    set input_net [$block findNet $input_name]
+    if {$input_net eq "NULL"} {
+      if {[llength $terms] == 0} {
+        return
+      }
+      set input_net [[lindex $terms 0] getNet]
+    }
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $output_name]
   $net setSigType SIGNAL
-  foreach load $loads {
-    lassign $load owner terminal
-    set term [[$block findInst $owner] findITerm $terminal]
+  foreach term $terms {
     $term disconnect
     $term connect $net
   }
@@ -584,8 +604,8 @@ foreach name $candidates {
   }
   lassign [$inst getLocation] x y
   set load_names [lmap term $loads {list [[$term getInst] getName] [[$term getMTerm] getName]}]
-  set saved [list $name [$inst getMaster] $x $y [$inst getOrient] $input_net [[$output getNet] getName] $load_names]
   set input_name [$input_net getName]
+  set saved [list $name [$inst getMaster] $x $y [$inst getOrient] $input_net [[$output getNet] getName] $load_names $input_name]
   remove_buffers [list $inst]
   if {[$block findInst $name] ne "NULL"} {
     continue
