@@ -210,14 +210,25 @@ HANDOFF_COMPACT_DIR := build/handoff_compact
 HANDOFF_COMPACT     := HANDOFF_DIR=$(HANDOFF_COMPACT_DIR) HANDOFF_BUILD=build/compact \
                        HANDOFF_SDC_DIR=build/compact/src/constraints HANDOFF_SETTINGS_DIR=flow/compact
 
+# The low-power release's views in a folder of their own as well. Its top
+# keeps the base grade's footprint, and its partition, sized anew, the base
+# grade's pins on the same edges in the same order.
+HANDOFF_LP_DIR := build/handoff_lp
+HANDOFF_LP     := HANDOFF_DIR=$(HANDOFF_LP_DIR) HANDOFF_BUILD=build/lp \
+                  HANDOFF_SDC_DIR=build/lp/src/constraints HANDOFF_SETTINGS_DIR=flow/lp
+
 handoff:
 	$(MAKE) --no-print-directory handoff-grade
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_SPEED)
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_COMPACT)
+	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_LP)
 	@$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(level)/$(level).lef \
 	  $(HANDOFF_SPEED_DIR)/$(level)/$(level).lef &&) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_FOOTPRINT) --order $(HANDOFF_DIR)/$(level)/$(level).lef \
 	  $(HANDOFF_COMPACT_DIR)/$(level)/$(level).lef &&) true
+	$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef $(HANDOFF_LP_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef
+	$(HANDOFF_FOOTPRINT) --order $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef \
+	  $(HANDOFF_LP_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef
 
 # A copy of the base grade's abstract with one pin moved must be rejected,
 # and a smaller one with two pins swapped must fail the order.

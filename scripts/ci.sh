@@ -90,6 +90,16 @@ step layout_lane_compact make compact-stage LEVEL=hase_lane STAGE="place_global 
 signoff_step early_lane_compact signoff/hase_lane_compact.toml --early build/compact/hase_lane/results/4_place_global.def \
   --out build/ci/early_lane_compact
 
+# Low-power release: its copy of release 1.3's sources with four staging
+# entries, whose bench passes at both levels, and the early check of its
+# partition placed in its own outline with release 1.4's pin order
+step lp_source      make lp-source
+signoff_step bench_lane_lp signoff/hase_lane_lp.toml --only lock,design,bench --out build/ci/so_bench_lane_lp
+signoff_step bench_top_lp  signoff/hase_gbx_lp.toml  --only lock,design,bench --out build/ci/so_bench_top_lp
+step layout_lane_lp make lp-stage LEVEL=hase_lane STAGE="place_global memory-views"
+signoff_step early_lane_lp signoff/hase_lane_lp.toml --early build/lp/hase_lane/results/4_place_global.def \
+  --out build/ci/early_lane_lp
+
 # bad cases of the Gray pointer's skew and of the abstracts' footprint and
 # pin order
 step gray_skew_bad     make gray-skew-bad GRAY_SKEW_OUT=build/ci/gray_skew

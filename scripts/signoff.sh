@@ -5,12 +5,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# 'speed' signs off the speed grade alone, on release 1.4's footprint, and
-# 'compact' the compact derivative alone. Both build release 1.4 first.
+# 'speed' signs off the speed grade alone, on release 1.4's footprint,
+# 'compact' the compact derivative alone and 'lp' the low-power release
+# alone. Each builds release 1.4 first.
 grades=${1:-all}
 case "$grades" in
-  all|speed|compact) ;;
-  *) echo "usage: signoff.sh [speed|compact]"; exit 2 ;;
+  all|speed|compact|lp) ;;
+  *) echo "usage: signoff.sh [speed|compact|lp]"; exit 2 ;;
 esac
 
 unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
@@ -274,7 +275,8 @@ speed_grade() {
   step speed_mbist_final           - make mbist-final "${mbist[@]}"
   step speed_mbist_final_classes   - make mbist-final-classes "${mbist[@]}"
 
-  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v
+               ECO3_BENCH_FINAL=$speed/bench_final ECO3_BENCH_BAD=$speed/bench_bad)
   step speed_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
   step speed_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
   step speed_gray_skew             - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
@@ -331,14 +333,118 @@ compact_grade() {
   step compact_mbist_final           - make mbist-final "${mbist[@]}"
   step compact_mbist_final_classes   - make mbist-final-classes "${mbist[@]}"
 
-  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v)
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v
+               ECO3_BENCH_FINAL=$compact/bench_final ECO3_BENCH_BAD=$compact/bench_bad)
   step compact_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
   step compact_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
   step compact_gray_skew             - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
     GRAY_SKEW_SDC=$constraints/hase_lane_func.sdc GRAY_SKEW_OUT=$compact/gray_skew
 }
 
-[ "$grades" = all ] && base_grade
-[ "$grades" != compact ] && speed_grade
-[ "$grades" != speed ] && compact_grade
+
+# ----------------------------------------------------------------------------
+# Low-power release
+# ----------------------------------------------------------------------------
+# Release 1.3's function with four staging entries at the base clocks, the
+# partition sized anew with release 1.4's pin order and the top in release
+# 1.4's footprint, the partition first, then its sign-off and the top's,
+# then the own checks on the release's layouts.
+lp_grade() {
+  local lp=build/lp
+  local lane=$lp/hase_lane/results
+  local top=$lp/hase_gbx/results
+  local design=$lp/src/hase_gbx.json
+  local constraints=$lp/src/constraints
+
+  step lp_source          - make lp-source || return
+  step lp_hase_lane       - make lp-final LEVEL=hase_lane LP_THREADS=$layout_threads || return
+  step lp_hase_gbx        - make lp-final LEVEL=hase_gbx LP_THREADS=$layout_threads || return
+
+  signoff_step signoff_hase_lane_lp signoff/hase_lane_lp.toml $lp/hase_lane/signoff
+  signoff_step signoff_hase_gbx_lp  signoff/hase_gbx_lp.toml  $lp/hase_gbx/signoff
+
+  step lp_spares_hase_lane      - make lp-spare-check LEVEL=hase_lane
+  step lp_spares_hase_gbx       - make lp-spare-check LEVEL=hase_gbx
+  step lp_spares_bad_hase_lane  - make lp-spare-check-bad LEVEL=hase_lane
+  step lp_spares_bad_hase_gbx   - make lp-spare-check-bad LEVEL=hase_gbx
+  step lp_scan_shift_hase_lane  - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$lp/scan_shift/hase_lane \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
+  step lp_scan_shift_hase_gbx   - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$lp/scan_shift/hase_gbx \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
+    SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
+  step lp_four_state_final      - make four-state-final FOUR_STATE_OUT=$lp/four_state_final \
+    FOUR_STATE_DESIGN=$design FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
+  step lp_flat_timing           - make flat-timing FLAT_DIR=$lp/flat_timing FLAT_CONSTRAINTS=$constraints \
+    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb \
+    FLAT_MEMORY_VIEWS="$lp/memory_views/fakeregfile_64x64.lib $lp/memory_views/fakeregfile_128x64.lib"
+  step lp_flat_ir               - make flat-ir FLAT_IR_TOP=$lp/hase_gbx/signoff/ir \
+    FLAT_IR_PARTITION=$lp/hase_lane/signoff/ir
+  step lp_power_activity        - make power-activity POWER_DIR=$lp/power_activity POWER_DESIGN=$design \
+    POWER_SDC=$constraints/hase_gbx_func.sdc POWER_TOP_NETLIST=$top/10_final.v \
+    POWER_PARTITION_NETLIST=$lane/10_final.v POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+  step lp_power_target          lp_power make power-target POWER_DIR=$lp/power_activity POWER_TARGET_MW=118.8
+  step lp_power_breakdown       - make lp-power
+  step lp_counts                - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
+    COUNTS_LEFS=$lp/hase_lane/abstract/hase_lane.lef
+  step lp_targets_hase_lane     - make lp-check-floorplan LEVEL=hase_lane
+  step lp_targets_hase_gbx      - make lp-check-floorplan LEVEL=hase_gbx
+
+  local mbist=(MBIST_DIR=$lp/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+               MBIST_SOURCE=$lp/src MBIST_DESIGN=$design)
+  step lp_mbist_final           - make mbist-final "${mbist[@]}"
+  step lp_mbist_final_classes   - make mbist-final-classes "${mbist[@]}"
+
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v ECO3_BENCH_DESIGN=$design
+               ECO3_BENCH_FINAL=$lp/bench_final ECO3_BENCH_BAD=$lp/bench_bad)
+  step lp_eco3_bench_final      - make eco3-bench-final "${bench[@]}"
+  step lp_eco3_bench_bad        - make eco3-bench-bad "${bench[@]}"
+  step lp_gray_skew             - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
+    GRAY_SKEW_SDC=$constraints/hase_lane_func.sdc GRAY_SKEW_OUT=$lp/gray_skew
+}
+
+# ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+# The whole run takes the builds in two streams side by side, each with
+# half of the sign-off threads. The low-power release follows release 1.4,
+# whose power breakdown its own sets beside. Each stream leaves its lines
+# and counts in the run's folder.
+stream() {
+  local name=$1
+  shift
+  results=()
+  failed=0
+  open=0
+  local build
+  for build in "$@"; do
+    $build
+  done
+  printf '%s\n' "${results[@]}" > "$out/stream_$name.txt"
+  echo "$failed $open" > "$out/stream_$name.count"
+}
+
+case "$grades" in
+  all)
+    signoff_threads=7
+    stream base base_grade lp_grade > "$out/stream_base.log" 2>&1 &
+    stream derivatives speed_grade compact_grade > "$out/stream_derivatives.log" 2>&1 &
+    wait
+    for name in base derivatives; do
+      if [ ! -s "$out/stream_$name.count" ]; then
+        results+=("stream $name      FAIL         no result")
+        failed=$((failed + 1))
+        continue
+      fi
+      mapfile -t -O "${#results[@]}" results < "$out/stream_$name.txt"
+      read -r stream_failed stream_open < "$out/stream_$name.count"
+      failed=$((failed + stream_failed))
+      open=$((open + stream_open))
+    done
+    cat "$out/stream_base.log" "$out/stream_derivatives.log"
+    ;;
+  speed)   speed_grade ;;
+  compact) compact_grade ;;
+  lp)      step power_breakdown - make eco4-power
+           lp_grade ;;
+esac
 finish

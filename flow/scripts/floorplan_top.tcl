@@ -105,17 +105,17 @@ if {$footprint ne ""} {
   set stack_llx [snap_down [expr {$core_urx - $east_strip - $partition_halo - $partition_width}] $site_width]
   set column_width [expr {$stack_llx - $partition_halo - $core_llx}]
 
-  # A partition shorter than the footprint's keeps its pitch, each centred
-  # where the footprint's stood, so that the line pins stay level with it.
+  # A stack of partitions shorter than the footprint's is centred on the
+  # footprint's, which stood at the footprint's channel, so that the line
+  # pins stay near their partitions.
   set old_partition [file join [file dirname $footprint] ${partition_master}_footprint.def]
   lassign [footprint_die $old_partition] - - - old_partition_height
   if {abs($old_partition_height - $partition_height) > 1e-3} {
-    set partition_step [snap_up [expr {$old_partition_height + $partition_channel}] $partition_grid_y]
-    set channel        [expr {$partition_step - $partition_height}]
-    set stack_lly      [snap [expr {$stack_lly + ($old_partition_height - $partition_height) / 2.0}] $partition_grid_y]
-    set stack_height   [expr {($lanes - 1) * $partition_step + $partition_height}]
-    set core_ury       [expr {$die_ury - $core_margin}]
-    set core_height    [expr {$core_ury - $core_lly}]
+    set old_step     [snap_up [expr {$old_partition_height + $footprint_channel}] $partition_grid_y]
+    set old_stack    [expr {($lanes - 1) * $old_step + $old_partition_height}]
+    set stack_lly    [snap [expr {$stack_lly + ($old_stack - $stack_height) / 2.0}] $partition_grid_y]
+    set core_ury     [expr {$die_ury - $core_margin}]
+    set core_height  [expr {$core_ury - $core_lly}]
   }
 }
 set column_urx   [expr {$core_llx + $column_width}]
