@@ -6,7 +6,7 @@ diff -ru a/rtl/hase_pkg.sv b/rtl/hase_pkg.sv
    // interleaver and staging
    localparam int INTERLEAVE_D = 32;
 -  localparam int STAGE_DEPTH  = 6;
-+  localparam int STAGE_DEPTH  = 4;
++  localparam int STAGE_DEPTH  = 3;
  
    // deskew
    localparam int MAX_SKEW = 64;

@@ -17,9 +17,9 @@ set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
 # Floorplan
 # ----------------------------------------------------------------------------
 set core_utilization     0.52
-# A little under 3:2, so that the partition is at least 70.256 um high and
-# its channels in release 1.4's stack pitch of 80.256 um stay within 10 um
-set core_aspect          1.48
+# 3:2 keeps the elastic-buffer memories and their pin channels in the east
+# half of the core, with 0.2 um to spare
+set core_aspect          1.50
 # The margin is a whole number of rows, sites and M4 tracks, and memories
 # stand on the M4 track pitch, so that their pins lie on tracks.
 set core_margin          2.16
@@ -124,7 +124,10 @@ set memory_clock_pins    {wclk rclk}
 set setup_margin         20
 set hold_margin          15
 set routed_setup_margin  10
-set routed_hold_margin   10
+# The repairs after routing mend hold below 5 ps, which is what the sizing
+# stage keeps. At 10 ps the ECO stage put 651 hold buffers back into a
+# partition from which sizing had taken 459.
+set routed_hold_margin   5
 set repair_slew_margin   15
 
 # ----------------------------------------------------------------------------
