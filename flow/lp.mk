@@ -14,7 +14,7 @@ LP_THREADS   ?= $(NUM_THREADS)
 # constraints of both levels, in a copy of the release's own
 LP_SOURCE_DIR := $(LP_DIR)/src
 LP_SDC_DIR    := $(LP_SOURCE_DIR)/constraints
-LP_OWN_PATCHES := eco/lp_staging.patch $(wildcard eco/lp_bench.patch) eco/lp_constraints.patch
+LP_OWN_PATCHES := eco/lp_staging.patch $(wildcard eco/lp_bench.patch) eco/lp_virus.patch eco/lp_constraints.patch
 LP_PATCHES    := $(ECO1_PATCHES) $(ECO3_PATCHES) $(LP_OWN_PATCHES)
 LP_RELEASED   := $(ECO3_RELEASED) $(wildcard constraints/hase_lane_*.sdc)
 LP_RTL_hase_lane = $(call json_files,$(LP_SOURCE_DIR)/hase_lane.json)
