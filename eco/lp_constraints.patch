@@ -29,3 +29,36 @@ diff -ru a/constraints/hase_lane_func.sdc b/constraints/hase_lane_func.sdc
  set_output_delay {*}$host -max [expr {$output_share * $host_period}] $host_outputs
  set_output_delay {*}$host -min 0                                     $host_outputs
  
+diff -ru a/constraints/hase_lane_shift.sdc b/constraints/hase_lane_shift.sdc
+--- a/constraints/hase_lane_shift.sdc
++++ b/constraints/hase_lane_shift.sdc
+@@ -49,14 +49,17 @@
+ # Ports
+ # ============================================================================
+ # Functional ports keep the shares of the period that the functional mode
+-# derives. Scan ports see the top's 2000 ps budget at its pins plus the top's
+-# buffers and wire, taken as 45% of the period. Chains 0 and 1 shift on
+-# clk_host and chains 2 and 3 on clk_line, as layout stitches them.
++# derives, and the host inputs its 10 ps of minimum delay, since the same
++# top registers launch them. Scan ports see the top's 2000 ps budget at its
++# pins plus the top's buffers and wire, taken as 45% of the period. Chains
++# 0 and 1 shift on clk_host and chains 2 and 3 on clk_line, as layout
++# stitches them.
+ source /opt/signoff/sdc.tcl
+ 
+ set input_share  0.25
+ set output_share 0.20
+ set scan_share   0.45
++set host_min_input 10
+ 
+ set host [at_mean_arrival clk_host]
+ set line [at_mean_arrival clk_line]
+@@ -84,7 +87,7 @@
+ set host_scan_outputs [get_ports {scan_out[0] scan_out[1]}]
+ 
+ set_input_delay  {*}$host -max [expr {$input_share * $shift_period}]  $host_inputs
+-set_input_delay  {*}$host -min 0                                      $host_inputs
++set_input_delay  {*}$host -min $host_min_input                        $host_inputs
+ set_output_delay {*}$host -max [expr {$output_share * $shift_period}] $host_outputs
+ set_output_delay {*}$host -min 0                                      $host_outputs
+ set_input_delay  {*}$host -max [expr {$scan_share * $shift_period}]   $host_scan_inputs

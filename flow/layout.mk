@@ -141,6 +141,19 @@ STAGE_HOOKS_8_0_power         := $(ECO4_SETTINGS) $(SCRIPTS)/eco_report.tcl
 ECO_FIRST_SOURCE := 8_0_power
 endif
 
+# SPARE_TOPUP_AFTER_POWER=1 tops the spares up after sizing instead of
+# before it, so that a cell that sizing made wider is judged where it ends.
+SPARE_TOPUP_AFTER_POWER ?=
+SPARE_TOPUP_SOURCE      := 8_route_detail
+ifneq ($(and $(SPARES),$(filter 1,$(POWER_RECOVERY)),$(SPARE_TOPUP_AFTER_POWER)),)
+LAYOUT_STAGES := $(subst 8_0_spares 8_0_power,8_0_power 8_0_spares,$(LAYOUT_STAGES))
+SPARE_TOPUP_SOURCE            := 8_0_power
+STAGE_INPUTS_8_0_power        := $(RESULTS_DIR)/8_route_detail.odb
+STAGE_INPUTS_8_0_spares       := $(RESULTS_DIR)/8_0_power.odb
+STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_0_spares.odb
+ECO_FIRST_SOURCE := 8_0_spares
+endif
+
 # The ECO runs once for each mode, each session reading the last one's
 # database, so that shift mode's hold is fixed on what func mode left.
 ECO_MODES := func shift
@@ -208,16 +221,17 @@ $(RESULTS_DIR)/8_1_eco.odb: $(LAYOUT_DIR)/8_1_eco.inputs | $(REPORTS_DIR) $(LOGS
 # add, the routed level passes on as it is.
 $(RESULTS_DIR)/8_0_spares.odb: $(LAYOUT_DIR)/8_0_spares.inputs | $(REPORTS_DIR) $(LOGS_DIR)
 	$(if $(PNR_RUN),,$(error PNR_RUN is not set: include the tools' make file))
-	$(SPARE_SITES_TOOL) --top-up --def $(RESULTS_DIR)/8_route_detail.def \
+	$(SPARE_SITES_TOOL) --top-up --def $(RESULTS_DIR)/$(SPARE_TOPUP_SOURCE).def \
 	  --out $(RESULTS_DIR)/8_0_spares_sites.tsv --report $(REPORTS_DIR)/8_0_spares_sites.rpt > $(LOGS_DIR)/8_0_spares_sites.log 2>&1 || \
 	  (cat $(LOGS_DIR)/8_0_spares_sites.log; exit 1)
 	@tail -n 1 $(REPORTS_DIR)/8_0_spares_sites.rpt
 	@if grep -q '^cell' $(RESULTS_DIR)/8_0_spares_sites.tsv; then \
-	  SPARE_SITES=$(RESULTS_DIR)/8_0_spares_sites.tsv $(PNR_RUN) $(SCRIPTS)/spare_topup.tcl > $(LOGS_DIR)/8_0_spares.log 2>&1 || \
+	  SPARE_SITES=$(RESULTS_DIR)/8_0_spares_sites.tsv SPARE_TOPUP_SOURCE=$(SPARE_TOPUP_SOURCE) \
+	    $(PNR_RUN) $(SCRIPTS)/spare_topup.tcl > $(LOGS_DIR)/8_0_spares.log 2>&1 || \
 	    (tail -n 30 $(LOGS_DIR)/8_0_spares.log; exit 1); \
 	  grep '^spares added' $(LOGS_DIR)/8_0_spares.log; \
 	else \
-	  for suffix in odb def v; do cp $(RESULTS_DIR)/8_route_detail.$$suffix $(RESULTS_DIR)/8_0_spares.$$suffix; done; \
+	  for suffix in odb def v; do cp $(RESULTS_DIR)/$(SPARE_TOPUP_SOURCE).$$suffix $(RESULTS_DIR)/8_0_spares.$$suffix; done; \
 	  echo "spares added: none"; \
 	fi
 

@@ -31,14 +31,23 @@ LP_LAYOUT = $(MAKE) --no-print-directory -f flow/layout.mk LEVEL=$(LEVEL) BUILD_
               SDC_DIR=$(LP_SDC_DIR) SDC_FILE=$(LP_SDC_DIR)/$(LEVEL)_func.sdc \
               SETTINGS_DIR=$(LP_SETTINGS) SETTINGS=$(LP_SETTINGS)/$(LEVEL)/settings.tcl \
               FOOTPRINT_DIR=$(LP_FOOTPRINT) FOOTPRINT_LEVELS=hase_gbx PIN_ORDER_DIR=$(LP_FOOTPRINT) \
-              SPARES=1 NUM_THREADS=$(LP_THREADS) \
+              SPARES=1 SPARE_TOPUP_AFTER_POWER=1 NUM_THREADS=$(LP_THREADS) \
               PNR_RUN='$(PNR_RUN)' FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: lp-source lp-synth lp-final lp-layout lp-stage
+.PHONY: lp-source lp-synth lp-final lp-layout lp-stage FORCE_LP
 
 lp-source: $(LP_SOURCE_DIR)/hase_gbx.json
 
-$(LP_SOURCE_DIR)/hase_gbx.json: $(LP_PATCHES) $(LP_RELEASED) scripts/eco_design.py scripts/speed_clocks.py
+# The list of patches is a prerequisite too, so that a patch added to it
+# makes the copy again.
+$(LP_DIR)/patches.txt: FORCE_LP
+	@mkdir -p $(LP_DIR)
+	@echo $(LP_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE_LP:
+
+$(LP_SOURCE_DIR)/hase_gbx.json: $(LP_DIR)/patches.txt $(LP_PATCHES) $(LP_RELEASED) scripts/eco_design.py scripts/speed_clocks.py
 	$(call eco_copy,$(LP_SOURCE_DIR),$(LP_PATCHES),$(LP_RELEASED))
 	@for level in hase_lane hase_gbx; do \
 	  python3 scripts/speed_clocks.py --design $(LP_SOURCE_DIR)/$$level.json --out $(LP_SOURCE_DIR)/$$level.json \

@@ -105,15 +105,27 @@ if {$footprint ne ""} {
   set stack_llx [snap_down [expr {$core_urx - $east_strip - $partition_halo - $partition_width}] $site_width]
   set column_width [expr {$stack_llx - $partition_halo - $core_llx}]
 
-  # A stack of partitions shorter than the footprint's is centred on the
-  # footprint's, which stood at the footprint's channel, so that the line
-  # pins stay near their partitions.
+  # A stack of partitions shorter than the footprint's stands where each
+  # lane's host and line pins of the footprint lie level with its
+  # partition, midway in the room that they leave.
   set old_partition [file join [file dirname $footprint] ${partition_master}_footprint.def]
   lassign [footprint_die $old_partition] - - - old_partition_height
   if {abs($old_partition_height - $partition_height) > 1e-3} {
-    set old_step     [snap_up [expr {$old_partition_height + $footprint_channel}] $partition_grid_y]
-    set old_stack    [expr {($lanes - 1) * $old_step + $old_partition_height}]
-    set stack_lly    [snap [expr {$stack_lly + ($old_stack - $stack_height) / 2.0}] $partition_grid_y]
+    set lowest  -1e9
+    set highest 1e9
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set offset [expr {($lanes - 1 - $lane) * $partition_step}]
+      foreach bus [list $west_bus $east_bus] {
+        lassign [footprint_pin_span $footprint [format $bus $lane]] low high
+        set lowest  [expr {max($lowest, $high - $partition_height - $offset)}]
+        set highest [expr {min($highest, $low - $offset)}]
+      }
+    }
+    set stack_lly [snap [expr {($lowest + $highest) / 2.0}] $partition_grid_y]
+    if {$stack_lly < $lowest - 1e-6 || $stack_lly > $highest + 1e-6 || $stack_lly < $core_lly} {
+      error [format "no stack of %.3f um partitions keeps the footprint's pins level with them (%.3f to %.3f um)" \
+               $partition_height $lowest $highest]
+    }
     set core_ury     [expr {$die_ury - $core_margin}]
     set core_height  [expr {$core_ury - $core_lly}]
   }

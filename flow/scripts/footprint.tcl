@@ -93,6 +93,36 @@ proc footprint_pins {def_file} {
 # that the caller gives for each edge (west, east, south, north), then
 # taken to the next free track of its layer, so that no pin comes closer
 # than the spacing to the one before it on that edge and layer.
+# Lowest and highest pin centre (um) of the ports that match a pattern
+proc footprint_pin_span {def_file pattern} {
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text - def_units
+  regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text - section
+  set low  ""
+  set high ""
+  foreach entry [split [string map {"\n    - " "\x01"} "\n$section"] "\x01"] {
+    if {![regexp {^\s*(\S+)} $entry - name] || ![string match $pattern [string map {\\ {}} $name]]} {
+      continue
+    }
+    if {![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry - x y]} {
+      continue
+    }
+    set y [expr {double($y) / $def_units}]
+    if {$low eq "" || $y < $low} {
+      set low $y
+    }
+    if {$high eq "" || $y > $high} {
+      set high $y
+    }
+  }
+  if {$low eq ""} {
+    error "no pin of $def_file matches $pattern"
+  }
+  list $low $high
+}
+
 proc ordered_pins {def_file anchors min_spacing} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]

@@ -7,7 +7,7 @@ set clock_tree_built  1
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_report.tcl
 source [file dirname [info script]]/spare_cells.tcl
-read_stage $results_dir/8_route_detail.odb
+read_stage $results_dir/[expr {[info exists ::env(SPARE_TOPUP_SOURCE)] ? $::env(SPARE_TOPUP_SOURCE) : {8_route_detail}}].odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage 8_0_spares
 set block [ord::get_db_block]

@@ -18,11 +18,9 @@ set dont_use_cells         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
 # ----------------------------------------------------------------------------
 # Partitions, north to south
 set lane_partitions        {u_lane0 u_lane1 u_lane2 u_lane3}
-# The shorter partitions stand 9.8 um apart, as a stack centred on release
-# 1.4's, whose channels were 8.0 um, so that each lane's line pins stay
-# within about 1 um of its ports.
+# The shorter partitions stand 9.8 um apart. The stack sits where every
+# lane's host and line pins of release 1.4 stay level with its partition.
 set partition_channel      9.8
-set footprint_channel      8.0
 set partition_grid_y       0.192
 set partition_halo         1.08
 # The line-port strip is four sites wider than release 1.4's, as in the
@@ -31,9 +29,10 @@ set partition_halo         1.08
 # back 150 um long, which failed hold at every line output after routing.
 set east_strip             3.240
 
-# The west column holds the top's own cells and the deskew memories. Its
-# width comes from their area at this utilization over the stack's height.
-set column_utilization     0.50
+# The west column holds the top's own cells and the deskew memories. The
+# footprint fixes its width, so its utilization is what the top's cells
+# leave of it, 46% in the release's first floorplan.
+set column_utilization     0.46
 set core_margin            2.16
 set row_height             0.27
 set site_width             0.054
@@ -167,7 +166,9 @@ set memory_clock_pins      {wclk rclk}
 set setup_margin           20
 set hold_margin            15
 set routed_setup_margin    10
-set routed_hold_margin     10
+# The repairs after routing mend hold below 5 ps, which is what the sizing
+# stage keeps. At 10 ps they put 1,590 hold buffers back after sizing.
+set routed_hold_margin     5
 set repair_slew_margin     15
 
 # Partition clock pins reach the partition early by its own insertion
