@@ -61,8 +61,9 @@ include flow/speed_plan.mk
 # the compact derivative, synthesis to GDS at both levels
 include flow/compact.mk
 
-# the low-power release, synthesis to GDS at both levels
+# the low-power release, synthesis to GDS at both levels, and its bench checks
 include flow/lp.mk
+-include eco/lp_bench.mk
 
 # ============================================================================
 # Levels

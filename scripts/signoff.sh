@@ -357,6 +357,8 @@ lp_grade() {
   local constraints=$lp/src/constraints
 
   step lp_source          - make lp-source || return
+  step lp_bench           - make lp-bench
+  step lp_bench_bad       - make lp-bench-bad
   step lp_hase_lane       - make lp-final LEVEL=hase_lane LP_THREADS=$layout_threads || return
   step lp_hase_gbx        - make lp-final LEVEL=hase_gbx LP_THREADS=$layout_threads || return
 
