@@ -605,7 +605,7 @@ line_word        out  192   clk_line  0       line word, drives ``line_data_N``
 ctl_host_clk_en  in   1     clk_host  1       opens the root gate of ``clk_host``
 ctl_host_bypass  in   1     clk_host  0       bypass, host side
 ctl_host_flush   in   1     clk_host  1       holds the host side empty
-ctl_host_filled  out  1     clk_host  0       96 slots written since the last flush
+ctl_host_filled  out  1     clk_host  0       fill mark written since the last flush
 ctl_host_errors  out  2     clk_host  0       [0] overflow, [1] underflow, sticky
 ctl_line_clk_en  in   1     clk_line  1       opens the root gate of ``clk_line``
 ctl_line_bypass  in   1     clk_line  0       bypass, line side
@@ -771,15 +771,20 @@ no ``sched_pad``, and the partition ignores the input.
 7.6 Filled and errors
 ---------------------
 
-``ctl_host_filled`` rises once 96 slots have been written since the last
-flush (24 codeword pairs, or 32 words in bypass) and stays high until the next
-flush or reset. The line side sets its overflow flag when its view of the
-fill reaches 236 slots and its underflow flag when the fill falls below
-4 slots while reading (Hase-GBX specification, section 5.5). Each flag is
-sticky until the next flush or reset and reaches ``ctl_host_errors`` through
-the partition's own synchronizer, within four ``clk_host`` cycles (3
-measured). Lane control restarts the port when ``ctl_host_errors`` of an
-enabled lane leaves zero in FILL or RUN.
+``ctl_host_filled`` rises once the fill mark has been written since the last
+flush and stays high until the next flush or reset. The mark is 32 words
+(96 slots) in bypass. In the inner-FEC mode it is 24 codeword pairs (96 slots)
+with six staging entries, and 26 pairs (104 slots) in the low-power release,
+whose staging has three (Hase-GBX specification, sections 5.5 and 13.9). At
+either depth ``ctl_host_filled`` rises in the same ``clk_host`` cycle after
+the first valid word, so the start and the latency at the ports are the same.
+The line side sets its overflow flag when its view of the fill reaches 236
+slots and its underflow flag when the fill falls below 4 slots while reading
+(Hase-GBX specification, section 5.5). Each flag is sticky until the next
+flush or reset and reaches ``ctl_host_errors`` through the partition's own
+synchronizer, within four ``clk_host`` cycles (3 measured). Lane control
+restarts the port when ``ctl_host_errors`` of an enabled lane leaves zero in
+FILL or RUN.
 
 7.7 BIST handshake
 ------------------

@@ -288,8 +288,21 @@ write units (pairs in the inner-FEC mode, words in bypass), because a Gray
 code of the slot count would change several bits in one step, and the line
 side scales it by four or three. It advances one host cycle after the write
 registers, so never ahead of the memory write. The partition reports
-``ctl_host_filled`` once 96 slots (24 pairs or 32 words) have been written
-since the last flush. The line side flags an overflow when its view of the fill
+``ctl_host_filled`` once its fill mark has been written since the last
+flush. In bypass the mark is 32 words (96 slots). In the inner-FEC mode it
+is ``EB_FILL_PAIRS``, 24 + (7 - ``STAGE_DEPTH``) div 2 pairs, which is 24
+pairs (96 slots) at the released depth of 6 and 26 pairs (104 slots) at the
+low-power release's 3. A shorter staging brings the pairs to the buffer one
+host cycle earlier for each entry, and a group of five words gives four
+pairs, so the 26th pair comes three host cycles after the 24th.
+``ctl_host_filled`` therefore rises in the same host cycle after the first
+valid word at both depths, and word 0 leaves at the same time, with the
+buffer 8 to 12 slots fuller before the first read at three entries
+(section 13.9). The formula keeps the start at depths of 3, 4 and 6 only.
+At a depth of 5 it gives 25 pairs, and the inner-FEC start comes one host
+cycle later. Bypass writes the interleaved words and skips the staging,
+so its mark stays.
+The line side flags an overflow when its view of the fill
 (written minus read slots) reaches 236 and an underflow when it falls below 4
 while reading. Overflow is checked at all times and underflow only while reading, and the
 first flag to rise blocks the other, because a fill past one mark wraps into
@@ -1753,6 +1766,585 @@ port buffer in the east strip lost its reach and no free site lay near
 enough for a top-up group. The derivative's groups are therefore fixed
 from detailed placement on, and the repairs place around them.
 
+13.9 Low-power release
+----------------------
+
+Release 1.7 is release 1.3's function at the base clocks with a staging of
+three entries in place of six, built again from synthesis to GDS at both
+levels. Its standard-cell power at the power virus must not exceed
+118.8 mW, 10% below release 1.3's 132.034 mW (release 1.4 reached
+124.563 mW with ECO 4), and its idle power must stay under 15% of its
+virus power. On its final netlists it draws 113.400 mW at the virus and
+3.641 mW idle, 3.21% (``make power-activity``). The sources are release
+1.0's RTL with the patches of ECO 1 and ECO 3 and the release's own
+patches of the staging, the partition's constraints and the virus payload.
+The clocks, the uncertainties and OCV, the corners, the port budgets
+(lever 1 below aside), the IR shares of section 15, the SLVT bar, the cell
+ceilings, the 340 host words per 363-cycle frame, the 20 scan chains, the
+spares of section 13.4, memory BIST of all 40 memories and the floorplan
+rules are those of release 1.4's specification.
+
+Footprint
+~~~~~~~~~
+
+The block is a drop-in for release 1.4. The top's die, its ports, pin
+positions and pin order and the bump map, with 14 bumps a net, are release
+1.4's, and sign-off's frozen check holds the die, ports, pins and pin order
+against release 1.4's routed top. The partition is sized anew at 52%
+starting utilization on its own cells (section 13.1) and keeps release
+1.4's ports and the order of its pins along each edge.
+
+The partition is 2.43 um shorter than release 1.4's. At release 1.4's
+pitch of 80.256 um its channels would be 10.596 um, over the release's
+limit of 10 um, so the four partitions stand at a pitch of their own,
+79.488 um with 9.828 um channels. The stack is placed where the top's
+host and line pins of each lane, which are release 1.4's, lie level with
+that lane's partition. With the stack centred on release 1.4's, as in the
+earlier layouts, ten host pins of lanes 1 and 2 lay beside their
+partitions instead, and the floorplan check rejected the floorplan. The
+table below gives the spans in y of the partitions and of the pin centres
+on the final top (``make lp-final LEVEL=hase_gbx``). Each lane's host pins
+span 45.84 um and its line pins 48.90 um, all within the partition's
+69.660 um. In release 1.4 the partitions stood at y = 243.072, 162.816,
+82.560 and 2.304 um.
+
+=========== ==================== ==================== ====================
+Partition   Partition y (um)     Host pins y (um)     Line pins y (um)
+=========== ==================== ==================== ====================
+``u_lane0`` 244.992 to 314.652   245.148 to 290.988   248.080 to 296.976
+``u_lane1`` 165.504 to 235.164   188.988 to 234.828   167.184 to 216.080
+``u_lane2`` 86.016 to 155.676    108.588 to 154.428   87.568 to 136.464
+``u_lane3`` 6.528 to 76.188      28.428 to 74.268     7.440 to 56.336
+=========== ==================== ==================== ====================
+
+The partitions stand at x = 51.138 um, against a line-port strip of
+3.240 um, four sites wider than release 1.4's 3.024 um. At 3.024 um the
+legalizer moved the strip's leaf clock buffers past the partitions after
+the clock tree was built, their wires came back 150 um long, and hold
+failed at every line output after routing. The compact derivative met the
+same fault and took the same width (section 13.8). The west column takes
+the rest of the die's width, 47.898 um at 46.2% utilization. The
+footprint fixes the column's width, so the floorplan check's target for
+the release is 46%.
+
+The table below compares the outlines. The synthesized areas are those of
+ECO 1's synthesis of release 1.3's function and of the release's own
+(``make lp-synth LEVEL=hase_lane``), and the release's outline is that of
+the floorplan stages of its final layouts (``make lp-final`` at both
+levels).
+
+================================ ================== ==================
+Figure                           Release 1.4        Release 1.7
+================================ ================== ==================
+Synthesized cells (um2)          1,777.3            1,549.2
+Memories (um2)                   1,779.0            1,779.0
+Partition core (um)              101.844 x 67.770   97.956 x 65.340
+Partition core (um2)             6,902.0            6,400.4
+Partition die (um)               106.164 x 72.090   102.276 x 69.660
+Partition die (um2)              7,653.4            7,124.5
+Partition pitch (um)             80.256             79.488
+Channel between partitions (um)  8.166              9.828
+Line-port strip (um)             3.024              3.240
+West column (um)                 44.226             47.898
+Top die (um)                     159.894 x 317.520  159.894 x 317.520
+================================ ================== ==================
+
+The core's aspect of 1.50 keeps the four elastic-buffer memories and their
+pin channels in the east half with 0.2 um to spare (section 13.8 gives the
+row's widths). A narrower core fails the floorplan's row check.
+
+Staging and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STAGE_DEPTH`` is 3. Each entry adds the parity of 40 of the 120 info
+bits of both codewords in place of 20, and holds the 256-bit pair with its
+valid and first bits, 258 registers. The three entries taken out are
+therefore 774 registers a partition and 3,096 in the block. The code, the
+frames and every line word are unchanged. The first layouts had the four
+entries that section 13.3 planned and missed the power target, which the
+attempts below record.
+
+The pairs reach the elastic buffer three host cycles earlier. Bypass
+writes the interleaved words and skips the staging, so only the inner-FEC
+mode moves its fill mark, to 26 pairs (section 5.5), and word 0 leaves the
+line port at the same time after the marker as in release 1.3 in both
+modes. The fill-mark formula of section 5.5 keeps that time at depths of
+3, 4 and 6 only. At a depth of 5 it gives 25 pairs, and the inner-FEC
+start would move one host cycle later, to within 0.03 host cycles of the
+end of the bench's window. The release is built at 3. The bench's start
+check allows 65.1 to 68.1 host cycles in the inner-FEC mode and 60.0 to
+63.0 in bypass. Sign-off's lock, design and bench steps measured 66.22 to 67.07 host cycles over 27 starts in the
+inner-FEC mode and 61.37 in bypass on the release's configuration, and
+66.32 to 67.07 and 61.37 on ECO 3's. The starts of the two agree up to the
+bench's buffer-error case. Its flags rise at other times in the fuller
+buffer, so the later starts fall at another phase of the two clocks.
+
+The buffer runs 8 to 12 slots fuller before the first read in the
+inner-FEC mode. The table below gives the fill, as slots written less
+slots read before each read, and the line side's view of it, which the
+flags judge. The figures are computed from the pipeline's cycle counts of
+section 5 and the start windows above. The view lags the writes by up to
+16 slots (section 5.5), four pairs in the inner-FEC mode and five words,
+15 slots, in bypass, and the table takes every lag from 0 up. The two
+clocks are locked in frequency, so only their phase moves the fill, and
+each range covers every phase within the start window.
+
+======================================= =============== =============== ===============
+Fill (slots), computed                  Inner-FEC, 1.3  Inner-FEC, 1.7  Bypass
+======================================= =============== =============== ===============
+At flush                                0               0               0
+Fill mark                               96              104             96
+Before the first read                   128 to 136      136 to 144      126 to 135
+Before each read, steady state          122 to 138      132 to 148      126 to 135
+Lag of the view                         0 to 16         0 to 16         0 to 15
+View, steady state                      106 to 138      116 to 148      111 to 135
+Left below the overflow mark (236)      98              88              101
+Left above the underflow mark (4)       102             112             107
+======================================= =============== =============== ===============
+
+Each read in release 1.7 finds 8 or 12 slots more than the same read in
+release 1.3, the two or three pairs written in the three host cycles that
+the staging gains. From release 1.3's range and this gain alone, without
+the start window, the release's steady fill lies within 130 to 150 slots.
+That leaves at least 86 slots below the overflow mark and, at any lag up
+to 16 slots, at least 110 above the underflow mark.
+
+Within the measured starts the first read finds 128 to 132 slots in release
+1.3 and 140 to 144 in release 1.7. At flush both pointers stand at slot 0,
+nothing is read and both flags are held clear. A restart flushes both
+sides, so the buffer fills from zero and reaches the same figures as at
+the first start.
+
+The release's bench patch adds the checks that three entries call for,
+all read at the ports (``make lp-bench``). The start count, in host cycles
+from the marker to the run request, must be 53 in the inner-FEC mode and
+47 in bypass, as in release 1.3. The buffer-error runs drive the line
+clock 4% fast and then 4% slow, and the two errors of each mode give the
+fill mark and the staging. The flags' mid point, as seen from the ports,
+lies at 201.0 to 201.6 slots with three entries, against 204.1 to 205.4
+with four and 210.5 to 211.8 with six, and is judged within half an entry.
+Each margin from the run's fill to the fill at which an error stops the
+words must be at least 64 slots, and the release's runs give at least 103.
+Every codeword at the line pins must satisfy the (128,120) code.
+``make lp-bench-bad`` rejects six bad copies, each by its own check: 24
+pairs at three entries, six entries with 25 pairs, four entries with 25
+pairs, bypass at 33 words, a parity that leaves info bit 64 out, and a
+flush that leaves one unit in the write count.
+
+The release's staging has 274 XOR cells a lane in place of about 300 (277
+at four entries). Release 1.4's payload, derived for six entries (section
+15), gives them 0.534 toggles a host cycle at four entries and 0.537 at
+three, under the activity target of at least 0.59 (``make power-activity``
+on the attempts below). The release therefore takes a payload of its own,
+derived for three entries on its own final partition netlist and kept with
+the test vectors beside release 1.4's. It gives the staging's XOR cells
+0.609 toggles a host cycle, and every other activity target of section 15
+stays met.
+
+Registers of the other units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The realignment, the deskew, the interleaver and the gearbox hold most of
+the other registers. Their RTL was read for registers that the function
+does not need, with the result below. Counts are a lane's for the
+realignment, the deskew and the top's line port registers, and a
+partition's otherwise. The deskew's skew measurement adds 137 registers
+for all lanes, and the pad scheduler 18.
+
+============ ======================= ===== ==================================================
+Unit         Registers               Count Kept because
+============ ======================= ===== ==================================================
+realignment  ``input_q``             192   first register behind the host pins, which the
+                                           port budget needs
+             ``previous_q``          192   an aligned word takes bits of two received words
+                                           (section 4.2)
+             ``coarse_q``            255   first stage of the two-stage shifter (section
+                                           4.2)
+             ``fine_q``              192   the aligned word, which the deskew writes and the
+                                           marker compare reads
+             compare and lock        60    pipeline of the distance count, offset, state
+                                           and counters
+deskew       ``bypass_q``            192   delay 0, which takes the memory path's cycles
+                                           without the memory
+             ``memory_q``            192   read data of the delay memories, which BIST also
+                                           compares
+             ``extra_q``             192   third register of delay 0 and the added word of
+                                           delay 64
+             ``word_q``              192   the register that drives the partition's
+                                           ``host_word``
+             control                 21    rows, enables, delay kind, valid and frame
+interleaver  ``write_data_q``        192   the memories' input register
+             ``read_data_q``         192   the memories' output register, which BIST reads
+             ``out_word_q``          192   output word, with the zero fill of branches 1
+                                           and 2
+             control                 73    valid count, valid and frame pipeline, rows and
+                                           enables
+gearbox      ``read_data_q``         256   the banks' output register in the read path,
+                                           whose three line cycles section 5.6 counts
+             ``line_word_q``         192   the partition's output register
+             control                 103   steering, pointers, fill check, pad sequencer
+             top ``line_word_q``     192   the lane's line port register, gated with the
+                                           lane (section 12)
+============ ======================= ===== ==================================================
+
+Every register in the table holds state that the function needs, stands at
+a memory, a port or the partition's boundary, or is a pipeline stage that a
+cycle count of this specification or the timing needs. Two of the stages
+could go with an RTL change, and the power budget below counts them among
+the further cuts. The interleaver's zero fill could act after the
+read-data register in place of its output register, and ``memory_q``
+could take the delay-0 word through a multiplexer in place of
+``bypass_q``. The copies of the write row, the enables and the read row in
+interleaver branches 1 and 2 (32 registers a partition, about 0.06 mW) keep
+each memory's address beside it. Synthesis already drops the registers
+that nothing reads, which are bit 255 of ``coarse_q`` and ``frame_mark_q``
+in each lane, two bits of the line side's fill register, 28 AXI write-data
+and strobe bits and five status bits. The release takes out no register
+besides the staging's.
+
+Synthesis
+~~~~~~~~~
+
+The table below compares the partition's synthesis by unit with ECO 1's
+synthesis of release 1.3's function (``make eco-synth LEVEL=hase_lane``),
+with the registers that the forecast takes out. Cells are registers and
+logic. The top's synthesis is the same netlist as ECO 3's, 26,538 cells
+with 8,253 registers.
+
+============================= ========== ========== ========= ========== ==========
+Unit                          Registers  Registers  Forecast  Cells      Cells
+                              1.3        1.7        cut       1.3        1.7
+============================= ========== ========== ========= ========== ==========
+host input                    194        194        0         196        196
+interleaver                   649        649        0         1,634      1,629
+repacker                      441        441        0         1,437      1,447
+staging                       1,548      774        774       3,397      1,871
+encoder                       258        258        0         523        523
+elastic buffer                313        313        0         2,027      2,020
+gearbox                       551        551        0         1,564      1,563
+BIST                          80         80         0         941        934
+lane control and resets       8          8          0         14         14
+memories, clock gates, other  \-         \-         \-        14         14
+All                           4,042      3,268      774       11,747     10,211
+============================= ========== ========== ========= ========== ==========
+
+Synthesis takes out the forecast's 774 registers and 752 other cells of
+the staging, against about 720 in the forecast, 240 for each of the three
+links between entries. Every other unit keeps its registers, and its cells
+within ten. At four entries the partition's synthesis gave 10,738 cells
+with 3,526 registers.
+
+Layout levers
+~~~~~~~~~~~~~
+
+The levers of the layout beside the staging are below. The second was
+examined and not taken.
+
+#. The partition's host inputs take a minimum input delay of 10 ps in
+   both modes in place of 0. At FF the top's registers reach the
+   partition's host pins at least about 35 ps after the mean clock
+   arrival, clock to output and wire, and the top's launch skew and early
+   derate take about 25 ps of that. The partition's port budget in its
+   sign-off configuration allows a minimum of up to 1.2% of the
+   ``clk_host`` period on the host inputs and keeps 0 on every line-side
+   input. The shift mode takes the same 10 ps, because the same top
+   registers launch the host inputs. Flat hold at FF judges the figure.
+#. The memories' clock pins keep release 1.3's tap, a leaf of the register
+   tree at the registers' depth (section 13.8). A leaf tapped about 20 ps
+   earlier would spare about half of the hold buffers in front of the
+   memory inputs, forecast at 1.07 mW in the block, but would move the
+   same 20 ps of setup into the memories. Both rest on the kit's
+   typical-only memory views, so the figure is an estimate. The budget is
+   met without the earlier tap, so it is not taken.
+#. ECO 4's sizing (section 13.6) runs as a stage after detailed routing at
+   both levels with ECO 4's settings, and keeps 55 ps of setup at SS
+   before its changed nets are routed again, more than 5% of the line
+   period (42.3 ps). The repairs after routing mend hold only below 5 ps
+   at both levels, which sizing keeps in both modes. With 10 ps the stage
+   after sizing had put 651 hold buffers back into the first layout's
+   partition, from which sizing had taken 459, and 1,590 into attempt 3's
+   top. Where sizing puts a removed buffer back, it finds the buffer's
+   input net by name, or, where a later removal has merged that net away,
+   places the buffer in front of its loads on the net that now holds them. The top's stage
+   stopped there twice on the release's first routed top, as in the
+   compact derivative, and the layouts that passed before are unchanged.
+#. The spare lattice of section 13.4 is laid over the smaller partition,
+   and sizing stops where the spares would take 2.95% of the
+   standard-cell area (section 13.6). The spares are topped up after
+   sizing, because a cell that sizing resizes can move past the reach of
+   its group.
+
+The table below counts the partition's hold buffers by the pins that their
+chains end on, through further hold buffers and up to three gates, with
+their power at the virus where a power run exists. The count puts 22 more
+of release 1.3's buffers behind the host inputs than section 13.8's. The
+four-entry column is attempt 2's final partition and the others are the
+release's. The stage after sizing adds no buffer, so the final counts are
+those that sizing left.
+
+==================== ============= ============= ============= ========== =============
+Chains end on        1.3 (mW)      1.4 (mW)      Four entries  1.7 routed 1.7 final
+                                                 (mW)                     (mW)
+==================== ============= ============= ============= ========== =============
+Memory inputs        837 (0.536)   411 (0.135)   795 (0.355)   1,033      504 (0.175)
+Host input registers 592 (0.603)   577 (0.256)   582 (0.402)   372        364 (0.160)
+Other registers      29 (0.003)    22 (0.000)    50 (0.008)    15         14 (0.000)
+Scan inputs          158 (0.054)   158 (0.031)   195 (0.056)   119        119 (0.028)
+All                  1,616 (1.197) 1,168 (0.423) 1,622 (0.820) 1,539      1,001 (0.363)
+==================== ============= ============= ============= ========== =============
+
+In the partition sizing resized 39 clock buffers and 2,342 other cells,
+took 538 hold buffers and 18 timing buffers out, and by its own report
+left +76.2 ps of setup at SS and +9.5 ps of hold at FF, from +241.9 and
++10.9 ps. The stage that mends the last violations found nothing under its
+5 ps margin in either mode. The partition keeps 1,001 hold buffers,
+against 1,352 in attempt 3, whose shift mode kept a minimum input delay of
+0 on the host inputs and took 351 more.
+
+At the top sizing resized 79 clock buffers and 8,335 other cells, took 948
+hold buffers and 1,605 timing buffers out, and left +62.9 ps of setup at
+SS and +6.8 ps of hold at FF, from +117.4 and +12.7 ps. The stage after
+sizing found nothing to mend in either mode. The top's final layout holds
+3,629 hold buffers and 5,272 timing buffers, against 4,577 and 6,877 as
+routed, where attempt 3's top held 5,875 and 6,878.
+
+The final reports of both levels (``make lp-layout``) read the worst
+slacks below in ps in the functional mode. In the shift mode hold at FF
+reads the same except +5.6 ps on the partition's ``clk_host``. The
+partition's worst hold at FF lies at its ``rst_line_n`` input.
+
+=============== ========== ========== ========== ==========
+Level           Clock      Setup, SS  Hold, SS   Hold, FF
+=============== ========== ========== ========== ==========
+partition       clk_host   +76.2      +27.0      +9.6
+partition       clk_line   +76.4      +18.6      +5.5
+top             clk_host   +62.9      +32.0      +6.0
+top             clk_line   +65.2      +38.7      +10.4
+top             clk_axi    +227.5     +40.2      +9.6
+=============== ========== ========== ========== ==========
+
+The partition's timing views (``make lp-final LEVEL=hase_lane``) give the
+clock insertion delays below, from the shortest to the longest clock tree
+path at the smallest transition, in ps. The top's tree reaches each
+partition's clock pins early by them (section 14).
+
+=========== ================== ================== ================== ==================
+Corner      clk_host, 1.4      clk_host, 1.7      clk_line, 1.4      clk_line, 1.7
+=========== ================== ================== ================== ==================
+SS          216.8 to 274.3     236.2 to 300.8     134.4 to 178.6     145.1 to 184.2
+TT          154.8 to 196.9     167.4 to 211.2     96.9 to 127.2      105.3 to 136.7
+FF          120.4 to 154.6     128.3 to 161.2     75.9 to 98.4       83.1 to 111.2
+=========== ================== ================== ================== ==================
+
+Flat timing of the top with its four partitions passes at SS and FF in
+both modes on the release's final layouts (``make flat-timing``). The
+table below gives the worst slack of each check in ps.
+
+=============================== ========== ==========
+Check                           func       shift
+=============================== ========== ==========
+Setup at SS                     +62.90     +183.70
+Hold at SS                      +24.51     +24.51
+Hold at FF                      +3.95      +3.95
+Hold at FF, within partitions   +9.63      +9.63
+Hold at FF, top to partitions   +34.07     +34.07
+=============================== ========== ==========
+
+The worst setup at SS lies within the top's own logic in the functional
+mode and within the partitions in the shift mode. The worst hold at SS and
+FF lies at the top's own inputs from the chip's ports. The paths from the
+top into the partitions, the host inputs among them, keep at least
+34.07 ps of hold at FF in both modes, the least into ``u_lane0``.
+
+The spare check on the final layouts (``make lp-spare-check``) finds 15
+groups in the partition, 435 cells and 47.90 um2, 2.44% of its 1,965.25 um2
+of standard cells, with the farthest cell 23.30 um from a complete group.
+The top has 59 groups, 1,652 cells and 161.72 um2, 2.90% of 5,583.35 um2,
+with the farthest cell 24.84 um away. The top-up after sizing added one
+group of 28 cells at the top. In attempt 3 the top-up ran before sizing,
+and sizing gave a hold buffer of the line-port strip, 24.97 um from its
+group, the delay cell ``HB1xp67``, which left it 25.00 um away and failed
+the reach rule.
+
+Scan chains
+~~~~~~~~~~~
+
+The staging's 774 registers leave the partition's ``clk_host`` chains,
+which the scan stage of each level balances again. The table below gives
+the chain lengths in flip-flops from the scan stages of the final layouts
+(``make lp-final`` at both levels). The spare flip-flops are on no chain
+(section 16).
+
+=============== ========== =========== ============ ============
+Level           Chain      Clock       Release 1.3  Release 1.7
+=============== ========== =========== ============ ============
+each partition  0          clk_host    1,724        1,341
+each partition  1          clk_host    1,732        1,341
+each partition  2          clk_line    296          293
+each partition  3          clk_line    290          293
+top             16         clk_host    3,607        3,607
+top             17         clk_host    3,608        3,608
+top             18         clk_line    828          828
+top             19         clk_axi     204          204
+=============== ========== =========== ============ ============
+
+A partition's chains hold 3,268 flip-flops, its registers of the synthesis
+table above. A pattern shifts through every chain of both levels on the
+final netlists (``make scan-shift`` with the release's netlists and chain
+lists).
+
+Attempts
+~~~~~~~~
+
+The release was laid out four times, the last being its layout of record.
+The table below gives each layout's standard-cell power at TT from the
+project's power check on its final netlists (``make power-activity``),
+with the payload named, release 1.4's or the release's own.
+
+=========== ========================================================= ======= ======================== =========
+Attempt     Layout                                                    Payload Virus (mW)               Idle (mW)
+=========== ========================================================= ======= ======================== =========
+1           four entries, partition 102.870 x 71.010 um at release    1.4     123.603 (top 53.691,     4.620
+            1.4's pitch, the partition sized and the top not                  partition 17.47)
+2           as 1, with the top sized too (3,500 buffers taken out)    1.4     121.884 (top 51.974,     4.228
+                                                                              partition 17.47)
+3           three entries, partition 102.276 x 69.660 um at its own   1.4     115.879 (top 50.679,     3.985
+            pitch, hold margin 5 ps in the partition, both levels             partition 16.30)
+            sized (2,269 buffers taken out at the top)
+3           as above                                                  1.7     116.246 (top 50.570,     3.985
+                                                                              partition 16.42)
+release 1.7 as 3, with 10 ps on the host inputs in the shift mode     1.7     113.400 (top 48.791,     3.641
+            too, hold margin 5 ps at the top, spares topped up after          partition 16.15)
+            sizing, the stack level with the lanes' pins (2,553
+            buffers taken out at the top)
+=========== ========================================================= ======= ======================== =========
+
+The top's sizing saved 1.72 mW in attempt 2, which still missed the target
+by 3.1 mW, about one staging entry's power in the block. In both sized tops
+the repairs after sizing put buffers back, and attempt 2's final top holds
+1,073 more hold buffers and 1,236 fewer timing buffers than attempt 1's.
+The third entry and the partition's hold margin together saved 6.0 mW
+more. The release's payload raises the partitions' activity and adds
+0.37 mW to the block.
+
+On the same payload the layout of record draws 2.85 mW less than attempt
+3. The top's hold and timing buffers draw 2.59 mW less, since the repairs
+after sizing no longer undo its sizing, and its clock network and logic
+0.81 mW more (538 clock cells in place of 442). Each partition draws
+0.27 mW less, 0.24 mW of it in the hold buffers that the shift mode's
+repairs no longer add.
+
+Power budget
+~~~~~~~~~~~~
+
+The table below sets the release's standard-cell power at the virus beside
+release 1.3's and 1.4's by kind of cell, in mW at TT, from the project's
+power check on the final netlists of each (``make power-activity`` for the
+release, ``make eco4-power`` for the others, set side by side by ``make
+lp-power``). The kinds are those of section 13.6, and each partition
+column is ``u_lane0``.
+
+=============== ======== ======== ======== ========= ========= ========= ======== ======== ========
+Cells           Top 1.3  Top 1.4  Top 1.7  Part. 1.3 Part. 1.4 Part. 1.7 All 1.3  All 1.4  All 1.7
+=============== ======== ======== ======== ========= ========= ========= ======== ======== ========
+Clock network   6.461    6.315    6.261    2.834     2.816     2.367     17.797   17.581   15.727
+Registers       23.904   23.722   23.604   11.093    11.036    9.233     68.277   67.868   60.534
+Hold buffers    5.493    2.887    1.841    1.197     0.423     0.363     10.279   4.578    3.292
+Timing buffers  6.802    5.860    4.025    0.750     0.706     0.554     9.803    8.684    6.243
+Port buffers    1.770    1.685    1.621    0.345     0.325     0.330     3.185    3.018    2.948
+Logic           10.271   10.443   11.440   3.105     3.098     3.304     22.692   22.834   24.656
+All             54.702   50.912   48.791   19.324    18.404    16.150    132.034  124.563  113.400
+=============== ======== ======== ======== ========= ========= ========= ======== ======== ========
+
+ECO 4 saved 7.47 mW, 3.79 mW at the top and 0.92 mW in each partition, of
+which 0.77 mW were hold buffers. It sized few registers, so every unit's
+registers draw within 2% of release 1.3's, the staging's 14.43 mW of
+14.46 mW. Idle fell from 4.81 mW to 3.77 mW. The release saves 18.63 mW
+against release 1.3 and 11.16 mW against release 1.4. The staging's
+registers draw 7.50 mW in the block in place of 14.46 mW, and the top
+5.91 mW less than release 1.3's.
+
+The forecast below starts from release 1.3's cells and takes the levers in
+order, each cell counted once. A register that the staging loses is not
+sized, and a hold buffer that a constraint takes out is not counted again
+by sizing. One staging entry draws 0.602 mW in its registers, 0.129 mW in
+its share of the clock leaves that drive them and 0.057 mW in the cells
+that carry its bits into the next entry, 0.788 mW in all by release 1.3's
+cell power. A buffer left in front of a host input register draws 0.44 uW
+once sized, as in release 1.4. The measured column splits the release's
+change against release 1.3 by kind of cell and unit, and the hold buffers
+by the ends of their chains, so the host inputs' row holds the sizing of
+their remaining buffers too. Figures are in mW at TT for all levels.
+
+=========================================== ============= =============
+Lever                                       Forecast      Measured
+=========================================== ============= =============
+Release 1.3                                 132.03        132.03
+Staging, 774 registers a partition          -7.23         -6.96
+Their clock pins (1)                        -1.54         -1.87
+Their cells into the next entry (2)         -0.69         -0.65
+Hold buffers behind the host inputs         -1.71         -1.78
+Other hold buffers, partition sizing        -1.15         -1.56
+Other cells, partition sizing               -0.59         +0.09
+Top sizing                                  -3.79         -5.91
+Block total                                 115.34        113.40
+=========================================== ============= =============
+
+(1) measured on the partitions' whole clock networks. (2) measured on the
+staging's logic.
+
+The release draws 1.94 mW less than the forecast and meets the target with
+5.40 mW to spare. The partitions' clock networks and hold buffers and the
+top save more than forecast. The staging's registers and logic save
+0.31 mW less than forecast. The partitions' other cells draw 0.68 mW more
+than forecast, because the logic of the repacker and the elastic buffer
+draws 0.89 and 0.66 mW more in the four partitions than release 1.3's, at
+four entries as at three.
+
+The further cuts below would add to the margin. The third staging entry,
+the first of them when the budget was forecast, is now taken. Each of the
+others is an RTL change that this release does not make. Each figure is a
+forecast of its registers, their clock pins and the cells that only carry
+their bits, at release 1.3's power. The encoder's output register is a
+pipeline stage of the same kind as those above, since the encoder's last
+parity bit could be taken in the last staging entry.
+
+============================== ========== =========== =========== ======================================
+Further cut, forecast          Registers  Partition   All levels  Effect
+                                          (mW)        (mW)
+============================== ========== =========== =========== ======================================
+Encoder's output register      258        0.80        3.20        as one staging entry
+Interleaver's output register  192        1.08        4.31        both modes a host cycle earlier,
+                                                                  bypass mark 33 words
+Deskew's ``bypass_q``          768        \-          2.95        a multiplexer on the deskew memories'
+                                                                  read path, timed on their
+                                                                  typical-only view
+============================== ========== =========== =========== ======================================
+
+Registers are a partition's, and the deskew's are the top's for all lanes.
+
+Idle is 3.641 mW, 3.21% of the virus figure, against 4.81 mW in release
+1.3 and 3.77 mW in release 1.4. The top draws 3.295 mW of it, since the
+staging and the rest of each partition lie behind closed gates in idle.
+Each partition draws 12.2% less than release 1.4's at the virus on a die
+6.9% smaller, and the top 4.2% less on the same die. Sign-off of attempt
+3's partition, which drew 0.27 mW more, read 0.167% on VDD and 0.211% on
+VSS against its 0.4% share (release 1.4: 0.208% and 0.211%). The
+release's drops in the partition, at the top and flat are forecast within
+their shares of section 15, with release 1.4's grid at the top, and
+sign-off of both levels measures them (``make signoff-lp``).
+
+The release's sign-off configurations of both levels include the base
+grade's locked limits, read the release's own sources and views, and hold
+the top's ports, pins, pin order and outline and the partition's ports and
+pin order against release 1.4's routed layouts. The power target is
+checked by the project's power check on the release's final netlists
+(``make power-activity`` and ``make power-target``). The forecasts of this
+section split the cell power of ``make eco4-power`` by cell, the measured
+figures split that of ``make power-activity`` by kind and unit (``make
+lp-power``), and the counts of the layouts are those of ``make lp-final``
+at both levels.
+
 14 Timing budgets
 =================
 
@@ -1782,7 +2374,9 @@ crossings are bounded by ``set_max_delay -ignore_clock_latency`` of at most
 one line period (846.2 ps) with ``set_false_path -hold``. No false or
 multicycle path lies inside one clock.
 
-Section 13.7 gives the budgets and bounds of the speed grade.
+Section 13.7 gives the budgets and bounds of the speed grade, and section
+13.9 the minimum input delay that the low-power release's partition takes
+on its host inputs in both modes.
 
 15 Power
 ========
@@ -1923,6 +2517,7 @@ top             clk_axi     1                      scan_in[19]
 Partition i's chains use top ports scan_in[4i+3:4i] and scan_out[4i+3:4i].
 Since release 1.2 the spare flip-flops of section 13.4 (38 in each
 partition, 63 at the top) are on no chain, and the chain lengths are those
-of release 1.1.
+of release 1.1. Section 13.9 gives the chain lengths of the low-power
+release.
 Memory BIST covers all 40 memories, is started and read through the
 registers, and runs in the simulation of the final netlists.
