@@ -115,3 +115,13 @@ hase_gbx_compact_01_layout,hase_gbx,route_detail,0.0445,0.0000,0.0145,-,0,36003,
 hase_gbx_compact_01_layout,hase_gbx,final,0.0445,0.0000,0.0145,-,0,36003,43956,e49246e
 hase_gbx_signoff_21,hase_lane,final,0.0880,0.0000,0.0104,-,0,4230,15359,596a30d
 hase_gbx_signoff_21,hase_gbx,final,0.0445,0.0000,0.0145,-,0,36003,43956,596a30d
+hase_gbx_lp_01_layout,hase_lane,place_detail,0.2505,0.0000,-,-,-,3787,12069,1f8cd9d
+hase_gbx_lp_01_layout,hase_lane,cts,0.1273,0.0000,0.0150,-,-,3934,13536,1f8cd9d
+hase_gbx_lp_01_layout,hase_lane,route_global,0.2273,0.0000,0.0135,-,-,3953,13749,1f8cd9d
+hase_gbx_lp_01_layout,hase_lane,route_detail,0.2419,0.0000,0.0109,-,0,3953,13749,1f8cd9d
+hase_gbx_lp_01_layout,hase_lane,final,0.0762,0.0000,0.0055,-,0,3860,13193,1f8cd9d
+hase_gbx_lp_01_layout,hase_gbx,place_detail,0.1429,0.0000,-,-,-,37217,37154,1f8cd9d
+hase_gbx_lp_01_layout,hase_gbx,cts,0.1455,0.0000,0.0150,-,-,37440,40032,1f8cd9d
+hase_gbx_lp_01_layout,hase_gbx,route_global,0.0989,0.0000,0.0129,-,-,37643,42424,1f8cd9d
+hase_gbx_lp_01_layout,hase_gbx,route_detail,0.1174,0.0000,0.0127,-,0,37643,42424,1f8cd9d
+hase_gbx_lp_01_layout,hase_gbx,final,0.0629,0.0000,0.0060,-,0,37253,39899,1f8cd9d
