@@ -125,3 +125,5 @@ hase_gbx_lp_01_layout,hase_gbx,cts,0.1455,0.0000,0.0150,-,-,37440,40032,1f8cd9d
 hase_gbx_lp_01_layout,hase_gbx,route_global,0.0989,0.0000,0.0129,-,-,37643,42424,1f8cd9d
 hase_gbx_lp_01_layout,hase_gbx,route_detail,0.1174,0.0000,0.0127,-,0,37643,42424,1f8cd9d
 hase_gbx_lp_01_layout,hase_gbx,final,0.0629,0.0000,0.0060,-,0,37253,39899,1f8cd9d
+hase_gbx_signoff_22,hase_lane,final,0.0762,0.0000,0.0055,-,0,3860,13193,022f77a
+hase_gbx_signoff_22,hase_gbx,final,0.0629,0.0000,0.0060,-,0,37253,39899,022f77a

@@ -95,6 +95,22 @@ hase_gbx_eco4,setup_slack_ns,0.061012
 hase_gbx_eco4,synth_cells,26522
 hase_gbx_eco4,timed_endpoints,38216
 hase_gbx_eco4,wire_length_um,285151
+hase_gbx_lp,bench_host_words_per_frame,340
+hase_gbx_lp,bench_virus_from_ns,9019
+hase_gbx_lp,bench_virus_to_ns,11476
+hase_gbx_lp,cell_area_um2,5745.07
+hase_gbx_lp,core_area_um2,48725.8
+hase_gbx_lp,die_area_um2,50769.5
+hase_gbx_lp,excepted_endpoints,584
+hase_gbx_lp,exceptions,54
+hase_gbx_lp,hold_slack_ns,0.006673
+hase_gbx_lp,max_delays_ns,0.8462
+hase_gbx_lp,period_ns,0.9035
+hase_gbx_lp,power_mw,224.707
+hase_gbx_lp,setup_slack_ns,0.072915
+hase_gbx_lp,synth_cells,26522
+hase_gbx_lp,timed_endpoints,38216
+hase_gbx_lp,wire_length_um,266433
 hase_gbx_speed,bench_host_words_per_frame,340
 hase_gbx_speed,bench_virus_from_ns,7843
 hase_gbx_speed,bench_virus_to_ns,9980
@@ -191,6 +207,22 @@ hase_lane_eco4,setup_slack_ns,0.075686
 hase_lane_eco4,synth_cells,11740
 hase_lane_eco4,timed_endpoints,17690
 hase_lane_eco4,wire_length_um,112039
+hase_lane_lp,bench_host_words_per_frame,340
+hase_lane_lp,bench_virus_from_ns,9019
+hase_lane_lp,bench_virus_to_ns,11476
+hase_lane_lp,cell_area_um2,2013.15
+hase_lane_lp,core_area_um2,6400.45
+hase_lane_lp,die_area_um2,7124.55
+hase_lane_lp,excepted_endpoints,204
+hase_lane_lp,exceptions,30
+hase_lane_lp,hold_slack_ns,0.003871
+hase_lane_lp,max_delays_ns,0.8462
+hase_lane_lp,period_ns,0.9035
+hase_lane_lp,power_mw,36.1696
+hase_lane_lp,setup_slack_ns,0.086074
+hase_lane_lp,synth_cells,10204
+hase_lane_lp,timed_endpoints,14594
+hase_lane_lp,wire_length_um,105790
 hase_lane_speed,bench_host_words_per_frame,340
 hase_lane_speed,bench_virus_from_ns,7843
 hase_lane_speed,bench_virus_to_ns,9980
