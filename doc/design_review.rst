@@ -49,7 +49,15 @@ through placement density and congestion, the pin channels, hold at FF,
 the port budgets, the partition boundary with the partition's new
 insertion delay, the bump map and IR, the spares' reach, scan and the
 idle ratio. That added R87 to R101, while the derivative's first layouts
-ran.
+ran. The plan of the low-power release was read before its issue by one
+reviewer against its budgets and at mode changes, which gave L1 to L4, and
+the plan was changed for each. A second reader, who had no part in it, then
+worked the requirements, the plan and the specification's section on the
+release (section 13.9) through the staging at three entries, the latency in
+both modes, the buffer's fill against its marks, the power budget by level,
+the outline in release 1.4's footprint, the host inputs' minimum delay, the
+memories' hold, the sizing floor, the spares and IR. That added L5 to L12,
+while the release's first layouts ran.
 
 2 Findings
 ==========
@@ -1262,6 +1270,112 @@ and on the final netlists.
      - Flat timing at SS.
      - Passed: the top's worst setup at SS is +114.3 ps on the first
        layout.
+   * - L1
+     - A fill mark moved for both modes puts bypass outside the locked
+       latency window (61.5 to 63.5 host cycles against 60.0 to 63.0),
+       because bypass writes the buffer from the interleaver and skips the
+       staging.
+     - high
+     - The inner-FEC mode alone reports filled later (26 pairs at three
+       entries), and bypass keeps 32 words.
+     - The locked testbench's start checks in both modes on the release's
+       RTL and final netlists, and the release's bench checks of the fill
+       mark and start count.
+     - Passed: word 0 leaves 66.22 to 67.07 host cycles after the marker in
+       the inner-FEC mode and 61.37 in bypass, as in release 1.3 before the
+       first restart; ``make lp-bench-bad`` rejects a mark of 24 pairs and
+       a bypass mark of 33 words.
+   * - L2
+     - The forecast counted the partitions' hold buffers twice and leaned on
+       sizing the top.
+     - high
+     - The forecast counts each cell once, by level; the top's sizing is
+       tried on the first routed top, and further register cuts are named.
+     - The power breakdown by kind and unit on the first routed layout and
+       on the final netlists (``make power-activity``, ``make lp-power``).
+     - Passed: four entries drew 121.884 mW with both levels sized, so the
+       release takes three; the final netlists draw 113.400 mW at the virus
+       against 118.8 mW.
+   * - L3
+     - A 35 ps minimum input delay on the partition's host inputs would
+       spend the top's skew margin at FF.
+     - medium
+     - 10 ps, derived as the top's clock-to-output and wire less its launch
+       skew and early derate, as a change of the partition's own budget.
+     - Flat hold at FF and the partition's hold at SS and FF.
+     - Passed: flat timing clean in both modes at SS and FF; the top's
+       paths into the partitions keep at least 34 ps of hold at FF.
+   * - L4
+     - At three entries the spares' share stops the partition's sizing.
+     - low
+     - The spare lattice is laid on the new outline before sizing counts on
+       the cells' area.
+     - The spare check's share and reach on the release's layouts.
+     - Passed: the partition's groups take 2.44% of its standard-cell area,
+       the farthest cell 23.30 um from a group.
+   * - L5
+     - The spares were topped up before sizing, and sizing moved a cell's
+       centre from 24.97 to 25.00 um from its group (``hold17671`` at the
+       top), over the reach rule.
+     - medium
+     - The release tops the spares up after sizing.
+     - ``make lp-spare-check`` at both levels.
+     - Passed on the layouts of record; it failed on the first layouts.
+   * - L6
+     - The plan's sums do not add up (115.9 mW, not 115.4 mW) and four
+       entries leave 0.3 mW by the specification's own levers.
+     - medium
+     - Three entries, with a fill mark of 26 pairs.
+     - ``make power-target`` and ``make lp-power`` on the final netlists.
+     - Passed (113.400 mW).
+   * - L7
+     - The host inputs kept a minimum delay of 0 in the shift mode, and the
+       repair after sizing put 129 hold buffers a partition back behind
+       them.
+     - low
+     - The shift mode takes the same 10 ps, since the same top registers
+       launch those inputs.
+     - The partition's hold at FF in both modes, its hold-buffer count,
+       flat timing.
+     - Passed: the partition's stage after sizing has nothing to mend in
+       either mode, and its hold buffers fell from 1,352 to 1,001.
+   * - L8
+     - At the top, the repair after sizing kept 10 ps of hold and put 1,590
+       hold buffers back.
+     - low
+     - The top's repairs after routing keep 5 ps, as the partition's do.
+     - Buffer counts of ``make lp-final``, flat hold at FF, power.
+     - Passed: the top keeps 3,629 hold buffers in place of 5,875, and flat
+       hold at FF stays positive.
+   * - L9
+     - The fill table took the line side's view at a fixed lag of 12 slots,
+       where section 5.5 allows up to 16.
+     - low
+     - The lag and the fill's gain are given as ranges.
+     - The bench's buffer-error checks in both modes.
+     - Agreed: section 13.9 gives the bounds; the margins measured by the
+       bench are at least 103 slots.
+   * - L10
+     - The fill-mark formula keeps the latency at depths 3, 4 and 6 only; at
+       5 the inner-FEC start moves a host cycle later, to within 0.03
+       cycles of the window's end.
+     - low
+     - The formula's range is stated; the release is built at 3.
+     - The bench's start and staging checks, with a bad copy at four
+       entries.
+     - Agreed: ``make lp-bench-bad`` rejects four entries with 25 pairs.
+   * - L11
+     - Sign-off of the top and flat IR were not shown.
+     - medium
+     - Both levels signed off and flat IR run on the final layouts.
+     - ``make signoff`` from a clean checkout.
+     - Passed (hase_gbx signoff 22).
+   * - L12
+     - No document gave the release's scan chain lengths.
+     - low
+     - Section 13.9 gives them from the release's scan stage.
+     - ``make scan-shift`` through every chain of both levels.
+     - Passed.
 
 3 Closure items
 ===============
@@ -1406,6 +1520,20 @@ runs. Each is listed with the run or test that covers it and its status.
        derivative's layouts, its power target among them (128.090 mW
        against 132.034 mW); all twelve view lines of each build pass;
        ``--release`` passes on both compact configurations.
+   * - Low-power release from a clean checkout
+     - ``make signoff`` builds releases 1.4, 1.5 and 1.6 as before and the
+       low-power release from synthesis to GDS at both levels in release
+       1.4's top footprint, runs the whole sign-off of both low-power
+       configurations and every own check on its layouts, the bench's own
+       checks and their bad copies among them (hase_gbx signoff 22);
+       ``make handoff`` writes and reads back the views of all four builds
+       and holds the release's top abstract to release 1.4's footprint and
+       its partition abstract to release 1.4's pin order (hase_gbx checks
+       23).
+     - SIGNOFF PASS for all four builds at both levels, the release's
+       frozen ports, pins, pin order and outline kept; 113.400 mW at the
+       virus against 118.8 mW; all twelve view lines of each build pass;
+       ``--release`` passes on both low-power configurations.
 
 4 Checked and found sound
 =========================
@@ -1421,4 +1549,10 @@ recomputed both outlines against their caps, the elastic-buffer row's fit,
 the neck between the memory rows, the top's width and area, the
 utilizations, the bump count, the IR scaling, the power forecast, the idle
 ratio, the port budgets, the memories' hold need of 63 ps, the 20 scan
-chains and the partition's spare share, and found them sound.
+chains and the partition's spare share, and found them sound. The reading
+of the low-power release recomputed the staging's register counts and
+parity depth, the fill mark's latency at three entries, the buffer's fill
+at flush and restart, the power sum by level, the partition's outline and
+elastic-buffer row, the stack in release 1.4's footprint, the setup floor
+against 5% of the line period, the spares' share and the partition's IR,
+and found them sound.

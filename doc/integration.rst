@@ -840,6 +840,21 @@ reasoned. None of them hides a failure that is known.
 - The compact derivative's worst flat drop, 2.048% at the north of
   ``u_lane0``, leaves 0.35% of the 2.4% share, the least of the three
   builds (R87).
+- The low-power release's fill mark keeps release 1.3's latency at three,
+  four and six staging entries only; at five the inner-FEC start would
+  move one host cycle later (design review L10). The release is built at
+  three.
+- The low-power release's bench checks (start count, fill mark, staging,
+  margins, parity) are read at the ports on the RTL; on the final netlists
+  the locked testbench runs in sign-off, not these checks. Their windows
+  were measured on release 1.3's RTL and on bad copies, not derived from
+  the specification.
+- The low-power release keeps less hold after its repairs (5 ps of margin
+  after routing at both levels): the partition's sign-off hold at FF is
+  +3.9 ps in the shift mode, and flat hold at FF +3.95 ps, from a chip
+  input into the top. Its virus payload is derived on its own partition
+  netlist, and the staging's activity target of 0.59 toggles a host cycle
+  was kept rather than derived again for three entries.
 
 12 Speed grade
 ==============
@@ -1011,17 +1026,99 @@ netlists, the SPEF and the SDC files of the derivative's hand-off. The
 ports, the pin order on each edge, the clocks, the register map, the
 scan chains' ports and the BIST sequence stay as in release 1.4.
 
-14 Open items
+14 Low-power release
+====================
+
+The low-power release (release 1.7) is a drop-in for release 1.4 with less
+standard-cell power (Hase-GBX specification, section 13.9). It is release
+1.3's function at the base clocks with three staging entries in place of
+six, laid out anew from synthesis to GDS at both levels. The top's die,
+ports, pin positions, pin order and bump map are release 1.4's, so the
+chip's footprint, routing and bumps do not change. ``make handoff`` writes
+its views under ``build/handoff_lp/`` and holds the top's abstract to
+release 1.4's outline and pins and the partition's abstract to release
+1.4's pin order.
+
+The port's host-to-line latency is release 1.3's in both modes. Word 0
+leaves the line port 66.22 to 67.07 host cycles after its marker in the
+inner-FEC mode and 61.37 in bypass, on the testbench's clock phases. The
+lanes report filled later in the inner-FEC mode (26 pairs in place of 24),
+which the register map does not show, and the elastic buffer runs 8 to 12
+slots fuller, far within its marks. The register map, scan ports, BIST
+sequence and clocks stay as in release 1.4, and the scan chains inside
+each partition are shorter (1,341 flip-flops on each ``clk_host`` chain in
+place of about 1,728).
+
+Inside the footprint the partitions are smaller and stand where each
+lane's host and line pins stay level with them. The table below gives the
+outlines.
+
+================================ ================== ==================
+Figure                           Release 1.4        Release 1.7
+================================ ================== ==================
+Die (um)                         159.894 x 317.520  159.894 x 317.520
+Partition (um)                   106.164 x 72.090   102.276 x 69.660
+Partition (um2)                  7,653.4            7,124.5
+Partitions at x (um)             47.466             51.138
+Channels between partitions (um) 8.166              9.828
+East line-port strip (um)        3.024              3.240
+================================ ================== ==================
+
+The partition's clock insertion delays from its timing views are below, in
+ps, at the smallest input transition of each view (earliest to latest
+register), beside release 1.4's. The top's tree reaches each partition's
+clock pins early by them, so a chip that reads the block through its
+timing views takes the release's views.
+
+======== ================ ================ ================ ================
+Corner   clk_host, 1.4    clk_host, 1.7    clk_line, 1.4    clk_line, 1.7
+======== ================ ================ ================ ================
+SS       216.8 to 274.3   236.2 to 300.8   134.4 to 178.6   145.1 to 184.2
+TT       154.8 to 196.9   167.4 to 211.2   96.9 to 127.2    105.3 to 136.7
+FF       120.4 to 154.6   128.3 to 161.2   75.9 to 98.4     83.1 to 111.2
+======== ================ ================ ================ ================
+
+The release's figures beside release 1.4's are below, from hase_gbx
+signoff 22, the ``make signoff`` run that signed off all four builds.
+Power is at TT over the virus window; the register files count with their
+stated power, so every figure that includes them is an estimate.
+
+=================================== ================ ================
+Figure                              Release 1.4      Release 1.7
+=================================== ================ ================
+Partition setup at SS (ps)          +75.7            +86.1
+Partition hold at FF (ps)           +8.5             +3.9
+Top setup at SS (ps)                +61.0            +72.9
+Top hold at FF (ps)                 +8.2             +6.7
+Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +62.9 / +3.95
+Partition power at sign-off (mW)    38.40            36.17
+Block power at sign-off (mW)        235.7            224.7
+Standard cells at the virus (mW)    124.563          113.400
+Idle standard cells (mW)            3.766 (3.02%)    3.641 (3.21%)
+Partition IR, VDD / VSS             0.208 / 0.211%   0.167% / 0.210%
+Top IR, VDD / VSS                   1.163 / 1.548%   1.357% / 1.324%
+Flat IR (at 1.25 times)             1.759% (2.199%)  1.533% (1.917%)
+SLVT share of cells                 0.26%            0.38%
+Gray pointer spread, SS / FF (ps)   23.8 / 10.7      3.7 / 1.6 ps (870.5)
+=================================== ================ ================
+
+For the low-power release the chip team changes the timing and power
+views: the Liberty views, the netlists, the SPEF and the SDC files of the
+release's hand-off, and the GDS. Nothing in the footprint changes: the
+outline, the pins, the bump map, the LEF abstract's pins and obstructions,
+the register map and the scan ports are release 1.4's.
+
+15 Open items
 =============
 
-The block is signed off at both levels in all three builds. The items
+The block is signed off at both levels in all four builds. The items
 below stay open.
 
 - The power recovery of release 1.4 reaches 124.563 mW of standard cells
   at the virus against the target of 118.8 mW, after three attempts
-  (Hase-GBX specification, section 13.6). Registers draw half the power and
-  are the kit's smallest scan flip-flop; fewer registers, such as a staging
-  depth of 4, would reach it, which changes the RTL.
+  (Hase-GBX specification, section 13.6). The low-power release meets the
+  target with three staging entries (section 14); release 1.4 stays as it
+  was released.
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
 - Nine mutants of the RTL (five of the partition, four of the top) survive

@@ -8,9 +8,89 @@ the four 200G lanes of one 800G retimer port, delivered as the hard block
 the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
 Release 1.5 adds a speed grade beside release 1.4, which stays the base
-grade, and release 1.6 a compact derivative beside both.
+grade, release 1.6 a compact derivative beside both, and release 1.7 a
+low-power release, a drop-in for release 1.4.
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 is the low-power release: the function of release 1.3 at the
+base grade's clocks with three staging entries in place of six, laid out
+anew from synthesis to GDS at both levels in release 1.4's top footprint.
+Its standard-cell power at the power virus is 113.400 mW against
+118.8 mW, the target that ECO 4 missed in place at 124.563 mW, and its
+idle power 3.641 mW, 3.21%. The top's die, ports, pin positions, pin order and bump
+map are release 1.4's, and so is the host-to-line latency in both modes.
+Releases 1.4 to 1.6 stay as they are, and make still builds them.
+
+Why: a part for a chip whose power budget is set by the port, which takes
+the block in release 1.4's place.
+
+What the release changes (Hase-GBX specification, section 13.9):
+
+- The staging at three entries, 40 info bits of parity a stage (774
+  registers fewer a partition), and the inner-FEC mode reporting filled at
+  26 pairs in place of 24, so that word 0 leaves the line port when it did
+  in both modes; bypass keeps 32 words. It is a patch to a copy of release
+  1.3's sources (``make lp-source``); rtl/ and tb/ stay as released.
+- The partition's host inputs take a minimum input delay of 10 ps in both
+  modes, a change of its own port budget, judged by flat hold at FF.
+- Its own virus payload, derived for three entries, which drives the
+  staging's XOR cells at 0.609 toggles a host cycle against the 0.59
+  target, and a bench patch with the checks that the change calls for,
+  each seen to fail on a bad copy (``make lp-bench-bad``).
+- The partition sized anew at 52% starting utilization (102.276 x 69.660
+  um), the stack placed where release 1.4's host and line pins stay level
+  with each partition, channels of 9.828 um, a line-port strip of 3.240
+  um.
+- ECO 4's sizing as a stage after routing at both levels, the repairs
+  after it at 5 ps of hold, and the spares topped up after sizing. The
+  sizing stage now finds a put-back buffer's net by name, where it had
+  stopped on a net that a later removal had merged away.
+- Sign-off configurations on the base grade's locked limits
+  (signoff/hase_lane_lp.toml, signoff/hase_gbx_lp.toml), whose [frozen]
+  check keeps release 1.4's ports and pin order at both levels and its
+  pins and outline at the top.
+
+The first attempt at four entries drew 121.884 mW with both levels sized,
+so the release takes three; the runs and what each changed are in
+runs/hase_gbx_lp_01_layout.rst. Power and IR ran on the first routed
+layouts. The plan was read by a reviewer who had no part in it (design
+review L5 to L12, with the plan review's L1 to L4).
+
+Signed off: both levels by their low-power configurations, with SIGNOFF
+PASS in hase_gbx signoff 22, ``make signoff`` from a clean checkout, which
+signed off releases 1.4, 1.5 and 1.6 again in the same run. Every own check
+passes on the release's layouts: setup +86.1 ps in the
+partition, +72.9 ps at the top and +62.9 ps flat, hold at FF +3.9, +6.7
+and +3.95 ps, flat drop 1.533% (1.917% at 1.25 times), 113.400 mW of
+standard cells at the virus against 118.8 mW, 3.641 mW idle (3.21%),
+0.38% SLVT cells, the spares at 2.44% and 2.90% of the standard-cell area,
+scan shift through all 20 chains, four-state power-on, the bench's own
+checks and their six bad copies, memory BIST with every fault class and
+the AXI reset bench.
+
+The release's figures beside release 1.4's:
+
+=================================== ==================== ====================
+Figure                              Release 1.4          Release 1.7
+=================================== ==================== ====================
+Standard cells at virus / idle (mW) 124.563 / 3.766      113.400 / 3.641
+Registers of a partition            4,042                3,268
+Partition / top die (um2)           7,653.4 / 50,769.5   7,124.5 / 50,769.5
+Partition setup SS / hold FF (ps)   +75.7 / +8.5         +86.1 / +3.9
+Top setup SS / hold FF (ps)         +61.0 / +8.2         +72.9 / +6.7
+Flat setup SS / hold FF (ps)        +58.5 / +5.3         +62.9 / +3.95
+Partition / block power (mW)        38.40 / 235.7        36.17 / 224.7
+Partition IR VDD / VSS              0.208% / 0.211%      0.167% / 0.210%
+Top IR VDD / VSS                    1.163% / 1.548%      1.357% / 1.324%
+Flat IR (at 1.25 times)             1.759% (2.199%)      1.533% (1.917%)
+SLVT share                          0.26%                0.38%
+Cells in all                        104,713              92,671
+Bumps a net                         14                   14
+=================================== ==================== ====================
+
+2 Release 1.6
 =============
 
 Release 1.6 adds the compact derivative: the function of release 1.3 at the
@@ -85,7 +165,7 @@ Cells in all                        104,713              105,392
 Bumps a net                         14                   12
 =================================== ==================== ====================
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 adds the speed grade: the function of release 1.3 with both
@@ -162,7 +242,7 @@ Cells in all                        104,713          107,336
 =================================== ================ ================
 
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit ``1fc54ab`` for the design, flow, constraints and
@@ -242,7 +322,7 @@ None is a sign-off check. The hand-off read-back of the partition's
 .. image:: images/hase_gbx_eco4.png
    :alt: the top of release 1.4 with its resized cells marked
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
@@ -308,7 +388,7 @@ four on ECO 3's RTL). Neither is a sign-off check.
 .. image:: images/hase_gbx_eco3_detail.png
    :alt: the two rewired nets of ECO 3, framed
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -505,7 +585,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -676,7 +756,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and

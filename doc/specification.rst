@@ -2327,12 +2327,12 @@ Idle is 3.641 mW, 3.21% of the virus figure, against 4.81 mW in release
 1.3 and 3.77 mW in release 1.4. The top draws 3.295 mW of it, since the
 staging and the rest of each partition lie behind closed gates in idle.
 Each partition draws 12.2% less than release 1.4's at the virus on a die
-6.9% smaller, and the top 4.2% less on the same die. Sign-off of attempt
-3's partition, which drew 0.27 mW more, read 0.167% on VDD and 0.211% on
-VSS against its 0.4% share (release 1.4: 0.208% and 0.211%). The
-release's drops in the partition, at the top and flat are forecast within
-their shares of section 15, with release 1.4's grid at the top, and
-sign-off of both levels measures them (``make signoff-lp``).
+6.9% smaller, and the top 4.2% less on the same die. Sign-off of the
+release reads 0.167% on VDD and 0.210% on VSS in the partition against its
+0.4% share (release 1.4: 0.208% and 0.211%), 1.357% and 1.324% at the top
+against 2.0% (1.163% and 1.548%), and 1.533% flat on VSS at ``u_lane1``
+(``make flat-ir``), 1.917% at 1.25 times, against 2.4% and 3% (1.759% and
+2.199%), with release 1.4's grid and bumps (hase_gbx signoff 22).
 
 The release's sign-off configurations of both levels include the base
 grade's locked limits, read the release's own sources and views, and hold
