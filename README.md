@@ -9,86 +9,95 @@ a 1.18 GHz line clock. The top level `hase_gbx` places four copies of the
 hardened lane partition `hase_lane` and 12 deskew memories; each partition
 holds 7 more memories.
 
-<img src="doc/images/hase_gbx_compact_routed.png" alt="top of the compact derivative, routed" height="250">
+<img src="doc/images/hase_gbx_lp_routed.png" alt="top of the low-power release, routed" height="250">
 
-The block is at release 1.6, which adds a compact derivative beside the
-base grade (release 1.4) and the speed grade (release 1.5). The compact
-derivative is release 1.3's function at the base clocks, laid out anew from
-synthesis to GDS at both levels at 60% starting utilization in place of
-52%: the partition's die is 6,693.8 um2 and the top's 44,284.7 um2, about
-12.5% less than release 1.4's, with release 1.4's ports and pin order on
-each edge, a new outline, new pin positions and a new bump map. The speed
-grade is release 1.3's function with both functional clocks 15% faster
-(`clk_line` 0.7358 ns, `clk_host` 0.7856 ns, `clk_axi` 1.4716 ns) in
-release 1.4's footprint. Release 1.4 is release 1.3 with ECO 4, a power
-recovery in place on the routed layouts of both levels. Release 1.3 made
-the AXI handshake outputs carry the synchronized AXI reset (ECO 3), release
-1.2 added spare cells (ECO 2), and release 1.1 a stronger memory BIST
-(ECO 1).
+The block is at release 1.7, the low-power release, beside the base grade
+(release 1.4), the speed grade (release 1.5) and the compact derivative
+(release 1.6). The low-power release is release 1.3's function at the base
+clocks with three staging entries in place of six (774 registers fewer in
+each partition), laid out anew from synthesis to GDS at both levels in
+release 1.4's top footprint: the same die, ports, pin positions, pin order
+and bump map, and the same host-to-line latency in both modes. Its
+standard-cell power at the power virus is 113.400 mW against the 118.8 mW
+that ECO 4 missed in place (124.563 mW). The compact derivative is release
+1.3's function laid out at 60% starting utilization, about 12.5% smaller,
+with release 1.4's ports and pin order. The speed grade is release 1.3's
+function with both functional clocks 15% faster (`clk_line` 0.7358 ns,
+`clk_host` 0.7856 ns, `clk_axi` 1.4716 ns) in release 1.4's footprint.
+Release 1.4 is release 1.3 with ECO 4, a power recovery in place on the
+routed layouts of both levels. Release 1.3 made the AXI handshake outputs
+carry the synchronized AXI reset (ECO 3), release 1.2 added spare cells
+(ECO 2), and release 1.1 a stronger memory BIST (ECO 1).
 
 One run of `make signoff` from a clean checkout with an empty build/
-(hase_gbx signoff 21, commit `596a30d`) rebuilt release 1.0 to GDS, applied
-ECOs 1 to 4, built the speed grade and the compact derivative, gave SIGNOFF
-PASS in the whole sign-off of both levels of all three builds, and every
-one of the project's own checks passed on all three builds' layouts but
-the power target of ECO 4, which stays open after three attempts (below
-and in signoff/pending). `make handoff` passed all twelve view lines of
-each build, found the speed grade's abstracts equal to the base grade's
-and the derivative's with the base grade's pins on the same edges in the
-same order. `signoff run --release` passed on both compact configurations.
+(hase_gbx signoff 22, commit `022f77a`) rebuilt release 1.0 to GDS, applied
+ECOs 1 to 4, built the speed grade, the compact derivative and the
+low-power release, gave SIGNOFF PASS in the whole sign-off of both levels
+of all four builds, and every one of the project's own checks passed on
+all four builds' layouts but the power target of ECO 4 in release 1.4,
+which stays open (below and in signoff/pending); the low-power release
+meets that target. `make handoff` passed all twelve view lines of each
+build, found the speed grade's abstracts and the low-power release's top
+abstract equal to the base grade's, and the compact derivative's and the
+low-power release's partition abstract with the base grade's pins on the
+same edges in the same order. `signoff run --release` passed on both
+low-power configurations.
 
-The history of releases 1.0 to 1.6, with what each release changed and why,
+The history of releases 1.0 to 1.7, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
 [Hase-GBX release notes](doc/release_notes.rst). Placement, pins, clocks,
 supply, scan, memory BIST, the AXI reset, the speed grade, the compact
-derivative and the views for the chip team are described in the
-[Hase-GBX integration notes](doc/integration.rst).
+derivative, the low-power release and the views for the chip team are
+described in the [Hase-GBX integration notes](doc/integration.rst).
 
 ## Targets and results
 
-Every figure below comes from hase_gbx signoff 21 (`make signoff` at commit
-`596a30d` with `--record`, runs/hase_gbx_signoff_21_compact_make_signoff.rst),
-the hand-off lines from hase_gbx checks 22 (`make handoff` at `880e6f1` on the same
-layouts). Mutants and coverage are those of the shipped RTL, ECO 3's at the
-top and ECO 1's in the partition, which all three builds share. Check
-counts are the checks passed, the record check not among them. Figures
-through a memory rest on its typical-only view and the specification's
-stated power, and are estimates. The speed grade's limits are the base
-grade's with the faster clocks (Hase-GBX specification, section 13.7), the
-derivative's the base grade's with its die areas and power bar (section
-13.8).
+Every figure below comes from hase_gbx signoff 22 (`make signoff` at commit
+`022f77a` with `--record`, runs/hase_gbx_signoff_22_lp_make_signoff.rst),
+the hand-off lines from hase_gbx checks 23 (`make handoff` at `022f77a` on the
+same layouts). Mutants and coverage are those of the shipped RTL, ECO 3's
+at the top and ECO 1's in the partition, which the first three builds
+share, and the low-power release's own partition. Check counts are the
+checks passed, the record check not among them. Figures through a memory
+rest on its typical-only view and the specification's stated power, and
+are estimates. The speed grade's limits are the base grade's with the
+faster clocks (Hase-GBX specification, section 13.7), the derivative's the
+base grade's with its die areas and power bar (section 13.8), and the
+low-power release's the base grade's (section 13.9).
 
-| Target (specification) | Limit | Release 1.4, base grade | Release 1.5, speed grade | Release 1.6, compact derivative |
-|---|---|---|---|---|
-| Clocks `clk_line` / `clk_host` / `clk_axi` | | 0.8462 / 0.9035 / 1.6924 ns | 0.7358 / 0.7856 / 1.4716 ns | as the base grade |
-| Host words per 363-cycle frame, each lane | 340 | 340 | 340 | 340 |
-| Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks |
-| Die area, partition / top | 1.4: 7,654 / 50,770 um2; compact: 6,700 / 44,300 um2 | 7,653.4 / 50,769.5 um2 | same | 6,693.8 / 44,284.7 um2 |
-| Die, partition / top | top at least 150 um wide (compact) | 106.164 x 72.090 / 159.894 x 317.520 um | same | 102.870 x 65.070 / 153.144 x 289.170 um |
-| Starting utilization, partition core / top west column | 52%; compact 60% | 52% / 50% | same | 60% / 60% |
-| Ports and pin order on each edge, against release 1.4's routed layouts | kept | | kept, with pins and outline | kept (frozen check and the abstracts' order) |
-| Setup at SS, partition / top, both modes | 0 (base: 42.3 ps kept) | +75.7 / +61.0 ps | +165.1 / +82.8 ps | +102.2 / +41.5 ps |
-| Hold at FF, partition / top, both modes | 0 | +8.5 / +8.2 ps | +13.4 / +14.6 ps | +11.6 / +11.5 ps |
-| Flat timing, top with four partitions, setup SS / hold FF | 0 | +58.5 / +5.3 ps | +86.9 / +13.5 ps | +45.9 / +10.4 ps |
-| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.211% | 0.204% / 0.259% | 0.209% / 0.219% |
-| Static IR drop, top, VDD / VSS | 2.0% | 1.163% / 1.548% | 1.34% / 1.71% | 1.839% / 1.771% |
-| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.759% (2.199%) | 1.972% (2.465%) | 2.048% (2.560%) |
-| Standard-cell power at the virus, all levels (own check, TT) | base 118.8 mW; compact 132.034 mW | 124.563 mW, open | 152.990 mW, no target | 128.090 mW |
-| Idle standard-cell power | 15% of virus | 3.766 mW, 3.02% | 5.951 mW, 3.89% | 4.651 mW, 3.63% |
-| Power at virus (TT), partition / block, sign-off | | 38.40 / 235.7 mW | 42.42 / 264.2 mW | 38.64 / 239.4 mW |
-| SLVT share of cells | at most 32% | 0.26% in all | 1.45% in all (3.44% at the top) | 0.38% in all (0.83% at the top) |
-| Cells routed, partition / top / in all | | 15,208 / 43,881 / 104,713 | 15,591 / 44,972 / 107,336 | 15,359 / 43,956 / 105,392 |
-| Channels between partitions | at most 10 um | 8.166 um | 8.166 um | 8.082 um |
-| Bumps a net | | 14 | 14 | 12 |
-| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.61% / 63, 2.95% | 18, 2.38% / 62, 2.76% | 16, 2.19% / 54, 2.43% |
-| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.38 / 24.81 um | 24.81 / 24.97 um |
-| Gray write pointer, spread of the bits at the first synchronizer stage, SS / FF | one `clk_host` period less 33 ps | 23.8 / 10.7 ps (870.5) | 19.1 / 8.0 ps (752.6) | 28.2 / 12.1 ps (870.5) |
-| Hand-off views read back | 12 lines | 12 pass | 12 pass; abstracts equal to the base grade's in outline and pins | 12 pass; abstracts with the base grade's pins on each edge in the same order |
-| Scan shift through every chain | 20 chains whole | pass | pass | pass |
-| Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs | all caught in all 3 runs |
-| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | the same RTL | the same RTL |
-| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% | the same RTL | the same RTL |
-| Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass (both levels) | 0, pass, pass (both levels) |
+| Target (specification) | Limit | Release 1.4, base grade | Release 1.5, speed grade | Release 1.6, compact derivative | Release 1.7, low-power |
+|---|---|---|---|---|---|
+| Clocks `clk_line` / `clk_host` / `clk_axi` | | 0.8462 / 0.9035 / 1.6924 ns | 0.7358 / 0.7856 / 1.4716 ns | as the base grade | as the base grade |
+| Host words per 363-cycle frame, each lane | 340 | 340 | 340 | 340 | 340 |
+| Staging entries, registers of a partition | 3 to 6 | 6, 4,042 | the same RTL | the same RTL | 3, 3,268 |
+| Word 0 after its marker, inner-FEC / bypass (host cycles) | 65.1 to 68.1 / 60.0 to 63.0 | 66.32 to 67.07 / 61.37 | the same RTL | the same RTL | 66.22 to 67.07 / 61.37 |
+| Whole sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks | SIGNOFF PASS, 29 / 30 checks |
+| Die area, partition / top | 1.4: 7,654 / 50,770 um2; compact: 6,700 / 44,300 um2 | 7,653.4 / 50,769.5 um2 | same | 6,693.8 / 44,284.7 um2 | 7,124.5 / 50,769.5 um2 |
+| Die, partition / top | top at least 150 um wide (compact) | 106.164 x 72.090 / 159.894 x 317.520 um | same | 102.870 x 65.070 / 153.144 x 289.170 um | 102.276 x 69.660 / 159.894 x 317.520 um |
+| Starting utilization, partition core / top west column | 52%; compact 60% | 52% / 50% | same | 60% / 60% | 52% / 46% (the footprint's column) |
+| Ports and pin order on each edge, against release 1.4's routed layouts | kept | | kept, with pins and outline | kept (frozen check and the abstracts' order) | kept; the top's pins and outline too |
+| Setup at SS, partition / top, both modes | 0 (base: 42.3 ps kept) | +75.7 / +61.0 ps | +165.1 / +82.8 ps | +102.2 / +41.5 ps | +86.1 / +72.9 ps |
+| Hold at FF, partition / top, both modes | 0 | +8.5 / +8.2 ps | +13.4 / +14.6 ps | +11.6 / +11.5 ps | +3.9 / +6.7 ps |
+| Flat timing, top with four partitions, setup SS / hold FF | 0 | +58.5 / +5.3 ps | +86.9 / +13.5 ps | +45.9 / +10.4 ps | +62.9 / +3.95 ps |
+| Static IR drop, partition, VDD / VSS | 0.4% | 0.208% / 0.211% | 0.204% / 0.259% | 0.209% / 0.219% | 0.167% / 0.210% |
+| Static IR drop, top, VDD / VSS | 2.0% | 1.163% / 1.548% | 1.34% / 1.71% | 1.839% / 1.771% | 1.357% / 1.324% |
+| Flat static IR drop (at 1.25 x) | 2.4% (3%) | 1.759% (2.199%) | 1.972% (2.465%) | 2.048% (2.560%) | 1.533% (1.917%) |
+| Standard-cell power at the virus, all levels (own check, TT) | base and low-power 118.8 mW; compact 132.034 mW | 124.563 mW, open | 152.990 mW, no target | 128.090 mW | 113.400 mW |
+| Idle standard-cell power | 15% of virus | 3.766 mW, 3.02% | 5.951 mW, 3.89% | 4.651 mW, 3.63% | 3.641 mW, 3.21% |
+| Power at virus (TT), partition / block, sign-off | | 38.40 / 235.7 mW | 42.42 / 264.2 mW | 38.64 / 239.4 mW | 36.17 / 224.7 mW |
+| SLVT share of cells | at most 32% | 0.26% in all | 1.45% in all (3.44% at the top) | 0.38% in all (0.83% at the top) | 0.38% in all (0.64% at the top) |
+| Cells routed, partition / top / in all | | 15,208 / 43,881 / 104,713 | 15,591 / 44,972 / 107,336 | 15,359 / 43,956 / 105,392 | 13,193 / 39,899 / 92,671 |
+| Channels between partitions | at most 10 um | 8.166 um | 8.166 um | 8.082 um | 9.828 um |
+| Bumps a net | | 14 | 14 | 12 | 14 |
+| Spares: groups, share of standard-cell area, partition / top | 1% to 3% | 19, 2.61% / 63, 2.95% | 18, 2.38% / 62, 2.76% | 16, 2.19% / 54, 2.43% | 15, 2.44% / 59, 2.90% |
+| Farthest standard cell from a complete group, partition / top | 25 um | 24.35 / 24.62 um | 24.38 / 24.81 um | 24.81 / 24.97 um | 23.30 / 24.84 um |
+| Gray write pointer, spread of the bits at the first synchronizer stage, SS / FF | one `clk_host` period less 33 ps | 23.8 / 10.7 ps (870.5) | 19.1 / 8.0 ps (752.6) | 28.2 / 12.1 ps (870.5) | 3.7 / 1.6 ps (870.5) |
+| Hand-off views read back | 12 lines | 12 pass | 12 pass; abstracts equal to the base grade's in outline and pins | 12 pass; abstracts with the base grade's pins on each edge in the same order | 12 pass; the top's abstract equal to the base grade's, the partition's with its pins in the same order |
+| Scan shift through every chain | 20 chains whole | pass | pass | pass | pass |
+| Memory BIST fault classes, final netlists | every class caught in every run | all caught in all 3 runs | all caught in all 3 runs | all caught in all 3 runs | all caught in all 3 runs |
+| Mutants, top / partition | 85% and 70% | 27/30, 19/20 / 30/30, 15/20 | the same RTL | the same RTL | the top's RTL; partition 30/30, 15/20 |
+| Coverage, lines and branches, top / partition | 90% | 99.3%, 98.2% / 100%, 98.3% | the same RTL | the same RTL | the top's RTL; partition 100%, 98.3% |
+| Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass (both levels) | 0, pass, pass (both levels) | 0, pass, pass (both levels) |
 
 The release notes compare each release with the one before it. The
 specification's section 13.6 gives release 1.4's power by kind of cell and
@@ -100,8 +109,8 @@ buffers, IR and power.
 
 Closed, each release with what it changed, why, and its sign-off and
 hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
-- Specification, interface and review table (doc/), with R1 to R101 and
-  the later closure items, their tests and results; integration notes.
+- Specification, interface and review table (doc/), with R1 to R101, L1
+  to L12 and the later closure items, their tests and results; integration notes.
 - Python reference model with known-answer vectors and the virus payload
   (model/, tests/cases/), matched by a SystemVerilog model in the testbench.
 - Full-size RTL of both levels with all 40 memories, frozen at `48eda5a`,
@@ -109,28 +118,37 @@ hand-off runs in the [Hase-GBX release notes](doc/release_notes.rst):
 - Self-checking top-level testbench with 12 runs, all passing at both levels
   on the RTL and on the final netlists.
 - Release 1.0, both levels laid out to GDS with their views and signed off
-  by `make signoff` (the release notes, section 7 Release 1.0).
+  by `make signoff` (the release notes, section 8 Release 1.0).
 - Release 1.1, ECO 1, the stronger memory BIST with its fault classes judged
-  on the final netlists (the release notes, section 6 Release 1.1).
+  on the final netlists (the release notes, section 7 Release 1.1).
 - Release 1.2, ECO 2, spare groups in both levels and their check (the
-  release notes, section 5 Release 1.2).
+  release notes, section 6 Release 1.2).
 - Release 1.3, ECO 3, the AXI handshake at reset by a metal-only change at
-  the top (the release notes, section 4 Release 1.3).
+  the top (the release notes, section 5 Release 1.3).
 - Release 1.4, ECO 4, the power recovery in place on both levels, signed
   off with the margin kept, the spares and the clock arrival as they were
-  (the release notes, section 3 Release 1.4). Its hand-off constraints are
+  (the release notes, section 4 Release 1.4). Its hand-off constraints are
   written one mode and corner a session and read back at their corner.
 - Release 1.5, the speed grade, planned from release 1.3 timed at the
   grade's clocks and read by an independent reviewer (R63 to R86), built
   to GDS at both levels in release 1.4's footprint with the spares in its
   base layers, and signed off at both levels and flat (the release notes,
-  section 2 Release 1.5).
+  section 3 Release 1.5).
 - Release 1.6, the compact derivative, planned from release 1.3's and
   1.4's layouts and read by an independent reviewer (R87 to R101), built
   to GDS at both levels at 60% starting utilization with release 1.4's pin
   order, IR run on its first routed layout, and signed off at both levels
-  and flat (the release notes, section 1 Release 1.6). The Gray write
+  and flat (the release notes, section 2 Release 1.6). The Gray write
   pointer's skew is reported on all three builds (R69).
+- Release 1.7, the low-power release, planned from the power breakdown of
+  releases 1.3 and 1.4 by kind and unit and read by an independent
+  reviewer (L1 to L12), with three staging entries and the inner-FEC fill
+  mark at 26 pairs as a patch to a copy of release 1.3's sources, the
+  bench's checks of that change as a bench patch with six bad copies, its
+  own virus payload, built to GDS at both levels in release 1.4's top
+  footprint with both levels sized after routing, power read on the first
+  routed layouts, and signed off at both levels and flat with its power
+  target met (the release notes, section 1 Release 1.7).
 - The project's own checks, each with a bad input that it rejects: flat
   timing, flat IR, idle power and virus activity, scan shift, four-state
   power-on, cell counts, floorplan, scan and bump targets, memory BIST, the
@@ -144,9 +162,9 @@ them a sign-off check:
 - The power target of ECO 4 in the base grade: 124.563 mW of standard
   cells at the virus against 118.8 mW, after three attempts (sizing in
   place, sizing with buffers taken out, a new clock tree). Registers draw
-  half of it and are the kit's smallest scan flip-flop; fewer registers,
-  such as a staging depth of 4, would reach it, which changes the RTL
-  (Hase-GBX specification, section 13.6).
+  half of it and are the kit's smallest scan flip-flop (Hase-GBX
+  specification, section 13.6). The low-power release, with fewer
+  registers, meets it at 113.400 mW; release 1.4 stays as released.
 - The inner code has no known-answer codeword from the line standard itself
   (design review R13).
 - Nine mutants of the shipped RTL that no port shows (partition 92, 93, 101,
@@ -157,15 +175,14 @@ a failure that is known. They are listed in the
 [Hase-GBX integration notes](doc/integration.rst), section 11 Known
 limitations. Among them: the synchronizers' MTBF is not checked in any
 build (R70), the derivative's density bars are core averages (R92), and
-its flat drop keeps the least margin of the three builds, 2.048% against
-2.4% (R87).
+its flat drop keeps the least margin of the four builds, 2.048% against
+2.4% (R87), and the low-power release keeps 5 ps of hold margin after
+routing, so its flat hold at FF is +3.95 ps and its fill mark holds the
+latency at three, four and six staging entries only (L10).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls, 45 steps; a clean
-clone at commit `596a30d` with an empty HOME gave 45 passed, 0 failed in
-12.7 minutes, beside the first steps of the release sign-off, and one at
-`75ee9f9` the same in 10.6 minutes alone). It runs the
+The test command is `make ci` (what `.ci/run` calls, 50 steps; a clean clone at commit `204b5a5` with an empty HOME gave 50 passed, 0 failed in 19.7 minutes beside the hand-off and a release sign-off run of the top; it was not run alone on this commit (the 45 steps of release 1.6 took 10.6 minutes alone)). It runs the
 model tests, the lock and design checks of the released sources, applies
 the ECO patches to a copy of them, checks the lock and the design
 description of the ECO 2 and ECO 4 configurations, runs the bench of
@@ -174,7 +191,10 @@ the speed grade's sources, lock and design descriptions, the bad cases of
 its clock-period reader and path table, and the early sign-off of its
 partition placed in release 1.4's footprint, checks the compact
 derivative's sources, lock and design descriptions and the early sign-off
-of its partition placed in its own outline, runs the bad cases of the Gray
+of its partition placed in its own outline, checks the low-power
+release's sources, runs its bench (with the release's own checks) at both
+levels and the early sign-off of its partition placed in its own outline
+in release 1.4's pin order, runs the bad cases of the Gray
 pointer's skew and of the abstracts' footprint and pin order, then the
 mutants and the coverage of both levels on the shipped RTL (the top's of
 ECO 3, the partition's of ECO 1), the four-state power-on simulation with
@@ -190,8 +210,13 @@ outside CI; their results are in runs/.
 Other targets:
 
 | Command | Result |
-|---|---|
-| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, the whole sign-off of both ECO 4 configurations and every own check on them, then the speed grade and the compact derivative to GDS, the whole sign-off of both configurations of each and every own check on their layouts; summary in build/signoff_all |
+|---|---| --- |
+| `make signoff` | release 1.0 to GDS, ECO 1 and ECO 2 on both levels, ECO 3 on the top, ECO 4 on both levels, then two streams side by side: the whole sign-off of both ECO 4 configurations and every own check on them followed by the low-power release, and the speed grade followed by the compact derivative, each to GDS with the whole sign-off of both configurations and every own check on its layouts; summary in build/signoff_all |
+| `make signoff-lp` | releases 1.0 to 1.4 to GDS without their sign-off, release 1.4's power breakdown, then the low-power release alone as in `make signoff`; summary in build/signoff_lp |
+| `make lp-layout` | the low-power release's partition, then its top, from synthesis to GDS and views under build/lp (`make lp-final LEVEL=...` one level, `make lp-stage LEVEL=... STAGE=...` up to one stage, `make lp-source` the patched copy) |
+| `make lp-pictures LEVEL=...`, `make lp-check-floorplan LEVEL=...`, `make lp-spare-check LEVEL=...`, `make lp-power-sources LEVEL=...` | the release's pictures (placed, routed, the partition's global-route congestion), floorplan targets, spare check and feed points |
+| `make lp-bench`, `make lp-bench-bad` | the release's bench with its own checks judged, and its six bad copies, each rejected by its own check |
+| `make lp-power` | the release's power by kind of cell and unit beside release 1.3's and 1.4's (after `make eco4-power` and the release's `make power-activity`) |
 | `make signoff-compact` | releases 1.0 to 1.4 to GDS without their sign-off, then the compact derivative alone as in `make signoff`; summary in build/signoff_compact |
 | `make compact-layout` | the compact derivative's partition, then its top, from synthesis to GDS and views under build/compact (`make compact-final LEVEL=...` one level, `make compact-stage LEVEL=... STAGE=...` up to one stage) |
 | `make compact-pictures LEVEL=...`, `make compact-check-floorplan LEVEL=...`, `make compact-spare-check LEVEL=...`, `make compact-power-sources LEVEL=...` | the derivative's pictures (placed, routed, global-route congestion), floorplan targets, spare check and feed points |
@@ -202,7 +227,7 @@ Other targets:
 | `make speed-footprint` | the grade's footprint files written again from release 1.4's routed layouts |
 | `make speed-pictures LEVEL=...`, `make speed-check-floorplan LEVEL=...`, `make speed-spare-check LEVEL=...` | the grade's pictures, floorplan targets and spare check |
 | `make signoff-eco1`, `make signoff-eco2`, `make signoff-eco3` | release 1.1, 1.2 or 1.3: its ECOs and the whole sign-off of both of its configurations |
-| `make handoff` | hand-off views of all three builds, release 1.4 under build/handoff/, the speed grade under build/handoff_speed/ and the compact derivative under build/handoff_compact/, the constraints one file a mode and corner, read back and judged, each level's abstract of the grade compared with the base grade's, and the derivative's held to the base grade's pin order (`make handoff-grade` one grade: `HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad` and `make handoff-footprint-bad` for the bad cases, the latter with a swapped pin order too) |
+| `make handoff` | hand-off views of all four builds, release 1.4 under build/handoff/, the speed grade under build/handoff_speed/, the compact derivative under build/handoff_compact/ and the low-power release under build/handoff_lp/, the constraints one file a mode and corner, read back and judged, each level's abstract of the grade compared with the base grade's, the derivative's and the low-power partition's held to the base grade's pin order, and the low-power top's to the base grade's footprint (`make handoff-grade` one grade: `HANDOFF_LANE_BUILD=build/eco2 HANDOFF_TOP_BUILD=build/eco3` for release 1.3, `HANDOFF_BUILD=build/eco2 HANDOFF_TOP_SDC_DIR=constraints` for 1.2, `build/eco1` for 1.1, `build` for 1.0; `make handoff-bad` and `make handoff-footprint-bad` for the bad cases, the latter with a swapped pin order too) |
 | `make synth LEVEL=hase_lane` | build/hase_lane/synth/1_synth.v |
 | `make place_detail LEVEL=hase_lane` | floorplan, grid, scan, placement under build/hase_lane/results |
 | `make abstract LEVEL=hase_lane` | partition LEF and timing views |
@@ -242,11 +267,12 @@ Other targets:
 | `make eco4-forecast LEVEL=...` | each lever's power, setup and hold on release 1.3's layout |
 | `make eco4-tree-trial` | the partition's clock tree built again with smaller buffers, against the released tree |
 | `make eco4-power` | the power check on release 1.3 and on ECO 4, and the breakdown by kind of cell and unit |
-| `make power-target` | the virus's standard-cell power against ECO 4's target, or `POWER_TARGET_MW` (the derivative's 132.034 mW; `-bad` with two bad summaries) |
+| `make power-target` | the virus's standard-cell power against ECO 4's target, or `POWER_TARGET_MW` (the derivative's 132.034 mW; `-bad` with two bad summaries); the low-power release's target is ECO 4's |
 | `make eco4-spare-plan` | the spare plan's figures at ECO 4's worst slack |
 | `make eco4-picture LEVEL=...` | the ECO 4 layout with its changed cells marked, in doc/images |
 | `signoff run signoff/hase_gbx_speed.toml` | the whole sign-off of the speed grade's top, after `signoff/hase_lane_speed.toml` |
 | `signoff run signoff/hase_gbx_compact.toml` | the whole sign-off of the compact derivative's top, after `signoff/hase_lane_compact.toml` |
+| `signoff run signoff/hase_gbx_lp.toml` | the whole sign-off of the low-power release's top, after `signoff/hase_lane_lp.toml` |
 | `signoff run signoff/hase_gbx_eco4.toml` | the whole sign-off of the top of release 1.4, after `signoff/hase_lane_eco4.toml`; `hase_gbx_eco3.toml` with `hase_lane_eco2.toml` is release 1.3's, `LEVEL_eco2.toml` 1.2's, `LEVEL_eco1.toml` 1.1's, `LEVEL.toml` 1.0's |
 
 Required tools: the machine's `signoff` command is the project's sign-off, and
@@ -260,13 +286,13 @@ repository.
 ## Repository
 
 | Folder | Content |
-|---|---|
+|---|---| --- |
 | rtl/ | SystemVerilog of release 1.0: package, wrappers (rtl/lib), partition (rtl/lane), top (rtl/top) |
-| eco/ | ECO patches against the released sources, the make file that applies them, and the ECO 3 bench targets |
+| eco/ | ECO patches against the released sources, the make file that applies them, the ECO 3 bench targets, and the low-power release's patches (staging, constraints, virus payload, bench) with its bench targets |
 | tb/ | testbench, reference model package, own models of the register files |
 | model/, tests/ | Python reference model, its tests and vectors |
 | constraints/ | SDC for each level and mode; constraints/speed the speed grade's, with its clock periods |
-| flow/ | layout stage scripts and per-level settings; flow/speed the speed grade's settings and footprint files (release 1.4's outline and pins, which the compact derivative reads for its pin order); flow/compact the derivative's settings |
+| flow/ | layout stage scripts and per-level settings; flow/speed the speed grade's settings and footprint files (release 1.4's outline and pins, which the compact derivative reads for its pin order); flow/compact the derivative's settings; flow/lp the low-power release's |
 | tools/ | tool commands, synthesis script, equivalence job |
 | checks/ | floorplan, scan, cell count, flat timing, flat IR, power, memory BIST, spare, abstract footprint and Gray pointer skew checks |
 | signoff/ | sign-off settings, locked limits, pending items |
