@@ -49,7 +49,7 @@ through placement density and congestion, the pin channels, hold at FF,
 the port budgets, the partition boundary with the partition's new
 insertion delay, the bump map and IR, the spares' reach, scan and the
 idle ratio. That added R87 to R101, while the derivative's first layouts
-ran. The plan of the low-power release was read before its issue by one
+ran. The plan of the low-power release was read before the work began by one
 reviewer against its budgets and at mode changes, which gave L1 to L4, and
 the plan was changed for each. A second reader, who had no part in it, then
 worked the requirements, the plan and the specification's section on the
