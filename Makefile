@@ -33,6 +33,9 @@ include checks/mbist.mk
 # arrival spread of the Gray write pointer at its synchronizer
 include checks/gray_skew.mk
 
+# fall of the AXI handshake outputs at the AXI reset, against its bound
+include checks/axi_reset_bound.mk
+
 # hand-off views of both levels, read back and judged
 include flow/handoff.mk
 
@@ -64,6 +67,10 @@ include flow/compact.mk
 # the low-power release, synthesis to GDS at both levels, and its bench checks
 include flow/lp.mk
 -include eco/lp_bench.mk
+
+# ECO 5, the reset repair, on the top of every build
+include flow/eco5.mk
+-include eco/eco5_bench.mk
 
 # ============================================================================
 # Levels

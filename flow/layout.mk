@@ -132,12 +132,14 @@ ECO_FIRST_SOURCE := $(if $(SPARES),8_0_spares,8_route_detail)
 # stage, which then mends what sizing left in either mode.
 POWER_RECOVERY  := $(shell awk '$$1 == "set" && $$2 == "power_recovery" {print $$3}' $(SETTINGS))
 ECO4_SETTINGS   ?= flow/eco4_settings.tcl
+# settings that ECO4_SETTINGS sources, hashed with it
+ECO4_SETTINGS_SOURCED ?=
 ifeq ($(POWER_RECOVERY),1)
 LAYOUT_STAGES := $(subst 8_1_eco,8_0_power 8_1_eco,$(LAYOUT_STAGES))
 STAGE_INPUTS_8_0_power        := $(RESULTS_DIR)/$(ECO_FIRST_SOURCE).odb
 STAGE_INPUTS_8_1_eco          := $(RESULTS_DIR)/8_0_power.odb
 STAGE_SCRIPT_8_0_power        := eco4_size
-STAGE_HOOKS_8_0_power         := $(ECO4_SETTINGS) $(SCRIPTS)/eco_report.tcl
+STAGE_HOOKS_8_0_power         := $(ECO4_SETTINGS) $(ECO4_SETTINGS_SOURCED) $(SCRIPTS)/eco_report.tcl
 ECO_FIRST_SOURCE := 8_0_power
 endif
 
@@ -307,14 +309,21 @@ $(call abstract_views,$(LEVEL)) &: $(LAYOUT_DIR)/11_abstract.inputs | $(LOGS_DIR
 
 # The top asks each partition's own flow for its views and its GDS. Every
 # level's variables are given again, so that none of the top's reach the
-# partition.
+# partition. PARTITION_VIEWS_FIXED=1 takes them as another build left them.
+PARTITION_VIEWS_FIXED ?=
+
 ifneq ($(PARTITIONS),)
+ifneq ($(PARTITION_VIEWS_FIXED),)
+$(PARTITION_VIEWS) $(PARTITION_GDS):
+	@echo "layout: FAIL, $@ is missing"; exit 1
+else
 $(PARTITION_VIEWS) $(PARTITION_GDS) &: FORCE_LAYOUT
 	$(foreach partition,$(PARTITIONS),$(MAKE) --no-print-directory -f $(LAYOUT_MK) abstract gds \
 	  LEVEL=$(partition) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/$(partition)/synth/1_synth.v \
 	  SDC_DIR=$(SDC_DIR) SDC_FILE=$(SDC_DIR)/$(partition)_func.sdc LAYOUT_DIR=$(BUILD_DIR)/$(partition) \
 	  SETTINGS=$(SETTINGS_DIR)/$(partition)/settings.tcl FOOTPRINT_DIR=$(FOOTPRINT_DIR) FOOTPRINT_LEVELS='$(FOOTPRINT_LEVELS)' PIN_ORDER_DIR=$(PIN_ORDER_DIR) SPARES=$(SPARES) \
 	  PNR_RUN='$(PNR_RUN)' &&) true
+endif
 endif
 
 # ----------------------------------------------------------------------------

@@ -764,6 +764,13 @@ for {set round 0} {$round < $recover_mend_paths} {incr round} {
       }
     } else {
       incr mended [take_back $owner]
+      if {[info exists recover_setup_puts_back] && $recover_setup_puts_back} {
+        foreach term [$inst getITerms] {
+          if {[$term getNet] ne "NULL"} {
+            incr mended [put_back_on [[$term getNet] getName]]
+          }
+        }
+      }
     }
   }
   if {$mended == 0} {
