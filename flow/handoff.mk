@@ -1,8 +1,10 @@
 # ============================================================================
 # handoff.mk : hand-off views of the partition and the top
 # ============================================================================
-# make handoff        views of both levels of every build, read back and
-#                     judged, and their footprints and pin order compared
+# make handoff        views of both levels of every build of ECO 5, read
+#                     back and judged
+# make handoff-shipped the same for releases 1.4 to 1.7 as shipped, and
+#                     their footprints and pin order compared
 # make handoff-grade  one grade's views, as the variables below give it
 # make handoff-bad    each bad constraints case must be rejected
 
@@ -20,6 +22,10 @@ HANDOFF_BUILD_hase_gbx  = $(or $(HANDOFF_BUILD),$(HANDOFF_TOP_BUILD))
 HANDOFF_SDC_DIR_hase_lane = $(or $(HANDOFF_SDC_DIR),constraints)
 HANDOFF_SDC_DIR_hase_gbx  = $(or $(HANDOFF_SDC_DIR),$(HANDOFF_TOP_SDC_DIR))
 HANDOFF_SETTINGS_DIR     ?= flow
+# a partition's settings from another folder than the top's
+HANDOFF_LANE_SETTINGS_DIR ?=
+HANDOFF_SETTINGS_DIR_hase_lane = $(or $(HANDOFF_LANE_SETTINGS_DIR),$(HANDOFF_SETTINGS_DIR))
+HANDOFF_SETTINGS_DIR_hase_gbx  = $(HANDOFF_SETTINGS_DIR)
 HANDOFF_LEVELS    := hase_lane hase_gbx
 HANDOFF_PARTITION := hase_lane
 HANDOFF_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
@@ -42,7 +48,7 @@ handoff_first      = $(firstword $(HANDOFF_CORNERS))
 $(HANDOFF_DIR)/%: override NUM_THREADS = $(HANDOFF_THREADS)
 handoff-grade handoff-bad: override NUM_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-grade handoff-bad handoff-footprint-bad FORCE_HANDOFF
+.PHONY: handoff handoff-shipped handoff-grade handoff-bad handoff-footprint-bad FORCE_HANDOFF
 
 FORCE_HANDOFF:
 
@@ -60,7 +66,7 @@ HANDOFF_LAYOUT  := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb gds,$(HA
                    $(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_PARTITION_BUILD)/$(HANDOFF_PARTITION)/abstract/$(HANDOFF_PARTITION)_$(call handoff_lower,$(corner)).lib)
 handoff_sdc      = $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2).sdc
-HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SETTINGS_DIR)/$(level)/settings.tcl \
+HANDOFF_SOURCES := $(HANDOFF_SCRIPTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SETTINGS_DIR_$(level))/$(level)/settings.tcl \
                      $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))) \
                      $(wildcard $(HANDOFF_SDC_DIR_$(level))/clocks.tcl)) \
                    $(HANDOFF_RULES) tools/tools.mk
@@ -92,7 +98,7 @@ $(HANDOFF_STAMP): FORCE_HANDOFF
 # Settings of a session on one level. The layout's make file exports its
 # own values of several of these, so each is given here.
 handoff_session = NUM_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(HANDOFF_PLATFORM) BUILD_DIR=$(HANDOFF_INPUTS) \
-                  LEVEL=$(1) LEVEL_SETTINGS=$(HANDOFF_SETTINGS_DIR)/$(1)/settings.tcl RESULTS_DIR=$(HANDOFF_INPUTS)/$(1)/results \
+                  LEVEL=$(1) LEVEL_SETTINGS=$(HANDOFF_SETTINGS_DIR_$(1))/$(1)/settings.tcl RESULTS_DIR=$(HANDOFF_INPUTS)/$(1)/results \
                   REPORTS_DIR=$(HANDOFF_WORK)/$(1) HANDOFF_RULES=$(HANDOFF_RULES) \
                   HANDOFF_SOURCE=$(HANDOFF_INPUTS)/$(1)/results/10_final.odb
 
@@ -217,7 +223,7 @@ HANDOFF_LP_DIR := build/handoff_lp
 HANDOFF_LP     := HANDOFF_DIR=$(HANDOFF_LP_DIR) HANDOFF_BUILD=build/lp \
                   HANDOFF_SDC_DIR=build/lp/src/constraints HANDOFF_SETTINGS_DIR=flow/lp
 
-handoff:
+handoff-shipped:
 	$(MAKE) --no-print-directory handoff-grade
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_SPEED)
 	$(MAKE) --no-print-directory handoff-grade $(HANDOFF_COMPACT)
@@ -229,6 +235,24 @@ handoff:
 	$(HANDOFF_FOOTPRINT) $(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef $(HANDOFF_LP_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).lef
 	$(HANDOFF_FOOTPRINT) --order $(HANDOFF_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef \
 	  $(HANDOFF_LP_DIR)/$(HANDOFF_PARTITION)/$(HANDOFF_PARTITION).lef
+
+# ----------------------------------------------------------------------------
+# ECO 5
+# ----------------------------------------------------------------------------
+# Each build's new top on its partition, in a folder of its own. The tops'
+# outlines and pins are those of the shipped tops, which their sign-off's
+# frozen check holds.
+handoff_eco5 = HANDOFF_DIR=build/handoff_eco5_$(1) HANDOFF_BUILD= HANDOFF_LANE_BUILD=$(2) \
+               HANDOFF_TOP_BUILD=build/eco5/$(1) HANDOFF_SDC_DIR=$(3) HANDOFF_SETTINGS_DIR=$(4) \
+               HANDOFF_LANE_SETTINGS_DIR=$(5)
+
+handoff:
+	$(MAKE) --no-print-directory handoff-grade $(call handoff_eco5,base,build/eco4,build/eco5/base/src/constraints,flow/eco5,flow)
+	$(MAKE) --no-print-directory handoff-grade \
+	  $(call handoff_eco5,speed,build/speed,build/eco5/speed/src/constraints/speed,flow/speed,flow/speed)
+	$(MAKE) --no-print-directory handoff-grade \
+	  $(call handoff_eco5,compact,build/compact,build/eco5/compact/src/constraints,flow/compact,flow/compact)
+	$(MAKE) --no-print-directory handoff-grade $(call handoff_eco5,lp,build/lp,build/eco5/lp/src/constraints,flow/lp,flow/lp)
 
 # A copy of the base grade's abstract with one pin moved must be rejected,
 # and a smaller one with two pins swapped must fail the order.

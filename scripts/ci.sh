@@ -58,10 +58,10 @@ signoff_step design_lane_eco2 signoff/hase_lane_eco2.toml --only lock,design --o
 signoff_step bench_top_eco1  signoff/hase_gbx_eco1.toml  --only lock,design,bench --out build/ci/so_bench_top_eco1
 signoff_step bench_lane_eco1 signoff/hase_lane_eco1.toml --only lock,design,bench --out build/ci/so_bench_lane_eco1
 
-# ECO 3: its patches apply after ECO 1's, its top's sources are described
-# as its configuration expects, and the shipped bench of the top passes
+# ECO 3: its patches apply after ECO 1's, and its top's sources are
+# described as its configuration expects. Its bench runs in ECO 5's copy.
 step eco3_source    make eco3-source
-signoff_step bench_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design,bench --out build/ci/so_bench_top_eco3
+signoff_step design_top_eco3 signoff/hase_gbx_eco3.toml --only lock,design --out build/ci/so_design_top_eco3
 
 # ECO 4: both configurations read the sources of release 1.3 as described
 signoff_step design_lane_eco4 signoff/hase_lane_eco4.toml --only lock,design --out build/ci/so_design_lane_eco4
@@ -95,25 +95,43 @@ signoff_step early_lane_compact signoff/hase_lane_compact.toml --early build/com
 # partition placed in its own outline with release 1.4's pin order
 step lp_source      make lp-source
 signoff_step bench_lane_lp signoff/hase_lane_lp.toml --only lock,design,bench --out build/ci/so_bench_lane_lp
-signoff_step bench_top_lp  signoff/hase_gbx_lp.toml  --only lock,design,bench --out build/ci/so_bench_top_lp
+signoff_step design_top_lp signoff/hase_gbx_lp.toml  --only lock,design --out build/ci/so_design_top_lp
 step layout_lane_lp make lp-stage LEVEL=hase_lane STAGE="place_global memory-views"
 signoff_step early_lane_lp signoff/hase_lane_lp.toml --early build/lp/hase_lane/results/4_place_global.def \
   --out build/ci/early_lane_lp
+
+# ECO 5, the reset repair on the top of every build: the patched copies and
+# their design descriptions, the bench of the base grade's copy and of the
+# low-power release's, with the reset runs, which the shipped top must fail,
+# the four-state power-on of the repaired top, and the early sign-off of the
+# base grade's repaired top, synthesized
+for build in base speed compact lp; do
+  step eco5_source_$build make eco5-source BUILD=$build
+done
+signoff_step design_top_eco5_speed   signoff/hase_gbx_speed_eco5.toml   --only lock,design --out build/ci/so_design_top_eco5_speed
+signoff_step design_top_eco5_compact signoff/hase_gbx_compact_eco5.toml --only lock,design --out build/ci/so_design_top_eco5_compact
+signoff_step bench_top_eco5    signoff/hase_gbx_eco5.toml    --only lock,design,bench --out build/ci/so_bench_top_eco5
+signoff_step bench_top_lp_eco5 signoff/hase_gbx_lp_eco5.toml --only lock,design,bench --out build/ci/so_bench_top_lp_eco5
+step eco5_bench_bad   make eco5-bench-bad
+step four_state_eco5  make four-state FOUR_STATE_OUT=build/ci/four_state_eco5 FOUR_STATE_DESIGN=build/eco5/base/src/hase_gbx.json
+step synth_top_eco5   make eco5-synth BUILD=base
+signoff_step early_top_eco5 signoff/hase_gbx_eco5.toml --early build/eco5/base/hase_gbx/synth/1_synth.v \
+  --out build/ci/early_top_eco5
 
 # bad cases of the Gray pointer's skew and of the abstracts' footprint and
 # pin order
 step gray_skew_bad     make gray-skew-bad GRAY_SKEW_OUT=build/ci/gray_skew
 step footprint_bad     make handoff-footprint-bad
 
-# mutants of the shipped RTL: the top's of ECO 3, the partition's of ECO 1
-signoff_step mutants      signoff/hase_gbx_eco3.toml  --only mutants --out build/ci/so_mutants
+# mutants of the shipped RTL: the top's of ECO 5, the partition's of ECO 1
+signoff_step mutants      signoff/hase_gbx_eco5.toml  --only mutants --out build/ci/so_mutants
 signoff_step mutants_lane signoff/hase_lane_eco1.toml --only mutants --out build/ci/so_mutants_lane
 
 # four-state power-on, and its bad case without a reset
 step four_state     make four-state
 
 # line and branch coverage of the bench at both levels, on the shipped RTL
-signoff_step coverage_top  signoff/hase_gbx_eco3.toml  --only coverage --out build/ci/so_coverage_top
+signoff_step coverage_top  signoff/hase_gbx_eco5.toml  --only coverage --out build/ci/so_coverage_top
 signoff_step coverage_lane signoff/hase_lane_eco1.toml --only coverage --out build/ci/so_coverage_lane
 
 # partition flow through placement, with its checks

@@ -5,13 +5,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# 'speed' signs off the speed grade alone, on release 1.4's footprint,
-# 'compact' the compact derivative alone and 'lp' the low-power release
-# alone. Each builds release 1.4 first.
+# 'all' builds every level that the four builds of ECO 5 stand on and
+# signs off ECO 5's new top of each with its partition. 'shipped' signs
+# off releases 1.4 to 1.7 as they were shipped, 'speed' the speed grade
+# alone, on release 1.4's footprint, 'compact' the compact derivative alone
+# and 'lp' the low-power release alone. Each builds release 1.4 first.
 grades=${1:-all}
 case "$grades" in
-  all|speed|compact|lp) ;;
-  *) echo "usage: signoff.sh [speed|compact|lp]"; exit 2 ;;
+  all|shipped|speed|compact|lp) ;;
+  *) echo "usage: signoff.sh [shipped|speed|compact|lp]"; exit 2 ;;
 esac
 
 unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
@@ -405,6 +407,121 @@ lp_grade() {
 }
 
 # ----------------------------------------------------------------------------
+# Layouts of the derived builds, without their sign-off
+# ----------------------------------------------------------------------------
+speed_layout() {
+  step speed_source          - make speed-source LEVEL=hase_gbx || return
+  step speed_hase_lane       - make speed-final LEVEL=hase_lane SPEED_THREADS=$layout_threads || return
+  step speed_hase_gbx        - make speed-final LEVEL=hase_gbx SPEED_THREADS=$layout_threads || return
+}
+
+compact_layout() {
+  step compact_source        - make compact-source || return
+  step compact_hase_lane     - make compact-final LEVEL=hase_lane COMPACT_THREADS=$layout_threads || return
+  step compact_hase_gbx      - make compact-final LEVEL=hase_gbx COMPACT_THREADS=$layout_threads || return
+}
+
+lp_layout() {
+  step lp_source             - make lp-source || return
+  step lp_hase_lane          - make lp-final LEVEL=hase_lane LP_THREADS=$layout_threads || return
+  step lp_hase_gbx           - make lp-final LEVEL=hase_gbx LP_THREADS=$layout_threads || return
+}
+
+# ----------------------------------------------------------------------------
+# ECO 5
+# ----------------------------------------------------------------------------
+# The reset repair on the top of one build: its patched copy, a new top in
+# the shipped top's footprint on the build's partition, the sign-off of the
+# partition and of the new top, then the own checks of both levels.
+eco5_build() {
+  local build=$1 partition lane_config top_config top_settings lane_sdc power_target= power_key=- memory_views=
+  local lane_checks
+  case $build in
+    base)    partition=build/eco4;    lane_config=signoff/hase_lane_eco4.toml
+             top_config=signoff/hase_gbx_eco5.toml; top_settings=flow/eco5/hase_gbx/settings.tcl; power_target=118.8; power_key=power_recovery
+             lane_sdc=constraints/hase_lane_func.sdc
+             lane_checks=(spare-check spare-check-bad check-floorplan
+                          "FLOORPLAN_PLACED=build/eco4/hase_lane/results/r1_size.def FLOORPLAN_SPARES=$spare_prefix") ;;
+    speed)   partition=build/speed;   lane_config=signoff/hase_lane_speed.toml
+             top_config=signoff/hase_gbx_speed_eco5.toml; top_settings=flow/speed/hase_gbx/settings.tcl
+             lane_sdc=constraints/speed/hase_lane_func.sdc
+             lane_checks=(speed-spare-check speed-spare-check-bad speed-check-floorplan "") ;;
+    compact) partition=build/compact; lane_config=signoff/hase_lane_compact.toml
+             top_config=signoff/hase_gbx_compact_eco5.toml; top_settings=flow/compact/hase_gbx/settings.tcl; power_target=132.034
+             lane_sdc=build/compact/src/constraints/hase_lane_func.sdc
+             lane_checks=(compact-spare-check compact-spare-check-bad compact-check-floorplan "")
+             memory_views="$partition/memory_views/fakeregfile_64x64.lib $partition/memory_views/fakeregfile_128x64.lib" ;;
+    lp)      partition=build/lp;      lane_config=signoff/hase_lane_lp.toml
+             top_config=signoff/hase_gbx_lp_eco5.toml; top_settings=flow/lp/hase_gbx/settings.tcl; power_target=118.8
+             lane_sdc=build/lp/src/constraints/hase_lane_func.sdc
+             lane_checks=(lp-spare-check lp-spare-check-bad lp-check-floorplan "")
+             memory_views="$partition/memory_views/fakeregfile_64x64.lib $partition/memory_views/fakeregfile_128x64.lib" ;;
+  esac
+  local eco5=build/eco5/$build
+  local lane=$partition/hase_lane/results
+  local top=$eco5/hase_gbx/results
+  local design=$eco5/src/hase_gbx.json
+  local constraints=$eco5/src/constraints
+  [ "$build" = speed ] && constraints=$eco5/src/constraints/speed
+  local name=eco5_$build
+
+  step ${name}_source        - make eco5-source BUILD=$build || return
+  step ${name}_hase_gbx      - make eco5-final BUILD=$build ECO5_THREADS=$layout_threads || return
+
+  signoff_step signoff_${name}_hase_lane $lane_config $partition/hase_lane/signoff
+  signoff_step signoff_${name}_hase_gbx  $top_config  $eco5/hase_gbx/signoff
+
+  step ${name}_spares_hase_lane     - make ${lane_checks[0]} LEVEL=hase_lane SPARE_CHECK_DEF=$lane/10_final.def
+  step ${name}_spares_bad_hase_lane - make ${lane_checks[1]} LEVEL=hase_lane SPARE_CHECK_DEF=$lane/10_final.def
+  step ${name}_spares_hase_gbx      - make eco5-spare-check BUILD=$build
+  step ${name}_spares_bad_hase_gbx  - make eco5-spare-check-bad BUILD=$build
+  step ${name}_scan_shift_hase_lane - make scan-shift LEVEL=hase_lane SCAN_SHIFT_OUT=$eco5/scan_shift/hase_lane \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$lane/10_final.v SCAN_CHAINS=$lane/3_scan_chains.txt
+  step ${name}_scan_shift_hase_gbx  - make scan-shift LEVEL=hase_gbx SCAN_SHIFT_OUT=$eco5/scan_shift/hase_gbx \
+    SCAN_SPARES="$spare_prefix" SCAN_NETLIST=$top/10_final.v SCAN_CHAINS=$top/3_scan_chains.txt \
+    SCAN_PARTITION="$lane/10_final.v $lane/3_scan_chains.txt"
+  step ${name}_four_state_final     - make four-state-final FOUR_STATE_OUT=$eco5/four_state_final \
+    FOUR_STATE_DESIGN=$design FOUR_STATE_FINAL="$lane/10_final.v $top/10_final.v"
+  step ${name}_flat_timing          - make flat-timing FLAT_DIR=$eco5/flat_timing FLAT_CONSTRAINTS=$constraints \
+    FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb ${memory_views:+FLAT_MEMORY_VIEWS="$memory_views"}
+  step ${name}_flat_ir              - make flat-ir FLAT_IR_TOP=$eco5/hase_gbx/signoff/ir \
+    FLAT_IR_PARTITION=$partition/hase_lane/signoff/ir
+  step ${name}_power_activity       - make power-activity POWER_DIR=$eco5/power_activity POWER_DESIGN=$design \
+    POWER_SDC=$constraints/hase_gbx_func.sdc POWER_TOP_NETLIST=$top/10_final.v \
+    POWER_PARTITION_NETLIST=$lane/10_final.v POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb
+  if [ -n "$power_target" ]; then
+    step ${name}_power_target       $power_key make power-target POWER_DIR=$eco5/power_activity POWER_TARGET_MW=$power_target
+  fi
+  step ${name}_counts               - make counts COUNTS_PARTITION_DEF=$lane/10_final.def COUNTS_TOP_DEF=$top/10_final.def \
+    COUNTS_LEFS=$partition/hase_lane/abstract/hase_lane.lef
+  step ${name}_targets_hase_lane    - make ${lane_checks[2]} LEVEL=hase_lane ${lane_checks[3]}
+  step ${name}_targets_hase_gbx     - make eco5-check-floorplan BUILD=$build
+
+  local mbist=(MBIST_DIR=$eco5/mbist MBIST_TOP_NETLIST=$top/10_final.v MBIST_PARTITION_NETLIST=$lane/10_final.v
+               MBIST_SOURCE=$eco5/src MBIST_DESIGN=$design)
+  step ${name}_mbist_final          - make mbist-final "${mbist[@]}"
+  step ${name}_mbist_final_classes  - make mbist-final-classes "${mbist[@]}"
+
+  local bench=(ECO3_BENCH_LANE=$lane/10_final.v ECO3_BENCH_TOP=$top/10_final.v ECO3_BENCH_DESIGN=$design
+               ECO3_BENCH_FINAL=$eco5/bench_final ECO3_BENCH_BAD=$eco5/bench_bad)
+  step ${name}_eco3_bench_final     - make eco3-bench-final "${bench[@]}"
+  step ${name}_eco3_bench_bad       - make eco3-bench-bad "${bench[@]}"
+
+  local bound=(AXI_RESET_DB=$top/10_final.odb AXI_RESET_SDC=$constraints/hase_gbx_func.sdc
+               AXI_RESET_LANE_DIR=$partition/hase_lane AXI_RESET_OUT=$eco5/axi_reset_bound
+               AXI_RESET_SETTINGS=$top_settings)
+  step ${name}_axi_reset_bound      - make axi-reset-bound "${bound[@]}"
+  step ${name}_axi_reset_bound_bad  - make axi-reset-bound-bad "${bound[@]}"
+  step ${name}_gray_skew            - make gray-skew GRAY_SKEW_DB=$lane/10_final.odb \
+    GRAY_SKEW_SDC=$lane_sdc GRAY_SKEW_OUT=$eco5/gray_skew
+}
+
+eco5_base()    { eco5_build base; }
+eco5_speed()   { eco5_build speed; }
+eco5_compact() { eco5_build compact; }
+eco5_lp()      { eco5_build lp; }
+
+# ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
 # The whole run takes the builds in two streams side by side, each with
@@ -425,25 +542,31 @@ stream() {
   echo "$failed $open" > "$out/stream_$name.count"
 }
 
+# Two streams side by side, each leaving its lines and counts in the run's
+# folder
+two_streams() {
+  local first=$1 second=$2
+  signoff_threads=7
+  stream base $first > "$out/stream_base.log" 2>&1 &
+  stream derivatives $second > "$out/stream_derivatives.log" 2>&1 &
+  wait
+  for name in base derivatives; do
+    if [ ! -s "$out/stream_$name.count" ]; then
+      results+=("stream $name      FAIL         no result")
+      failed=$((failed + 1))
+      continue
+    fi
+    mapfile -t -O "${#results[@]}" results < "$out/stream_$name.txt"
+    read -r stream_failed stream_open < "$out/stream_$name.count"
+    failed=$((failed + stream_failed))
+    open=$((open + stream_open))
+  done
+  cat "$out/stream_base.log" "$out/stream_derivatives.log"
+}
+
 case "$grades" in
-  all)
-    signoff_threads=7
-    stream base base_grade lp_grade > "$out/stream_base.log" 2>&1 &
-    stream derivatives speed_grade compact_grade > "$out/stream_derivatives.log" 2>&1 &
-    wait
-    for name in base derivatives; do
-      if [ ! -s "$out/stream_$name.count" ]; then
-        results+=("stream $name      FAIL         no result")
-        failed=$((failed + 1))
-        continue
-      fi
-      mapfile -t -O "${#results[@]}" results < "$out/stream_$name.txt"
-      read -r stream_failed stream_open < "$out/stream_$name.count"
-      failed=$((failed + stream_failed))
-      open=$((open + stream_open))
-    done
-    cat "$out/stream_base.log" "$out/stream_derivatives.log"
-    ;;
+  all)     two_streams "eco5_base lp_layout eco5_lp" "speed_layout eco5_speed compact_layout eco5_compact" ;;
+  shipped) two_streams "base_grade lp_grade" "speed_grade compact_grade" ;;
   speed)   speed_grade ;;
   compact) compact_grade ;;
   lp)      step power_breakdown - make eco4-power
