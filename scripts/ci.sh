@@ -103,8 +103,8 @@ signoff_step early_lane_lp signoff/hase_lane_lp.toml --early build/lp/hase_lane/
 # ECO 5, the reset repair on the top of every build: the patched copies and
 # their design descriptions, the bench of the base grade's copy and of the
 # low-power release's, with the reset runs, which the shipped top must fail,
-# the four-state power-on of the repaired top, and the early sign-off of the
-# base grade's repaired top, synthesized
+# and the four-state power-on of the repaired top; its early sign-off runs
+# with the top's below, once the memory views are written
 for build in base speed compact lp; do
   step eco5_source_$build make eco5-source BUILD=$build
 done
@@ -114,9 +114,6 @@ signoff_step bench_top_eco5    signoff/hase_gbx_eco5.toml    --only lock,design,
 signoff_step bench_top_lp_eco5 signoff/hase_gbx_lp_eco5.toml --only lock,design,bench --out build/ci/so_bench_top_lp_eco5
 step eco5_bench_bad   make eco5-bench-bad
 step four_state_eco5  make four-state FOUR_STATE_OUT=build/ci/four_state_eco5 FOUR_STATE_DESIGN=build/eco5/base/src/hase_gbx.json
-step synth_top_eco5   make eco5-synth BUILD=base
-signoff_step early_top_eco5 signoff/hase_gbx_eco5.toml --early build/eco5/base/hase_gbx/synth/1_synth.v \
-  --out build/ci/early_top_eco5
 
 # bad cases of the Gray pointer's skew and of the abstracts' footprint and
 # pin order
@@ -153,6 +150,9 @@ step power_target_bad make power-target-bad
 # top: synthesized netlist
 step synth_top      make synth LEVEL=hase_gbx
 signoff_step early_top signoff/hase_gbx.toml --early build/hase_gbx/synth/1_synth.v --out build/ci/early_top
+step synth_top_eco5 make eco5-synth BUILD=base
+signoff_step early_top_eco5 signoff/hase_gbx_eco5.toml --early build/eco5/base/hase_gbx/synth/1_synth.v \
+  --out build/ci/early_top_eco5
 
 echo
 if [ "$failed" -gt 0 ]; then
