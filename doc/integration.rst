@@ -203,9 +203,9 @@ every other port    own clock both      2,000      2,975         shift
 Each input was timed behind a BUFx2_ASAP7_75t_R driver and each output into
 5 fF. In ``func`` the scan ports carry no data and are bounded at a tenth of
 their chain's clock period. Each reset port is bounded by one line period to
-its synchronizer and has no hold check. ``rst_axi_n`` also forces the five
-AXI handshake outputs low without a clock, through its synchronizer's
-asynchronous clear (section 10).
+the synchronizers that it feeds and has no hold check. ``rst_axi_n`` also
+forces the five AXI handshake outputs low without a clock, through the
+asynchronous clear of their own reset synchronizer (section 10).
 
 3.3 Resets
 ----------
@@ -213,10 +213,11 @@ asynchronous clear (section 10).
 Each domain has its own active-low reset. Each is asserted asynchronously and
 released through a two-stage synchronizer, so the domain's registers leave
 reset at the third rising edge of its clock after the port rises. A reset may
-be asserted at any time and for any length, but its clock must run while it
-is released. While ``scan_mode`` is 1 the synchronizers hold every reset
-inactive. The outputs while each reset is asserted alone are below (Hase-GBX
-interface, section 2.2).
+be asserted for any length of time. Its clock must run for at least 16 cycles
+after the assertion and whenever the reset is released, and at power-on every
+clock runs those 16 cycles before any reset is released. While ``scan_mode``
+is 1 the synchronizers hold every reset inactive. The outputs while each
+reset is asserted alone are below (Hase-GBX interface, section 2.2).
 
 ============ ===============================================================
 Reset        Outputs while it is asserted
@@ -224,23 +225,26 @@ Reset        Outputs while it is asserted
 rst_host_n   Every lane goes down and every ``line_data_N`` is zero within
              16 ``clk_line`` cycles. The register port keeps working.
 rst_line_n   Every ``line_data_N`` is zero from the first or second rising
-             edge of ``clk_line``. The register port keeps working.
+             edge of ``clk_line`` until the lanes' new start. The register
+             port keeps working.
 rst_axi_n    The five AXI handshake outputs are low within 394 ps at SS, and
              a transfer in progress is dropped without a response. The
-             master must take the same reset. CONTROL returns to
-             zero, so every lane goes down and ``line_data_N`` is zero about
-             25 ``clk_line`` cycles later.
+             master must take the same reset. CONTROL returns to zero, and
+             the host domain's copy of it is cleared at the third
+             ``clk_host`` edge, so every lane goes down while the reset is
+             held and ``line_data_N`` is zero about nine ``clk_line``
+             cycles after the assertion.
 ============ ===============================================================
 
 No order of release is required. Lane control restarts the enabled lanes
 once both the host and the line domains are out of reset (Hase-GBX
 specification, section 3.2), and CONTROL resets to zero, so no lane runs
 before software enables it. The testbench powers on with all three resets
-asserted for 24 ``clk_line`` cycles with the clocks running, then releases
-the line, host and AXI resets in turn. After power-on, software writes
-BYPASS with LANE_ENABLE at zero if bypass is wanted, then sets LANE_ENABLE,
-and waits for RUNNING in STATUS or PORT_UP in IRQ_STATUS (Hase-GBX
-interface, section 6.3).
+asserted for 24 ``clk_line`` cycles with the clocks running, which gives
+every clock at least 16 cycles in reset, then releases the line, host and
+AXI resets in turn. After power-on, software writes BYPASS with LANE_ENABLE
+at zero if bypass is wanted, then sets LANE_ENABLE, and waits for RUNNING in
+STATUS or PORT_UP in IRQ_STATUS (Hase-GBX interface, section 6.3).
 
 4 Supply and bumps
 ==================
@@ -481,7 +485,7 @@ Step Access                         Register          Bits and value
 Step 1 strobes byte 0 only, because a write that changes BYPASS while a lane
 is enabled is refused. START is refused until the register block sees every
 lane down, about ten ``clk_axi`` cycles after the write that disabled the
-last lane (7 to 12 measured). Instead of polling STATUS, software can set
+last lane (8 to 11 measured). Instead of polling STATUS, software can set
 bit 3 of IRQ_ENABLE and wait for ``axi_irq``. A clean test reads STATUS as
 32'h0000_0200 and both fail registers as zero.
 
@@ -520,7 +524,8 @@ not tested.
 
 A line reset during the test ends it at once, reporting 7'h7F for every
 partition that had not finished, which calls for a new test. A host reset
-ends it with no result, and an AXI reset does not stop it.
+ends it with no result, also when it comes right after the START, and an AXI
+reset does not stop it.
 
 7 Views handed over
 ===================
@@ -733,12 +738,25 @@ pin ``rst_axi_n``.
   ``clk_axi``, as before.
 - The master must take ``rst_axi_n`` too. A transfer in flight at the
   assertion is lost at both ends.
+- The five outputs take the reset from a reset synchronizer of their own,
+  ``u_reset_axi_port``, which loads only the five output gates and the
+  readies. The readies also wait for the register domain's synchronizer
+  ``u_reset_axi`` (Hase-GBX specification, section 9.1).
+- The fall at SS is held to that bound by a timing check of its own,
+  ``make axi-reset-bound``, which reads ``constraints/handshake_reset.sdc``
+  after the functional constraints in a timing run with clear arcs on. The
+  bound stays out of the functional constraints, because sign-off times
+  them with clear arcs off, where no path runs from ``rst_axi_n`` to the
+  five ports. The figure of each release is given in the Hase-GBX release
+  notes.
 - A timer with preset and clear arcs off, the usual default, sees only
   clocked paths at the five ports. With them on it also sees paths from
-  ``rst_axi_n`` through the clear pins of ``u_reset_axi.stage1_q`` and
-  ``u_reset_axi.stage2_q`` to the five ports, unconstrained because
-  ``rst_axi_n`` has no input delay. A chip that gives ``rst_axi_n`` an input
-  delay must add a false path through those clear pins.
+  ``rst_axi_n`` through the clear pins of ``u_reset_axi_port.stage1_q`` and
+  ``u_reset_axi_port.stage2_q`` to the five ports, and through those of
+  ``u_reset_axi`` to the three readies. Without the bound of the check they
+  are unconstrained, because ``rst_axi_n`` has no input delay. A chip that
+  gives ``rst_axi_n`` an input delay must add a false path through those
+  clear pins.
 - The change moved input A of the gate ``_28293_`` from ``net8554`` (the
   input buffer of ``rst_axi_n``) to ``_09841_`` (the inverter after the
   second stage). It rewired those two nets on V1 and M2 to M4, and left the
@@ -801,11 +819,17 @@ reasoned. None of them hides a failure that is known.
   M1; the project's own layer comparison of the two GDS files stands in and
   shows the M1 mask unchanged (design review R46).
 - The benches run without delays, so the fall of the AXI outputs after
-  ``rst_axi_n`` (up to 394 ps at SS), the window in which the master and the
-  block can disagree on a handshake at the assertion, a reset pulse shorter
-  than one ``clk_axi`` cycle and a power-on with ``clk_axi`` stopped are
-  given by the timer and by reasoning, not simulated (design review R35,
-  R42, R44).
+  ``rst_axi_n``, the window in which the master and the block can disagree
+  on a handshake at the assertion and a reset pulse shorter than one
+  ``clk_axi`` cycle are given by the timer and by reasoning, not simulated
+  (design review R35, R42, R44). The fall is timed by its own check
+  (section 10).
+- A clock that does not run while its reset is asserted is outside what the
+  block supports (section 3.3), and no check covers it.
+- The hold of a CONTROL write (Hase-GBX interface, section 6.5) and the
+  other latencies of the exchanges with the register block were measured in
+  the simulator without delays. A synchronizer that resolves one cycle late
+  lengthens them by up to a cycle for each crossing.
 - The AXI reset bench samples the outputs once a cycle, at the falling edge
   of ``clk_axi``, and its bad netlist takes the reset from ``axi_awready``
   alone. The moved input of ``port_live`` is held by ``scan_mode`` in test

@@ -55,10 +55,12 @@ and the change must be free of glitches. ``clk_axi`` slows with it.
 Each reset port is active low. It is asserted asynchronously and released
 through a two-stage synchronizer in the top, so the domain's registers see
 the reset released from the third rising edge of its clock after the port
-rises. A reset may be asserted for any length of time, but its clock must run
-while it is released. In scan mode the synchronizers hold every reset
-inactive. What each reset does inside the block is given in the Hase-GBX
-specification, section 3.2.
+rises. A reset may be asserted for any length of time. Its clock must run for
+at least 16 cycles after the assertion and whenever the reset is released,
+and at power-on every clock runs those 16 cycles before any reset is
+released. In scan mode the synchronizers hold every reset inactive. What each
+reset does inside the block is given in the Hase-GBX specification,
+section 3.2.
 
 The state of the outputs while each reset is asserted alone is below.
 
@@ -67,23 +69,30 @@ Reset        Outputs
 ============ ==================================================================
 rst_host_n   Lane control takes every lane down, and ``line_data_N`` of every
              lane is zero within 16 ``clk_line`` cycles of the assertion
-             (8 measured). The register port keeps working.
+             (5 measured). The register port keeps working.
 rst_line_n   ``line_data_N`` of every lane is zero from the first or second
-             rising edge of ``clk_line`` after the assertion. The register
-             port keeps working.
+             rising edge of ``clk_line`` after the assertion and stays zero
+             until the lanes' new start, however short the reset. The
+             register port keeps working.
 rst_axi_n    ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``
              and ``axi_rvalid`` are low from the assertion, without a clock,
              within 394 ps at SS.
              ``axi_bresp``, ``axi_rdata``, ``axi_rresp`` and ``axi_irq`` are
              zero from the first rising edge of ``clk_axi``. CONTROL returns
-             to zero, so ``line_data_N`` of every lane is zero about
-             25 ``clk_line`` cycles after that edge (typical).
+             to zero, and the host domain's copy of it is cleared at the
+             third rising edge of ``clk_host`` after the assertion. Every
+             lane goes down while the reset is held, and ``line_data_N`` of
+             every lane is zero about nine ``clk_line`` cycles after the
+             assertion (typical, 8 to 10 measured).
 ============ ==================================================================
 
-Since release 1.3 the five handshake outputs carry the synchronized AXI
-reset, whose two flip-flops clear asynchronously with ``rst_axi_n``. The fall
-at the assertion goes through their clear arc and carries no port budget;
-from the release on, the outputs are clocked data of ``clk_axi``.
+The five handshake outputs take the AXI reset from a reset synchronizer of
+their own, whose two flip-flops clear asynchronously with ``rst_axi_n``. The
+fall at the assertion goes through their clear arc and carries no port
+budget. The functional constraints are timed with clear arcs off, so the
+394 ps bound is held by a timing check of its own with clear arcs on
+(Hase-GBX specification, section 9.1). From the release on, the outputs are
+clocked data of ``clk_axi``.
 
 3 Ports of hase_gbx
 ===================
@@ -215,9 +224,9 @@ to the port (846.2 - 340 - 25 ps). In ``shift`` every other port, the resets
 included, gets the same 2.0 ns each way. ``scan_en`` and ``scan_mode`` are
 held at 0 in ``func`` and at 1 in ``shift``, so they are static in both modes.
 In ``func`` the scan ports carry no data and are bounded at a tenth of their
-chain's clock period each way. Each reset port is bounded to its synchronizer
-by one line period (846.2 ps) and has no hold check. Hold is checked against
-the same budgets with the 8 ps hold uncertainty at SS and FF.
+chain's clock period each way. Each reset port is bounded to the synchronizers
+that it feeds by one line period (846.2 ps) and has no hold check. Hold is
+checked against the same budgets with the 8 ps hold uncertainty at SS and FF.
 
 4 Lanes
 =======
@@ -260,6 +269,11 @@ channels are independent of each other.
   that edge. ``axi_awready`` and ``axi_wready`` stay low from their handshake
   while ``axi_bvalid`` is high and rise at the edge that completes the
   response handshake.
+- A write to CONTROL is the exception. While lane control has not yet taken
+  the last CONTROL value sent to it, the write is held. Its address and data
+  have been taken, and ``axi_awready``, ``axi_wready`` and ``axi_bvalid``
+  stay low. It is performed, and ``axi_bvalid`` rises, once the register
+  block has seen that value taken (section 6.5).
 - ``axi_arready`` is high while the slave holds no read address and no read
   response is waiting. The register is sampled at the edge after the one that
   completes the read address handshake, and ``axi_rvalid`` rises at that edge
@@ -269,10 +283,13 @@ channels are independent of each other.
   is high. While it is low they keep the last response, which carries no
   meaning.
 
-A read whose address handshake completes at the same edge as the last
-handshake of a write returns the value from before the write. A read whose
-address handshake completes one or more edges later returns the written
-value, whether or not the write response has been taken.
+A read whose address handshake completes before the edge at which a write is
+performed returns the value from before the write. A read whose address
+handshake completes at that edge or later returns the written value, whether
+or not the write response has been taken. A read whose address handshake
+completes at the same edge as the last handshake of a write therefore returns
+the value from before the write, and a read of CONTROL returns a held
+write's value only from the edge at which the write is performed.
 
 5.2 Responses
 -------------
@@ -314,13 +331,13 @@ of section 5.2 gives.
 5.4 Reset of the register port
 ------------------------------
 
-While ``rst_axi_n`` is low, and until its synchronizer releases the register
-domain, the five handshake outputs are low, so no handshake completes on any
-channel whatever the master drives. A transfer that was in progress at the
-assertion is dropped without a response. After ``rst_axi_n`` rises,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are high from the second
-rising edge of ``clk_axi``, so a request that is already waiting is taken at
-the third edge and completed normally against the reset values.
+While ``rst_axi_n`` is low, and until its synchronizers release the register
+domain and the port, the five handshake outputs are low, so no handshake
+completes on any channel whatever the master drives. A transfer that was in
+progress at the assertion is dropped without a response. After ``rst_axi_n``
+rises, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high from the
+second rising edge of ``clk_axi``, so a request that is already waiting is
+taken at the third edge and completed normally against the reset values.
 
 The master must take ``rst_axi_n`` too, as AXI4-Lite requires of its reset.
 The assertion is asynchronous, so a handshake at a ``clk_axi`` edge close to
@@ -367,10 +384,17 @@ every four ``clk_axi`` cycles and lags the host state by 5 to 8 ``clk_axi``
 cycles (typical). These fields return to zero with a host reset, including
 LANE_ERRORS, RESTART_COUNT and the BIST results, and are kept through a line
 or AXI reset. After ``rst_axi_n`` they read zero until the first snapshot
-arrives. The register block also sees the host reset through its own
-synchronizer: from at most three ``clk_axi`` cycles after ``rst_host_n`` is
-asserted until the first snapshot after its release, these fields read zero
-and a write of START gets SLVERR, while CONTROL is written as usual.
+arrives. The register block also sees the host reset, through synchronizers
+on ``clk_axi``. At the third rising edge of ``clk_axi`` after ``rst_host_n``
+is asserted, these fields go from the last snapshot to zero in one step, and
+they read zero from then until the first snapshot after its release. No read
+returns a mix of old fields and zeros. A write of START performed after that
+edge, up to the edge that takes the first snapshot after the release, gets
+SLVERR, while CONTROL is written as usual, also right after an AXI reset. A
+START accepted (OKAY) up to the third edge is dropped. No test starts after
+the reset, however short the pulse on ``rst_host_n`` (simulated from 0.1 to
+2.5 ``clk_host`` cycles), and a test that lane control had started before
+the assertion ends with no result.
 
 6.2 Fields
 ----------
@@ -395,7 +419,10 @@ STATUS         [5]        RUNNING        0             lane control is in RUN
 STATUS         [8]        BIST_BUSY      0             from an accepted START to the end
                                                        of the test
 STATUS         [9]        BIST_DONE      0             the last test has ended, cleared
-                                                       when the next test starts
+                                                       when the next test starts. It can
+                                                       read 1 with BIST_BUSY for one
+                                                       snapshot at the end of a test,
+                                                       with the result valid.
 STATUS         [10]       BIST_FAILED    0             the last test found a fault, valid
                                                        while BIST_DONE is 1
 IRQ_STATUS     [0]        LOCK_LOST      0             a lane's loss of lock restarted
@@ -434,11 +461,37 @@ nor BUFFER_ERROR. SKEW_ERROR is set once each time the skew error of
 section 4.4 of that specification rises. BUFFER_ERROR is set when an enabled
 lane's error flags leave zero in FILL or RUN and the port restarts for it.
 
+An IRQ_STATUS bit is set one ``clk_axi`` cycle after STATUS shows the snapshot
+that carries its event. Events wait in the host domain until the register
+block has acknowledged a snapshot that carries them, and only a host reset
+clears them.
+
+An AXI reset clears IRQ_STATUS. An event counts as taken before the reset
+when the register block has taken the snapshot that carries it at a rising
+edge of ``clk_axi`` before the assertion of ``rst_axi_n``, the last edge
+included, although the bit of an event taken at that edge would be set only
+at the first edge in reset. The reset clears these events with IRQ_STATUS,
+like any bit set before the assertion. The waiting events are kept, so every
+event not yet taken at the assertion, and every event while ``rst_axi_n`` is
+asserted, sets its bit with the first snapshot after the release. An event
+taken at the last edge also sets its bit after the release when the
+acknowledge of its snapshot reaches the host domain only after the exchange
+there has entered its reset.
+
+In simulation every event raised 13 or more ``clk_host`` cycles before the
+assertion was taken before the reset, and every event raised less than five
+cycles before it, or later, set its bit after the release. Between the two,
+the outcome depends on the phase of the snapshot exchange. Of 1,020 events
+raised from 28 cycles before the assertion to 12 after it, 60 were taken at
+the last edge, each 5 to 13 cycles before the assertion, and 16 of these set
+their bit after the release. No event set its bit both before and after the
+reset.
+
 A restart, for RESTART_COUNT and LANE_ERRORS, is a return to WAKE under the
 Hase-GBX specification, section 8.2, while at least one lane stays enabled.
-Bring-up from DOWN and a fall to DOWN are not restarts. Causes that meet in
-one cycle make one restart. LANE_ERRORS and RESTART_COUNT change at the same
-``clk_axi`` edge.
+Bring-up from DOWN and a fall to DOWN are not restarts. A line reset in LOCK,
+DESKEW, FILL or RUN is a restart. Causes that meet in one cycle make one
+restart. LANE_ERRORS and RESTART_COUNT change at the same ``clk_axi`` edge.
 
 BIST_FAIL_TOP, BIST_FAIL_LANE, BIST_DONE and BIST_FAILED are cleared when the
 test starts, a few cycles after its START is accepted, set when the test ends,
@@ -450,7 +503,8 @@ and then held until the next test starts or ``rst_host_n`` is asserted.
 After the resets every lane is disabled and down. A write that sets
 LANE_ENABLE starts the bring-up of the enabled lanes as one port (Hase-GBX
 specification, section 8.1). LOCKED rises for each lane as it locks, then
-DESKEWED, then RUNNING, and PORT_UP is set in IRQ_STATUS on entry to RUN. The
+DESKEWED, then RUNNING, and PORT_UP is set in IRQ_STATUS on entry to RUN. At
+a restart or a fall they clear within a few host cycles, in any order. The
 line lanes then carry frames as section 4.2 gives.
 
 BYPASS is written while LANE_ENABLE is zero, and the lanes are enabled by a
@@ -461,11 +515,13 @@ next bring-up.
 Loss of lock, a buffer error, a change of LANE_ENABLE that leaves a lane
 enabled, and a line reset each restart every enabled lane. The lanes relock,
 deskew again, flush and take one new common start. The line lanes of the
-restarting lanes are zero about 12 ``clk_line`` cycles after the lane loses
-lock or its buffer error reaches lane control (typical, 11 to 12 measured),
+restarting lanes are zero about nine ``clk_line`` cycles after the lane loses
+lock or its buffer error reaches lane control (typical, 8 to 9 measured),
 and stay zero until the new start. A restart counts in RESTART_COUNT only
-when it leaves LOCK, DESKEW, FILL or RUN. A write of LANE_ENABLE with its current value is not
-a change. A write of zero to LANE_ENABLE takes every lane down.
+when it leaves LOCK, DESKEW, FILL or RUN. A write of LANE_ENABLE with its
+current value is not a change. A write of zero to LANE_ENABLE takes every
+lane down, and the line lanes are zero about 11 ``clk_line`` cycles after
+the write is performed (typical, 10 to 12 measured).
 
 A skew of 65 words or more never deskews. SKEW_ERROR is then set, deskew is
 tried again at every marker, and the port is not restarted.
@@ -476,7 +532,7 @@ tried again at every marker, and the port is not restarted.
 BIST tests all 40 memories. Software writes zero to LANE_ENABLE, then writes
 1 to START. START is refused until the register block sees every lane down,
 about ten ``clk_axi`` cycles after the write that disabled the last lane
-(typical, 7 to 12 measured), so software repeats the write while it answers
+(typical, 8 to 11 measured), so software repeats the write while it answers
 SLVERR. After an accepted START, BIST_BUSY is set, and the test ends about
 3,650 ``clk_host`` cycles later (3,643 to 3,649 measured, about 3.3 us), sets
 BIST_DONE in STATUS and in IRQ_STATUS, and sets BIST_FAILED if any bit of
@@ -490,13 +546,16 @@ A START accepted while ``rst_line_n`` is asserted waits, and the test begins
 once the line domain is out of reset. A line reset during the test ends it at
 once. BIST_DONE is set in STATUS and in IRQ_STATUS, every partition that had
 not reported reads 7'h7F in BIST_FAIL_LANE, so BIST_FAILED is set, and the
-next START runs a full test. 7'h7F read after a line reset therefore calls
-for a new test and is not a result. A host reset during the test ends it with no
-result: BIST_BUSY and BIST_DONE read zero, and software writes START again.
-``rst_axi_n`` during the test does not stop it. The test runs to its end and
-its results are read as usual once the first snapshot has arrived. Until
-that snapshot the register block cannot tell whether a test runs, so a write
-to CONTROL gets SLVERR and has no effect.
+next START runs a full test. BIST_FAIL_TOP then holds only what the deskew
+engine had found before the reset. 7'h7F read after a line reset therefore
+calls for a new test and is not a result. A host reset during the test ends
+it with no result, and so does a host reset after an accepted START that
+lane control has not yet taken. BIST_BUSY and BIST_DONE then read zero, and
+software writes START again. ``rst_axi_n`` during the test does not stop it.
+The test runs to its end and its results are read as usual once the first
+snapshot has arrived. Until that snapshot the register block cannot tell
+whether a test runs, so a write to CONTROL gets SLVERR and has no effect,
+unless ``rst_host_n`` is asserted (section 6.1).
 
 6.5 Requests that meet
 ----------------------
@@ -512,8 +571,12 @@ Where two requests can meet on one register or resource, the outcome is below.
    * - Write and read of one register, both address handshakes completing at
        the same edge
      - The read returns the value from before the write.
-   * - Read whose address handshake completes at a later edge than a write
+   * - Read whose address handshake completes at or after the edge at which a
+       write is performed
      - The read returns the written value.
+   * - Read of CONTROL while a write to it is held
+     - The read returns the value from before the write. The written value is
+       read only from the edge at which the write is performed.
    * - Write address and write data of one write
      - The order is free.
    * - Write response and read response
@@ -534,10 +597,24 @@ Where two requests can meet on one register or resource, the outcome is below.
    * - Write to CONTROL while BIST_BUSY is 1, whatever its value
      - No effect, SLVERR. The lanes stay disabled.
    * - Write to CONTROL after ``rst_axi_n`` and before the first status
-       snapshot
+       snapshot, with ``rst_host_n`` high
      - No effect, SLVERR, whether or not a test runs.
    * - Write to CONTROL while ``rst_host_n`` is asserted
-     - Written, OKAY. No test can run in a host reset.
+     - Written, OKAY. No test can run in a host reset. This also holds
+       after ``rst_axi_n`` and before the first status snapshot.
+   * - Write to CONTROL while lane control has not yet taken the last value
+       sent to it, that is within about one exchange round trip of a write
+       that changed CONTROL or of the release of the later of ``rst_host_n``
+       and ``rst_axi_n``
+     - Held (section 5.1), then performed and answered as the other rows
+       give. The hold is at most two ``clk_axi`` cycles after a write that
+       changed CONTROL and at most six after the release of a reset
+       (measured at the nominal and the bypass clocks). The Hase-GBX
+       specification, section 8.2 derives the round trip.
+   * - Write of zero to LANE_ENABLE while lanes are enabled, then a write that
+       enables lanes as little as three ``clk_axi`` cycles later
+     - Both written, OKAY, the second once the zero has been taken. Every
+       lane goes down and is then brought up, which is not a restart.
    * - Write to CONTROL that changes BYPASS while LANE_ENABLE is not zero
      - No effect on either field, SLVERR.
    * - Write to CONTROL that changes BYPASS and whose new LANE_ENABLE is not
@@ -566,8 +643,8 @@ Where two requests can meet on one register or resource, the outcome is below.
        enabled while it runs.
    * - Two restart causes in one cycle
      - One restart, counted once.
-   * - Any access while ``rst_axi_n`` is low or its synchronizer still holds
-       the register domain in reset
+   * - Any access while ``rst_axi_n`` is low or its synchronizers still hold
+       the register domain or the port in reset
      - No handshake completes. A transfer in progress is dropped without a
        response.
    * - Access presented in the first cycle after ``rst_axi_n`` rises
@@ -628,9 +705,10 @@ scan_out         out  4     shift     0       scan chain outputs (section 8),
 Every input and output is registered inside the partition, and every input
 other than the scan ports is driven from a register in the top. ``line_word``
 is captured by a register of the top, on that lane's gated ``clk_line``,
-which drives ``line_data_N``. The scan ports go straight to the top's pins. The partition has no scan mode
-input, because its resets come from registers in lane control and not from a
-synchronizer.
+which drives ``line_data_N`` and is held at zero while the partition's
+``rst_line_n`` is asserted. The scan ports go straight to the top's pins. The
+partition has no scan mode input, because its resets come from registers in
+lane control and not from a synchronizer.
 
 7.2 Timing budgets
 ------------------

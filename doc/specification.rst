@@ -62,10 +62,40 @@ The speed grade of section 13.7 runs all three clocks 15% faster.
 
 Each domain has its own active-low reset (``rst_host_n``, ``rst_line_n``,
 ``rst_axi_n``). Each is asserted asynchronously and released through a
-two-stage reset synchronizer in the top. Every other flip-flop resets
-synchronously from its domain's synchronized reset, so all of them are
-scannable. In scan mode (``scan_mode`` = 1) the raw resets are held inactive
-at the synchronizers.
+two-stage reset synchronizer in the top. Every flip-flop outside the reset
+synchronizers and the stages that retime them resets synchronously from its
+domain's synchronized reset or from an exchange reset below, so all of them
+are scannable. A domain whose clock has not run in its reset would pass
+power-up state to the others, so each clock runs while its reset is asserted,
+as the Hase-GBX interface, section 2.2 gives. In scan mode (``scan_mode`` = 1)
+the raw resets are held inactive at the synchronizers.
+
+The two exchanges between the register block and the host domain (section 8.2)
+restart as a whole after either reset. In each domain a reset synchronizer
+catches the AND of ``rst_host_n`` and ``rst_axi_n`` (``u_reset_exchange_axi``
+on ``clk_axi``, ``u_reset_exchange_host`` on ``clk_host``), and a two-stage
+synchronizer retimes its output (``u_sync_exchange_axi``,
+``u_sync_exchange_host``). Each half of the exchanges therefore enters and
+leaves its reset at an edge of its own clock. Each half's exchange reset is
+asserted at the second edge of its clock after either pin is asserted, so
+its registers are reset from the third. The register half's exchange reset
+is released at the fourth ``clk_axi`` edge after both pins are high.
+
+A third reset synchronizer on ``clk_axi`` (``u_reset_exchange_release``) is
+fed by the AND of both pins and the register half's exchange reset. It
+clears with either pin and is released two ``clk_axi`` edges after the
+register half, at the sixth edge after both pins are high.
+``u_sync_exchange_host`` takes it together with the output of
+``u_reset_exchange_host``, so the host half's exchange reset, once asserted,
+holds without a break until the second ``clk_host`` edge after that
+release, however short the pulse on either pin. The host half therefore
+never leaves its reset before the register half.
+
+The register block sees ``rst_host_n`` through a reset synchronizer on
+``clk_axi`` (``u_reset_host_axi``) and a two-stage synchronizer after it
+(``u_sync_host_axi``), whose output falls at the second ``clk_axi`` edge
+after the pin is asserted. The AXI handshake outputs take ``rst_axi_n`` from
+a reset synchronizer of their own (``u_reset_axi_port``, section 9.1).
 
 The table below gives what each reset does when it is asserted alone.
 
@@ -75,24 +105,28 @@ Reset        Effect
 rst_host_n   Every host-side register returns to reset: lane alignment, lock,
              deskew, BIST engines, the host half of lane control and the host
              side of every partition. All lanes go down. Once both
-             ``clk_host`` and ``clk_line`` domains are out of reset, lane
-             control restarts the lanes that the register block enables.
+             ``clk_host`` and ``clk_line`` domains are out of reset and the
+             exchanges have restarted, lane control restarts the lanes that
+             the register block enables.
 rst_line_n   Every line-side register returns to reset: the pad scheduler, the
              line half of lane control and the line side of every partition.
-             The line ports drive zero. The host half sees the line side drop
-             and takes all lanes down, then restarts them once the line side
-             is back.
-rst_axi_n    The registers return to their defaults, which disable every lane,
-             so lane control takes all lanes down. ``axi_awready``,
-             ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
-             ``axi_rvalid`` are low while the synchronized AXI reset is
-             asserted. It asserts with ``rst_axi_n``, through the
-             synchronizer's asynchronous clear, so the outputs fall without
-             waiting for a clock edge and no transfer completes while the
-             registers are in reset. The first access after release is
-             accepted normally, at the third ``clk_axi`` edge after the
-             release, or the fourth if the release falls within the
-             synchronizer's setup and hold window (section 9.1).
+             The line ports drive zero. Each port register is also held at
+             zero while its partition's line reset is asserted, so the line
+             ports stay zero until the new start after a reset of any
+             length. The host half sees the line side drop and takes all
+             lanes down, then restarts them once the line side is back.
+rst_axi_n    The registers return to their defaults, which disable every lane.
+             The exchanges enter their reset, which clears the host domain's
+             copy of CONTROL, so lane control takes all lanes down while the
+             reset is held. ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+             ``axi_arready`` and ``axi_rvalid`` are low while the outputs'
+             own reset synchronizer holds them. It clears with ``rst_axi_n``,
+             so the outputs fall without waiting for a clock edge and no
+             transfer completes while the registers are in reset. The first
+             access after release is accepted normally, at the third
+             ``clk_axi`` edge after the release, or the fourth if the
+             release falls within a synchronizer's setup and hold window
+             (section 9.1).
 ============ ==================================================================
 
 Every clock gate is open while its domain is in reset, so the logic behind it
@@ -174,12 +208,14 @@ marker position, not the compare result, so marker bit errors cannot disturb
 it.
 
 A measurement window opens at the first expected marker of any enabled lane
-and lasts 65 words. A lane's arrival is its word count in that window (0 to
-64). If every enabled lane arrives within the window, the largest arrival is M
-and lane i gets the delay M minus its arrival. If any enabled lane misses the
-window, the attempt fails and the next window opens at the next expected
-marker of any lane. Two failed windows in a row set the skew error; attempts
-go on at every marker. A skew of 65 words or more therefore never succeeds.
+after the last lane has locked. The marker that completes that lock does not
+open it. The window lasts 65 words. A lane's arrival is its word count in
+that window (0 to 64). If every enabled lane arrives within the window, the
+largest arrival is M and lane i gets the delay M minus its arrival. If any
+enabled lane misses the window, the attempt fails and the next window opens
+at the first expected marker of any lane after the failed window has closed.
+Two failed windows in a row set the skew error; attempts go on at every
+marker. A skew of 65 words or more therefore never succeeds.
 
 Each lane's delay line is 192 bits wide and made of three 64x64 memories, one
 per slot, all on ``clk_host``. Delay 0 bypasses the memory through registers
@@ -308,11 +344,11 @@ while reading. Overflow is checked at all times and underflow only while reading
 first flag to rise blocks the other, because a fill past one mark wraps into
 the other's range. Each flag is sticky until the next flush or reset and
 reaches ``ctl_host_errors`` (bit 0 overflow, bit 1 underflow) through a
-synchronizer within three host cycles. The line side's view of the fill lags
-the writes by about five host cycles, up to 16 slots, so it underestimates
-the fill. The overflow mark therefore stands 20 slots below the buffer's 256,
-and the overflow flag rises before any slot is read that a later write has
-overtaken. Every line word before either flag is correct.
+synchronizer (Hase-GBX interface, section 7.6). The line side's view of the
+fill lags the writes by about five host cycles, up to 16 slots, so it
+underestimates the fill. The overflow mark therefore stands 20 slots below
+the buffer's 256, and the overflow flag rises before any slot is read that
+a later write has overtaken. Every line word before either flag is correct.
 In steady state the fill swings by about 10 slots.
 
 The write pointer changes at most once a ``clk_host`` period, and a
@@ -380,8 +416,8 @@ handshakes.
 ============ ==================================================================
 State        Action
 ============ ==================================================================
-DOWN         Every lane disabled or a domain in reset. Clock gates of idle
-             lanes are closed.
+DOWN         Every lane disabled, or the host domain in reset. Clock gates of
+             idle lanes are closed.
 WAKE         Gates of every enabled lane open. Partition resets and the lane's
              lane_align and deskew are held for at least four cycles of each
              clock. The line half acknowledges that its resets were applied
@@ -414,30 +450,81 @@ The partition resets are held for eight cycles of each clock after the
 clock-enable register rises, twice the four that the partition needs, to
 cover its own input register. Going down or restarting drains for eight
 cycles with the gates open and the resets asserted before the gates close,
-and the same follows each domain reset. ``sched_start`` comes four line
-cycles after the line flush is released.
+and the same follows each domain reset. ``sched_start`` follows the release
+of the line flush as the Hase-GBX interface, section 7.5 gives.
 
 The register block sends the enables and bypass to the host domain through a
-request and acknowledge handshake that repeats, so they are restored after a
-host reset. All status returns to the register block as one snapshot through
-a second handshake, refreshed every 10 to 20 ns, and interrupt events travel
-with it. Right after an AXI reset STATUS reads zero until the first snapshot
-arrives, about ten AXI cycles, and a write to CONTROL or of START in that
-window gets SLVERR, because the register block cannot yet tell whether BIST
-runs. The register block also sees the host domain's reset through a
-synchronizer. From at most three AXI cycles after ``rst_host_n`` is asserted
-until the first snapshot after its release, every register that the snapshot
-fills (STATUS, DESKEW, LANE_ERRORS, RESTART_COUNT and the two BIST_FAIL
-registers) reads zero, and a write of START gets SLVERR. CONTROL is written
-as usual then, since no BIST can run in host reset.
+request and acknowledge exchange. Each new value is sent once, after the
+exchange's reset and whenever the register changes. The shadow register is
+reloaded only after the host has taken the previous value and keeps its value
+through the exchange's reset, so it is stable whenever the host samples it. A
+write to CONTROL is held in the register block while lane control has not yet
+taken the last value sent, so no value is skipped, however briefly it stood in
+the register. Because the exchange restarts with either reset (section 3.2),
+the host's copy is cleared by an AXI reset and the register's value is sent
+again after a host reset.
+
+The round trip sets the hold. A value written at edge E1 is loaded into the
+shadow at E2. The request crosses two ``clk_host`` synchronizer edges and is
+acknowledged at the third, 1.81 to 2.71 ns after E2, which lies between E3
+and E4 at both the nominal and the bypass ``clk_axi`` period. The
+acknowledge crosses two ``clk_axi`` synchronizer edges, E4 and E5, so the
+next CONTROL write is performed at E6 at the earliest, where a write
+presented at once after the response would be performed at E4.
+
+After either reset the edges are counted from the release instead, with E1
+the first ``clk_axi`` edge after the later pin rises. The register half of
+the exchange is released at E4 and sends the register's value at E5, and
+``u_reset_exchange_release`` is released at E6. The host half leaves its
+reset at the second ``clk_host`` edge after E6, samples the request at the
+next two and acknowledges it at the fifth, 3.6 to 4.5 ns after E6, which
+lies between E8 and E9 at both ``clk_axi`` periods. The acknowledge crosses
+at E9 and E10, so a CONTROL write whose handshakes complete from E4 to E10
+is performed at E11. A write whose handshakes complete at E3 is performed at
+E4 without a hold, and its value is the one sent at E5. Simulation at the
+nominal and the bypass clocks gives the same edges (Hase-GBX interface,
+section 6.5).
+
+All status returns to the register block as one snapshot through a second
+exchange, at the rate that the Hase-GBX interface, section 6.1 gives, and
+interrupt events travel with it. The snapshot register is held from its
+request until the register block has acknowledged it and keeps its value
+through the exchange's reset, so the register block never takes a snapshot
+that is changing. The exchange's reset clears only its request and acknowledge
+flags. The host domain keeps the events of the snapshot in flight until it is
+acknowledged, and events that come up meanwhile wait in the host domain. When
+the exchange's reset drops the snapshot, its events return to the waiting ones
+and travel with the first snapshot after the reset. Only a host reset clears
+them. What an AXI reset does to each event is given in the Hase-GBX interface,
+section 6.2. After an AXI reset the first snapshot is taken at E10, counted
+as above, and STATUS reads zero until then. With ``rst_host_n`` high, a
+write of START or CONTROL performed up to E10 gets SLVERR, because the
+register block cannot yet tell whether BIST runs. Because of the hold, the
+only CONTROL write performed in that window is one whose handshakes
+complete at E3.
+
+The register block also sees the host domain's reset (section 3.2). From a
+few ``clk_axi`` edges after ``rst_host_n`` is asserted (Hase-GBX interface,
+section 6.1) until the first snapshot after its release, every register
+that the snapshot fills (STATUS, DESKEW, LANE_ERRORS, RESTART_COUNT and the
+two BIST_FAIL registers) reads zero, and a write of START gets SLVERR.
+CONTROL is written as usual then, right after an AXI reset too, since no
+BIST can run in host reset.
 
 8.3 Memory BIST
 ---------------
 
 BIST is accepted only in DOWN, with every lane disabled. While it runs, lane
 control opens every partition's gates itself, holds each data path in flush,
-and refuses any write to CONTROL. So BIST patterns never meet lane traffic and
-never leave on the line ports.
+and refuses any write to CONTROL. So BIST patterns never meet lane traffic
+and never leave on the line ports. A host reset ends a test with no result,
+and the register block drops a START that lane control has not yet taken.
+The host half's synchronizer of the request and its edge detector are reset
+by the host reset and by the exchange reset, and lane control takes a
+request only while its exchange is out of reset. A START accepted around
+the assertion of ``rst_host_n`` therefore never starts a test after the
+reset, however short the pulse (Hase-GBX interface, section 6.1). A test
+that lane control has taken runs on through an AXI reset.
 
 Each engine writes and reads its memories through the BIST multiplexer of
 the wrapper, with the data words 5555... and AAAA... only. Its result is
@@ -577,7 +664,8 @@ Where requests meet on one register or resource, the outcome is below.
 
 - A write takes effect one AXI cycle after its last handshake. A read
   accepted in the same cycle as that handshake returns the value from before
-  the write.
+  the write. A write to CONTROL is held while lane control has not yet taken
+  the last value sent (section 8.2).
 - A write to a read-only or unmapped address: no effect, BRESP SLVERR. A read
   of an unmapped address returns zero with RRESP SLVERR.
 - A write to CONTROL that changes BYPASS while any lane is enabled, or that
@@ -593,40 +681,54 @@ Where requests meet on one register or resource, the outcome is below.
 9.1 Handshake at reset
 ----------------------
 
-Since release 1.3 the five handshake outputs carry the synchronized AXI
-reset (``rst_axi_sync_n``, the second stage of the AXI reset synchronizer)
-and no longer the pin ``rst_axi_n`` itself. ``axi_awready``, ``axi_wready``
-and ``axi_arready`` are each the AND of their own condition with
-``rst_axi_sync_n``, and ``axi_bvalid`` and ``axi_rvalid`` the AND of their
-register with ``rst_axi_sync_n`` OR ``scan_mode``. The events at an AXI
-reset are listed below, with E1, E2 and E3 the first three rising edges of
-``clk_axi`` after ``rst_axi_n`` rises.
+The five handshake outputs take the AXI reset from a reset synchronizer of
+their own (``u_reset_axi_port``). Its output ``rst_axi_port_n`` loads only
+the five output gates and the register block's readies. The registers of
+the block take the reset from ``u_reset_axi`` (``rst_axi_sync_n``), which is
+fed by the same pin. With ``port_live`` = ``rst_axi_port_n`` OR
+``scan_mode``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are each
+the AND of their own condition with ``rst_axi_sync_n`` and ``port_live``, so
+they wait for both synchronizers. ``axi_bvalid`` and ``axi_rvalid`` are the
+AND of their register with ``port_live``. The events at an AXI reset are
+listed below, with E1, E2 and E3 the first three rising edges of ``clk_axi``
+after ``rst_axi_n`` rises.
 
 =================== ===========================================================
 Event               Handshake outputs
 =================== ===========================================================
-``rst_axi_n`` falls Both synchronizer stages clear at once, without a clock,
-                    and ``rst_axi_sync_n`` falls one clear-to-output delay
-                    later. All five outputs fall a few gates after that, still
-                    without a clock, at most 394 ps after the pin at SS and
-                    186 ps at FF (section 13.5).
+``rst_axi_n`` falls The stages of both synchronizers clear at once, without a
+                    clock, and ``rst_axi_port_n`` falls one clear-to-output
+                    delay later. All five outputs fall a few gates after
+                    that, still without a clock, at most 394 ps after the
+                    pin at SS.
 in reset            All five outputs are low in every ``clk_axi`` cycle in
-                    which ``rst_axi_sync_n`` is low. The first ``clk_axi``
+                    which ``rst_axi_port_n`` is low. The first ``clk_axi``
                     edge in reset clears every register of the block, so a
                     write or read that was in flight is dropped and its
                     response is never given.
-``rst_axi_n`` rises The synchronizer's first stage takes a 1 at E1 and its
-                    second at E2. The outputs stay low until E2.
+``rst_axi_n`` rises The first stage of each synchronizer takes a 1 at E1 and
+                    its second at E2. The outputs stay low until E2.
 after E2            The readies rise shortly after E2. A request whose valid
                     is high before E3 is accepted at E3, the first edge at
                     which a ready can be sampled high. The valids rise only
                     for a write or read accepted after the reset.
 =================== ===========================================================
 
-If ``rst_axi_n`` rises within the synchronizer's setup and hold window of E1,
-its first stage may take the 1 at E2 instead, and the first request is
-accepted at E4. A request presented while ``rst_axi_n`` is still low, or
-before E3, waits and is accepted at E3.
+The fall at the assertion runs through the clear arcs of ``u_reset_axi_port``.
+Sign-off times the functional constraints with clear arcs off, where no path
+runs from ``rst_axi_n`` to the five outputs, so the bound on the fall is
+kept out of them. A timing check of its own (``make axi-reset-bound``) reads
+``constraints/handshake_reset.sdc`` after the functional constraints in a
+timing run with clear arcs on and bounds the fall to each of the five
+outputs at the SS figure of the table above. That run drops the five ports'
+``clk_axi`` output delays, because a path delay that ends at an output would
+otherwise lose the port's 930 ps from its bound.
+
+If ``rst_axi_n`` rises within the setup and hold window of E1, the first
+stage of either synchronizer may take the 1 at E2 instead. The readies then
+wait for the later one, and the first request is accepted at E4. A request
+presented while ``rst_axi_n`` is still low, or before E3, waits and is
+accepted at E3.
 
 An AXI reset resets both ends of the interface. As AXI4-Lite requires of its
 reset, the master must take ``rst_axi_n`` too, so that it drops its valids
@@ -636,31 +738,22 @@ handshake: the block's registers may already take the reset while the
 master still sees a ready or valid, which reaches it up to the fall delay
 above plus the port budget of 930 ps later. A transfer in flight at the
 assertion is therefore lost at both ends, and neither may rely on its
-completion. Release 1.2 had the same window, up to about 220 ps shorter at
-SS. Any pulse on ``rst_axi_n`` that meets the synchronizer flip-flops'
-minimum clear width keeps ``rst_axi_sync_n`` low until E2, so every register
-of the block sees the reset at two edges at least.
+completion. Any pulse on ``rst_axi_n`` that meets the synchronizer
+flip-flops' minimum clear width keeps ``rst_axi_sync_n`` and
+``rst_axi_port_n`` low until E2, so every register of the block sees the
+reset at two edges at least.
 
-In scan mode (``scan_mode`` = 1) the synchronizer is held out of reset, so
-``rst_axi_n`` has no effect and the outputs follow their registers and
+In scan mode (``scan_mode`` = 1) both synchronizers are held out of reset,
+so ``rst_axi_n`` has no effect and the outputs follow their registers and
 inputs, in shift as in capture.
 
-Release 1.2 and earlier gated the two valids and all three readies with the
-pin ``rst_axi_n`` itself. The outputs then fell a gate after the pin rather
-than after the synchronizer's clear, and rose at the same edge as now. With
-``clk_axi`` stopped during the reset, release 1.2 drove ``axi_bvalid`` and
-``axi_rvalid`` from their registers, which no edge had reset, between the
-pin's release and E1; since release 1.3 they stay low until E2. The pin's
-gating left a path without a launching clock from an input pin to five
-outputs, which the ports' budget of 930 ps each way could not hold, so the
-signed-off constraints bounded it to the gates before the ports and a timer
-reading them back warned that other paths through those gates were cut.
-Section 13.5 gives the metal-only change that made the switch.
+Section 13.5 gives the metal-only change that first put a synchronized reset
+on these outputs in place of the pin, and compares the fall with the earlier
+gating by the pin.
 
-The gate input that carries ``rst_axi_sync_n`` into ``port_live`` is held by
-``scan_mode`` in test and cannot be tested by scan, as the pin's input could
-not before. The synchronizer's two flip-flops have an asynchronous clear and
-are on no chain.
+The gate input that carries ``rst_axi_port_n`` into ``port_live`` is held by
+``scan_mode`` in test and cannot be tested by scan. The flip-flops of both
+synchronizers have an asynchronous clear and are on no chain.
 
 10 Memory map of partition ports
 ================================
@@ -1873,7 +1966,10 @@ modes. The fill-mark formula of section 5.5 keeps that time at depths of
 start would move one host cycle later, to within 0.03 host cycles of the
 end of the bench's window. The release is built at 3. The bench's start
 check allows 65.1 to 68.1 host cycles in the inner-FEC mode and 60.0 to
-63.0 in bypass. Sign-off's lock, design and bench steps measured 66.22 to 67.07 host cycles over 27 starts in the
+63.0 in bypass, counted from the ``clk_host`` edge that drives the marker
+word onto ``host_data_N`` to the ``clk_line`` edge that drives word 0 onto
+``line_data_N``, for a lane with deskew delay 0. Sign-off's lock, design and
+bench steps measured 66.22 to 67.07 host cycles over 27 starts in the
 inner-FEC mode and 61.37 in bypass on the release's configuration, and
 66.32 to 67.07 and 61.37 on ECO 3's. The starts of the two agree up to the
 bench's buffer-error case. Its flags rise at other times in the fuller
