@@ -57,7 +57,15 @@ release (section 13.9) through the staging at three entries, the latency in
 both modes, the buffer's fill against its marks, the power budget by level,
 the outline in release 1.4's footprint, the host inputs' minimum delay, the
 memories' hold, the sizing floor, the spares and IR. That added L5 to L12,
-while the release's first layouts ran.
+while the release's first layouts ran. R102 to R107 are faults found at the
+top's ports of releases 1.4 to 1.7 by resets of any width and phase and by
+CONTROL written at the fastest rate that AXI4-Lite allows, which ECO 5
+repairs. Its first version, the RTL and constraint patches, was read by a
+reader who had no part in it, working through reset pulses on every pin at
+every phase, overlapping resets, power-on, scan, the AXI channel and the
+documented behaviours, which added R108 to R111. R112 and R113 were found
+by measuring the second version for the documents, and a second reading
+of the third version, in the same way, added R114 to R116.
 
 2 Findings
 ==========
@@ -1376,6 +1384,167 @@ and on the final netlists.
      - Section 13.9 gives them from the release's scan stage.
      - ``make scan-shift`` through every chain of both levels.
      - Passed.
+   * - R102
+     - Releases 1.4 to 1.7: with lanes 0 to 3 in RUN, ``rst_axi_n`` held
+       for 300 ``clk_axi`` cycles leaves the lanes carrying frames until its
+       release at about one assertion phase in three. The register half of
+       the control exchange resets its request to 0 and stops, so where the
+       request was already 0 the host keeps its copy of CONTROL.
+     - high
+     - Both halves of the control and status exchanges restart together
+       from either reset, and the host's copy of CONTROL clears in the AXI
+       reset (section 3.2).
+     - ``resets`` (an AXI reset held at eight phases); the shipped top must
+       fail it (``make eco5-bench-bad``).
+     - Passed.
+   * - R103
+     - Releases 1.4 to 1.7: a host reset of 0.3 to 2.5 ``clk_host`` cycles
+       leaves transitions of the status and control handshakes in the
+       register block's flip-flops, which are on the AXI reset. The host then
+       reloads the snapshot and clears its events before they are taken, so
+       a later loss of lock restarts the port without LOCK_LOST, and it can
+       take a lane mask while it changes.
+     - high
+     - As R102, with each half's reset caught in its own domain and
+       retimed there, and the host half released after the register half.
+     - ``resets`` (host reset pulses of 0.3 to 2.5 cycles followed by a
+       loss of lock and a buffer error); the shipped top must fail it.
+     - Passed.
+   * - R104
+     - Releases 1.4 to 1.7: the same short host reset holds the host-reset
+       level for two ``clk_host`` cycles, about one ``clk_axi`` period in
+       bypass, so the register block can miss it: the fields need not read
+       zero and START need not be refused.
+     - medium
+     - The register block catches the ``rst_host_n`` pin in a synchronizer
+       of its own and retimes it (section 3.2, interface section 6.1).
+     - ``resets``, the host reset pulses with STATUS read and START
+       written in the reset.
+     - Passed.
+   * - R105
+     - Releases 1.4 to 1.7: a line reset of 0.1 to 1.8 ``clk_line`` cycles
+       lets one or two old words out after two zero words, because the line
+       port registers leave reset two edges before the partition's line side
+       has been reset.
+     - high
+     - The line port registers stay clear while their partition's line
+       reset is asserted (section 3.2).
+     - ``resets`` (line reset pulses of 0.1 to 1.8 cycles); the shipped top
+       must fail it.
+     - Passed.
+   * - R106
+     - Releases 1.4 to 1.7: CONTROL written to zero and back to 32'h0000_000F
+       three ``clk_axi`` cycles apart, the fastest that AXI4-Lite allows,
+       can fall between two samples of the control exchange, and the lanes
+       never go down.
+     - high
+     - Each CONTROL value is sent once, and a write to CONTROL waits while
+       the last value is on its way (section 8.2, interface section 5.1).
+     - ``axi`` (the two writes three cycles apart at eight phases, and four
+       and seven apart); the shipped top must fail it.
+     - Passed.
+   * - R107
+     - Releases 1.4 to 1.7: no constraint or check holds the fall of the
+       five AXI handshake outputs within 394 ps of ``rst_axi_n`` at SS.
+       Timed with clear arcs on, release 1.4's top takes 500.0 ps and the
+       low-power release's 520.7 ps, since sizing for power left the
+       synchronized reset net, which reaches every register of the domain,
+       slow at the output gates. The speed grade takes 242.0 ps and the
+       compact derivative 319.0 ps.
+     - medium
+     - The outputs fall with a synchronizer of their own, whose only loads
+       are their gates and the readies, and an own check bounds the fall on
+       every top (section 9.1).
+     - ``make axi-reset-bound`` on each top of ECO 5, and its bad cases.
+     - Passed.
+   * - R108
+     - First version of ECO 5: the exchange resets and the host reset seen
+       by the register block were asserted off a ``clk_axi`` edge and fed
+       logic that is not reset, so a CONTROL write held at that moment could
+       vanish, answer twice or leave CONTROL half written, and one read of
+       STATUS could mix old bits with zeros.
+     - high
+     - Each is caught by a reset synchronizer and retimed by two stages in
+       its own domain, so it changes only after an edge there.
+     - Reasoning, with a bench of the register block and lane control that
+       moves the assertion across a ``clk_axi`` edge.
+     - Closed by the change.
+   * - R109
+     - First version of ECO 5: a read of CONTROL whose address handshake
+       follows a held write returns the old value, against interface
+       section 5.1.
+     - medium
+     - The interface gives the read's value from the edge at which the
+       write is performed (sections 5.1 and 6.5).
+     - Interface sections 5.1 and 6.5.
+     - Agreed.
+   * - R110
+     - First version of ECO 5: the times from an AXI reset, a host reset and
+       a loss of lock to zero line lanes moved away from the documented
+       figures, which no test measures.
+     - medium
+     - Measured again on the repaired RTL and given in interface sections
+       2.2 and 6.3.
+     - A simulation that counts ``clk_line`` edges from each cause.
+     - Agreed.
+   * - R111
+     - First version of ECO 5: nothing bounded the skew between the two
+       halves entering their exchange reset.
+     - low
+     - Each half now resets on an edge of its own clock, and the host half
+       leaves its reset only after seeing the register half leave it.
+     - Reasoning.
+     - Closed by the change.
+   * - R112
+     - Second version of ECO 5: an event raised in the first two
+       ``clk_host`` cycles of an AXI reset is lost with the snapshot that
+       the exchange reset drops.
+     - high
+     - The events of the snapshot in flight go back to the waiting events
+       when the exchange reset drops it (section 8.2).
+     - A simulation that raises an event at each edge around an AXI reset.
+     - Passed: every event sets its bit after the reset.
+   * - R113
+     - Second version of ECO 5: the register block can take a snapshot
+       while the host half's exchange reset clears it, so STATUS can show a
+       mix of old bits and zeros for one cycle.
+     - medium
+     - The snapshot and the control shadow keep their values through the
+       exchange reset; only the handshake flags reset.
+     - Reasoning, and the host reset pulses of ``resets``.
+     - Closed by the change.
+   * - R114
+     - Third version of ECO 5: a START written up to 10 ns before a host
+       reset pulse of 0.1 to 0.6 ns, or at the second ``clk_axi`` edge after
+       it, is taken by lane control after the pulse, and a whole test runs
+       that the reset was to end (17 of 360 trials at nominal clocks). The
+       BIST request's synchronizer left the host reset one edge before the
+       exchange reset took it.
+     - high
+     - The request's synchronizer and edge detector take both the host
+       reset and the exchange reset, and a request counts only while the
+       exchange is out of reset (section 8.3).
+     - A bench of the register block and lane control that writes START
+       around host reset pulses of 0.1 to 0.6 ns.
+     - Passed: no test runs after such a pulse.
+   * - R115
+     - Third version of ECO 5: after a host reset pulse under about 1.5 ns,
+       the host half left its exchange reset for one or two ``clk_host``
+       edges before the register half had entered its own, since the host's
+       catch released before the register half's retimed reset fell.
+     - medium
+     - A third synchronizer on ``clk_axi`` falls with either pin and rises
+       after the register half has left its reset, and the host half's
+       stages take it (section 3.2).
+     - The same bench, watching both halves' resets for 40 host pulses.
+     - Passed: the host half stays in reset from the pin on.
+   * - R116
+     - Third version of ECO 5: the interface still said that an event in
+       the first host cycles of an AXI reset could be lost.
+     - low
+     - Interface section 6.2 gives what the repaired design does.
+     - Interface section 6.2.
+     - Agreed.
 
 3 Closure items
 ===============
