@@ -205,13 +205,18 @@ four-state-final:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# release 1.0 rebuilt to GDS, ECOs 1 and 2 applied to both levels, ECO 3 to
-# the top and ECO 4 to both levels, the whole sign-off of release 1.4 (both
-# levels of ECO 4), then the own checks on it, one line each and a summary in
-# build/signoff_all
-.PHONY: signoff signoff-eco1 signoff-eco2 signoff-eco3
+# release 1.0 rebuilt to GDS, ECOs 1 to 4, the speed grade, the compact
+# derivative and the low-power release to GDS, then ECO 5's new top of each
+# build, the whole sign-off of each build's partition and new top and every
+# own check on them, one line each and a summary in build/signoff_all
+.PHONY: signoff signoff-shipped signoff-eco1 signoff-eco2 signoff-eco3
 signoff:
 	bash scripts/signoff.sh
+
+# Releases 1.4 to 1.7 as shipped, each with the whole sign-off of both
+# levels and every own check, summary in build/signoff_shipped
+signoff-shipped:
+	bash scripts/signoff.sh shipped
 
 # The whole sign-off of release 1.1's configurations on the ECO 1 layouts
 signoff-eco1:
