@@ -1,9 +1,10 @@
 --- a/tb/hase_gbx_tb.sv
 +++ b/tb/hase_gbx_tb.sv
-@@ -1560,6 +1560,14 @@
+@@ -1560,6 +1560,15 @@
      read_check(REG_IRQ_ENABLE, IRQ_PORT_UP);
  
      start_before_first_snapshot();
++    reset_axi_at_event();
 +
 +    // short resets in traffic
 +    expect_quiet = 1'b0;
@@ -15,7 +16,7 @@
    endtask
  
    // The host domain leaves reset at the third clk_host edge after the
-@@ -1832,6 +1840,9 @@
+@@ -1832,6 +1841,9 @@
      enable_port(4'hF, 1'b0);
      wait_port_up("after BIST", bring_up_limit());
      check_traffic(MODEL_LINE_WORDS + 10);
@@ -25,7 +26,7 @@
    endtask
  
    // a second address waits for the response of the first
-@@ -2193,6 +2204,450 @@
+@@ -2193,6 +2205,533 @@
    endtask
  
    // ==========================================================================
@@ -473,10 +474,93 @@
 +  endtask
 +
 +  // ==========================================================================
++  // AXI reset around an event
++  // ==========================================================================
++  // BIST_DONE is raised a fixed number of host cycles after the START
++  // response for given clock phases (3,628 measured, within a cycle). Each
++  // test of the sweep asserts rst_axi_n at an offset from that time. An
++  // event raised less than five host cycles before the assertion, or later,
++  // must set its bit with the first snapshot after the release, so the bit
++  // is required below that offset less the spread of the estimate. The
++  // first test checks the estimate against axi_irq, which follows the event
++  // by at least three clk_axi cycles.
++  localparam int EVENT_CYCLES      = 3628;
++  localparam int EVENT_SPREAD      = 2;
++  localparam int EVENT_IRQ_DELAY   = 6;
++  localparam int EVENT_KEPT_BEFORE = 5;
++  localparam int EVENT_FIRST       = -4;
++  localparam int EVENT_LAST        = 8;
++
++  task automatic reset_axi_at_event();
++    longint      start;
++    longint      target;
++    real         offset;
++    string       what;
++    logic [31:0] irq_status;
++    logic [31:0] data;
++    deadline_ns = $realtime + (EVENT_LAST - EVENT_FIRST + 2) * 5000.0;
++
++    // event time as seen on axi_irq
++    write_check(REG_IRQ_ENABLE, IRQ_BIST_DONE, OKAY);
++    write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
++    start_bist("ahead of the event sweep");
++    start = host_cycle;
++    wait_interrupt(4000, "BIST_DONE ahead of the event sweep");
++    note($sformatf("BIST_DONE on axi_irq %0d host cycles after the START response", host_cycle - start));
++    if (host_cycle - start < EVENT_CYCLES - EVENT_SPREAD + EVENT_IRQ_DELAY) begin
++      fail($sformatf("BIST_DONE on axi_irq %0d host cycles after the START response, expected no earlier than %0d",
++                     host_cycle - start, EVENT_CYCLES - EVENT_SPREAD + EVENT_IRQ_DELAY));
++    end
++    write_check(REG_IRQ_ENABLE, 32'h0, OKAY);
++
++    for (int offset_cycles = EVENT_FIRST; offset_cycles <= EVENT_LAST; offset_cycles++) begin
++      write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
++      wait_host(drawn_count(offset_cycles + 16, 23));
++      start_bist($sformatf("for the AXI reset %0d cycles after the event", offset_cycles));
++      start  = host_cycle;
++      target = start + EVENT_CYCLES + offset_cycles;
++      while (host_cycle < target) @(posedge clk_host);
++
++      // off the falling clk_axi edge, where the monitors sample
++      @(posedge clk_axi);
++      #(fs(axi_period_fs / 3));
++      offset = real'(host_cycle - start - EVENT_CYCLES) + ($realtime - host_edge_ns) / fs(host_period_fs);
++      what = $sformatf("AXI reset %0.1f host cycles after the expected BIST_DONE event", offset);
++      note(what);
++      rst_axi_n = 1'b0;
++      wait_axi(3);
++      #(fs(axi_period_fs / 3));
++      rst_axi_n = 1'b1;
++
++      // first snapshot with the test ended
++      start = host_cycle;
++      forever begin
++        read_register(REG_STATUS, data);
++        if ((data & (STATUS_BIST_DONE | STATUS_BIST_BUSY)) == STATUS_BIST_DONE) break;
++        if (host_cycle - start > 400) fatal($sformatf("BIST not ended 400 host cycles after the %s", what));
++        wait_axi(2);
++      end
++      read_register(REG_IRQ_STATUS, irq_status);
++      note($sformatf("IRQ_STATUS %h after the %s", irq_status, what));
++      if (offset + EVENT_SPREAD < real'(EVENT_KEPT_BEFORE) && (irq_status & IRQ_BIST_DONE) == 0) begin
++        fail($sformatf("BIST_DONE not set in IRQ_STATUS (%h) after the %s", irq_status, what));
++      end
++    end
++    write_check(REG_IRQ_STATUS, 32'h1F, OKAY);
++  endtask
++
++  task automatic test_reset_axi_event();
++    set_offsets(0, 1, 0, 0);
++    set_skews(3, 0, 5, 1);
++    power_on_reset();
++    reset_axi_at_event();
++  endtask
++
++  // ==========================================================================
    // Main
    // ==========================================================================
    initial begin : main
-@@ -2271,15 +2726,19 @@
+@@ -2271,15 +2810,20 @@
      streams_on = 1'b1;
      clocks_on  = 1'b1;
      case (test_name)
@@ -501,6 +585,7 @@
 +      "reset_host_pulse": test_reset_host_pulse();
 +      "reset_line_pulse": test_reset_line_pulse();
 +      "control_toggle":   test_control_toggle();
++      "reset_axi_event":  test_reset_axi_event();
 +      default:            fail($sformatf("unknown test %s", test_name));
      endcase
      wait_line(8);
