@@ -8,7 +8,8 @@ carries the AXI reset.
     eco3_bad_netlist.py --netlist TOP.v --out build/.../BAD.v
 
 The gate that drives the port is found through its output buffers, and each
-of its inputs whose fan-in reaches the AXI reset synchronizer or the
+of its inputs whose fan-in reaches an AXI reset synchronizer (the register
+domain's, or the handshake outputs' own on the tops of ECO 5) or the
 rst_axi_n pin is tied to 1'b1. The fan-in is followed through combinational
 cells and stops at every other flip-flop, latch, clock gate and macro.
 Exits 1 if no such gate or input is found.
@@ -91,7 +92,7 @@ def reset_source(net, instances, drivers, pins, depth=8, seen=None):
     name, pin = drivers[net]
     cell, connections, _ = instances[name]
     here = f"{net} <- {cell} {name}/{pin}"
-    if re.search(r"u_reset_axi\.stage\d_q", name):
+    if re.search(r"u_reset_axi(_port)?\.stage\d_q", name):
         return [here]
     if is_sequential(cell, pins):
         return None

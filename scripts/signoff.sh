@@ -9,11 +9,12 @@ cd "$(dirname "$0")/.."
 # signs off ECO 5's new top of each with its partition. 'shipped' signs
 # off releases 1.4 to 1.7 as they were shipped, 'speed' the speed grade
 # alone, on release 1.4's footprint, 'compact' the compact derivative alone
-# and 'lp' the low-power release alone. Each builds release 1.4 first.
+# and 'lp' the low-power release alone. 'eco5-BUILD' takes ECO 5 on one
+# build, whose layouts must stand. Each builds release 1.4 first.
 grades=${1:-all}
 case "$grades" in
-  all|shipped|speed|compact|lp) ;;
-  *) echo "usage: signoff.sh [shipped|speed|compact|lp]"; exit 2 ;;
+  all|shipped|speed|compact|lp|eco5-base|eco5-speed|eco5-compact|eco5-lp) ;;
+  *) echo "usage: signoff.sh [shipped|speed|compact|lp|eco5-BUILD]"; exit 2 ;;
 esac
 
 unset LEVEL NUM_THREADS PLATFORM_DIR NETLIST SDC_FILE RESULTS_DIR REPORTS_DIR BUILD_DIR LEVEL_SETTINGS
@@ -571,5 +572,6 @@ case "$grades" in
   compact) compact_grade ;;
   lp)      step power_breakdown - make eco4-power
            lp_grade ;;
+  eco5-*)  eco5_build "${grades#eco5-}" ;;
 esac
 finish
