@@ -143,7 +143,7 @@ eco5-layout:
 # ============================================================================
 # Sign-off settings, checks and pictures of the new tops
 # ============================================================================
-ECO5_LANE_CONFIG_base    := signoff/hase_lane_eco4.toml
+ECO5_LANE_CONFIG_base    := signoff/hase_lane_eco5.toml
 ECO5_LANE_CONFIG_speed   := signoff/hase_lane_speed.toml
 ECO5_LANE_CONFIG_compact := signoff/hase_lane_compact.toml
 ECO5_LANE_CONFIG_lp      := signoff/hase_lane_lp.toml

@@ -438,7 +438,7 @@ eco5_build() {
   local build=$1 partition lane_config top_config top_settings lane_sdc power_target= power_key=- memory_views=
   local lane_checks
   case $build in
-    base)    partition=build/eco4;    lane_config=signoff/hase_lane_eco4.toml
+    base)    partition=build/eco4;    lane_config=signoff/hase_lane_eco5.toml
              top_config=signoff/hase_gbx_eco5.toml; top_settings=flow/eco5/hase_gbx/settings.tcl; power_target=118.8; power_key=power_recovery
              lane_sdc=constraints/hase_lane_func.sdc
              lane_checks=(spare-check spare-check-bad check-floorplan
@@ -465,11 +465,15 @@ eco5_build() {
   local constraints=$eco5/src/constraints
   [ "$build" = speed ] && constraints=$eco5/src/constraints/speed
   local name=eco5_$build
+  # The base grade's partition is signed off under ECO 5's top in a folder
+  # of its own, since release 1.4's run stands in the partition's.
+  local lane_signoff=$partition/hase_lane/signoff
+  [ "$build" = base ] && lane_signoff=$eco5/hase_lane_signoff
 
   step ${name}_source        - make eco5-source BUILD=$build || return
   step ${name}_hase_gbx      - make eco5-final BUILD=$build ECO5_THREADS=$layout_threads || return
 
-  signoff_step signoff_${name}_hase_lane $lane_config $partition/hase_lane/signoff
+  signoff_step signoff_${name}_hase_lane $lane_config $lane_signoff
   signoff_step signoff_${name}_hase_gbx  $top_config  $eco5/hase_gbx/signoff
 
   step ${name}_spares_hase_lane     - make ${lane_checks[0]} LEVEL=hase_lane SPARE_CHECK_DEF=$lane/10_final.def
@@ -486,7 +490,7 @@ eco5_build() {
   step ${name}_flat_timing          - make flat-timing FLAT_DIR=$eco5/flat_timing FLAT_CONSTRAINTS=$constraints \
     FLAT_TOP_DB=$top/10_final.odb FLAT_PARTITION_DB=$lane/10_final.odb ${memory_views:+FLAT_MEMORY_VIEWS="$memory_views"}
   step ${name}_flat_ir              - make flat-ir FLAT_IR_TOP=$eco5/hase_gbx/signoff/ir \
-    FLAT_IR_PARTITION=$partition/hase_lane/signoff/ir
+    FLAT_IR_PARTITION=$lane_signoff/ir
   step ${name}_power_activity       - make power-activity POWER_DIR=$eco5/power_activity POWER_DESIGN=$design \
     POWER_SDC=$constraints/hase_gbx_func.sdc POWER_TOP_NETLIST=$top/10_final.v \
     POWER_PARTITION_NETLIST=$lane/10_final.v POWER_TOP_DB=$top/10_final.odb POWER_PARTITION_DB=$lane/10_final.odb

@@ -24,13 +24,13 @@ lib = { slow = "build/memory_views/fakeregfile_128x64.lib", typical = "build/mem
 
 # The lane partition is that of ECO 4. Its abstract and one timing view a
 # corner come from its ECO 4 routed layout, and its GDS is merged into the
-# top's. Its own sign-off run is that of its ECO 4 configuration, in its
-# ECO 4 layout folder.
+# top's. Its own sign-off run is that of hase_lane_eco5.toml, its ECO 4
+# configuration with the feed points of this top, in ECO 5's folder.
 [[macro]]
 name = "hase_lane"
 lef = "build/eco4/hase_lane/abstract/hase_lane.lef"
 gds = "build/eco4/hase_lane/results/10_final.gds"
-report = "build/eco4/hase_lane/signoff/report.json"
+report = "build/eco5/base/hase_lane_signoff/report.json"
 lib = { slow = "build/eco4/hase_lane/abstract/hase_lane_ss.lib", typical = "build/eco4/hase_lane/abstract/hase_lane_tt.lib", fast = "build/eco4/hase_lane/abstract/hase_lane_ff.lib" }
 
 # Each partition's registers sit behind its own clock tree, so the top's

@@ -22,14 +22,16 @@ set lane_partitions        {u_lane0 u_lane1 u_lane2 u_lane3}
 set partition_channel      8.0
 set partition_grid_y       0.192
 set partition_halo         1.08
-# Release 1.4's line-port strip, so that the partitions stand where they
-# did and the top's straps cross their supply pins at the feed points of
-# their sign-off
-set east_strip             3.024
+# The line-port strip is four sites wider than release 1.4's, as in the
+# compact derivative: at 3.024 um the legalizer moved the strip's leaf
+# clock buffers past the partitions after the tree, and their wires came
+# back 150 um long, which failed hold at every line output after routing.
+set east_strip             3.240
 
 # The west column holds the top's own cells and the deskew memories. The
-# footprint fixes its width, at release 1.4's 50%.
-set column_utilization     0.50
+# footprint fixes its width, so its utilization is what the top's cells
+# leave of it, 46% in the release's first floorplan.
+set column_utilization     0.46
 set core_margin            2.16
 set row_height             0.27
 set site_width             0.054
