@@ -208,8 +208,12 @@ def read_report(path):
                 fail(path, 0, f"the {table[0]} {table[1]} table has other clocks")
     setup = worst(path, summary, setup_corner, "setup")
 
-    # The worst setup path of each clock, then its worst hold path.
-    paths = read_paths(path, lines, end)
+    # The worst setup path of each clock, then its worst hold path. A
+    # recovery or removal path, which a stage reports in the group
+    # 'asynchronous' where a reset synchronizer's clear comes from a
+    # register, stands beside them and is not in the clock tables.
+    paths = [entry for entry in read_paths(path, lines, end)
+             if entry is None or entry["group"] != "asynchronous"]
     timed = [clock for clock, figures in clocks.items() if figures is not None]
     empty = len(clocks) - len(timed)
     if paths.count(None) != 2 * empty or len(paths) != 2 * len(clocks):
