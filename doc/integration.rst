@@ -530,8 +530,9 @@ reset does not stop it.
 7 Views handed over
 ===================
 
-``make handoff`` builds the views of both levels from the final routed
-layouts under ``build/handoff/``, one folder a level, with a
+``make handoff`` builds the views of both levels of each build from the
+final routed layouts under ``build/handoff_eco5_BUILD/`` (``base``,
+``speed``, ``compact``, ``lp``), one folder a level, with a
 ``README.txt`` beside them that lists every file with its size and hash,
 the extraction rules of each corner and the result of each view's check.
 The views are not kept in the repository. The files of each level are
@@ -880,6 +881,13 @@ reasoned. None of them hides a failure that is known.
   netlist, and the staging's activity target of 0.59 toggles a host cycle
   was kept rather than derived again for three entries.
 
+- The fall of the AXI handshake outputs at an AXI reset is bounded by an
+  own check on the routed top, not timed by any layout stage, since the
+  path runs through a synchronizer's clear arc. On release 1.8's tops it
+  keeps 5.5 ps of the 394 ps on the base grade, 6.9 ps on the compact
+  derivative, 13.9 ps on the low-power release and 56.6 ps on the speed
+  grade (hase_gbx signoff 23).
+
 12 Speed grade
 ==============
 
@@ -889,7 +897,7 @@ pin order, ports and bump plan, so either grade drops into the same chip
 floorplan, and the chip team changes only the timing views and the
 constraints between the grades: the Liberty views, the netlists, the SPEF
 and the SDC files of the grade's hand-off, not the LEF, the GDS footprint
-or the bumps. ``make handoff`` writes the grade's views under
+or the bumps. ``make handoff-shipped`` writes the grade's views under
 ``build/handoff_speed/`` and compares the abstract of each level of the
 grade with the base grade's, outline and every pin, which must be the
 same.
@@ -959,7 +967,7 @@ less room for the port. Its function, clocks, port budgets, scan chains,
 register map and BIST are those of release 1.4. Its ports and the order of
 the pins along each edge are release 1.4's, so the chip's routing to the
 SerDes and the AXI controller keeps its order, while the outline, the pin
-positions and the bump map are new. ``make handoff`` writes its views under
+positions and the bump map are new. ``make handoff-shipped`` writes its views under
 ``build/handoff_compact/`` and holds each level's abstract to release
 1.4's: the same pins on the same edges in the same order.
 
@@ -1058,8 +1066,8 @@ standard-cell power (Hase-GBX specification, section 13.9). It is release
 1.3's function at the base clocks with three staging entries in place of
 six, laid out anew from synthesis to GDS at both levels. The top's die,
 ports, pin positions, pin order and bump map are release 1.4's, so the
-chip's footprint, routing and bumps do not change. ``make handoff`` writes
-its views under ``build/handoff_lp/`` and holds the top's abstract to
+chip's footprint, routing and bumps do not change. ``make handoff-shipped``
+writes its views under ``build/handoff_lp/`` and holds the top's abstract to
 release 1.4's outline and pins and the partition's abstract to release
 1.4's pin order.
 
@@ -1132,19 +1140,50 @@ release's hand-off, and the GDS. Nothing in the footprint changes: the
 outline, the pins, the bump map, the LEF abstract's pins and obstructions,
 the register map and the scan ports are release 1.4's.
 
-15 Open items
+15 Release 1.8
+==============
+
+Release 1.8 is ECO 5 on every build: the top's resets and control crossing
+repaired (Hase-GBX specification, sections 3.2, 8.2 and 9.1), and a new top
+laid out for each build on its routed partition, in the footprint of the
+shipped top. For the chip team:
+
+- The partitions and their views are unchanged. Each build's top keeps its
+  die, ports, pin positions, pin order and bump map, which the top's
+  sign-off holds against the shipped top's routed layout. The chip takes
+  the new top's netlists, timing views, SPEF and constraints from ``make
+  handoff`` (``build/handoff_eco5_BUILD/``); its LEF and GDS footprint are
+  the shipped ones.
+- The register map, scan ports, BIST sequence, clocks and latency are
+  unchanged. What the resets and CONTROL writes do is given in the Hase-GBX
+  interface, sections 2.2, 5.1, 6.1, 6.2 and 6.5: an AXI reset takes the
+  lanes down while it is held, a CONTROL write can be held for a few
+  ``clk_axi`` cycles while the last value is on its way, and a reset of any
+  width on any pin is served as one of any length.
+- Each clock must run for at least 16 cycles after its reset's assertion,
+  and at power-on every clock runs those cycles before any reset is
+  released (section 3.3).
+- The top has five more reset synchronizers, whose flip-flops with an
+  asynchronous clear stay out of the scan chains as the others do, and
+  three plain retiming synchronizers and a few flip-flops in lane control,
+  which join the chains (chain 19, on ``clk_axi``, holds 207 flip-flops).
+
+The top's figures of each build, from hase_gbx signoff 23 (and 24 for the
+base grade's top), are in the Hase-GBX release notes, section 1.
+
+16 Open items
 =============
 
 The block is signed off at both levels in all four builds. The items
 below stay open.
 
-- The power recovery of release 1.4 reaches 124.563 mW of standard cells
-  at the virus against the target of 118.8 mW, after three attempts
-  (Hase-GBX specification, section 13.6). The low-power release meets the
-  target with three staging entries (section 14); release 1.4 stays as it
-  was released.
+- The base grade reaches 123.411 mW of standard cells at the virus in
+  release 1.8 (124.563 mW in release 1.4) against the target of 118.8 mW,
+  after three attempts of ECO 4 (Hase-GBX specification, section 13.6).
+  The low-power release meets the target with three staging entries
+  (section 14).
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.
-- Nine mutants of the RTL (five of the partition, four of the top) survive
+- Ten mutants of the RTL (five of the partition, five of the top) survive
   the testbench. Each was shown by reasoning, or by identical traces at the
   ports, to make no difference that a port can show.

@@ -9,9 +9,111 @@ the one before it with one ECO on the routed layouts of both levels, and the
 released RTL, testbench and design descriptions of release 1.0 stay locked.
 Release 1.5 adds a speed grade beside release 1.4, which stays the base
 grade, release 1.6 a compact derivative beside both, and release 1.7 a
-low-power release, a drop-in for release 1.4.
+low-power release, a drop-in for release 1.4. Release 1.8 repairs the top's
+resets and control crossing in all four builds, each with a new top.
 
-1 Release 1.7
+1 Release 1.8
+=============
+
+Release 1.8 is ECO 5 on every build: the top's resets and control crossing
+repaired, and a new top laid out from synthesis to GDS for each of the base
+grade, the speed grade, the compact derivative and the low-power release,
+on that build's routed partition and in the footprint of its shipped top.
+The partitions stay as shipped, and so do each build's die, ports, pin
+positions, pin order, bump map and host-to-line latency. Releases 1.4 to
+1.7 stay buildable, and ``make signoff-shipped`` signs them off as they
+were.
+
+Why: the four shipped builds share the top's RTL of ECO 3, in which
+
+- an AXI reset held in traffic leaves the lanes running until its release,
+  at about one assertion phase in three;
+- a host reset shorter than about three ``clk_host`` cycles puts the status
+  and control handshakes out of step, so that events go unreported, and the
+  register block can miss the reset;
+- a line reset shorter than two ``clk_line`` cycles lets one or two old
+  words out after the zeros;
+- CONTROL written to zero and back three ``clk_axi`` cycles apart can lose
+  the zero;
+- nothing bounds the fall of the AXI handshake outputs at an AXI reset, and
+  release 1.4's and the low-power release's tops take 500.0 and 520.7 ps
+  against the interface's 394 ps at SS.
+
+What ECO 5 changes (Hase-GBX specification, sections 3.2, 8.2, 8.3 and 9.1;
+design review R102 to R116):
+
+- Both halves of the control and status exchanges between the register
+  block and the host domain restart together from either reset. Each
+  half's reset is caught from the pins by a synchronizer in its own domain
+  and retimed there, and the host half stays in reset until the register
+  half has left its own. The control shadow and the snapshot keep their
+  values through that reset, and the events of a snapshot that it drops
+  wait for the next one.
+- The register block catches the host reset pin itself, so the snapshot
+  fields read zero and START is refused for a host reset of any width, and
+  a host reset drops a START that lane control has not taken.
+- Each CONTROL value is sent once, and a write to CONTROL waits while the
+  last value is on its way, so no value is skipped.
+- The line port registers stay clear while their partition's line reset
+  is asserted.
+- The AXI handshake outputs fall with a synchronizer of their own, and an
+  own check with clear arcs on holds their fall within 394 ps at SS
+  (``make axi-reset-bound``).
+- The RTL, constraint and bench changes are patches to a copy of the
+  released sources (eco/eco5_resets.patch, eco/eco5_constraints.patch and
+  its speed grade copy, eco/eco5_bench.patch); rtl/ and tb/ stay as
+  released. The bench's ``resets`` and ``axi`` runs take the four faults
+  and the events around an AXI reset, and ``make eco5-bench-bad`` shows
+  each fault failing on the shipped top.
+- Each build's top is laid out by ``make eco5-final BUILD=...`` with its
+  build's settings (the base grade's with the speed grade's floorplan and
+  the low-power release's sizing after routing), and signed off by its own
+  configuration on the build's locked limits, whose [frozen] check keeps
+  the shipped top's ports, pins, pin order and outline.
+
+The repair went through four versions, each read or measured before the
+next (design review R108 to R116); the layouts of record are the fourth's
+(runs/hase_gbx_eco5_01_layout.rst). The shipped tops' handshake falls are
+hase_gbx checks 24.
+
+Signed off: each build's partition and new top, with SIGNOFF PASS in
+hase_gbx signoff 23, ``make signoff`` from a clean checkout of ``0d5522c``,
+and the base grade's partition again under its new top, with that top's
+feed points (signoff/hase_lane_eco5.toml), in hase_gbx signoff 25 at
+``c74e866`` on the same build folder, with the top's sign-off and every own
+check of the base grade. Every own check passes on the four builds'
+layouts but the base grade's power target: scan shift through all 20
+chains, four-state power-on, flat timing and flat drop, power and activity,
+counts and SLVT, floorplan, bump and feed targets, the spares, memory BIST
+with every fault class, the AXI reset bench on the final netlists and its
+bad netlist (hase_gbx checks 25 for the other three tops), the handshake
+bound, and the Gray pointer's skew. ``make handoff`` wrote and read back
+the views of the four new tops on their partitions, twelve lines each
+(hase_gbx checks 26). ``signoff run --release`` was not run on the new
+configurations. The runs, and hase_gbx signoff 24, in which the base top
+on release 1.4's narrower line-port strip failed its clock check, are in
+runs/hase_gbx_signoff_23_eco5_make_signoff.rst.
+
+The new tops beside the shipped ones (top level, from the sign-off runs
+and the own checks; the partitions are unchanged):
+
+=================================== ================= ================= ================= =================
+Figure                              Base grade        Speed grade       Compact           Low-power
+=================================== ================= ================= ================= =================
+Top setup SS / hold FF (ps)         +64.7 / +7.0      +99.2 / +13.5     +125.4 / +11.4    +66.3 / +4.6
+Same, shipped top                   +61.0 / +8.2      +82.8 / +14.6     +41.5 / +11.5     +72.9 / +6.7
+Flat setup SS / hold FF (ps)        +41.3 / +4.2      +105.8 / +11.8    +88.0 / +6.3      +56.0 / +6.7
+Same, shipped top                   +58.5 / +5.3      +86.9 / +13.5     +45.9 / +10.4     +62.9 / +3.95
+Handshake fall at SS (ps)           388.5             337.4             387.1             380.1
+Same, shipped top                   500.0             242.0             319.0             520.7
+Standard cells at the virus (mW)    123.411           152.548           129.558           114.234
+Same, shipped top                   124.563           152.990           128.090           113.400
+Top IR VDD / VSS                    1.079% / 1.551%   1.293% / 1.713%   1.841% / 1.773%   1.358% / 1.325%
+Flat IR                             1.761%            1.972%            2.050%            1.534%
+Top cells                           41,014            44,242            44,100            41,293
+=================================== ================= ================= ================= =================
+
+2 Release 1.7
 =============
 
 Release 1.7 is the low-power release: the function of release 1.3 at the
@@ -90,7 +192,7 @@ Cells in all                        104,713              92,671
 Bumps a net                         14                   14
 =================================== ==================== ====================
 
-2 Release 1.6
+3 Release 1.6
 =============
 
 Release 1.6 adds the compact derivative: the function of release 1.3 at the
@@ -165,7 +267,7 @@ Cells in all                        104,713              105,392
 Bumps a net                         14                   12
 =================================== ==================== ====================
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 adds the speed grade: the function of release 1.3 with both
@@ -242,7 +344,7 @@ Cells in all                        104,713          107,336
 =================================== ================ ================
 
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 is commit ``1fc54ab`` for the design, flow, constraints and
@@ -322,7 +424,7 @@ None is a sign-off check. The hand-off read-back of the partition's
 .. image:: images/hase_gbx_eco4.png
    :alt: the top of release 1.4 with its resized cells marked
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit ``9734d57`` for the design, flow, constraints and
@@ -388,7 +490,7 @@ four on ECO 3's RTL). Neither is a sign-off check.
 .. image:: images/hase_gbx_eco3_detail.png
    :alt: the two rewired nets of ECO 3, framed
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit ``f8513fa`` for the design, flow, constraints and
@@ -585,7 +687,7 @@ of a neighbour net that the router laid again; the partition's VDD drop reads
 rises by the spares' leakage (runs/hase_lane_eco2_01_layout.rst,
 runs/hase_gbx_eco2_01_layout.rst).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ``6a3f9a9`` for the design, flow, constraints and
@@ -756,7 +858,7 @@ view and the specification's stated power, and are estimates.
      - 0, pass, pass
      - 0, pass, pass (both levels)
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``9bc44a7`` for the design, flow, constraints and

@@ -127,3 +127,7 @@ hase_gbx_lp_01_layout,hase_gbx,route_detail,0.1174,0.0000,0.0127,-,0,37643,42424
 hase_gbx_lp_01_layout,hase_gbx,final,0.0629,0.0000,0.0060,-,0,37253,39899,1f8cd9d
 hase_gbx_signoff_22,hase_lane,final,0.0762,0.0000,0.0055,-,0,3860,13193,022f77a
 hase_gbx_signoff_22,hase_gbx,final,0.0629,0.0000,0.0060,-,0,37253,39899,022f77a
+hase_gbx_signoff_23_base,hase_gbx,final,0.0548,0.0000,0.0080,-,0,39467,41014,0d5522c
+hase_gbx_signoff_23_speed,hase_gbx,final,0.1005,0.0000,0.0125,-,0,39945,44242,0d5522c
+hase_gbx_signoff_23_compact,hase_gbx,final,0.1182,0.0000,0.0133,-,0,36052,44100,0d5522c
+hase_gbx_signoff_23_lp,hase_gbx,final,0.0499,0.0000,0.0053,-,0,37368,41293,0d5522c
