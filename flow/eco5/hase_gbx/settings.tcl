@@ -30,8 +30,8 @@ set east_strip             3.240
 
 # The west column holds the top's own cells and the deskew memories. The
 # footprint fixes its width, so its utilization is what the top's cells
-# leave of it, 46% in the release's first floorplan.
-set column_utilization     0.46
+# leave of it, 50% in the first floorplan of ECO 5's base top.
+set column_utilization     0.50
 set core_margin            2.16
 set row_height             0.27
 set site_width             0.054
