@@ -31,6 +31,22 @@ hase_gbx_compact,setup_slack_ns,0.041515
 hase_gbx_compact,synth_cells,26522
 hase_gbx_compact,timed_endpoints,38216
 hase_gbx_compact,wire_length_um,290803
+hase_gbx_compact_eco5,bench_host_words_per_frame,340
+hase_gbx_compact_eco5,bench_virus_from_ns,9019
+hase_gbx_compact_eco5,bench_virus_to_ns,11476
+hase_gbx_compact_eco5,cell_area_um2,6283.67
+hase_gbx_compact_eco5,core_area_um2,42392.5
+hase_gbx_compact_eco5,die_area_um2,44284.7
+hase_gbx_compact_eco5,excepted_endpoints,610
+hase_gbx_compact_eco5,exceptions,57
+hase_gbx_compact_eco5,hold_slack_ns,0.011444
+hase_gbx_compact_eco5,max_delays_ns,0.8462
+hase_gbx_compact_eco5,period_ns,0.9035
+hase_gbx_compact_eco5,power_mw,240.973
+hase_gbx_compact_eco5,setup_slack_ns,0.125445
+hase_gbx_compact_eco5,synth_cells,26604
+hase_gbx_compact_eco5,timed_endpoints,38272
+hase_gbx_compact_eco5,wire_length_um,292768
 hase_gbx_eco1,bench_host_words_per_frame,340
 hase_gbx_eco1,bench_virus_from_ns,9019
 hase_gbx_eco1,bench_virus_to_ns,11476
@@ -95,6 +111,22 @@ hase_gbx_eco4,setup_slack_ns,0.061012
 hase_gbx_eco4,synth_cells,26522
 hase_gbx_eco4,timed_endpoints,38216
 hase_gbx_eco4,wire_length_um,285151
+hase_gbx_eco5,bench_host_words_per_frame,340
+hase_gbx_eco5,bench_virus_from_ns,9019
+hase_gbx_eco5,bench_virus_to_ns,11476
+hase_gbx_eco5,cell_area_um2,5844.5
+hase_gbx_eco5,core_area_um2,48725.8
+hase_gbx_eco5,die_area_um2,50769.5
+hase_gbx_eco5,excepted_endpoints,610
+hase_gbx_eco5,exceptions,57
+hase_gbx_eco5,hold_slack_ns,0.006974
+hase_gbx_eco5,max_delays_ns,0.8462
+hase_gbx_eco5,period_ns,0.9035
+hase_gbx_eco5,power_mw,234.603
+hase_gbx_eco5,setup_slack_ns,0.064709
+hase_gbx_eco5,synth_cells,26604
+hase_gbx_eco5,timed_endpoints,38272
+hase_gbx_eco5,wire_length_um,278482
 hase_gbx_lp,bench_host_words_per_frame,340
 hase_gbx_lp,bench_virus_from_ns,9019
 hase_gbx_lp,bench_virus_to_ns,11476
@@ -111,6 +143,22 @@ hase_gbx_lp,setup_slack_ns,0.072915
 hase_gbx_lp,synth_cells,26522
 hase_gbx_lp,timed_endpoints,38216
 hase_gbx_lp,wire_length_um,266433
+hase_gbx_lp_eco5,bench_host_words_per_frame,340
+hase_gbx_lp_eco5,bench_virus_from_ns,9019
+hase_gbx_lp_eco5,bench_virus_to_ns,11476
+hase_gbx_lp_eco5,cell_area_um2,5860.2
+hase_gbx_lp_eco5,core_area_um2,48725.8
+hase_gbx_lp_eco5,die_area_um2,50769.5
+hase_gbx_lp_eco5,excepted_endpoints,610
+hase_gbx_lp_eco5,exceptions,57
+hase_gbx_lp_eco5,hold_slack_ns,0.004589
+hase_gbx_lp_eco5,max_delays_ns,0.8462
+hase_gbx_lp_eco5,period_ns,0.9035
+hase_gbx_lp_eco5,power_mw,225.52
+hase_gbx_lp_eco5,setup_slack_ns,0.066259
+hase_gbx_lp_eco5,synth_cells,26604
+hase_gbx_lp_eco5,timed_endpoints,38272
+hase_gbx_lp_eco5,wire_length_um,274761
 hase_gbx_speed,bench_host_words_per_frame,340
 hase_gbx_speed,bench_virus_from_ns,7843
 hase_gbx_speed,bench_virus_to_ns,9980
@@ -127,6 +175,22 @@ hase_gbx_speed,setup_slack_ns,0.082769
 hase_gbx_speed,synth_cells,26742
 hase_gbx_speed,timed_endpoints,38216
 hase_gbx_speed,wire_length_um,282316
+hase_gbx_speed_eco5,bench_host_words_per_frame,340
+hase_gbx_speed_eco5,bench_virus_from_ns,7843
+hase_gbx_speed_eco5,bench_virus_to_ns,9980
+hase_gbx_speed_eco5,cell_area_um2,6322.54
+hase_gbx_speed_eco5,core_area_um2,48725.8
+hase_gbx_speed_eco5,die_area_um2,50769.5
+hase_gbx_speed_eco5,excepted_endpoints,610
+hase_gbx_speed_eco5,exceptions,57
+hase_gbx_speed_eco5,hold_slack_ns,0.013483
+hase_gbx_speed_eco5,max_delays_ns,0.7358
+hase_gbx_speed_eco5,period_ns,0.7856
+hase_gbx_speed_eco5,power_mw,263.706
+hase_gbx_speed_eco5,setup_slack_ns,0.099177
+hase_gbx_speed_eco5,synth_cells,26741
+hase_gbx_speed_eco5,timed_endpoints,38272
+hase_gbx_speed_eco5,wire_length_um,284089
 hase_lane,bench_host_words_per_frame,340
 hase_lane,bench_virus_from_ns,9019
 hase_lane,bench_virus_to_ns,11476
@@ -207,6 +271,22 @@ hase_lane_eco4,setup_slack_ns,0.075686
 hase_lane_eco4,synth_cells,11740
 hase_lane_eco4,timed_endpoints,17690
 hase_lane_eco4,wire_length_um,112039
+hase_lane_eco5,bench_host_words_per_frame,340
+hase_lane_eco5,bench_virus_from_ns,9019
+hase_lane_eco5,bench_virus_to_ns,11476
+hase_lane_eco5,cell_area_um2,2382.01
+hase_lane_eco5,core_area_um2,6901.97
+hase_lane_eco5,die_area_um2,7653.36
+hase_lane_eco5,excepted_endpoints,204
+hase_lane_eco5,exceptions,30
+hase_lane_eco5,hold_slack_ns,0.008454
+hase_lane_eco5,max_delays_ns,0.8462
+hase_lane_eco5,period_ns,0.9035
+hase_lane_eco5,power_mw,38.3977
+hase_lane_eco5,setup_slack_ns,0.075686
+hase_lane_eco5,synth_cells,11740
+hase_lane_eco5,timed_endpoints,17690
+hase_lane_eco5,wire_length_um,112039
 hase_lane_lp,bench_host_words_per_frame,340
 hase_lane_lp,bench_virus_from_ns,9019
 hase_lane_lp,bench_virus_to_ns,11476
