@@ -109,7 +109,7 @@ Same, shipped top                   500.0             242.0             319.0   
 Standard cells at the virus (mW)    123.411           152.548           129.558           114.234
 Same, shipped top                   124.563           152.990           128.090           113.400
 Top IR VDD / VSS                    1.079% / 1.551%   1.293% / 1.713%   1.841% / 1.773%   1.358% / 1.325%
-Flat IR                             1.761%            1.972%            2.050%            1.534%
+Flat IR                             1.771%            1.972%            2.050%            1.534%
 Top cells                           41,014            44,242            44,100            41,293
 =================================== ================= ================= ================= =================
 
