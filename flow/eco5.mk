@@ -156,7 +156,7 @@ ECO5_LANE_DIR   := $(ECO5_PARTITION_$(BUILD))/hase_lane
 ECO5_LANE_LEF   := $(ECO5_LANE_DIR)/abstract/hase_lane.lef
 ECO5_SPARE_LEFS  = $(KIT_LEFS) $(ECO5_LANE_LEF)
 
-.PHONY: eco5-power-sources eco5-check-floorplan eco5-spare-check eco5-spare-check-bad eco5-pictures
+.PHONY: eco5-power-sources eco5-check-floorplan eco5-spare-check eco5-spare-check-bad eco5-pictures eco5-ir-maps
 
 # The bumps and the grid are the shipped top's, so the feed points of the
 # new grid stage equal those in the configuration.
@@ -181,3 +181,15 @@ eco5-spare-check-bad:
 
 eco5-pictures:
 	$(ECO5_LAYOUT) layout-picture routed-picture PICTURE_NAME=hase_gbx_eco5_$(BUILD)
+
+# Drop maps of the build's top, its partition and the flat sum from the
+# whole sign-off runs, written as doc/images/*_ir_{vdd,vss}_eco5_BUILD.png.
+# The base grade's partition is signed off under the new top in a folder of
+# its own, as in the sign-off script.
+ECO5_LANE_SIGNOFF = $(if $(filter base,$(BUILD)),$(ECO5_DIR)/base/hase_lane_signoff,$(ECO5_LANE_DIR)/signoff)
+
+eco5-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_MAP_TAG=eco5_$(BUILD) \
+	  IR_MAP_TOP=$(ECO5_TOP_DIR)/signoff/ir IR_MAP_PARTITION=$(ECO5_LANE_SIGNOFF)/ir \
+	  IR_MAP_TOP_DEF=$(ECO5_TOP_DIR)/results/10_final.def IR_MAP_BUMPS=$(ECO5_TOP_DIR)/results/bumps.csv \
+	  IR_MAP_PARTITION_DEF=$(ECO5_LANE_DIR)/results/10_final.def IR_MAP_WORK=build/ir_maps/eco5_$(BUILD)
