@@ -23,8 +23,9 @@ the chip's address map.
 1.2 Outline
 -----------
 
-The outline below is taken from the final layout of the top. The core is the
-area that holds rows and macros.
+The outline below is taken from the final layout of the base grade's top;
+sections 13 and 14 give the other builds'. The core is the area that holds
+rows and macros.
 
 ============ ====================================== ============
 Item         Extent                                 Area (um2)
@@ -33,7 +34,7 @@ Die          159.894 x 317.520 um, origin at (0, 0) 50,769.5
 Core         155.574 x 313.200 um, 2.160 um inside  48,725.8
              every die edge
 Partitions   four of 106.164 x 72.090 um at         30,613.5
-             x = 47.466 um, ``u_lane0`` at the
+             x = 47.250 um, ``u_lane0`` at the
              north, 8.166 um channels
 ============ ====================================== ============
 
@@ -170,12 +171,24 @@ Liberty views give the insertion delay of each clock pin at each corner. The
 chip's clock tree is balanced against it, so the block's registers and the
 chip's registers share one mean clock arrival.
 
-Release 1.4 steps some of the trees' buffers down one size (Hase-GBX
-specification, section 13.6) and keeps the mean clock arrival of every
-clock within 2 ps of release 1.3's at SS and FF. On the final layouts it
-moved by at most 1.7 ps (the top's ``clk_host``, 421.1 to 422.8 ps at SS),
-so a chip balanced against release 1.3's views stays balanced. The views of
-release 1.4 give the new insertion delays.
+The top's insertion delays of each build are below, in ps, from its timing
+views at SS and FF, at the smallest input transition of each view (earliest
+to latest register), as ``make handoff`` wrote them (hase_gbx checks 26).
+Each build's top has a clock tree of its own, so a chip balances against the
+views of the build that it takes.
+
+========== ======= ================ ================ ================
+Build      Corner  clk_host         clk_line         clk_axi
+========== ======= ================ ================ ================
+Base       SS      357.1 to 449.9   231.2 to 286.3   140.1 to 158.0
+Base       FF      198.8 to 251.7   129.9 to 157.3   79.7 to 89.2
+Speed      SS      351.3 to 422.9   231.3 to 278.1   139.4 to 151.6
+Speed      FF      191.3 to 229.7   120.2 to 158.5   78.2 to 85.2
+Compact    SS      311.1 to 396.6   251.7 to 294.3   148.9 to 160.4
+Compact    FF      174.5 to 214.1   137.4 to 160.6   83.2 to 90.7
+Low-power  SS      411.4 to 497.3   258.9 to 305.9   130.3 to 150.7
+Low-power  FF      223.4 to 268.3   142.6 to 173.6   73.3 to 84.3
+========== ======= ================ ================ ================
 
 3.2 Port budgets
 ----------------
@@ -304,102 +317,70 @@ sum. Sign-off holds every bump feed point at the ideal supply, so the whole
 it to the chip, whose bumps, package and supply to the bumps must be
 budgeted outside it.
 
-The figures below are in percent of the 0.70 V supply at TT. The final
-figures come from the whole sign-off runs and the flat drop check of
-hase_gbx signoff 15, which the layouts of ECO 1 repeat to within 0.001
-points (hase_gbx signoff 16), and the figures before the drop fixes from hase_gbx
-signoff 14 on the earlier layouts. Both count each partition at its own
-sign-off power over the virus window, and every figure rests on the
-register files' stated power (2.5 mW per 64x64, 3.0 mW per 128x64) and is
-an estimate.
+The figures below are in percent of the 0.70 V supply at TT, VDD / VSS where
+both are given, from the whole sign-off runs and the flat drop check of
+hase_gbx signoff 23 (the base grade's partition under its top's feed points
+from hase_gbx signoff 25). Each counts the partitions at their own sign-off
+power over the virus window, and every figure rests on the register files'
+stated power (2.5 mW per 64x64, 3.0 mW per 128x64) and is an estimate.
 
-============================ ===== ========== ========== ========== ==========
-Figure                       Limit VDD before VSS before VDD final  VSS final
-============================ ===== ========== ========== ========== ==========
-Top, bumps to partition pins 2.0%  1.592%     2.312%     1.259%     1.585%
-                                   (11.14 mV) (16.19 mV) (8.81 mV)  (11.09 mV)
-Partition, pins to cells     0.4%  0.250%     0.390%     0.208%     0.243%
-                                   (1.75 mV)  (2.73 mV)  (1.45 mV)  (1.70 mV)
-Flat, at the virus power     2.4%  1.592%     2.703%     1.259%     1.828%
-                                                                    (12.80 mV)
-Flat, at 1.25 times          3.0%  1.990%     3.378%     1.574%     2.285%
-Left of the 3%, measured     n/a   1.010%     none       1.426%     0.715%
-                                                         (10.0 mV)  (5.0 mV)
-============================ ===== ========== ========== ========== ==========
+============================ ===== ============ ============ ============ ============
+Figure                       Limit Base grade   Speed grade  Compact      Low-power
+============================ ===== ============ ============ ============ ============
+Top, bumps to partition pins 2.0%  1.079 /      1.293 /      1.841 /      1.358 /
+                                   1.551%       1.713%       1.773%       1.325%
+Partition, pins to cells     0.4%  0.209 /      0.204 /      0.209 /      0.167 /
+                                   0.220%       0.259%       0.219%       0.210%
+Flat, at the virus power     2.4%  1.771% VSS   1.972% VSS   2.050% VDD   1.534% VSS
+Flat, at 1.25 times          3.0%  2.213% VSS   2.465% VSS   2.563% VDD   1.918% VSS
+Flat, worst partition        n/a   ``u_lane1``  ``u_lane1``  ``u_lane0``  ``u_lane1``
+============================ ===== ============ ============ ============ ============
 
-In the final run the top's worst VDD point is ``clkbuf_memory_9`` at
-(6.1, 48.9 um) and its worst VSS point the centre of ``u_lane1`` at
-(100.5, 197.9 um). The partition's worst points lie at (43.8, 61.8 um) on
-VDD, a leaf clock buffer, and at (4.5, 58.3 um) on VSS. The flat VDD figure
-is set by the top's own cells, and the worst partition of the flat VDD sum
-is ``u_lane3`` at 1.154%. The flat VSS figure lies in ``u_lane1``.
+In the base grade the top's worst VDD point is the deskew memory
+``u_deskew.g_lane[3].g_slot[0]`` at (15.1, 38.3 um) and its worst VSS point
+the centre of ``u_lane1`` at (100.3, 197.9 um). The partition's worst points
+are the leaf clock buffer ``clkbuf_leaf_29__04478_`` on VDD and the cell
+``_17160_`` on VSS. The flat VSS figure lies in ``u_lane1``, on the VDD bump
+at its centre about 50 um from each of the four VSS bumps around it, since
+sign-off draws each partition's current on its centre line. In the compact
+derivative the flat VDD figure lies at the north of ``u_lane0``, which has
+no bump row above it in the shorter die.
 
-Before the fixes the top failed its share on VSS and the flat sum failed
-its 2.4%. Sign-off draws each partition's current on its centre line, and
-the centre of ``u_lane1`` lies on a VDD bump about 50 um from each of the
-four VSS bumps around it. Three changes cleared the drop (Hase-GBX
-specification, section 15). Every cell that drives a clock net keeps 13
-free sites on each side, each bump's pad lands on every M9 strap of its net
-under it, and the top's M7 straps stand every 5.4 um for each net in place
-of 10.8 um.
+The grid holds the drop by three measures (Hase-GBX specification,
+section 15): every cell that drives a clock net keeps 13 free sites on each
+side, each bump's pad lands on every M9 strap of its net under it, and the
+top's M7 straps stand every 5.4 um for each net.
 
-The drop maps of the top are below, before the fixes (hase_gbx signoff 14)
-and in the final run (hase_gbx signoff 15). They are drawn by
-``make ir-maps`` with red at 14.0 mV, the top's 2.0%, and the bumps and the
-four partitions are marked.
+The drop maps of the base grade are below, the top's with red at 14.0 mV,
+the top's 2.0%, and the bumps and the four partitions marked, the
+partition's with red at 2.8 mV, its 0.4%, and the flat maps, which add
+each partition cell's own drop to the top's drop at that partition, with
+red at 16.8 mV, the flat 2.4%. ``make eco5-ir-maps BUILD=base`` drew them
+from the reports of hase_gbx signoff 25, whose top figures equal signoff
+23's.
 
-.. image:: images/hase_gbx_ir_vdd_before.png
-   :alt: VDD drop of the top before the fixes, hase_gbx signoff 14
+.. image:: images/hase_gbx_ir_vdd_eco5_base.png
+   :alt: VDD drop of the base grade's top, hase_gbx signoff 25
    :width: 45%
 
-.. image:: images/hase_gbx_ir_vss_before.png
-   :alt: VSS drop of the top before the fixes, hase_gbx signoff 14
+.. image:: images/hase_gbx_ir_vss_eco5_base.png
+   :alt: VSS drop of the base grade's top, hase_gbx signoff 25
    :width: 45%
 
-.. image:: images/hase_gbx_ir_vdd.png
-   :alt: VDD drop of the top, hase_gbx signoff 15
+.. image:: images/hase_lane_ir_vdd_eco5_base.png
+   :alt: VDD drop of the base grade's partition, hase_gbx signoff 25
    :width: 45%
 
-.. image:: images/hase_gbx_ir_vss.png
-   :alt: VSS drop of the top, hase_gbx signoff 15
+.. image:: images/hase_lane_ir_vss_eco5_base.png
+   :alt: VSS drop of the base grade's partition, hase_gbx signoff 25
    :width: 45%
 
-The partition's maps follow in the same order, with red at 2.8 mV, the
-partition's 0.4%.
-
-.. image:: images/hase_lane_ir_vdd_before.png
-   :alt: VDD drop of the partition before the fixes, hase_gbx signoff 14
+.. image:: images/flat_ir_vdd_eco5_base.png
+   :alt: flat VDD drop of the base grade, hase_gbx signoff 25
    :width: 45%
 
-.. image:: images/hase_lane_ir_vss_before.png
-   :alt: VSS drop of the partition before the fixes, hase_gbx signoff 14
-   :width: 45%
-
-.. image:: images/hase_lane_ir_vdd.png
-   :alt: VDD drop of the partition, hase_gbx signoff 15
-   :width: 45%
-
-.. image:: images/hase_lane_ir_vss.png
-   :alt: VSS drop of the partition, hase_gbx signoff 15
-   :width: 45%
-
-The flat maps add each partition cell's own drop to the top's drop at that
-partition, with red at 16.8 mV, the flat 2.4%.
-
-.. image:: images/flat_ir_vdd_before.png
-   :alt: flat VDD drop before the fixes, hase_gbx signoff 14
-   :width: 45%
-
-.. image:: images/flat_ir_vss_before.png
-   :alt: flat VSS drop before the fixes, hase_gbx signoff 14
-   :width: 45%
-
-.. image:: images/flat_ir_vdd.png
-   :alt: flat VDD drop, hase_gbx signoff 15
-   :width: 45%
-
-.. image:: images/flat_ir_vss.png
-   :alt: flat VSS drop, hase_gbx signoff 15
+.. image:: images/flat_ir_vss_eco5_base.png
+   :alt: flat VSS drop of the base grade, hase_gbx signoff 25
    :width: 45%
 
 5 Scan hookup
@@ -414,28 +395,29 @@ scan inputs are ignored and each scan output follows the last register of
 its chain.
 
 The 20 chains are listed below, with l the lane from 0 to 3. No chain mixes
-clocks. Lengths are those of the chain listings of the final layouts of
-ECO 1, where ``make scan-shift`` passes on all 20 chains. ECO 1 added 7
-flip-flops to each partition's host chain 1, 6 to its line chain 0 and one
-to the top's host chain 1, which changes the inversion of all three. ECO 2
-leaves the chains as they are, since its spare flip-flops are on no chain
-(section 9).
+clocks. Lengths are those of the chain listings of each build's final
+layouts, on which ``make scan-shift`` passes on all 20 chains (hase_gbx
+signoff 23). The spare flip-flops are on no chain (section 9). The last
+column gives the bit at ``scan_out`` against the bit shifted in, for the
+base grade; in every build a chain of odd length inverts, as below.
 
-============= ========================== ========== ======== ===================
-Top bit       Chain                      Clock      Length   ``scan_out``
-============= ========================== ========== ======== ===================
-4l            lane l, host chain 0       clk_host   1,724    as shifted in
-4l + 1        lane l, host chain 1       clk_host   1,732    as shifted in
-4l + 2        lane l, line chain 0       clk_line   296      as shifted in
-4l + 3        lane l, line chain 1       clk_line   290      as shifted in
-16            top, host chain 0          clk_host   3,607    inverted
-17            top, host chain 1          clk_host   3,608    as shifted in
-18            top, line chain            clk_line   828      as shifted in
-19            top, register chain        clk_axi    204      as shifted in
-============= ========================== ========== ======== ===================
+============= ========================== ========== ====== ====== ======= ====== ===================
+Top bit       Chain                      Clock      Base   Speed  Compact Low-   ``scan_out``, base
+                                                                          power
+============= ========================== ========== ====== ====== ======= ====== ===================
+4l            lane l, host chain 0       clk_host   1,724  1,728  1,728   1,341  as shifted in
+4l + 1        lane l, host chain 1       clk_host   1,732  1,728  1,728   1,341  as shifted in
+4l + 2        lane l, line chain 0       clk_line   296    293    293     293    as shifted in
+4l + 3        lane l, line chain 1       clk_line   290    293    293     293    as shifted in
+16            top, host chain 0          clk_host   3,610  3,610  3,610   3,610  as shifted in
+17            top, host chain 1          clk_host   3,611  3,611  3,611   3,611  inverted
+18            top, line chain            clk_line   828    828    828     828    as shifted in
+19            top, register chain        clk_axi    207    207    207     207    inverted
+============= ========================== ========== ====== ====== ======= ====== ===================
 
-The chains hold 24,415 flip-flops. The longest takes 3,608 shift cycles,
-18.04 us at 200 MHz.
+The chains hold 24,424 flip-flops in the base and speed grades and the
+compact derivative, and 21,328 in the low-power release. The longest takes
+3,611 shift cycles, 18.06 us at 200 MHz.
 
 The kit's scan flip-flop has an inverted output only, and the chains are
 stitched from that output, so every stage inverts the shifted bit. The k-th
@@ -489,16 +471,16 @@ last lane (8 to 11 measured). Instead of polling STATUS, software can set
 bit 3 of IRQ_ENABLE and wait for ``axi_irq``. A clean test reads STATUS as
 32'h0000_0200 and both fail registers as zero.
 
-Since ECO 1 the engines run the algorithms of the Hase-GBX specification,
-section 8.3. Each partition's engine runs 14 passes, each of which writes
-every row with 5555... or AAAA..., selected by one row address bit and the
-pass, and reads every row back. The top's engine runs a three-element march
-over one background word on the deskew memories. A partition's test takes
-3,600 host cycles. In the testbench's ``bist`` test on the final netlists of
-ECO 1, BIST_DONE was read in STATUS 3,643 to 3,649 host cycles after START,
-about 3.3 us. The difference is the handshakes into the host domain and the
-status snapshot back. Software should allow 4,000 host cycles before it
-gives up.
+The engines run the algorithms of the Hase-GBX specification, section 8.3.
+Each partition's engine runs 14 passes, each of which writes every row with
+5555... or AAAA..., selected by one row address bit and the pass, and reads
+every row back. The top's engine runs a three-element march over one
+background word on the deskew memories. A partition's test takes 3,600 host
+cycles. In the testbench's ``bist`` test on the final netlists of every
+build, BIST_DONE was read in STATUS 3,643 to 3,649 host cycles after START,
+about 3.3 us (hase_gbx signoff 23). The difference is the handshakes into
+the host domain and the status snapshot back. Software should allow 4,000
+host cycles before it gives up.
 
 Each run detects the faults in the table below in every memory, from any
 start state.
@@ -515,12 +497,14 @@ second row, either direction
 adjacent bits bridged           both engines, 5555... against AAAA...
 =============================== =============================================
 
-On the final netlists of ECO 1 all 40 memories pass in three runs, each
-reading STATUS as 32'h0000_0200 and both fail registers as zero, and every
-fault class above, injected into a 64x64 and a 128x64 memory, is reported in
-the expected bits in every run. Coupling between cells of different rows,
-read and write disturb, retention and the write mask (tied to all ones) are
-not tested.
+On the final netlists of every build all 40 memories pass in three runs
+(hase_gbx signoff 23), each reading STATUS as 32'h0000_0200 and both fail
+registers as zero, and stuck bits, joined and aliased rows and blocked rises
+and falls, injected into a deskew memory and an interleaver memory, are
+reported in the expected bits in every run. Bridged bits are not injected,
+so their row of the table rests on reasoning. Coupling between cells of
+different rows, read and write disturb, retention and the write mask (tied
+to all ones) are not tested.
 
 A line reset during the test ends it at once, reporting 7'h7F for every
 partition that had not finished, which calls for a new test. A host reset
@@ -577,16 +561,9 @@ files, because the PDK holds no layout of them.
 
 Every view reads back and passes its check, each constraints file at its
 own corner without a timer warning and with the slack and ``check_setup``
-findings of the project's constraints in its writing session. Up to the
-first hand-off of release 1.4 one file a mode was written with all three
-corners loaded; its reference pin then served every corner, the clock
-latencies of the corners mixed in that session, and the partition's
-``func`` file read back at FF 0.03 ps off its reference (Hase-GBX release
-notes, section 2).
-Up to release 1.2 the top's
-``func`` constraints bounded ``rst_axi_n`` to the five gate inputs of
-``u_axi_regs.port_live`` and gave one warning on read-back. Since release
-1.3 no exception ends at an internal pin (section 10).
+findings of the project's constraints in its writing session. No
+exception of the constraints ends at a gate's input pin: the top's end at
+registers, the partition's at registers and memory pins.
 
 Setup was signed off at SS (0.63 V, 100 C) and hold at SS and FF. The
 register files have typical-only views, so every timing figure through a
@@ -596,102 +573,93 @@ section 11).
 8 Power
 =======
 
-The power figures of one instance are below, at TT, all from hase_gbx
-signoff 15. The sign-off figures are taken over the virus window of the
-workload test at both levels, and the standard-cell figures come from
-``make power-activity`` on the final netlists.
-The register files count with their stated power, so every figure that
-includes them is an estimate. The activity comes from simulations without
-delays, so glitch power is left out.
+The power figures of one instance of each build are below, at TT, from
+hase_gbx signoff 23. The sign-off figures are taken over the virus window of
+the workload test at both levels, and the standard-cell figures come from
+``make power-activity`` on the final netlists of the top with its four
+partitions. The register files count with their stated power, so every
+figure that includes them, the sign-off figures among them, is an
+estimate. The activity comes from simulations without delays, so glitch
+power is left out. Idle is every lane disabled with all three clocks
+running.
 
-================================== ========== =====================
-Figure                             Power (mW) Note
-================================== ========== =====================
-Block, virus, sign-off             243.0      estimate
-A partition, virus, sign-off       39.29      estimate, 20.15 mW of
-                                              it register files
-Block, virus, standard cells       131.893
-Block, random data, standard cells 102.651
-Block, idle, standard cells        4.803
-================================== ========== =====================
+=================================== ========== ========== ========== ==========
+Figure (mW)                         Base grade Speed      Compact    Low-power
+=================================== ========== ========== ========== ==========
+Block, virus, sign-off              234.6      263.7      241.0      225.5
+A partition, virus, sign-off        38.40      42.42      38.64      36.17
+Block, virus, standard cells        123.411    152.548    129.558    114.234
+Of it the top's own cells           49.791     62.906     55.175     49.642
+Block, random data, standard cells  98.015     119.385    101.133    88.798
+Block, idle, standard cells         3.667      5.472      4.710      3.946
+Idle share of the virus             2.97%      3.59%      3.64%      3.45%
+=================================== ========== ========== ========== ==========
 
-On the layouts of ECO 1 (hase_gbx signoff 16) the block takes 243.1 mW and
-a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
-the virus and 4.81 mW idle (3.64%), since the ECO adds fewer than 400 cells
-to the block.
-On the layouts of ECO 2 (hase_gbx signoff 17) the block takes 243.1 mW and
-a partition 39.32 mW at sign-off, the block's standard cells 132.0 mW with
-the virus and 4.81 mW idle (3.64%): the unused spares add only their
-leakage.
+The specification allows idle 15% of the virus's standard-cell power. The
+base grade's standard cells stay above the power target of 118.8 mW at the
+virus (section 16); the low-power release meets it, and the compact
+derivative keeps within its own bar of 132.034 mW.
 
-Release 1.4 (hase_gbx signoff 19) gives the setup slack beyond 5% of the
-line period to power (Hase-GBX specification, section 13.6). The block takes
-235.7 mW and a partition 38.40 mW at sign-off, the block's standard cells
-124.563 mW with the virus (132.034 in release 1.3) and 3.766 mW idle
-(3.02%). Of the 7.5 mW saved, 4.6 mW is the hold buffers, which now use the
-kit's delay cell. A partition's own figures are below, at sign-off, beside
-release 1.3's.
-
-=============================== ================ ================
-Partition figure                Release 1.3      Release 1.4
-=============================== ================ ================
-Power at the virus (mW)         39.32            38.40
-Standard cells, power check     19.324           18.404
-Worst setup, SS (ps)            +121.3           +75.7
-Worst hold, FF (ps)             +11.9            +8.5
-Static drop, VDD / VSS          0.209 / 0.243%   0.208 / 0.211%
-Mean clock latency (ps)         249.1            248.6
-=============================== ================ ================
-
-The top keeps +61.0 ps of setup and +8.2 ps of hold, and flat timing +58.5
-and +5.3 ps. The timing views of release 1.4 are those that ``make handoff``
-writes from these layouts.
-
-Of the block's 243.0 mW in release 1.3, 189.3 mW are the four partitions
-and the twelve deskew memories. Idle is every lane disabled with all three clocks running.
-Its standard-cell power is 3.64% of the virus's, against the specification's
-15%. The partition's sign-off power was first averaged over the whole
-workload test, and now takes the virus window as the top does.
-
-For the chip's power budget, 243 mW per instance is the virus's
-standard-cell power with the memories at their stated power and their
-leakage, an estimate, and about 304 mW at 1.25 times.
+For the chip's power budget, an instance takes the block's sign-off figure
+at the virus, the memories at their stated power and their leakage, an
+estimate: about 235 mW for the base grade, 264 mW for the speed grade,
+241 mW for the compact derivative and 226 mW for the low-power release, and
+about 294, 330, 301 and 282 mW at 1.25 times.
 
 9 Spare cells
 =============
 
-Since release 1.2 both levels carry spare cells in their base layers, for a
-fix by metal and via layers alone after the masks are made (Hase-GBX
-specification, section 13.4). No metal-only change has been made yet: every
-spare is unused, with all its inputs tied low and its outputs open.
+Both levels carry spare cells in their base layers, for a fix by metal and
+via layers alone after the masks are made (Hase-GBX specification, section
+13.4). The layouts handed over carry no metal-only change: every spare is
+unused, with all its inputs tied low and its outputs open.
 
 Each group holds the spares below and five ``TIELOx1`` tie cells, which tie
 every input of the group low, at most 16 inputs a tie cell. All spares are
 RVT.
 
-============ ============================================== ====== ========= ==========
-Level        Spares of one group                            Groups Cells     Share
-============ ============================================== ====== ========= ==========
-hase_lane    INVx1 x4, AO32x1 x2, AND2x2, OA21x2, OA211x2,  19     551       60.67 um2,
-             OR2x2, AND3x1, AO21x1, AO33x2, OAI22x1,                         2.52%
+============ ==============================================
+Level        Spares of one group
+============ ==============================================
+hase_lane    INVx1 x4, AO32x1 x2, AND2x2, OA21x2, OA211x2,
+             OR2x2, AND3x1, AO21x1, AO33x2, OAI22x1,
              AOI21x1, AO332x1, OA332x1, NAND2x1, NOR2x1,
              AO22x1, XOR2x2, BUFx2, SDFHx1 x2 (24)
-hase_gbx     INVx1 x4, AO32x1 x2, AND2x2, OR2x2, AO21x1,    63     1,764     172.69 um2,
-             OA211x2, AND3x1, AO221x1, AO331x1, OR3x1,                       2.79%
+hase_gbx     INVx1 x4, AO32x1 x2, AND2x2, OR2x2, AO21x1,
+             OA211x2, AND3x1, AO221x1, AO331x1, OR3x1,
              AND4x1, AO332x1, OA21x2, NAND2x1, NOR2x1,
              AO22x1, XOR2x2, BUFx2, SDFHx1 (23)
-============ ============================================== ====== ========= ==========
+============ ==============================================
 
-The share is of each level's standard-cell area, tap and fill cells not
-counted. The partition's groups are part of its layout, so each of the four
-copies has them: one instance of the block holds 4 x 19 + 63 = 139 groups
-and 3,968 spare and tie cells. The top's groups lie only in its own rows and
+The groups of each build's layouts are below, from the spare check of
+hase_gbx signoff 23. The share is of each level's standard-cell area, tap
+and fill cells not counted. Reach is the largest distance from a standard
+cell of the level to its nearest complete group, measured to the farthest
+spare of that group. The flip-flop figures are the distance from each spare flip-flop to
+the nearest clock driver, median and largest.
+
+========== ======== ============ ======== ============== ==============
+Build      Level    Groups       Share    Reach (um)     Flip-flop to
+                    (cells)                              clock (um)
+========== ======== ============ ======== ============== ==============
+Base       lane     19 (551)     2.61%    24.35          5.0 / 29.5
+Base       top      61 (1,708)   2.95%    24.57          3.2 / 60.6
+Speed      lane     18 (522)     2.38%    24.38          4.6 / 29.1
+Speed      top      60 (1,680)   2.67%    24.35          3.5 / 43.9
+Compact    lane     16 (464)     2.19%    24.81          4.5 / 29.9
+Compact    top      57 (1,596)   2.55%    24.68          4.3 / 33.2
+Low-power  lane     15 (435)     2.44%    23.30          5.2 / 30.2
+Low-power  top      60 (1,680)   2.89%    24.14          3.5 / 49.2
+========== ======== ============ ======== ============== ==============
+
+The partition's groups are part of its layout, so each of the four copies
+has them: one instance of the base grade holds 4 x 19 + 61 = 137 groups and
+3,912 spare and tie cells. The top's groups lie only in its own rows and
 channels, never inside a partition.
 
 The groups are spread over the core so that every standard cell of a level
 lies within 25 um (Manhattan) of a complete group, measured to the farthest
-spare of that group; the farthest cell is 24.35 um away in the partition and
-24.62 um at the top. They start from a lattice of 20 um and keep out of the
+spare of that group. They start from a lattice of 20 um and keep out of the
 floorplan's regions and of 13 sites on each side of every clock driver. The
 cells are named ``spare_g<n>_<type>_<k>`` (for example
 ``spare_g4_NAND2x1_0``), the tie cells ``spare_g<n>_tie<k>`` and their nets
@@ -711,11 +679,10 @@ A metal-only change uses a spare as follows.
   every spare and driver type. Every change is timed again before tape-out.
 - A spare flip-flop has its clock pin tied low and is on no scan chain. A
   change that uses one wires its clock pin to the nearest leaf net of its
-  domain (the nearest clock driver is a median 5.0 um away in the
-  partition and 3.4 um at the top, at most 29.5 and 43.8 um), times that
-  leaf again, takes a reset through a spare AND2 on its D if it needs one,
-  and either stitches it into its domain's chain beside its nearest register
-  or leaves it out of scan. Stitched in, the chain grows by one and its
+  domain (the distances to the nearest clock driver are in the table
+  above), times that leaf again, takes a reset through a spare AND2 on its
+  D if it needs one, and either stitches it into its domain's chain beside
+  its nearest register or leaves it out of scan. Stitched in, the chain grows by one and its
   inversion flips (section 5).
 - The change may touch V1 and M2 to M6 in the partition, and V1 and M2 to
   M7 at the top, where only M7 runs over a partition. It leaves the cell
@@ -725,31 +692,39 @@ A metal-only change uses a spare as follows.
 - The kit has no antenna rules, so the block's sign-off has no antenna
   check; the chip's own antenna check applies to a change.
 
-10 AXI reset since release 1.3
-==============================
+10 AXI handshake outputs at the AXI reset
+=========================================
 
-Release 1.3 changes the top alone, by one metal-only change on the routed
-layout of release 1.2 (Hase-GBX specification, sections 9.1 and 13.5). The
-five AXI handshake outputs carry the synchronized AXI reset in place of the
-pin ``rst_axi_n``.
+The five AXI handshake outputs (``axi_awready``, ``axi_wready``,
+``axi_bvalid``, ``axi_arready``, ``axi_rvalid``) take the AXI reset from a
+reset synchronizer of their own, ``u_reset_axi_port``, which loads only the
+five output gates and the readies. The readies also wait for the register
+domain's synchronizer ``u_reset_axi`` (Hase-GBX specification, section 9.1).
 
-- At the assertion both synchronizer flip-flops clear without a clock, and
-  the outputs fall within 394 ps of the pin at SS and 186 ps at FF. The
-  first request after the release is accepted at the third rising edge of
-  ``clk_axi``, as before.
-- The master must take ``rst_axi_n`` too. A transfer in flight at the
-  assertion is lost at both ends.
-- The five outputs take the reset from a reset synchronizer of their own,
-  ``u_reset_axi_port``, which loads only the five output gates and the
-  readies. The readies also wait for the register domain's synchronizer
-  ``u_reset_axi`` (Hase-GBX specification, section 9.1).
+- At the assertion of ``rst_axi_n`` both flip-flops of
+  ``u_reset_axi_port`` clear without a clock, and the five outputs are low
+  within 394 ps of the pin at SS. The first request after the release is
+  accepted at the third rising edge of ``clk_axi``.
 - The fall at SS is held to that bound by a timing check of its own,
   ``make axi-reset-bound``, which reads ``constraints/handshake_reset.sdc``
-  after the functional constraints in a timing run with clear arcs on. The
-  bound stays out of the functional constraints, because sign-off times
-  them with clear arcs off, where no path runs from ``rst_axi_n`` to the
-  five ports. The figure of each release is given in the Hase-GBX release
-  notes.
+  after the functional constraints in a timing run with clear arcs on, on
+  the routed top. The bound stays out of the functional constraints,
+  because sign-off times them with clear arcs off, where no path runs from
+  ``rst_axi_n`` to the five ports. On the tops handed over the slowest
+  output falls as below (hase_gbx signoff 23, the check's report of each
+  build); the check reports FF beside SS, and bounds SS only.
+
+  ============== ======================= ========== ==========
+  Build          Slowest output          SS (ps)    FF (ps)
+  ============== ======================= ========== ==========
+  Base grade     ``axi_wready``          388.5      184.7
+  Speed grade    ``axi_wready``          337.4      161.4
+  Compact        ``axi_wready``          387.1      184.6
+  Low-power      ``axi_arready``         380.1      180.5
+  ============== ======================= ========== ==========
+
+- The master must take ``rst_axi_n`` too. A transfer in flight at the
+  assertion is lost at both ends.
 - A timer with preset and clear arcs off, the usual default, sees only
   clocked paths at the five ports. With them on it also sees paths from
   ``rst_axi_n`` through the clear pins of ``u_reset_axi_port.stage1_q`` and
@@ -758,14 +733,6 @@ pin ``rst_axi_n``.
   are unconstrained, because ``rst_axi_n`` has no input delay. A chip that
   gives ``rst_axi_n`` an input delay must add a false path through those
   clear pins.
-- The change moved input A of the gate ``_28293_`` from ``net8554`` (the
-  input buffer of ``rst_axi_n``) to ``_09841_`` (the inverter after the
-  second stage). It rewired those two nets on V1 and M2 to M4, and left the
-  cells, fill, M1, M5 to M9 and every other net as they were. No spare cell
-  was used.
-- Spares left: 19 groups in each partition copy and 63 at the top, all
-  unused (section 9).
-- The partition, its views and its GDS are those of release 1.2.
 
 11 Known limitations
 ====================
@@ -794,10 +761,11 @@ reasoned. None of them hides a failure that is known.
 - The ECO keeps every next-state cone that random simulation finds equal to
   the released one. Sign-off's equivalence checks prove the result, so a
   wrong choice would fail there rather than pass unseen (design review R21).
-- The VSS straps of the top overlap the east end of each partition's VSS
-  pins by 0.082 um and are joined there by small vias that carry no feed
-  point, so the partition's own drop is slightly pessimistic
-  (hase_gbx checks 17).
+- In the speed grade's top a VSS strap overlaps the east end of each
+  partition's VSS pins by 0.082 um and is joined there by small vias that
+  carry no feed point (25 an instance), so the partition's own drop is
+  slightly pessimistic. The other builds' tops have no such overlap (the
+  top's floorplan check in hase_gbx signoff 23 and 25).
 - The top's floorplan, bump and feed-point bad cases need the partition's
   views, so they run in ``make signoff``, not in CI.
 - The spare plan's delays are estimates from the kit's Liberty tables and an
@@ -806,9 +774,9 @@ reasoned. None of them hides a failure that is known.
   the partition with a 1.5 times detour (25.1 ps short), and an added gate
   at 25 um does not on either level (31.6 and 7.2 ps short); such a fix must
   take a nearer group (design review R26).
-- A spare flip-flop can lie up to 29.5 um (partition) and 43.8 um (top) from
-  the nearest clock driver, and its clock wire is not planned (design
-  review R28).
+- A spare flip-flop can lie up to 30.2 um (partition) and 60.6 um (top)
+  from the nearest clock driver (section 9), and its clock wire is not
+  planned (design review R28).
 - The spare check judges each tie net's cells and fanout, not its routed
   topology (design review R33), and no test pattern generation has been
   run, so the spare flip-flops outside the chains are not shown to cost no
@@ -825,23 +793,24 @@ reasoned. None of them hides a failure that is known.
   ``clk_axi`` cycle are given by the timer and by reasoning, not simulated
   (design review R35, R42, R44). The fall is timed by its own check
   (section 10).
-- A clock that does not run while its reset is asserted is outside what the
-  block supports (section 3.3), and no check covers it.
+- A clock that breaks the rule of section 3.3 is outside what the block
+  supports, and no check covers it.
 - The hold of a CONTROL write (Hase-GBX interface, section 6.5) and the
   other latencies of the exchanges with the register block were measured in
   the simulator without delays. A synchronizer that resolves one cycle late
   lengthens them by up to a cycle for each crossing.
 - The AXI reset bench samples the outputs once a cycle, at the falling edge
   of ``clk_axi``, and its bad netlist takes the reset from ``axi_awready``
-  alone. The moved input of ``port_live`` is held by ``scan_mode`` in test
-  and cannot be tested by scan (design review R45).
+  alone. The input of ``port_live`` from ``u_reset_axi_port`` is held by
+  ``scan_mode`` in test and cannot be tested by scan (design review R45).
 - The power recovery of release 1.4 judges each resize on the pins of the
   cell and of its drivers, and each removed buffer on its merged net. A
   slower edge that carries past the next stage is caught only by the
   whole-level check before routing and by sign-off (design review R51).
-- Flat hold at FF keeps +5.3 ps in release 1.4, against +12.4 ps before,
-  because the top's input registers behind the host ports and the
-  partitions' registers now take less hold margin (section 8).
+- Flat hold at FF keeps its least margin from a chip input into a
+  register of the top: +4.2 ps on the base grade, +11.8 ps on the speed
+  grade, +6.3 ps on the compact derivative and +6.7 ps on the low-power
+  release (hase_gbx signoff 23).
 - The delay cell ``HB1xp67`` that serves as hold buffer in release 1.4
   comes from the kit's xp cells, which the layout's own repair never uses.
   It is placed, routed and checked by sign-off like every cell, but has no
@@ -897,10 +866,11 @@ pin order, ports and bump plan, so either grade drops into the same chip
 floorplan, and the chip team changes only the timing views and the
 constraints between the grades: the Liberty views, the netlists, the SPEF
 and the SDC files of the grade's hand-off, not the LEF, the GDS footprint
-or the bumps. ``make handoff-shipped`` writes the grade's views under
-``build/handoff_speed/`` and compares the abstract of each level of the
-grade with the base grade's, outline and every pin, which must be the
-same.
+or the bumps. ``make handoff`` writes the grade's views under
+``build/handoff_eco5_speed/``. The abstract of each level of the grade
+equals the base grade's in outline and every pin: the top's sign-off holds
+each build's top to its shipped top's pins, and ``make handoff-shipped``
+compares the shipped abstracts of the two grades.
 
 The grade's clocks are given below. Scan shift stays at 5.0 ns, and the
 port budgets of section 3.2 stay in picoseconds.
@@ -931,30 +901,32 @@ FF           120.4 to 154.6   122.9 to 152.9   75.9 to 98.4     69.7 to 94.8
 ============ ================ ================ ================ ================
 
 The grade's figures beside the base grade's are below, from hase_gbx
-signoff 20, the ``make signoff`` run that signed off both grades. Power is
-at TT over the virus window; the register files count with their stated
-power, so every figure that includes them is an estimate.
+signoff 23, the ``make signoff`` run that signed off every build (the base
+grade's partition under its top's feed points from hase_gbx signoff 25).
+Power is at TT over the virus window; the register files count with their
+stated power, so every figure that includes them is an estimate.
 
 =================================== ================ ================
-Figure                              Base (1.4)       Speed grade
+Figure                              Base grade       Speed grade
 =================================== ================ ================
 Partition setup at SS (ps)          +75.7            +165.1
 Partition hold at FF (ps)           +8.5             +13.4
-Top setup at SS (ps)                +61.0            +82.8
-Top hold at FF (ps)                 +8.2             +14.6
-Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +86.9 / +13.5
+Top setup at SS (ps)                +64.7            +99.2
+Top hold at FF (ps)                 +7.0             +13.5
+Flat setup at SS / hold at FF (ps)  +41.3 / +4.2     +105.8 / +11.8
 Partition power at sign-off (mW)    38.40            42.42
-Block power at sign-off (mW)        235.7            264.2
-Standard cells at the virus (mW)    124.563          152.990
-Idle standard cells (mW)            3.766 (3.02%)    5.951 (3.89%)
-Partition IR, VDD / VSS             0.208 / 0.211%   0.204 / 0.259%
-Top IR, VDD / VSS                   1.163 / 1.548%   1.336 / 1.712%
-Flat IR (at 1.25 times)             1.759% (2.199%)  1.972% (2.465%)
-SLVT share of cells                 0.26%            1.45%
+Block power at sign-off (mW)        234.6            263.7
+Standard cells at the virus (mW)    123.411          152.548
+Idle standard cells (mW)            3.667 (2.97%)    5.472 (3.59%)
+Partition IR, VDD / VSS             0.209 / 0.220%   0.204 / 0.259%
+Top IR, VDD / VSS                   1.079 / 1.551%   1.293 / 1.713%
+Flat IR (at 1.25 times)             1.771% (2.213%)  1.972% (2.465%)
+SLVT share of cells                 0.23%            1.24%
 =================================== ================ ================
 
-For the chip's power budget a grade part draws about 15% more standard-cell
-power than a base part, the memories unchanged. The flat drop stays within
+For the chip's power budget a grade part draws about 24% more standard-cell
+power than a base part and about 12% more in all, the memories at their
+stated power. The flat drop stays within
 its 2.4% at the virus and 3% at 1.25 times, with the base grade's grid and
 bumps.
 
@@ -963,27 +935,29 @@ bumps.
 
 The compact derivative is the same block at the base grade's clocks in a
 smaller outline (Hase-GBX specification, section 13.8), for a chip with
-less room for the port. Its function, clocks, port budgets, scan chains,
-register map and BIST are those of release 1.4. Its ports and the order of
+less room for the port. Its function, clocks, port budgets, scan ports,
+register map and BIST are those of the base grade. Its ports and the order of
 the pins along each edge are release 1.4's, so the chip's routing to the
 SerDes and the AXI controller keeps its order, while the outline, the pin
-positions and the bump map are new. ``make handoff-shipped`` writes its views under
-``build/handoff_compact/`` and holds each level's abstract to release
-1.4's: the same pins on the same edges in the same order.
+positions and the bump map are new. ``make handoff`` writes its views under
+``build/handoff_eco5_compact/``. Each level's abstract has release 1.4's
+pins on the same edges in the same order: ``make handoff-shipped`` holds
+the shipped abstracts to release 1.4's, and the top's sign-off holds the
+new top to the shipped one.
 
 The outlines of the three builds are below. The partitions stack against
-the east edge as in release 1.4, ``u_lane0`` at the north, at
-x = 43.794 um in the derivative.
+the east edge as in release 1.4, ``u_lane0`` at the north.
 
 ================================ ================== ================== ==================
-Figure                           Release 1.4        Speed grade        Compact derivative
+Figure                           Base grade         Speed grade        Compact derivative
 ================================ ================== ================== ==================
 Die (um)                         159.894 x 317.520  159.894 x 317.520  153.144 x 289.170
 Die (um2)                        50,769.5           50,769.5           44,284.7
 Partition (um)                   106.164 x 72.090   106.164 x 72.090   102.870 x 65.070
 Partition (um2)                  7,653.4            7,653.4            6,693.8
+Partitions at x (um)             47.250             47.466             43.794
 Channels between partitions (um) 8.166              8.166              8.082
-East line-port strip (um)        3.024              3.024              3.240
+East line-port strip (um)        3.240              3.024              3.240
 ================================ ================== ================== ==================
 
 The pins keep their layers and shapes, and their positions along each
@@ -1022,62 +996,67 @@ FF       120.4 to 154.6   103.3 to 136.3   75.9 to 98.4     75.2 to 93.2
 ======== ================ ================ ================ ================
 
 The derivative's figures beside the other two builds' are below, from
-hase_gbx signoff 21, the ``make signoff`` run that signed off all three.
-Power is at TT over the virus window; the register files count with their
-stated power, so every figure that includes them is an estimate.
+hase_gbx signoff 23, the ``make signoff`` run that signed off every build
+(the base grade's partition under its top's feed points from hase_gbx
+signoff 25). Power is at TT over the virus window; the register files
+count with their stated power, so every figure that includes them is an
+estimate.
 
 =================================== ================ ================ ================
-Figure                              Release 1.4      Speed grade      Compact
+Figure                              Base grade       Speed grade      Compact
 =================================== ================ ================ ================
 Partition setup at SS (ps)          +75.7            +165.1           +102.2
 Partition hold at FF (ps)           +8.5             +13.4            +11.6
-Top setup at SS (ps)                +61.0            +82.8            +41.5
-Top hold at FF (ps)                 +8.2             +14.6            +11.5
-Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +86.9 / +13.5    +45.9 / +10.4
+Top setup at SS (ps)                +64.7            +99.2            +125.4
+Top hold at FF (ps)                 +7.0             +13.5            +11.4
+Flat setup at SS / hold at FF (ps)  +41.3 / +4.2     +105.8 / +11.8   +88.0 / +6.3
 Partition power at sign-off (mW)    38.40            42.42            38.64
-Block power at sign-off (mW)        235.7            264.2            239.4
-Standard cells at the virus (mW)    124.563          152.990          128.090
-Idle standard cells (mW)            3.766 (3.02%)    5.951 (3.89%)    4.651 (3.63%)
-Partition IR, VDD / VSS             0.208 / 0.211%   0.204 / 0.259%   0.209 / 0.219%
-Top IR, VDD / VSS                   1.163 / 1.548%   1.336 / 1.712%   1.839 / 1.771%
-Flat IR (at 1.25 times)             1.759% (2.199%)  1.972% (2.465%)  2.048% (2.560%)
-SLVT share of cells                 0.26%            1.45%            0.38%
+Block power at sign-off (mW)        234.6            263.7            241.0
+Standard cells at the virus (mW)    123.411          152.548          129.558
+Idle standard cells (mW)            3.667 (2.97%)    5.472 (3.59%)    4.710 (3.64%)
+Partition IR, VDD / VSS             0.209 / 0.220%   0.204 / 0.259%   0.209 / 0.219%
+Top IR, VDD / VSS                   1.079 / 1.551%   1.293 / 1.713%   1.841 / 1.773%
+Flat IR (at 1.25 times)             1.771% (2.213%)  1.972% (2.465%)  2.050% (2.563%)
+SLVT share of cells                 0.23%            1.24%            0.55%
 Gray pointer spread, SS / FF (ps)   23.8 / 10.7      19.1 / 8.0       28.2 / 12.1
 =================================== ================ ================ ================
 
 The derivative's worst flat drop is on VDD at the north of ``u_lane0``,
 which has no bump row above it since the die is shorter (the maps
-hase_gbx_ir_vdd_compact.png and flat_ir_vdd_compact.png in doc/images).
-It stays within the 2.4% at the virus and 3% at 1.25 times with release
-1.4's grid.
+hase_gbx_ir_vdd_eco5_compact.png and flat_ir_vdd_eco5_compact.png in
+doc/images, drawn by ``make eco5-ir-maps BUILD=compact`` from hase_gbx
+signoff 23). It stays
+within the 2.4% at the virus and 3% at 1.25 times with release 1.4's
+grid.
 
 For a compact part the chip team changes the footprint (outline, pin
 positions and the partition's place), the bump map of the block's area,
 the LEF abstract, the GDS and the timing views: the Liberty views, the
 netlists, the SPEF and the SDC files of the derivative's hand-off. The
 ports, the pin order on each edge, the clocks, the register map, the
-scan chains' ports and the BIST sequence stay as in release 1.4.
+scan chains' ports and the BIST sequence stay as in the base grade.
 
 14 Low-power release
 ====================
 
-The low-power release (release 1.7) is a drop-in for release 1.4 with less
-standard-cell power (Hase-GBX specification, section 13.9). It is release
-1.3's function at the base clocks with three staging entries in place of
-six, laid out anew from synthesis to GDS at both levels. The top's die,
-ports, pin positions, pin order and bump map are release 1.4's, so the
-chip's footprint, routing and bumps do not change. ``make handoff-shipped``
-writes its views under ``build/handoff_lp/`` and holds the top's abstract to
-release 1.4's outline and pins and the partition's abstract to release
-1.4's pin order.
+The low-power release is a drop-in for the base grade with less
+standard-cell power (Hase-GBX specification, section 13.9). It is the base
+grade's function at the base clocks with three staging entries in place of
+six in the partition, laid out anew from synthesis to GDS at both levels.
+The top's die, ports, pin positions, pin order and bump map are release
+1.4's, so the chip's footprint, routing and bumps do not change. ``make handoff`` writes
+its views under ``build/handoff_eco5_lp/``. ``make handoff-shipped`` holds
+the shipped top's abstract to release 1.4's outline and pins and the
+partition's abstract to release 1.4's pin order, and the top's sign-off
+holds the new top to the shipped one.
 
-The port's host-to-line latency is release 1.3's in both modes. Word 0
+The port's host-to-line latency is the base grade's in both modes. Word 0
 leaves the line port 66.22 to 67.07 host cycles after its marker in the
 inner-FEC mode and 61.37 in bypass, on the testbench's clock phases. The
 lanes report filled later in the inner-FEC mode (26 pairs in place of 24),
 which the register map does not show, and the elastic buffer runs 8 to 12
 slots fuller, far within its marks. The register map, scan ports, BIST
-sequence and clocks stay as in release 1.4, and the scan chains inside
+sequence and clocks stay as in the base grade, and the scan chains inside
 each partition are shorter (1,341 flip-flops on each ``clk_host`` chain in
 place of about 1,728).
 
@@ -1086,14 +1065,14 @@ lane's host and line pins stay level with them. The table below gives the
 outlines.
 
 ================================ ================== ==================
-Figure                           Release 1.4        Release 1.7
+Figure                           Base grade         Low-power release
 ================================ ================== ==================
 Die (um)                         159.894 x 317.520  159.894 x 317.520
 Partition (um)                   106.164 x 72.090   102.276 x 69.660
 Partition (um2)                  7,653.4            7,124.5
-Partitions at x (um)             47.466             51.138
+Partitions at x (um)             47.250             51.138
 Channels between partitions (um) 8.166              9.828
-East line-port strip (um)        3.024              3.240
+East line-port strip (um)        3.240              3.240
 ================================ ================== ==================
 
 The partition's clock insertion delays from its timing views are below, in
@@ -1110,28 +1089,29 @@ TT       154.8 to 196.9   167.4 to 211.2   96.9 to 127.2    105.3 to 136.7
 FF       120.4 to 154.6   128.3 to 161.2   75.9 to 98.4     83.1 to 111.2
 ======== ================ ================ ================ ================
 
-The release's figures beside release 1.4's are below, from hase_gbx
-signoff 22, the ``make signoff`` run that signed off all four builds.
+The release's figures beside the base grade's are below, from hase_gbx
+signoff 23, the ``make signoff`` run that signed off every build (the base
+grade's partition under its top's feed points from hase_gbx signoff 25).
 Power is at TT over the virus window; the register files count with their
 stated power, so every figure that includes them is an estimate.
 
 =================================== ================ ================
-Figure                              Release 1.4      Release 1.7
+Figure                              Base grade       Low-power
 =================================== ================ ================
 Partition setup at SS (ps)          +75.7            +86.1
 Partition hold at FF (ps)           +8.5             +3.9
-Top setup at SS (ps)                +61.0            +72.9
-Top hold at FF (ps)                 +8.2             +6.7
-Flat setup at SS / hold at FF (ps)  +58.5 / +5.3     +62.9 / +3.95
+Top setup at SS (ps)                +64.7            +66.3
+Top hold at FF (ps)                 +7.0             +4.6
+Flat setup at SS / hold at FF (ps)  +41.3 / +4.2     +56.0 / +6.7
 Partition power at sign-off (mW)    38.40            36.17
-Block power at sign-off (mW)        235.7            224.7
-Standard cells at the virus (mW)    124.563          113.400
-Idle standard cells (mW)            3.766 (3.02%)    3.641 (3.21%)
-Partition IR, VDD / VSS             0.208 / 0.211%   0.167% / 0.210%
-Top IR, VDD / VSS                   1.163 / 1.548%   1.357% / 1.324%
-Flat IR (at 1.25 times)             1.759% (2.199%)  1.533% (1.917%)
-SLVT share of cells                 0.26%            0.38%
-Gray pointer spread, SS / FF (ps)   23.8 / 10.7      3.7 / 1.6 ps (870.5)
+Block power at sign-off (mW)        234.6            225.5
+Standard cells at the virus (mW)    123.411          114.234
+Idle standard cells (mW)            3.667 (2.97%)    3.946 (3.45%)
+Partition IR, VDD / VSS             0.209 / 0.220%   0.167 / 0.210%
+Top IR, VDD / VSS                   1.079 / 1.551%   1.358 / 1.325%
+Flat IR (at 1.25 times)             1.771% (2.213%)  1.534% (1.918%)
+SLVT share of cells                 0.23%            0.26%
+Gray pointer spread, SS / FF (ps)   23.8 / 10.7      3.7 / 1.6
 =================================== ================ ================
 
 For the low-power release the chip team changes the timing and power
@@ -1160,16 +1140,15 @@ shipped top. For the chip team:
   lanes down while it is held, a CONTROL write can be held for a few
   ``clk_axi`` cycles while the last value is on its way, and a reset of any
   width on any pin is served as one of any length.
-- Each clock must run for at least 16 cycles after its reset's assertion,
-  and at power-on every clock runs those cycles before any reset is
-  released (section 3.3).
+- The clocks keep the rule of section 3.3 around each reset.
 - The top has five more reset synchronizers, whose flip-flops with an
   asynchronous clear stay out of the scan chains as the others do, and
   three plain retiming synchronizers and a few flip-flops in lane control,
   which join the chains (chain 19, on ``clk_axi``, holds 207 flip-flops).
 
-The top's figures of each build, from hase_gbx signoff 23 (and 24 for the
-base grade's top), are in the Hase-GBX release notes, section 1.
+The top's figures of each build, from hase_gbx signoff 23, are in the
+Hase-GBX release notes, section 1; the base grade's partition was signed
+off under its new top in hase_gbx signoff 25.
 
 16 Open items
 =============
@@ -1177,10 +1156,10 @@ base grade's top), are in the Hase-GBX release notes, section 1.
 The block is signed off at both levels in all four builds. The items
 below stay open.
 
-- The base grade reaches 123.411 mW of standard cells at the virus in
-  release 1.8 (124.563 mW in release 1.4) against the target of 118.8 mW,
-  after three attempts of ECO 4 (Hase-GBX specification, section 13.6).
-  The low-power release meets the target with three staging entries
+- The base grade's standard cells take 123.411 mW at the virus against
+  the target of 118.8 mW, which the power recovery in place on its
+  layouts did not reach (Hase-GBX specification, section 13.6). The
+  low-power release meets the target with three staging entries
   (section 14).
 - No known-answer codeword from the line standard itself was available, so
   the inner code is checked against the specification's own definition only.

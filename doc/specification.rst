@@ -66,9 +66,10 @@ two-stage reset synchronizer in the top. Every flip-flop outside the reset
 synchronizers and the stages that retime them resets synchronously from its
 domain's synchronized reset or from an exchange reset below, so all of them
 are scannable. A domain whose clock has not run in its reset would pass
-power-up state to the others, so each clock runs while its reset is asserted,
-as the Hase-GBX interface, section 2.2 gives. In scan mode (``scan_mode`` = 1)
-the raw resets are held inactive at the synchronizers.
+power-up state to the others, so each clock runs for at least 16 cycles
+after its reset is asserted, as the Hase-GBX interface, section 2.2 gives.
+In scan mode (``scan_mode`` = 1) the raw resets are held inactive at the
+synchronizers.
 
 The two exchanges between the register block and the host domain (section 8.2)
 restart as a whole after either reset. In each domain a reset synchronizer
