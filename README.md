@@ -35,30 +35,25 @@ routed layouts of both levels. Release 1.3 made the AXI handshake outputs
 carry the synchronized AXI reset (ECO 3), release 1.2 added spare cells
 (ECO 2), and release 1.1 a stronger memory BIST (ECO 1).
 
-One run of `make signoff` from a clean checkout with an empty build/
-(hase_gbx signoff 23, commit `0d5522c`) rebuilt release 1.0 to GDS, applied
-ECOs 1 to 4, built the speed grade, the compact derivative and the
-low-power release, laid out ECO 5's top of each build, and gave SIGNOFF
-PASS in the whole sign-off of each build's partition and new top. Five of
-its own checks failed. The base grade's new top, on the low-power release's
-wider line-port strip, stands its partitions 0.216 um west of release
-1.4's, so the top's straps cross them away from the feed points of the
-partition's sign-off; and the AXI reset bench's bad netlist still held the
-port in reset on the four new tops, so the bench passed it. The bad netlist
-was mended and ran again on the four tops (hase_gbx checks 25 and signoff
-25). Release 1.4's narrower strip failed the base top's clock check
-(hase_gbx signoff 24), so the base top stays as laid out in signoff 23, and
-its partition was signed off again under it with that top's feed points,
-then the top and every own check of the base grade (hase_gbx signoff 25,
-`scripts/signoff.sh eco5-base` at `c74e866` on the same build folder). In
-both runs the base top's floorplan check also missed on its west column's
-share (50.31% against the 46% copied from the low-power release's settings); the
-setting became 50% at `147ab72`, the top was laid out again to the same
-DEF and netlist, and the check passed (hase_gbx checks 27). After them every own
-check passes on all four builds but the base grade's power target, which
-stays open (below and in signoff/pending); the low-power release meets it.
-`make handoff` wrote the views of the four new tops on their partitions and passed all twelve view lines of each (hase_gbx checks
-26). `signoff run --release` was not run on release 1.8's configurations.
+Release 1.8 is signed off by two runs, recorded in
+runs/hase_gbx_signoff_23_eco5_make_signoff.rst. hase_gbx signoff 23
+(`make signoff` from a clean checkout of commit `0d5522c` with an empty
+build/) rebuilt release 1.0 to GDS, applied ECOs 1 to 4, built the speed
+grade, the compact derivative and the low-power release, laid out the
+new top of each build, and gave SIGNOFF PASS in the whole sign-off of each
+build's partition and new top. hase_gbx signoff 25
+(`scripts/signoff.sh eco5-base` at commit `c74e866`, on the same layouts)
+gave SIGNOFF PASS for the base grade's partition under its new top's feed
+points and for that top. Every own check passes on all four builds but the
+base grade's power target, which stays open (below and in
+signoff/pending); the low-power release meets it. The base grade's own
+checks passed in hase_gbx signoff 25 and, for its top's floorplan, in
+hase_gbx checks 27 (commit `147ab72`); the other three builds' passed in
+hase_gbx signoff 23 and, for the AXI reset bench's bad netlist, in
+hase_gbx checks 25 (commit `f168f03`). `make handoff` wrote the views of
+the four new tops on their partitions and passed all twelve view lines of
+each (hase_gbx checks 26, commit `c74e866`). `signoff run --release` was
+not run on release 1.8's configurations.
 
 The history of releases 1.0 to 1.8, with what each release changed and why,
 its sign-off and hand-off runs and its own table of figures, is in the
@@ -251,7 +246,7 @@ Other targets:
 | `make signoff` | release 1.0 to GDS, ECOs 1 to 4, then two streams side by side: ECO 5 on the base grade, the low-power release to GDS and ECO 5 on it, and the speed grade and the compact derivative each to GDS with ECO 5 on it, each with the whole sign-off of the build's partition and new top and every own check on their layouts; summary in build/signoff_all (`scripts/signoff.sh eco5-BUILD` one build whose layouts stand) |
 | `make signoff-shipped` | releases 1.4 to 1.7 as shipped: release 1.0 to GDS, ECOs 1 to 4, the three derived builds, the whole sign-off of both levels of each and every own check on them; summary in build/signoff_shipped |
 | `make eco5-final BUILD=...` | ECO 5's top of one build (`base`, `speed`, `compact`, `lp`): its patched copy (`make eco5-source`), synthesis and layout to GDS in the shipped top's footprint on the build's partition, under build/eco5/BUILD (`make eco5-stage BUILD=... STAGE=...` up to one stage, `make eco5-layout` all four) |
-| `make eco5-check-floorplan BUILD=...`, `make eco5-spare-check BUILD=...` (`-bad`), `make eco5-pictures BUILD=...` | the new top's floorplan, bump and feed-point targets, its spares, its pictures |
+| `make eco5-check-floorplan BUILD=...`, `make eco5-spare-check BUILD=...` (`-bad`), `make eco5-pictures BUILD=...`, `make eco5-ir-maps BUILD=...` | the new top's floorplan, bump and feed-point targets, its spares, its pictures, its drop maps from the whole sign-off runs |
 | `make eco5-bench-bad`, `make eco5-bench-repaired` | the reset cases of ECO 5's bench, each alone: each must fail on the shipped top, and pass on the repaired one |
 | `make axi-reset-bound` | the latest fall of the five AXI handshake outputs after `rst_axi_n` at SS and FF on one routed top, with clear arcs on, against 394 ps (`AXI_RESET_DB`, `AXI_RESET_SDC`, `AXI_RESET_LANE_DIR`, `AXI_RESET_SYNC`; `axi-reset-bound-bad` for a tightened bound and a hidden path) |
 | `make signoff-lp` | releases 1.0 to 1.4 to GDS without their sign-off, release 1.4's power breakdown, then the low-power release alone as in `make signoff`; summary in build/signoff_lp |
